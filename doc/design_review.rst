@@ -1,0 +1,248 @@
+==========================
+Pinner-OHT design review
+==========================
+
+The plan was read against the statement of work for faults in normal
+operation, at limits, on errors and across mode changes, and its area,
+pin, timing, clock and power budgets were recomputed. Every finding was
+shown with a failing case, and the design was changed as the table says.
+DR-21 to DR-24 come from a second reading of the plan.
+
+A bench run is named by its ``+test=`` name. "Layout run" means a check on
+the placed or routed design. Nothing has run yet, so every result is
+pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - DR-1
+     - Port registers, a bank address register, the macro, capture and
+       output registers put the response at the next stage's edge 5, so
+       the planned spare cycle did not exist and any added stage gave 6.
+     - high
+     - Latency is counted at the ports. The bank address register is
+       removed, and the port registers drive the row adders and
+       arbitration straight into the macro pins. 4 cycles, one in reserve.
+     - ``lookup`` (every size and alignment, wrap at unit 1023). Layout
+       run, port registers to macro pins at SS.
+     - pending
+   * - DR-2
+     - At full occupancy every new install also needs a freeing delete
+       with a store read. Four contexts living 20 to 30 cycles then give
+       10 to 15 cycles per install, and the store caps any number of
+       contexts at 8.
+     - high
+     - The rate applies to new installs into a table with room, with
+       size-4 lookups in three cycles of four. Contexts are taken after
+       assembly and hash. Churn is bounded by the store at 8 cycles a pair
+       and reported.
+     - ``workload`` (``install_interval_cycles``,
+       ``churn_interval_cycles``)
+     - pending
+   * - DR-3
+     - A younger install locked and allocated ahead of an older delete
+       that was still rehashing, and got FULL where command order gives
+       NEW. A younger delete's free went to an older install, so NEW X was
+       reported before FREED X.
+     - high
+     - Locks in command order (rule 1), frees reach the allocator only
+       from the oldest context (rule 2), an install with no run waits for
+       older deletes (rule 3).
+     - Both protocol models. ``order``, with a lookup burst holding the
+       store.
+     - pending
+   * - DR-4
+     - A flush or an install disable after word 2 of a 4-word install
+       dropped ``install_cmd_ready``. The context never completed and the
+       drain never ended.
+     - high
+     - Flush and install enable apply only at a command boundary.
+     - ``flush``, at each word of 1-, 2- and 4-word commands.
+     - pending
+   * - DR-5
+     - A delete released its row locks after the count update but before
+       its entry removal landed. A following install of the same template
+       found the dying entry and got DUPLICATE X, and X was then freed.
+     - high
+     - Locks are released only after the store, bucket and count writes
+       have landed and the free is handed over, without waiting for
+       retirement (rule 6).
+     - ``order`` (delete then install at count 1, every relative offset).
+       Pipeline model.
+     - pending
+   * - DR-6
+     - Templates at units 8 and 9 share count row 2 under different
+       bucket locks, and the macros have no write mask. Two overlapping
+       read-modify-writes lost a count.
+     - high
+     - Count updates are whole-row, forwarded by row, with one update per
+       row in flight.
+     - Pipeline model with two templates in one row. ``order``, back to
+       back on neighbouring units.
+     - pending
+   * - DR-7
+     - The reserved M7 bands, drawn as obstructions in the abstract, left
+       the top level none of its 834 tracks.
+     - high
+     - The abstract leaves the bands open and obstructs the rest of M7.
+     - Layout run, floorplan check counting the free M7 tracks in the
+       written LEF.
+     - pending
+   * - DR-8
+     - The allocator had 1,818 ps over two cycles, but its second part
+       (pick, select, decode to 1,024 bits, free merge) was one register
+       stage of about 20 loaded levels.
+     - medium
+     - Two stages of one cycle each. The first registers each segment's
+       flags and first-run offsets, the second picks, decodes and marks.
+     - Layout run, placed timing of both stages at SS within the SLVT
+       share.
+     - pending
+   * - DR-9
+     - A flat ASAP7 run to GDS at 50,000 cells takes 80 to 100 minutes,
+       not the hour that was planned.
+     - medium
+     - The plan counts 80 to 100 minutes and judges experiments at global
+       route.
+     - Run records.
+     - pending
+   * - DR-10
+     - W lookups offered over a window of W cycles give W - 5 responses,
+       so ``lookups_per_kcycle`` read 999.
+     - medium
+     - The figure counts from the first to the last response of an
+       unbroken run.
+     - ``workload``
+     - pending
+   * - DR-11
+     - Two rows of two entries and no relocation give the first
+       BUCKET_FULL near 300 to 450 single-unit templates, far below 1,024.
+     - medium
+     - No relocation. The specification gives the estimate (about 440)
+       and the measured figure, and the workload stays below it.
+     - ``capacity`` (``bucket_full_templates``)
+     - pending
+   * - DR-12
+     - CRC-32C is affine, so a new seed XORs one constant into every hash
+       of a size, and templates that collide keep colliding.
+     - medium
+     - A keyed non-linear finalizer follows the CRC.
+     - ``capacity``, a set that fills one bucket pair under one seed
+       spreads under another.
+     - pending
+   * - DR-13
+     - A flush written during a flush, or a seed loaded before the drain,
+       made a delete in flight rehash with the new seed and get NOT_FOUND.
+     - medium
+     - The seed is loaded after the drain, a seed write alone changes
+       nothing, and a flush during a flush is ignored.
+     - ``flush``, flush during flush with deletes in flight.
+     - pending
+   * - DR-14
+     - A size-0 install of two words was hashed over both and stored as
+       one, so a unit leaked and a later install stored a second copy. All
+       eight status codes were taken, so a malformed command had no
+       answer. The tail of a command cut by a core reset passed as a new
+       command.
+     - high
+     - Commands are framed by ``install_cmd_last``. Wrong word counts and
+       size code 3 get MALFORMED with no change of state. The status is 4
+       bits.
+     - ``install`` (every malformed framing). ``reset`` (tail after a core
+       reset).
+     - pending
+   * - DR-15
+     - A fabric reset after an odd number of toggled flush requests left
+       the request at 0 against an acknowledge at 1, and the core flushed
+       the live table.
+     - high
+     - Flush and snapshot use four-phase handshakes whose lines return to
+       zero.
+     - ``reset``, each reset alone in each cycle of the flush and snapshot
+       handshakes.
+     - pending
+   * - DR-16
+     - With a two-stage reset release, an AHB write in the first cycle
+       after reset got OKAY and was lost. A flush during a core reset got
+       OKAY. Every sweep dropped lookups for 256 cycles.
+     - high
+     - Each reset is registered once at its port, synchronous to its own
+       clock. Core-domain requests get ERROR while the core is in reset.
+       Lookups are served during the sweep.
+     - ``reset`` (first access after each reset, lookups during the
+       sweep). ``ahb`` (flush during a core reset).
+     - pending
+   * - DR-17
+     - After 65,535 installs the count saturated, and 65,535 deletes then
+       freed a template that one route still used.
+     - medium
+     - A count of 65,535 is sticky until a flush.
+     - ``saturate``, with deletes after saturation.
+     - pending
+   * - DR-18
+     - Clock gates closed during reset left the free map with its old
+       content and gated control flops unknown.
+     - medium
+     - Every clock gate is open while its domain is in reset.
+     - Four-state simulation after reset. ``reset`` on the netlist from
+       random start states.
+     - pending
+   * - DR-19
+     - Lookups that claim all four banks in every cycle stop the engine,
+       and the slice's minimum-size packets take 81% of core cycles.
+     - low
+     - None. The lookup has priority at the store by requirement, and the
+       specification states that lookups can starve the engine.
+     - ``lookup``, full-rate size-4 lookups: no lookup lost, no install
+       accepted until a gap.
+     - pending
+   * - DR-20
+     - Each AHB counter read took its own copy, so counters read in turn
+       disagreed. The engine's 512-bit reads crossed column A westward to
+       the compare.
+     - low
+     - A snapshot copies all counters in one cycle. The compare sits in
+       the read channel.
+     - ``ahb``. Layout run, floorplan review of the channel.
+     - pending
+   * - DR-21
+     - Allocation was not in command order. An older install could get
+       FULL while a younger one took the last free run.
+     - high
+     - An install searches the free map only after every older install
+       has allocated or finished without a run (rule 4).
+     - ``order``. Both protocol models.
+     - pending
+   * - DR-22
+     - A fabric reset cleared install enable, so resetting the AHB side
+       alone stopped or changed installs.
+     - high
+     - The active enable lives in the core, is set by a core reset, and
+       changes only through the ENABLE handshake.
+     - ``reset``, fabric reset alone with installs running. ``ahb``.
+     - pending
+   * - DR-23
+     - A delete read its template before an older install in flight had
+       written it, rehashed stale data and got NOT_FOUND where command
+       order gives FREED.
+     - high
+     - A delete reads the store only after every older install has
+       finished its writes (rule 5).
+     - ``order``. Pipeline model.
+     - pending
+   * - DR-24
+     - A snapshot written during a flush that was stalled by a held result
+       stream either held the bus until the drain ended or returned the
+       counters of an earlier snapshot.
+     - high
+     - The snapshot has its own handshake, served at once, also during
+       drain and sweep, and AHB writes never wait.
+     - ``flush``, snapshot with ``install_rsp_ready`` held at 0. ``ahb``.
+     - pending

@@ -1,0 +1,923 @@
+=========================
+Pinner-OHT specification
+=========================
+
+Pinner-OHT is the outer-header template interning table of one router
+slice. Every MPLS label stack or SRv6 segment list that the slice pushes is
+stored once, as a template, in a store of 1,024 units of 128 bits, and a
+route carries only the 10-bit index of its template. A template occupies
+one, two or four consecutive units (size code 0, 1 or 2), so it holds up to
+four SIDs or sixteen labels.
+
+The block has three interfaces. The lookup port on the east edge takes an
+index, a size code and a tag in every core cycle and returns the template,
+up to 512 bits, four cycles later. The install port on the north edge takes
+a stream of 128-bit command words that install or delete templates, and
+returns one result per command, in command order. An install finds an equal
+template by hash and full compare and then only counts a further
+reference, so every template is stored exactly once. A delete drops one
+reference and frees the units when the count reaches zero. The 32-bit
+AHB-Lite port, also on the north edge and on the fabric clock, sets the
+hash seed and the install enable, flushes the table, and reads occupancy
+and error counters.
+
+The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
+1.1 GHz, with seven single-port fakeram macros of the platform. Because
+there is one level, there is no flat timing across a hierarchy to run.
+Plan on 80 to 100 minutes for a flat run to GDS, and judge experiments at
+global route.
+
+What you see at the ports and registers, and what you verify against, is
+given in the interface specification. This document gives the design
+behind it.
+
+Data flow
+=========
+
+A lookup enters the port registers in the east strip, crosses store column
+B westward as a row address, and reads the banks it needs in the four
+template store macros. The read data is captured in the read channel
+between the two store columns, rotated so that the first unit of the
+template lands in bits 127:0, and sent east across column B to the output
+registers.
+
+A command enters the intake on the north edge. The intake frames it by
+``install_cmd_last``, assembles the units, hashes them and checks the
+framing. The finished command goes to a free context of the install engine.
+The context locks two bucket rows, reads them, compares candidates against
+the store, takes a run of units from the allocator, writes the store, the
+bucket and the count, and queues its result. The 512 write bits cross store
+column A eastward from the contexts, and the engine's store reads return
+into the read channel, where the compare sits.
+
+The AHB registers sit in the fabric domain, in the north-west corner. They
+reach the core through three four-phase handshakes.
+
+Units
+=====
+
+All core-domain units are clocked by ``core_clk`` and take the core
+domain's synchronous active-high ``rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lookup_path``
+     - Port registers, claim and row address per bank, read capture, 512-bit
+       rotate with zero fill, output registers. Drives ``claim[3:0]`` and
+       ``claim_row[31:0]`` (row of bank b in bits 8b+7:8b) straight from the
+       port registers.
+   * - ``store_port``
+     - Arbitration of the four store banks with the lookup first. Grants the
+       engine (``eng_grant``) only when none of the banks in ``eng_banks``
+       is claimed. Read data of a granted engine read is valid on
+       ``bank_rdata`` in the cycle after the grant.
+   * - ``install_intake``
+     - Command stream registers, framing, word assembly, hash, malformed
+       check. Applies ``enable`` and ``stop`` only at command boundaries.
+       Holds the command record until ``cmd_take``.
+   * - ``template_hash``
+     - CRC-32C over the units and the size code, one 128-bit word per cycle,
+       then a keyed non-linear finalizer. One instance in the intake, one in
+       the engine for the rehash of deletes.
+   * - ``install_engine``
+     - ``CONTEXTS`` contexts (default 4, legal 2 to 6), sequencer, bucket row
+       locks, in-order result queue, counters, flush sequencing.
+   * - ``template_compare``
+     - 512-bit compare of a context's template with a candidate read from
+       the store.
+   * - ``bucket_table``
+     - The two bucket banks, read-modify-write of a row with forwarding.
+   * - ``refcount_table``
+     - The count bank, read-modify-write of a whole 64-bit row, one update
+       per row in flight, zero detect.
+   * - ``unit_allocator``
+     - 1,024-bit free map in flops, aligned first-fit find-and-mark in two
+       cycles back to back, frees, occupancy (``units_used``).
+   * - ``table_sweep``
+     - Writes zero rows to both bucket banks and the count bank after a
+       core reset and during a flush.
+   * - ``ahb_regs``
+     - AHB-Lite slave, registers, status, snapshot copies, the fabric side
+       of the handshakes.
+   * - ``cdc_handshake``
+     - Four-phase request and acknowledge, with request and reply data.
+   * - ``sram_256x128``, ``sram_256x64``
+     - Wrappers around the macros (instance ``u_macro``).
+   * - ``clock_gate``, ``sync_cell``, ``reset_register``
+     - Wrappers around the ICG cell, the two-flop synchronizer (no reset,
+       ``STAGES`` default 2) and the port reset register.
+
+Lookup path
+===========
+
+A request is sampled into the port registers at edge 0 when
+``lookup_req_valid`` is 1 and the core ``rst`` is 0. Latency is counted at
+the ports: the response is sampled by the next stage at edge 4, and the
+limit is 5, so one cycle is held in reserve for the wiring of the read
+path.
+
+Bank b (0 to 3) is claimed by size code 0 when b equals ``index[1:0]``, by
+size code 1 for ``index[1:0]`` and the next bank (mod 4), and by size code
+2 for all four banks. Size code 3 claims none and is answered with zero
+data. A claimed bank b reads row ``index[9:2] + (b < index[1:0])`` with
+8-bit wrap, so any run of up to four consecutive units is read in one
+access, wrapping from unit 1023 to unit 0. Only claimed banks are enabled.
+
+.. list-table:: Lookup timeline
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Sampled by
+     - Path in the cycle before
+   * - 0
+     - Port registers (east strip)
+     - East pins to the port registers.
+   * - 1
+     - Store macros
+     - Port registers through the row adders, claim and arbitration in the
+       read channel, and the hold buffers, into the macro pins. There is no
+       bank address register.
+   * - 2
+     - Read capture registers (channel)
+     - Macro clock to ``rd_out``, and the short wire to the capture
+       registers.
+   * - 3
+     - Output registers (east strip)
+     - Rotate and zero fill in the channel, then east across column B on
+       M5 and M6.
+   * - 4
+     - The next stage, outside
+     - Output registers to the east pins. The response is visible from
+       edge 3 to edge 4, so the latency is 4 cycles.
+
+The lookup has priority at the store. A lookup and an engine access never
+share a bank in a cycle, and the engine takes all the banks it needs in
+one cycle or none, so a lookup sees a template either entirely before or
+entirely after an engine write of it. A lookup reads the store at edge 1
+of its own timeline, and sees every engine write that the macros sampled
+before that edge. A write sampled at the same edge is always to other
+banks.
+
+Lookups that claim all four banks in every cycle stop the engine, by
+design. No lookup is lost, and the engine continues at the first cycle
+with the banks it needs free.
+
+Install and delete engine
+=========================
+
+Install
+-------
+
+The intake takes one word per cycle. When it has the last word, it has
+hashed the template and checked the word count against the size code. A
+context is taken only after assembly and hash, so a context never waits on
+the stream.
+
+The context takes the locks of its two bucket rows (hash bits 7:0 select
+the row of bucket bank 0, bits 15:8 the row of bank 1) and reads both
+rows. The candidates are the valid entries of either row with the same
+size code and signature (hash bits 31:16). They are compared in the order
+bank 0 entry 0, bank 0 entry 1, bank 1 entry 0, bank 1 entry 1. Each
+compare reads the candidate's template from the store and compares all 512
+bits (units past the size are zero on both sides), and the first equal
+candidate wins.
+
+* An equal template with a count below 65,535 has its count incremented,
+  and the result is DUPLICATE with its index.
+* An equal template with a count of 65,535 keeps that count, and the
+  result is SATURATED with its index. The count stays saturated until a
+  flush or a core reset.
+* With no equal template and both rows full (four valid entries), the
+  result is BUCKET_FULL, before any allocation.
+* Otherwise the allocator is asked for a free aligned run of the size. If
+  it has none, the result is FULL (see rule 3 below for the wait on older
+  deletes).
+* With a run, the units are written to the store in one engine access, the
+  entry goes to the emptier row (fewer valid entries, bank 0 on a tie) in
+  its first free slot (entry 0 before entry 1), the count is set to 1, and
+  the result is NEW with the index of the run.
+
+Delete
+------
+
+A delete carries the index and the size code. Its context reads the
+template from the store, rehashes it with the second ``template_hash``,
+takes the two row locks, reads both rows and looks for a valid entry with
+that index and size code. With none, the result is NOT_FOUND. Otherwise a
+count of 65,535 stays as it is (RELEASED), any other count is decremented,
+and a count that reaches zero removes the entry, frees the run and gives
+FREED. A count that stays nonzero gives RELEASED.
+
+Bucket and count formats
+------------------------
+
+A bucket row holds entry 0 in bits 31:0 and entry 1 in bits 63:32. An
+entry has the signature in bits 15:0, the index in 25:16, the size code in
+27:26 and the valid bit in 28. Bits 31:29 are zero.
+
+A count row holds four 16-bit counts, lane l in bits 16l+15:16l. The count
+of the template that starts at unit u is in row u/4, lane u%4. A unit that
+starts no template has a count of 0.
+
+Command order
+-------------
+
+Every outcome equals the outcome of running the commands one at a time in
+arrival order. The only freedom is which free aligned run a NEW template
+receives. The engine enforces six rules:
+
+1. Contexts take their bucket row locks in command order. A context cannot
+   lock before every older context has locked or has finished without
+   needing locks.
+2. A free reaches the allocator only when the freeing delete is the oldest
+   context in flight.
+3. An install that finds no free run while an older delete is in flight
+   waits until no older delete is in flight, then searches again and
+   decides between NEW and FULL.
+4. An install searches the free map only after every older install has
+   allocated or has finished without needing a run.
+5. A delete reads its template from the store only after every older
+   install in flight has finished all its writes (store, bucket and count)
+   or has finished without writing.
+6. A context releases its row locks only after all its writes have landed
+   and its free, if any, has been handed to the allocator. It does not wait
+   for its result to be delivered.
+
+Rules 1 to 3 stop a younger command from overtaking an older one on a
+row or on the free map, rule 4 keeps the last free run for the older of
+two installs, rule 5 keeps a delete from reading a run before the install
+that owns it has written it, and rule 6 keeps a dying entry invisible to a
+younger install of the same template.
+
+Results are queued in command order and delivered one per command on
+``install_rsp_*``. A result is delivered only after every write of its
+command has landed, so a lookup of a NEW or DUPLICATE index taken at or
+after the edge that delivers the result sees the template.
+
+Locks and read-modify-write
+---------------------------
+
+A bucket row is locked by at most one context. The bucket table forwards
+its own writes by row, so a read that follows a write of the same row in
+the next cycle sees the new data.
+
+Four templates share a count row, under different bucket rows and so under
+different locks, and the macros have no write mask. ``refcount_table``
+therefore updates a whole row at a time: it reads the row, and writes the
+modified row in the next cycle, and it starts no other update of that row
+in between. At most one update of any row is in flight, and two templates
+in one row never lose a count.
+
+Allocator
+---------
+
+The free map holds one bit per unit in flops. A find-and-mark takes two
+cycles, back to back, and each cycle is a register stage of its own. The
+first cycle registers, for each segment of the map, whether the segment
+holds a free aligned run of 1, 2 and 4 units and the offset of its first
+such run. The second cycle picks the first segment with a run, selects its
+offset, decodes the run to 1,024 bits and marks it in the map. The search
+is first-fit: the lowest-address free aligned run of the size. Frees are
+merged into the same update, and a ``clear`` pulse (flush, core reset)
+makes every unit free. ``units_used`` counts the allocated units.
+
+Hash
+----
+
+The CRC is CRC-32C (reflected, polynomial 0x82F63B78, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF) over the bytes of units 0 to n-1 in
+order, byte j of a unit being bits 8j+7:8j, and then one byte holding the
+size code in bits 1:0. With the 32-bit seed S the finalizer gives::
+
+    x0   = crc ^ S
+    x1   = x0 + rotl(x0, 11)                    (mod 2^32)
+    x2   = x1 ^ (rotl(x1, 7) & rotl(x1, 19))
+    x3   = x2 + {S[15:0], S[31:16]}             (mod 2^32)
+    hash = x3 ^ (x3 >> 15)
+
+The CRC alone is affine, so a new seed would only XOR one constant into
+every hash of a size, and templates that collide would still collide. The
+AND term makes the finalizer non-linear, so a set of templates that fills
+one bucket pair under one seed spreads out under another.
+
+The seed in use is the core seed register. It is 0 after a core reset and
+is loaded from SEED only by a flush, after the drain, so a delete in
+flight always rehashes with the seed its template was installed under.
+
+Table sweep
+-----------
+
+The sweep writes zero rows to row 0 to 255 of both bucket banks and the
+count bank, one row per cycle, 256 cycles in all. It runs after every core
+reset and in every flush. The template store is never cleared. Lookups are
+served during the sweep and return whatever the store holds.
+
+Sustained rate
+==============
+
+The engine must accept one new install per 8 cycles at 4 contexts, and
+the rate scales with the number of contexts, so the goal is an interval of
+at most 32 / ``CONTEXTS`` cycles. If you build with another ``CONTEXTS``,
+the goal moves with it. The rate applies to new installs into a table
+with room, with size-4 lookups in three cycles of four and the result
+stream always ready.
+
+.. list-table:: Goal by number of contexts
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Goal (cycles per new install)
+     - 16
+     - 10.7
+     - 8
+     - 6.4
+     - 5.3
+
+The limits on the interval are these:
+
+* The store. Size-4 lookups in three cycles of four leave the engine one
+  store cycle in four. A new install whose signature meets no candidate
+  needs one store write, so the store allows one install per 4 cycles.
+* The stream. A four-unit install takes 4 words, one per cycle.
+* The allocator. One find-and-mark per 2 cycles.
+* The contexts. A context lives about 16 to 20 cycles from its hash to its
+  result, so C contexts allow one install per 16/C to 20/C cycles, which is
+  4 to 5 cycles at 4 contexts.
+
+At 4 contexts the interval is therefore about 5 cycles against the goal of
+8, and at 6 contexts the store bounds it at 4 against 5.3. These are
+estimates. The workload run measures ``install_interval_cycles``.
+
+Once the store is full, every new install needs a delete first, and the
+delete reads its template from the store. A pair then needs two free store
+cycles, so the churn interval is bounded at 2 x 4 = 8 cycles a pair. It is
+measured and reported as ``churn_interval_cycles`` and has no goal.
+
+Capacity
+========
+
+The store holds 1,024 units, and the buckets hold 2 x 256 rows x 2 entries
+= 1,024 entries. A template can only live in one of its two rows, and
+there is no relocation, so BUCKET_FULL comes well before 1,024 single-unit
+templates.
+
+The estimate for single-unit templates with a uniform hash follows a
+birthday argument. Install k meets two full rows with probability
+p(k) = f0(k) x f1(k), where f0 and f1 are the shares of full rows in
+bucket bank 0 and bank 1 after k installs. The chance that no install up
+to n has failed is about exp(-(p(1) + ... + p(n))), so the median of the
+first BUCKET_FULL is where the sum reaches ln 2 = 0.69. Integrating the
+row occupancy under the emptier-row rule (ties to bank 0, which fills
+bank 0 first) gives f0 of about 0.25 and f1 of about 0.05 at that point,
+and a median of about 440 live templates, 43% of the store. The 10% and
+90% points are near 355 and 515. With ties broken at random instead, the
+same argument gives about 380, so the fixed tie rule is worth keeping.
+
+Two-unit templates reach BUCKET_FULL near the same count, before the 512
+that the store could hold. Four-unit templates fill the store at 256, well
+before the buckets. The capacity run measures the figure as
+``bucket_full_templates``, and the measured figure replaces this estimate.
+The workload run keeps the table well below it.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Instance
+     - Macro
+     - Content
+   * - ``u_store_bank0`` to ``u_store_bank3``
+     - ``fakeram_256x128``
+     - Unit u in bank u%4, row u/4.
+   * - ``u_bucket_bank0``, ``u_bucket_bank1``
+     - ``fakeram_256x64``
+     - Two 32-bit bucket entries a row.
+   * - ``u_refcount``
+     - ``fakeram_256x64``
+     - Four 16-bit counts a row.
+
+Every macro sits in a wrapper (``sram_256x128`` or ``sram_256x64``) as
+instance ``u_macro``, with pins ``clk``, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in`` and ``rd_out``. The platform's fakeram model
+ORs a write into the old word, so the testbench uses the project's own
+models with plain write semantics: a write stores ``wd_in`` and leaves
+``rd_out`` unknown, a read updates ``rd_out``, and a cycle with ``ce_in``
+at 0 holds it. The content starts unknown in four-state simulation.
+
+The withdrawn ``fakeram7_256x256`` is removed from the run-time copy of the
+platform by a build script, and a check fails if any netlist or layout
+names it.
+
+The macros have a typical view only. Their timing takes a 10% derate, and
+every figure that rests on them (read time, setup and hold, macro power)
+is an estimate.
+
+Control port and crossings
+==========================
+
+Three four-phase handshakes (``cdc_handshake``) carry requests from the
+fabric domain to the core, and every line returns to zero, so a reset of
+either side can only drop a line and never starts a new request.
+
+* FLUSH carries the 32-bit seed. The core stops taking commands at the
+  next command boundary, waits until every context has retired and its
+  result is delivered, sweeps the 256 rows, makes the whole free map free,
+  clears the counters, loads the seed, and acknowledges.
+* SNAPSHOT returns the counters. The core copies all seven counters into a
+  holding register in one cycle and acknowledges, at once, also during the
+  drain and the sweep of a flush. The fabric copies the holding register
+  into the snapshot registers when it sees the acknowledge.
+* ENABLE carries the install enable bit. The core loads it, applies it at
+  the next command boundary, and acknowledges.
+
+The fabric starts a handshake only when its request and its synchronized
+acknowledge are both 0. A core reset drops the core side, and a request
+that is still high after the reset is served once the sweep that follows
+has finished. A fabric reset drops the request, and a core that is already
+flushing completes its flush and then sees no request.
+
+The data that crosses with a request (the seed and the enable bit) and the
+core's counter holding register have no reset. Each is loaded only when
+its handshake starts, or for the holding register when the core copies the
+counters, and then stays still until the acknowledge has returned to 0.
+This keeps a reset of one side from changing data that the other side is
+about to capture. Every single-bit crossing goes through a ``sync_cell``,
+including the status bits that the fabric reads (core in reset, sweep
+busy, active enable).
+
+The active install enable lives in the core. It is 1 after a core reset
+and changes only through the ENABLE handshake, so a fabric reset never
+changes it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Uncertainty (hold, setup)
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - 8 ps, 30 ps
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 8 ps, 75 ps
+
+The two clocks are asynchronous. Paths between them pass a synchronizer or
+are data held still by a handshake, and are bounded to the faster period
+with no hold check. Every clock gate is an ICG cell behind ``clock_gate``,
+takes ``scan_en`` on its test enable, and is forced open while its
+domain's ``rst`` is 1, so that the synchronous reset reaches every gated
+flop.
+
+Resets
+======
+
+Each reset port is sampled by one ``reset_register`` in its own domain.
+Its output ``rst`` (active high) is the synchronous reset of the whole
+domain. There is no asynchronous reset in the design, because no ASAP7
+scan flop has one. Both clocks must run during reset, and both resets must
+be asserted at power-up.
+
+Timing at the port
+------------------
+
+If ``core_rst_n`` is sampled low at edge k and high at edge k+1, the reset
+register output falls after edge k+1. A transfer sampled at edge k+1 is
+ignored, and one sampled at edge k+2 is taken. The same holds for
+``fabric_rst_n`` on the fabric clock.
+
+Core reset alone
+----------------
+
+A core reset clears every core register: contexts, intake, the lookup
+valid pipeline, the free map (all free), the counters, the core seed (0),
+the install enable (1), and the core sides of the handshakes. Commands in
+flight are dropped with no result. The sweep then runs for 256 cycles.
+``install_cmd_ready`` is 0 during reset and sweep, and
+``install_rsp_valid`` is 0 during reset. Lookups sampled while ``rst`` is
+1, and lookups already in the pipeline when it rises, are dropped with no
+response. Lookups are served during the sweep. The template store is not
+cleared.
+
+Fabric reset alone
+------------------
+
+A fabric reset clears the AHB registers: SEED, the snapshot copies, a
+queued enable write, the fabric sides of the handshakes and the AHB
+pipeline. It leaves the core's install enable, core seed, table and
+counters alone, and lookups and installs keep running. While it lasts,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and transfers are ignored.
+
+Both resets
+-----------
+
+Each reset does what it does alone, and each must meet its own minimum
+length. They may overlap in any way and be released in either order. When
+the fabric leaves reset first, it sees the core in reset through STATUS
+bit 0 until the core's release has crossed.
+
+Minimum lengths
+---------------
+
+A reset must last long enough for its own domain and for the other domain
+to see it:
+
+* one edge for the reset register,
+* one edge for the clock gates to open and the gated flops to take the
+  reset,
+* and three edges of the other clock (two synchronizer flops and one edge
+  of sampling uncertainty), so that the other side sees the dropped
+  acknowledge or request and the core-in-reset status.
+
+For the core reset the third term is 3 x 2.5 ns = 7.5 ns = 8.25 core
+cycles, so 2 + 9 = 11 core edges are needed, and the specification asks
+for at least 16 consecutive low edges of ``core_clk`` (14.5 ns) to leave
+margin. For the fabric reset it is 3 x 0.909 ns = 2.73 ns = 1.09 fabric
+cycles, so 2 + 1.09 = 3.09 fabric cycles are needed, and the specification
+asks for at least 4 consecutive low edges of ``fabric_clk`` (10 ns).
+
+Modes and scan
+==============
+
+Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with
+both clocks at 10 ns (100 MHz). The design has full scan. The RTL ties
+``scan_out`` to zero and leaves ``scan_in`` unread. The layout flow swaps
+in the scan flops after the floorplan and stitches 16 chains by location
+after a first global placement. Chains 0 to 14 hold the ``core_clk``
+flops and chain 15 the ``fabric_clk`` flops, and the chains of the core
+domain are balanced in length. ``scan_en`` drives the test enable of every
+clock gate and gets a buffer tree of its own.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle whose east edge is the long side, with the
+height 1.25 times the width. The first estimate of the contents is 7,700
+um2 of standard cells (about 50,000 instances) and 7,725 um2 of macros::
+
+    macros   = 4 x 16.72 x 84 + 3 x 16.72 x 42
+             = 5,617.9 + 2,106.7 = 7,724.6 um2
+    core     = (7,700 + 7,725) / 0.48 = 32,135 um2
+    width    = sqrt(32,135 / 1.25) = 160.3 um, height = 200.4 um
+
+The core is therefore 160 um wide and 200 um tall (32,000 um2, 48.2%
+utilization). The outline is recomputed from the first placed design and
+fixed at RTL freeze.
+
+Columns
+-------
+
+From west to east the core holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Region
+     - Width (um)
+     - Content
+   * - West macro column
+     - 16.72
+     - ``u_bucket_bank0``, ``u_bucket_bank1``, ``u_refcount`` stacked from
+       the south-west corner (126 um), orientation MY, pins facing east.
+   * - Logic region
+     - about 71
+     - Intake, hash, contexts, engine, allocator. The AHB registers sit in
+       the north-west corner above the west column.
+   * - Store column A
+     - 16.72
+     - Banks 0 and 1 (168 um), orientation MY, pins facing east into the
+       channel.
+   * - Read channel
+     - 20
+     - Row adders, bank arbitration, read capture, rotate, the 512-bit
+       compare, hold buffers of both store columns.
+   * - Store column B
+     - 16.72
+     - Banks 2 and 3, orientation R0, pins facing west into the channel.
+       Banks 0 and 2 are level with each other, as are banks 1 and 3.
+   * - East strip
+     - 15 at least
+     - Lookup port and output registers.
+
+The logic region takes what is left: 160 - 3 x 16.72 - 20 - 15 = 74.8 um,
+less about 2 um of keep-out on each macro side that faces it. Its share of
+the cells is about 7,700 - 630 - 200 = 6,870 um2 (the channel's and the
+strip's cells are derived below) over about 71 x 200 + 16.72 x 74 =
+15,440 um2, some 44%.
+
+The compare sits in the channel, so the engine's 512-bit reads never cross
+column A westward. The 512 write bits cross column A from the contexts on
+M5 and M6, and the 512 read bits cross column B to the east strip on M5
+and M6. The macros block M1 to M4 only.
+
+Read channel width
+------------------
+
+The cells of the channel need little width. The 512 capture flops (about
+190 um2 as scan flops), the rotate (about 150 um2), the compare (about
+100 um2), the adders, arbitration and repeaters (about 70 um2) and the
+hold buffers of the store inputs (120 um2, see below) come to about 630
+um2, which fits in 630 / 0.48 / 168 = 7.8 um along the 168 um of a column.
+
+The width is set by the wiring. The rotate needs bit i of all four banks
+together, and banks 1 and 3 sit 84 um above banks 0 and 2, so at least 256
+read bits run vertically past the middle of the channel, with about 64
+address, control and select nets. M3, M5 and M7 give 1/0.036 + 1/0.048 +
+1/0.064 = 64 vertical tracks per micron, of which about half remain after
+pin access and power straps, so 320 nets need 320 / 32 = 10 um. Cells and
+wiring together come to about 18 um, rounded up to 20 um. Note that a row
+narrower than about 14 um beside a macro receives no tap cells in this
+flow, so the channel must never shrink below that.
+
+East strip width
+----------------
+
+The strip holds the 25 request registers and the 527 response registers,
+552 scan flops or about 200 um2, which would fit in 200 / 0.48 / 200 =
+2.1 um. Its width is set instead by the landing of the 512 read bits from
+M6 onto the output registers and on to the M4 pins, and by the tap-cell
+limit above. The strip is at least 15 um wide.
+
+Pins
+----
+
+The east and west edges take pins on M4 (48 nm pitch) and the north and
+south edges on M5 (48 nm pitch). Each edge keeps 5 um clear at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch
+   * - East
+     - ``lookup_req_*`` (25), ``lookup_rsp_*`` (527)
+     - 552
+     - 190 um / 552 = 0.344 um, so every seventh M4 track (0.336 um),
+       185.5 um in all
+   * - North
+     - ``ahb_*`` (86), ``install_*`` (150)
+     - 236
+     - Over the logic region only, from 5 um to the west edge of column A
+       (about 86 um): 86 / 236 = 0.364 um, so every seventh M5 track
+       (0.336 um), 79.3 um in all
+   * - South
+     - clocks, resets, ``scan_en`` (5), ``scan_in``, ``scan_out`` (32)
+     - 37
+     - 150 um / 37 = 4.05 um, so every 84th M5 track (4.032 um)
+   * - West
+     - none
+     - 0
+     -
+
+The pin order is given in the integration notes.
+
+M7 reservation
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. One third of
+the M7 tracks is reserved for the top level. M7 runs vertically at a
+64 nm pitch, so the 160 um core has 160 / 0.064 = 2,500 tracks, and a
+third is 833.3, so 834 tracks are reserved. They form three bands of 278
+tracks (17.79 um), one over each macro column, covering the column's
+16.72 um and about 0.54 um of halo on each side (the west band starts at
+the core's west edge). The block routes no signal in the bands. The
+abstract leaves the bands open and obstructs the rest of M7.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps outside the
+reserved bands, and M8 and M9 straps, with the supply pins on M9. The
+static drop must stay within 2.5% of the supply on each rail. The analysis
+takes 4 mW for each 256x128 macro and 2 mW for each 256x64 macro, 4 x 4 +
+3 x 2 = 22 mW in all, and the cells' power from the activity of the
+workload run.
+
+Timing budgets
+==============
+
+All budgets are at SS, 0.63 V, 100 C, with a 5% derate on cells and nets
+and 10% on the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Path
+     - Budget
+   * - Core cycle
+     - 909 - 30 = 879 ps, which with the 5% late derate leaves 879 / 1.05 =
+       837 ps of underated path delay.
+   * - Macro read
+     - 218 ps clock to output, 218 x 1.1 = 240 ps derated.
+   * - Macro setup and hold
+     - 50 ps each, 55 ps derated.
+   * - Port registers to macro pins (edge 1)
+     - One cycle, 879 - 55 = 824 ps, including the hold buffers. The
+       estimate is about 400 ps: clock to output 85 ps, row adders and
+       arbitration 150 ps, wire across column B 50 ps, three hold buffers
+       105 ps.
+   * - Macro to capture (edge 2)
+     - 879 - 240 ps less the capture setup, about 600 ps of margin.
+   * - Capture to output registers (edge 3)
+     - One cycle for the rotate and the crossing of column B.
+   * - Lookup input and output
+     - 360 ps outside, so 909 - 360 - 30 = 519 ps, about 520 ps, inside.
+   * - Install input and output
+     - 500 ps outside, so 909 - 500 - 30 = 379 ps, about 380 ps, inside.
+   * - AHB input and output
+     - 1,250 ps outside, so 2,500 - 1,250 - 75 = 1,175 ps inside.
+   * - Allocator find-and-mark
+     - Two register stages of one cycle each (879 ps less derate each).
+   * - Trial netlist
+     - Placed WNS within 45 ps (5% of 909 ps) at SS, with scan flops,
+       clock gates, derates and uncertainty.
+
+Port delays count from the mean clock arrival at the registers. Synthesis
+maps to LVT and RVT, and SLVT enters only by repair, for at most 25% of
+the cells.
+
+SRAM hold budget
+----------------
+
+The macro inputs need 50 ps of hold (55 ps derated) at every corner,
+because the typical view is used at the fast corner too. The fast corner
+sets the number of hold buffers::
+
+    needed   = 55 hold + 8 uncertainty + 15 local clock skew = 78 ps
+    flop     = 37 ps clock to output at FF x 0.95           = 35 ps
+    missing  = 78 - 35                                      = 43 ps
+    BUFx2    = about 15 ps at FF x 0.95                     = 14 ps
+    buffers  = 43 / 14 = 3.1, so three per input with the wire delay,
+               and a fourth where the wire is very short
+
+There are 4 x 138 + 3 x 74 = 774 macro inputs (data, address, ``ce_in``
+and ``we_in``), so about 2,320 buffers of 0.073 um2, 169 um2 in all. Of
+these, 1,656 buffers (121 um2, about 250 um2 of row at 48%) sit in the
+read channel next to the pins of columns A and B, and 666 (49 um2) next to
+the west column. At SS the three buffers add about 105 ps to the edge 1
+path, which the budget above includes. The platform's don't-use list
+removes the small delay cells that would do this with one cell per input.
+
+Verification and sign-off
+=========================
+
+Testbench
+---------
+
+The self-checking testbench ``tb/pinner_oht_tb.sv`` compares the block
+with the reference model ``model/pinner_ref_pkg.sv``. You select a run
+with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``lookup``
+     - Every size and alignment, the wrap at unit 1023, size code 3,
+       full-rate size-4 lookups against installs.
+   * - ``install``
+     - NEW, DUPLICATE, FULL, BUCKET_FULL, every malformed framing.
+   * - ``delete``
+     - RELEASED, FREED, NOT_FOUND.
+   * - ``order``
+     - The six order rules, with a lookup burst holding the store.
+   * - ``flush``
+     - Flush and install disable at every word of 1-, 2- and 4-word
+       commands, flush during flush, snapshot during a stalled flush.
+   * - ``reset``
+     - Each reset alone and both together at the minimum length, in each
+       cycle of the handshakes, the first access after each reset.
+   * - ``ahb``
+     - Register map, access rules, ERROR responses.
+   * - ``capacity``
+     - First BUCKET_FULL, seed spread.
+   * - ``saturate``
+     - Count saturation and deletes after it.
+   * - ``workload``
+     - Sustained rate, churn, activity for power.
+
+The bench prints these figures, and its last line is ``BENCH PASS`` or it
+prints ``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Meaning
+     - Goal
+   * - ``lookup_latency_cycles``
+     - Largest port-to-port latency in the run, at one lookup per cycle.
+     - 5 at most
+   * - ``lookups_per_kcycle``
+     - Responses per 1,000 cycles, from the first to the last response of
+       an unbroken run of lookups offered every cycle.
+     - 1,000 at least
+   * - ``install_interval_cycles``
+     - Mean cycles between accepted new installs into a table with room,
+       size-4 lookups in three cycles of four.
+     - times contexts, 32 at most
+   * - ``install_contexts``
+     - ``CONTEXTS`` of the build.
+     -
+   * - ``churn_interval_cycles``
+     - Mean cycles per delete and new install pair at full occupancy.
+     - reported
+   * - ``bucket_full_templates``
+     - Live single-unit templates at the first BUCKET_FULL.
+     - reported
+
+Project checks
+--------------
+
+The sign-off command checks the testbench on RTL and netlists, coverage
+and mutants, equivalence, crossings, timing in both modes at the slow and
+fast corners, electrical rules, the layout, the power grid and static IR
+drop, DRC and LVS. The project's own scripts cover the rest:
+
+* the SLVT share, at most 25% of cells,
+* no ``fakeram7_256x256`` in any netlist or layout,
+* utilization against the frozen outline (48% to start),
+* clock skew and insertion delay of each clock at each corner, against
+  targets of 45 ps skew (5% of the core cycle) and 250 ps insertion delay
+  for ``core_clk`` at SS,
+* a scan shift simulation through every chain, in mode ``shift``,
+* a short four-state simulation in which no control output is unknown after
+  both resets,
+* the floorplan targets: pin sides, keep-outs, macro orientation, the 16
+  chains and their clocks, routing layers, and the open M7 bands in the
+  written abstract.
+
+Results
+-------
+
+Nothing has run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - Lookup latency
+     - 5 cycles at most
+     - to be measured
+   * - Lookup rate
+     - 1,000 per 1,000 cycles at least
+     - to be measured
+   * - Install interval x contexts
+     - 32 at most
+     - to be measured
+   * - Churn interval
+     - reported
+     - to be measured
+   * - First BUCKET_FULL
+     - reported (estimate about 440)
+     - to be measured
+   * - Setup and hold, both modes, SS and FF
+     - met
+     - to be measured
+   * - Static IR drop
+     - 2.5% per rail
+     - to be measured
+   * - SLVT share
+     - 25% at most
+     - to be measured
+
+Protocol model findings
+=======================
+
+The install and delete protocol is model-checked in Murphi, with one model
+of the commands against the table state and one of the engine pipeline
+cycle by cycle. Their findings, and what their writer had to decide, are
+given in the model checking section.
