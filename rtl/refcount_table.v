@@ -1,0 +1,134 @@
+// Reference count table
+module refcount_table (
+  input             clk,
+  input             rst,
+  input             sweep_write,
+  input      [7:0]  sweep_row,
+  input             op_valid,
+  input      [1:0]  op_code,
+  input      [9:0]  op_index,
+  output            op_ready,
+  output reg        done,
+  output reg [15:0] old_count,
+  output reg [15:0] new_count,
+  output reg        refcount_ce,
+  output reg        refcount_we,
+  output reg [7:0]  refcount_addr,
+  output reg [63:0] refcount_wdata,
+  input      [63:0] refcount_rdata
+);
+
+  localparam [1:0] COUNT_READ = 2'd0;
+  localparam [1:0] COUNT_INC  = 2'd1;
+  localparam [1:0] COUNT_DEC  = 2'd2;
+  localparam [1:0] COUNT_SET  = 2'd3;
+
+  localparam [1:0] RC_IDLE   = 2'd0;
+  localparam [1:0] RC_READ   = 2'd1;
+  localparam [1:0] RC_MODIFY = 2'd2;
+  localparam [1:0] RC_WRITE  = 2'd3;
+
+  reg [1:0] state;
+  reg [1:0] code;
+  reg [1:0] lane;
+  reg [7:0] row;
+
+  // Accept the next operation while the last one writes
+  assign op_ready = (state == RC_IDLE || state == RC_WRITE) && !sweep_write;
+  wire accept = op_valid & op_ready;
+
+  // Update every lane, then keep the addressed one. This keeps the lane
+  // select off the path from the macro output to the write data register.
+  reg [63:0] row_updated;
+  reg [15:0] lane_old;
+  reg [15:0] lane_new;
+  integer l;
+
+  always @* begin
+    row_updated = refcount_rdata;
+    lane_old = 16'd0;
+    lane_new = 16'd0;
+    for (l = 0; l < 4; l = l + 1) begin
+      if (lane == l[1:0]) begin
+        lane_old = refcount_rdata[16*l +: 16];
+        case (code)
+          COUNT_INC:
+            if (refcount_rdata[16*l +: 16] != 16'hFFFF)
+              row_updated[16*l +: 16] = refcount_rdata[16*l +: 16] + 16'd1;
+          COUNT_DEC:
+            if (refcount_rdata[16*l +: 16] != 16'hFFFF && refcount_rdata[16*l +: 16] != 16'd0)
+              row_updated[16*l +: 16] = refcount_rdata[16*l +: 16] - 16'd1;
+          COUNT_SET:
+            row_updated[16*l +: 16] = 16'd1;
+          default:
+            row_updated[16*l +: 16] = refcount_rdata[16*l +: 16];
+        endcase
+        lane_new = row_updated[16*l +: 16];
+      end
+    end
+  end
+
+  // Sequence read, modify and write
+  always @(posedge clk) begin
+    if (rst) begin
+      state <= RC_IDLE;
+      code <= COUNT_READ;
+      lane <= 2'd0;
+      row <= 8'd0;
+      done <= 1'b0;
+      old_count <= 16'd0;
+      new_count <= 16'd0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        RC_READ:
+          state <= RC_MODIFY;
+        RC_MODIFY: begin
+          done <= 1'b1;
+          old_count <= lane_old;
+          new_count <= lane_new;
+          if (code == COUNT_READ)
+            state <= RC_IDLE;
+          else
+            state <= RC_WRITE;
+        end
+        default:
+          state <= RC_IDLE;
+      endcase
+      if (accept) begin
+        state <= RC_READ;
+        code <= op_code;
+        lane <= op_index[1:0];
+        row <= op_index[9:2];
+      end
+    end
+  end
+
+  // Register the macro pins, sweep first
+  always @(posedge clk) begin
+    if (rst) begin
+      refcount_ce <= 1'b0;
+      refcount_we <= 1'b0;
+      refcount_addr <= 8'd0;
+      refcount_wdata <= 64'd0;
+    end else if (sweep_write) begin
+      refcount_ce <= 1'b1;
+      refcount_we <= 1'b1;
+      refcount_addr <= sweep_row;
+      refcount_wdata <= 64'd0;
+    end else if (accept) begin
+      refcount_ce <= 1'b1;
+      refcount_we <= 1'b0;
+      refcount_addr <= op_index[9:2];
+    end else if (state == RC_MODIFY && code != COUNT_READ) begin
+      refcount_ce <= 1'b1;
+      refcount_we <= 1'b1;
+      refcount_addr <= row;
+      refcount_wdata <= row_updated;
+    end else begin
+      refcount_ce <= 1'b0;
+      refcount_we <= 1'b0;
+    end
+  end
+
+endmodule
