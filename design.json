@@ -52,9 +52,23 @@
       "tb/pinner_oht_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/hash_cases.hex",
+      "tests/cases/compare_pairs.hex"
+    ],
     "seconds": 40,
     "plusargs": [
+      "+test=lookup",
+      "+test=install",
+      "+test=delete",
+      "+test=order",
+      "+test=flush",
+      "+test=ahb",
+      "+test=reset",
+      "+test=handshake",
+      "+test=capacity",
+      "+test=saturate",
+      "+test=random +seed=7",
       "+test=workload"
     ]
   },
