@@ -69,7 +69,7 @@
       "+test=capacity",
       "+test=saturate",
       "+test=random +seed=7",
-      "+test=workload"
+      "+test=workload +contexts=6"
     ]
   },
   "spec": "doc/specification.rst",

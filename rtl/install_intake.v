@@ -23,10 +23,10 @@ module install_intake (
   output         idle
 );
 
-  localparam [1:0] BUF_FREE  = 2'd0;
-  localparam [1:0] BUF_FILL  = 2'd1;
-  localparam [1:0] BUF_HASH  = 2'd2;
-  localparam [1:0] BUF_READY = 2'd3;
+  localparam [1:0] BUFFER_FREE  = 2'd0;
+  localparam [1:0] BUFFER_FILL  = 2'd1;
+  localparam [1:0] BUFFER_HASH  = 2'd2;
+  localparam [1:0] BUFFER_READY = 2'd3;
 
   localparam OP_DELETE = 1'b1;
 
@@ -53,7 +53,7 @@ module install_intake (
   reg  [2:0]  word_count;
 
   // A first word waits until its buffer is free; later words never wait
-  wire word_consume = word_valid & (~word_first | (buffer_state[fill_select] == BUF_FREE));
+  wire word_consume = word_valid & (~word_first | (buffer_state[fill_select] == BUFFER_FREE));
 
   wire       command_op = word_first ? word_op : buffer_op[fill_select];
   wire [1:0] command_size = word_first ? word_size : buffer_size[fill_select];
@@ -98,47 +98,52 @@ module install_intake (
 
   // Work out buffer states for the next cycle
   reg [1:0] buffer_state_next [0:1];
-  integer b;
+  integer next_buffer;
 
   always @* begin
-    for (b = 0; b < 2; b = b + 1) begin
-      buffer_state_next[b] = buffer_state[b];
-      if (word_consume && fill_select == b[0]) begin
+    for (next_buffer = 0; next_buffer < 2; next_buffer = next_buffer + 1) begin
+      buffer_state_next[next_buffer] = buffer_state[next_buffer];
+      if (word_consume && fill_select == next_buffer[0]) begin
         if (word_last)
-          buffer_state_next[b] = BUF_HASH;
+          buffer_state_next[next_buffer] = BUFFER_HASH;
         else if (word_first)
-          buffer_state_next[b] = BUF_FILL;
+          buffer_state_next[next_buffer] = BUFFER_FILL;
       end
-      if (hash_valid && hash_tag == b[0] && buffer_state[b] == BUF_HASH)
-        buffer_state_next[b] = BUF_READY;
-      if (cmd_take && out_select == b[0])
-        buffer_state_next[b] = BUF_FREE;
+      if (hash_valid && hash_tag == next_buffer[0] && buffer_state[next_buffer] == BUFFER_HASH)
+        buffer_state_next[next_buffer] = BUFFER_READY;
+      if (cmd_take && out_select == next_buffer[0])
+        buffer_state_next[next_buffer] = BUFFER_FREE;
     end
   end
 
   wire fill_select_next = fill_select ^ (word_consume & word_last);
-  wire word_valid_next = port_take | (word_valid & ~word_consume);
-  wire word_first_next = port_take ? port_first : word_first;
-  wire boundary_next = port_take ? install_cmd_last : port_first;
 
   // Ready is registered, so it looks one word ahead. It drops when the word
   // held next cycle would be a first word with no free buffer, or when a
-  // stop or disable meets a command boundary.
-  wire stall_next = word_valid_next & word_first_next &
-                    (buffer_state_next[fill_select_next] != BUF_FREE);
-  wire closed_next = boundary_next & (stop | ~enable);
+  // stop or disable meets a command boundary. Both outcomes are prepared
+  // from registers, and the valid input only selects between them.
+  wire next_buffer_busy = buffer_state_next[fill_select_next] != BUFFER_FREE;
+  wire held_stays = word_valid & ~word_consume;
+  wire closed = stop | ~enable;
+
+  wire ready_if_idle = ~(held_stays & word_first & next_buffer_busy) & ~(port_first & closed);
+  wire ready_if_take = ~(port_first & next_buffer_busy) & ~(install_cmd_last & closed);
 
   always @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
+    else if (install_cmd_valid & ready_q)
+      ready_q <= ready_if_take;
     else
-      ready_q <= ~stall_next & ~closed_next;
+      ready_q <= ready_if_idle;
   end
 
   // Gate with the reset register so that no word is taken in the first reset cycle
   assign install_cmd_ready = ready_q & ~rst;
 
-  // Hold one word
+  // Hold one word. While ready is high the held word leaves this cycle, so
+  // the word registers load on ready alone and the valid input reaches only
+  // the control flops.
   always @(posedge clk) begin
     if (rst) begin
       port_first <= 1'b1;
@@ -148,9 +153,10 @@ module install_intake (
       word_op <= 1'b0;
       word_size <= 2'd0;
     end else begin
-      word_valid <= word_valid_next;
-      if (port_take) begin
+      word_valid <= port_take | held_stays;
+      if (port_take)
         port_first <= install_cmd_last;
+      if (ready_q) begin
         word_first <= port_first;
         word_last <= install_cmd_last;
         word_op <= install_cmd_op;
@@ -159,23 +165,34 @@ module install_intake (
     end
   end
 
-  always @(posedge clk) begin
-    if (port_take)
-      word_data <= install_cmd_data;
-  end
+  // Gate the word register on ready so the ready flop drives one gate
+  // instead of the 128 data enables
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(ready_q | rst),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always @(posedge word_clk)
+    word_data <= install_cmd_data;
 
   // Track buffers and the command record
+  integer buffer_number;
+
   always @(posedge clk) begin
     if (rst) begin
       fill_select <= 1'b0;
       out_select <= 1'b0;
       word_count <= 3'd0;
-      for (b = 0; b < 2; b = b + 1) begin
-        buffer_state[b] <= BUF_FREE;
-        buffer_op[b] <= 1'b0;
-        buffer_size[b] <= 2'd0;
-        buffer_malformed[b] <= 1'b0;
-        buffer_hash[b] <= 32'd0;
+      for (buffer_number = 0; buffer_number < 2; buffer_number = buffer_number + 1) begin
+        buffer_state[buffer_number] <= BUFFER_FREE;
+        buffer_op[buffer_number] <= 1'b0;
+        buffer_size[buffer_number] <= 2'd0;
+        buffer_malformed[buffer_number] <= 1'b0;
+        buffer_hash[buffer_number] <= 32'd0;
       end
     end else begin
       fill_select <= fill_select_next;
@@ -187,18 +204,18 @@ module install_intake (
         else if (word_count != 3'd4)
           word_count <= word_count + 3'd1;
       end
-      for (b = 0; b < 2; b = b + 1) begin
-        buffer_state[b] <= buffer_state_next[b];
-        if (word_consume && fill_select == b[0]) begin
+      for (buffer_number = 0; buffer_number < 2; buffer_number = buffer_number + 1) begin
+        buffer_state[buffer_number] <= buffer_state_next[buffer_number];
+        if (word_consume && fill_select == buffer_number[0]) begin
           if (word_first) begin
-            buffer_op[b] <= word_op;
-            buffer_size[b] <= word_size;
+            buffer_op[buffer_number] <= word_op;
+            buffer_size[buffer_number] <= word_size;
           end
           if (word_last)
-            buffer_malformed[b] <= command_malformed;
+            buffer_malformed[buffer_number] <= command_malformed;
         end
-        if (hash_valid && hash_tag == b[0])
-          buffer_hash[b] <= hash_value;
+        if (hash_valid && hash_tag == buffer_number[0])
+          buffer_hash[buffer_number] <= hash_value;
       end
     end
   end
@@ -237,8 +254,8 @@ module install_intake (
   endgenerate
 
   // Hand the oldest command to the engine, taking its hash as it arrives
-  wire out_ready = buffer_state[out_select] == BUF_READY;
-  wire out_hashed = buffer_state[out_select] == BUF_HASH && hash_valid && hash_tag == out_select;
+  wire out_ready = buffer_state[out_select] == BUFFER_READY;
+  wire out_hashed = buffer_state[out_select] == BUFFER_HASH && hash_valid && hash_tag == out_select;
 
   assign cmd_valid = out_ready | out_hashed;
   assign cmd_op = buffer_op[out_select];
@@ -249,6 +266,14 @@ module install_intake (
   assign cmd_index = cmd_template[9:0];
 
   assign idle = ~word_valid & port_first &
-                (buffer_state[0] == BUF_FREE) & (buffer_state[1] == BUF_FREE);
+                (buffer_state[0] == BUFFER_FREE) & (buffer_state[1] == BUFFER_FREE);
+
+`ifdef PINNER_OHT_ASSERT
+  // Ready promises that the held word leaves this cycle
+  always @(posedge clk) begin
+    if (!rst && ready_q)
+      assert (!word_valid || word_consume);
+  end
+`endif
 
 endmodule

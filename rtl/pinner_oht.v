@@ -1,7 +1,7 @@
 // Pinner-OHT top level
 
 module pinner_oht #(
-    parameter CONTEXTS = 4
+    parameter CONTEXTS = 6
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -11,6 +11,7 @@ module refcount_table (
   output reg        done,
   output reg [15:0] old_count,
   output reg [15:0] new_count,
+  output reg [3:0]  lanes_used,
   output reg        refcount_ce,
   output reg        refcount_we,
   output reg [7:0]  refcount_addr,
@@ -23,10 +24,10 @@ module refcount_table (
   localparam [1:0] COUNT_DEC  = 2'd2;
   localparam [1:0] COUNT_SET  = 2'd3;
 
-  localparam [1:0] RC_IDLE   = 2'd0;
-  localparam [1:0] RC_READ   = 2'd1;
-  localparam [1:0] RC_MODIFY = 2'd2;
-  localparam [1:0] RC_WRITE  = 2'd3;
+  localparam [1:0] STEP_IDLE   = 2'd0;
+  localparam [1:0] STEP_READ   = 2'd1;
+  localparam [1:0] STEP_MODIFY = 2'd2;
+  localparam [1:0] STEP_WRITE  = 2'd3;
 
   reg [1:0] state;
   reg [1:0] code;
@@ -34,7 +35,7 @@ module refcount_table (
   reg [7:0] row;
 
   // Accept the next operation while the last one writes
-  assign op_ready = (state == RC_IDLE || state == RC_WRITE) && !sweep_write;
+  assign op_ready = (state == STEP_IDLE || state == STEP_WRITE) && !sweep_write;
   wire accept = op_valid & op_ready;
 
   // Update every lane, then keep the addressed one. This keeps the lane
@@ -42,28 +43,28 @@ module refcount_table (
   reg [63:0] row_updated;
   reg [15:0] lane_old;
   reg [15:0] lane_new;
-  integer l;
+  integer lane_number;
 
   always @* begin
     row_updated = refcount_rdata;
     lane_old = 16'd0;
     lane_new = 16'd0;
-    for (l = 0; l < 4; l = l + 1) begin
-      if (lane == l[1:0]) begin
-        lane_old = refcount_rdata[16*l +: 16];
+    for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin
+      if (lane == lane_number[1:0]) begin
+        lane_old = refcount_rdata[16*lane_number +: 16];
         case (code)
           COUNT_INC:
-            if (refcount_rdata[16*l +: 16] != 16'hFFFF)
-              row_updated[16*l +: 16] = refcount_rdata[16*l +: 16] + 16'd1;
+            if (refcount_rdata[16*lane_number +: 16] != 16'hFFFF)
+              row_updated[16*lane_number +: 16] = refcount_rdata[16*lane_number +: 16] + 16'd1;
           COUNT_DEC:
-            if (refcount_rdata[16*l +: 16] != 16'hFFFF && refcount_rdata[16*l +: 16] != 16'd0)
-              row_updated[16*l +: 16] = refcount_rdata[16*l +: 16] - 16'd1;
+            if (refcount_rdata[16*lane_number +: 16] != 16'hFFFF && refcount_rdata[16*lane_number +: 16] != 16'd0)
+              row_updated[16*lane_number +: 16] = refcount_rdata[16*lane_number +: 16] - 16'd1;
           COUNT_SET:
-            row_updated[16*l +: 16] = 16'd1;
+            row_updated[16*lane_number +: 16] = 16'd1;
           default:
-            row_updated[16*l +: 16] = refcount_rdata[16*l +: 16];
+            row_updated[16*lane_number +: 16] = refcount_rdata[16*lane_number +: 16];
         endcase
-        lane_new = row_updated[16*l +: 16];
+        lane_new = row_updated[16*lane_number +: 16];
       end
     end
   end
@@ -71,32 +72,34 @@ module refcount_table (
   // Sequence read, modify and write
   always @(posedge clk) begin
     if (rst) begin
-      state <= RC_IDLE;
+      state <= STEP_IDLE;
       code <= COUNT_READ;
       lane <= 2'd0;
       row <= 8'd0;
       done <= 1'b0;
       old_count <= 16'd0;
       new_count <= 16'd0;
+      lanes_used <= 4'd0;
     end else begin
       done <= 1'b0;
       case (state)
-        RC_READ:
-          state <= RC_MODIFY;
-        RC_MODIFY: begin
+        STEP_READ:
+          state <= STEP_MODIFY;
+        STEP_MODIFY: begin
           done <= 1'b1;
           old_count <= lane_old;
           new_count <= lane_new;
+          lanes_used <= {|refcount_rdata[63:48], |refcount_rdata[47:32], |refcount_rdata[31:16], |refcount_rdata[15:0]};
           if (code == COUNT_READ)
-            state <= RC_IDLE;
+            state <= STEP_IDLE;
           else
-            state <= RC_WRITE;
+            state <= STEP_WRITE;
         end
         default:
-          state <= RC_IDLE;
+          state <= STEP_IDLE;
       endcase
       if (accept) begin
-        state <= RC_READ;
+        state <= STEP_READ;
         code <= op_code;
         lane <= op_index[1:0];
         row <= op_index[9:2];
@@ -120,7 +123,7 @@ module refcount_table (
       refcount_ce <= 1'b1;
       refcount_we <= 1'b0;
       refcount_addr <= op_index[9:2];
-    end else if (state == RC_MODIFY && code != COUNT_READ) begin
+    end else if (state == STEP_MODIFY && code != COUNT_READ) begin
       refcount_ce <= 1'b1;
       refcount_we <= 1'b1;
       refcount_addr <= row;

@@ -86,7 +86,7 @@ module template_hash #(
     end
   end
 
-  // Size byte, final XOR, seed and first mix
+  // Size byte, final XOR, seed and first add
   wire [31:0] crc_sized;
 
   generate
@@ -98,7 +98,6 @@ module template_hash #(
 
   wire [31:0] mix_x0 = ~crc_sized ^ seed;
   wire [31:0] mix_x1 = mix_x0 + {mix_x0[20:0], mix_x0[31:21]};
-  wire [31:0] mix_x2 = mix_x1 ^ ({mix_x1[24:0], mix_x1[31:25]} & {mix_x1[12:0], mix_x1[31:13]});
 
   reg                  mix_valid;
   reg  [31:0]          mix_value;
@@ -112,14 +111,15 @@ module template_hash #(
     end else begin
       mix_valid <= crc_done;
       if (crc_done) begin
-        mix_value <= mix_x2;
+        mix_value <= mix_x1;
         mix_tag <= crc_tag;
       end
     end
   end
 
-  // Second mix with the swapped seed
-  wire [31:0] mix_x3 = mix_value + {seed[15:0], seed[31:16]};
+  // Non-linear mix, second add with the swapped seed, final shift
+  wire [31:0] mix_x2 = mix_value ^ ({mix_value[24:0], mix_value[31:25]} & {mix_value[12:0], mix_value[31:13]});
+  wire [31:0] mix_x3 = mix_x2 + {seed[15:0], seed[31:16]};
 
   always @(posedge clk) begin
     if (rst) begin
