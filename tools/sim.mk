@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR ?= $(BUILD)/sim
-CONTEXTS ?= 4
+CONTEXTS ?= 6
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
 SIM_RUN = poppy sim -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS)
