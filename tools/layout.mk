@@ -10,10 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= /usr/local/bin/openroad
 LAYOUT_THREADS ?= 4
-LAYOUT_DIR ?= $(CURDIR)/build/flow
-LAYOUT_NETLIST ?= build/synth/pinner_oht.v
+LAYOUT_DIR ?= $(CURDIR)/$(BUILD)/flow
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_PLATFORM ?= $(CURDIR)/build/platform/asap7
+LAYOUT_PLATFORM ?= $(abspath $(PLATFORM_DIR))
 LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/pinner_oht/base
@@ -93,6 +93,12 @@ $(LAYOUT_DIR)/place.v: $(LAYOUT_DIR)/place.odb $(CURDIR)/flow/write_netlist.tcl
 	  $(CURDIR)/flow/write_netlist.tcl > $(LAYOUT_DIR)/place.v.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/place.v.log; exit 1; }
 
+# Globally placed netlist, for the equivalence check in CI
+$(LAYOUT_DIR)/place_gp.v: $(LAYOUT_DIR)/place_gp.odb $(CURDIR)/flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@ $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	  $(CURDIR)/flow/write_netlist.tcl > $(LAYOUT_DIR)/place_gp.v.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/place_gp.v.log; exit 1; }
+
 # Timing and area of the placed design
 # The run target pipes into tee, so success is read from the file written.
 $(LAYOUT_DIR)/place.rpt: $(LAYOUT_DIR)/place.odb $(CURDIR)/flow/report_place.tcl
@@ -104,6 +110,7 @@ $(LAYOUT_DIR)/place.rpt: $(LAYOUT_DIR)/place.odb $(CURDIR)/flow/report_place.tcl
 PLACED_DEF := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 GLOBAL_PLACED_DEF := $(LAYOUT_DIR)/place_gp.def
+GLOBAL_PLACED_NETLIST := $(LAYOUT_DIR)/place_gp.v
 
 .PHONY: floorplan place ci-place layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def
@@ -111,7 +118,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/place.rpt
 
 # Through global placement, with the checks that CI holds it to
-ci-place: $(LAYOUT_DIR)/place_gp.odb $(GLOBAL_PLACED_DEF)
+ci-place: $(LAYOUT_DIR)/place_gp.odb $(GLOBAL_PLACED_DEF) $(GLOBAL_PLACED_NETLIST)
 	rm -f $(LAYOUT_DIR)/place_checks.pass
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl \
 	  RUN_LOG_NAME_STEM=place_checks CHECK_PASS=$(LAYOUT_DIR)/place_checks.pass
