@@ -1,0 +1,57 @@
+# Pinner-OHT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+PROJECT_ROOT := $(CURDIR)
+BUILD := build
+DESIGN := pinner_oht
+CONFIG := signoff/$(DESIGN).toml
+CONTEXTS ?= 6
+THREADS ?= 8
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/sim.mk
+-include model/model.mk
+
+.PHONY: help bench mutants early ci ci-function ci-layout check-floorplan
+
+help:
+	@echo "make bench        sign-off lock, design and bench checks on the RTL"
+	@echo "make mutants      the bench against mutants of the RTL"
+	@echo "make synth        synthesis of the RTL"
+	@echo "make place        floorplan and placement"
+	@echo "make early        sign-off early check on the placed DEF"
+	@echo "make scan-sim     scan shift through every chain of the netlist"
+	@echo "make xsim         four-state reset check of the RTL and the netlist"
+	@echo "make model        protocol models (outside CI)"
+	@echo "make ci           everything CI runs"
+	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+
+# Run the function checks on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# Judge constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Everything CI runs, in two halves that can go side by side
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory xsim-rtl xsim-bad
+
+ci-layout: platform synth check-netlist ci-place
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(GLOBAL_PLACED_NETLIST)
+	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early
+	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_DEF)
