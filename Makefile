@@ -14,7 +14,7 @@ THREADS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help bench mutants early ci ci-function ci-layout check-floorplan
 
