@@ -14,6 +14,8 @@ THREADS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include flow/backend.mk
+include tools/backend.mk
 include model/model.mk
 
 .PHONY: help bench mutants early ci ci-function ci-layout check-floorplan
@@ -24,6 +26,10 @@ help:
 	@echo "make synth        synthesis of the RTL"
 	@echo "make place        floorplan and placement"
 	@echo "make early        sign-off early check on the placed DEF"
+	@echo "make cts grt route eco final   clock tree, global and detailed routing, ECO, GDS"
+	@echo "make views        hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make clock-report skew, insertion delay and clock-pin slew of the final layout"
+	@echo "make routed-picture  picture of the routed layout"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"

@@ -16,7 +16,9 @@ proc place_column { macros x orientation top } {
     set y [expr { floor(($top - $height) / 0.048) * 0.048 }]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set top $y
+    # Leave four M4 pitches below each macro, because rd_out[0] sits 0.048 um
+    # above its bottom edge and would crowd the pins of the macro beneath
+    set top [expr { $y - 0.192 }]
     puts "Macro [$inst getName]: $orientation at ([format %.3f $x], [format %.3f $y])"
   }
 }

@@ -1,0 +1,46 @@
+# Pinner-OHT clock tree, routing and finish settings
+
+BACKEND_SETTINGS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(BACKEND_SETTINGS_DIR)/config.mk
+
+# Clock tree
+# The tree is built from LVT buffers, the first flavour, so that clock cells
+# stay out of the SLVT share. Timing repair waits for the finish hook, which
+# hangs the SRAMs on the tree and reads the constraints again.
+export PRE_CTS_TCL = $(BACKEND_SETTINGS_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(BACKEND_SETTINGS_DIR)/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 30
+
+# Clock wires are priced as M5, the middle of the clock layers M4 to M7.
+export CLOCK_WIRE_LAYER = M5
+
+# Clock pin slew aim at the slow corner, in ps. Meeting the sign-off limit
+# of the typical corner at the slow one leaves the margin of the corner.
+export CLOCK_SLEW_AIM = 60
+
+# Port registers may lie this far from the mean clock arrival, in ps. The
+# sign-off bar is the larger of 5 % of the period and 30 ps.
+export PORT_SKEW_LIMIT = 30
+
+# Repair margins in ps. The SRAM inputs need about 50 ps of hold at every
+# corner, and the flat reading at sign-off can be a few ps worse.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_SETTINGS_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BACKEND_SETTINGS_DIR)/global_route_checks.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# Detailed route and fill
+# ASAP7 has no antenna rules, so the antenna repair loops find nothing.
+export POST_DETAIL_ROUTE_TCL = $(BACKEND_SETTINGS_DIR)/route_checks.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
+export USE_FILL = 0
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(BACKEND_SETTINGS_DIR)/final_prepare.tcl
