@@ -39,10 +39,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# The outline follows the netlist at 48 % utilization (cells and macros)
-# until it is frozen. CORE_WIDTH fixes it, with the height at 1.25 times,
-# both rounded to whole sites and rows. The 2.16 um margin is a whole number
-# of sites (0.054 um) and rows (0.27 um).
+# The outline is frozen at a core 150.714 um wide and 188.46 um tall, the
+# 48 % utilization of the 6-context netlist (5,905 um2 of cells and
+# 7,725 um2 of macros) with the height at 1.25 times the width, rounded to
+# whole sites (0.054 um) and rows (0.27 um). The 2.16 um margin is a whole
+# number of both. Set CORE_WIDTH empty to size the core from the netlist.
+CORE_WIDTH ?= 150.7
 ifeq ($(CORE_WIDTH),)
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.25
