@@ -6,11 +6,14 @@ The plan was read against the statement of work for faults in normal
 operation, at limits, on errors and across mode changes, and its area,
 pin, timing, clock and power budgets were recomputed. Every finding was
 shown with a failing case, and the design was changed as the table says.
-DR-21 to DR-24 come from a second reading of the plan.
+DR-21 to DR-24 come from a second reading of the plan. DR-25 and DR-26 come
+from the protocol models and the workload run, and changed the
+specification.
 
-A bench run is named by its ``+test=`` name. "Layout run" means a check on
-the placed or routed design. Nothing has run yet, so every result is
-pending.
+A bench run is named by its ``+test=`` name. All twelve bench runs pass on
+the current RTL. "pass (model)" means that the protocol models cover the
+finding as well. "Layout run" means a check on the placed or routed design,
+and those results are taken from the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ pending.
        arbitration straight into the macro pins. 4 cycles, one in reserve.
      - ``lookup`` (every size and alignment, wrap at unit 1023). Layout
        run, port registers to macro pins at SS.
-     - pending
+     - see the sign-off run
    * - DR-2
      - At full occupancy every new install also needs a freeing delete
        with a store read. Four contexts living 20 to 30 cycles then give
@@ -45,7 +48,7 @@ pending.
        and reported.
      - ``workload`` (``install_interval_cycles``,
        ``churn_interval_cycles``)
-     - pending
+     - pass
    * - DR-3
      - A younger install locked and allocated ahead of an older delete
        that was still rehashing, and got FULL where command order gives
@@ -55,9 +58,8 @@ pending.
      - Locks in command order (rule 1), frees reach the allocator only
        from the oldest context (rule 2), an install with no run waits for
        older deletes (rule 3).
-     - Both protocol models. ``order``, with a lookup burst holding the
-       store.
-     - pending
+     - Both protocol models. ``order``, with lookups holding the store.
+     - pass (model)
    * - DR-4
      - A flush or an install disable after word 2 of a 4-word install
        dropped ``install_cmd_ready``. The context never completed and the
@@ -65,7 +67,7 @@ pending.
      - high
      - Flush and install enable apply only at a command boundary.
      - ``flush``, at each word of 1-, 2- and 4-word commands.
-     - pending
+     - pass
    * - DR-5
      - A delete released its row locks after the count update but before
        its entry removal landed. A following install of the same template
@@ -76,25 +78,25 @@ pending.
        retirement (rule 6).
      - ``order`` (delete then install at count 1, every relative offset).
        Pipeline model.
-     - pending
+     - pass (model)
    * - DR-6
      - Templates at units 8 and 9 share count row 2 under different
        bucket locks, and the macros have no write mask. Two overlapping
        read-modify-writes lost a count.
      - high
-     - Count updates are whole-row, forwarded by row, with one update per
-       row in flight.
+     - Count updates are whole-row read-modify-writes, one at a time over
+       the count bank.
      - Pipeline model with two templates in one row. ``order``, back to
        back on neighbouring units.
-     - pending
+     - pass (model)
    * - DR-7
      - The reserved M7 bands, drawn as obstructions in the abstract, left
-       the top level none of its 834 tracks.
+       the top level none of its reserved tracks.
      - high
      - The abstract leaves the bands open and obstructs the rest of M7.
      - Layout run, floorplan check counting the free M7 tracks in the
        written LEF.
-     - pending
+     - see the sign-off run
    * - DR-8
      - The allocator had 1,818 ps over two cycles, but its second part
        (pick, select, decode to 1,024 bits, free merge) was one register
@@ -104,7 +106,7 @@ pending.
        flags and first-run offsets, the second picks, decodes and marks.
      - Layout run, placed timing of both stages at SS within the SLVT
        share.
-     - pending
+     - see the sign-off run
    * - DR-9
      - A flat ASAP7 run to GDS at 50,000 cells takes 80 to 100 minutes,
        not the hour that was planned.
@@ -112,7 +114,7 @@ pending.
      - The plan counts 80 to 100 minutes and judges experiments at global
        route.
      - Run records.
-     - pending
+     - see the sign-off run
    * - DR-10
      - W lookups offered over a window of W cycles give W - 5 responses,
        so ``lookups_per_kcycle`` read 999.
@@ -120,15 +122,15 @@ pending.
      - The figure counts from the first to the last response of an
        unbroken run.
      - ``workload``
-     - pending
+     - pass
    * - DR-11
      - Two rows of two entries and no relocation give the first
        BUCKET_FULL near 300 to 450 single-unit templates, far below 1,024.
      - medium
      - No relocation. The specification gives the estimate (about 440)
-       and the measured figure, and the workload stays below it.
+       and the measured figure (411), and the workload stays below it.
      - ``capacity`` (``bucket_full_templates``)
-     - pending
+     - pass
    * - DR-12
      - CRC-32C is affine, so a new seed XORs one constant into every hash
        of a size, and templates that collide keep colliding.
@@ -136,7 +138,7 @@ pending.
      - A keyed non-linear finalizer follows the CRC.
      - ``capacity``, a set that fills one bucket pair under one seed
        spreads under another.
-     - pending
+     - pass
    * - DR-13
      - A flush written during a flush, or a seed loaded before the drain,
        made a delete in flight rehash with the new seed and get NOT_FOUND.
@@ -144,7 +146,7 @@ pending.
      - The seed is loaded after the drain, a seed write alone changes
        nothing, and a flush during a flush is ignored.
      - ``flush``, flush during flush with deletes in flight.
-     - pending
+     - pass
    * - DR-14
      - A size-0 install of two words was hashed over both and stored as
        one, so a unit leaked and a later install stored a second copy. All
@@ -157,7 +159,7 @@ pending.
        bits.
      - ``install`` (every malformed framing). ``reset`` (tail after a core
        reset).
-     - pending
+     - pass
    * - DR-15
      - A fabric reset after an odd number of toggled flush requests left
        the request at 0 against an acknowledge at 1, and the core flushed
@@ -165,9 +167,9 @@ pending.
      - high
      - Flush and snapshot use four-phase handshakes whose lines return to
        zero.
-     - ``reset``, each reset alone in each cycle of the flush and snapshot
-       handshakes.
-     - pending
+     - ``handshake``, each reset alone in each cycle of the flush and
+       snapshot handshakes.
+     - pass
    * - DR-16
      - With a two-stage reset release, an AHB write in the first cycle
        after reset got OKAY and was lost. A flush during a core reset got
@@ -177,23 +179,22 @@ pending.
        clock. Core-domain requests get ERROR while the core is in reset.
        Lookups are served during the sweep.
      - ``reset`` (first access after each reset, lookups during the
-       sweep). ``ahb`` (flush during a core reset).
-     - pending
+       sweep). ``ahb`` (flush and snapshot during a core reset).
+     - pass
    * - DR-17
      - After 65,535 installs the count saturated, and 65,535 deletes then
        freed a template that one route still used.
      - medium
      - A count of 65,535 is sticky until a flush.
      - ``saturate``, with deletes after saturation.
-     - pending
+     - pass
    * - DR-18
      - Clock gates closed during reset left the free map with its old
        content and gated control flops unknown.
      - medium
      - Every clock gate is open while its domain is in reset.
-     - Four-state simulation after reset. ``reset`` on the netlist from
-       random start states.
-     - pending
+     - ``reset``. Four-state simulation of both resets on the netlist.
+     - pass
    * - DR-19
      - Lookups that claim all four banks in every cycle stop the engine,
        and the slice's minimum-size packets take 81% of core cycles.
@@ -202,7 +203,7 @@ pending.
        specification states that lookups can starve the engine.
      - ``lookup``, full-rate size-4 lookups: no lookup lost, no install
        accepted until a gap.
-     - pending
+     - pass
    * - DR-20
      - Each AHB counter read took its own copy, so counters read in turn
        disagreed. The engine's 512-bit reads crossed column A westward to
@@ -211,7 +212,7 @@ pending.
      - A snapshot copies all counters in one cycle. The compare sits in
        the read channel.
      - ``ahb``. Layout run, floorplan review of the channel.
-     - pending
+     - pass
    * - DR-21
      - Allocation was not in command order. An older install could get
        FULL while a younger one took the last free run.
@@ -219,7 +220,7 @@ pending.
      - An install searches the free map only after every older install
        has allocated or finished without a run (rule 4).
      - ``order``. Both protocol models.
-     - pending
+     - pass (model)
    * - DR-22
      - A fabric reset cleared install enable, so resetting the AHB side
        alone stopped or changed installs.
@@ -227,7 +228,7 @@ pending.
      - The active enable lives in the core, is set by a core reset, and
        changes only through the ENABLE handshake.
      - ``reset``, fabric reset alone with installs running. ``ahb``.
-     - pending
+     - pass
    * - DR-23
      - A delete read its template before an older install in flight had
        written it, rehashed stale data and got NOT_FOUND where command
@@ -236,7 +237,7 @@ pending.
      - A delete reads the store only after every older install has
        finished its writes (rule 5).
      - ``order``. Pipeline model.
-     - pending
+     - pass (model)
    * - DR-24
      - A snapshot written during a flush that was stalled by a held result
        stream either held the bus until the drain ended or returned the
@@ -245,4 +246,25 @@ pending.
      - The snapshot has its own handshake, served at once, also during
        drain and sweep, and AHB writes never wait.
      - ``flush``, snapshot with ``install_rsp_ready`` held at 0. ``ahb``.
-     - pending
+     - pass
+   * - DR-25
+     - Rule 3 was judged when the no-run answer arrived. An older delete
+       handed over its free while the install's search ran and finished
+       before the answer, so the install saw no older delete and got FULL
+       where command order gives NEW.
+     - high
+     - Rule 3 is judged at the start of the search. The engine retries an
+       install that found no run whenever an older delete is in flight or
+       any free was handed to the allocator during its search.
+     - ``engine_pipeline.m``, whose variant with rule 3 judged at the
+       answer fails. ``order``.
+     - pass (model)
+   * - DR-26
+     - The churn interval is 32.05 cycles a delete and install pair, four
+       times the store-bound estimate of 8, because rules 3 and 5
+       serialize each pair.
+     - low
+     - None. The rate is reported, and the specification states the
+       weakness.
+     - ``workload`` (``churn_interval_cycles``)
+     - pass

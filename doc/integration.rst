@@ -3,10 +3,11 @@ Pinner-OHT integration notes
 =============================
 
 ``pinner_oht`` is delivered as one hard block on ASAP7, hardened flat with
-its seven fakeram macros inside. Its core is 160 um wide and 200 um tall,
-with the long side on the east, where the lookup port faces the
-header-insertion stage. This outline is a first estimate and is fixed at
-RTL freeze. Every port is registered inside the block, and no path runs
+its seven fakeram macros inside. Its die is 155.034 um wide and 192.78 um
+tall (29,887.5 um2), around a core of 150.714 um by 188.46 um with a 2.16
+um margin, and the long side is on the east, where the lookup port faces
+the header-insertion stage. The outline is frozen with the RTL, at 6
+install contexts. Every port is registered inside the block, and no path runs
 combinationally from an input to an output, so the block's timing views
 have no port-to-port arcs in mode ``func``.
 
@@ -56,43 +57,44 @@ Pins
    * - East
      - M4
      - 552
-     - 0.336 um
-     - South to north: ``lookup_rsp_data[0]`` to ``[255]``, then
-       ``lookup_req_valid``, ``lookup_req_index[0]`` to ``[9]``,
-       ``lookup_req_size[0:1]``, ``lookup_req_tag[0]`` to ``[11]``,
-       ``lookup_rsp_valid``, ``lookup_rsp_size[0:1]``,
-       ``lookup_rsp_tag[0]`` to ``[11]``, then ``lookup_rsp_data[256]`` to
-       ``[511]``.
+     - 0.341 um
+     - North to south: ``lookup_rsp_data[511]`` to ``[256]``, then
+       ``lookup_req_valid``, ``lookup_req_size``, ``lookup_req_index``,
+       ``lookup_req_tag``, ``lookup_rsp_valid``, ``lookup_rsp_size``,
+       ``lookup_rsp_tag``, then ``lookup_rsp_data[255]`` to ``[0]``.
+       Buses run from their highest bit southward.
    * - North
      - M5
      - 236
-     - 0.336 um
-     - West to east, over the west half only: ``ahb_hsel``,
+     - 0.265 um
+     - West to east, over the logic region only: ``ahb_hsel``,
        ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``,
        ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hrdata``, ``ahb_hreadyout``,
        ``ahb_hresp``, then ``install_rsp_valid``, ``install_rsp_ready``,
        ``install_rsp_status``, ``install_rsp_index``,
        ``install_cmd_valid``, ``install_cmd_ready``, ``install_cmd_op``,
        ``install_cmd_size``, ``install_cmd_last``, ``install_cmd_data``.
-       Buses run from bit 0 eastward.
+       Buses run from their highest bit eastward.
    * - South
      - M5
      - 37
-     - 4.032 um
-     - West to east: ``fabric_clk``, ``fabric_rst_n``, ``scan_in[15]``,
-       ``scan_out[15]``, the pairs ``scan_in[c]``, ``scan_out[c]`` for c =
-       0 to 6, ``core_clk``, ``core_rst_n``, ``scan_en``, then the pairs
-       for c = 7 to 14.
+     - 4.073 um
+     - West to east: ``scan_in[15]``, ``scan_out[15]``, ``fabric_clk``,
+       ``fabric_rst_n``, the pairs ``scan_in[c]``, ``scan_out[c]`` for c =
+       0 and 1, ``scan_en``, the pairs for c = 2 and 3, ``core_rst_n``,
+       ``core_clk``, then the pairs for c = 4 to 14.
    * - West
      - none
      - 0
      -
      -
 
-Each edge keeps 5 um clear at both corners. The east pins span 185.5 um
-of the 200 um edge. The north pins span 79.3 um, from 5 um to about 84 um,
-above the block's AHB registers and command intake. ``core_clk`` lies near
-the middle of the south edge.
+The pins of an edge are spread evenly over their span and snapped to the
+routing tracks. The east pins span the core height of 188.46 um. The north
+pins span the logic region, 62.55 um from about 18.9 um to 81.4 um from the
+west die edge, above the block's AHB registers and command intake. The
+south pins span the core width, and ``core_clk`` lies about 61 um from the
+west die edge.
 
 Port timing
 ===========
@@ -126,9 +128,9 @@ Port timing
      -
 
 The minimum delay outside is 0 on every port, so the block meets hold by
-itself for any outside path that is not faster than the clock. Budgets count from the
-mean clock arrival at the block's registers. The block's constraints
-assume a BUFx2 driver on every input and 4 fF on every output.
+itself for any outside path that is not faster than the clock. Budgets
+count from the mean clock arrival at the block's registers. The block's
+constraints assume a BUFx2 driver on every input and 4 fF on every output.
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles
@@ -155,6 +157,10 @@ Clocks and resets
 
 The two clocks are asynchronous, and the block synchronizes every crossing
 itself. Both clocks must run while either reset is asserted.
+
+The first routed layouts, at 4 contexts and before the outline was frozen,
+had a ``core_clk`` insertion delay of about 252 to 260 ps at SS. The
+Liberty views carry the figure of the sign-off run.
 
 Each reset must be asserted and released synchronously to its own clock,
 by your reset controller. ``fabric_rst_n`` is the AHB HRESETn.
@@ -194,14 +200,14 @@ to be measured.
 M7 reservation
 ==============
 
-M7 runs vertically at a 64 nm pitch, 2,500 tracks over the 160 um width.
-One third of them, 834 tracks, is yours, in three bands of 278 tracks
-(17.79 um) over the block's three macro columns: one at the west edge
-(from 0 to 17.79 um) and two over the store columns, about 91.0 to 108.8
-um and 127.7 to 145.5 um from the west edge with the first outline. The
-written LEF gives the exact bands. The block routes no signal in them and
-has no M7 power strap there. Outside the bands M7 belongs to the block.
-M8 and M9 carry power only, at both levels.
+M7 runs vertically at a 64 nm pitch, 2,422 tracks over the 155.034 um die
+width. Three full-height bands over the block's three macro columns are
+yours: 57.32 um in all, 37.0% of the width and 896 of the tracks. They lie
+from 0 to 19.88 um, from 80.43 to 99.15 um and from 117.15 to 135.87 um,
+measured from the west die edge. The written LEF gives the exact bands.
+The block routes no signal in them and has no M7 power strap there.
+Outside the bands M7 belongs to the block. M8 and M9 carry power only, at
+both levels.
 
 Estimates
 =========
@@ -210,7 +216,6 @@ The fakeram macros have a typical view only. Every figure that rests on
 them is an estimate: the macro read time (218 ps, taken as 240 ps), setup
 and hold (50 ps, taken as 55 ps), and therefore the block's Liberty arcs
 and slack at SS and FF, and the macro power used for IR. The outline, the
-pin positions and the M7 band positions are first estimates until RTL
-freeze. The capacity of the table before the first BUCKET_FULL (about 440
-single-unit templates) is an estimate until the testbench has measured
-it.
+pin positions and the M7 band positions are fixed with the outline. The
+capacity of the table before the first BUCKET_FULL was measured by the
+testbench at 411 single-unit templates.

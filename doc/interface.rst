@@ -9,7 +9,7 @@ edge. The lookup and install ports run on ``core_clk`` and the AHB port on
 combinationally from an input to an output. Unless a rule below says
 otherwise, an input is sampled at the rising edge of its clock.
 
-The top level has one parameter, ``CONTEXTS`` (default 4, legal 2 to 6),
+The top level has one parameter, ``CONTEXTS`` (default 6, legal 2 to 6),
 the number of install contexts. It changes rates, never outcomes.
 
 Ports
@@ -423,8 +423,9 @@ A delete of index i and size code s finds the live template that starts at
 unit i with size code s. Any other delete, including one of an unaligned
 index or of a live template with the wrong size code, gives NOT_FOUND
 whatever the store holds. In four-state simulation, a delete of units that
-were never written rehashes unknown data, and its result is unknown. A count of 65,535 stays (RELEASED), a count of 1
-gives FREED, and any other count is decremented (RELEASED).
+were never written rehashes unknown data, and its result is unknown. A
+count of 65,535 stays (RELEASED), a count of 1 gives FREED, and any other
+count is decremented (RELEASED).
 
 A count of 65,535 is sticky: further installs give SATURATED and deletes
 give RELEASED, and the template stays live until a flush or a core reset.
@@ -434,12 +435,14 @@ Command order
 
 Every result equals the result of running the commands one at a time in
 arrival order. The one freedom is which free aligned run a NEW template
-receives. The allocator searches first-fit (lowest address), but a free
-reaches it only when the freeing delete is the oldest command in flight,
-so a NEW index may differ from the one that a one-at-a-time model would
-pick. It is always a run that is free in that model at that command. When
-you check results, compare every field exactly except the index of a NEW,
-and check that index against the model's free runs.
+receives. The allocator is first-fit (lowest address) at the moment it
+searches, but a free reaches it only when the freeing delete is the oldest
+command in flight, and installs search in command order. A NEW index may
+therefore differ from the one that a first-fit model in command order
+would pick. It is always a run that is free in a one-at-a-time model at
+that command. When you check results, compare every field exactly except
+the index of a NEW, and accept for it any free aligned run of the size in
+the model.
 
 Counters
 --------
@@ -603,7 +606,9 @@ A flush waits for ``install_rsp_ready``, so it does not finish while the
 result stream is stalled.
 
 To read the counters, write SNAPSHOT, poll STATUS bit 3 until it reads 0,
-then read the seven copies. All seven come from one core cycle. A read
+then read the seven copies. All seven come from one core cycle. The core
+serves a snapshot at once whenever it is out of reset, also during the
+drain and sweep of a flush and during the sweep after a core reset. A read
 before bit 3 drops returns the previous snapshot.
 
 To change install enable, write CONTROL and poll STATUS bit 4 until it
@@ -622,8 +627,9 @@ ERROR takes two cycles: in the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` 1, in the second ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 1.
 Every other transfer gets OKAY. Because bit 0 is synchronized, a FLUSH or
 SNAPSHOT write in the first two or three fabric cycles of a core reset
-gets OKAY and is served after the sweep, and one in the first two or
-three fabric cycles after the core's release still gets ERROR.
+gets OKAY and is served when the core leaves reset (a flush after the
+sweep), and one in the first two or three fabric cycles after the core's
+release still gets ERROR.
 
 Resets
 ======
@@ -645,10 +651,15 @@ Timing at the port
 ------------------
 
 Let a reset port be sampled low first at edge j and last at edge k, and
-high at edge k+1, of its own clock. The domain's reset register output
-``rst`` is 1 at edges j+1 to k+1, and the domain takes the reset at those
-edges. A transfer sampled at edge k+1 is ignored, and a transfer sampled
-at edge k+2 is the first one taken.
+high at edge k+1, of its own clock. The reset is in effect from edge j+1:
+the domain's reset register output ``rst`` is 1 at edges j+1 to k+1, and
+the domain takes the reset at those edges. A transfer sampled at edge k+1
+is ignored, and a transfer sampled at edge k+2 is the first one taken.
+
+On the core side, ``install_cmd_ready`` and ``install_rsp_valid`` are
+gated by the core's ``rst``, so no command word and no result is
+transferred at edges j+1 to k+1. ``lookup_rsp_valid`` is cleared by the
+reset.
 
 Core reset alone
 ----------------
@@ -679,8 +690,9 @@ Core reset alone
    * - AHB
      - Keeps working. STATUS bit 0 reads 1, bit 1 reads 1 during the
        sweep, CONTROL reads 1. FLUSH and SNAPSHOT writes get ERROR while
-       bit 0 is 1. A FLUSH, SNAPSHOT or ENABLE request that is high when
-       the core leaves reset is served after the sweep.
+       bit 0 is 1. A FLUSH request that is high when the core leaves reset
+       is served after the sweep. A SNAPSHOT or ENABLE request that is
+       high then is served at once.
 
 After a core reset the table is empty, every unit is free, the counters
 are 0, install enable is 1 and the core seed is 0. The store keeps its
@@ -762,7 +774,9 @@ Where requests meet
        delete and gets NEW.
    * - Install with no run while an older delete is in flight
      - The install waits for the delete, then decides. It gets NEW if the
-       delete freed a run of its size, FULL otherwise.
+       delete freed a run of its size, FULL otherwise. This holds also
+       when the delete hands over its free and finishes while the
+       install's search is under way.
    * - Full store
      - FULL, index 0, no change of state, ``err_full`` counts it. A
        four-unit install can get FULL while single units are free.
@@ -803,5 +817,6 @@ Where requests meet
      - Every transfer in progress is dropped, and every handshake returns
        to idle.
    * - AHB writes during a core reset
-     - CONTROL and SEED writes get OKAY, and the enable is applied after
-       the sweep. FLUSH and SNAPSHOT get ERROR while STATUS bit 0 is 1.
+     - CONTROL and SEED writes get OKAY. The core takes a queued enable
+       value as soon as it leaves reset, and commands wait for the sweep
+       in any case. FLUSH and SNAPSHOT get ERROR while STATUS bit 0 is 1.

@@ -84,7 +84,7 @@ domain's synchronous active-high ``rst``.
        then a keyed non-linear finalizer. One instance in the intake, one in
        the engine for the rehash of deletes.
    * - ``install_engine``
-     - ``CONTEXTS`` contexts (default 4, legal 2 to 6), sequencer, bucket row
+     - ``CONTEXTS`` contexts (default 6, legal 2 to 6), sequencer, bucket row
        locks, in-order result queue, counters, flush sequencing.
    * - ``template_compare``
      - 512-bit compare of a context's template with a candidate read from
@@ -93,7 +93,7 @@ domain's synchronous active-high ``rst``.
      - The two bucket banks, read-modify-write of a row with forwarding.
    * - ``refcount_table``
      - The count bank, read-modify-write of a whole 64-bit row, one update
-       per row in flight, zero detect.
+       at a time, zero detect.
    * - ``unit_allocator``
      - 1,024-bit free map in flops, aligned first-fit find-and-mark in two
        cycles back to back, frees, occupancy (``units_used``).
@@ -254,6 +254,30 @@ two installs, rule 5 keeps a delete from reading a run before the install
 that owns it has written it, and rule 6 keeps a dying entry invisible to a
 younger install of the same template.
 
+A command is in flight from the cycle its context is taken until its table
+work is done, that is, until its writes have landed, its free has been
+handed to the allocator and its locks are released. A context that only
+waits for its result to leave is not in flight for rules 2 and 3, and it
+counts as locked, allocated and written for rules 1, 4 and 5.
+
+Rule 3 is judged on the state at the start of the search, not when the
+no-run answer arrives. The allocator answers from the free map as it stood
+in its first stage, and an older delete can hand over its free and finish
+while the search runs. An install that checked for older deletes only at
+the answer would then see none and return FULL where command order gives
+NEW. The engine therefore retries an install that found no run whenever an
+older delete is in flight or any free was handed to the allocator while
+its search ran. It waits until no older delete is in flight and searches
+again.
+
+Rule 2 is implied by rule 5 in the protocol models. A delete reads its
+template only after every older install has finished its writes, so no
+older install is still searching when the delete frees. The rule is kept
+as written.
+
+A freeing delete may remove its entry and hand over its free in either
+order, and it releases its locks after both.
+
 Results are queued in command order and delivered one per command on
 ``install_rsp_*``. A result is delivered only after every write of its
 command has landed, so a lookup of a NEW or DUPLICATE index taken at or
@@ -268,9 +292,9 @@ the next cycle sees the new data.
 
 Four templates share a count row, under different bucket rows and so under
 different locks, and the macros have no write mask. ``refcount_table``
-therefore updates a whole row at a time: it reads the row, and writes the
-modified row in the next cycle, and it starts no other update of that row
-in between. At most one update of any row is in flight, and two templates
+therefore updates a whole row: it reads the row in one cycle and writes the
+modified row in the next. It performs one such read-modify-write at a time
+over the whole bank, which is stricter than one per row, so two templates
 in one row never lose a count.
 
 Allocator
@@ -282,7 +306,10 @@ first cycle registers, for each segment of the map, whether the segment
 holds a free aligned run of 1, 2 and 4 units and the offset of its first
 such run. The second cycle picks the first segment with a run, selects its
 offset, decodes the run to 1,024 bits and marks it in the map. The search
-is first-fit: the lowest-address free aligned run of the size. Frees are
+is first-fit at the moment it runs: the lowest-address free aligned run of
+the size in the map as it stands. Because frees wait for rule 2 and
+searches for rule 4, NEW results are not first-fit in command order, and
+the reference model accepts any free aligned run for a NEW. Frees are
 merged into the same update, and a ``clear`` pulse (flush, core reset)
 makes every unit free. ``units_used`` counts the allocated units.
 
@@ -355,13 +382,50 @@ The limits on the interval are these:
   4 to 5 cycles at 4 contexts.
 
 At 4 contexts the interval is therefore about 5 cycles against the goal of
-8, and at 6 contexts the store bounds it at 4 against 5.3. These are
-estimates. The workload run measures ``install_interval_cycles``.
+8, and at 6 contexts the store bounds it at 4 against 32 / 6 = 5.3. The
+workload run measures 4 cycles at 6 contexts (``install_interval_cycles``
+4), so the interval times the contexts is 24 against the limit of 32.
 
 Once the store is full, every new install needs a delete first, and the
 delete reads its template from the store. A pair then needs two free store
-cycles, so the churn interval is bounded at 2 x 4 = 8 cycles a pair. It is
-measured and reported as ``churn_interval_cycles`` and has no goal.
+cycles, so the store bounds the churn interval at 2 x 4 = 8 cycles a pair.
+The workload run measures 32.05 cycles a pair, four times that bound,
+because rules 3 and 5 serialize each pair. The delete must wait until the
+writes of the older installs have landed before it reads the store, and
+the install that follows finds no run and waits for the older delete to
+finish before it searches again. This is a known weakness of the engine.
+The churn interval is reported as ``churn_interval_cycles`` and has no
+goal.
+
+Number of contexts
+------------------
+
+``CONTEXTS`` is 6. The first design had 4 contexts and a budget of about
+50,000 cells. Synthesis at SS with LVT and RVT cells, registers kept and
+all seven macros included, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Cells
+     - 30,588
+     - 32,198
+     - 34,218
+     - 35,680
+     - 38,075
+
+Of the legal values (2 to 6), 6 is the one nearest the budget. The
+netlist stays below 50,000 cells at synthesis, and the layout adds the
+clock tree and the hold and repair buffers, about 49,000 cells after
+routing. A later synthesis of the current RTL at 6 contexts gives 37,700
+cells, of which 10,491 are flops and 89 clock gates, with 5,904.6 um2 of
+cell area. The floorplan is sized from this netlist.
 
 Capacity
 ========
@@ -385,9 +449,13 @@ same argument gives about 380, so the fixed tie rule is worth keeping.
 
 Two-unit templates reach BUCKET_FULL near the same count, before the 512
 that the store could hold. Four-unit templates fill the store at 256, well
-before the buckets. The capacity run measures the figure as
-``bucket_full_templates``, and the measured figure replaces this estimate.
-The workload run keeps the table well below it.
+before the buckets.
+
+The capacity run measured 411 live single-unit templates at the first
+BUCKET_FULL (``bucket_full_templates`` 411), inside the estimated range.
+This measured figure is the capacity of the table, and the estimate above
+stands only as its derivation. The workload run keeps the table well below
+it.
 
 Memories
 ========
@@ -437,26 +505,32 @@ either side can only drop a line and never starts a new request.
   result is delivered, sweeps the 256 rows, makes the whole free map free,
   clears the counters, loads the seed, and acknowledges.
 * SNAPSHOT returns the counters. The core copies all seven counters into a
-  holding register in one cycle and acknowledges, at once, also during the
-  drain and the sweep of a flush. The fabric copies the holding register
-  into the snapshot registers when it sees the acknowledge.
-* ENABLE carries the install enable bit. The core loads it, applies it at
-  the next command boundary, and acknowledges.
+  holding register in one cycle and acknowledges. A snapshot is served at
+  once whenever the core is out of reset, also during the drain and the
+  sweep of a flush and during the sweep after a core reset. The fabric
+  copies the holding register into the snapshot registers when it sees the
+  acknowledge.
+* ENABLE carries the install enable bit. The core loads it at once whenever
+  it is out of reset, applies it at the next command boundary, and
+  acknowledges.
 
 The fabric starts a handshake only when its request and its synchronized
-acknowledge are both 0. A core reset drops the core side, and a request
-that is still high after the reset is served once the sweep that follows
-has finished. A fabric reset drops the request, and a core that is already
-flushing completes its flush and then sees no request.
+acknowledge are both 0. A core reset drops the core side. A FLUSH request
+that is still high after a core reset is served after the sweep that
+follows, and a SNAPSHOT or ENABLE request at once. A fabric reset drops the
+request, and a core that is already flushing completes its flush and then
+sees no request.
 
-The data that crosses with a request (the seed and the enable bit) and the
-core's counter holding register have no reset. Each is loaded only when
-its handshake starts, or for the holding register when the core copies the
-counters, and then stays still until the acknowledge has returned to 0.
-This keeps a reset of one side from changing data that the other side is
-about to capture. Every single-bit crossing goes through a ``sync_cell``,
-including the status bits that the fabric reads (core in reset, sweep
-busy, active enable).
+The handshake data registers have no reset: the request data on the fabric
+side, and on the core side the captured seed, the captured enable value and
+the counter copy that goes back to the fabric. Each is loaded only when its
+handshake starts, or for the counter copy when the core acknowledges, and
+then stays still until the acknowledge has returned to 0. A reset of one
+side therefore never changes data that the other side is capturing.
+
+Every single-bit crossing goes through a ``sync_cell``, including the
+status bits that the fabric reads (core in reset, sweep busy, active
+enable).
 
 The active install enable lives in the core. It is 1 after a core reset
 and changes only through the ENABLE handshake, so a fabric reset never
@@ -488,6 +562,42 @@ takes ``scan_en`` on its test enable, and is forced open while its
 domain's ``rst`` is 1, so that the synchronous reset reaches every gated
 flop.
 
+Clock tree
+----------
+
+The tree builder bounds the skew at 30 ps and prices clock wires on M5,
+the middle of the clock layers M4 to M7. The SRAM clock pins are taken off
+the clock net while the tree is built, because the tree builder would give
+the macros a tree of their own, clocked well ahead of the registers that
+they talk to. They are hung on the register tree afterwards, each through a
+copy of a nearby leaf buffer, so that each macro is clocked at about the
+time of the registers around it.
+Port registers are checked against the mean clock arrival at the
+registers, which is where the port budgets count from.
+
+The first routed layouts, built at 4 contexts before the outline was
+frozen, gave the figures below. They are to be replaced by those of the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``core_clk``)
+     - First routed runs
+     - Target
+   * - Insertion delay at SS
+     - about 252 to 260 ps
+     - 250 ps
+   * - Register skew
+     - 30.8 to 36.7 ps
+     - 45 ps
+   * - Port register skew
+     - 9.9 to 23.5 ps
+     - 45 ps
+   * - Register clock pin slew at TT
+     - 30.6 to 31.8 ps
+     - 60 ps
+
 Resets
 ======
 
@@ -500,10 +610,15 @@ be asserted at power-up.
 Timing at the port
 ------------------
 
-If ``core_rst_n`` is sampled low at edge k and high at edge k+1, the reset
-register output falls after edge k+1. A transfer sampled at edge k+1 is
-ignored, and one sampled at edge k+2 is taken. The same holds for
-``fabric_rst_n`` on the fabric clock.
+Let a reset port be sampled low first at edge j and last at edge k, and
+high at edge k+1, of its own clock. The reset is in effect from edge j+1:
+the reset register output ``rst`` is 1 at edges j+1 to k+1, and the domain
+takes the reset at those edges. A transfer sampled at edge k+1 is ignored,
+and one sampled at edge k+2 is the first one taken.
+
+``install_cmd_ready`` and ``install_rsp_valid`` are gated by the core's
+``rst``, so no command word and no result is transferred at edges j+1 to
+k+1. ``lookup_rsp_valid`` is cleared by the reset.
 
 Core reset alone
 ----------------
@@ -574,17 +689,29 @@ Outline
 -------
 
 The outline is a rectangle whose east edge is the long side, with the
-height 1.25 times the width. The first estimate of the contents is 7,700
-um2 of standard cells (about 50,000 instances) and 7,725 um2 of macros::
+height 1.25 times the width, at 48% utilization. The first estimate of the
+contents was 7,700 um2 of standard cells (about 50,000 instances) and 7,725
+um2 of macros::
 
     macros   = 4 x 16.72 x 84 + 3 x 16.72 x 42
              = 5,617.9 + 2,106.7 = 7,724.6 um2
     core     = (7,700 + 7,725) / 0.48 = 32,135 um2
     width    = sqrt(32,135 / 1.25) = 160.3 um, height = 200.4 um
 
-The core is therefore 160 um wide and 200 um tall (32,000 um2, 48.2%
-utilization). The outline is recomputed from the first placed design and
-fixed at RTL freeze.
+This gave a first core of 160 um by 200 um. The outline was then
+recomputed from the synthesized 6-context netlist, with its 5,905 um2 of
+cells, and rounded to whole sites (0.054 um) and rows (0.27 um)::
+
+    core     = (5,905 + 7,725) / 0.48 = 13,630 / 0.48 = 28,396 um2
+    width    = sqrt(28,396 / 1.25) = 150.72 um
+             -> 2,791 sites = 150.714 um
+    height   = 1.25 x 150.714 = 188.39 um
+             -> 698 rows = 188.46 um
+
+The core is 150.714 um wide and 188.46 um tall (28,403.6 um2, 48.0%
+utilization). A margin of 2.16 um, a whole number of both sites and rows,
+surrounds it, so the die is 155.034 um by 192.78 um (29,887.5 um2). This
+outline is frozen at RTL freeze.
 
 Columns
 -------
@@ -600,18 +727,19 @@ From west to east the core holds:
      - Content
    * - West macro column
      - 16.72
-     - ``u_bucket_bank0``, ``u_bucket_bank1``, ``u_refcount`` stacked from
-       the south-west corner (126 um), orientation MY, pins facing east.
+     - ``u_bucket_bank0``, ``u_bucket_bank1``, ``u_refcount`` stacked down
+       from the north edge of the core (126.4 um), orientation MY, pins
+       facing east.
    * - Logic region
-     - about 71
-     - Intake, hash, contexts, engine, allocator. The AHB registers sit in
-       the north-west corner above the west column.
+     - 62.55
+     - Intake, hash, contexts, engine, allocator, AHB registers. The north
+       pins lie over this region.
    * - Store column A
      - 16.72
-     - Banks 0 and 1 (168 um), orientation MY, pins facing east into the
-       channel.
+     - Banks 0 and 1 stacked down from the north edge (168.2 um),
+       orientation MY, pins facing east into the channel.
    * - Read channel
-     - 20
+     - 20.0
      - Row adders, bank arbitration, read capture, rotate, the 512-bit
        compare, hold buffers of both store columns.
    * - Store column B
@@ -619,14 +747,19 @@ From west to east the core holds:
      - Banks 2 and 3, orientation R0, pins facing west into the channel.
        Banks 0 and 2 are level with each other, as are banks 1 and 3.
    * - East strip
-     - 15 at least
+     - 18.0
      - Lookup port and output registers.
 
-The logic region takes what is left: 160 - 3 x 16.72 - 20 - 15 = 74.8 um,
-less about 2 um of keep-out on each macro side that faces it. Its share of
-the cells is about 7,700 - 630 - 200 = 6,870 um2 (the channel's and the
-strip's cells are derived below) over about 71 x 200 + 16.72 x 74 =
-15,440 um2, some 44%.
+The macros of a column stand 0.192 um apart (four M4 pitches, less than a
+row, so no cell lands in the gap). The lowest read pin of a macro sits
+0.048 um above its bottom edge, and with the macros abutting, the via to
+that pin broke the M4 spacing to the macro below.
+
+The logic region takes what is left: 150.714 - 3 x 16.72 - 20.0 - 18.0 =
+62.55 um. With the 62 um below the west column it offers about 62.55 x
+188.46 + 16.72 x 62 = 12,800 um2, less the macro keep-outs. Its share of
+the cells is about 5,905 - 630 - 200 = 5,075 um2 (the channel's and the
+strip's cells are derived below), some 40%.
 
 The compare sits in the channel, so the engine's 512-bit reads never cross
 column A westward. The 512 write bits cross column A from the contexts on
@@ -648,25 +781,26 @@ read bits run vertically past the middle of the channel, with about 64
 address, control and select nets. M3, M5 and M7 give 1/0.036 + 1/0.048 +
 1/0.064 = 64 vertical tracks per micron, of which about half remain after
 pin access and power straps, so 320 nets need 320 / 32 = 10 um. Cells and
-wiring together come to about 18 um, rounded up to 20 um. Note that a row
-narrower than about 14 um beside a macro receives no tap cells in this
-flow, so the channel must never shrink below that.
+wiring together come to about 18 um, and the channel is 20.0 um. Note that
+a row narrower than about 14 um beside a macro receives no tap cells in
+this flow, so the channel must never shrink below that.
 
 East strip width
 ----------------
 
 The strip holds the 25 request registers and the 527 response registers,
-552 scan flops or about 200 um2, which would fit in 200 / 0.48 / 200 =
-2.1 um. Its width is set instead by the landing of the 512 read bits from
+552 scan flops or about 200 um2, which would fit in 200 / 0.48 / 188 =
+2.2 um. Its width is set instead by the landing of the 512 read bits from
 M6 onto the output registers and on to the M4 pins, and by the tap-cell
-limit above. The strip is at least 15 um wide.
+limit above. It must be at least 15 um wide, and the layout uses 18.0 um.
 
 Pins
 ----
 
 The east and west edges take pins on M4 (48 nm pitch) and the north and
-south edges on M5 (48 nm pitch). Each edge keeps 5 um clear at both
-corners.
+south edges on M5 (48 nm pitch). The pins of an edge are spread evenly
+over their span, starting half a pitch in from its ends, and each is
+snapped to a routing track.
 
 .. list-table::
    :header-rows: 1
@@ -675,22 +809,19 @@ corners.
    * - Edge
      - Ports
      - Pins
-     - Pitch
+     - Span and pitch
    * - East
      - ``lookup_req_*`` (25), ``lookup_rsp_*`` (527)
      - 552
-     - 190 um / 552 = 0.344 um, so every seventh M4 track (0.336 um),
-       185.5 um in all
+     - The core height, 188.46 / 552 = 0.341 um
    * - North
      - ``ahb_*`` (86), ``install_*`` (150)
      - 236
-     - Over the logic region only, from 5 um to the west edge of column A
-       (about 86 um): 86 / 236 = 0.364 um, so every seventh M5 track
-       (0.336 um), 79.3 um in all
+     - The logic region only, 62.55 / 236 = 0.265 um
    * - South
      - clocks, resets, ``scan_en`` (5), ``scan_in``, ``scan_out`` (32)
      - 37
-     - 150 um / 37 = 4.05 um, so every 84th M5 track (4.032 um)
+     - The core width, 150.714 / 37 = 4.073 um
    * - West
      - none
      - 0
@@ -701,14 +832,15 @@ The pin order is given in the integration notes.
 M7 reservation
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. One third of
-the M7 tracks is reserved for the top level. M7 runs vertically at a
-64 nm pitch, so the 160 um core has 160 / 0.064 = 2,500 tracks, and a
-third is 833.3, so 834 tracks are reserved. They form three bands of 278
-tracks (17.79 um), one over each macro column, covering the column's
-16.72 um and about 0.54 um of halo on each side (the west band starts at
-the core's west edge). The block routes no signal in the bands. The
-abstract leaves the bands open and obstructs the rest of M7.
+Signals route on M1 to M7, and M8 and M9 carry power only. At least one
+third of the M7 tracks is reserved for the top level. M7 runs vertically
+at a 64 nm pitch, so the 155.034 um die has 2,422 tracks. Three
+full-height bands, one over each macro column, cover the column's 16.72 um
+and 1 um of halo on each side. The west band runs on to the die's west
+edge, because its halo ends within the core margin. Together the bands
+cover 57.32 um, 37.0% of the die width, and hold 896 of the 2,422 tracks.
+The block routes no signal in the bands. The abstract leaves the bands
+open and obstructs the rest of M7.
 
 Power grid
 ----------
@@ -786,6 +918,17 @@ the west column. At SS the three buffers add about 105 ps to the edge 1
 path, which the budget above includes. The platform's don't-use list
 removes the small delay cells that would do this with one cell per input.
 
+Hold repair runs with a 15 ps margin. In the first routed layouts it added
+about 7,000 hold buffers, most of them on scan paths rather than at the
+macro inputs. The figure is to be replaced by that of the sign-off run.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that freezes the outline. From then on,
+an RTL change needs a reason from a report, a review or a failing test,
+and its commit names that reason.
+
 Verification and sign-off
 =========================
 
@@ -794,37 +937,53 @@ Testbench
 
 The self-checking testbench ``tb/pinner_oht_tb.sv`` compares the block
 with the reference model ``model/pinner_ref_pkg.sv``. You select a run
-with ``+test=NAME``:
+with plusargs. There are twelve runs:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
    * - Run
      - Covers
-   * - ``lookup``
+   * - ``+test=lookup``
      - Every size and alignment, the wrap at unit 1023, size code 3,
-       full-rate size-4 lookups against installs.
-   * - ``install``
+       lookups against template writes, full-rate size-4 lookups against
+       installs.
+   * - ``+test=install``
      - NEW, DUPLICATE, FULL, BUCKET_FULL, every malformed framing.
-   * - ``delete``
-     - RELEASED, FREED, NOT_FOUND.
-   * - ``order``
-     - The six order rules, with a lookup burst holding the store.
-   * - ``flush``
+   * - ``+test=delete``
+     - RELEASED, FREED, NOT_FOUND, install and delete of one template in
+       flight.
+   * - ``+test=order``
+     - The six order rules, on an open and on a full table, with lookups
+       holding the store.
+   * - ``+test=flush``
      - Flush and install disable at every word of 1-, 2- and 4-word
-       commands, flush during flush, snapshot during a stalled flush.
-   * - ``reset``
-     - Each reset alone and both together at the minimum length, in each
-       cycle of the handshakes, the first access after each reset.
-   * - ``ahb``
-     - Register map, access rules, ERROR responses.
-   * - ``capacity``
+       commands, flush during flush with deletes in flight, snapshot
+       during a stalled flush.
+   * - ``+test=ahb``
+     - Register map, access rules, ERROR responses, flush and snapshot
+       writes during a core reset.
+   * - ``+test=reset``
+     - Each reset alone and both together at the minimum length, in
+       traffic, the tail of a cut command, the first access after each
+       reset.
+   * - ``+test=handshake``
+     - Each reset alone in each cycle of the flush and snapshot
+       handshakes.
+   * - ``+test=capacity``
      - First BUCKET_FULL, seed spread.
-   * - ``saturate``
+   * - ``+test=saturate``
      - Count saturation and deletes after it.
-   * - ``workload``
+   * - ``+test=random +seed=7``
+     - Random commands and lookups with flushes, snapshots, install
+       disable, store holds and a stalled result stream.
+   * - ``+test=workload +contexts=6``
      - Sustained rate, churn, activity for power.
+
+All twelve runs end in ``BENCH PASS`` on the current RTL. Coverage over all
+runs meets 90% of lines and of branches, and the mutant check passes its
+bars.
 
 The bench prints these figures, and its last line is ``BENCH PASS`` or it
 prints ``BENCH FAIL``:
@@ -881,7 +1040,9 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Nothing has run yet.
+The bench figures come from the bench run at 6 contexts, on the commit that
+set ``CONTEXTS`` to 6 (``dbd30a6``). The layout figures are those of the
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -891,33 +1052,35 @@ Nothing has run yet.
      - Result
    * - Lookup latency
      - 5 cycles at most
-     - to be measured
+     - 4 cycles
    * - Lookup rate
      - 1,000 per 1,000 cycles at least
-     - to be measured
+     - 1,000
    * - Install interval x contexts
      - 32 at most
-     - to be measured
+     - 4 x 6 = 24
    * - Churn interval
      - reported
-     - to be measured
+     - 32.05 cycles a pair
    * - First BUCKET_FULL
-     - reported (estimate about 440)
-     - to be measured
+     - reported
+     - 411 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - to be measured
+     - see the sign-off run
    * - Static IR drop
      - 2.5% per rail
-     - to be measured
+     - see the sign-off run
    * - SLVT share
      - 25% at most
-     - to be measured
+     - see the sign-off run
 
-Protocol model findings
-=======================
+Protocol models
+===============
 
 The install and delete protocol is model-checked in Murphi, with one model
 of the commands against the table state and one of the engine pipeline
-cycle by cycle. Their findings, and what their writer had to decide, are
-given in the model checking section.
+cycle by cycle. Their findings are part of the command order section
+above. The choices the models make where the rules leave points open, and
+the counterexamples that the testbench replays, are given in the Model
+checking document, under Choices made in the models and Counterexamples.
