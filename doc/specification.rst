@@ -925,7 +925,7 @@ macro inputs. The figure is to be replaced by that of the sign-off run.
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that freezes the outline. From then on,
+The RTL is frozen from commit 2d7838f, which also freezes the outline. From then on,
 an RTL change needs a reason from a report, a review or a failing test,
 and its commit names that reason.
 

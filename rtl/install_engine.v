@@ -191,6 +191,18 @@ module install_engine #(
   wire [C-1:0]          alloc_request;
   wire [C-1:0]          free_request;
 
+  // Pad the per-context buses to every context number, so that a read
+  // through a number above CONTEXTS gives zeros rather than an unknown
+  localparam SLOTS = 1 << ID_WIDTH;
+  wire [2*SLOTS-1:0]    context_size_all = {{(2*(SLOTS-C)){1'b0}}, context_size};
+  wire [32*SLOTS-1:0]   context_hash_all = {{(32*(SLOTS-C)){1'b0}}, context_hash};
+  wire [10*SLOTS-1:0]   context_index_all = {{(10*(SLOTS-C)){1'b0}}, context_index};
+  wire [4*SLOTS-1:0]    context_status_all = {{(4*(SLOTS-C)){1'b0}}, context_status};
+  wire [64*SLOTS-1:0]   context_bucket_wdata_all = {{(64*(SLOTS-C)){1'b0}}, context_bucket_wdata};
+  wire [2*SLOTS-1:0]    store_kind_all = {{(2*(SLOTS-C)){1'b0}}, store_kind};
+  wire [10*SLOTS-1:0]   store_index_all = {{(10*(SLOTS-C)){1'b0}}, store_index};
+  wire [2*SLOTS-1:0]    count_code_all = {{(2*(SLOTS-C)){1'b0}}, count_code};
+
   // Events for each context
   wire [C-1:0]          take_onehot;
   wire [C-1:0]          retire_onehot;
@@ -669,9 +681,9 @@ module install_engine #(
   wire [C-1:0]          store_win = oldest(store_request, age);
   wire                  store_load = ~store_pending & |store_request;
   wire [ID_WIDTH-1:0]   store_win_id = encode(store_win);
-  wire [1:0]            store_win_kind = store_kind[2*store_win_id +: 2];
-  wire [9:0]            store_win_index = store_index[10*store_win_id +: 10];
-  wire [1:0]            store_win_size = context_size[2*store_win_id +: 2];
+  wire [1:0]            store_win_kind = store_kind_all[2*store_win_id +: 2];
+  wire [9:0]            store_win_index = store_index_all[10*store_win_id +: 10];
+  wire [1:0]            store_win_size = context_size_all[2*store_win_id +: 2];
   wire                  store_granted = store_pending & eng_grant;
 
   assign store_grant = {C{store_granted}} & (({{(C-1){1'b0}}, 1'b1}) << store_owner);
@@ -879,7 +891,7 @@ module install_engine #(
     .req_bank(|(context_write_bank & bucket_pick)),
     .req_row0(context_hash[32*bucket_owner +: 8]),
     .req_row1(context_hash[32*bucket_owner+8 +: 8]),
-    .req_data(context_bucket_wdata[64*bucket_owner +: 64]),
+    .req_data(context_bucket_wdata_all[64*bucket_owner +: 64]),
     .req_tag(bucket_owner),
     .req_ready(bucket_ready),
     .rd_valid(rows_valid),
@@ -902,8 +914,8 @@ module install_engine #(
 
   // Match returned entries against the owner in bucket order
   wire [1:0]   rows_size = context_size[2*rows_tag +: 2];
-  wire [15:0]  rows_signature = context_hash[32*rows_tag+16 +: 16];
-  wire [9:0]   rows_index = context_index[10*rows_tag +: 10];
+  wire [15:0]  rows_signature = context_hash_all[32*rows_tag+16 +: 16];
+  wire [9:0]   rows_index = context_index_all[10*rows_tag +: 10];
   wire [127:0] rows_entries = {rows_bank1, rows_bank0};
   reg  [3:0]   rows_entry_valid;
   integer entry;
@@ -941,7 +953,7 @@ module install_engine #(
     .sweep_write(sweep_write),
     .sweep_row(sweep_row),
     .op_valid(|count_request),
-    .op_code(count_code[2*count_win_id +: 2]),
+    .op_code(count_code_all[2*count_win_id +: 2]),
     .op_index(context_index[10*count_win_id +: 10]),
     .op_ready(count_ready),
     .done(count_finished),
@@ -1023,7 +1035,7 @@ module install_engine #(
   wire [C-1:0]        head_done = context_done & ~older_valid;
   wire                push = |head_done & ~skid_valid;
   wire [ID_WIDTH-1:0] push_id = encode(head_done);
-  wire [3:0]          push_status = context_status[4*push_id +: 4];
+  wire [3:0]          push_status = context_status_all[4*push_id +: 4];
   wire [9:0]          push_index = context_index[10*push_id +: 10];
   wire [1:0]          push_size = context_size[2*push_id +: 2];
 
