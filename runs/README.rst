@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow
+corner for setup and the fast corner for hold, in mode ``func``. Records:
+``synthesis_and_placement.rst`` (P1), ``first_route.rst`` (R1 to R4) and
+``signoff.rst`` (C1, S1, S2). ``signoff.csv`` holds the figures of S2, which
+the sign-off record check compares against.
+
+====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
+Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
+====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
+P1    7b08656   4         placement               +43.6    0      +3.7     n/a       n/a      6,225 um2
+R1    7b08656   4         GDS, sign-off           +28.7    0      +12.7    0         4 (M4)   6,691 um2
+R2    7b08656   4         detailed route          n/a      n/a    n/a      0         6        n/a
+R3    7b08656   4         GDS, views              +29.5    0      +11.6    0         0        6,790 um2
+R4    dbd30a6   6         GDS, views              +18.7    0      +12.6    0         4 (M4)   7,684 um2
+C1    0bc1bb5   6         global placement (CI)   n/a      n/a    n/a      n/a       n/a      5,905 um2
+S1    2d7838f   6         GDS, sign-off           +36.3    0      +11.5    0         0        7,686 um2
+S2    db780ed   6         GDS, sign-off           +37.2    0      +10.7    0         0        7,681 um2
+====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
+
+P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
+4 contexts and with the outline sized from the netlist. P1 slack rests on
+ideal clocks. R2 stopped at detailed routing with two shorts at the macro
+seams. C1 is the layout half of CI at 6 contexts. Cell area counts standard
+cells without fill, taps or decap; the SRAM macros add 7,725 um2.

@@ -1,0 +1,116 @@
+Sign-off runs
+=============
+
+The RTL was frozen and the outline fixed at 2d7838f, with 6 contexts. Two
+whole runs of ``make signoff`` followed, each rebuilding synthesis, the
+layout, the views and the GDS from the committed files and then running the
+sign-off command in both modes at SS, TT and FF and the project's own
+checks. A CI run of the layout half (C1) came before them.
+
+CI layout half (C1)
+-------------------
+
+At 6 contexts, synthesis gave 37,700 cells, both netlist checks passed, the
+placement checks found no unconstrained endpoint, unmatched constraint,
+illegal macro or unconnected supply, and the equivalence proof of the
+globally placed netlist passed::
+
+    Verdict: EQUIVALENT (exit 0): ... golden_x: dont_care ...
+
+The early sign-off check and the floorplan check passed. The layout half took
+2.5 minutes. The proof needed ``golden_x: dont_care`` because the synthesis
+reference found eight reads past the end of per-context buses in the engine.
+
+First run (S1)
+--------------
+
+S1 ran on 2d7838f. Every check but one passed, and the verdict was::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pinner_oht: run once with --record, and commit it
+    SIGNOFF FAIL pinner_oht (not signed off): 28 passed; failed: record; ...
+
+The earlier whole run on R1 had also failed on the M4 seams, six unread AHB
+inputs, 266 unlisted crossings, coverage and mutants. For S1 the macros of a
+column stand 0.192 um apart, the unread inputs and the crossings are listed
+in the configuration with their reasons, and the bench had gained its
+later cases. The project's own checks all passed on S1.
+
+Second run (S2)
+---------------
+
+Between S1 and S2 the engine's per-context buses were padded to eight
+contexts (db780ed), which removed the eight findings of the synthesis
+reference. S2 ran with ``--record`` and wrote ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 155 s
+    PASS  lvs          7 of 7 items passed, 201 s
+    PASS  ir           2 of 2 items passed, 733 s
+    PASS  drc          3 of 3 items passed, 788 s
+            note: 73663 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 871 s
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slvt_share: PASS 1.90% SLVT of 49005 cells (limit 25%)
+    check_no_256x256: PASS
+    check_floorplan: PASS
+    clock_report: PASS, 0 faults; tables in build/clock_report
+    SCAN PASS
+    XSIM PASS
+    make signoff: PASS
+
+The whole ``make signoff`` took 19 minutes on 8 threads, of which the
+sign-off command took about 15.
+
+========================  ==============  ==============  ================
+Figure                    S1              S2              Limit or target
+========================  ==============  ==============  ================
+Setup WNS, func, SS       +36.3 ps        +37.2 ps        0
+Setup WNS, func, TT       +152.4 ps       +146.0 ps       0
+Setup WNS, shift, SS      +4,771 ps       +4,756 ps       0
+Hold WNS, FF              +11.5 ps        +10.7 ps        0
+Static IR drop            1.80 %          1.80 %          2.5 %
+Power (workload)          55.05 mW        55.05 mW        reported
+Placed cells              48,872          49,005          about 50,000
+Synthesized cells         37,693          37,507          100,000 limit
+SLVT share                1.19 %          1.90 %          25 %
+Utilization               54.8 %          54.7 %          48 % at start
+Clock skew                28.9 ps         23.6 ps         45 ps
+Port register skew        7.5 ps          7.7 ps          sign-off bar
+Clock pin slew, TT        30.6 ps         32.4 ps         60 ps
+Insertion delay, SS       257.0 ps        250.7 ps        250 ps target
+Router violations         0               0               0
+DRC beyond stock          0               0               0
+Line and branch coverage  100 / 98.4 %    100 / 98.4 %    90 %
+Mutants caught            90 / 95 %       90 / 95 %       85 / 70 %
+========================  ==============  ==============  ================
+
+The SRAM figures (their timing, power and drop) rest on the macros'
+typical-only views and are estimates. The worst paths of S2 at SS were read
+in a separate timing session on the sign-off parasitics: the lookup port
+registers to the store address pins have +112.8 ps (DR-1), and the
+allocator's second stage ends at ``u_allocator.alloc_base[4]`` with
++93.3 ps (DR-8).
+
+What stays open
+---------------
+
+The insertion delay of ``core_clk`` at SS is 250.7 ps against the
+specification's target of 250 ps, and stands in ``signoff/pending``. The
+four mutants that survive the first draw change no port, which the bench
+confirmed by comparing every output in every cycle with and without each
+of them, so no test can catch them:
+
+* ``refcount_table.v:101``: a lane bit that flips while idle cancels before
+  it is read, as a bounded proof of the count unit shows.
+* ``install_engine.v:418``: the rehash result is only ever present while its
+  context waits for it.
+* ``install_intake.v:246``: units past the size are never written or
+  compared, because the bank mask excludes them.
+* ``install_engine.v:471``: an early index load is always overwritten before
+  any read.
+
+The churn interval of 32 cycles a pair is four times the store-bound
+estimate, because order rules 3 and 5 serialize each delete and install
+pair. The rule-level counterexamples of the protocol models are replayed by
+the ``order`` run only at the offsets and stall patterns that the bench
+sweeps, not at every one the models reach.

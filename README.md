@@ -1,0 +1,106 @@
+# Pinner-OHT
+
+Pinner-OHT is the outer-header template interning table of one slice of an
+MPLS/SRv6 provider-edge router. Every label stack or segment list is stored
+once, as a template of one, two or four 128-bit units in a 1,024-unit store,
+and routes carry a 10-bit index to it. The block answers one lookup of up to
+512 bits every core cycle at 1.1 GHz, interns and deletes templates from a
+128-bit command stream with hash, full compare and reference counts, and is
+configured over a 32-bit AHB-Lite port on a 400 MHz fabric clock. It is
+built flat as the single level `pinner_oht` on ASAP7, with four
+fakeram_256x128 template banks, two fakeram_256x64 bucket banks and one
+fakeram_256x64 count bank.
+
+![Routed layout of pinner_oht](doc/images/routed.png)
+
+The picture is made by `make routed-picture` from the routed DEF. West to
+east: the bucket and count banks, the logic region, store column A, the read
+channel, store column B and the lookup strip on the east edge.
+
+## Status
+
+The sign-off command gives **SIGNOFF PASS** on the routed GDS in both modes
+at SS, TT and FF (run S2, commit `db780ed`), and the project's own checks
+pass: SLVT share, no 256x256 macro in netlist, DEF or GDS, the floorplan
+targets and the abstract's open M7 bands, clock skew and clock-tree slew,
+the scan shift through all 16 chains and the four-state reset simulation.
+One target of the specification stays open and is listed in
+`signoff/pending`: the `core_clk` insertion delay at SS is 250.7 ps against
+a 250 ps target (no port budget rests on it, because port delays count from
+the mean clock arrival). The design is therefore not fully closed against
+its own specification. The RTL is frozen from commit `2d7838f`, with the
+outline.
+
+## Targets and results
+
+Figures come from sign-off run S2 on commit `db780ed`
+(`make signoff`, report excerpts in `runs/signoff.rst`). SRAM timing,
+power and drop rest on the macros' typical-only views and are estimates.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock `core_clk`, setup at SS (func) | 909 ps, 30 ps uncertainty, 5% OCV | +37.2 ps |
+| Hold at FF (both modes) | 8 ps uncertainty | +10.7 ps |
+| Fabric clock `fabric_clk` and scan shift (10 ns) | met | met; shift setup +4.76 ns at SS |
+| Lookup latency | 5 cycles at most | 4 cycles |
+| Lookups per 1,000 cycles | 1,000 at least | 1,000 |
+| Install interval x contexts | 32 at most | 4 x 6 = 24 |
+| Churn interval (delete and install pair, full table) | reported | 32.05 cycles |
+| Live single-unit templates at first BUCKET_FULL | reported | 411 |
+| Static IR drop per rail | 2.5% | 1.80% (estimate) |
+| SLVT share | 25% of cells at most | 1.90% |
+| 256x256 macro in netlist or layout | none | none |
+| Outline | east edge long, aspect 1.25, 48% at start | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887 um2) |
+| Utilization | 48% at start | 48.0% at freeze, 54.7% routed |
+| Cells | about 50,000 | 37,507 synthesized at 6 contexts, 49,005 placed |
+| Signal layers, M7 share for the top | M1 to M7, a third of M7 left to the top | signals M2 to M7, 896 of 2,422 M7 tracks reserved and open in the abstract |
+| Clock skew, `core_clk` | 45 ps target | 23.4 ps |
+| Clock insertion delay, `core_clk` at SS | 250 ps target | 250.7 ps, open |
+| Clock pin slew at TT | 60 ps | 32.4 ps |
+| Coverage (lines, branches) | 90% | 100%, 98.4% |
+| Mutants caught (all, control) | 85%, 70% | 90%, 95% |
+| DRC, LVS, routing | clean | clean (0 beyond stock markers) |
+| Power on the workload | reported | 55.05 mW (SRAMs 44.0 mW, estimate) |
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make -j2 ci` | the test command: sign-off lock, design, bench, coverage and mutants; synthesis, netlist checks, placement through global placement with its checks, the equivalence proof of the placed netlist, the early sign-off check and the floorplan check |
+| `make signoff` | rebuilds every result from a clean checkout to GDS, runs the sign-off command in both modes at SS, TT and FF, and runs the project's own checks |
+| `make views` | GDS, LEF abstract (M7 bands open), Liberty per corner, netlist, SPEF and SDC per mode, under `build/views/` |
+| `make model` | the two protocol models (outside CI, about six minutes) |
+| `make help` | every other target |
+
+Make `build/` a link to a folder outside the checkout before the first run
+(for example `ln -s /var/cache/pinner_oht/build build`); every stage is
+redone only when the content of its inputs changes.
+
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off, and the tools named in `tools/README.rst` (synthesis,
+place and route, simulation and equivalence, with their versions and the
+steps each one runs). OpenROAD, KLayout, Verilator and rumur serve the
+pictures, the sign-off command's checks and the models.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the design: data flow, units, command order, floorplan, clocking, derived sizes and budgets, RTL freeze |
+| `doc/interface.rst` | ports, registers, protocols, resets and the outcome wherever requests meet |
+| `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
+| `doc/model_checking.rst` | the protocol models and what they found |
+| `doc/integration.rst` | notes for chip integration |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `model/`, `tests/` | testbench, reference model, SRAM models, protocol models, test inputs and own checks' testbenches |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
+| `flow/` | layout settings and Tcl hooks, pin order file |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
