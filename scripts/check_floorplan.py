@@ -199,6 +199,7 @@ def check_outline(layout, config, sizes, checker):
     if abs(height / width - 1.25) > 0.01:
         checker.fail(f"core aspect {height / width:.3f}, expected 1.25 with the east edge long")
     cells = macros = 0.0
+    count = 0
     for name, master in layout.masters.items():
         if master not in sizes:
             checker.fail(f"no LEF size for {master}")
@@ -208,11 +209,18 @@ def check_outline(layout, config, sizes, checker):
             macros += w * h
         elif not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             cells += w * h
+            count += 1
     utilization = 100 * (cells + macros) / (width * height)
     print(f"  cells {cells:.0f} um2, macros {macros:.0f} um2, utilization {utilization:.1f} %")
     if not checker.utilization_low <= utilization <= checker.utilization_high:
         checker.fail(f"utilization {utilization:.1f} % outside {checker.utilization_low:.0f} "
                      f"to {checker.utilization_high:.0f} %")
+
+    # Hold the cell count to the planned size
+    planned = 50000
+    print(f"  {count} standard cells against the planned {planned} ({100 * count / planned:.0f} %)")
+    if not 0.5 * planned <= count <= 1.5 * planned:
+        checker.fail(f"{count} standard cells, outside half to one and a half times the planned {planned}")
     return core
 
 
