@@ -889,8 +889,8 @@ module install_engine #(
     .req_valid(bucket_writing | (|lock_ready)),
     .req_write(bucket_writing),
     .req_bank(|(context_write_bank & bucket_pick)),
-    .req_row0(context_hash[32*bucket_owner +: 8]),
-    .req_row1(context_hash[32*bucket_owner+8 +: 8]),
+    .req_row0(context_hash_all[32*bucket_owner +: 8]),
+    .req_row1(context_hash_all[32*bucket_owner+8 +: 8]),
     .req_data(context_bucket_wdata_all[64*bucket_owner +: 64]),
     .req_tag(bucket_owner),
     .req_ready(bucket_ready),
@@ -913,7 +913,7 @@ module install_engine #(
   assign rows_done = {C{rows_valid}} & (({{(C-1){1'b0}}, 1'b1}) << rows_tag);
 
   // Match returned entries against the owner in bucket order
-  wire [1:0]   rows_size = context_size[2*rows_tag +: 2];
+  wire [1:0]   rows_size = context_size_all[2*rows_tag +: 2];
   wire [15:0]  rows_signature = context_hash_all[32*rows_tag+16 +: 16];
   wire [9:0]   rows_index = context_index_all[10*rows_tag +: 10];
   wire [127:0] rows_entries = {rows_bank1, rows_bank0};
@@ -954,7 +954,7 @@ module install_engine #(
     .sweep_row(sweep_row),
     .op_valid(|count_request),
     .op_code(count_code_all[2*count_win_id +: 2]),
-    .op_index(context_index[10*count_win_id +: 10]),
+    .op_index(context_index_all[10*count_win_id +: 10]),
     .op_ready(count_ready),
     .done(count_finished),
     .old_count(count_old),
@@ -994,7 +994,7 @@ module install_engine #(
       if (|alloc_load) begin
         alloc_busy <= 1'b1;
         alloc_owner <= encode(alloc_load);
-        alloc_size_q <= context_size[2*encode(alloc_load) +: 2];
+        alloc_size_q <= context_size_all[2*encode(alloc_load) +: 2];
         alloc_free_seen <= free_valid_q;
       end else begin
         if (alloc_done)
@@ -1021,8 +1021,8 @@ module install_engine #(
     end else begin
       free_valid_q <= |free_ready;
       if (|free_ready) begin
-        free_base_q <= context_index[10*encode(free_ready) +: 10];
-        free_size_q <= context_size[2*encode(free_ready) +: 2];
+        free_base_q <= context_index_all[10*encode(free_ready) +: 10];
+        free_size_q <= context_size_all[2*encode(free_ready) +: 2];
       end
     end
   end
@@ -1036,8 +1036,8 @@ module install_engine #(
   wire                push = |head_done & ~skid_valid;
   wire [ID_WIDTH-1:0] push_id = encode(head_done);
   wire [3:0]          push_status = context_status_all[4*push_id +: 4];
-  wire [9:0]          push_index = context_index[10*push_id +: 10];
-  wire [1:0]          push_size = context_size[2*push_id +: 2];
+  wire [9:0]          push_index = context_index_all[10*push_id +: 10];
+  wire [1:0]          push_size = context_size_all[2*push_id +: 2];
 
   assign retire_onehot = head_done & {C{~skid_valid}};
 
