@@ -575,29 +575,29 @@ time of the registers around it.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-The sign-off run S2 (commit ``db780ed``) gave the figures below, with
+The sign-off run S3 (commit ``f9703b0``) gave the figures below, with
 ``scripts/clock_report`` for the insertion delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
-     - Run S2
+     - Run S3
      - Target
    * - Insertion delay at SS (mean)
-     - 250.7 ps (241.7 to 265.1 ps)
+     - 280.4 ps (270.0 to 291.7 ps)
      - 250 ps, open
    * - Register skew at SS
-     - 23.4 ps
+     - 21.7 ps
      - 45 ps
    * - Port register skew
-     - 7.7 ps
+     - 9.0 ps
      - 45 ps
    * - Register clock pin slew at TT
-     - 32.4 ps
+     - 30.8 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
-     - -19.8 to +15.1 ps
+     - -36.4 to +5.5 ps
      - none
 
 Resets
@@ -1032,7 +1032,7 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * clock skew and insertion delay of each clock at each corner, against
   targets of 45 ps skew (5% of the core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
-  slew, and the insertion delay of 250.7 ps stands open in the pending list),
+  slew, and the insertion delay of 280.4 ps stands open in the pending list),
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output is unknown after
   both resets,
@@ -1045,7 +1045,7 @@ Results
 
 The bench figures come from the bench run at 6 contexts, on the commit that
 set ``CONTEXTS`` to 6 (``dbd30a6``). The layout figures are those of the
-sign-off run S2 (commit ``db780ed``), which gave SIGNOFF PASS.
+sign-off run S3 (commit ``f9703b0``), which gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -1070,19 +1070,19 @@ sign-off run S2 (commit ``db780ed``), which gave SIGNOFF PASS.
      - 411 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +37.2 ps (func, SS), hold +10.7 ps (FF)
+     - setup +33.8 ps (func, SS), hold +10.2 ps (FF)
    * - Static IR drop
      - 2.5% per rail
      - 1.80% (12.6 mV), an estimate on the SRAMs' stated power
    * - SLVT share
      - 25% at most
-     - 1.90% of 49,005 cells
+     - 0.82% of 49,565 cells
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 250.7 ps, open
+     - 280.4 ps, open
    * - Clock skew, ``core_clk``
      - 45 ps target
-     - 23.4 ps
+     - 21.7 ps
 
 Protocol models
 ===============

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-The RTL was frozen and the outline fixed at 2d7838f, with 6 contexts. Two
+The RTL was frozen and the outline fixed at 2d7838f, with 6 contexts. Three
 whole runs of ``make signoff`` followed, each rebuilding synthesis, the
 layout, the views and the GDS from the committed files and then running the
 sign-off command in both modes at SS, TT and FF and the project's own
@@ -61,41 +61,82 @@ reference. S2 ran with ``--record`` and wrote ``runs/signoff.csv``::
 The whole ``make signoff`` took 19 minutes on 8 threads, of which the
 sign-off command took about 15.
 
-========================  ==============  ==============  ================
-Figure                    S1              S2              Limit or target
-========================  ==============  ==============  ================
-Setup WNS, func, SS       +36.3 ps        +37.2 ps        0
-Setup WNS, func, TT       +152.4 ps       +146.0 ps       0
-Setup WNS, shift, SS      +4,771 ps       +4,756 ps       0
-Hold WNS, FF              +11.5 ps        +10.7 ps        0
-Static IR drop            1.80 %          1.80 %          2.5 %
-Power (workload)          55.05 mW        55.05 mW        reported
-Placed cells              48,872          49,005          about 50,000
-Synthesized cells         37,693          37,507          100,000 limit
-SLVT share                1.19 %          1.90 %          25 %
-Utilization               54.8 %          54.7 %          48 % at start
-Clock skew                28.9 ps         23.6 ps         45 ps
-Port register skew        7.5 ps          7.7 ps          sign-off bar
-Clock pin slew, TT        30.6 ps         32.4 ps         60 ps
-Insertion delay, SS       257.0 ps        250.7 ps        250 ps target
-Router violations         0               0               0
-DRC beyond stock          0               0               0
-Line and branch coverage  100 / 98.4 %    100 / 98.4 %    90 %
-Mutants caught            90 / 95 %       90 / 95 %       85 / 70 %
-========================  ==============  ==============  ================
+CI in a clean clone (C2)
+------------------------
+
+``.ci/run`` ran on a fresh clone of 7dc7fe2 with an empty HOME and a copy of
+the locked limits beside it. Both halves passed in 5 minutes 18 seconds:
+lock, design, bench, coverage and mutants, the RTL four-state check and its
+bad case, synthesis, the netlist checks, placement through global placement
+with its checks, the equivalence proof, the early check and the floorplan
+check. Its equivalence reference still found three reads past the end of a
+per-context bus, which the padding of db780ed had missed.
+
+Third run (S3)
+--------------
+
+f9703b0 padded those reads as well, and S3 ran with ``--record`` on it. It
+rewrote ``runs/signoff.csv``, and every check and every project script
+passed again::
+
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slvt_share: PASS 0.82% SLVT of 49565 cells (limit 25%)
+      49565 standard cells against the planned 50000 (99 %)
+    check_floorplan: PASS
+    clock_report: PASS, 0 faults; tables in build/clock_report
+    make signoff: PASS
+
+The netlist changed only where the padded reads met out-of-range context
+numbers, but the layout was rebuilt from synthesis, and the clock tree came
+out about 30 ps longer with the same tree settings. The cause was not
+diagnosed. The macros now sit between 36 ps before and 6 ps after the
+register mean::
+
+      clock        registers  latency min    mean     max    skew   macros from mean
+      core_clk         10251        270.0   280.4   291.7    21.7      -36.4 to +5.5
+
+========================  ==============  ==============  ==============  ================
+Figure                    S1              S2              S3              Limit or target
+========================  ==============  ==============  ==============  ================
+Setup WNS, func, SS       +36.3 ps        +37.2 ps        +33.8 ps        0
+Setup WNS, func, TT       +152.4 ps       +146.0 ps       +149.0 ps       0
+Setup WNS, shift, SS      +4,771 ps       +4,756 ps       +4,720 ps       0
+Hold WNS, FF              +11.5 ps        +10.7 ps        +10.2 ps        0
+Static IR drop            1.80 %          1.80 %          1.80 %          2.5 %
+Power (workload)          55.05 mW        55.05 mW        55.32 mW        reported
+Placed cells              48,872          49,005          49,565          about 50,000
+Synthesized cells         37,693          37,507          37,569          100,000 limit
+SLVT share                1.19 %          1.90 %          0.82 %          25 %
+Utilization               54.8 %          54.7 %          55.0 %          48 % at start
+Clock skew                28.9 ps         23.6 ps         21.7 ps         45 ps
+Port register skew        7.5 ps          7.7 ps          9.0 ps          sign-off bar
+Clock pin slew, TT        30.6 ps         32.4 ps         30.8 ps         60 ps
+Insertion delay, SS       257.0 ps        250.7 ps        280.4 ps        250 ps target
+Router violations         0               0               0               0
+DRC beyond stock          0               0               0               0
+Line and branch coverage  100 / 98.4 %    100 / 98.4 %    100 / 98.4 %    90 %
+Mutants caught            90 / 95 %       90 / 95 %       90 / 95 %       85 / 70 %
+========================  ==============  ==============  ==============  ================
 
 The SRAM figures (their timing, power and drop) rest on the macros'
-typical-only views and are estimates. The worst paths of S2 at SS were read
-in a separate timing session on the sign-off parasitics: the lookup port
-registers to the store address pins have +112.8 ps (DR-1), and the
-allocator's second stage ends at ``u_allocator.alloc_base[4]`` with
-+93.3 ps (DR-8).
+typical-only views and are estimates. The worst paths at SS were read in a
+separate timing session on each run's sign-off parasitics: the lookup port
+registers to the store address pins have +112.8 ps in S2 and +84.2 ps in
+S3 (DR-1), and the allocator's second stage ends at ``alloc_base`` with
++93.3 ps in S2 and +60.3 ps in S3 (DR-8).
 
 What stays open
 ---------------
 
-The insertion delay of ``core_clk`` at SS is 250.7 ps against the
-specification's target of 250 ps, and stands in ``signoff/pending``. The
+The insertion delay of ``core_clk`` at SS is 280.4 ps against the
+specification's target of 250 ps, and stands in ``signoff/pending``. No
+port budget rests on it, because the port delays count from the mean clock
+arrival, and it moved by 30 ps between S2 and S3 with no change to the tree
+settings, so the next attempt should bound the tree's depth rather than
+rely on the clustering. The equivalence reference of CI still holds x
+values from case statements without a default, so that proof runs with the
+RTL's x taken as any value; the sign-off equivalence and RTL checks do not
+rely on it. The
 four mutants that survive the first draw change no port, which the bench
 confirmed by comparing every output in every cycle with and without each
 of them, so no test can catch them:
