@@ -13,7 +13,8 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/common.sdc tools/sy
 
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
 
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_WALL ?= 3600
 EQCHECK_THREADS ?= 4
@@ -21,7 +22,7 @@ EQCHECK_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO
 	$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
 	$(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
 
-.PHONY: platform synth check-netlist eqcheck FORCE
+.PHONY: platform synth check-netlist eqcheck equivalence FORCE
 
 # Rewrite a stamp only when the hash of its inputs changes, so that the
 # stages behind it follow content and not file dates.
@@ -72,3 +73,6 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 
 FORCE:
+
+# Tool-neutral name for the project Makefile
+equivalence: eqcheck
