@@ -24,8 +24,10 @@ and error counters.
 The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
 1.1 GHz, with seven single-port fakeram macros of the platform. Because
 there is one level, there is no flat timing across a hierarchy to run.
-Plan on 80 to 100 minutes for a flat run to GDS, and judge experiments at
-global route.
+The plan allowed 80 to 100 minutes for a flat run to GDS. On this flow a
+run from synthesis to GDS takes about 5 minutes on 8 threads, and a whole
+``make signoff`` about 20 (runs S2 and S3). Judge experiments at global
+route all the same, since the sign-off run is most of the time.
 
 What you see at the ports and registers, and what you verify against, is
 given in the interface specification. This document gives the design
