@@ -4,13 +4,15 @@ BACKEND_SETTINGS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LI
 include $(BACKEND_SETTINGS_DIR)/config.mk
 
 # Clock tree
-# The tree is built from LVT buffers, the first flavour, so that clock cells
-# stay out of the SLVT share. Timing repair waits for the finish hook, which
-# hangs the SRAMs on the tree and reads the constraints again.
+# The tree is built from SLVT buffers to shorten the insertion delay, which
+# was 250 to 280 ps with LVT buffers against the 250 ps target. The tree's
+# two thousand buffers fit well inside the 25 % SLVT share. Timing repair
+# waits for the finish hook, which hangs the SRAMs on the tree and reads the
+# constraints again.
 export PRE_CTS_TCL = $(BACKEND_SETTINGS_DIR)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(BACKEND_SETTINGS_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 30
 
