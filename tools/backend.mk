@@ -15,7 +15,7 @@ BACKEND_CONFIG := $(CURDIR)/flow/backend_config.mk
 # repeated here. -max_skew bounds the skew that the builder would otherwise
 # spend on timing, which the port skew check at sign-off would catch.
 CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30 -max_skew 30
 
 BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
