@@ -35,7 +35,7 @@ and those results are taken from the sign-off run.
        arbitration straight into the macro pins. 4 cycles, one in reserve.
      - ``lookup`` (every size and alignment, wrap at unit 1023). Layout
        run, port registers to macro pins at SS.
-     - pass: 4 cycles in every run; port register to macro address pin +84.2 ps at SS in sign-off run S3
+     - pass: 4 cycles in every run; port register to macro address pin +146.3 ps at SS in sign-off run S4
    * - DR-2
      - At full occupancy every new install also needs a freeing delete
        with a store read. Four contexts living 20 to 30 cycles then give
@@ -96,7 +96,7 @@ and those results are taken from the sign-off run.
      - The abstract leaves the bands open and obstructs the rest of M7.
      - Layout run, floorplan check counting the free M7 tracks in the
        written LEF.
-     - pass: 896 of 2,422 M7 tracks open in the abstract of run S3
+     - pass: 896 of 2,422 M7 tracks open in the abstract of run S4
    * - DR-8
      - The allocator had 1,818 ps over two cycles, but its second part
        (pick, select, decode to 1,024 bits, free merge) was one register
@@ -106,7 +106,7 @@ and those results are taken from the sign-off run.
        flags and first-run offsets, the second picks, decodes and marks.
      - Layout run, placed timing of both stages at SS within the SLVT
        share.
-     - pass: worst allocator endpoint +60.3 ps at SS in run S3, SLVT 0.82% of cells
+     - pass: worst allocator endpoint +66.6 ps at SS in run S4, SLVT 2.74% of cells
    * - DR-9
      - A flat ASAP7 run to GDS at 50,000 cells takes 80 to 100 minutes,
        not the hour that was planned.
@@ -114,7 +114,7 @@ and those results are taken from the sign-off run.
      - The plan counts 80 to 100 minutes and judges experiments at global
        route.
      - Run records.
-     - pass: run S3 rebuilt synthesis to GDS in about 5 minutes and finished with sign-off in 22, far under the estimate
+     - pass: run S4 rebuilt the layout to GDS in about 5 minutes and finished with sign-off in 18, far under the estimate
    * - DR-10
      - W lookups offered over a window of W cycles give W - 5 responses,
        so ``lookups_per_kcycle`` read 999.

@@ -26,7 +26,7 @@ The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
 there is one level, there is no flat timing across a hierarchy to run.
 The plan allowed 80 to 100 minutes for a flat run to GDS. On this flow a
 run from synthesis to GDS takes about 5 minutes on 8 threads, and a whole
-``make signoff`` about 20 (runs S2 and S3). Judge experiments at global
+``make signoff`` about 20 (runs S2 to S4). Judge experiments at global
 route all the same, since the sign-off run is most of the time.
 
 What you see at the ports and registers, and what you verify against, is
@@ -577,29 +577,30 @@ time of the registers around it.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-The sign-off run S3 (commit ``f9703b0``) gave the figures below, with
+The sign-off run S4 (commit ``fc106a9``), with its tree of SLVT buffers,
+gave the figures below, with
 ``scripts/clock_report`` for the insertion delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
-     - Run S3
+     - Run S4
      - Target
    * - Insertion delay at SS (mean)
-     - 280.4 ps (270.0 to 291.7 ps)
-     - 250 ps, open
+     - 228.1 ps (214.9 to 246.1 ps)
+     - 250 ps
    * - Register skew at SS
-     - 21.7 ps
+     - 31.2 ps
      - 45 ps
    * - Port register skew
-     - 9.0 ps
+     - 16.7 ps
      - 45 ps
    * - Register clock pin slew at TT
-     - 30.8 ps
+     - 33.2 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
-     - -36.4 to +5.5 ps
+     - -19.7 to +5.7 ps
      - none
 
 Resets
@@ -897,8 +898,8 @@ and 10% on the macros.
        clock gates, derates and uncertainty.
 
 Port delays count from the mean clock arrival at the registers. Synthesis
-maps to LVT and RVT, and SLVT enters only by repair, for at most 25% of
-the cells.
+maps to LVT and RVT, and SLVT enters only by repair and as the clock tree's
+buffers, for at most 25% of the cells.
 
 SRAM hold budget
 ----------------
@@ -1034,7 +1035,7 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * clock skew and insertion delay of each clock at each corner, against
   targets of 45 ps skew (5% of the core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
-  slew, and the insertion delay of 280.4 ps stands open in the pending list),
+  slew),
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output is unknown after
   both resets,
@@ -1047,7 +1048,7 @@ Results
 
 The bench figures come from the bench run at 6 contexts, on the commit that
 set ``CONTEXTS`` to 6 (``dbd30a6``). The layout figures are those of the
-sign-off run S3 (commit ``f9703b0``), which gave SIGNOFF PASS.
+sign-off run S4 (commit ``fc106a9``), which gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -1072,19 +1073,19 @@ sign-off run S3 (commit ``f9703b0``), which gave SIGNOFF PASS.
      - 411 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +33.8 ps (func, SS), hold +10.2 ps (FF)
+     - setup +51.1 ps (func, SS), hold +11.3 ps (FF)
    * - Static IR drop
      - 2.5% per rail
      - 1.80% (12.6 mV), an estimate on the SRAMs' stated power
    * - SLVT share
      - 25% at most
-     - 0.82% of 49,565 cells
+     - 2.74% of 48,218 cells
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 280.4 ps, open
+     - 228.1 ps
    * - Clock skew, ``core_clk``
      - 45 ps target
-     - 21.7 ps
+     - 31.2 ps
 
 Protocol models
 ===============

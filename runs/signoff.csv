@@ -5,17 +5,17 @@ pinner_oht,bench_install_contexts,6
 pinner_oht,bench_install_interval_cycles,4
 pinner_oht,bench_lookup_latency_cycles,4
 pinner_oht,bench_lookups_per_kcycle,1000
-pinner_oht,cell_area_um2,7765.8
+pinner_oht,cell_area_um2,7627.85
 pinner_oht,core_area_um2,28403.6
 pinner_oht,die_area_um2,29887.5
 pinner_oht,excepted_endpoints,680
 pinner_oht,exceptions,5
-pinner_oht,hold_slack_ns,0.01024
+pinner_oht,hold_slack_ns,0.011294
 pinner_oht,install_interval_context_cycles,24
 pinner_oht,max_delays_ns,10.909
 pinner_oht,period_ns,0.909
-pinner_oht,power_mw,55.3185
-pinner_oht,setup_slack_ns,0.033849
+pinner_oht,power_mw,55.0201
+pinner_oht,setup_slack_ns,0.051116
 pinner_oht,synth_cells,37569
 pinner_oht,timed_endpoints,44876
-pinner_oht,wire_length_um,407085
+pinner_oht,wire_length_um,409613

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-The RTL was frozen and the outline fixed at 2d7838f, with 6 contexts. Three
+The RTL was frozen and the outline fixed at 2d7838f, with 6 contexts. Four
 whole runs of ``make signoff`` followed, each rebuilding synthesis, the
 layout, the views and the GDS from the committed files and then running the
 sign-off command in both modes at SS, TT and FF and the project's own
@@ -95,48 +95,68 @@ register mean::
       clock        registers  latency min    mean     max    skew   macros from mean
       core_clk         10251        270.0   280.4   291.7    21.7      -36.4 to +5.5
 
-========================  ==============  ==============  ==============  ================
-Figure                    S1              S2              S3              Limit or target
-========================  ==============  ==============  ==============  ================
-Setup WNS, func, SS       +36.3 ps        +37.2 ps        +33.8 ps        0
-Setup WNS, func, TT       +152.4 ps       +146.0 ps       +149.0 ps       0
-Setup WNS, shift, SS      +4,771 ps       +4,756 ps       +4,720 ps       0
-Hold WNS, FF              +11.5 ps        +10.7 ps        +10.2 ps        0
-Static IR drop            1.80 %          1.80 %          1.80 %          2.5 %
-Power (workload)          55.05 mW        55.05 mW        55.32 mW        reported
-Placed cells              48,872          49,005          49,565          about 50,000
-Synthesized cells         37,693          37,507          37,569          100,000 limit
-SLVT share                1.19 %          1.90 %          0.82 %          25 %
-Utilization               54.8 %          54.7 %          55.0 %          48 % at start
-Clock skew                28.9 ps         23.6 ps         21.7 ps         45 ps
-Port register skew        7.5 ps          7.7 ps          9.0 ps          sign-off bar
-Clock pin slew, TT        30.6 ps         32.4 ps         30.8 ps         60 ps
-Insertion delay, SS       257.0 ps        250.7 ps        280.4 ps        250 ps target
-Router violations         0               0               0               0
-DRC beyond stock          0               0               0               0
-Line and branch coverage  100 / 98.4 %    100 / 98.4 %    100 / 98.4 %    90 %
-Mutants caught            90 / 95 %       90 / 95 %       90 / 95 %       85 / 70 %
-========================  ==============  ==============  ==============  ================
+Fourth run (S4)
+---------------
+
+S3's insertion delay of 280.4 ps missed the specification's 250 ps target,
+and it had moved by 30 ps between runs with the same LVT tree buffers. The
+tree was then built from SLVT buffers (c0ff733, fc106a9), which are faster
+than LVT ones at the slow corner. A second clean-clone CI
+run (C3, on 99c55c9) had passed in 4 minutes 21 seconds just before. S4 ran
+with ``--record``::
+
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slvt_share: PASS 2.74% SLVT of 48218 cells (limit 25%)
+      48218 standard cells against the planned 50000 (96 %)
+    clock_report: PASS, 0 faults; tables in build/clock_report
+    make signoff: PASS
+
+      clock        registers  latency min    mean     max    skew   macros from mean
+      core_clk         10251        214.9   228.1   246.1    31.2      -19.7 to +5.7
+
+The insertion delay fell by 52 ps to 228.1 ps, the setup slack at SS rose
+from +33.8 to +51.1 ps, and the tree and its repair took 1,347 fewer
+cells. The register skew rose from 21.7 to 31.2 ps, still within the
+45 ps target, and the SLVT share from 0.82 to 2.74 %.
+
+========================  ============  ============  ============  ============  ================
+Figure                    S1            S2            S3            S4            Limit or target
+========================  ============  ============  ============  ============  ================
+Setup WNS, func, SS       +36.3 ps      +37.2 ps      +33.8 ps      +51.1 ps      0
+Setup WNS, func, TT       +152.4 ps     +146.0 ps     +149.0 ps     +158.5 ps     0
+Setup WNS, shift, SS      +4,771 ps     +4,756 ps     +4,720 ps     +4,721 ps     0
+Hold WNS, FF              +11.5 ps      +10.7 ps      +10.2 ps      +11.3 ps      0
+Static IR drop            1.80 %        1.80 %        1.80 %        1.80 %        2.5 %
+Power (workload)          55.05 mW      55.05 mW      55.32 mW      55.02 mW      reported
+Placed cells              48,872        49,005        49,565        48,218        about 50,000
+Synthesized cells         37,693        37,507        37,569        37,569        100,000 limit
+SLVT share                1.19 %        1.90 %        0.82 %        2.74 %        25 %
+Utilization               54.8 %        54.7 %        55.0 %        54.5 %        48 % at start
+Clock skew                28.9 ps       23.6 ps       21.7 ps       31.2 ps       45 ps
+Port register skew        7.5 ps        7.7 ps        9.0 ps        16.7 ps       sign-off bar
+Clock pin slew, TT        30.6 ps       32.4 ps       30.8 ps       33.2 ps       60 ps
+Insertion delay, SS       257.0 ps      250.7 ps      280.4 ps      228.1 ps      250 ps target
+Router violations         0             0             0             0             0
+DRC beyond stock          0             0             0             0             0
+Line and branch coverage  100 / 98.4 %  100 / 98.4 %  100 / 98.4 %  100 / 98.4 %  90 %
+Mutants caught            90 / 95 %     90 / 95 %     90 / 95 %     90 / 95 %     85 / 70 %
+========================  ============  ============  ============  ============  ================
 
 The SRAM figures (their timing, power and drop) rest on the macros'
 typical-only views and are estimates. The worst paths at SS were read in a
 separate timing session on each run's sign-off parasitics: the lookup port
-registers to the store address pins have +112.8 ps in S2 and +84.2 ps in
-S3 (DR-1), and the allocator's second stage ends at ``alloc_base`` with
-+93.3 ps in S2 and +60.3 ps in S3 (DR-8).
+registers to the store address pins have +112.8 ps in S2, +84.2 ps in S3
+and +146.3 ps in S4 (DR-1), and the allocator's second stage ends at
+``alloc_base`` with +93.3, +60.3 and +66.6 ps (DR-8).
 
 What stays open
 ---------------
 
-The insertion delay of ``core_clk`` at SS is 280.4 ps against the
-specification's target of 250 ps, and stands in ``signoff/pending``. No
-port budget rests on it, because the port delays count from the mean clock
-arrival, and it moved by 30 ps between S2 and S3 with no change to the tree
-settings, so the next attempt should bound the tree's depth rather than
-rely on the clustering. The equivalence reference of CI still holds x
-values from case statements without a default, so that proof runs with the
-RTL's x taken as any value; the sign-off equivalence and RTL checks do not
-rely on it. The
+Nothing stands in the pending list. The equivalence reference of CI still
+holds x values from case statements without a default, so that proof runs
+with the RTL's x taken as any value; the sign-off equivalence and RTL
+checks do not rely on it. The 30 ps move of the LVT tree between S2 and S3
+was not diagnosed. The
 four mutants that survive the first draw change no port, which the bench
 confirmed by comparing every output in every cycle with and without each
 of them, so no test can catch them:

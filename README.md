@@ -20,27 +20,24 @@ channel, store column B and the lookup strip on the east edge.
 ## Status
 
 The sign-off command gives **SIGNOFF PASS** on the routed GDS in both modes
-at SS, TT and FF (run S3, commit `f9703b0`), and the project's own checks
-pass: SLVT share, no 256x256 macro in netlist, DEF or GDS, the floorplan
-targets and the abstract's open M7 bands, clock skew and clock-tree slew,
-the scan shift through all 16 chains and the four-state reset simulation.
-One target of the specification stays open and is listed in
-`signoff/pending`: the `core_clk` insertion delay at SS is 280.4 ps against
-a 250 ps target (no port budget rests on it, because port delays count from
-the mean clock arrival). The design is therefore not fully closed against
-its own specification. The RTL is frozen from commit `2d7838f`, with the
-outline.
+at SS, TT and FF (run S4, commit `fc106a9`), and the project's own checks
+pass: SLVT share, no 256x256 macro in netlist, DEF or GDS, the cell count,
+utilization and floorplan targets with the abstract's open M7 bands, clock
+skew, insertion delay and clock-tree slew, the scan shift through all 16
+chains and the four-state reset simulation. Nothing stands in the pending
+list. The RTL is frozen from commit `2d7838f`, with the outline; the two
+RTL changes after it name their reason in their commits.
 
 ## Targets and results
 
-Figures come from sign-off run S3 on commit `f9703b0`
+Figures come from sign-off run S4 on commit `fc106a9`
 (`make signoff`, report excerpts in `runs/signoff.rst`). SRAM timing,
 power and drop rest on the macros' typical-only views and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock `core_clk`, setup at SS (func) | 909 ps, 30 ps uncertainty, 5% OCV | +33.8 ps |
-| Hold at FF (both modes) | 8 ps uncertainty | +10.2 ps |
+| Core clock `core_clk`, setup at SS (func) | 909 ps, 30 ps uncertainty, 5% OCV | +51.1 ps |
+| Hold at FF (both modes) | 8 ps uncertainty | +11.3 ps |
 | Fabric clock `fabric_clk` and scan shift (10 ns) | met | met; shift setup +4.72 ns at SS |
 | Lookup latency | 5 cycles at most | 4 cycles |
 | Lookups per 1,000 cycles | 1,000 at least | 1,000 |
@@ -48,19 +45,19 @@ power and drop rest on the macros' typical-only views and are estimates.
 | Churn interval (delete and install pair, full table) | reported | 32.05 cycles |
 | Live single-unit templates at first BUCKET_FULL | reported | 411 |
 | Static IR drop per rail | 2.5% | 1.80% (estimate) |
-| SLVT share | 25% of cells at most | 0.82% |
+| SLVT share | 25% of cells at most | 2.74% |
 | 256x256 macro in netlist or layout | none | none |
 | Outline | east edge long, aspect 1.25, 48% at start | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887 um2) |
-| Utilization | 48% at start | 48.0% at freeze, 55.0% routed |
-| Cells | about 50,000 | 37,569 synthesized at 6 contexts, 49,565 placed |
+| Utilization | 48% at start | 48.0% at freeze, 54.5% routed |
+| Cells | about 50,000 | 37,569 synthesized at 6 contexts, 48,218 placed |
 | Signal layers, M7 share for the top | M1 to M7, a third of M7 left to the top | signals M2 to M7, 896 of 2,422 M7 tracks reserved and open in the abstract |
-| Clock skew, `core_clk` | 45 ps target | 21.7 ps |
-| Clock insertion delay, `core_clk` at SS | 250 ps target | 280.4 ps, open |
-| Clock pin slew at TT | 60 ps | 30.8 ps |
+| Clock skew, `core_clk` | 45 ps target | 31.2 ps |
+| Clock insertion delay, `core_clk` at SS | 250 ps target | 228.1 ps |
+| Clock pin slew at TT | 60 ps | 33.2 ps |
 | Coverage (lines, branches) | 90% | 100%, 98.4% |
 | Mutants caught (all, control) | 85%, 70% | 90%, 95% |
 | DRC, LVS, routing | clean | clean (0 beyond stock markers) |
-| Power on the workload | reported | 55.32 mW (SRAMs 44.0 mW, estimate) |
+| Power on the workload | reported | 55.02 mW (SRAMs 44.0 mW, estimate) |
 
 ## Using the repository
 
@@ -102,5 +99,5 @@ pictures, the sign-off command's checks and the models.
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) |
 | `flow/` | layout settings and Tcl hooks, pin order file |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration and the locked limits |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
