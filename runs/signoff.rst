@@ -156,7 +156,12 @@ Nothing stands in the pending list. The equivalence reference of CI still
 holds x values from case statements without a default, so that proof runs
 with the RTL's x taken as any value; the sign-off equivalence and RTL
 checks do not rely on it. The 30 ps move of the LVT tree between S2 and S3
-was not diagnosed. The
+was not diagnosed. A delete whose size is larger than the live template at
+its index, over units that were never written, rehashes unknown store data
+in four-state simulation, so the bucket row address is unknown for a few
+cycles. In the engine's own four-state runs the answer was still NOT_FOUND
+and no unknown value reached a port or a write; the project's four-state
+check does not exercise this case. The
 four mutants that survive the first draw change no port, which the bench
 confirmed by comparing every output in every cycle with and without each
 of them, so no test can catch them:
