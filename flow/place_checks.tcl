@@ -16,8 +16,13 @@ proc check_fail { message } {
 # The floorplan's SDC was written back by the timer and has lost such names,
 # so the copy of the source SDC is read on top of it.
 puts "Checking the constraints"
+set check_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+if { [info exists ::env(PLACE_CHECK_SDC)] && $::env(PLACE_CHECK_SDC) != "" } {
+  # Read a bad set on top, to see the checks fail on it
+  set check_sdc $::env(PLACE_CHECK_SDC)
+}
 utl::teeStringBegin
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+read_sdc $check_sdc
 set sdc_log [utl::teeStringEnd]
 foreach line [split $sdc_log "\n"] {
   if { [string match -nocase *warning* $line] \
