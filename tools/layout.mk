@@ -112,7 +112,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 GLOBAL_PLACED_DEF := $(LAYOUT_DIR)/place_gp.def
 GLOBAL_PLACED_NETLIST := $(LAYOUT_DIR)/place_gp.v
 
-.PHONY: floorplan place ci-place layout-picture
+.PHONY: floorplan place ci-place ci-place-bad layout-picture
 floorplan: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_DIR)/floorplan.def
 
 place: $(LAYOUT_DIR)/place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_DIR)/place.rpt
@@ -123,6 +123,18 @@ ci-place: $(LAYOUT_DIR)/place_gp.odb $(GLOBAL_PLACED_DEF) $(GLOBAL_PLACED_NETLIS
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl \
 	  RUN_LOG_NAME_STEM=place_checks CHECK_PASS=$(LAYOUT_DIR)/place_checks.pass
 	@test -f $(LAYOUT_DIR)/place_checks.pass || { echo "Placement checks failed"; exit 1; }
+
+# The same checks on bad constraints, which must fail
+ci-place-bad: $(LAYOUT_DIR)/place_gp.odb
+	rm -f $(LAYOUT_DIR)/place_checks_bad.pass
+	if $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl \
+	  RUN_LOG_NAME_STEM=place_checks_bad CHECK_PASS=$(LAYOUT_DIR)/place_checks_bad.pass \
+	  PLACE_CHECK_SDC=$(CURDIR)/tests/cases/place_checks_bad.sdc; then \
+	  echo "Placement checks passed bad constraints"; exit 1; fi
+	@test ! -f $(LAYOUT_DIR)/place_checks_bad.pass || { echo "Placement checks passed bad constraints"; exit 1; }
+	grep -q "FAIL: constraint matches nothing" $(LAYOUT_LOGS)/place_checks_bad.log \
+	  || { echo "Placement checks failed for another reason"; exit 1; }
+	@echo "Placement checks failed on bad constraints, as they must"
 
 layout-picture: doc/images/placed.png
 
