@@ -58,6 +58,7 @@ ci-function:
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad
 
 ci-layout: platform synth check-netlist ci-place
+	$(MAKE) --no-print-directory ci-place-bad
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(GLOBAL_PLACED_NETLIST)
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_DEF)
