@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is in ps at the slow
 corner for setup and the fast corner for hold, in mode ``func``. Records:
 ``synthesis_and_placement.rst`` (P1), ``first_route.rst`` (R1 to R4) and
-``signoff.rst`` (C1 to C3, S1 to S4). ``signoff.csv`` holds the figures of S4, which
+``signoff.rst`` (C1 to C4, S1 to S4). ``signoff.csv`` holds the figures of S4, which
 the sign-off record check compares against.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
@@ -22,6 +22,7 @@ C2    7dc7fe2   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S3    f9703b0   6         GDS, sign-off           +33.8    0      +10.2    0         0        7,766 um2
 C3    99c55c9   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S4    fc106a9   6         GDS, sign-off           +51.1    0      +11.3    0         0        7,628 um2
+C4    9d51ce1   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at

@@ -152,7 +152,9 @@ and +146.3 ps in S4 (DR-1), and the allocator's second stage ends at
 What stays open
 ---------------
 
-Nothing stands in the pending list. The equivalence reference of CI still
+A last clean-clone CI run (C4, on 9d51ce1, with the placement checks also
+run on the bad constraint set under ``tests/cases``) passed in 4 minutes
+31 seconds. Nothing stands in the pending list. The equivalence reference of CI still
 holds x values from case statements without a default, so that proof runs
 with the RTL's x taken as any value; the sign-off equivalence and RTL
 checks do not rely on it. The 30 ps move of the LVT tree between S2 and S3
