@@ -153,20 +153,12 @@ What stays open
 ---------------
 
 A last clean-clone CI run (C4, on 9d51ce1, with the placement checks also
-run on the bad constraint set under ``tests/cases``) passed in 4 minutes
-31 seconds. Nothing stands in the pending list. The equivalence reference of CI still
-holds x values from case statements without a default, so that proof runs
-with the RTL's x taken as any value; the sign-off equivalence and RTL
-checks do not rely on it. The 30 ps move of the LVT tree between S2 and S3
-was not diagnosed. A delete whose size is larger than the live template at
-its index, over units that were never written, rehashes unknown store data
-in four-state simulation, so the bucket row address is unknown for a few
-cycles. In the engine's own four-state runs the answer was still NOT_FOUND
-and no unknown value reached a port or a write; the project's four-state
-check does not exercise this case. The
-four mutants that survive the first draw change no port, which the bench
-confirmed by comparing every output in every cycle with and without each
-of them, so no test can catch them:
+run on the bad constraint set under ``tests/cases``) passed in 4 minutes 31
+seconds. Nothing stands in the pending list.
+
+The four mutants that survive the first draw change no port, which the
+bench confirmed by comparing every output in every cycle with and without
+each of them, so no test can catch them:
 
 * ``refcount_table.v:101``: a lane bit that flips while idle cancels before
   it is read, as a bounded proof of the count unit shows.
@@ -182,3 +174,16 @@ estimate, because order rules 3 and 5 serialize each delete and install
 pair. The rule-level counterexamples of the protocol models are replayed by
 the ``order`` run only at the offsets and stall patterns that the bench
 sweeps, not at every one the models reach.
+
+The equivalence reference of CI still holds x values from case statements
+without a default, so that proof runs with the RTL's x taken as any value.
+The sign-off equivalence and RTL checks do not rely on it.
+
+A delete whose size is larger than the live template at its index, over
+units that were never written, rehashes unknown store data in four-state
+simulation, so the bucket row address is unknown for a few cycles. In the
+engine's own four-state runs the answer was still NOT_FOUND and no unknown
+value reached a port or a write. The project's four-state check does not
+exercise this case.
+
+The 30 ps move of the LVT tree between S2 and S3 was not diagnosed.
