@@ -47,7 +47,7 @@ power and drop rest on the macros' typical-only views and are estimates.
 | Static IR drop per rail | 2.5% | 1.80% (estimate) |
 | SLVT share | 25% of cells at most | 2.74% |
 | 256x256 macro in netlist or layout | none | none |
-| Outline | east edge long, aspect 1.25, 48% at start | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887 um2) |
+| Outline (`die_area_um2` goal, frozen at RTL freeze) | 29,888 um2 at most, east edge long, aspect 1.25, 48% at start | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887.5 um2) |
 | Utilization | 48% at start | 48.0% at freeze, 54.5% routed |
 | Cells | about 50,000 | 37,569 synthesized at 6 contexts, 48,218 placed |
 | Signal layers, M7 share for the top | M1 to M7, a third of M7 left to the top | signals M2 to M7, 896 of 2,422 M7 tracks reserved and open in the abstract |
