@@ -10,7 +10,7 @@ TOP = "pinner_oht"
 CLOCKS = ["core_clk", "fabric_clk"]
 SCAN_OUTPUTS = ["scan_out"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
-LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+X_FINDINGS = {"x", "z", "undriven", "full_case", "parallel_case"}
 
 
 def remove_outputs(text, ports):
@@ -71,11 +71,15 @@ def main():
     if physical:
         print(f"eqcheck_job: ignoring {len(physical)} physical-only cell types")
 
-    # Let x of the reference take any value where its findings show x
-    kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
-    golden_x = "dont_care" if kinds & LOOSE_FINDINGS else "free"
+    # List the x sources of the reference; the netlist must agree whatever value each one holds
+    entries = [line.split(None, 1) for line in findings.read_text().splitlines() if line.strip()]
+    kinds = {entry[0] for entry in entries}
     if "stop" in kinds:
         sys.exit("eqcheck_job: the reference stopped, see its findings")
+    for entry in entries:
+        if entry[0] in X_FINDINGS:
+            print(f"eqcheck_job: reference finding {entry[0]}: {entry[1] if len(entry) > 1 else ''}")
+    golden_x = "free"
 
     lines = [
         "input_paths:",
