@@ -13,13 +13,11 @@ CI layout half (C1)
 At 6 contexts, synthesis gave 37,700 cells, both netlist checks passed, the
 placement checks found no unconstrained endpoint, unmatched constraint,
 illegal macro or unconnected supply, and the equivalence proof of the
-globally placed netlist passed::
-
-    Verdict: EQUIVALENT (exit 0): ... golden_x: dont_care ...
-
-The early sign-off check and the floorplan check passed. The layout half took
-2.5 minutes. The proof needed ``golden_x: dont_care`` because the synthesis
-reference found eight reads past the end of per-context buses in the engine.
+globally placed netlist passed, with the RTL's x values taken as don't
+care. The early sign-off check and the floorplan check passed. The layout
+half took 2.5 minutes. The proof needed x as don't care because the
+equivalence reference found eight reads past the end of per-context buses in
+the engine. The log lines of the proof stand in ``tools/README.rst``.
 
 First run (S1)
 --------------
