@@ -1,0 +1,296 @@
+=========================
+Pinner-OHT release notes
+=========================
+
+Release 1.0 (draft)
+===================
+
+Release 1.0 delivers ``pinner_oht``, the outer-header template interning
+table of one router slice, as a flat ASAP7 hard block. It runs its lookup
+and install ports on ``core_clk`` at 1.1 GHz and its AHB-Lite port on
+``fabric_clk`` at 400 MHz, with 6 install contexts and seven fakeram
+macros inside. The RTL and the outline are frozen from commit
+``2d7838f``.
+
+Release run
+-----------
+
+The release run has not been made yet. The latest whole run is sign-off
+run S4 at commit ``fc106a9``, and every figure in these notes is S4's. S4
+was judged at the ordinary bars of the sign-off command, not at its
+release bars.
+
+Contents
+========
+
+Views
+-----
+
+``make views`` writes the views under ``build/views/`` from the final
+layout. The Pinner-OHT integration notes describe each one (section
+Views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``pinner_oht.gds``
+     - Routed block, with the SRAMs as empty cells
+   * - LEF
+     - ``pinner_oht.lef``
+     - Abstract with the three M7 bands open to the top level
+   * - Liberty
+     - ``pinner_oht_SS.lib``, ``pinner_oht_TT.lib``, ``pinner_oht_FF.lib``
+     - Timing model in mode ``func`` at each corner
+   * - Netlist
+     - ``pinner_oht.v``
+     - Routed netlist with hold buffers and the 16 scan chains
+   * - SPEF
+     - ``pinner_oht.spef`` and one copy per corner
+     - Parasitics of the routed block
+   * - SDC
+     - ``pinner_oht_func.sdc``, ``pinner_oht_shift.sdc``
+     - Constraints of each mode on the built clock tree
+
+Documents
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Title
+     - Content
+   * - Pinner-OHT specification
+     - The design, its derived sizes and budgets, and the RTL freeze
+   * - Pinner-OHT interface
+     - Ports, registers, protocols, resets and the outcome wherever
+       requests meet
+   * - Pinner-OHT integration notes
+     - Outline, pins, M7 bands, supplies and IR share, clocks, resets,
+       scan, memories, metal fill, views and known limits
+   * - Pinner-OHT design review
+     - Review findings, their fixes and the runs that cover them
+   * - Model checking
+     - The two protocol models and what they found
+   * - Runs, and the records Synthesis and first placement, First routed
+       layouts and Sign-off runs
+     - Every run that decided something, with report excerpts
+   * - Tools
+     - Tool versions and the step that each tool runs
+
+Sources and scripts
+-------------------
+
+The release holds the RTL, the self-checking testbench with its reference
+model and SRAM models, the protocol models, the constraints of both modes,
+the layout settings and hooks with the pin order file, the sign-off
+configuration with its locked limits, and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Make target
+     - What it checks
+   * - ``scripts/slvt_share``
+     - ``signoff``, ``ci``
+     - SLVT cells at most 25% of the netlist
+   * - ``scripts/check_no_256x256``
+     - ``signoff``, ``ci``
+     - No ``fakeram7_256x256`` in any netlist, DEF or GDS
+   * - ``scripts/check_floorplan.py``
+     - ``signoff``, ``ci``
+     - Outline, utilization, macro columns and orientation, pin sides and
+       layers, routing layers, scan chains and the open M7 bands in the
+       abstract
+   * - ``scripts/clock_report``
+     - ``clock-report``, ``signoff``
+     - Insertion delay, skew and clock pin slew per mode and corner
+   * - ``scripts/scan_chains.py``
+     - ``scan-sim``
+     - Traces the 16 chains, which the scan shift simulation then shifts
+   * - four-state reset check
+     - ``xsim``
+     - No unknown control output after both resets at minimum length, on
+       the RTL and the routed netlist
+
+``tests/cases`` holds a bad input for each of them: a netlist with a
+256x256 macro, an SLVT-heavy netlist, a broken floorplan, a tight clock
+slew limit, a cut scan chain, an RTL copy without the reset of
+``install_rsp_valid``, and bad placement constraints. CI runs the bad
+cases of the four-state reset check and of the placement checks.
+
+Signed off
+==========
+
+``make signoff`` rebuilt every result from a clean checkout to GDS, ran
+the sign-off command in modes ``func`` and ``shift`` at SS, TT and FF,
+and then ran the project's own checks. In S4 it ended with
+``make signoff: PASS``.
+
+The sign-off command gave::
+
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 28 checks that passed are lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and goals. Six had nothing to
+judge. The configuration freezes nothing, ASAP7 has no antenna rules, no
+rebuilt view and no hardened sub-block are listed, no fault is listed
+for the run, and the record check wrote its figures to the run table
+without comparing them.
+
+.. list-table:: The project's own checks (S4)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Result
+   * - SLVT share
+     - PASS, 2.74% of 48,218 cells (limit 25%)
+   * - No 256x256 macro
+     - PASS on the routed netlist, DEF and GDS
+   * - Floorplan
+     - PASS, 896 of 2,422 M7 tracks open in the abstract, 16 chains on
+       their clocks, signals on M2 to M7
+   * - Clock report
+     - PASS, 0 faults
+   * - Scan shift
+     - SCAN PASS, 16 chains, 10,491 flops, both clocks at 10 ns
+   * - Four-state reset
+     - XSIM PASS on the RTL and on the routed netlist
+
+CI passed in a clean clone of commit ``9d51ce1`` (run C4).
+
+.. list-table:: Figures of S4
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Limit or target
+     - S4
+   * - Setup slack, ``func``, SS
+     - 0
+     - +51.1 ps
+   * - Hold slack, FF, both modes
+     - 0
+     - +11.3 ps
+   * - Setup slack, ``shift``, SS
+     - 0
+     - +4.72 ns
+   * - Lookup latency
+     - 5 cycles at most
+     - 4 cycles
+   * - Lookups per 1,000 cycles
+     - 1,000 at least
+     - 1,000
+   * - Install interval x contexts
+     - 32 at most
+     - 4 x 6 = 24
+   * - Churn interval
+     - reported
+     - 32.05 cycles a pair
+   * - Live single-unit templates at the first BUCKET_FULL
+     - reported
+     - 411
+   * - Static IR drop per rail
+     - 2.5%
+     - 1.80% (estimate)
+   * - Power on the workload
+     - reported
+     - 55.02 mW, of which SRAMs 44.0 mW (estimate)
+   * - Clock insertion delay, ``core_clk``, SS
+     - 250 ps target
+     - 228.1 ps
+   * - Clock skew, ``core_clk``, SS
+     - 45 ps target
+     - 31.2 ps
+   * - Port register skew, ``core_clk``, SS
+     - 45.5 ps
+     - 16.7 ps
+   * - Clock pin slew, TT
+     - 60 ps
+     - 33.2 ps
+   * - Cells, synthesized and placed
+     - about 50,000 placed
+     - 37,569 and 48,218
+   * - Utilization, routed
+     - 48% at start
+     - 54.5%
+   * - Die
+     - 29,888 um2 at most
+     - 155.034 x 192.78 um, 29,887.5 um2
+   * - Line and branch coverage
+     - 90%
+     - 100% and 98.4%
+   * - Mutants caught, all and control
+     - 85% and 70%
+     - 90% and 95%
+   * - Router violations, DRC markers beyond the stock rules
+     - 0
+     - 0 and 0
+
+What stays open
+===============
+
+* The churn interval is 32.05 cycles for each delete and new install pair
+  at full occupancy, four times the 8 cycles that the store allows.
+  Order rules 3 and 5 serialize each pair, because a delete reads the
+  store only after the writes of older installs have landed and the
+  install behind it waits for that delete before it searches again.
+* Every figure that rests on the SRAMs is an estimate, because the
+  platform's fakeram macros have a typical Liberty view only. This covers
+  the slack of paths into and out of the macros at SS and FF (the worst
+  setup path of S4 starts at ``u_refcount.u_macro``), the hold buffers at
+  their inputs, their 44.0 mW of power and the 1.80% IR drop. The IR
+  analysis took the workload's SRAM power, twice the 22 mW that the
+  Pinner-OHT specification plans (section Power grid).
+* The GDS holds the SRAMs as empty cells, because the platform gives no
+  layout for them.
+* The sign-off DRC ran on a fifth of the die, 64 of its 320 windows, and
+  72,277 markers in 12 rules that stock blocks also break were not
+  judged. ASAP7 has no LVS deck, so the connectivity check traced metal
+  and vias to the cell pins and extracted no devices.
+* The first BUCKET_FULL comes at 411 live single-unit templates, because a
+  template can live only in one of its two bucket rows.
+* Four mutants survive the first draw of the mutant check. Each was shown
+  to change no port in any cycle.
+* The bench replays the counterexamples of the protocol models only at
+  the offsets and stall patterns that it sweeps, not at every one that the
+  models reach.
+* The equivalence proof of CI takes the RTL's x values from case
+  statements without a default as any value. The sign-off equivalence
+  and RTL checks do not rely on it.
+* A delete whose size code is larger than the live template at its index,
+  over units never written, gives an unknown bucket row for a few cycles
+  in four-state simulation. The engine's own four-state runs still gave
+  NOT_FOUND, and the project's four-state check does not cover the case.
+* The move of 30 ps in the insertion delay of the LVT clock tree between
+  runs S2 and S3 was not diagnosed. The tree has been built from SLVT
+  buffers since S4.
+
+Not run in S4
+-------------
+
+* The read-back of the views and the comparison of the timing model
+  against flat timing.
+* Dynamic IR drop and electromigration. Only the static drop was judged.
+* Density rules and metal fill. The block carries no fill, and the DRC
+  deck has no density rules.
+* The equivalence of the scan paths. The sign-off equivalence compared
+  the netlists with ``scan_en`` at 0 and left the scan outputs out, and
+  the scan shift simulation covers the chains instead.
+* A full proof of the netlist against the RTL. 64 of the 32,831
+  compare points, the CRC state of ``u_engine.u_rehash``, rest on 20,000
+  random cycles.
+* Glitch power. The activity comes from a simulation without cell delays.
+* A search for crossings in mode ``shift``, which only shifts the chains.
+* A timing check of ``scan_en`` switching between shift and capture. The
+  sign-off holds it constant in each mode.
