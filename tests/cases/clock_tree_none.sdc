@@ -1,0 +1,2 @@
+# Clock of the clock tree summary case
+create_clock -name clk -period 1000 [get_ports clk]
