@@ -7,6 +7,26 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Give each supply pin the net's M8 straps as well as its M9 ones
+# The grid makes pins on M9 alone. The added shapes stay in this session.
+set m8 [[[ord::get_db] getTech] findLayer M8]
+foreach name {VDD VSS} {
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set straps 0
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] == $m8 } {
+        odb::dbBox_create $bpin $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr straps
+      }
+    }
+  }
+  if { $straps == 0 } {
+    error "$name has no M8 strap to make a pin of"
+  }
+  puts "Abstract: $name pin on M9 and on $straps M8 straps"
+}
+
 # Write the abstract with every layer in use blocked over the die
 set full $::env(ABSTRACT_LEF).full
 write_abstract_lef -bloat_occupied_layers $full
