@@ -1,0 +1,5 @@
+# Timing view constraints with a port driver left in
+
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_propagated_clock [all_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
