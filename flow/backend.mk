@@ -27,7 +27,8 @@ final: $(LAYOUT_DIR)/final.odb $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAG
 # extraction and their SPEF files are copies of it.
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v \
+VIEW_TIMING_MODE = func
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v _physical.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
@@ -37,12 +38,62 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_NETLIST)
-	mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN).spef
 	cp $< $@
+
+# One file for each mode, with the port delays of every corner
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/parts/$(DESIGN)_%_$(corner).sdc) \
+    flow/merge_constraints.tcl
+	tclsh flow/merge_constraints.tcl $* $@ $(filter %.sdc,$^)
+
+# Keep each corner's file, which names its reference registers
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/parts/$(DESIGN)_$(mode)_$(corner).sdc))
+
+# The timing views read the hand-off constraints without the port drivers
+VIEW_TIMING_SDC = $(VIEWS_DIR)/parts/undriven_$(VIEW_TIMING_MODE).sdc
+
+$(VIEW_TIMING_SDC): $(VIEWS_DIR)/$(DESIGN)_$(VIEW_TIMING_MODE).sdc
+	grep -v '^set_driving_cell ' $< > $@
+
+# Read-back of the views, and their timing model against flat timing
+# Flat timing takes the sign-off parasitics; VIEWS_SPEF_DIR names others.
+VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_CHECK_JOBS ?= 3
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DEF) \
+  --platform $(LAYOUT_PLATFORM) --jobs $(VIEWS_CHECK_JOBS)
+VIEWS_COMPARE = python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(VIEWS_SPEF_DIR) \
+  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --jobs $(VIEWS_CHECK_JOBS)
+
+.PHONY: views-check views-check-bad views-compare views-compare-bad views-bad
+
+views-check:
+	$(VIEWS_CHECK) --out $(VIEWS_DIR)/check
+
+views-compare:
+	$(VIEWS_COMPARE) --out $(VIEWS_DIR)/compare
+
+# The read-back on constraints that source a project file, which must fail
+views-check-bad:
+	mkdir -p $(VIEWS_DIR)/bad
+	if $(VIEWS_CHECK) --sdc func=tests/cases/handoff_sources.sdc --out $(VIEWS_DIR)/bad/check \
+	  > $(VIEWS_DIR)/bad/check.log 2>&1; then \
+	  echo "The read-back passed constraints that source a file"; exit 1; fi
+	grep -q "FAIL  func constraints source no file" $(VIEWS_DIR)/bad/check.log \
+	  || { echo "The read-back failed for another reason"; tail -5 $(VIEWS_DIR)/bad/check.log; exit 1; }
+	@echo "The read-back failed on constraints that source a file, as it must"
+
+# The comparison on an SS model with one arc made 30 ps late, which must fail
+views-compare-bad:
+	mkdir -p $(VIEWS_DIR)/bad
+	python3 tests/cases/shift_model_arc.py $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/bad/$(DESIGN)_SS_shifted.lib
+	if $(VIEWS_COMPARE) --corners SS --model SS=$(VIEWS_DIR)/bad/$(DESIGN)_SS_shifted.lib \
+	  --out $(VIEWS_DIR)/bad/compare > $(VIEWS_DIR)/bad/compare.log 2>&1; then \
+	  echo "The comparison passed a model with a shifted arc"; exit 1; fi
+	grep -q "SS lookup output delay, max: model" $(VIEWS_DIR)/bad/compare.log \
+	  || { echo "The comparison failed for another reason"; tail -5 $(VIEWS_DIR)/bad/compare.log; exit 1; }
+	@echo "The comparison failed on the shifted arc, as it must"
+
+views-bad: views-check-bad views-compare-bad views-driver-bad
 
 # Clock skew, insertion delay and clock tree slew per mode and corner
 clock-report: $(FINAL_DEF)
@@ -82,6 +133,8 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	  || echo check_floorplan >> $(SIGNOFF_FAILURES)
 	-python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
 	  $(CLOCK_REPORT_ARGS) || echo clock_report >> $(SIGNOFF_FAILURES)
+	-python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
 	-@for target in scan-sim xsim; do \
 	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 	    echo "make signoff: $$target"; \
