@@ -99,36 +99,5 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/gds_pins.py
 
 $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
-# Hand-off views, each corner's timing in a session of its own
-VIEW_SCRIPTS = $(CURDIR)/flow/view_libraries.tcl $(CURDIR)/flow/extraction.tcl
-
-$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/abstract.tcl $(CURDIR)/flow/band_checks.tcl
-	mkdir -p $(@D)
-	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ $(LAYOUT_EXE) -exit -no_init -threads $(BACKEND_THREADS) \
-	  $(CURDIR)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
-	mkdir -p $(@D)
-	PARASITICS_ODB=$< PARASITICS_SPEF=$@ RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(BACKEND_THREADS) \
-	  $(CURDIR)/flow/parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
-    $(CURDIR)/flow/timing_view.tcl
-	VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_LIB=$@ \
-	  VIEW_SDC=$(CURDIR)/constraints/func.sdc VIEW_LIBERTY_DIR=$(LAYOUT_PLATFORM)/lib/NLDM \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(BACKEND_THREADS) \
-	  $(CURDIR)/flow/timing_view.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
-	@test -s $@ || { echo "No timing view for $*"; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
-    $(CURDIR)/flow/mode_constraints.tcl $(CURDIR)/constraints/%.sdc
-	VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_OUTPUT=$@ \
-	  VIEW_SDC=$(CURDIR)/constraints/$*.sdc VIEW_LIBERTY_DIR=$(LAYOUT_PLATFORM)/lib/NLDM \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(BACKEND_THREADS) \
-	  $(CURDIR)/flow/mode_constraints.tcl > $(VIEWS_DIR)/constraints_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
-	@test -s $@ || { echo "No constraints for $*"; exit 1; }
+# Hand-off views
+include $(CURDIR)/tools/views.mk
