@@ -472,6 +472,7 @@ def main():
                 and netlist.cells[drivers[net][0]].startswith("ICG")]
 
     hops = collections.Counter()
+    levels = collections.Counter()
     for instance, cell in netlist.cells.items():
         if cell not in sequential or "SI" not in netlist.pins[instance]:
             continue
@@ -493,6 +494,7 @@ def main():
         gated = bool(gates_below(launch_path, common) or gates_below(capture_path, common))
         place = "same leaf" if same_leaf else "other leaf, gate between" if gated else "other leaf, no gate between"
         hops[(place, buffered)] += 1
+        levels[(len(capture_path) - common, buffered)] += 1
     if hops:
         say()
         say("Scan hops from flop to flop, by where the two clock paths part")
@@ -501,6 +503,10 @@ def main():
             total = hops[(place, False)] + hops[(place, True)]
             if total:
                 say(f"{place:<30}{total:>8}{hops[(place, True)]:>10}{100 * hops[(place, True)] / total:>7.1f}%")
+        deepest = max(level for level, _ in levels)
+        say(f"{'levels from capture leaf up':<30}" + "".join(f"{level:>7}" for level in range(deepest + 1)))
+        for buffered, title in ((True, "buffered hops"), (False, "other hops")):
+            say(f"{title:<30}" + "".join(f"{levels[(level, buffered)]:>7}" for level in range(deepest + 1)))
 
     # Split the slack of the hold endpoints from a timing session
     # The clock term is how much later the capture edge counts than the launch
@@ -527,26 +533,37 @@ def main():
                 return 1
             groups[endpoint_class(instance or "port", pin or row["endpoint"])].append(row)
         say()
-        say(f"Hold endpoints of {args.endpoints}, medians of the buffered ones in ps")
-        say(f"{'class':<10}{'endpoints':>10}{'buffered':>10}{'skew':>7}{'clock':>7}{'data':>7}{'check':>7}"
-            f"{'unbuffered slack':>18}{'under 0':>9}{'8':>6}{'15':>6}")
+        say(f"Hold endpoints of {args.endpoints}, medians in ps")
+        say(f"{'class':<10}{'buffers':>9}{'endpoints':>10}{'skew':>7}{'spread':>8}{'clock':>7}{'data':>7}{'check':>7}"
+            f"{'slack without buffers':>23}")
+        for name in CLASSES:
+            for buffered in (True, False):
+                rows = [row for row in groups.get(name, []) if (int(row["hold_buffers"]) > 0) == buffered]
+                if not rows:
+                    continue
+                timed = [row for row in rows if row["launch_ps"]]
+                skew = [float(row["skew_ps"]) for row in timed if row["skew_ps"]]
+                spread = [float(row["capture_ps"]) - float(row["launch_ps"]) - float(row["skew_ps"])
+                          for row in timed if row["skew_ps"]]
+                clock = [float(row["required_ps"]) - float(row["check_ps"]) - float(row["launch_ps"]) for row in timed]
+                data = [float(row["data_ps"]) - float(row["hold_buffer_ps"]) for row in timed]
+                check = [float(row["check_ps"]) for row in rows]
+                before = [float(row["slack_ps"]) - float(row["hold_buffer_ps"]) for row in rows]
+                say(f"{name:<10}{'yes' if buffered else 'no':>9}{len(rows):>10}{median(skew, 7)}{median(spread, 8)}"
+                    f"{median(clock, 7)}{median(data, 7)}{median(check, 7)}{median(before, 23)}")
+        say("Skew is the capture clock's mean arrival minus the launch clock's, and spread is what the derates add")
+        say("between the late capture and the early launch arrival. Clock is how much later the capture edge counts")
+        say("than the launch edge, with derates, uncertainty and pessimism removal. Data and slack leave out the hold")
+        say("buffers' own cell delay.")
+        say()
+        say("Hold endpoints whose slack without their hold buffers' cell delay lies under a margin")
+        say(f"{'class':<10}{'endpoints':>10}{'under 0':>9}{'8':>7}{'15':>7}")
         for name in CLASSES:
             rows = groups.get(name, [])
-            if not rows:
-                continue
-            before = [float(row["slack_ps"]) - float(row["hold_buffer_ps"]) for row in rows]
-            buffered = [row for row in rows if int(row["hold_buffers"]) > 0 and row["launch_ps"]]
-            skew = [float(row["skew_ps"]) for row in buffered if row["skew_ps"]]
-            clock = [float(row["required_ps"]) - float(row["check_ps"]) - float(row["launch_ps"]) for row in buffered]
-            data = [float(row["data_ps"]) - float(row["hold_buffer_ps"]) for row in buffered]
-            check = [float(row["check_ps"]) for row in buffered]
-            unbuffered = [value for value, row in zip(before, rows) if int(row["hold_buffers"]) > 0]
-            say(f"{name:<10}{len(rows):>10}{sum(1 for row in rows if int(row['hold_buffers']) > 0):>10}"
-                f"{median(skew, 7)}{median(clock, 7)}{median(data, 7)}{median(check, 7)}{median(unbuffered, 18)}"
-                + "".join(f"{sum(1 for value in before if value < margin):>{width}}"
-                          for margin, width in ((0, 9), (8, 6), (15, 6))))
-        say("Skew is the capture clock's mean arrival minus the launch clock's. The last three columns count")
-        say("the endpoints whose slack without their hold buffers' cell delay lies under 0, 8 and 15 ps.")
+            if rows:
+                before = [float(row["slack_ps"]) - float(row["hold_buffer_ps"]) for row in rows]
+                say(f"{name:<10}{len(rows):>10}" + "".join(f"{sum(1 for value in before if value < margin):>{width}}"
+                                                         for margin, width in ((0, 9), (8, 7), (15, 7))))
 
     if args.table:
         with args.table.open("w") as handle:
