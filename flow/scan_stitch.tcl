@@ -71,6 +71,30 @@ proc scan_source_flop { iterm } {
   return ""
 }
 
+# Name the clock gate or port that a flop's clock comes from
+proc scan_clock_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return port:[$bterm getName]
+    }
+    set driver [scan_driver $net]
+    if { $driver == "" } {
+      return none
+    }
+    set source [$driver getInst]
+    if { [string match ICG* [[$source getMaster] getName]] } {
+      return [$source getName]
+    }
+    set inputs [scan_signal_inputs $source]
+    if { [llength $inputs] != 1 } {
+      return none
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return none
+}
+
 proc scan_center { object } {
   set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -123,6 +147,11 @@ foreach inst [$block getInsts] {
 }
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
 
+# Extra wire that a hop to another clock gate counts as, in database units
+# A hold buffer costs about as much area and delay as 10 um of scan wire.
+set gate_change_cost [expr { 10 * [$block getDbUnitsPerMicron] }]
+set gate_changes 0
+
 # Cut each domain into strips by x, one per chain, in the order of the pins
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 dict for {clock chain_ids} $chains_of_clock {
@@ -146,11 +175,40 @@ dict for {clock chain_ids} $chains_of_clock {
     set last [expr { ($strip + 1) * $count / $strips - 1 }]
     set strip_members [lrange $members $first $last]
 
-    # Run north on the west half of the strip and back south on the east half
-    set half [expr { [llength $strip_members] / 2 }]
-    set north [lsort -integer -increasing -index 2 [lrange $strip_members 0 [expr { $half - 1 }]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip_members $half end]]
-    set order [lmap member [concat $north $south] { lindex $member 0 }]
+    # Order the strip by nearest flop, starting next to the scan input
+    # A hop between flops under different clock gates splits the clock
+    # paths several levels up, so the derates leave it short of hold and it
+    # takes a hold buffer. Such a hop is counted as GATE_CHANGE_COST of
+    # extra wire, so that a chain finishes the flops of one gate nearby
+    # before it moves on.
+    set left {}
+    foreach member $strip_members {
+      lassign $member inst x y
+      lappend left [list $inst $x $y [scan_clock_group $inst]]
+    }
+    lassign [scan_center [$block findBTerm "scan_in\[$chain\]"]] x y
+    set group ""
+    set order {}
+    while { [llength $left] > 0 } {
+      set best 0
+      set best_cost -1
+      set index 0
+      foreach entry $left {
+        lassign $entry - entry_x entry_y entry_group
+        set cost [expr { abs($entry_x - $x) + abs($entry_y - $y) }]
+        if { $group != "" && $entry_group != $group } {
+          incr cost $gate_change_cost
+        }
+        if { $best_cost < 0 || $cost < $best_cost } {
+          set best $index
+          set best_cost $cost
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst x y group
+      lappend order $inst
+      set left [lreplace $left $best $best]
+    }
 
     # End the chain on a flop that is no synchronizer first stage
     for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
@@ -203,7 +261,18 @@ dict for {clock chain_ids} $chains_of_clock {
     [$out_buffer findITerm A] connect $previous
     [$out_buffer findITerm Y] connect $out_net
 
-    puts "Scan stitch: chain $chain on $clock, [llength $order] flops, [[lindex $order 0] getName] to [$tail getName]"
+    set previous_group ""
+    set chain_changes 0
+    foreach inst $order {
+      set inst_group [scan_clock_group $inst]
+      if { $previous_group != "" && $inst_group != $previous_group } {
+        incr chain_changes
+      }
+      set previous_group $inst_group
+    }
+    incr gate_changes $chain_changes
+    puts "Scan stitch: chain $chain on $clock, [llength $order] flops, $chain_changes clock gate changes,\
+      [[lindex $order 0] getName] to [$tail getName]"
     puts $report "chain $chain clock $clock length [llength $order]"
     foreach inst $order {
       puts $report "  [$inst getName]"
@@ -211,6 +280,7 @@ dict for {clock chain_ids} $chains_of_clock {
   }
 }
 close $report
+puts "Scan stitch: $gate_changes clock gate changes along all chains"
 
 # Buffer scan_en at its port, unless a port buffer is there already
 set scan_en [$block findBTerm scan_en]
