@@ -15,10 +15,18 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/abstract.tcl 
 	  $(CURDIR)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
+# Parasitics in OpenROAD from the DEF, as the sign-off command extracts them
+# laypnr's own extraction gave the AHB input paths about 2 % less delay
+# than the sign-off parasitics, 10.9 ps on the worst one at SS.
+PARASITICS_LEFS = $(addprefix $(LAYOUT_PLATFORM)/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_SRAM_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
-	PARASITICS_ODB=$< PARASITICS_SPEF=$@ RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
-	  $(VIEW_RUN) $(CURDIR)/flow/parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
+	PARASITICS_DEF=$(abspath $<) PARASITICS_SPEF=$@ RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
+	  PARASITICS_LEFS="$(PARASITICS_LEFS)" openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) \
+	  $(CURDIR)/flow/parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
 
 # Netlists without and with the taps, fillers and decaps
