@@ -135,6 +135,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	  $(CLOCK_REPORT_ARGS) || echo clock_report >> $(SIGNOFF_FAILURES)
 	-python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
+	-$(VIEWS_CHECK) --out $(VIEWS_DIR)/check || echo check_views >> $(SIGNOFF_FAILURES)
 	-@for target in scan-sim xsim; do \
 	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 	    echo "make signoff: $$target"; \
