@@ -17,6 +17,7 @@ include tools/sim.mk
 include flow/backend.mk
 include tools/backend.mk
 include model/model.mk
+include tests/proofs/proofs.mk
 
 .PHONY: help bench mutants early ci ci-function ci-layout check-floorplan
 
@@ -33,6 +34,7 @@ help:
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
