@@ -25,9 +25,11 @@ The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
 1.1 GHz, with seven single-port fakeram macros of the platform. Because
 there is one level, there is no flat timing across a hierarchy to run.
 The plan allowed 80 to 100 minutes for a flat run to GDS. On this flow a
-run from synthesis to GDS takes about 5 minutes on 8 threads, and a whole
-``make signoff`` about 20 (runs S2 to S4). Judge experiments at global
-route all the same, since the sign-off run is most of the time.
+run from synthesis to GDS took about 5 minutes on 8 threads, and a whole
+``make signoff`` about 20, in runs S2 to S4. Run S6 (commit ``476277c``), a
+clean rebuild on 8 threads, reached GDS in about 2 minutes and finished
+``make signoff`` in 23. Judge experiments at global route all the same,
+since the sign-off run is most of the time.
 
 What you see at the ports and registers, and what you verify against, is
 given in the interface specification. This document gives the design
@@ -385,8 +387,29 @@ The limits on the interval are these:
 
 At 4 contexts the interval is therefore about 5 cycles against the goal of
 8, and at 6 contexts the store bounds it at 4 against 32 / 6 = 5.3. The
-workload run measures 4 cycles at 6 contexts (``install_interval_cycles``
-4), so the interval times the contexts is 24 against the limit of 32.
+workload run measures new installs of one, two and four units apart, each
+from a flushed table, and reports the slowest size as
+``install_interval_cycles``. Run S6 (commit ``476277c``) measured:
+
+.. list-table:: Install interval at 6 contexts (run S6)
+   :header-rows: 1
+
+   * - Template size
+     - Figure
+     - Cycles per new install
+   * - 1 unit
+     - ``install_interval_size1_cycles``
+     - 4.04
+   * - 2 units
+     - ``install_interval_size2_cycles``
+     - 4.02
+   * - 4 units
+     - ``install_interval_size4_cycles``
+     - 4.02
+
+The store limits every size, because a four-unit lookup holds all four
+banks in three cycles of four. The interval times the contexts is 4.04 x 6
+= 24.24 against the limit of 32.
 
 Once the store is full, every new install needs a delete first, and the
 delete reads its template from the store. A pair then needs two free store
@@ -424,10 +447,10 @@ all seven macros included, gives:
 
 Of the legal values (2 to 6), 6 is the one nearest the budget. The
 netlist stays below 50,000 cells at synthesis, and the layout adds the
-clock tree and the hold and repair buffers, about 49,000 cells after
-routing. A later synthesis of the current RTL at 6 contexts gives 37,700
-cells, of which 10,491 are flops and 89 clock gates, with 5,904.6 um2 of
-cell area. The floorplan is sized from this netlist.
+clock tree and the hold and repair buffers, 45,093 placed cells in run S6
+(commit ``476277c``). A later synthesis of the current RTL at 6 contexts
+gives 37,700 cells, of which 10,491 are flops and 89 clock gates, with
+5,904.6 um2 of cell area. The floorplan is sized from this netlist.
 
 Capacity
 ========
@@ -577,30 +600,29 @@ time of the registers around it.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-The sign-off run S4 (commit ``fc106a9``), with its tree of SLVT buffers,
-gave the figures below, with
-``scripts/clock_report`` for the insertion delay.
+Run S6 (commit ``476277c``), with its tree of SLVT buffers, gave the
+figures below, with ``scripts/clock_report`` for the insertion delay.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
-     - Run S4
+     - Run S6
      - Target
    * - Insertion delay at SS (mean)
-     - 228.1 ps (214.9 to 246.1 ps)
+     - 217.0 ps (199.4 to 230.1 ps)
      - 250 ps
    * - Register skew at SS
-     - 31.2 ps
+     - 30.7 ps
      - 45 ps
-   * - Port register skew
-     - 16.7 ps
+   * - Port register skew at SS
+     - 11.4 ps
      - 45 ps
    * - Register clock pin slew at TT
-     - 33.2 ps
+     - 32.8 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
-     - -19.7 to +5.7 ps
+     - -22.2 to +6.4 ps
      - none
 
 Resets
@@ -681,11 +703,23 @@ Modes and scan
 Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1 with
 both clocks at 10 ns (100 MHz). The design has full scan. The RTL ties
 ``scan_out`` to zero and leaves ``scan_in`` unread. The layout flow swaps
-in the scan flops after the floorplan and stitches 16 chains by location
-after a first global placement. Chains 0 to 14 hold the ``core_clk``
-flops and chain 15 the ``fabric_clk`` flops, and the chains of the core
-domain are balanced in length. ``scan_en`` drives the test enable of every
-clock gate and gets a buffer tree of its own.
+in the scan flops after the floorplan and stitches 16 chains after a first
+global placement. Chains 0 to 14 hold the ``core_clk`` flops and chain 15
+the ``fabric_clk`` flops, and the chains of the core domain are balanced in
+length. ``scan_en`` drives the test enable of every clock gate and gets a
+buffer tree of its own.
+
+Each domain is cut into strips by x, one per chain. A chain starts next to
+its ``scan_in`` pin and takes the nearest remaining flop of its strip each
+time, where a flop under another clock gate counts as 10 um farther away.
+The penalty keeps the flops of one gate together. The clock paths of a scan
+hop between flops under two different gates part four to six levels up,
+and pessimism removal gives back only the shared part of the derates. Such
+a hop is left below the 15 ps hold margin, and most of them took a hold
+buffer. With the earlier serpentine order, run S4 had 5,208 hops across a
+gate and 4,355 hold buffers on scan inputs. Run S6 (commit ``476277c``)
+had 738 changes of clock gate along its chains and 809 hold buffers on
+scan inputs.
 
 Floorplan
 =========
@@ -851,11 +885,18 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps outside the
-reserved bands, and M8 and M9 straps, with the supply pins on M9. The
-static drop must stay within 2.5% of the supply on each rail. The analysis
-takes 4 mW for each 256x128 macro and 2 mW for each 256x64 macro, 4 x 4 +
-3 x 2 = 22 mW in all, and the cells' power from the activity of the
-workload run.
+reserved bands, and M8 and M9 straps, with the supply pins on M9 and M8.
+The static drop must stay within 2.5% of the supply on each rail.
+
+The analysis takes the cells' power from the activity of the workload run
+at TT. Each SRAM instance draws its Liberty power with 4 mW added
+for a 256x128 macro and 2 mW for a 256x64 macro, 4 x 4 + 3 x 2 = 22 mW in
+all. The sign-off command adds these figures (``power.macro_mw`` of its
+configuration) on top of each instance's Liberty power. In run S6 (commit
+``476277c``) the seven SRAMs drew 44.07 mW of the 55.28 mW, about 7.2 mW
+for each 256x128 macro and 5.1 mW for each 256x64 macro, and the worst
+static drop was 1.80% (12.6 mV) on ``VDD`` and 1.75% on ``VSS``, both at
+``u_bucket_bank0``.
 
 Timing budgets
 ==============
@@ -923,9 +964,32 @@ the west column. At SS the three buffers add about 105 ps to the edge 1
 path, which the budget above includes. The platform's don't-use list
 removes the small delay cells that would do this with one cell per input.
 
-Hold repair runs with a 15 ps margin. In the first routed layouts it added
-about 7,000 hold buffers, most of them on scan paths rather than at the
-macro inputs. The figure is to be replaced by that of the sign-off run.
+Hold repair runs with a 15 ps margin. In run S6 (commit ``476277c``) it
+inserted 3,200 hold buffers, 89 at placement, 2,076 after the clock tree
+and 1,035 after global routing. They take 264.0 um2, 3.6% of the standard
+cell area. Each is counted below by the first kind of endpoint it serves:
+
+.. list-table:: Hold buffers of run S6
+   :header-rows: 1
+
+   * - Endpoints served
+     - Buffers
+     - Area (um2)
+   * - SRAM inputs
+     - 1,307
+     - 112.0
+   * - Scan inputs
+     - 809
+     - 64.7
+   * - Port registers and outputs
+     - 411
+     - 37.2
+   * - Other registers
+     - 673
+     - 50.2
+
+The SRAM inputs took fewer buffers than the estimate above, and the scan
+order of section Modes and scan keeps the scan class small.
 
 RTL freeze
 ==========
@@ -1009,7 +1073,9 @@ prints ``BENCH FAIL``:
      - 1,000 at least
    * - ``install_interval_cycles``
      - Mean cycles between accepted new installs into a table with room,
-       size-4 lookups in three cycles of four.
+       size-4 lookups in three cycles of four. The slowest of the one-,
+       two- and four-unit runs, which print their own figure
+       (``install_interval_size1_cycles`` and so on).
      - times contexts, 32 at most
    * - ``install_contexts``
      - ``CONTEXTS`` of the build.
@@ -1041,14 +1107,18 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   both resets,
 * the floorplan targets: pin sides, keep-outs, macro orientation, the 16
   chains and their clocks, routing layers, and the open M7 bands in the
-  written abstract.
+  written abstract,
+* the hand-off views, each read back in the tool that uses it,
+* the timing model of each corner against flat timing at the ports, every
+  figure within 10 ps.
 
 Results
 -------
 
-The bench figures come from the bench run at 6 contexts, on the commit that
-set ``CONTEXTS`` to 6 (``dbd30a6``). The layout figures are those of the
-sign-off run S4 (commit ``fc106a9``), which gave SIGNOFF PASS.
+Every figure comes from run S6 (commit ``476277c``), a whole ``make
+signoff`` from a clean clone with an empty build folder, which gave SIGNOFF
+PASS and ``make signoff: PASS``. The bench figures are those of its bench
+check at 6 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -1064,7 +1134,7 @@ sign-off run S4 (commit ``fc106a9``), which gave SIGNOFF PASS.
      - 1,000
    * - Install interval x contexts
      - 32 at most
-     - 4 x 6 = 24
+     - 4.04 x 6 = 24.24 (one-unit installs, the slowest size)
    * - Churn interval
      - reported
      - 32.05 cycles a pair
@@ -1073,19 +1143,20 @@ sign-off run S4 (commit ``fc106a9``), which gave SIGNOFF PASS.
      - 411 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +51.1 ps (func, SS), hold +11.3 ps (FF)
+     - setup +33.2 ps (func, SS), hold +10.3 ps (FF)
    * - Static IR drop
      - 2.5% per rail
-     - 1.80% (12.6 mV), an estimate on the SRAMs' stated power
+     - 1.80% (12.6 mV), an estimate on the SRAMs' Liberty power plus
+       the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 2.74% of 48,218 cells
+     - 4.46% of 45,093 cells
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 228.1 ps
+     - 217.0 ps
    * - Clock skew, ``core_clk``
      - 45 ps target
-     - 31.2 ps
+     - 30.7 ps
 
 Protocol models
 ===============
