@@ -13,7 +13,8 @@ specification.
 A bench run is named by its ``+test=`` name. All twelve bench runs pass on
 the current RTL. "pass (model)" means that the protocol models cover the
 finding as well. "Layout run" means a check on the placed or routed design,
-and those results are taken from the sign-off run.
+and those results are taken from run S6 (commit ``476277c``), a whole
+``make signoff`` from a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ and those results are taken from the sign-off run.
        arbitration straight into the macro pins. 4 cycles, one in reserve.
      - ``lookup`` (every size and alignment, wrap at unit 1023). Layout
        run, port registers to macro pins at SS.
-     - pass: 4 cycles in every run; port register to macro address pin +146.3 ps at SS in sign-off run S4
+     - pass: 4 cycles in every run; port register to macro address pin +110.4 ps at SS in run S6 (commit ``476277c``)
    * - DR-2
      - At full occupancy every new install also needs a freeing delete
        with a store read. Four contexts living 20 to 30 cycles then give
@@ -46,9 +47,9 @@ and those results are taken from the sign-off run.
        size-4 lookups in three cycles of four. Contexts are taken after
        assembly and hash. Churn is bounded by the store at 8 cycles a pair
        and reported.
-     - ``workload`` (``install_interval_cycles``,
-       ``churn_interval_cycles``)
-     - pass
+     - ``workload`` (``install_interval_cycles`` for one-, two- and
+       four-unit installs, ``churn_interval_cycles``)
+     - pass: every size 4.02 to 4.04 cycles at 6 contexts, 24.24 of 32, in run S6 (commit ``476277c``)
    * - DR-3
      - A younger install locked and allocated ahead of an older delete
        that was still rehashing, and got FULL where command order gives
@@ -96,7 +97,7 @@ and those results are taken from the sign-off run.
      - The abstract leaves the bands open and obstructs the rest of M7.
      - Layout run, floorplan check counting the free M7 tracks in the
        written LEF.
-     - pass: 896 of 2,422 M7 tracks open in the abstract of run S4
+     - pass: 896 of 2,422 M7 tracks open in the abstract of run S6 (commit ``476277c``)
    * - DR-8
      - The allocator had 1,818 ps over two cycles, but its second part
        (pick, select, decode to 1,024 bits, free merge) was one register
@@ -106,7 +107,7 @@ and those results are taken from the sign-off run.
        flags and first-run offsets, the second picks, decodes and marks.
      - Layout run, placed timing of both stages at SS within the SLVT
        share.
-     - pass: worst allocator endpoint +66.6 ps at SS in run S4, SLVT 2.74% of cells
+     - pass: worst allocator endpoint +88.6 ps at SS in run S6 (commit ``476277c``), SLVT 4.46% of cells
    * - DR-9
      - A flat ASAP7 run to GDS at 50,000 cells takes 80 to 100 minutes,
        not the hour that was planned.
@@ -114,7 +115,7 @@ and those results are taken from the sign-off run.
      - The plan counts 80 to 100 minutes and judges experiments at global
        route.
      - Run records.
-     - pass: run S4 rebuilt the layout to GDS in about 5 minutes and finished with sign-off in 18, far under the estimate
+     - pass: run S6 (commit ``476277c``) rebuilt the layout to GDS in about 2 minutes and finished ``make signoff`` in 23, far under the estimate
    * - DR-10
      - W lookups offered over a window of W cycles give W - 5 responses,
        so ``lookups_per_kcycle`` read 999.
