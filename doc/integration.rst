@@ -9,11 +9,12 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-The figures in these notes come from sign-off run S4 at commit
-``fc106a9``, the latest whole ``make signoff``, which gave SIGNOFF PASS.
-Each table and paragraph that gives a figure names the run. The outline,
-the pin positions and the M7 bands are frozen with the RTL and do not
-change between runs.
+The figures in these notes come from run S6 at commit ``476277c``, a
+whole ``make signoff`` from a clean clone with an empty build folder,
+which gave SIGNOFF PASS and ``make signoff: PASS``. Each table and
+paragraph that gives a figure names the run. The outline, the pin
+positions and the M7 bands are frozen with the RTL and do not change
+between runs.
 
 Outline
 =======
@@ -23,7 +24,7 @@ no origin offset and places its foreign cell at (0, 0), and the top cell
 of the GDS spans (0, 0) to (155.034, 192.78). Every coordinate in these
 notes is measured from that corner, with the block in orientation R0.
 
-.. list-table:: Outline (frozen at RTL freeze, read back from S4)
+.. list-table:: Outline (frozen at RTL freeze, read back from S6)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -45,7 +46,7 @@ sites of 0.054 um and 8 rows of 0.27 um. The core holds six columns, and
 the macros of each column are stacked down from the north edge of the
 core.
 
-.. list-table:: Columns, west to east (S4 floorplan check)
+.. list-table:: Columns, west to east (S6 floorplan check)
    :header-rows: 1
    :widths: 20 18 10 52
 
@@ -92,7 +93,7 @@ stands for all its bits, highest bit first. Every port appears exactly
 once, or the floorplan stops. The order is frozen with the outline, so a
 change to the file means a new layout and a new sign-off run.
 
-.. list-table:: Pins by edge (S4 abstract)
+.. list-table:: Pins by edge (S6 abstract)
    :header-rows: 1
    :widths: 9 8 7 34 42
 
@@ -200,7 +201,8 @@ register arrival inside the block uses exactly its budget. The minimum
 delay outside is 0 on every port, so the block meets hold by itself for
 any outside path that is not faster than its own clock arrival. The block's
 constraints assume a BUFx2 driver on every input and 4 fF on every
-output.
+output. The hand-off constraints give these budgets as plain delays at
+each corner (section Views).
 
 .. list-table:: Port budgets in mode func
    :header-rows: 1
@@ -231,7 +233,7 @@ output.
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S4, sign-off parasitics)
+.. list-table:: Worst port paths (S6, committed constraints, sign-off parasitics)
    :header-rows: 1
    :widths: 22 10 14 54
 
@@ -241,22 +243,25 @@ output.
      - Path
    * - Input hold
      - FF
-     - +11.3 ps
+     - +10.3 ps
      - ``fabric_rst_n`` to ``u_fabric_reset.rst``, the block's worst
        hold path
    * - Output hold
      - FF
-     - +53.4 ps
-     - ``u_engine.g_context[5].template[181]`` to ``scan_out[10]``
+     - +52.9 ps
+     - ``u_engine.out_index[2]`` to ``install_rsp_index[2]``
    * - Output setup
      - SS
-     - +90.2 ps
+     - +96.1 ps
      - ``u_core_reset.rst`` to ``install_cmd_ready``
    * - Input setup
+     - SS
+     - +44.9 ps
+     - ``install_rsp_ready`` to ``u_engine.skid_index[2]``
+   * - Input setup
      - TT
-     - +158.5 ps
-     - ``install_rsp_ready`` to ``u_engine.skid_index[9]``, the
-       block's worst setup path at TT
+     - +148.4 ps
+     - The same path, the block's worst setup path at TT
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles
@@ -272,7 +277,7 @@ column and its 1 um halo, are reserved for your routing. They hold 896
 of the 2,422 M7 tracks (57.32 um, 37.0% of the width). The block routes
 no signal in them and has no M7 strap there.
 
-.. list-table:: Reserved M7 bands (S4 abstract)
+.. list-table:: Reserved M7 bands (S6 abstract)
    :header-rows: 1
    :widths: 22 20 12 46
 
@@ -298,7 +303,7 @@ no signal in them and has no M7 strap there.
 an M7 routing blockage on each. The abstract shows them as the gaps in
 its M7 obstruction, which covers 19.881 to 80.431, 99.153 to 117.151 and
 135.873 to 155.034 um over the full height, so a track on a band's edge
-stays open to you. The floorplan check of S4 read the abstract and
+stays open to you. The floorplan check of S6 read the abstract and
 found 896 of the 2,422 M7 tracks open.
 
 Because M6 and M8 are obstructed over the whole block, a wire that you
@@ -311,46 +316,53 @@ belongs to the block.
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on M9 only. M8 carries horizontal straps of
-the same width and pitch inside the block, but it is obstructed in the
-abstract and has no pin shapes.
+``VDD`` and ``VSS`` are pins on M9 and M8. The M9 pins are the block's
+vertical M9 straps, and the M8 pins its horizontal M8 straps, each 1.6 um
+wide at a 10.8 um pitch. The abstract obstructs the rest of M8 and M9
+over the block, so connect your grid to the block's straps where they
+lie, either with straps of your own on the same positions or from the
+layer above.
 
-.. list-table:: Supply pins (S4 abstract)
+.. list-table:: Supply pins (S6 abstract)
    :header-rows: 1
-   :widths: 12 10 12 14 52
+   :widths: 10 8 8 74
 
    * - Net
      - Layer
      - Straps
-     - Width
      - Position
    * - ``VDD``
      - M9
      - 14
-     - 1.6 um
      - Vertical, from y = 2.151 to 190.629 um, west edges at x = 8.56 +
        10.8 k um (k = 0 to 13)
    * - ``VSS``
      - M9
      - 14
-     - 1.6 um
      - Vertical, from y = 2.151 to 190.629 um, west edges at x = 5.36 +
        10.8 k um (k = 0 to 13)
+   * - ``VDD``
+     - M8
+     - 17
+     - Horizontal, from x = 8.56 to 150.56 um, lower edges at y = 8.56 +
+       10.8 k um (k = 0 to 16)
+   * - ``VSS``
+     - M8
+     - 18
+     - Horizontal, from x = 5.36 to 148.432 um, lower edges at y = 5.36 +
+       10.8 k um (k = 0 to 17)
 
-The straps of each net are 10.8 um apart, and a ``VSS`` strap lies 3.2
-um west of each ``VDD`` strap, leaving 1.6 um between them. The abstract
-obstructs the rest of M9 over the block, so connect your grid to the
-block's straps where they lie, either with M9 straps of your own on the
-same positions or from the layer above. Inside the block the grid uses
-M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch), M6 straps (0.288
+A ``VSS`` strap lies 3.2 um west of each ``VDD`` strap on M9 and 3.2 um
+south of it on M8, leaving 1.6 um between them. Inside the block the grid
+uses M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch), M6 straps (0.288
 um, 4.32 um pitch), M7 straps outside the bands (0.544 um, 7.2 um pitch)
 and the M8 and M9 straps.
 
 The sign-off limit is a static drop of 2.5% of the supply on each rail,
 measured from the block's M9 pins with ideal sources on all 14 straps
-of the rail.
+of the rail. The M8 pins were not used as sources.
 
-.. list-table:: Static IR drop at 0.70 V (S4)
+.. list-table:: Static IR drop at 0.70 V (S6)
    :header-rows: 1
    :widths: 12 22 22 44
 
@@ -363,19 +375,20 @@ of the rail.
      - 0.70% (4.9 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 169.78)
    * - ``VSS``
-     - 1.75% (12.2 mV)
-     - 0.75% (5.3 mV)
+     - 1.75% (12.3 mV)
+     - 0.75% (5.2 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 169.39)
 
 In a hierarchy the drops add. The drop of your grid from the bumps to the
-block's M9 pins comes on top of the block's own, so if your chip holds
-the same 2.5% per rail from bump to cell, your grid may drop no more than
-the "left to the top" column at the block's pins. The analysis took the
-power of the workload run, 55.02 mW in all, of which the SRAMs draw 44.0
-mW (about 7.2 mW for each 256x128 macro and 5.1 mW for each 256x64
-macro). That is twice the 22 mW that the Pinner-OHT specification plans
-for the SRAMs (section Power grid), and it comes from their typical-only
-views, so the drop is an estimate. Only the static drop was judged.
+block's M9 pins comes on top of the block's own, so if your chip holds the
+same 2.5% per rail from bump to cell, your grid may drop no more than the
+"left to the top" column at the block's pins. The analysis took the power
+of the workload run at TT, 55.28 mW in all, of which the SRAMs draw 44.07
+mW. Each SRAM draws its Liberty power, about 3.1 to 3.2 mW, plus the 4 mW
+for each 256x128 macro and 2 mW for each 256x64 macro that the Pinner-OHT
+specification plans (section Power grid), which gives about 7.2 and 5.1
+mW. The SRAM power rests on their typical-only views and on the planned
+figures, so the drop is an estimate. Only the static drop was judged.
 Dynamic drop and electromigration were not.
 
 Clocks
@@ -405,13 +418,13 @@ The two clocks are asynchronous and the block synchronizes every
 crossing itself, so you need no phase relation between them. Both clocks
 must run while either reset is asserted.
 
-The clock report below was read on the routed S4 layout with the
+The clock report below was read on the routed S6 layout with the
 sign-off parasitics. Insertion delay is the mean of early and late
 arrival from the clock port to each register clock pin, and skew is the
 spread over the registers. The tree is the same in both modes, and the
 report gives the same figures for ``shift``.
 
-.. list-table:: Insertion delay and skew (S4, clock report)
+.. list-table:: Insertion delay and skew (S6, clock report)
    :header-rows: 1
    :widths: 14 8 14 14 14 12 24
 
@@ -424,52 +437,52 @@ report gives the same figures for ``shift``.
      - SRAM clocks from the mean (ps)
    * - ``core_clk``
      - SS
-     - 214.9
-     - 228.1
-     - 246.1
-     - 31.2
-     - -19.7 to +5.7
+     - 199.4
+     - 217.0
+     - 230.1
+     - 30.7
+     - -22.2 to +6.4
    * - ``core_clk``
      - TT
-     - 163.3
-     - 172.8
-     - 188.1
-     - 24.9
-     - -7.9 to +7.3
+     - 150.2
+     - 163.7
+     - 177.1
+     - 27.0
+     - -13.0 to +7.9
    * - ``core_clk``
      - FF
-     - 133.0
-     - 142.8
-     - 157.9
-     - 24.9
-     - -1.1 to +8.9
+     - 120.7
+     - 135.1
+     - 148.9
+     - 28.2
+     - -7.4 to +9.2
    * - ``fabric_clk``
      - SS
-     - 127.9
-     - 129.1
-     - 130.0
-     - 2.1
+     - 129.7
+     - 131.0
+     - 131.7
+     - 1.9
      -
    * - ``fabric_clk``
      - TT
-     - 99.4
-     - 100.5
-     - 101.6
-     - 2.2
+     - 100.9
+     - 102.1
+     - 102.8
+     - 1.9
      -
    * - ``fabric_clk``
      - FF
-     - 84.3
-     - 85.5
-     - 86.6
-     - 2.3
+     - 85.8
+     - 87.0
+     - 87.8
+     - 1.9
      -
 
 The port registers are the ones that meet your paths. Their largest
 distance from the mean arrival, which is where the port budgets count
 from, is the port register skew.
 
-.. list-table:: Port register skew in mode func (S4, sign-off clock check)
+.. list-table:: Port register skew in mode func (S6, sign-off clock check)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -480,20 +493,20 @@ from, is the port register skew.
      - FF
      - Bar
    * - ``core_clk``
-     - 746
-     - 16.7 ps
-     - 15.2 ps
-     - 14.5 ps
+     - 745
+     - 11.4 ps
+     - 10.5 ps
+     - 10.3 ps
      - 45.5 ps (5% of the period)
    * - ``fabric_clk``
      - 112
-     - 1.1 ps
-     - 1.1 ps
+     - 1.3 ps
+     - 1.2 ps
      - 1.2 ps
      - 125 ps (5% of the period)
 
-The worst register clock pin slew is 46.2 ps at SS, 33.2 ps at TT and
-27.0 ps at FF (S4), against the project's 60 ps at TT. Balance your own
+The worst register clock pin slew is 45.6 ps at SS, 32.8 ps at TT and
+26.7 ps at FF (S6), against the project's 60 ps at TT. Balance your own
 tree to the mean insertion delay of the corner you close at. The Liberty
 views carry the block's insertion delay in their clock arcs, so a top
 level timed with them sees it without further settings.
@@ -528,7 +541,7 @@ A reset shorter than its minimum may leave the other domain without
 seeing it, because each minimum covers the reset register, the opening
 of the clock gates and three edges of the other clock. ``fabric_rst_n``
 is the AHB HRESETn. Its path into ``u_fabric_reset`` has the least hold
-margin of the block (11.3 ps at FF in S4), so it must not arrive
+margin of the block (10.3 ps at FF in S6), so it must not arrive
 earlier than the mean arrival of ``fabric_clk`` at the block's
 registers, which is the minimum delay of 0 that the constraints assume.
 
@@ -561,7 +574,7 @@ Mode ``shift`` is the test mode, with ``scan_en`` at 1 and both clocks
 at 10 ns (100 MHz). ``scan_en`` also drives the test enable of every clock gate,
 so a 1 opens every gate. Hold ``scan_en`` at 0 in functional operation.
 
-.. list-table:: Scan chains (S4, routed netlist)
+.. list-table:: Scan chains (S6, routed netlist)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -588,12 +601,12 @@ of each chain. A full load takes 684 shift cycles, 6.84 us at 100 MHz.
 Each chain stays within one clock domain, so the two clocks need no
 phase relation during shift either.
 
-In S4 the scan shift check traced the chains in the routed netlist and
+In S6 the scan shift check traced the chains in the routed netlist and
 shifted random bits through all 16 for 984 cycles at 10 ns, and every
-chain passed. Mode ``shift`` had a setup slack of +4.72 ns at SS and a
-hold slack of +11.3 ps at FF, and the scan outputs +7.61 ns of output
+chain passed. Mode ``shift`` had a setup slack of +4.75 ns at SS and a
+hold slack of +10.3 ps at FF, and the scan outputs +7.59 ns of output
 setup at SS. The layout gave ``scan_en`` a buffer tree of its own
-(10,580 pins, 12 buffer levels in S4) and timed it as a ``core_clk``
+(10,580 pins, 14 buffer levels in S6) and timed it as a ``core_clk``
 input with a fifth of the period outside. The sign-off holds ``scan_en``
 constant in each mode, so the switch between shift and capture is timed
 only by the layout. Capture is timed by mode ``func``.
@@ -612,11 +625,12 @@ Every figure that rests on these views is an estimate:
 
 * the macro read time (218 ps, taken as 240 ps) and setup and hold (50
   ps, taken as 55 ps), and with them the slack of every path into and
-  out of a macro. The worst setup path of S4 at SS, +51.1 ps, starts at
-  ``u_refcount.u_macro/rd_out[0]``,
+  out of a macro. The worst setup path of S6 at SS, +33.2 ps, starts at
+  ``u_refcount.u_macro/rd_out[36]``,
 * the hold buffers at the macro inputs, which were sized to the typical
   hold time at the fast corner,
-* the SRAM power, 44.0 of the 55.02 mW of the workload run (S4),
+* the SRAM power, 44.07 of the 55.28 mW of the workload run (S6), which
+  adds the planned 4 or 2 mW to each macro's Liberty power (see Power),
 * the static IR drop, whose worst point lies at a macro.
 
 The DRC and the connectivity check of the sign-off take the macros as
@@ -627,27 +641,32 @@ Metal fill
 ==========
 
 The block carries no metal fill. The layout runs with ``USE_FILL = 0``,
-and the S4 GDS holds no fill shapes, only the kit's filler cells in the
+and the S6 GDS holds no fill shapes, only the kit's filler cells in the
 standard cell rows. The ASAP7 DRC deck of the sign-off has no density
 rules, and none were checked.
 
 If your chip needs fill, insert it over the block as part of the chip,
 with the block's GDS in place. The block's parasitics and therefore all
-of its S4 timing include no fill, so re-extract the block with your fill
-and time it again, and treat the hold margin of 11.3 ps at FF as the
+of its S6 timing include no fill, so re-extract the block with your fill
+and time it again, and treat the hold margin of 10.3 ps at FF as the
 first figure to watch. Fill in the M7 bands is yours to place.
 
 Views
 =====
 
-``make views`` writes the hand-off views under ``build/views/`` from the
-final layout. The S4 views were written from the layout that the
-sign-off command judged, and the view GDS is identical to the GDS it
-checked.
+``make views`` writes the hand-off views of ``pinner_oht`` under
+``build/views/`` from the routed database. The views of run S6 were written
+by its ``make signoff`` at commit ``476277c`` from the layout that the
+sign-off command judged, and every figure in this section comes from those
+views, from the logs of S6 and from ``make views-check`` run on them after
+S6. The view GDS is identical to the GDS that sign-off checked. The SPEF is
+extracted in OpenROAD from the final DEF with the kit's rules, as sign-off
+extracts it, and equals the sign-off parasitics apart from the date in its
+header.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 62
+   :widths: 14 30 56
 
    * - View
      - File
@@ -656,64 +675,556 @@ checked.
      - ``pinner_oht.gds``
      - The routed block with the kit's standard cell layouts merged. Pin
        shapes are on the pin datatype and copied onto the drawn metal,
-       with labels on the label datatype. The seven SRAMs are empty cells
-       named ``fakeram_256x128`` and ``fakeram_256x64``, because the
+       with labels on the label datatype. The seven SRAMs are the empty
+       cells ``fakeram_256x128`` and ``fakeram_256x64``, because the
        platform gives no layout for them.
    * - LEF
      - ``pinner_oht.lef``
      - The abstract, class BLOCK, 155.034 by 192.78 um, with the 825
-       signal pins and the two supply pins. M1 to M6, M8, M9 and the
-       threshold voltage layers are obstructed over the whole die, and M7
-       outside the three bands.
+       signal pins and the supply pins ``VDD`` and ``VSS`` on M8 and M9.
+       M1 to M6, M8, M9 and the threshold voltage layers are obstructed
+       over the whole die, and M7 outside the three bands.
    * - Liberty
      - ``pinner_oht_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - The timing model in mode ``func`` at SS (0.63 V, 100 C), TT (0.70
-       V, 25 C) and FF (0.77 V, 0 C), written from the routed layout
-       with its parasitics and the propagated clocks. The port drivers are
-       left out, so the model gives the top no hold that flat timing
-       would not.
+       V, 25 C) and FF (0.77 V, 0 C), each corner written in a session of
+       its own from the routed layout, its parasitics and
+       ``pinner_oht_func.sdc`` with the driving cells taken out, so the
+       model gives the top no hold that flat timing would not.
    * - Netlist
      - ``pinner_oht.v``
-     - The routed netlist with its hold buffers and scan chains, the
-       macros as instances.
+     - The routed netlist without taps, fillers and decaps: 45,100 cells,
+       the seven SRAMs among them, with the 3,200 hold buffers and the 16
+       scan chains.
+   * - Netlist
+     - ``pinner_oht_physical.v``
+     - Every cell of the layout, 127,945 in all, of which 82,845 are taps,
+       fillers and decaps, with the ``VDD`` and ``VSS`` connections.
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
-     - The parasitics of the routed block. ASAP7 has one set of
-       extraction rules, so the three corner files are copies of one
-       extraction.
+     - The parasitics of the routed block, the same extraction as
+       sign-off's. ASAP7 has one set of extraction rules, so the three
+       corner files are copies of one extraction.
    * - SDC
      - ``pinner_oht_func.sdc``, ``pinner_oht_shift.sdc``
-     - Each mode's constraints as the timer holds them on the built
-       tree. Port delays refer to a register clock pin inside the block,
-       so these files need the block's netlist. Their sources are
+     - Each mode's constraints with plain port delays for each corner. The
+       files source nothing and name no pin, cell or net inside the block,
+       so you can read them without the block's netlist. Their sources are
        ``constraints/func.sdc`` and ``constraints/shift.sdc``.
+
+Hand-off constraints
+--------------------
+
+The committed constraints count every port delay from the clock arrival
+at one register of the block, the register nearest the mean arrival, by
+``-reference_pin``. That needs the block's netlist and sign-off's helper
+script. The hand-off files give the resulting delays as plain numbers,
+counted from the clock edge at the block's clock pin. An input launched by
+the reference register arrives at its late clock arrival for ``-max`` and
+its early one for ``-min``, so that arrival is added. An output is
+captured there, at the early arrival for ``-max`` and the late one for
+``-min``, so that arrival is taken off. The arrivals were read in one
+session per corner, with the block's parasitics and without the test
+driver on the clock ports, because your tree drives those pins.
+
+Since the numbers contain the block's clock tree delay, they differ by
+corner. Set the Tcl variable ``pinner_oht_corner`` (or
+``PINNER_OHT_CORNER`` in the environment) to ``SS``, ``TT`` or ``FF``
+before you read a file, or it stops with an error.
+
+.. list-table:: Reference registers and their clock arrival (S6)
+   :header-rows: 1
+   :widths: 14 8 50 14 14
+
+   * - Clock
+     - Corner
+     - Register
+     - Early (ps)
+     - Late (ps)
+   * - ``core_clk``
+     - SS
+     - ``u_allocator.g_segment[20].map_bits[8]``
+     - 192.6
+     - 225.4
+   * - ``core_clk``
+     - TT
+     - ``u_engine.g_context[3].row0[37]``
+     - 146.4
+     - 170.6
+   * - ``core_clk``
+     - FF
+     - ``u_allocator.g_segment[5].map_bits[6]``
+     - 121.7
+     - 141.0
+   * - ``fabric_clk``
+     - SS
+     - ``u_ahb.counters[8]``
+     - 101.5
+     - 118.3
+   * - ``fabric_clk``
+     - TT
+     - ``u_ahb.seed[24]``
+     - 82.2
+     - 95.2
+   * - ``fabric_clk``
+     - FF
+     - ``u_ahb.counters[79]``
+     - 72.4
+     - 83.2
+
+Your budget at each interface is the one of the block's limits, counted
+from the block's mean register clock arrival: 360 ps for the lookup port
+on the east edge, 500 ps for the install port and 1,250 ps for the AHB
+port on the north edge, as the largest delay outside the block in each
+direction, and 0 as the smallest. If your registers at an interface get
+their clock at the block's mean arrival, your side of each path has
+exactly that budget. A register clocked earlier gains the difference for
+inputs to the block and loses it for outputs, and one clocked later does
+the opposite. Measured from the edge at the block's clock pin, the
+budgets become the numbers below.
+
+.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S6)
+   :header-rows: 1
+   :widths: 16 8 19 19 19 19
+
+   * - Interface
+     - Corner
+     - Input, latest
+     - Input, earliest
+     - Output, max delay
+     - Output, min delay
+   * - Lookup
+     - SS
+     - 585.4
+     - 192.6
+     - 167.4
+     - -225.4
+   * - Lookup
+     - TT
+     - 530.6
+     - 146.4
+     - 213.6
+     - -170.6
+   * - Lookup
+     - FF
+     - 501.0
+     - 121.7
+     - 238.3
+     - -141.0
+   * - Install
+     - SS
+     - 725.4
+     - 192.6
+     - 307.4
+     - -225.4
+   * - Install
+     - TT
+     - 670.6
+     - 146.4
+     - 353.6
+     - -170.6
+   * - Install
+     - FF
+     - 641.0
+     - 121.7
+     - 378.3
+     - -141.0
+   * - AHB
+     - SS
+     - 1,368.3
+     - 101.5
+     - 1,148.5
+     - -118.3
+   * - AHB
+     - TT
+     - 1,345.2
+     - 82.2
+     - 1,167.8
+     - -95.2
+   * - AHB
+     - FF
+     - 1,333.2
+     - 72.4
+     - 1,177.6
+     - -83.2
+
+An input must reach the block's pin no later than the first column and
+no earlier than the second. An output is checked as if your capture
+register needed the third column before the next edge for setup and the
+negative of the fourth after the edge for hold. ``core_rst_n`` and
+``fabric_rst_n`` take half a period and the scan ports a fifth of one in
+place of the interface budget, counted from the same registers.
+
+The plain numbers reproduce the input checks of the committed
+constraints to within 4.1 ps, the hand-off slack being the higher one,
+because the reference arrivals were read without the test driver on the
+clock ports. Output checks read up to 33.1 ps lower, because an output
+path no longer gets credit for the clock path that its register shares
+with the reference register. Your tree gives no such credit either, so
+the lower figures are the ones to plan with.
+
+.. list-table:: Worst port slack, committed against hand-off constraints (S6, flat, sign-off parasitics), ps
+   :header-rows: 1
+   :widths: 12 8 20 20 20 20
+
+   * - Interface
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - Lookup
+     - SS
+     - 286.9, 289.4
+     - 87.8, 90.3
+     - 222.6, 189.5
+     - 122.0, 88.9
+   * - Lookup
+     - FF
+     - 411.4, 412.0
+     - 25.0, 25.6
+     - 384.4, 365.3
+     - 54.2, 35.1
+   * - Install
+     - SS
+     - 44.9, 47.3
+     - 50.4, 52.9
+     - 96.1, 63.0
+     - 104.1, 71.0
+   * - Install
+     - FF
+     - 203.1, 203.7
+     - 14.1, 14.7
+     - 228.1, 209.0
+     - 52.9, 33.8
+   * - AHB
+     - SS
+     - 592.9, 597.0
+     - 51.3, 55.3
+     - 991.2, 974.6
+     - 121.5, 104.9
+   * - AHB
+     - FF
+     - 889.9, 891.5
+     - 16.0, 17.6
+     - 1,090.8, 1,079.9
+     - 54.3, 43.4
+
+These slacks were timed once in OpenSTA on the S6 view netlist with the
+sign-off parasitics, outside the make targets, the committed constraints
+as the sign-off command held them. TT was not timed for this table.
 
 Read-back and model against flat
 --------------------------------
 
-The table of this section comes from the check that ``make views`` runs.
+``make views-check`` reads every view back in a fresh session of the
+tool that uses it and holds it to the layout's DEF. It fails on any error
+and on any warning that it does not list as harmless. It was not part of
+``make signoff`` at ``476277c``, and was run on the S6 views after the
+run. It passed.
+
+.. list-table:: Read-back (S6 views, make views-check)
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - View
+     - Tool
+     - What was read and found
+   * - LEF and Liberty
+     - OpenROAD
+     - The kit's technology, cell and SRAM LEFs and the block LEF, the
+       kit's Liberty and the block's model at each corner, and a test top
+       that holds only the block. The top links. The abstract is a BLOCK
+       of the die's size, its 825 signal pins are those of the Liberty
+       model and of the netlist, both supply pins lie on M8 and M9, and
+       the three M7 obstructions cover none of the bands.
+   * - SDC
+     - OpenROAD
+     - Each mode's file read on that test top at each corner, with no
+       netlist of the block: two clocks, and a worst slack of 46.9 ps
+       (setup, SS) and 13.1 ps (hold, FF) in mode ``func``.
+   * - Netlist and SPEF
+     - OpenSTA
+     - The netlist links with 45,100 cells, and each corner's SPEF reads
+       onto it. 280 drivers have no parasitics: 274 full adders' ``CON``
+       outputs that drive nothing, and the six AHB inputs that the design
+       does not read (``ahb_haddr[1:0]``, ``ahb_hsize``,
+       ``ahb_htrans[0]``).
+   * - Physical netlist
+     - OpenROAD
+     - Read with the LEFs, it links with 127,945 cells, 82,845 of them
+       taps, fillers and decaps, as in the layout.
+   * - GDS
+     - KLayout
+     - One top cell, ``pinner_oht``, 247 cells, box (0, 0) to
+       (155.034, 192.78) equal to the die, shapes on M1 to M9 and 43
+       layers in all, the seven SRAM instances (their cells are empty)
+       and a label for every port and supply.
+
+What was not read: the SRAM layouts (their cells are empty), any DRC or
+connectivity check of the views beyond the sign-off of the GDS, antenna
+values (the abstract has none), the clock tree arcs of the models, which
+no check uses, and a model of mode ``shift``, of which none is written.
+The SRAM Liberty has no supply pins, so the supply connections of the
+SRAMs in the physical netlist are dropped with a warning when it is read.
+
+The comparison (``scripts/compare_timing_model.py``, ``make
+views-compare``) times the view netlist flat with the sign-off
+parasitics, and the test top with the block's model, at each corner and
+with the same hand-off SDC of mode ``func``. For each interface it takes
+the worst input setup and hold slack and the latest and earliest output
+delay. Every figure must agree within 10 ps, about 1% of the core clock
+period and a third of the 30 ps shift of the failing case. ``make
+signoff`` runs the comparison on its own parasitics, and ``make
+views-compare-bad`` shows it failing on a copy of the SS model with one
+lookup clock-to-output arc 30 ps later. In S6 it passed at every corner:
+
+.. list-table:: Model against flat, SS (S6), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 289.4
+     - 289.2
+     - -0.1
+   * - Lookup
+     - Input hold slack
+     - 90.3
+     - 90.4
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 522.2
+     - 522.5
+     - +0.3
+   * - Lookup
+     - Output delay, min
+     - 322.3
+     - 322.3
+     - +0.0
+   * - Install
+     - Input setup slack
+     - 47.3
+     - 46.9
+     - -0.4
+   * - Install
+     - Input hold slack
+     - 52.9
+     - 53.2
+     - +0.3
+   * - Install
+     - Output delay, max
+     - 508.6
+     - 508.9
+     - +0.2
+   * - Install
+     - Output delay, min
+     - 304.4
+     - 304.3
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 597.0
+     - 596.8
+     - -0.2
+   * - AHB
+     - Input hold slack
+     - 55.3
+     - 54.8
+     - -0.5
+   * - AHB
+     - Output delay, max
+     - 301.9
+     - 302.4
+     - +0.4
+   * - AHB
+     - Output delay, min
+     - 231.2
+     - 231.2
+     - -0.0
+
+.. list-table:: Model against flat, TT (S6), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 373.6
+     - 373.5
+     - -0.1
+   * - Lookup
+     - Input hold slack
+     - 47.8
+     - 47.9
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 364.3
+     - 364.5
+     - +0.3
+   * - Lookup
+     - Output delay, min
+     - 233.7
+     - 233.7
+     - -0.0
+   * - Install
+     - Input setup slack
+     - 149.6
+     - 149.3
+     - -0.3
+   * - Install
+     - Input hold slack
+     - 27.6
+     - 27.9
+     - +0.3
+   * - Install
+     - Output delay, max
+     - 368.6
+     - 368.9
+     - +0.3
+   * - Install
+     - Output delay, min
+     - 226.1
+     - 225.9
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 786.6
+     - 786.5
+     - -0.1
+   * - AHB
+     - Input hold slack
+     - 30.9
+     - 30.8
+     - -0.2
+   * - AHB
+     - Output delay, max
+     - 214.9
+     - 215.1
+     - +0.2
+   * - AHB
+     - Output delay, min
+     - 169.1
+     - 169.1
+     - +0.0
+
+.. list-table:: Model against flat, FF (S6), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 412.0
+     - 411.9
+     - -0.1
+   * - Lookup
+     - Input hold slack
+     - 25.6
+     - 25.7
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 275.4
+     - 275.5
+     - +0.1
+   * - Lookup
+     - Output delay, min
+     - 184.1
+     - 184.1
+     - -0.1
+   * - Install
+     - Input setup slack
+     - 203.7
+     - 203.4
+     - -0.3
+   * - Install
+     - Input hold slack
+     - 14.7
+     - 14.8
+     - +0.2
+   * - Install
+     - Output delay, max
+     - 291.6
+     - 292.0
+     - +0.4
+   * - Install
+     - Output delay, min
+     - 182.8
+     - 182.7
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 891.5
+     - 891.4
+     - -0.1
+   * - AHB
+     - Input hold slack
+     - 17.6
+     - 17.6
+     - -0.1
+   * - AHB
+     - Output delay, max
+     - 167.5
+     - 167.6
+     - +0.2
+   * - AHB
+     - Output delay, min
+     - 134.7
+     - 134.6
+     - -0.0
+
+Every figure of the model agrees with flat timing within 0.5 ps, because
+the model was written from the hand-off SPEF, which equals the parasitics
+that flat timing reads. The model's input hold slack reads up to 0.3 ps
+higher than flat timing (install port at SS and TT), so keep that much
+of the hold margin at those inputs.
+
+The models' clock-to-output arcs carry no derate, while their setup and
+hold arcs do. Time them with the 5% cell derate of the block's
+constraints on the block instance, as the comparison did. In a trial of
+the comparison on the S4 views with the block instance exempted from the
+derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
+ps at TT and FF.
 
 Known limits
 ============
 
 The sign-off record (Sign-off runs, section What stays open) lists the
 items that stay open in the design. The limits below gather them with
-those that the S4 reports show.
+those that the S6 reports show.
 
 * The churn interval is 32.05 cycles for each delete and new install pair
-  at full occupancy (S4 bench check), four times the 8 cycles that the store allows. Order
-  rules 3 and 5 serialize each pair. Plan your control software for at
-  most one replacement every 32 core cycles on a full table.
+  at full occupancy (S6 bench check), four times the 8 cycles that the
+  store allows. Order rules 3 and 5 serialize each pair. Plan your control
+  software for at most one replacement every 32 core cycles on a full
+  table.
 * The first BUCKET_FULL came at 411 live single-unit templates in the
-  bench's capacity run (S4 bench check), well short of the 1,024 units of
+  bench's capacity run (S6 bench check), well short of the 1,024 units of
   the store, because a template can live only in one of its two bucket
   rows.
-* Every figure that rests on the SRAM views is an estimate (see
-  Memories), and the GDS holds no SRAM layout.
+* Every figure that rests on the SRAM views is an estimate (see Memories).
+  The SRAM cells in the GDS are empty, because the platform gives no
+  layout for them.
 * The sign-off DRC ran on a fifth of the die (64 of 320 windows of 10 um),
-  and 72,277 markers in 12 rules that stock blocks also break were not
-  judged. ASAP7 has no LVS deck, so the connectivity check traced metal
-  and vias to the cell pins and extracted no devices.
+  and 70,963 markers in 12 rules that stock blocks also break were not
+  judged (S6). ASAP7 has no LVS deck, so the connectivity check traced
+  metal and vias to the cell pins and extracted no devices.
 * A delete whose size code is larger than the live template at its index,
   over units never written, gives an unknown bucket row for a few cycles
   in four-state simulation. The answer was NOT_FOUND in the engine's own
@@ -721,8 +1232,8 @@ those that the S4 reports show.
   case.
 * Four mutants survive the first draw of the mutant check. Each was shown
   to change no port in any cycle.
-* The bench replays the counterexamples of the protocol models only at
-  the offsets and stall patterns that it sweeps.
-* The equivalence proof that CI runs takes the RTL's x values from case
-  statements without a default as any value. The sign-off equivalence
-  does not rely on it.
+* The bench replays the counterexamples of the protocol models only at the
+  offsets and stall patterns that it sweeps.
+* The sign-off's comparison of the netlist with the RTL is not a full
+  proof. 64 of its 32,831 compare points, the CRC state of
+  ``u_engine.u_rehash``, rest on 20,000 random cycles (S6).
