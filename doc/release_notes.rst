@@ -15,10 +15,13 @@ macros inside. The RTL and the outline are frozen from commit
 Release run
 -----------
 
-The release run has not been made yet. The latest whole run is sign-off
-run S4 at commit ``fc106a9``, and every figure in these notes is S4's. S4
-was judged at the ordinary bars of the sign-off command, not at its
-release bars.
+The release run is S7, a whole ``make signoff`` from a clean clone with
+an empty build folder, on the same build inputs as S6.
+
+The figures quoted in these notes come from run S6, a clean rebuild at
+commit ``476277c``: a whole ``make signoff`` from a fresh clone with an
+empty build folder on 8 threads. S6 was judged at the ordinary bars of the
+sign-off command, not at its release bars.
 
 Contents
 ========
@@ -42,19 +45,25 @@ Views).
      - Routed block, with the SRAMs as empty cells
    * - LEF
      - ``pinner_oht.lef``
-     - Abstract with the three M7 bands open to the top level
+     - Abstract with the supply pins on M8 and M9 and the three M7 bands
+       open to the top level
    * - Liberty
      - ``pinner_oht_SS.lib``, ``pinner_oht_TT.lib``, ``pinner_oht_FF.lib``
      - Timing model in mode ``func`` at each corner
    * - Netlist
      - ``pinner_oht.v``
      - Routed netlist with hold buffers and the 16 scan chains
+   * - Netlist
+     - ``pinner_oht_physical.v``
+     - Every cell of the layout, taps, fillers and decaps included, with
+       the supply connections
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
-     - Parasitics of the routed block
+     - Parasitics of the routed block, the same extraction as sign-off's
    * - SDC
      - ``pinner_oht_func.sdc``, ``pinner_oht_shift.sdc``
-     - Constraints of each mode on the built clock tree
+     - Constraints of each mode with plain port delays for each corner,
+       readable without the block's netlist
 
 Documents
 ---------
@@ -78,7 +87,8 @@ Documents
    * - Model checking
      - The two protocol models and what they found
    * - Runs, and the records Synthesis and first placement, First routed
-       layouts and Sign-off runs
+       layouts, Sign-off runs, Closure runs after S4, Worst paths and hold
+       buffers of S4 and S6, and Clock tree repeatability
      - Every run that decided something, with report excerpts
    * - Tools
      - Tool versions and the step that each tool runs
@@ -119,19 +129,44 @@ configuration with its locked limits, and the project's own checks.
      - ``xsim``
      - No unknown control output after both resets at minimum length, on
        the RTL and the routed netlist
+   * - ``scripts/check_views.py``
+     - ``views-check``, ``signoff``
+     - Reads every hand-off view back in the tool that uses it and holds
+       it to the layout
+   * - ``scripts/compare_timing_model.py``
+     - ``views-compare``, ``signoff``
+     - The timing model of each corner against flat timing at the ports,
+       within 10 ps
+   * - ``scripts/path_classes``, ``scripts/hold_buffers.py``
+     - none
+     - Worst paths by class, and the hold buffers of a netlist by the
+       endpoint they serve
+   * - ``scripts/clock_tree_summary.tcl``
+     - none
+     - Levels, cells, wire and arrivals of each clock tree
 
 ``tests/cases`` holds a bad input for each of them: a netlist with a
 256x256 macro, an SLVT-heavy netlist, a broken floorplan, a tight clock
 slew limit, a cut scan chain, an RTL copy without the reset of
-``install_rsp_valid``, and bad placement constraints. CI runs the bad
-cases of the four-state reset check and of the placement checks.
+``install_rsp_valid``, bad placement constraints, hand-off constraints
+that source a file, a timing model with one arc made 30 ps late,
+constraints with a driving cell for the timing view, a clock tree with no
+tree cell and a chain of hold buffers that reaches no endpoint. ``make
+views-bad`` runs the three view cases. CI runs the bad cases of the
+four-state reset check and of the placement checks.
+
+``tests/proofs`` holds formal proofs for the four mutants that survive
+the mutant check, each against the unmutated RTL at the ports of its unit
+or units, and mutations that must give a counterexample. ``make
+mutant-proofs`` and ``make mutant-proofs-bad`` run them, outside CI and
+outside ``make signoff``.
 
 Signed off
 ==========
 
 ``make signoff`` rebuilt every result from a clean checkout to GDS, ran
 the sign-off command in modes ``func`` and ``shift`` at SS, TT and FF,
-and then ran the project's own checks. In S4 it ended with
+and then ran the project's own checks. In S6 it ended with
 ``make signoff: PASS``.
 
 The sign-off command gave::
@@ -147,14 +182,14 @@ rebuilt view and no hardened sub-block are listed, no fault is listed
 for the run, and the record check wrote its figures to the run table
 without comparing them.
 
-.. list-table:: The project's own checks (S4)
+.. list-table:: The project's own checks (S6)
    :header-rows: 1
    :widths: 28 72
 
    * - Check
      - Result
    * - SLVT share
-     - PASS, 2.74% of 48,218 cells (limit 25%)
+     - PASS, 4.46% of 45,093 cells (limit 25%)
    * - No 256x256 macro
      - PASS on the routed netlist, DEF and GDS
    * - Floorplan
@@ -162,29 +197,35 @@ without comparing them.
        their clocks, signals on M2 to M7
    * - Clock report
      - PASS, 0 faults
+   * - Timing model against flat timing
+     - PASS, every figure within 10 ps (within 0.5 ps at every corner)
    * - Scan shift
      - SCAN PASS, 16 chains, 10,491 flops, both clocks at 10 ns
    * - Four-state reset
      - XSIM PASS on the RTL and on the routed netlist
 
-CI passed in a clean clone of commit ``9d51ce1`` (run C4).
+The read-back of the views was not part of ``make signoff`` at
+``476277c``. ``make views-check`` was run on the S6 views after the run,
+and passed. CI passed in a clean clone of commit ``d74a78d`` (run C5),
+with the equivalence proof of the placed netlist taking every x of the
+RTL as a free value.
 
-.. list-table:: Figures of S4
+.. list-table:: Figures of S6
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
      - Limit or target
-     - S4
+     - S6
    * - Setup slack, ``func``, SS
      - 0
-     - +51.1 ps
+     - +33.2 ps
    * - Hold slack, FF, both modes
      - 0
-     - +11.3 ps
+     - +10.3 ps
    * - Setup slack, ``shift``, SS
      - 0
-     - +4.72 ns
+     - +4.75 ns
    * - Lookup latency
      - 5 cycles at most
      - 4 cycles
@@ -193,7 +234,8 @@ CI passed in a clean clone of commit ``9d51ce1`` (run C4).
      - 1,000
    * - Install interval x contexts
      - 32 at most
-     - 4 x 6 = 24
+     - 4.04 x 6 = 24.24, the slowest of 1-, 2- and 4-unit installs
+       (4.04, 4.02, 4.02)
    * - Churn interval
      - reported
      - 32.05 cycles a pair
@@ -205,25 +247,25 @@ CI passed in a clean clone of commit ``9d51ce1`` (run C4).
      - 1.80% (estimate)
    * - Power on the workload
      - reported
-     - 55.02 mW, of which SRAMs 44.0 mW (estimate)
+     - 55.28 mW, of which SRAMs 44.07 mW (estimate)
    * - Clock insertion delay, ``core_clk``, SS
      - 250 ps target
-     - 228.1 ps
+     - 217.0 ps
    * - Clock skew, ``core_clk``, SS
      - 45 ps target
-     - 31.2 ps
+     - 30.7 ps
    * - Port register skew, ``core_clk``, SS
      - 45.5 ps
-     - 16.7 ps
+     - 11.4 ps
    * - Clock pin slew, TT
      - 60 ps
-     - 33.2 ps
+     - 32.8 ps
    * - Cells, synthesized and placed
      - about 50,000 placed
-     - 37,569 and 48,218
+     - 37,569 and 45,093
    * - Utilization, routed
      - 48% at start
-     - 54.5%
+     - 53.6%
    * - Die
      - 29,888 um2 at most
      - 155.034 x 192.78 um, 29,887.5 um2
@@ -233,6 +275,9 @@ CI passed in a clean clone of commit ``9d51ce1`` (run C4).
    * - Mutants caught, all and control
      - 85% and 70%
      - 90% and 95%
+   * - Hold buffers in the routed netlist
+     - reported
+     - 3,200 (264.0 um2)
    * - Router violations, DRC markers beyond the stock rules
      - 0
      - 0 and 0
@@ -248,14 +293,15 @@ What stays open
 * Every figure that rests on the SRAMs is an estimate, because the
   platform's fakeram macros have a typical Liberty view only. This covers
   the slack of paths into and out of the macros at SS and FF (the worst
-  setup path of S4 starts at ``u_refcount.u_macro``), the hold buffers at
-  their inputs, their 44.0 mW of power and the 1.80% IR drop. The IR
-  analysis took the workload's SRAM power, twice the 22 mW that the
-  Pinner-OHT specification plans (section Power grid).
+  setup path of S6 starts at ``u_refcount.u_macro``), the hold buffers at
+  their inputs, their 44.07 mW of power and the 1.80% IR drop. That power
+  is each macro's Liberty power plus the 4 mW for each 256x128 macro and 2
+  mW for each 256x64 macro that the Pinner-OHT specification plans
+  (section Power grid).
 * The GDS holds the SRAMs as empty cells, because the platform gives no
   layout for them.
 * The sign-off DRC ran on a fifth of the die, 64 of its 320 windows, and
-  72,277 markers in 12 rules that stock blocks also break were not
+  70,963 markers in 12 rules that stock blocks also break were not
   judged. ASAP7 has no LVS deck, so the connectivity check traced metal
   and vias to the cell pins and extracted no devices.
 * The first BUCKET_FULL comes at 411 live single-unit templates, because a
@@ -265,22 +311,28 @@ What stays open
 * The bench replays the counterexamples of the protocol models only at
   the offsets and stall patterns that it sweeps, not at every one that the
   models reach.
-* The equivalence proof of CI takes the RTL's x values from case
-  statements without a default as any value. The sign-off equivalence
-  and RTL checks do not rely on it.
 * A delete whose size code is larger than the live template at its index,
   over units never written, gives an unknown bucket row for a few cycles
   in four-state simulation. The engine's own four-state runs still gave
   NOT_FOUND, and the project's four-state check does not cover the case.
-* The move of 30 ps in the insertion delay of the LVT clock tree between
-  runs S2 and S3 was not diagnosed. The tree has been built from SLVT
-  buffers since S4.
+* The clock tree depends on the placement draw. The LVT tree of S3 came
+  out 30 ps later than that of S2 because its draw gave the engine's
+  template gates one more buffer level, and the same netlist built both
+  depths over three draws (Clock tree repeatability). The SLVT tree used
+  since S4 kept one depth in three draws, too few to show how often the
+  depth may change.
+* The setup slack moves between layouts by more than their changes
+  explain. S5 and S6 differ from S4 in the scan order alone and end at
+  +33.2 ps against +51.1 ps, on the same refcount read path, which touches
+  no scan net (Closure runs after S4, section Hold buffers).
 
-Not run in S4
+Not run in S6
 -------------
 
-* The read-back of the views and the comparison of the timing model
-  against flat timing.
+* The read-back of the views, as part of ``make signoff``. It was run on
+  the S6 views afterwards.
+* The proofs of the surviving mutants in ``tests/proofs``, which came
+  after ``476277c``.
 * Dynamic IR drop and electromigration. Only the static drop was judged.
 * Density rules and metal fill. The block carries no fill, and the DRC
   deck has no density rules.
