@@ -1,13 +1,16 @@
-Worst paths and hold buffers of S4
-==================================
+Worst paths and hold buffers of S4 and S6
+=========================================
 
 This record takes the layout of sign-off run S4 (fc106a9) apart by path
 class: which parts of ``pinner_oht`` limit setup at SS and hold at FF, and
-which endpoints the 6,421 hold buffers of its final netlist serve. It is a
-draft. The figures come from ``scripts/path_classes`` (6306c44) and
-``scripts/hold_buffers.py`` (de6c2b5), run on copies of S4's final DEF, final
-netlist and sign-off parasitics, and from a scratch repair session on S4's
-clock tree database that is not kept in the repository.
+which endpoints the 6,421 hold buffers of its final netlist serve. S4 is the
+state before the scan restitch that this analysis proposed. Sign-off run S6
+(476277c), with the restitch, is the result (section Result of the
+restitch in S6). The figures come from ``scripts/path_classes`` (6306c44)
+and ``scripts/hold_buffers.py`` (de6c2b5), run on copies of each run's
+final DEF, final netlist and sign-off parasitics, and for S4 from a scratch
+repair session on its clock tree database that is not kept in the
+repository.
 
 Running the scripts
 -------------------
@@ -81,8 +84,8 @@ and most hold endpoints are scan inputs. A port register is one that takes an
 input or drives an output through logic, clocks and scan ports aside (830 in
 S4).
 
-Setup at SS
------------
+Setup at SS in S4
+-----------------
 
 The worst setup slack in ``func`` at SS is +51.116 ps, the same as sign-off's
 ``setup_slack_func_SS_ns`` of 0.051116 ns (difference 0.0 ps).
@@ -128,17 +131,8 @@ levels. The hash's first mix step (the size byte, the seed and the first add
 into ``mix_value``) is 0.4 ps behind, the install response input 4 ps, and
 the lookup port registers into the store address pins (DR-1) keep +146.3 ps.
 
-If the clock had to go faster, the 51 ps would buy about 6 % (909 to 858 ps)
-before five classes failed within 16 ps of each other. The next changes
-would be a register on the refcount read data ahead of the count arithmetic,
-which adds a cycle to each whole-row count update of DR-6, and a register
-between the size byte and the first add of the hash, which adds a cycle to
-every hash. The ``install_rsp_ready`` paths would then limit, and 500 ps of
-their 909 ps lie outside the block, in the input budget of the install
-interface.
-
-Hold at FF
-----------
+Hold at FF in S4
+----------------
 
 Hold in ``func`` and ``shift`` at FF gives the same endpoints with the same
 slack (every endpoint within 0.02 ps), because the case value of ``scan_en``
@@ -180,8 +174,8 @@ Eight of the ten are scan hops, and each joins flops under two different
 clock gates, such as the template registers of two contexts or the two
 intake buffers.
 
-Hold buffers
-------------
+Hold buffers in S4
+------------------
 
 The final netlist of S4 holds 6,421 instances named ``hold*``, all
 ``BUFx2_ASAP7_75t_R`` or ``BUFx4_ASAP7_75t_R``. Placement repair inserted 95,
@@ -210,8 +204,8 @@ port buffers, 426 serve ``u_intake.word_data`` and 137 the lookup request
 registers. Of the other buffers, 220 serve the template registers of the six
 contexts.
 
-Cause of the scan class
------------------------
+Cause of the scan class in S4
+-----------------------------
 
 A scan hop is a flop's output feeding the next flop's SI, directly or through
 hold buffers. The chains are stitched by location after global placement,
@@ -316,14 +310,213 @@ repair, +11.3 ps at sign-off). Lowering the margin alone to 8 ps would save
 2,078 buffers with no change of wire, but it would leave sign-off's hold near
 4 ps by the same gap.
 
+Result of the restitch in S6
+----------------------------
+
+The stitch of d74a78d orders each chain as proposed above, by nearest flop
+with 10 um for a change of clock gate. Sign-off run S6 (476277c) is a whole
+``make signoff`` of that stitch from a clean clone, and it gave the same
+slack as S5. The tables below come from the same two scripts, run on S6's
+final DEF, final netlist and sign-off parasitics::
+
+    limiting class sram_read (SRAM outputs to registers) at +33.2 ps, 6.0 ps ahead of hash
+    worst +33.2 ps matches sign-off's +33.2 ps by +0.0 ps
+    hold_buffers: PASS, 3200 of 3200 hold buffers classified
+
+==========================  ===========  ===========
+Figure                      S4           S6
+==========================  ===========  ===========
+Scan hops across a gate     5,208        728
+Hold buffers, placement     95           89
+Hold buffers, after tree    5,019        2,076
+Hold buffers, global route  1,307        1,035
+Hold buffers in final.v     6,421        3,200
+Scan hold buffers           4,355        809
+Hold buffer area            522.9 um2    264.0 um2
+Standard cell area          7,627.8 um2  7,355.0 um2
+Placed cells                48,218       45,093
+Setup WNS, func, SS         +51.1 ps     +33.2 ps
+Hold WNS, FF                +11.3 ps     +10.3 ps
+==========================  ===========  ===========
+
+The clock tree stage came close to the experiment's 1,982 buffers with
+2,076. The repair after global routing fell less than in proportion, from
+1,307 to 1,035 buffers. The setup slack fell by 17.9 ps on the same
+refcount read path, which touches no scan net. The Closure runs after S4
+record (section Hold buffers) traces that to the tree of each placement
+draw, not to the scan order.
+
+Setup at SS in S6
+-----------------
+
+The worst setup slack in ``func`` at SS is +33.2 ps, the same as
+sign-off's ``setup_slack_func_SS_ns`` of 0.033151 ns.
+
+===============  =========  ==========  ===========================================================
+Class            Endpoints  Worst (ps)  Worst path
+===============  =========  ==========  ===========================================================
+sram_read        1,108      +33.2       ``u_refcount.u_macro/rd_out[36]`` to ``u_engine.u_counts.new_count[15]``
+hash             214        +39.2       ``u_intake.u_hash.crc_state[6]`` to ``u_intake.u_hash.mix_value[27]``
+port             333        +44.9       ``install_rsp_ready`` to ``u_engine.skid_index[2]``
+other            6,549      +45.0       ``u_engine.err_bucket_full[0]`` to ``u_engine.err_bucket_full[14]``
+allocator        1,596      +88.6       ``u_allocator.free_pending`` to ``u_allocator.alloc_base[1]``
+port_to_sram     40         +110.4      ``u_lookup.request_index[1]`` to ``u_store_bank0.u_macro/addr_in[7]``
+compare          45         +136.8      ``u_engine.store_data[324]`` to ``u_engine.u_compare.group_result[20]``
+lookup_rotate    1,054      +179.9      ``u_lookup.unit_select[1]`` to ``u_lookup.g_output[0].held[82]``
+crossing         678        +194.2      ``u_core_reset.rst`` to ``u_ahb.u_snapshot.reply_data[109]``
+into_sram        734        +300.7      ``u_engine.store_data[260]`` to ``u_store_bank2.u_macro/wd_in[4]``
+scan             10,248     +486.2      ``scan_in[12]`` to ``u_engine.g_context[4].template[460]/SI``
+===============  =========  ==========  ===========================================================
+
+==========  ==========  ==========================================  ==========================================
+Slack (ps)  Class       Startpoint                                  Endpoint
+==========  ==========  ==========================================  ==========================================
++33.2       sram_read   ``u_refcount.u_macro/rd_out[36]``           ``u_engine.u_counts.new_count[15]``
++35.2       sram_read   ``u_refcount.u_macro/rd_out[32]``           ``u_engine.u_counts.new_count[9]``
++39.2       hash        ``u_intake.u_hash.crc_state[6]``            ``u_intake.u_hash.mix_value[27]``
++43.2       hash        ``u_intake.u_hash.crc_state[6]``            ``u_intake.u_hash.mix_value[23]``
++44.0       hash        ``u_intake.u_hash.crc_state[6]``            ``u_intake.u_hash.mix_value[31]``
++44.9       port        ``install_rsp_ready``                       ``u_engine.skid_index[2]``
++45.0       other       ``u_engine.err_bucket_full[0]``             ``u_engine.err_bucket_full[14]``
++45.5       port        ``install_rsp_ready``                       ``u_engine.skid_index[8]``
++45.6       port        ``install_rsp_ready``                       ``u_engine.skid_index[3]``
++45.7       sram_read   ``u_refcount.u_macro/rd_out[36]``           ``u_engine.u_counts.new_count[14]``
+==========  ==========  ==========================================  ==========================================
+
+The limiting class is still the SRAM read into the reference count
+update, at +33.2 ps and 6.0 ps ahead of the hash's first mix step (the
+size byte over the CRC state, the seed and the first add into
+``mix_value``). The install response input follows 11.7 ps behind the
+limit, and the engine's 16-bit error counters (class ``other``) 0.1 ps
+after it. The order of the first three classes is that of S4. The
+allocator gained 22.0 ps and the lookup port registers into the store
+address pins (DR-1) lost 35.9 ps, and both keep a wide margin.
+
+If the clock had to go faster, the 33 ps would buy about 4 % (909 to
+876 ps) before four classes failed within 12 ps of each other. The next
+changes would be a register on the refcount read data ahead of the count
+arithmetic, which adds a cycle to each whole-row count update of DR-6,
+and a register between the CRC state and the first add of the hash,
+which adds a cycle to every hash. The ``install_rsp_ready`` paths and the
+error counters would then limit together near +45 ps. 500 ps of the 909
+ps of the ``install_rsp_ready`` paths lie outside the block, in the input
+budget of the install interface. A counter's increment could be split
+over two cycles, and a count would then reach the snapshot a cycle
+later. Past those, the allocator would limit at +88.6 ps.
+
+Hold at FF in S6
+----------------
+
+Hold in ``func`` and ``shift`` at FF gives the same tables. The worst,
++10.3 ps, equals sign-off's ``hold_slack_ns``, and the limiting class
+(``port``) is 2.4 ps ahead of ``scan``.
+
+===============  =========  ==========  =======================================================
+Class            Endpoints  Worst (ps)  Worst path
+===============  =========  ==========  =======================================================
+port             305        +10.3       ``fabric_rst_n`` to ``u_fabric_reset.rst``
+scan             10,248     +12.7       ``u_engine.g_context[2].template[415]`` to ``u_engine.g_context[2].template[287]/SI``
+other            6,687      +15.2       ``u_intake.g_buffer[1].g_unit[1].slice[39]`` to ``u_engine.g_context[2].template[167]``
+crossing         467        +15.6       ``u_ahb.u_snapshot.reply_data[111]`` to ``u_ahb.u_snapshot.reply_data[95]/SI``
+into_sram        756        +16.0       ``u_engine.u_buckets.bucket1_wdata[61]`` to ``u_bucket_bank1.u_macro/wd_in[61]``
+lookup_rotate    1,054      +32.5       ``u_lookup.capture_tag[9]`` to ``u_lookup.lookup_rsp_tag[9]``
+hash             214        +33.8       ``u_engine.u_rehash.crc_state[28]`` to itself
+compare          45         +33.8       ``u_engine.u_compare.group_result[17]`` to itself
+allocator        1,611      +34.5       ``u_allocator.alloc_base[0]`` to itself
+port_to_sram     18         +35.2       ``u_lookup.request_index[6]`` to ``u_store_bank3.u_macro/addr_in[4]``
+sram_read        1,024      +166.2      ``u_store_bank0.u_macro/rd_out[15]`` to ``u_engine.rehash_data[15]``
+===============  =========  ==========  =======================================================
+
+==========  ========  ================================================  ================================================
+Slack (ps)  Class     Startpoint                                        Endpoint
+==========  ========  ================================================  ================================================
++10.3       port      ``fabric_rst_n``                                  ``u_fabric_reset.rst``
++12.7       scan      ``u_engine.g_context[2].template[415]``           ``u_engine.g_context[2].template[287]/SI``
++14.0       scan      ``u_engine.g_context[2].template[94]``            ``u_engine.g_context[2].template[167]/SI``
++14.1       port      ``install_cmd_data[120]``                         ``u_intake.word_data[120]``
++14.1       scan      ``u_intake.g_buffer[1].g_unit[1].slice[102]``     ``u_engine.g_context[2].template[371]/SI``
++14.1       port      ``install_cmd_data[111]``                         ``u_intake.word_data[111]``
++14.2       scan      ``u_intake.g_buffer[1].g_unit[1].slice[16]``      ``u_engine.g_context[2].template[272]/SI``
++14.3       scan      ``u_engine.g_context[2].template[433]``           ``u_engine.g_context[2].template[305]/SI``
++14.4       scan      ``u_engine.g_context[0].template[96]``            ``u_engine.g_context[0].template[451]/SI``
++14.5       scan      ``u_intake.g_buffer[0].g_unit[0].slice[84]``      ``u_intake.g_buffer[0].g_unit[0].slice[54]/SI``
+==========  ========  ================================================  ================================================
+
+Seven of the ten are still scan hops, but five of them now join flops of
+one clock gate, and only two cross from an intake buffer to a context's
+template.
+
+Hold buffers in S6
+------------------
+
+=========  =======  =====  =====  ==========  ===========  =======  =========
+Class      Buffers  BUFx2  BUFx4  Area (um2)  In chains    Longest  Endpoints
+=========  =======  =====  =====  ==========  ===========  =======  =========
+scan       809      612    197    64.7        280          4        714
+sram       1,307    735    572    112.0       1,173        6        704
+port       411      163    248    37.2        386          4        189
+crossing   0
+other      673      635    38     50.2        10           2        1,331
+total      3,200    2,145  1,055  264.0
+=========  =======  =====  =====  ==========  ===========  =======  =========
+
+The hold buffers take 264.0 of the 7,355.0 um2 of standard cells (3.6 %)
+and 7 % of the 45,093 placed cells. The SRAM class is now the largest,
+and it stays near its S4 size because the macros' flat 50 ps hold check
+is a real repair. The ``other`` class grew from 224 to 673 buffers. Its
+880 buffered endpoints see a median skew of +9.6 ps between the mean
+capture and launch arrivals, against 0.0 ps for the unbuffered ones, so
+the S6 tree clocks their capture registers late on top of the derates.
+
+==================================  =====  ========  ======
+Clock pins of the two flops         Hops   Buffered  Share
+==================================  =====  ========  ======
+on the same leaf net                7,795  9         0.1 %
+other leaves, no clock gate apart   1,872  165       8.8 %
+other leaves, a clock gate apart    728    469       64.4 %
+==================================  =====  ========  ======
+
+===========================  ============  ==============
+Median, ps                   Buffered      Not buffered
+===========================  ============  ==============
+Scan inputs                  660           9,831
+Skew of mean arrivals        +3.3          0.0
+Derate spread                19.6          20.3
+Clock term                   21.0          8.3
+Data delay                   37.8          40.5
+Hold check                   8.8           6.3
+Slack without hold buffers   +7.9          +25.2
+===========================  ============  ==============
+
+A scan hop across a gate still takes a hold buffer in most cases (64.4 %
+against 73.1 % in S4), but the chains now hold 728 such hops instead of
+5,208.
+Taking each hold buffer's own delay off the final slack again:
+
+==========  ============  ===========  ============
+Class       Under 0 ps    Under 8 ps   Under 15 ps
+==========  ============  ===========  ============
+scan        117           337          649
+sram        330           463          499
+port        153           161          174
+other       8             92           498
+==========  ============  ===========  ============
+
+A 15 ps margin now asks for about 650 scan endpoints where S4 asked for
+3,860. The sign-off hold of +10.3 ps sits 4.7 ps under the repair margin
+(3.7 ps in S4), and that gap is what the 15 ps margin covers, so it
+stays.
+
 What was not checked
 --------------------
 
-The restitched and lower-margin layouts were not taken through global and
-detailed routing, so their sign-off hold, setup and congestion are unknown.
-The restitch kept each chain's members and ends, which the stitching would
-have to keep as well for the scan ports' order. The repair session used the
-router's ``repair_timing`` on the stage's own database and is not part of the
-repository. The estimated counts by margin rest on the final slack minus the
-hold buffers' cell delay. Setup was tabled at SS in ``func`` only, and the
-TT corner was not tabled.
+The lower-margin layouts were not taken through global and detailed
+routing, so their sign-off hold, setup and congestion are unknown. The
+restitch was, in S6. The experiment's restitch kept each chain's flops,
+its first and its last, and the stitch of d74a78d keeps each strip's
+flops but picks its own first flop, the one next to the scan input. The
+repair session of S4 used the router's ``repair_timing`` on the stage's
+own database and is not part of the repository. The estimated counts by
+margin rest on the final slack minus the hold buffers' cell delay. In
+both runs setup was tabled at SS in ``func`` only, and the TT corner was
+not tabled.
