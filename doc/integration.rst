@@ -717,8 +717,8 @@ Hand-off constraints
 
 The committed constraints count every port delay from the clock arrival
 at one register of the block, the register nearest the mean arrival, by
-``-reference_pin``. That needs the block's netlist and sign-off's helper
-script. The hand-off files give the resulting delays as plain numbers,
+``-reference_pin``. That needs the block's netlist and a script that the
+sign-off command supplies. The hand-off files give the resulting delays as plain numbers,
 counted from the clock edge at the block's clock pin. An input launched by
 the reference register arrives at its late clock arrival for ``-max`` and
 its early one for ``-min``, so that arrival is added. An output is
