@@ -4,8 +4,11 @@ Runs
 One row for each run that decided something. Slack is in ps at the slow
 corner for setup and the fast corner for hold, in mode ``func``. Records:
 ``synthesis_and_placement.rst`` (P1), ``first_route.rst`` (R1 to R4) and
-``signoff.rst`` (C1 to C4, S1 to S4). ``signoff.csv`` holds the figures of S4, which
-the sign-off record check compares against.
+``signoff.rst`` (C1 to C4, S1 to S4), ``closure.rst`` (H1 to H3, C5, S5
+and S6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
+and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
+``mutant_proofs.rst``. ``signoff.csv`` holds the figures of S6, which the
+sign-off record check compares against.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
@@ -23,10 +26,20 @@ S3    f9703b0   6         GDS, sign-off           +33.8    0      +10.2    0    
 C3    99c55c9   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S4    fc106a9   6         GDS, sign-off           +51.1    0      +11.3    0         0        7,628 um2
 C4    9d51ce1   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+H1    d74a78d   6         GDS, slack and clocks   +33.2    0      +10.3    0         n/a      7,355 um2
+H2    d74a78d+  6         GDS, slack              +27.3    0      +10.4    0         n/a      n/a
+H3    fc106a9+  6         GDS, slack              +31.6    0      +13.2    0         n/a      n/a
+C5    d74a78d   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S5    d74a78d   6         GDS, sign-off           +33.2    0      +10.3    0         0        7,355 um2
+S6    476277c   6         GDS, sign-off (clean)   +33.2    0      +10.3    0         0        7,355 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
 4 contexts and with the outline sized from the netlist. P1 slack rests on
 ideal clocks. R2 stopped at detailed routing with two shorts at the macro
 seams. C1 is the layout half of CI at 6 contexts. Cell area counts standard
-cells without fill, taps or decap; the SRAM macros add 7,725 um2.
+cells without fill, taps or decap; the SRAM macros add 7,725 um2. H2 is
+H1 with each SRAM clock pin aimed 30 ps ahead of the register mean, and H3
+is S4's scan order with that aim; neither change was kept. H1 to H3 ran
+the sign-off command's slack check alone (H1 its clock checks too), so
+their DRC was not judged; the router reported no violation.
