@@ -1115,10 +1115,13 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S6 (commit ``476277c``), a whole ``make
-signoff`` from a clean clone with an empty build folder, which gave SIGNOFF
-PASS and ``make signoff: PASS``. The bench figures are those of its bench
-check at 6 contexts.
+Every figure comes from the release run S7 (commit ``51b24c5``), a whole
+``make signoff`` from a clean clone with an empty build folder, which gave
+SIGNOFF PASS and ``make signoff: PASS``. Run S6 (commit ``476277c``), a clean
+rebuild from the same build inputs, gave the same figures, the same DEF,
+netlist and views, and a GDS with the same layout. Elsewhere in this
+document S6 stands for both. The bench figures are those of the bench check
+at 6 contexts.
 
 .. list-table::
    :header-rows: 1
