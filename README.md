@@ -19,45 +19,53 @@ channel, store column B and the lookup strip on the east edge.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the routed GDS in both modes
-at SS, TT and FF (run S4, commit `fc106a9`), and the project's own checks
-pass: SLVT share, no 256x256 macro in netlist, DEF or GDS, the cell count,
-utilization and floorplan targets with the abstract's open M7 bands, clock
-skew, insertion delay and clock-tree slew, the scan shift through all 16
-chains and the four-state reset simulation. Nothing stands in the pending
-list. The RTL is frozen from commit `2d7838f`, with the outline; the two
-RTL changes after it name their reason in their commits.
+**Release 1.0** is commit `51b24c5`. Its release run S7, a whole `make
+signoff` from a clean clone with an empty build folder, gives **SIGNOFF
+PASS** on the routed GDS in both modes at SS, TT and FF, and every project
+check passes: SLVT share, no 256x256 macro in netlist, DEF or GDS, the
+cell count, utilization and floorplan targets with the abstract's open M7
+bands, clock skew, insertion delay and clock-tree slew, the timing model
+against flat timing at every corner, the read-back of every hand-off view,
+the scan shift through all 16 chains and the four-state reset simulation.
+S6, a clean rebuild of `476277c` from the same build inputs, gave the same
+figures, DEF, netlist and views. Nothing stands in the pending list. The
+RTL is frozen from commit `2d7838f`, with the outline; the two RTL changes
+after it name their reason in their commits. What stays open is listed in
+`doc/release_notes.rst`: the churn interval of 32 cycles a pair, the
+figures that rest on the SRAMs' typical-only views, and the known
+weaknesses of the records in `runs/`.
 
 ## Targets and results
 
-Figures come from sign-off run S4 on commit `fc106a9`
-(`make signoff`, report excerpts in `runs/signoff.rst`). SRAM timing,
-power and drop rest on the macros' typical-only views and are estimates.
+Figures come from release run S7 on commit `51b24c5` (`make signoff`,
+report excerpts in `runs/closure.rst`). SRAM timing, power and drop rest on
+the macros' typical-only views and are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock `core_clk`, setup at SS (func) | 909 ps, 30 ps uncertainty, 5% OCV | +51.1 ps |
-| Hold at FF (both modes) | 8 ps uncertainty | +11.3 ps |
-| Fabric clock `fabric_clk` and scan shift (10 ns) | met | met; shift setup +4.72 ns at SS |
+| Core clock `core_clk`, setup at SS (func) | 909 ps, 30 ps uncertainty, 5% OCV | +33.2 ps |
+| Hold at FF (both modes) | 8 ps uncertainty | +10.3 ps |
+| Fabric clock `fabric_clk` and scan shift (10 ns) | met | met; shift setup +4.75 ns at SS |
 | Lookup latency | 5 cycles at most | 4 cycles |
 | Lookups per 1,000 cycles | 1,000 at least | 1,000 |
-| Install interval x contexts | 32 at most | 4 x 6 = 24 |
+| Install interval x contexts, worst of 1-, 2- and 4-unit templates | 32 at most | 4.04 x 6 = 24.24 (4.04, 4.02, 4.02 cycles) |
 | Churn interval (delete and install pair, full table) | reported | 32.05 cycles |
 | Live single-unit templates at first BUCKET_FULL | reported | 411 |
 | Static IR drop per rail | 2.5% | 1.80% (estimate) |
-| SLVT share | 25% of cells at most | 2.74% |
+| SLVT share | 25% of cells at most | 4.46% |
 | 256x256 macro in netlist or layout | none | none |
 | Outline (`die_area_um2` goal, frozen at RTL freeze) | 29,888 um2 at most, east edge long, aspect 1.25, 48% at start | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887.5 um2) |
-| Utilization | 48% at start | 48.0% at freeze, 54.5% routed |
-| Cells | about 50,000 | 37,569 synthesized at 6 contexts, 48,218 placed |
+| Utilization | 48% at start | 48.0% at freeze, 53.6% routed |
+| Cells | about 50,000 | 37,569 synthesized at 6 contexts, 45,093 placed (3,200 of them hold buffers) |
 | Signal layers, M7 share for the top | M1 to M7, a third of M7 left to the top | signals M2 to M7, 896 of 2,422 M7 tracks reserved and open in the abstract |
-| Clock skew, `core_clk` | 45 ps target | 31.2 ps |
-| Clock insertion delay, `core_clk` at SS | 250 ps target | 228.1 ps |
-| Clock pin slew at TT | 60 ps | 33.2 ps |
+| Clock skew, `core_clk` | 45 ps target | 30.7 ps |
+| Clock insertion delay, `core_clk` at SS | 250 ps target | 217.0 ps |
+| Clock pin slew at TT | 60 ps | 32.8 ps |
+| Timing model against flat timing at the ports | 10 ps | within 0.5 ps at SS, TT and FF |
 | Coverage (lines, branches) | 90% | 100%, 98.4% |
-| Mutants caught (all, control) | 85%, 70% | 90%, 95% |
+| Mutants caught (all, control) | 85%, 70% | 90%, 95%; each of the four survivors has a proof without a depth bound that it changes nothing that reaches a port or an SRAM write (`runs/mutant_proofs.rst`) |
 | DRC, LVS, routing | clean | clean (0 beyond stock markers) |
-| Power on the workload | reported | 55.02 mW (SRAMs 44.0 mW, estimate) |
+| Power on the workload | reported | 55.28 mW (SRAMs 44.07 mW, estimate) |
 
 ## Using the repository
 
@@ -65,7 +73,9 @@ power and drop rest on the macros' typical-only views and are estimates.
 |---|---|
 | `make -j2 ci` | the test command: sign-off lock, design, bench, coverage and mutants; synthesis, netlist checks, placement through global placement with its checks, the equivalence proof of the placed netlist, the early sign-off check and the floorplan check |
 | `make signoff` | rebuilds every result from a clean checkout to GDS, runs the sign-off command in both modes at SS, TT and FF, and runs the project's own checks |
-| `make views` | GDS, LEF abstract (M7 bands open), Liberty per corner, netlist, SPEF and SDC per mode, under `build/views/` |
+| `make views` | GDS, LEF abstract (M7 bands open, supply pins on M8 and M9), Liberty per corner, netlists with and without physical cells, SPEF per corner and a stand-alone SDC per mode, under `build/views/` |
+| `make views-check views-compare` | reads every view back in the tool that uses it, and compares the timing model with flat timing at the ports |
+| `make mutant-proofs` | equivalence proofs of the mutants that the bench leaves (outside CI) |
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make help` | every other target |
 
@@ -88,6 +98,7 @@ pictures, the sign-off command's checks and the models.
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/model_checking.rst` | the protocol models and what they found |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/release_notes.rst` | what release 1.0 contains, what is signed off and what stays open |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Layout of the repository
