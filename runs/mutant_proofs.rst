@@ -47,7 +47,7 @@ it, each state belongs to its operation, the age order is strict among
 valid contexts, and a delete's store read and rehash stay tied to one
 context in ``S_DELETE_READ`` or ``S_DELETE_HASH`` at every stage. A
 separate proof, ``install_engine_lemmas``, asserts the same invariants on
-one copy and proves them by 1-induction, and the script runs it first; a
+one copy and proves them by 1-induction. The script runs it first, and a
 miter that depends on it does not run if it fails.
 
 Results
