@@ -2,8 +2,8 @@
 Pinner-OHT release notes
 =========================
 
-Release 1.0 (draft)
-===================
+Release 1.0
+===========
 
 Release 1.0 delivers ``pinner_oht``, the outer-header template interning
 table of one router slice, as a flat ASAP7 hard block. It runs its lookup
@@ -15,13 +15,17 @@ macros inside. The RTL and the outline are frozen from commit
 Release run
 -----------
 
-The release run is S7, a whole ``make signoff`` from a clean clone with
-an empty build folder, on the same build inputs as S6.
-
-The figures quoted in these notes come from run S6, a clean rebuild at
-commit ``476277c``: a whole ``make signoff`` from a fresh clone with an
-empty build folder on 8 threads. S6 was judged at the ordinary bars of the
-sign-off command, not at its release bars.
+Release 1.0 is commit ``51b24c5``. Its release run S7 was a whole ``make
+signoff`` from a clean clone of that commit with an empty build folder, on
+8 threads, with ``--record``. It gave SIGNOFF PASS and ``make signoff:
+PASS``. S6, a clean rebuild of ``476277c`` from the same build inputs, gave
+the same figures, the same DEF, netlist and views, and a GDS with the same
+layout (runs record Closure runs after S4, section Clean rebuilds S6 and
+S7). The sign-off command then ran once more on S7's build with its
+release bars, which allow nothing open and compare every figure with the
+committed record, and gave SIGNOFF PASS with 29 checks passed. The figures
+below are those of S7, and the notes name S6 where a figure was read from
+its files alone.
 
 Contents
 ========
@@ -88,7 +92,8 @@ Documents
      - The two protocol models and what they found
    * - Runs, and the records Synthesis and first placement, First routed
        layouts, Sign-off runs, Closure runs after S4, Worst paths and hold
-       buffers of S4 and S6, and Clock tree repeatability
+       buffers of S4 and S6, Clock tree repeatability, and Mutant
+       proofs
      - Every run that decided something, with report excerpts
    * - Tools
      - Tool versions and the step that each tool runs
@@ -166,7 +171,7 @@ Signed off
 
 ``make signoff`` rebuilt every result from a clean checkout to GDS, ran
 the sign-off command in modes ``func`` and ``shift`` at SS, TT and FF,
-and then ran the project's own checks. In S6 it ended with
+and then ran the project's own checks. In S7 it ended with
 ``make signoff: PASS``.
 
 The sign-off command gave::
@@ -182,7 +187,7 @@ rebuilt view and no hardened sub-block are listed, no fault is listed
 for the run, and the record check wrote its figures to the run table
 without comparing them.
 
-.. list-table:: The project's own checks (S6)
+.. list-table:: The project's own checks (S7)
    :header-rows: 1
    :widths: 28 72
 
@@ -199,24 +204,24 @@ without comparing them.
      - PASS, 0 faults
    * - Timing model against flat timing
      - PASS, every figure within 10 ps (within 0.5 ps at every corner)
+   * - Read-back of the views
+     - PASS, every view read in the tool that uses it
    * - Scan shift
      - SCAN PASS, 16 chains, 10,491 flops, both clocks at 10 ns
    * - Four-state reset
      - XSIM PASS on the RTL and on the routed netlist
 
-The read-back of the views was not part of ``make signoff`` at
-``476277c``. ``make views-check`` was run on the S6 views after the run,
-and passed. CI passed in a clean clone of commit ``d74a78d`` (run C5),
+CI passed in a clean clone of commit ``d74a78d`` (run C5),
 with the equivalence proof of the placed netlist taking every x of the
 RTL as a free value.
 
-.. list-table:: Figures of S6
+.. list-table:: Figures of S7
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
      - Limit or target
-     - S6
+     - S7
    * - Setup slack, ``func``, SS
      - 0
      - +33.2 ps
@@ -293,7 +298,7 @@ What stays open
 * Every figure that rests on the SRAMs is an estimate, because the
   platform's fakeram macros have a typical Liberty view only. This covers
   the slack of paths into and out of the macros at SS and FF (the worst
-  setup path of S6 starts at ``u_refcount.u_macro``), the hold buffers at
+  setup path of S7 starts at ``u_refcount.u_macro``), the hold buffers at
   their inputs, their 44.07 mW of power and the 1.80% IR drop. That power
   is each macro's Liberty power plus the 4 mW for each 256x128 macro and 2
   mW for each 256x64 macro that the Pinner-OHT specification plans
@@ -306,8 +311,10 @@ What stays open
   and vias to the cell pins and extracted no devices.
 * The first BUCKET_FULL comes at 411 live single-unit templates, because a
   template can live only in one of its two bucket rows.
-* Four mutants survive the first draw of the mutant check. Each was shown
-  to change no port in any cycle.
+* Four mutants survive the first draw of the mutant check. Each has a
+  proof without a depth bound against the unmutated RTL (runs record
+  Mutant proofs), run outside ``make signoff`` and outside CI, because
+  the engine's proofs take 10 to 20 minutes each.
 * The bench replays the counterexamples of the protocol models only at
   the offsets and stall patterns that it sweeps, not at every one that the
   models reach.
@@ -326,13 +333,11 @@ What stays open
   +33.2 ps against +51.1 ps, on the same refcount read path, which touches
   no scan net (Closure runs after S4, section Hold buffers).
 
-Not run in S6
+Not run in S7
 -------------
 
-* The read-back of the views, as part of ``make signoff``. It was run on
-  the S6 views afterwards.
-* The proofs of the surviving mutants in ``tests/proofs``, which came
-  after ``476277c``.
+* The proofs of the surviving mutants in ``tests/proofs``, which ran on
+  their own at ``1c869cb`` with the same RTL.
 * Dynamic IR drop and electromigration. Only the static drop was judged.
 * Density rules and metal fill. The block carries no fill, and the DRC
   deck has no density rules.

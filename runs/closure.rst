@@ -156,3 +156,69 @@ netlists equivalent, and the floorplan check and the mutants passed::
 
     check_floorplan: PASS
     PASS  mutants      2 of 2 items passed, 298 s
+
+Clean rebuilds S6 and S7
+------------------------
+
+S6 and S7 each ran ``make signoff`` with ``--record`` on 8 threads from a
+fresh clone with an empty build folder: S6 on 476277c and S7, the release
+run, on 51b24c5. Between the two commits only documents, run records and
+the mutant proofs changed, none of them a build input. Each run took
+23 minutes, about 2 of them from synthesis to GDS. Both gave::
+
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slvt_share: PASS 4.46% SLVT of 45093 cells (limit 25%)
+    check_floorplan: PASS
+    compare_timing_model: PASS, every figure within 10 ps
+    check_views: PASS
+    SCAN PASS
+    XSIM PASS
+    make signoff: PASS
+
+The two runs print the same figures line, and the files they built are
+the same:
+
+========================  ================  ================
+File                      S6 (sha256)       S7 (sha256)
+========================  ================  ================
+``flow/cts.def``          d3838a19c79d5052  d3838a19c79d5052
+``flow/final.def``        033bdad25a0643e8  033bdad25a0643e8
+``flow/final.v``          bf430bc00c81cb37  bf430bc00c81cb37
+``views/pinner_oht.lef``  910f5a1172ba7b85  910f5a1172ba7b85
+``views/*_SS.lib``        a6d0af375f039427  a6d0af375f039427
+``views/*_func.sdc``      025ba3c8616c877b  025ba3c8616c877b
+``flow/final.gds``        0202d6b40ba8f73f  eda545328ba25368
+========================  ================  ================
+
+The GDS files differ only in the date of their library header (byte 18),
+and KLayout's layout comparison finds them the same. The clock tree of the
+clock tree stage and of the final layout is therefore the same in both,
+and ``scripts/clock_tree_summary.tcl`` on S6's final database gives:
+
+=======================================  =========================
+Figure, ``core_clk`` at SS               S6 and S7
+=======================================  =========================
+Register arrival min / mean / max        199.4 / 217.0 / 230.1 ps
+Register skew                            30.7 ps
+Sink depth                               7 to 9
+Leaf drivers, sinks per leaf             698, 14.7
+Trunk and leaf wire                      10,937 and 18,812 um
+SRAM clock pins from the register mean   -22.1 to +6.5 ps
+=======================================  =========================
+
+In both runs the scan simulation, which make signoff starts after the
+sign-off command, found the ECO stage out of date, because the sign-off
+command had written new parasitics into the folder that the ECO reads.
+The ECO ran again, read setup +28.4 ps and hold +8.4 ps on its own
+extraction with no slew or capacitance miss, as in its first pass, changed
+nothing and copied the database through,
+and the final DEF and GDS kept the hashes that sign-off had recorded in
+its report. The summary script stops at line 483 when OpenROAD reads a
+routed DEF; it was run on the router's database instead.
+
+The sign-off command was then run once more on S7's build with its
+release bars (``--release``), which allow nothing open, and compared every
+figure with the committed ``runs/signoff.csv``::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pinner_oht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
