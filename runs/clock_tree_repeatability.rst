@@ -183,3 +183,16 @@ Routing, the ECO round and the sign-off parasitics, which give the 250.7
 and 280.4 ps of S2 and S3, were not rerun. Three placement draws of each
 netlist show that both tree depths occur, not how often. The summary was not run
 on a routed database.
+
+Two clean rebuilds of the release
+---------------------------------
+
+The runs record Closure runs after S4 (section Clean rebuilds S6 and S7)
+compares two whole ``make signoff`` runs from fresh clones with empty build
+folders on 8 threads, S6 on 476277c and the release run S7 on 51b24c5,
+with the same build inputs. Their clock tree stage DEF, final DEF, netlist
+and views are byte for byte the same, their GDS files differ only in the
+header date, and they print the same sign-off figures, so they have the
+same tree: 698 leaf drivers, sink depth 7 to 9, register arrival 199.4 to
+230.1 ps at SS with a mean of 217.0 ps.
+

@@ -154,17 +154,21 @@ A last clean-clone CI run (C4, on 9d51ce1, with the placement checks also
 run on the bad constraint set under ``tests/cases``) passed in 4 minutes 31
 seconds. Nothing stands in the pending list.
 
-The four mutants that survive the first draw change no port, which the
-bench confirmed by comparing every output in every cycle with and without
-each of them, so no test can catch them:
+The four mutants that survive the first draw changed no port in the
+bench, which compared every output in every cycle with and without each of
+them. The reasons first given for them are below, with the line numbers of
+S4's mutant report (430 and 483 in the engine, not 418 and 471 as first
+written). The runs record Mutant proofs replaces them with proofs without a
+depth bound; it finds the third one visible at the intake's own ports and
+proves that it never reaches a port of the block or a written SRAM word.
 
 * ``refcount_table.v:101``: a lane bit that flips while idle cancels before
-  it is read, as a bounded proof of the count unit shows.
-* ``install_engine.v:418``: the rehash result is only ever present while its
+  it is read.
+* ``install_engine.v:430``: the rehash result is only ever present while its
   context waits for it.
 * ``install_intake.v:246``: units past the size are never written or
   compared, because the bank mask excludes them.
-* ``install_engine.v:471``: an early index load is always overwritten before
+* ``install_engine.v:483``: an early index load is always overwritten before
   any read.
 
 The churn interval of 32 cycles a pair is four times the store-bound
