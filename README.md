@@ -13,7 +13,7 @@ fakeram_256x64 count bank.
 
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
-The picture is made by `make routed-picture` from the routed DEF. West to
+The picture is made by `make routed-picture` from the routed DEF of release run S7. West to
 east: the bucket and count banks, the logic region, store column A, the read
 channel, store column B and the lookup strip on the east edge.
 
