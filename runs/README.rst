@@ -5,7 +5,7 @@ One row for each run that decided something. Slack is in ps at the slow
 corner for setup and the fast corner for hold, in mode ``func``. Records:
 ``synthesis_and_placement.rst`` (P1), ``first_route.rst`` (R1 to R4) and
 ``signoff.rst`` (C1 to C4, S1 to S4), ``closure.rst`` (H1 to H3, C5, S5
-to S7), ``path_classes.rst`` (worst paths and hold buffers by class of S4
+to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``. ``signoff.csv`` holds the figures of S6 and S7, which are the
 same, and the sign-off record check compares against it.
@@ -33,6 +33,7 @@ C5    d74a78d   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S5    d74a78d   6         GDS, sign-off           +33.2    0      +10.3    0         0        7,355 um2
 S6    476277c   6         GDS, sign-off (clean)   +33.2    0      +10.3    0         0        7,355 um2
 S7    51b24c5   6         release run (clean)     +33.2    0      +10.3    0         0        7,355 um2
+C6    ed2c94c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at

@@ -222,3 +222,15 @@ figure with the committed ``runs/signoff.csv``::
 
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS pinner_oht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI in a clean clone (C6)
+------------------------
+
+``.ci/run`` ran on a fresh clone of ed2c94c, after the release run and its
+records, with an empty HOME, and passed in 5 minutes 34 seconds: lock,
+design, bench, coverage and mutants (331 s), the four-state reset check and
+its bad case, synthesis, the netlist checks, placement through global
+placement with its checks on good and bad constraints, the equivalence
+proof of the placed netlist with x free, the early sign-off check and the
+floorplan check.
+
