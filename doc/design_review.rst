@@ -14,7 +14,8 @@ A bench run is named by its ``+test=`` name. All twelve bench runs pass on
 the current RTL. "pass (model)" means that the protocol models cover the
 finding as well. "Layout run" means a check on the placed or routed design,
 and those results are taken from run S6 (commit ``476277c``), a whole
-``make signoff`` from a clean clone.
+``make signoff`` from a clean clone. The release run S7 (commit
+``51b24c5``) gave the same figures from the same build inputs.
 
 .. list-table::
    :header-rows: 1
