@@ -11,8 +11,11 @@ timing views have no port-to-port arcs.
 
 The figures in these notes come from run S6 at commit ``476277c``, a
 whole ``make signoff`` from a clean clone with an empty build folder,
-which gave SIGNOFF PASS and ``make signoff: PASS``. Each table and
-paragraph that gives a figure names the run. The outline, the pin
+which gave SIGNOFF PASS and ``make signoff: PASS``. The release run S7
+at commit ``51b24c5`` rebuilt the same DEF, netlist and views from the
+same build inputs and gave the same figures, so every S6 figure here is
+also that of release 1.0. Each table and paragraph that gives a figure
+names the run. The outline, the pin
 positions and the M7 bands are frozen with the RTL and do not change
 between runs.
 
@@ -921,7 +924,8 @@ Read-back and model against flat
 tool that uses it and holds it to the layout's DEF. It fails on any error
 and on any warning that it does not list as harmless. It was not part of
 ``make signoff`` at ``476277c``, and was run on the S6 views after the
-run. It passed.
+run. It passed. ``make signoff`` runs it since ``1575a04``, and it passed
+in the release run S7.
 
 .. list-table:: Read-back (S6 views, make views-check)
    :header-rows: 1
