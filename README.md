@@ -13,9 +13,10 @@ fakeram_256x64 count bank.
 
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
-The picture is made by `make routed-picture` from the routed DEF of release run S7. West to
-east: the bucket and count banks, the logic region, store column A, the read
-channel, store column B and the lookup strip on the east edge.
+The picture is made by `make routed-picture` from the routed DEF of
+release run S7. West to east: the bucket and count banks, the logic region,
+store column A, the read channel, store column B and the lookup strip on
+the east edge.
 
 ## Status
 
@@ -27,8 +28,11 @@ cell count, utilization and floorplan targets with the abstract's open M7
 bands, clock skew, insertion delay and clock-tree slew, the timing model
 against flat timing at every corner, the read-back of every hand-off view,
 the scan shift through all 16 chains and the four-state reset simulation.
-S6, a clean rebuild of `476277c` from the same build inputs, gave the same
-figures, DEF, netlist and views. Nothing stands in the pending list. The
+The sign-off command then passed on the same build with its release bars
+(`--release`), which allow nothing open. S6, a clean rebuild of `476277c`
+from the same build inputs, gave the same figures, DEF, netlist and views.
+The commits after `51b24c5` change only documents and run records, and no
+build input. Nothing stands in the pending list. The
 RTL is frozen from commit `2d7838f`, with the outline; the two RTL changes
 after it name their reason in their commits. What stays open is listed in
 `doc/release_notes.rst`: the churn interval of 32 cycles a pair, the
