@@ -31,8 +31,8 @@ the scan shift through all 16 chains and the four-state reset simulation.
 The sign-off command then passed on the same build with its release bars
 (`--release`), which allow nothing open. S6, a clean rebuild of `476277c`
 from the same build inputs, gave the same figures, DEF, netlist and views.
-The commits after `51b24c5` change only documents and run records, and no
-build input. Nothing stands in the pending list. The
+The commits after `51b24c5` change only documents, run records, the
+layout picture and the help text of the Makefile, and no build input. Nothing stands in the pending list. The
 RTL is frozen from commit `2d7838f`, with the outline; the two RTL changes
 after it name their reason in their commits. What stays open is listed in
 `doc/release_notes.rst`: the churn interval of 32 cycles a pair, the
