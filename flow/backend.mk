@@ -5,7 +5,10 @@
 
 VIEWS_DIR ?= $(BUILD)/views
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# Parasitics that a hand-run ECO round may take from an earlier sign-off
+# run. The flow leaves it empty, so that the ECO stage extracts its own and
+# does not depend on the sign-off that follows it.
+ECO_SPEF_DIR ?=
 CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
 CLOCK_REPORT_ARGS ?=
 
