@@ -65,6 +65,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The spare-cell regions end at the row cut around each macro. The flow
+# drops the halo settings after the floorplan, so the hook reads this copy.
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
 
 # Width in um of the strip kept free for hold buffers on the pin side of each macro
 export MACRO_PIN_ROOM = 4
@@ -82,7 +85,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/global_place_finish.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SETTINGS_DIR)/dont_use.tcl
 export SKIP_REPORT_METRICS ?= 1
