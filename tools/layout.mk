@@ -32,7 +32,7 @@ LAYOUT_SYNTH_INPUTS = $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(
   $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/fakeram_256x*.lib) $(CURDIR)/tools/layout.mk
 LAYOUT_FLOORPLAN_INPUTS = $(addprefix $(CURDIR)/flow/, dont_use.tcl floorplan.tcl pins.tcl \
   pin_order.cfg macro_place.tcl m7_bands.tcl pdn.tcl scan_swap.tcl)
-LAYOUT_PLACE_INPUTS = $(CURDIR)/flow/scan_stitch.tcl
+LAYOUT_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/, global_place_finish.tcl spare_cells.tcl spare_cells.cfg scan_stitch.tcl)
 
 # Rewrite a stamp only when the hashes of its inputs change
 define layout_stamp
