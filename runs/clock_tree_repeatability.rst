@@ -143,13 +143,17 @@ prints, for every clock: the register arrivals, the sink depth, the cells,
 types, wire and output arrival of each level, the leaf drivers, the trunk
 and leaf wire, the five gate branches with the longest way to their
 registers, the farthest register and the SRAM clock pins against the
-register mean. A net that has routed wires is measured on them. It fails
+register mean. A net that has routed wires is measured along the centre
+lines of its wire segments, without vias and patches. It fails
 when a clock reaches no register, when a clock pin hangs on the port net
 with no tree cell before it, when no cell lies on the clock, when a clock
 pin has no arrival, or when an input is missing. A database must be read by
-the router that wrote it, and a DEF can also be read in OpenROAD::
+the router that wrote it. A DEF can also be read in OpenROAD, from the
+clock tree stage or the routed final DEF (here with sign-off parasitics)::
 
     SUMMARY_INPUT=build/flow/cts.def openroad -exit -no_splash scripts/clock_tree_summary.tcl
+    SUMMARY_INPUT=build/flow/final.def SUMMARY_SPEF=build/signoff/pinner_oht/parasitics/SS.spef \
+        openroad -exit -no_splash scripts/clock_tree_summary.tcl
 
 =====================  =========================================  =====================
 Variable               Meaning                                    Default

@@ -124,12 +124,36 @@ proc net_points { net } {
   return $points
 }
 
+# Add up the centre lines of a routed wire, in database units
+# Walk the paths of the wire rather than call its getLength, because
+# OpenROAD hands that 64-bit result to Tcl as a pointer. Vias and the
+# patches of a routed DEF add no length.
+proc wire_length { wire } {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $paths $wire
+  set total 0
+  while { [odb::dbWirePathItr_getNextPath $paths $path] } {
+    while { [odb::dbWirePathItr_getNextShape $paths $piece] } {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if { ![odb::dbShape_isVia $shape] } {
+        incr total [odb::dbShape_getLength $shape]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $piece
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $paths
+  return $total
+}
+
 # Length of a net in database units: routed where it has wires, else the
 # rectilinear spanning tree of its pins
 proc net_length { net } {
   set wire [$net getWire]
   if { $wire != "NULL" && $wire != "" } {
-    return [list routed [$wire getLength]]
+    return [list routed [wire_length $wire]]
   }
   set points [net_points $net]
   set count [llength $points]
