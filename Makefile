@@ -33,6 +33,8 @@ help:
 	@echo "make views-compare  timing model against flat timing at the ports, per corner"
 	@echo "make views-bad    the view checks on bad inputs, each of which must fail"
 	@echo "make clock-report skew, insertion delay and clock-pin slew of the final layout"
+	@echo "make spares-check spare cells of the final layout against flow/spare_cells.cfg"
+	@echo "make spares-bad   the spare check on a copy with three faults, which must fail"
 	@echo "make routed-picture  picture of the routed layout"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"

@@ -98,6 +98,33 @@ views-compare-bad:
 
 views-bad: views-check-bad views-compare-bad views-driver-bad
 
+# Spare cells of the final layout
+.PHONY: spares-check spares-bad
+
+SPARES_DIR ?= $(BUILD)/spares
+SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
+SPARES_CHECK = python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def \
+  --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS)
+
+# Check the spare groups, their ties, scan and clock, and their reach
+spares-check: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v
+	mkdir -p $(SPARES_DIR)
+	$(SPARES_CHECK) --report $(SPARES_DIR)/spares.rpt
+
+# A copy with a group taken out, an input left open and an output joined to
+# a functional net must fail, with a message for each fault
+spares-bad: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v
+	rm -rf $(SPARES_DIR)/bad
+	python3 tests/cases/spare_bad.py $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v \
+	  $(SPARES_DIR)/bad/final.def $(SPARES_DIR)/bad/$(DESIGN).v
+	if python3 scripts/check_spares.py --def $(SPARES_DIR)/bad/final.def --netlist $(SPARES_DIR)/bad/$(DESIGN).v \
+	  $(SPARES_PLATFORM_ARGS) > $(SPARES_DIR)/bad/check.log; then \
+	  echo "The spare check passed a layout with three faults"; exit 1; fi
+	grep 'FAIL: planned groups missing: spare_g12$$' $(SPARES_DIR)/bad/check.log
+	grep 'FAIL: spare_g20_nand2_0 B is unconnected' $(SPARES_DIR)/bad/check.log
+	grep 'FAIL: output spare_g33_inv4 Y drives net' $(SPARES_DIR)/bad/check.log
+	@echo "The spare check failed on each of the three faults as expected"
+
 # Clock skew, insertion delay and clock tree slew per mode and corner
 clock-report: $(FINAL_DEF)
 	python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
@@ -139,6 +166,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	-python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
 	-$(VIEWS_CHECK) --out $(VIEWS_DIR)/check || echo check_views >> $(SIGNOFF_FAILURES)
+	-mkdir -p $(SPARES_DIR); $(SPARES_CHECK) --report $(SPARES_DIR)/spares.rpt || echo check_spares >> $(SIGNOFF_FAILURES)
 	-@for target in scan-sim xsim; do \
 	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 	    echo "make signoff: $$target"; \
