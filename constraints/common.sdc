@@ -56,6 +56,16 @@ if {!$scan_en_free} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Design rules
+# Data nets keep the library's own 320 ps limit. Every pin of the clock
+# tree is held to the 60 ps that the tree is built for at SS, which is also
+# the clock pin limit at TT. The fanout limit sits well above the tree's
+# clusters of 24 sinks, so that a leaf net can take a moved register or a
+# spare flop, and above the 61 loads of the largest data net after repair.
+set_max_transition 320 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+set_max_fanout 64 [current_design]
+
 # Count port delays from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

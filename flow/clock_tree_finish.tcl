@@ -268,22 +268,37 @@ foreach entry $::sram_clock_pins {
       estimate_parasitics -placement
       lassign [tree_means $leaves] trial_leaves means spreads
       set gap [expr { [tree_arrival $pin] - [dict get $means $clock] }]
-      lappend trials [list $candidate $trial_master [dict get $spreads $clock] $gap]
+      set slew [expr { max([get_property [get_pins ${name}_buffer/Y] slew_max], [get_property [get_pins $pin] slew_max]) }]
+      lappend trials [list $candidate $trial_master [dict get $spreads $clock] $gap $slew]
     }
   }
-  set least [tcl::mathfunc::min {*}[lmap trial $trials { lindex $trial 2 }]]
-  set best ""
+
+  # Keep the trials within the clock slew aim, or else the one with least slew
+  # A small buffer on the long wire to the macro pin gave 96 ps at SS, over
+  # the clock path limit of the constraints.
+  set within {}
   foreach trial $trials {
+    if { [lindex $trial 4] <= $::env(CLOCK_SLEW_AIM) } {
+      lappend within $trial
+    }
+  }
+  if { $within == {} } {
+    set within [list [lindex [lsort -real -index 4 $trials] 0]]
+  }
+  set least [tcl::mathfunc::min {*}[lmap trial $within { lindex $trial 2 }]]
+  set best ""
+  foreach trial $within {
     lassign $trial candidate trial_master spread gap
     if { $spread <= $least + 2 && ($best == "" || abs($gap) < abs([lindex $best 3])) } {
       set best $trial
     }
   }
-  lassign $best feed master spread gap
+  lassign $best feed master spread gap slew
   $buffer swapMaster $master
   tree_feed $buffer $feed
   tree_note "$pin on [$master getName] ${name}_buffer, fed from [$feed getName],\
-    [format %+.1f $gap] ps from the register mean, register spread [format %.1f $spread] ps"
+    [format %+.1f $gap] ps from the register mean, register spread [format %.1f $spread] ps,\
+    slew [format %.1f $slew] ps"
 }
 global_connect
 

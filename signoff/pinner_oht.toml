@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Design rules that the constraints set
+[timing]
+max_slew_ns = 0.32
+max_fanout = 64
+
 # Drive and load at every port; budgets for ports the locked limits leave open
 [[timing.port]]
 name = "*"
