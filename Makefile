@@ -35,6 +35,7 @@ help:
 	@echo "make clock-report skew, insertion delay and clock-pin slew of the final layout"
 	@echo "make spares-check spare cells of the final layout against flow/spare_cells.cfg"
 	@echo "make spares-bad   the spare check on a copy with three faults, which must fail"
+	@echo "make spares-picture  picture of the routed layout with the spare cells marked"
 	@echo "make routed-picture  picture of the routed layout"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"

@@ -99,7 +99,7 @@ views-compare-bad:
 views-bad: views-check-bad views-compare-bad views-driver-bad
 
 # Spare cells of the final layout
-.PHONY: spares-check spares-bad
+.PHONY: spares-check spares-bad spares-picture
 
 SPARES_DIR ?= $(BUILD)/spares
 SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
@@ -124,6 +124,14 @@ spares-bad: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v
 	grep 'FAIL: spare_g20_nand2_0 B is unconnected' $(SPARES_DIR)/bad/check.log
 	grep 'FAIL: output spare_g33_inv4 Y drives net' $(SPARES_DIR)/bad/check.log
 	@echo "The spare check failed on each of the three faults as expected"
+
+# Routed layout with the spare cells marked
+spares-picture: doc/images/spares.png
+
+doc/images/spares.png: $(FINAL_GDS) $(FINAL_DEF) scripts/spare_picture.py
+	mkdir -p $(@D)
+	klayout -zz -rd gds=$(FINAL_GDS) -rd def_path=$(FINAL_DEF) \
+	  -rd lyp=$(LAYOUT_PLATFORM)/KLayout/asap7.lyp -rd png=$@ -r scripts/spare_picture.py
 
 # Clock skew, insertion delay and clock tree slew per mode and corner
 clock-report: $(FINAL_DEF)
