@@ -898,6 +898,165 @@ for each 256x128 macro and 5.1 mW for each 256x64 macro, and the worst
 static drop was 1.80% (12.6 mV) on ``VDD`` and 1.75% on ``VSS``, both at
 ``u_bucket_bank0``.
 
+Spare cells
+===========
+
+From release 1.1 the base layout holds a pool of spare cells, so that a
+later change to the logic can be made in the metal and via layers alone.
+The plan stands in ``flow/spare_cells.cfg``, which both the layout hook
+``flow/spare_cells.tcl`` and the check ``scripts/check_spares.py`` read.
+
+Group
+-----
+
+The spares come in groups of 18 cells, each group three rows tall and
+about 3.2 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - Polarity, the select of a multiplexer, the true output of a spare
+       flop
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - A repeater over the distance to the logic, or hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - Any small function; two of each make a gate with three inputs
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - An and-or term, such as an enable or a bypass, in one cell
+   * - ``XOR2x1``
+     - 1
+     - A compare or parity bit, which the hash and compare logic is made of
+   * - ``AO22x1``
+     - 1
+     - With an inverter on the select, a 2:1 multiplexer; the library has
+       no multiplexer cell
+   * - ``SDFHx1``
+     - 2
+     - A new register or pipeline stage, on a scan chain already
+   * - ``ICGx1``
+     - 1
+     - A clock gate for a new register group
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - The group's constants
+
+Every spare is an LVT cell, the flavour of the flops, taps and hold
+buffers and the one that most of the logic maps to. A spare's flavour is
+drawn in the base layers, so a change cannot swap it later. RVT would be
+slow on a repaired path, and SLVT would leak several times more and count
+against the 25% SLVT share. The strengths are the smallest that the
+flow's don't-use list allows, since a change needs many small functions
+more than large drivers.
+
+Grid
+----
+
+The groups sit on a regular grid in each standard-cell region, a group at
+the centre of each grid cell, with a finer grid in the logic region, where
+the cells are densest. The regions end at the row cut around each macro
+(1 um halo). The hold-buffer strips beside the SRAM pins, taps and macros
+are kept clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Grid
+     - Groups
+   * - Logic region
+     - between the west column and store column A, full height
+     - 4 x 7 (15.1 x 26.9 um)
+     - 28
+   * - Under store column A
+     - below the two store banks
+     - 1 x 1
+     - 1
+   * - Read channel
+     - between the store columns, full height
+     - 1 x 6 (31.4 um)
+     - 6
+   * - Under store column B
+     - below the two store banks
+     - 1 x 1
+     - 1
+   * - Lookup strip
+     - east of store column B, full height
+     - 1 x 6 (31.4 um)
+     - 6
+   * - Beside the bucket and count column
+     - below the three small banks
+     - 1 x 2 (30.5 um)
+     - 2
+
+The 44 groups hold 792 cells and 105.9 um2, about 1.7% of the placed
+cells and 1.4% of the standard cell area. No standard-cell site may lie
+more than 26 um (Manhattan) from the centre of a group. On the trial
+layout of run S8 the farthest site lies 24.6 um from a group, at the east
+edge of the read channel. Over that distance a ``BUFx2`` at SS spends
+about 13.6 ps: 11.9 ps more cell delay for the wire's 4.3 fF and 1.7 ps in
+the wire itself, with the platform's wire estimate of 0.032 kohm and
+0.173 fF per um. A change spends about that on the way to a spare and
+again on the way back.
+
+Ties and placement
+------------------
+
+The groups are placed by the hook of the global placement stage, after
+timing-driven global placement and ahead of the scan stitching, timing
+repair and legalization. Every spare is fixed in place, and the logic is
+legalized around them. Decap and filler cells come later and fill what
+is left. Every input of a combinational spare is on one of its group's two
+tie nets (``spare_gNN_hi`` or ``spare_gNN_lo``), so that a change can
+connect it or tie it the other way in metal, and no combinational output
+drives a net. The NAND2, AOI22 and AO22 inputs are tied high and the others
+low. Combinational spares, tie cells and tie nets carry dont_touch, so that
+repair never sizes, buffers or removes them. A change clears dont_touch on
+the cells and nets that it rewires. The instances are named
+``spare_gNN_ROLE`` (for example ``spare_g07_nand2_1``).
+
+The spare flops are scan flops with only D tied (low). Each takes the
+clock net of the nearest flop at the time of placement, gated or not, and
+``scan_en`` on SE, and the stitcher puts it on the chain of its strip. The
+design thus stays full scan, and the clock tree and sign-off see no
+unclocked register. A flop tied off entirely would stop the stitcher, and
+its tied clock would stop the clock tree stage. The flops carry no
+dont_touch, because the tree builder stops on a dont_touch flop and a
+dont_touch cell cannot be rewired. Fixed placement holds them.
+
+The spare clock gate has its clock, enable and test enable tied low, and
+its output open. Both the layout flow and sign-off accept it so: it is no
+sink of the clock tree and reaches no register.
+
+Using a spare flop
+------------------
+
+A change takes a spare flop into the logic by moving D from the tie net to
+the new logic, and taking the output from QN, through a spare inverter
+where the true value is needed. SI, SE and the place in the chain stay as
+they are, so the flop keeps its scan coverage and no chain changes. Its
+clock pin is already a sink of a leaf net: the tree was built with it, so
+taking the flop into use adds no clock load and changes no skew. The 88
+spare flops are 0.8% of the tree's sinks.
+
+A flop that needs another clock, for example that of a clock gate, moves
+its CLK pin to a leaf net of that clock in metal. That adds the pin's
+0.46 fF (SS) to the new leaf and takes it off the old one, well under 1
+ps of arrival on either leaf. The scan hop into and out of the flop then
+crosses a clock gate, which costs about 20 ps of hold margin (section
+Modes and scan), so the change may need a spare buffer on the next SI. A
+new D path is timed for setup and hold like any other, and spare buffers
+serve as hold delay.
+
 Timing budgets
 ==============
 
@@ -941,6 +1100,36 @@ and 10% on the macros.
 Port delays count from the mean clock arrival at the registers. Synthesis
 maps to LVT and RVT, and SLVT enters only by repair and as the clock tree's
 buffers, for at most 25% of the cells.
+
+Design rules
+------------
+
+The constraints set the transition and fanout limits that the flow and
+sign-off use:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Limit
+     - Value
+     - Reason
+   * - Data transition
+     - 320 ps
+     - The library's own limit, which repair works to.
+   * - Clock path transition
+     - 60 ps
+     - Every pin of the clock tree, at every corner. It is the aim of the
+       tree at SS and the sign-off limit at clock pins at TT. The SRAM
+       clock buffers are chosen within it.
+   * - Fanout
+     - 64
+     - Well above the tree's clusters of 24 sinks, so that a leaf net can
+       take a moved register or a spare flop, and above the 61 loads of
+       the largest data net after repair in run S7.
+
+A fanout limit at or below the cluster size would fail the electrical
+check on the leaf nets of the built tree.
 
 SRAM hold budget
 ----------------
