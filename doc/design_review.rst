@@ -270,3 +270,97 @@ and those results are taken from run S6 (commit ``476277c``), a whole
        weakness.
      - ``workload`` (``churn_interval_cycles``)
      - pass
+
+Release 1.1
+===========
+
+The plan of release 1.1 (spare cells in the base layout) was read against
+the released project before the work began, and the release check of 1.0
+found four faults in the project itself. Each row names the check or run
+that covers it. The layout results are those of run S8 (commit
+``d73122c``), a whole ``make signoff`` on the first layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - SP-1
+     - Spare scan flops with every input tied fail the scan structure. The
+       stitcher stops on an SI that is already driven or a CLK that
+       reaches no port, the floorplan check rejects an SE that
+       ``scan_en`` does not drive and a scan flop on no chain, and a plain
+       flop fails full scan.
+     - high
+     - Spare flops are scan flops on the clock of the nearest flop, with
+       SE on ``scan_en``, stitched into the chains, and only D tied. The
+       spare check accepts SI, SE, CLK and QN on flops.
+     - Scan shift simulation through every chain; floorplan check;
+       ``scripts/check_spares.py``.
+     - pass: 88 spare flops on 12 of the 16 chains, every chain shifts
+   * - SP-2
+     - A tied spare clock stops the clock tree finish hook and leaves an
+       unclocked register at sign-off. A dont_touch flop stops the tree
+       builder, and a dont_touch cell cannot be rewired.
+     - high
+     - Spare flops are held by fixed placement alone. Only combinational
+       spares, tie cells and tie nets carry dont_touch, which a change
+       clears before it rewires them.
+     - Clock tree stage and sign-off on the layout with spares.
+     - pass: tree built, 10,579 clock pins at sign-off
+   * - SP-3
+     - A fanout limit at or below the tree's 24-sink clusters fails the
+       electrical check on leaf nets and leaves no room for a moved
+       register or a spare flop.
+     - medium
+     - The fanout limit is 64, well above the cluster size.
+     - Sign-off electrical check.
+     - pass
+   * - SP-4
+     - ``make signoff --record`` is refused by make.
+     - low
+     - The release run is ``make signoff SIGNOFF_ARGS=--record``.
+     - Release run.
+     - pass
+   * - RC-1
+     - The README and the release notes gave 53.6% routed utilization,
+       the floorplan check 53.1% and the flow's report 54%, without saying
+       what each counts.
+     - low
+     - Each utilization figure is taken from a named run's report and
+       says what it counts.
+     - README, release notes.
+     - pass
+   * - RC-2
+     - ``make signoff`` redid the ECO layout stage after sign-off, because
+       the ECO stamp read the folder into which sign-off writes its
+       parasitics.
+     - medium
+     - The ECO stage takes sign-off parasitics only when a hand-run round
+       names them (``ECO_SPEF_DIR``), and otherwise extracts its own.
+     - Release run: no stage is redone after sign-off.
+     - pass
+   * - RC-3
+     - ``scripts/clock_tree_summary.tcl`` stopped on a routed DEF, where a
+       wire's length reaches Tcl as a pointer.
+     - low
+     - The wire length is summed along the wire's segments.
+     - The summary on the final DEF of S7, which equals the router's
+       reading of the database; the bad case still fails.
+     - pass
+   * - RC-4
+     - The constraints set no design rules. Sign-off noted that nothing
+       limits fanout, and two clock pins had no slew limit. Release 1.0's
+       SRAM clock buffers reached 96 ps at SS.
+     - medium
+     - The constraints set 320 ps on data, 60 ps on every clock path pin
+       and a fanout of 64. The tree finish hook keeps the SRAM clock
+       buffers within 60 ps.
+     - Sign-off electrical and clock checks; ``scripts/clock_report`` at
+       every corner and mode.
+     - pass: worst clock path pin 56.3 ps at SS
