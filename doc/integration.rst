@@ -640,6 +640,100 @@ The DRC and the connectivity check of the sign-off take the macros as
 black boxes with their LEF pins. Their clock pins are on the block's
 register tree, and their arrival is given in the clock table above.
 
+Spare cells
+===========
+
+From release 1.1 the block carries 792 spare cells in 44 groups of 18, so
+that a later change to its logic can be made in the metal and via layers
+alone, on the base layers of release 1.1. The picture below marks them in
+red over the routed M2 and M3 of release run S9.
+
+.. image:: images/spares.png
+   :alt: Routed layout with the spare cells marked
+
+.. list-table:: One spare group (all LVT)
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - 2, 1, 1, 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``
+     - 1 each
+   * - ``SDFHx1`` (scan flop)
+     - 2
+   * - ``ICGx1`` (clock gate)
+     - 1
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Grid points (um)
+   * - Beside the bucket and count column
+     - 2
+     - x 11.0; y 17.4 and 48.0
+   * - Logic region
+     - 28
+     - x 27.5, 42.6, 57.7 and 72.9; y 15.6 to 177.2 every 26.9
+   * - Under store column A
+     - 1
+     - x 89.8, y 11.8
+   * - Read channel
+     - 6
+     - x 108.2; y 17.9 to 174.9 every 31.4
+   * - Under store column B
+     - 1
+     - x 126.5, y 11.8
+   * - Lookup strip
+     - 6
+     - x 144.4; y 17.9 to 174.9 every 31.4
+
+No standard-cell site lies more than 26 um from the centre of a group
+(24.6 um in S9). The instances are named ``spare_gNN_ROLE``, with the
+group number NN from 00 to 43 in the order of the table above (by region,
+then by column and row), for example ``spare_g07_nand2_1``. Each group
+has two tie nets, ``spare_gNN_hi`` and ``spare_gNN_lo``. Every input of a
+combinational spare is on one of them, and its output is open. The spare
+cells are fixed, and the combinational spares, tie cells and tie nets
+carry dont_touch. ``make spares-check`` checks all of this on the final
+layout.
+
+The two spare flops of a group are on the scan chains, with SE on
+``scan_en`` and CLK on the clock of the nearest flop, and only D tied
+low. They count in the chain lengths of section Scan and in the clock
+tree's sinks. In functional mode they hold 0 and drive only the next
+flop's SI, so they change no output.
+
+A metal-only change
+-------------------
+
+A change starts from the routed database of release 1.1,
+``build/flow/final.odb``, which ``make final`` rebuilds from the release
+commit (release run S9 and run S8 gave the same final DEF). Its steps
+are:
+
+#. Load the database and the sign-off parasitics of each corner.
+#. Clear dont_touch on each spare and tie net that the change rewires.
+#. Disconnect the spares' inputs from their tie nets and connect them,
+   and their outputs, to the logic. A spare flop keeps SI, SE, CLK and
+   its place in the chain, and takes D from the new logic and QN through
+   a spare inverter where the true value is needed.
+#. Destroy the wires of every net whose pins changed, and route them
+   incrementally. Place no cell and move none.
+#. Extract, time both modes at SS and FF, and write the GDS.
+
+Sign the change off with a configuration of its own, with the same
+limits and a ``[frozen]`` table whose start is the final DEF of release
+1.1, keeping the base layers, the pins and the outline. Only the metal
+and via layers may then differ. A spare flop that moves to another clock
+changes the tree's sinks, which that table lists with its reason.
+
 Metal fill
 ==========
 
