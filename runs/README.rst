@@ -7,8 +7,9 @@ corner for setup and the fast corner for hold, in mode ``func``. Records:
 ``signoff.rst`` (C1 to C4, S1 to S4), ``closure.rst`` (H1 to H3, C5, S5
 to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
-``mutant_proofs.rst``. ``signoff.csv`` holds the figures of S6 and S7, which are the
-same, and the sign-off record check compares against it.
+``mutant_proofs.rst`` and ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1).
+``signoff.csv`` holds the figures of S9, which S8 also gave, and the
+sign-off record check compares against it.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
@@ -34,6 +35,10 @@ S5    d74a78d   6         GDS, sign-off           +33.2    0      +10.3    0    
 S6    476277c   6         GDS, sign-off (clean)   +33.2    0      +10.3    0         0        7,355 um2
 S7    51b24c5   6         release run (clean)     +33.2    0      +10.3    0         0        7,355 um2
 C6    ed2c94c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S8    d73122c   6         GDS, sign-off           +36.2    0      +13.6    0         0        7,411 um2
+C7    d73122c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S9    ff60010   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
+B1    51b24c5   6         GDS (clean, 1.0)        n/a      n/a    n/a      0         n/a      7,355 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -47,4 +52,8 @@ the sign-off command's slack check alone (H1 its clock checks too), so
 their DRC was not judged; the router reported no violation.
 
 S7 is the release run of release 1.0; the sign-off command ran on its
-build a second time with the release bars, and passed.
+build a second time with the release bars, and passed. S8 to S9 carry the
+792 spare cells of release 1.1, whose cell area counts them (105.9 um2).
+S9 is the release run of release 1.1, with the release bars run after it
+on its build. B1 rebuilt release 1.0 to GDS and gave S7's layout; it was
+not signed off again.
