@@ -26,9 +26,9 @@ The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
 there is one level, there is no flat timing across a hierarchy to run.
 The plan allowed 80 to 100 minutes for a flat run to GDS. On this flow a
 run from synthesis to GDS took about 5 minutes on 8 threads, and a whole
-``make signoff`` about 20, in runs S2 to S4. Run S6 (commit ``476277c``), a
-clean rebuild on 8 threads, reached GDS in about 2 minutes and finished
-``make signoff`` in 23. Judge experiments at global route all the same,
+``make signoff`` about 20, in runs S2 to S4. Release run S9 (commit
+``ff60010``), a clean rebuild on 8 threads, reached GDS in about 3 minutes
+and finished ``make signoff`` in 23. Judge experiments at global route all the same,
 since the sign-off run is most of the time.
 
 What you see at the ports and registers, and what you verify against, is
@@ -389,9 +389,9 @@ At 4 contexts the interval is therefore about 5 cycles against the goal of
 8, and at 6 contexts the store bounds it at 4 against 32 / 6 = 5.3. The
 workload run measures new installs of one, two and four units apart, each
 from a flushed table, and reports the slowest size as
-``install_interval_cycles``. Run S6 (commit ``476277c``) measured:
+``install_interval_cycles``. Release run S9 (commit ``ff60010``) measured:
 
-.. list-table:: Install interval at 6 contexts (run S6)
+.. list-table:: Install interval at 6 contexts (run S9)
    :header-rows: 1
 
    * - Template size
@@ -447,8 +447,8 @@ all seven macros included, gives:
 
 Of the legal values (2 to 6), 6 is the one nearest the budget. The
 netlist stays below 50,000 cells at synthesis, and the layout adds the
-clock tree and the hold and repair buffers, 45,093 placed cells in run S6
-(commit ``476277c``). A later synthesis of the current RTL at 6 contexts
+clock tree, the hold and repair buffers and the spare cells, 45,429 placed
+cells in release run S9 (commit ``ff60010``), of which 792 are spares. A later synthesis of the current RTL at 6 contexts
 gives 37,700 cells, of which 10,491 are flops and 89 clock gates, with
 5,904.6 um2 of cell area. The floorplan is sized from this netlist.
 
@@ -595,34 +595,42 @@ the middle of the clock layers M4 to M7. The SRAM clock pins are taken off
 the clock net while the tree is built, because the tree builder would give
 the macros a tree of their own, clocked well ahead of the registers that
 they talk to. They are hung on the register tree afterwards, each through a
-copy of a nearby leaf buffer, so that each macro is clocked at about the
-time of the registers around it.
+buffer beside a nearby leaf buffer, so that each macro is clocked at about
+the time of the registers around it. The buffer is a copy of the leaf's or
+the largest of the tree, fed from the leaf's input or one of the two levels
+above, and of the trials whose slew stays within the 60 ps clock path
+limit the hook takes the one that keeps the register spread least. In
+release run S9 all seven are ``BUFx12f``.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-Run S6 (commit ``476277c``), with its tree of SLVT buffers, gave the
-figures below, with ``scripts/clock_report`` for the insertion delay.
+Release run S9 (commit ``ff60010``), with its tree of SLVT buffers, gave
+the figures below, with ``scripts/clock_report`` for the insertion delay
+and the slews. The registers include the 88 spare flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
-     - Run S6
+     - Run S9
      - Target
    * - Insertion delay at SS (mean)
-     - 217.0 ps (199.4 to 230.1 ps)
+     - 220.4 ps (209.6 to 233.8 ps)
      - 250 ps
    * - Register skew at SS
-     - 30.7 ps
+     - 24.2 ps
      - 45 ps
    * - Port register skew at SS
-     - 11.4 ps
+     - 11.8 ps
      - 45 ps
    * - Register clock pin slew at TT
-     - 32.8 ps
+     - 33.0 ps
+     - 60 ps
+   * - Worst clock path pin slew at SS
+     - 56.3 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
-     - -22.2 to +6.4 ps
+     - -16.7 to +12.4 ps
      - none
 
 Resets
@@ -717,9 +725,9 @@ hop between flops under two different gates part four to six levels up,
 and pessimism removal gives back only the shared part of the derates. Such
 a hop is left below the 15 ps hold margin, and most of them took a hold
 buffer. With the earlier serpentine order, run S4 had 5,208 hops across a
-gate and 4,355 hold buffers on scan inputs. Run S6 (commit ``476277c``)
-had 738 changes of clock gate along its chains and 809 hold buffers on
-scan inputs.
+gate and 4,355 hold buffers on scan inputs. Release run S9 (commit
+``ff60010``) had 714 changes of clock gate along its chains and 756 hold
+buffers on scan inputs. The 88 spare flops are stitched like the others.
 
 Floorplan
 =========
@@ -892,8 +900,8 @@ The analysis takes the cells' power from the activity of the workload run
 at TT. Each SRAM instance draws its Liberty power with 4 mW added
 for a 256x128 macro and 2 mW for a 256x64 macro, 4 x 4 + 3 x 2 = 22 mW in
 all. The sign-off command adds these figures (``power.macro_mw`` of its
-configuration) on top of each instance's Liberty power. In run S6 (commit
-``476277c``) the seven SRAMs drew 44.07 mW of the 55.28 mW, about 7.2 mW
+configuration) on top of each instance's Liberty power. In release run S9
+(commit ``ff60010``) the seven SRAMs drew 44.06 mW of the 55.52 mW, about 7.2 mW
 for each 256x128 macro and 5.1 mW for each 256x64 macro, and the worst
 static drop was 1.80% (12.6 mV) on ``VDD`` and 1.75% on ``VSS``, both at
 ``u_bucket_bank0``.
@@ -1000,8 +1008,8 @@ are kept clear.
 
 The 44 groups hold 792 cells and 105.9 um2, about 1.7% of the placed
 cells and 1.4% of the standard cell area. No standard-cell site may lie
-more than 26 um (Manhattan) from the centre of a group. On the trial
-layout of run S8 the farthest site lies 24.6 um from a group, at the east
+more than 26 um (Manhattan) from the centre of a group. In release run
+S9 the farthest site lies 24.6 um from a group, at the east
 edge of the read channel. Over that distance a ``BUFx2`` at SS spends
 about 13.6 ps: 11.9 ps more cell delay for the wire's 4.3 fF and 1.7 ps in
 the wire itself, with the platform's wire estimate of 0.032 kohm and
@@ -1126,7 +1134,9 @@ sign-off use:
      - 64
      - Well above the tree's clusters of 24 sinks, so that a leaf net can
        take a moved register or a spare flop, and above the 61 loads of
-       the largest data net after repair in run S7.
+       the largest data net after repair in run S7. Synthesis and repair
+       now hold every net to it; in run S9 the two largest data nets have
+       64 loads.
 
 A fanout limit at or below the cluster size would fail the electrical
 check on the leaf nets of the built tree.
@@ -1153,29 +1163,34 @@ the west column. At SS the three buffers add about 105 ps to the edge 1
 path, which the budget above includes. The platform's don't-use list
 removes the small delay cells that would do this with one cell per input.
 
-Hold repair runs with a 15 ps margin. In run S6 (commit ``476277c``) it
-inserted 3,200 hold buffers, 89 at placement, 2,076 after the clock tree
-and 1,035 after global routing. They take 264.0 um2, 3.6% of the standard
-cell area. Each is counted below by the first kind of endpoint it serves:
+Hold repair runs with a 15 ps margin. In release run S9 (commit
+``ff60010``) it inserted 2,468 hold buffers, 102 at placement, 2,053 after
+the clock tree and 313 after global routing, and 2,466 stand in the final
+netlist. They take 210.4 um2, 2.8% of the standard cell area. Each is
+counted below by the first kind of endpoint it serves:
 
-.. list-table:: Hold buffers of run S6
+.. list-table:: Hold buffers of run S9
    :header-rows: 1
 
    * - Endpoints served
      - Buffers
      - Area (um2)
    * - SRAM inputs
-     - 1,307
-     - 112.0
+     - 1,161
+     - 102.0
    * - Scan inputs
-     - 809
-     - 64.7
+     - 756
+     - 59.7
    * - Port registers and outputs
-     - 411
-     - 37.2
+     - 437
+     - 40.5
    * - Other registers
-     - 673
-     - 50.2
+     - 112
+     - 8.2
+
+The count follows the clock tree's draw. Release 1.0 (run S7) had 3,200,
+673 of them on the engine contexts' template registers, whose clock gates
+sat one tree level higher than in S9.
 
 The SRAM inputs took fewer buffers than the estimate above, and the scan
 order of section Modes and scan keeps the scan class small.
@@ -1299,18 +1314,21 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   written abstract,
 * the hand-off views, each read back in the tool that uses it,
 * the timing model of each corner against flat timing at the ports, every
-  figure within 10 ps.
+  figure within 10 ps,
+* the spare cells against their plan: groups, mix and count per region,
+  ties and open outputs, the scan and clock of the spare flops, and the
+  26 um reach.
 
 Results
 -------
 
-Every figure comes from the release run S7 (commit ``51b24c5``), a whole
-``make signoff`` from a clean clone with an empty build folder, which gave
-SIGNOFF PASS and ``make signoff: PASS``. Run S6 (commit ``476277c``), a clean
-rebuild from the same build inputs, gave the same figures, the same DEF,
-netlist and views, and a GDS with the same layout. Elsewhere in this
-document S6 stands for both. The bench figures are those of the bench check
-at 6 contexts.
+Every figure comes from release run S9 (commit ``ff60010``), the release
+run of release 1.1, a whole ``make signoff`` from a clean clone with an
+empty build folder, which gave SIGNOFF PASS and ``make signoff: PASS``.
+Run S8 (commit ``d73122c``), with the same build inputs, gave the same
+router database, DEF and netlist. Release 1.0 (run S7, commit ``51b24c5``)
+is compared with it in the release notes. The bench figures are those of
+the bench check at 6 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -1335,20 +1353,23 @@ at 6 contexts.
      - 411 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +33.2 ps (func, SS), hold +10.3 ps (FF)
+     - setup +36.2 ps (func, SS), hold +13.6 ps (FF)
    * - Static IR drop
      - 2.5% per rail
      - 1.80% (12.6 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 4.46% of 45,093 cells
+     - 3.31% of 45,429 cells
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 217.0 ps
+     - 220.4 ps
    * - Clock skew, ``core_clk``
      - 45 ps target
-     - 30.7 ps
+     - 24.2 ps at SS, 28.3 ps at FF (the worst corner)
+   * - Spare cells
+     - every site within 26 um of a group
+     - 792 cells in 44 groups, farthest site 24.6 um
 
 Protocol models
 ===============
