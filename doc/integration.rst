@@ -9,13 +9,12 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-The figures in these notes come from run S6 at commit ``476277c``, a
-whole ``make signoff`` from a clean clone with an empty build folder,
-which gave SIGNOFF PASS and ``make signoff: PASS``. The release run S7
-at commit ``51b24c5`` rebuilt the same DEF, netlist and views from the
-same build inputs and gave the same figures, so every S6 figure here is
-also that of release 1.0. Each table and paragraph that gives a figure
-names the run. The outline, the pin
+The figures in these notes come from run S9 at commit ``ff60010``, the
+release run of release 1.1. It was a whole ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder,
+and gave SIGNOFF PASS and ``make signoff: PASS``. Release 1.0 (commit
+``51b24c5``, run S7) had the figures of the earlier notes. Each table and
+paragraph that gives a figure names the run. The outline, the pin
 positions and the M7 bands are frozen with the RTL and do not change
 between runs.
 
@@ -27,7 +26,7 @@ no origin offset and places its foreign cell at (0, 0), and the top cell
 of the GDS spans (0, 0) to (155.034, 192.78). Every coordinate in these
 notes is measured from that corner, with the block in orientation R0.
 
-.. list-table:: Outline (frozen at RTL freeze, read back from S6)
+.. list-table:: Outline (frozen at RTL freeze, read back from S9)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -49,7 +48,7 @@ sites of 0.054 um and 8 rows of 0.27 um. The core holds six columns, and
 the macros of each column are stacked down from the north edge of the
 core.
 
-.. list-table:: Columns, west to east (S6 floorplan check)
+.. list-table:: Columns, west to east (S9 floorplan check)
    :header-rows: 1
    :widths: 20 18 10 52
 
@@ -96,7 +95,7 @@ stands for all its bits, highest bit first. Every port appears exactly
 once, or the floorplan stops. The order is frozen with the outline, so a
 change to the file means a new layout and a new sign-off run.
 
-.. list-table:: Pins by edge (S6 abstract)
+.. list-table:: Pins by edge (S9 abstract)
    :header-rows: 1
    :widths: 9 8 7 34 42
 
@@ -204,8 +203,10 @@ register arrival inside the block uses exactly its budget. The minimum
 delay outside is 0 on every port, so the block meets hold by itself for
 any outside path that is not faster than its own clock arrival. The block's
 constraints assume a BUFx2 driver on every input and 4 fF on every
-output. The hand-off constraints give these budgets as plain delays at
-each corner (section Views).
+output. From release 1.1 they also set design rules: a transition limit
+of 320 ps on data nets and of 60 ps on every pin of a clock path, and a
+fanout limit of 64. The hand-off constraints carry the same rules and give
+the budgets as plain delays at each corner (section Views).
 
 .. list-table:: Port budgets in mode func
    :header-rows: 1
@@ -236,7 +237,7 @@ each corner (section Views).
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S6, committed constraints, sign-off parasitics)
+.. list-table:: Worst port paths (S9, committed constraints, sign-off parasitics)
    :header-rows: 1
    :widths: 22 10 14 54
 
@@ -246,24 +247,24 @@ each corner (section Views).
      - Path
    * - Input hold
      - FF
-     - +10.3 ps
-     - ``fabric_rst_n`` to ``u_fabric_reset.rst``, the block's worst
-       hold path
+     - +14.4 ps
+     - ``fabric_rst_n`` to ``u_fabric_reset.rst``, the worst hold path
+       from any input
    * - Output hold
      - FF
-     - +52.9 ps
-     - ``u_engine.out_index[2]`` to ``install_rsp_index[2]``
+     - +50.2 ps
+     - ``u_lookup.g_output[1].held[103]`` to ``lookup_rsp_data[231]``
    * - Output setup
      - SS
-     - +96.1 ps
-     - ``u_core_reset.rst`` to ``install_cmd_ready``
+     - +94.9 ps
+     - ``u_core_reset.rst`` to ``install_rsp_valid``
    * - Input setup
      - SS
-     - +44.9 ps
-     - ``install_rsp_ready`` to ``u_engine.skid_index[2]``
+     - +46.9 ps
+     - ``install_cmd_valid`` to ``u_intake.ready_q``
    * - Input setup
      - TT
-     - +148.4 ps
+     - +157.3 ps
      - The same path, the block's worst setup path at TT
 
 The lookup port has no backpressure. The header-insertion stage must take
@@ -280,7 +281,7 @@ column and its 1 um halo, are reserved for your routing. They hold 896
 of the 2,422 M7 tracks (57.32 um, 37.0% of the width). The block routes
 no signal in them and has no M7 strap there.
 
-.. list-table:: Reserved M7 bands (S6 abstract)
+.. list-table:: Reserved M7 bands (S9 abstract)
    :header-rows: 1
    :widths: 22 20 12 46
 
@@ -306,7 +307,7 @@ no signal in them and has no M7 strap there.
 an M7 routing blockage on each. The abstract shows them as the gaps in
 its M7 obstruction, which covers 19.881 to 80.431, 99.153 to 117.151 and
 135.873 to 155.034 um over the full height, so a track on a band's edge
-stays open to you. The floorplan check of S6 read the abstract and
+stays open to you. The floorplan check of S9 read the abstract and
 found 896 of the 2,422 M7 tracks open.
 
 Because M6 and M8 are obstructed over the whole block, a wire that you
@@ -326,7 +327,7 @@ over the block, so connect your grid to the block's straps where they
 lie, either with straps of your own on the same positions or from the
 layer above.
 
-.. list-table:: Supply pins (S6 abstract)
+.. list-table:: Supply pins (S9 abstract)
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -365,7 +366,7 @@ The sign-off limit is a static drop of 2.5% of the supply on each rail,
 measured from the block's M9 pins with ideal sources on all 14 straps
 of the rail. The M8 pins were not used as sources.
 
-.. list-table:: Static IR drop at 0.70 V (S6)
+.. list-table:: Static IR drop at 0.70 V (S9)
    :header-rows: 1
    :widths: 12 22 22 44
 
@@ -386,7 +387,7 @@ In a hierarchy the drops add. The drop of your grid from the bumps to the
 block's M9 pins comes on top of the block's own, so if your chip holds the
 same 2.5% per rail from bump to cell, your grid may drop no more than the
 "left to the top" column at the block's pins. The analysis took the power
-of the workload run at TT, 55.28 mW in all, of which the SRAMs draw 44.07
+of the workload run at TT, 55.52 mW in all, of which the SRAMs draw 44.06
 mW. Each SRAM draws its Liberty power, about 3.1 to 3.2 mW, plus the 4 mW
 for each 256x128 macro and 2 mW for each 256x64 macro that the Pinner-OHT
 specification plans (section Power grid), which gives about 7.2 and 5.1
@@ -410,24 +411,26 @@ Clocks
      - 909 ps (1.1 GHz)
      - 10 ns
      - 8 ps, 30 ps
-     - 10,251 (7)
+     - 10,337 (7)
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 8 ps, 75 ps
-     - 240
+     - 242
 
 The two clocks are asynchronous and the block synchronizes every
 crossing itself, so you need no phase relation between them. Both clocks
 must run while either reset is asserted.
 
-The clock report below was read on the routed S6 layout with the
-sign-off parasitics. Insertion delay is the mean of early and late
-arrival from the clock port to each register clock pin, and skew is the
-spread over the registers. The tree is the same in both modes, and the
-report gives the same figures for ``shift``.
+The register counts are those of the S9 layout and include the 88 spare
+flops (section Spare cells). The clock report below was read on the
+routed S9 layout with the sign-off parasitics. Insertion delay is the
+mean of early and late arrival from the clock port to each register
+clock pin, and skew is the spread over the registers. The tree is the
+same in both modes, and the report gives the same figures for
+``shift``.
 
-.. list-table:: Insertion delay and skew (S6, clock report)
+.. list-table:: Insertion delay and skew (S9, clock report)
    :header-rows: 1
    :widths: 14 8 14 14 14 12 24
 
@@ -440,52 +443,52 @@ report gives the same figures for ``shift``.
      - SRAM clocks from the mean (ps)
    * - ``core_clk``
      - SS
-     - 199.4
-     - 217.0
-     - 230.1
-     - 30.7
-     - -22.2 to +6.4
+     - 209.6
+     - 220.4
+     - 233.8
+     - 24.2
+     - -16.7 to +12.4
    * - ``core_clk``
      - TT
-     - 150.2
-     - 163.7
-     - 177.1
-     - 27.0
-     - -13.0 to +7.9
+     - 155.5
+     - 165.8
+     - 181.9
+     - 26.4
+     - -7.2 to +14.8
    * - ``core_clk``
      - FF
-     - 120.7
-     - 135.1
-     - 148.9
-     - 28.2
-     - -7.4 to +9.2
+     - 126.3
+     - 136.4
+     - 154.7
+     - 28.3
+     - -1.8 to +16.1
    * - ``fabric_clk``
      - SS
-     - 129.7
-     - 131.0
-     - 131.7
-     - 1.9
+     - 138.4
+     - 139.2
+     - 140.4
+     - 2.0
      -
    * - ``fabric_clk``
      - TT
-     - 100.9
-     - 102.1
-     - 102.8
-     - 1.9
+     - 107.5
+     - 108.5
+     - 110.2
+     - 2.8
      -
    * - ``fabric_clk``
      - FF
-     - 85.8
-     - 87.0
-     - 87.8
-     - 1.9
+     - 90.9
+     - 92.2
+     - 94.3
+     - 3.4
      -
 
 The port registers are the ones that meet your paths. Their largest
 distance from the mean arrival, which is where the port budgets count
 from, is the port register skew.
 
-.. list-table:: Port register skew in mode func (S6, sign-off clock check)
+.. list-table:: Port register skew in mode func (S9, sign-off clock check)
    :header-rows: 1
    :widths: 16 14 14 14 14 28
 
@@ -496,21 +499,25 @@ from, is the port register skew.
      - FF
      - Bar
    * - ``core_clk``
-     - 745
-     - 11.4 ps
-     - 10.5 ps
+     - 747
+     - 9.5 ps
      - 10.3 ps
+     - 11.8 ps
      - 45.5 ps (5% of the period)
    * - ``fabric_clk``
      - 112
-     - 1.3 ps
-     - 1.2 ps
-     - 1.2 ps
+     - 1.1 ps
+     - 1.8 ps
+     - 2.2 ps
      - 125 ps (5% of the period)
 
-The worst register clock pin slew is 45.6 ps at SS, 32.8 ps at TT and
-26.7 ps at FF (S6), against the project's 60 ps at TT. Balance your own
-tree to the mean insertion delay of the corner you close at. The Liberty
+The worst register clock pin slew is 45.0 ps at SS, 33.0 ps at TT and
+27.4 ps at FF (S9), against the project's 60 ps at TT. From release 1.1
+the constraints hold every other pin of the clock tree to 60 ps at each
+corner as well. The worst of those pins is a buffer input at 56.3 ps
+(SS). Each SRAM clock pin has a ``BUFx12f`` of its own and sees at most
+49.8 ps. Balance your own tree to the mean insertion delay of the corner
+you close at. The Liberty
 views carry the block's insertion delay in their clock arcs, so a top
 level timed with them sees it without further settings.
 
@@ -544,7 +551,7 @@ A reset shorter than its minimum may leave the other domain without
 seeing it, because each minimum covers the reset register, the opening
 of the clock gates and three edges of the other clock. ``fabric_rst_n``
 is the AHB HRESETn. Its path into ``u_fabric_reset`` has the least hold
-margin of the block (10.3 ps at FF in S6), so it must not arrive
+margin of any input (14.4 ps at FF in S9), so it must not arrive
 earlier than the mean arrival of ``fabric_clk`` at the block's
 registers, which is the minimum delay of 0 that the constraints assume.
 
@@ -570,14 +577,16 @@ interface, section Resets.
 Scan
 ====
 
-The block has full scan in 16 chains, and every one of its 10,491
-registers is on a chain. The RTL ties ``scan_out`` to 0, so only the
-routed netlist carries the chains. There is no separate test-mode port.
-Mode ``shift`` is the test mode, with ``scan_en`` at 1 and both clocks
-at 10 ns (100 MHz). ``scan_en`` also drives the test enable of every clock gate,
-so a 1 opens every gate. Hold ``scan_en`` at 0 in functional operation.
+The block has full scan in 16 chains, and every one of its 10,579
+registers is on a chain, the 88 spare flops among them. The RTL ties
+``scan_out`` to 0, so only the routed netlist carries the chains. There
+is no separate test-mode port. Mode ``shift`` is the test mode, with
+``scan_en`` at 1 and both clocks at 10 ns (100 MHz). ``scan_en`` also
+drives the test enable of every clock gate in use, so a 1 opens every
+gate (the spare clock gates are tied off). Hold ``scan_en`` at 0 in
+functional operation.
 
-.. list-table:: Scan chains (S6, routed netlist)
+.. list-table:: Scan chains (S9, routed netlist)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -585,31 +594,31 @@ so a 1 opens every gate. Hold ``scan_en`` at 0 in functional operation.
      - Clock
      - Flops each
      - Polarity
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+   * - 0 to 6, 8 to 13
      - ``core_clk``
-     - 683
+     - 689
      - inverting
-   * - 2, 4, 7, 9, 12, 14
+   * - 7, 14
      - ``core_clk``
-     - 684
+     - 690
      - not inverting
    * - 15
      - ``fabric_clk``
-     - 240
+     - 242
      - not inverting
 
 An inverting chain returns at ``scan_out`` the complement of the bits
 shifted in at ``scan_in``, so your test program must know the polarity
-of each chain. A full load takes 684 shift cycles, 6.84 us at 100 MHz.
+of each chain. A full load takes 690 shift cycles, 6.90 us at 100 MHz.
 Each chain stays within one clock domain, so the two clocks need no
 phase relation during shift either.
 
-In S6 the scan shift check traced the chains in the routed netlist and
-shifted random bits through all 16 for 984 cycles at 10 ns, and every
-chain passed. Mode ``shift`` had a setup slack of +4.75 ns at SS and a
-hold slack of +10.3 ps at FF, and the scan outputs +7.59 ns of output
+In S9 the scan shift check traced the chains in the routed netlist and
+shifted random bits through all 16 for 990 cycles at 10 ns, and every
+chain passed. Mode ``shift`` had a setup slack of +4.72 ns at SS and a
+hold slack of +13.6 ps at FF, and the scan outputs +7.51 ns of output
 setup at SS. The layout gave ``scan_en`` a buffer tree of its own
-(10,580 pins, 14 buffer levels in S6) and timed it as a ``core_clk``
+(10,668 pins, 12 buffer levels in S9) and timed it as a ``core_clk``
 input with a fifth of the period outside. The sign-off holds ``scan_en``
 constant in each mode, so the switch between shift and capture is timed
 only by the layout. Capture is timed by mode ``func``.
@@ -628,11 +637,11 @@ Every figure that rests on these views is an estimate:
 
 * the macro read time (218 ps, taken as 240 ps) and setup and hold (50
   ps, taken as 55 ps), and with them the slack of every path into and
-  out of a macro. The worst setup path of S6 at SS, +33.2 ps, starts at
-  ``u_refcount.u_macro/rd_out[36]``,
+  out of a macro. The worst setup path of S9 at SS, +36.2 ps, starts at
+  ``u_refcount.u_macro/rd_out[52]``,
 * the hold buffers at the macro inputs, which were sized to the typical
   hold time at the fast corner,
-* the SRAM power, 44.07 of the 55.28 mW of the workload run (S6), which
+* the SRAM power, 44.06 of the 55.52 mW of the workload run (S9), which
   adds the planned 4 or 2 mW to each macro's Liberty power (see Power),
 * the static IR drop, whose worst point lies at a macro.
 
@@ -738,28 +747,28 @@ Metal fill
 ==========
 
 The block carries no metal fill. The layout runs with ``USE_FILL = 0``,
-and the S6 GDS holds no fill shapes, only the kit's filler cells in the
+and the S9 GDS holds no fill shapes, only the kit's filler cells in the
 standard cell rows. The ASAP7 DRC deck of the sign-off has no density
 rules, and none were checked.
 
 If your chip needs fill, insert it over the block as part of the chip,
 with the block's GDS in place. The block's parasitics and therefore all
-of its S6 timing include no fill, so re-extract the block with your fill
-and time it again, and treat the hold margin of 10.3 ps at FF as the
+of its S9 timing include no fill, so re-extract the block with your fill
+and time it again, and treat the hold margin of 13.6 ps at FF as the
 first figure to watch. Fill in the M7 bands is yours to place.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of ``pinner_oht`` under
-``build/views/`` from the routed database. The views of run S6 were written
-by its ``make signoff`` at commit ``476277c`` from the layout that the
+``build/views/`` from the routed database. The views of run S9 were written
+by its ``make signoff`` at commit ``ff60010`` from the layout that the
 sign-off command judged, and every figure in this section comes from those
-views, from the logs of S6 and from ``make views-check`` run on them after
-S6. The view GDS is identical to the GDS that sign-off checked. The SPEF is
-extracted in OpenROAD from the final DEF with the kit's rules, as sign-off
-extracts it, and equals the sign-off parasitics apart from the date in its
-header.
+views and from the logs of S9, which include the read-back and the model
+comparison below. The view GDS is identical to the GDS that sign-off
+checked. The SPEF is extracted in OpenROAD from the final DEF with the
+kit's rules, as sign-off extracts it, and equals the sign-off parasitics
+apart from the date in its header.
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +799,12 @@ header.
        model gives the top no hold that flat timing would not.
    * - Netlist
      - ``pinner_oht.v``
-     - The routed netlist without taps, fillers and decaps: 45,100 cells,
-       the seven SRAMs among them, with the 3,200 hold buffers and the 16
-       scan chains.
+     - The routed netlist without taps, fillers and decaps: 45,436 cells,
+       the seven SRAMs and the 792 spare cells among them, with the 2,466
+       hold buffers and the 16 scan chains.
    * - Netlist
      - ``pinner_oht_physical.v``
-     - Every cell of the layout, 127,945 in all, of which 82,845 are taps,
+     - Every cell of the layout, 127,994 in all, of which 82,558 are taps,
        fillers and decaps, with the ``VDD`` and ``VSS`` connections.
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
@@ -829,7 +838,7 @@ corner. Set the Tcl variable ``pinner_oht_corner`` (or
 ``PINNER_OHT_CORNER`` in the environment) to ``SS``, ``TT`` or ``FF``
 before you read a file, or it stops with an error.
 
-.. list-table:: Reference registers and their clock arrival (S6)
+.. list-table:: Reference registers and their clock arrival (S9)
    :header-rows: 1
    :widths: 14 8 50 14 14
 
@@ -840,34 +849,34 @@ before you read a file, or it stops with an error.
      - Late (ps)
    * - ``core_clk``
      - SS
-     - ``u_allocator.g_segment[20].map_bits[8]``
-     - 192.6
-     - 225.4
+     - ``u_engine.g_context[4].template[402]``
+     - 194.5
+     - 228.4
    * - ``core_clk``
      - TT
-     - ``u_engine.g_context[3].row0[37]``
-     - 146.4
-     - 170.6
+     - ``u_allocator.g_segment[3].quad_offset[2]``
+     - 146.9
+     - 173.1
    * - ``core_clk``
      - FF
-     - ``u_allocator.g_segment[5].map_bits[6]``
-     - 121.7
-     - 141.0
+     - ``u_engine.g_context[1].template[130]``
+     - 122.1
+     - 142.3
    * - ``fabric_clk``
      - SS
-     - ``u_ahb.counters[8]``
-     - 101.5
-     - 118.3
+     - ``u_ahb.counters[12]``
+     - 121.5
+     - 141.0
    * - ``fabric_clk``
      - TT
-     - ``u_ahb.seed[24]``
-     - 82.2
-     - 95.2
+     - ``u_ahb.counters[86]``
+     - 95.7
+     - 110.6
    * - ``fabric_clk``
      - FF
-     - ``u_ahb.counters[79]``
-     - 72.4
-     - 83.2
+     - ``u_ahb.counters[54]``
+     - 82.2
+     - 94.5
 
 Your budget at each interface is the one of the block's limits, counted
 from the block's mean register clock arrival: 360 ps for the lookup port
@@ -880,7 +889,7 @@ inputs to the block and loses it for outputs, and one clocked later does
 the opposite. Measured from the edge at the block's clock pin, the
 budgets become the numbers below.
 
-.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S6)
+.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S9)
    :header-rows: 1
    :widths: 16 8 19 19 19 19
 
@@ -892,58 +901,58 @@ budgets become the numbers below.
      - Output, min delay
    * - Lookup
      - SS
-     - 585.4
-     - 192.6
-     - 167.4
-     - -225.4
+     - 588.4
+     - 194.5
+     - 165.5
+     - -228.4
    * - Lookup
      - TT
-     - 530.6
-     - 146.4
-     - 213.6
-     - -170.6
+     - 533.1
+     - 146.9
+     - 213.1
+     - -173.1
    * - Lookup
      - FF
-     - 501.0
-     - 121.7
-     - 238.3
-     - -141.0
+     - 502.3
+     - 122.1
+     - 237.9
+     - -142.3
    * - Install
      - SS
-     - 725.4
-     - 192.6
-     - 307.4
-     - -225.4
+     - 728.4
+     - 194.5
+     - 305.5
+     - -228.4
    * - Install
      - TT
-     - 670.6
-     - 146.4
-     - 353.6
-     - -170.6
+     - 673.1
+     - 146.9
+     - 353.1
+     - -173.1
    * - Install
      - FF
-     - 641.0
-     - 121.7
-     - 378.3
-     - -141.0
+     - 642.3
+     - 122.1
+     - 377.9
+     - -142.3
    * - AHB
      - SS
-     - 1,368.3
-     - 101.5
-     - 1,148.5
-     - -118.3
+     - 1,391.0
+     - 121.5
+     - 1,128.5
+     - -141.0
    * - AHB
      - TT
-     - 1,345.2
+     - 1,360.6
+     - 95.7
+     - 1,154.3
+     - -110.6
+   * - AHB
+     - FF
+     - 1,344.5
      - 82.2
      - 1,167.8
-     - -95.2
-   * - AHB
-     - FF
-     - 1,333.2
-     - 72.4
-     - 1,177.6
-     - -83.2
+     - -94.5
 
 An input must reach the block's pin no later than the first column and
 no earlier than the second. An output is checked as if your capture
@@ -953,14 +962,14 @@ negative of the fourth after the edge for hold. ``core_rst_n`` and
 place of the interface budget, counted from the same registers.
 
 The plain numbers reproduce the input checks of the committed
-constraints to within 4.1 ps, the hand-off slack being the higher one,
+constraints to within 2.2 ps, the hand-off slack being the higher one,
 because the reference arrivals were read without the test driver on the
-clock ports. Output checks read up to 33.1 ps lower, because an output
+clock ports. Output checks read up to 33.0 ps lower, because an output
 path no longer gets credit for the clock path that its register shares
 with the reference register. Your tree gives no such credit either, so
 the lower figures are the ones to plan with.
 
-.. list-table:: Worst port slack, committed against hand-off constraints (S6, flat, sign-off parasitics), ps
+.. list-table:: Worst port slack, committed against hand-off constraints (S9, flat, sign-off parasitics), ps
    :header-rows: 1
    :widths: 12 8 20 20 20 20
 
@@ -972,56 +981,57 @@ the lower figures are the ones to plan with.
      - Output hold
    * - Lookup
      - SS
-     - 286.9, 289.4
-     - 87.8, 90.3
-     - 222.6, 189.5
-     - 122.0, 88.9
+     - 300.1, 301.4
+     - 74.4, 75.6
+     - 253.6, 220.6
+     - 117.4, 84.5
    * - Lookup
      - FF
-     - 411.4, 412.0
-     - 25.0, 25.6
-     - 384.4, 365.3
-     - 54.2, 35.1
+     - 410.2, 410.6
+     - 22.8, 23.2
+     - 402.2, 382.5
+     - 50.2, 30.4
    * - Install
      - SS
-     - 44.9, 47.3
-     - 50.4, 52.9
-     - 96.1, 63.0
-     - 104.1, 71.0
+     - 46.9, 48.2
+     - 57.4, 58.6
+     - 94.9, 61.8
+     - 118.5, 85.5
    * - Install
      - FF
-     - 203.1, 203.7
-     - 14.1, 14.7
-     - 228.1, 209.0
-     - 52.9, 33.8
+     - 213.1, 213.5
+     - 15.3, 15.7
+     - 221.4, 201.7
+     - 59.5, 39.8
    * - AHB
      - SS
-     - 592.9, 597.0
-     - 51.3, 55.3
-     - 991.2, 974.6
-     - 121.5, 104.9
+     - 544.1, 546.3
+     - 52.9, 55.1
+     - 977.4, 957.8
+     - 119.4, 99.8
    * - AHB
      - FF
-     - 889.9, 891.5
-     - 16.0, 17.6
-     - 1,090.8, 1,079.9
-     - 54.3, 43.4
+     - 870.5, 871.4
+     - 16.6, 17.4
+     - 1,085.3, 1,072.9
+     - 52.9, 40.6
 
-These slacks were timed once in OpenSTA on the S6 view netlist with the
-sign-off parasitics, outside the make targets, the committed constraints
-as the sign-off command held them. TT was not timed for this table.
+The committed figures are the worst port paths of each interface in the
+sign-off timing of S9. The hand-off figures come from the flat timing of
+the model comparison of S9 (see below), which reads the view netlist, the
+sign-off parasitics and the hand-off constraints. Its input slacks are
+used as they stand, and the output slacks follow from its latest and
+earliest output arrivals and the port delays above.
 
 Read-back and model against flat
 --------------------------------
 
 ``make views-check`` reads every view back in a fresh session of the
 tool that uses it and holds it to the layout's DEF. It fails on any error
-and on any warning that it does not list as harmless. It was not part of
-``make signoff`` at ``476277c``, and was run on the S6 views after the
-run. It passed. ``make signoff`` runs it since ``1575a04``, and it passed
-in the release run S7.
+and on any warning that it does not list as harmless. ``make signoff``
+runs it on the views that it has just written, and it passed in S9.
 
-.. list-table:: Read-back (S6 views, make views-check)
+.. list-table:: Read-back (S9 views, make views-check)
    :header-rows: 1
    :widths: 18 16 66
 
@@ -1039,22 +1049,22 @@ in the release run S7.
    * - SDC
      - OpenROAD
      - Each mode's file read on that test top at each corner, with no
-       netlist of the block: two clocks, and a worst slack of 46.9 ps
-       (setup, SS) and 13.1 ps (hold, FF) in mode ``func``.
+       netlist of the block: two clocks, and a worst slack of 40.3 ps
+       (setup, SS) and 15.6 ps (hold, FF) in mode ``func``.
    * - Netlist and SPEF
      - OpenSTA
-     - The netlist links with 45,100 cells, and each corner's SPEF reads
-       onto it. 280 drivers have no parasitics: 274 full adders' ``CON``
-       outputs that drive nothing, and the six AHB inputs that the design
-       does not read (``ahb_haddr[1:0]``, ``ahb_hsize``,
-       ``ahb_htrans[0]``).
+     - The netlist links with 45,436 cells, and each corner's SPEF reads
+       onto it. 909 drivers have no parasitics: the 616 open outputs of
+       the spare cells, 287 full adders' ``CON`` outputs that drive
+       nothing, and the six AHB inputs that the design does not read
+       (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``).
    * - Physical netlist
      - OpenROAD
-     - Read with the LEFs, it links with 127,945 cells, 82,845 of them
+     - Read with the LEFs, it links with 127,994 cells, 82,558 of them
        taps, fillers and decaps, as in the layout.
    * - GDS
      - KLayout
-     - One top cell, ``pinner_oht``, 247 cells, box (0, 0) to
+     - One top cell, ``pinner_oht``, 253 cells, box (0, 0) to
        (155.034, 192.78) equal to the die, shapes on M1 to M9 and 43
        layers in all, the seven SRAM instances (their cells are empty)
        and a label for every port and supply.
@@ -1075,9 +1085,9 @@ delay. Every figure must agree within 10 ps, about 1% of the core clock
 period and a third of the 30 ps shift of the failing case. ``make
 signoff`` runs the comparison on its own parasitics, and ``make
 views-compare-bad`` shows it failing on a copy of the SS model with one
-lookup clock-to-output arc 30 ps later. In S6 it passed at every corner:
+lookup clock-to-output arc 30 ps later. In S9 it passed at every corner:
 
-.. list-table:: Model against flat, SS (S6), ps
+.. list-table:: Model against flat, SS (S9), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1088,136 +1098,66 @@ lookup clock-to-output arc 30 ps later. In S6 it passed at every corner:
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 289.4
-     - 289.2
-     - -0.1
+     - 301.4
+     - 301.1
+     - -0.2
    * - Lookup
      - Input hold slack
-     - 90.3
-     - 90.4
+     - 75.6
+     - 75.8
+     - +0.2
+   * - Lookup
+     - Output delay, max
+     - 492.9
+     - 493.0
      - +0.1
    * - Lookup
-     - Output delay, max
-     - 522.2
-     - 522.5
-     - +0.3
-   * - Lookup
      - Output delay, min
-     - 322.3
-     - 322.3
-     - +0.0
+     - 320.9
+     - 320.8
+     - -0.1
    * - Install
      - Input setup slack
-     - 47.3
-     - 46.9
-     - -0.4
+     - 48.2
+     - 40.3
+     - -7.8
    * - Install
      - Input hold slack
-     - 52.9
-     - 53.2
-     - +0.3
+     - 58.6
+     - 59.1
+     - +0.6
    * - Install
      - Output delay, max
-     - 508.6
-     - 508.9
-     - +0.2
+     - 511.6
+     - 511.9
+     - +0.3
    * - Install
      - Output delay, min
-     - 304.4
-     - 304.3
+     - 322.0
+     - 321.9
      - -0.1
    * - AHB
      - Input setup slack
-     - 597.0
-     - 596.8
-     - -0.2
+     - 546.3
+     - 545.9
+     - -0.3
    * - AHB
      - Input hold slack
-     - 55.3
+     - 55.1
      - 54.8
-     - -0.5
-   * - AHB
-     - Output delay, max
-     - 301.9
-     - 302.4
-     - +0.4
-   * - AHB
-     - Output delay, min
-     - 231.2
-     - 231.2
-     - -0.0
-
-.. list-table:: Model against flat, TT (S6), ps
-   :header-rows: 1
-   :widths: 14 26 15 15 15
-
-   * - Interface
-     - Figure
-     - Flat
-     - Model
-     - Model - flat
-   * - Lookup
-     - Input setup slack
-     - 373.6
-     - 373.5
-     - -0.1
-   * - Lookup
-     - Input hold slack
-     - 47.8
-     - 47.9
-     - +0.1
-   * - Lookup
-     - Output delay, max
-     - 364.3
-     - 364.5
-     - +0.3
-   * - Lookup
-     - Output delay, min
-     - 233.7
-     - 233.7
-     - -0.0
-   * - Install
-     - Input setup slack
-     - 149.6
-     - 149.3
-     - -0.3
-   * - Install
-     - Input hold slack
-     - 27.6
-     - 27.9
-     - +0.3
-   * - Install
-     - Output delay, max
-     - 368.6
-     - 368.9
-     - +0.3
-   * - Install
-     - Output delay, min
-     - 226.1
-     - 225.9
-     - -0.1
-   * - AHB
-     - Input setup slack
-     - 786.6
-     - 786.5
-     - -0.1
-   * - AHB
-     - Input hold slack
-     - 30.9
-     - 30.8
      - -0.2
    * - AHB
      - Output delay, max
-     - 214.9
-     - 215.1
-     - +0.2
+     - 338.6
+     - 338.9
+     - +0.3
    * - AHB
      - Output delay, min
-     - 169.1
-     - 169.1
-     - +0.0
+     - 248.9
+     - 248.8
+     - -0.0
 
-.. list-table:: Model against flat, FF (S6), ps
+.. list-table:: Model against flat, TT (S9), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1228,100 +1168,176 @@ lookup clock-to-output arc 30 ps later. In S6 it passed at every corner:
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 412.0
-     - 411.9
+     - 376.6
+     - 376.5
      - -0.1
    * - Lookup
      - Input hold slack
-     - 25.6
-     - 25.7
+     - 42.1
+     - 42.1
      - +0.1
    * - Lookup
      - Output delay, max
-     - 275.4
-     - 275.5
-     - +0.1
+     - 341.8
+     - 342.1
+     - +0.3
    * - Lookup
      - Output delay, min
-     - 184.1
-     - 184.1
-     - -0.1
+     - 231.0
+     - 231.1
+     - +0.0
    * - Install
      - Input setup slack
-     - 203.7
-     - 203.4
-     - -0.3
+     - 157.1
+     - 152.0
+     - -5.1
    * - Install
      - Input hold slack
-     - 14.7
-     - 14.8
-     - +0.2
+     - 30.2
+     - 30.7
+     - +0.5
    * - Install
      - Output delay, max
-     - 291.6
-     - 292.0
+     - 373.9
+     - 374.2
      - +0.4
    * - Install
      - Output delay, min
-     - 182.8
-     - 182.7
-     - -0.1
+     - 237.2
+     - 237.2
+     - +0.0
    * - AHB
      - Input setup slack
-     - 891.5
-     - 891.4
-     - -0.1
+     - 755.8
+     - 755.4
+     - -0.4
    * - AHB
      - Input hold slack
-     - 17.6
-     - 17.6
+     - 29.3
+     - 29.2
      - -0.1
    * - AHB
      - Output delay, max
-     - 167.5
-     - 167.6
-     - +0.2
+     - 239.0
+     - 239.3
+     - +0.3
    * - AHB
      - Output delay, min
-     - 134.7
-     - 134.6
+     - 180.8
+     - 180.8
      - -0.0
 
-Every figure of the model agrees with flat timing within 0.5 ps, because
-the model was written from the hand-off SPEF, which equals the parasitics
-that flat timing reads. The model's input hold slack reads up to 0.3 ps
-higher than flat timing (install port at SS and TT), so keep that much
-of the hold margin at those inputs.
+.. list-table:: Model against flat, FF (S9), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 410.6
+     - 410.4
+     - -0.1
+   * - Lookup
+     - Input hold slack
+     - 23.2
+     - 23.3
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 258.6
+     - 258.8
+     - +0.1
+   * - Lookup
+     - Output delay, min
+     - 180.8
+     - 180.8
+     - +0.0
+   * - Install
+     - Input setup slack
+     - 213.5
+     - 210.2
+     - -3.2
+   * - Install
+     - Input hold slack
+     - 15.7
+     - 16.2
+     - +0.5
+   * - Install
+     - Output delay, max
+     - 299.4
+     - 299.8
+     - +0.4
+   * - Install
+     - Output delay, min
+     - 190.1
+     - 190.0
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 871.4
+     - 871.0
+     - -0.4
+   * - AHB
+     - Input hold slack
+     - 17.4
+     - 17.4
+     - -0.1
+   * - AHB
+     - Output delay, max
+     - 184.2
+     - 184.3
+     - +0.0
+   * - AHB
+     - Output delay, min
+     - 143.1
+     - 143.1
+     - -0.0
+
+All but one figure of the model agree with flat timing within 0.6 ps,
+because the model was written from the hand-off SPEF, which equals the
+parasitics that flat timing reads. The exception is the input setup
+slack of the install port, which the model gives 7.8 ps lower than flat
+timing at SS, 5.1 ps lower at TT and 3.2 ps lower at FF. The model errs
+on the safe side there, and the cause of the gap has not been traced. The
+model's input hold slack reads up to 0.6 ps higher than flat timing
+(install port, at every corner), so keep that much of the hold margin at
+those inputs.
 
 The models' clock-to-output arcs carry no derate, while their setup and
 hold arcs do. Time them with the 5% cell derate of the block's
 constraints on the block instance, as the comparison did. In a trial of
 the comparison on the S4 views with the block instance exempted from the
 derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
-ps at TT and FF.
+ps at TT and FF. That trial was not repeated for release 1.1.
 
 Known limits
 ============
 
 The sign-off record (Sign-off runs, section What stays open) lists the
 items that stay open in the design. The limits below gather them with
-those that the S6 reports show.
+those that the S9 reports show.
 
 * The churn interval is 32.05 cycles for each delete and new install pair
-  at full occupancy (S6 bench check), four times the 8 cycles that the
+  at full occupancy (S9 bench check), four times the 8 cycles that the
   store allows. Order rules 3 and 5 serialize each pair. Plan your control
   software for at most one replacement every 32 core cycles on a full
   table.
 * The first BUCKET_FULL came at 411 live single-unit templates in the
-  bench's capacity run (S6 bench check), well short of the 1,024 units of
+  bench's capacity run (S9 bench check), well short of the 1,024 units of
   the store, because a template can live only in one of its two bucket
   rows.
 * Every figure that rests on the SRAM views is an estimate (see Memories).
   The SRAM cells in the GDS are empty, because the platform gives no
   layout for them.
 * The sign-off DRC ran on a fifth of the die (64 of 320 windows of 10 um),
-  and 70,963 markers in 12 rules that stock blocks also break were not
-  judged (S6). ASAP7 has no LVS deck, so the connectivity check traced
+  and 73,176 markers in 13 rules that stock blocks also break were not
+  judged (S9). The thirteenth rule, ``LIG.LISD.S.7``, is new in release
+  1.1, and its 120 markers all lie in the kit's tie cells of the spare
+  groups. ASAP7 has no LVS deck, so the connectivity check traced
   metal and vias to the cell pins and extracted no devices.
 * A delete whose size code is larger than the live template at its index,
   over units never written, gives an unknown bucket row for a few cycles
@@ -1333,5 +1349,5 @@ those that the S6 reports show.
 * The bench replays the counterexamples of the protocol models only at the
   offsets and stall patterns that it sweeps.
 * The sign-off's comparison of the netlist with the RTL is not a full
-  proof. 64 of its 32,831 compare points, the CRC state of
-  ``u_engine.u_rehash``, rest on 20,000 random cycles (S6).
+  proof. 64 of its 32,905 compare points, the CRC state of
+  ``u_engine.u_rehash``, rest on 20,000 random cycles (S9).
