@@ -2,6 +2,189 @@
 Pinner-OHT release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 keeps the function, the RTL, the outline and every target of
+release 1.0, and prepares the block for changes after tape-out. Its base
+layout holds 792 spare cells, so that a later change to the logic can be
+made in the metal and via layers alone, on the base layers of this
+release. The routed database of its release run is the start of such a
+change. The first metal-only change, with its script, its patch and its
+own sign-off configuration with a frozen table, belongs to a later
+release.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - 44 groups of 18 LVT spare cells, on a grid over every
+       standard-cell region, placed and fixed after global placement,
+       with inputs tied, outputs open and two scan flops a group on the
+       chains
+     - ``flow/spare_cells.cfg``, ``flow/spare_cells.tcl``,
+       ``flow/global_place_finish.tcl``; Pinner-OHT specification,
+       section Spare cells
+   * - A check of the spare cells against their plan, run by ``make
+       signoff``, with a bad case
+     - ``scripts/check_spares.py``, ``tests/cases/spare_bad.py``, ``make
+       spares-check``, ``make spares-bad``
+   * - Design rules in the constraints: 320 ps transition on data, 60 ps
+       on every clock path pin, fanout 64, named in the sign-off
+       configuration
+     - ``constraints/common.sdc``, ``signoff/pinner_oht.toml``;
+       specification, section Design rules
+   * - SRAM clock buffers chosen within the clock path limit (``BUFx12f``
+       for all seven)
+     - ``flow/clock_tree_finish.tcl``
+   * - The ECO stage no longer reads the sign-off parasitics, so
+       ``make signoff`` redoes no stage after its own sign-off
+     - ``flow/backend.mk``, ``flow/eco.tcl`` as before
+   * - The clock tree summary runs on the routed DEF
+     - ``scripts/clock_tree_summary.tcl``
+   * - A picture of the layout with the spare cells marked
+     - ``scripts/spare_picture.py``, ``doc/images/spares.png``
+
+The new constraints make synthesis give 37,998 cells where release 1.0
+had 37,569, so the synthesized netlist of release 1.1 differs from that
+of 1.0 while the RTL is the same.
+
+Release run
+-----------
+
+Release 1.1 is commit ``ff60010``. Its release run S9 was a whole
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit
+with an empty build folder, on 8 threads, in 22 minutes 40 seconds. It
+gave SIGNOFF PASS (28 checks passed; the record check wrote its figures)
+and ``make signoff: PASS``, and no layout stage ran again after the
+sign-off. The sign-off command then ran once more on S9's build with its
+release bars and gave SIGNOFF PASS. Run S8, at ``d73122c`` with the same
+build inputs in the working build folder, gave the same router database
+(``final.odb``), DEF and netlist byte for byte, and a GDS whose layout
+KLayout finds equal. Release 1.0 stays buildable from commit ``51b24c5``:
+run B1, ``make final`` from a clean clone of it, gave S7's router database,
+DEF and netlist byte for byte.
+
+Signed off
+----------
+
+.. list-table:: Figures of S9 against release 1.0 (S7)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - S7 (1.0)
+     - S9 (1.1)
+   * - Setup slack, ``func``, SS
+     - 0
+     - +33.2 ps
+     - +36.2 ps
+   * - Hold slack, FF, both modes
+     - 0
+     - +10.3 ps
+     - +13.6 ps
+   * - Setup slack, ``shift``, SS
+     - 0
+     - +4.75 ns
+     - +4.72 ns
+   * - Cells, synthesized
+     - about 50,000 placed
+     - 37,569
+     - 37,998
+   * - Cells, placed
+     - about 50,000
+     - 45,093
+     - 45,429, of which 792 spare cells and 2,466 hold buffers
+   * - Standard cell area
+     - reported
+     - 7,355 um2
+     - 7,411 um2, of which 105.9 um2 spare cells
+   * - Utilization, sign-off (cells with taps, and macros, over the core)
+     - 48% at start
+     - 53.6%
+     - 53.8%
+   * - Utilization, floorplan check (cells without taps, and macros)
+     - 48% at start
+     - 53.1%
+     - 53.3%
+   * - Power on the workload
+     - reported
+     - 55.28 mW
+     - 55.52 mW (SRAMs 44.06 mW, estimate)
+   * - Static IR drop per rail
+     - 2.5%
+     - 1.80%
+     - 1.80% (estimate)
+   * - Clock skew, ``core_clk``, SS
+     - 45 ps target
+     - 30.7 ps
+     - 24.2 ps
+   * - Clock insertion delay, ``core_clk``, SS
+     - 250 ps target
+     - 217.0 ps
+     - 220.4 ps
+   * - Clock pin slew, TT
+     - 60 ps
+     - 32.8 ps
+     - 33.0 ps
+   * - Worst clock path pin, SS
+     - 60 ps from 1.1
+     - 96.1 ps
+     - 56.3 ps
+   * - SLVT share
+     - 25% at most
+     - 4.46%
+     - 3.31%
+   * - Timing model against flat timing
+     - 10 ps
+     - within 0.5 ps
+     - within 7.8 ps (install input setup at SS)
+   * - Spare cells, farthest standard-cell site from a group
+     - 26 um
+     - none
+     - 24.6 um
+   * - Bench figures, coverage, mutants
+     - as in 1.0
+     - as in 1.0
+     - unchanged (same RTL)
+
+The record of the runs (release 1.1 runs) gives the cause of each move
+that is larger than the spread seen between earlier layouts: synthesis
+read the new design rules, the hold buffers of the engine contexts'
+template registers fell from 673 to 112 with a tree one level deeper
+above their clock gates, and the SRAM clock buffers are now large.
+
+What stays open in 1.1
+----------------------
+
+Everything listed under What stays open for release 1.0 below still
+holds, with S9's figures in place of S7's. In addition:
+
+* No metal-only change has been made on the new base. The steps stand in
+  the integration notes (section Spare cells) and have not been run, and
+  no sign-off configuration with a frozen table exists yet.
+* The timing model reads the setup of the install inputs up to 7.8 ps
+  more pessimistic than flat timing at SS (5.1 ps at TT, 3.2 ps at FF),
+  where release 1.0 was within 0.5 ps. It lies on the safe side and
+  within the 10 ps tolerance. The cause was not found.
+* The spare check does not check that a spare flop takes the clock of the
+  nearest functional flop, only that its clock reaches a clock port, and
+  it accepts inverter pairs on the scan enable path.
+* Spare cells have an LVT flavour only, so a change that needs RVT or
+  SLVT timing cannot be made with them.
+* Each group's ``TIEHIx1`` and ``TIELOx1`` stand side by side, and the
+  sign-off DRC found 120 markers of rule ``LIG.LISD.S.7`` between them in
+  the windows that it ran. The rule is one that stock blocks also break,
+  so the DRC check passed, but the markers are new in release 1.1.
+* The hold buffer count moves with the clock tree's draw: 3,200 in S7 and
+  2,466 in S9, most of the difference on one class of registers.
+
 Release 1.0
 ===========
 
