@@ -277,8 +277,8 @@ Release 1.1
 The plan of release 1.1 (spare cells in the base layout) was read against
 the released project before the work began, and the release check of 1.0
 found four faults in the project itself. Each row names the check or run
-that covers it. The layout results are those of run S8 (commit
-``d73122c``), a whole ``make signoff`` on the first layout with spares.
+that covers it. The layout results are those of release run S9 (commit
+``ff60010``), whose layout equals that of run S8 (commit ``d73122c``).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,8 @@ that covers it. The layout results are those of run S8 (commit
        spares, tie cells and tie nets carry dont_touch, which a change
        clears before it rewires them.
      - Clock tree stage and sign-off on the layout with spares.
-     - pass: tree built, 10,579 clock pins at sign-off
+     - pass: tree built, 10,586 clock pins at sign-off (10,579 registers
+       with the 88 spare flops, and 7 macros)
    * - SP-3
      - A fanout limit at or below the tree's 24-sink clusters fails the
        electrical check on leaf nets and leaves no room for a moved
@@ -334,8 +335,9 @@ that covers it. The layout results are those of run S8 (commit
      - low
      - Each utilization figure is taken from a named run's report and
        says what it counts.
-     - README, release notes.
-     - pass
+     - README, release notes, run S9.
+     - pass: 53.8% (sign-off, taps counted), 53.3% (floorplan check), 54%
+       (the flow's report, rounded)
    * - RC-2
      - ``make signoff`` redid the ECO layout stage after sign-off, because
        the ECO stamp read the folder into which sign-off writes its
@@ -343,7 +345,7 @@ that covers it. The layout results are those of run S8 (commit
      - medium
      - The ECO stage takes sign-off parasitics only when a hand-run round
        names them (``ECO_SPEF_DIR``), and otherwise extracts its own.
-     - Release run: no stage is redone after sign-off.
+     - Runs S8 and S9: no layout stage ran after the sign-off.
      - pass
    * - RC-3
      - ``scripts/clock_tree_summary.tcl`` stopped on a routed DEF, where a
