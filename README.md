@@ -39,7 +39,10 @@ command then passed on the same build with its release bars
 same build inputs, gave the same router database, DEF and netlist, byte for
 byte. The routed database of S9 (`build/flow/final.odb`) is the base of
 later metal-only changes (`doc/integration.rst`, section Spare cells).
-Nothing stands in the pending list, and the RTL is that of release 1.0.
+The commits after `ff60010` change only documents, run records (with the
+sign-off record that S9 wrote), the layout picture and the tools notes, and
+no build input. Nothing stands in the pending list, and the RTL is that of
+release 1.0.
 
 **Release 1.0** is commit `51b24c5` (release run S7), without spare cells.
 It stays buildable from that commit: check it out and run `make signoff`
