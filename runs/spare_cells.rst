@@ -135,3 +135,10 @@ What was not checked
   nearest functional flop, only that it reaches a clock port.
 * The spare flops' scan enable passes inverter pairs of the ``scan_en``
   tree; the check accepts an even number of inverters on that path.
+* The timing model of S9 reads the setup of the install inputs up to
+  7.8 ps more pessimistic than flat timing at SS (``install_cmd_valid``),
+  where S7's was within 0.5 ps. The comparison passed its 10 ps
+  tolerance; the cause was not traced.
+* The sign-off DRC found 120 markers of ``LIG.LISD.S.7``, a rule that
+  stock blocks also break, where each group's two tie cells stand side by
+  side. The DRC check passed.
