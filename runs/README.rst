@@ -8,6 +8,8 @@ corner for setup and the fast corner for hold, in mode ``func``. Records:
 to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst`` and ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1).
+C8 is CI in a clean clone with an empty home folder after the release 1.1
+documents, in 4 minutes 23 seconds.
 ``signoff.csv`` holds the figures of S9, which S8 also gave, and the
 sign-off record check compares against it.
 
@@ -39,6 +41,7 @@ S8    d73122c   6         GDS, sign-off           +36.2    0      +13.6    0    
 C7    d73122c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S9    ff60010   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 B1    51b24c5   6         GDS (clean, 1.0)        n/a      n/a    n/a      0         n/a      7,355 um2
+C8    0907f0f   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
