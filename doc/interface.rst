@@ -12,6 +12,11 @@ otherwise, an input is sampled at the rising edge of its clock.
 The top level has one parameter, ``CONTEXTS`` (default 6, legal 2 to 6),
 the number of install contexts. It changes rates, never outcomes.
 
+This document describes revision 2 of the control port, which release 1.2
+carries and the ID register names in its low byte. Releases 1.0 and 1.1
+carry revision 1, and the section Revision 1 at the end lists what differs
+there. The lookup and install ports are the same in both.
+
 Ports
 =====
 
@@ -517,8 +522,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x4F485401
-     - Block identity.
+     - 0x4F485402
+     - Block identity. The low byte is the revision of the control port.
    * - 0x004
      - CONTROL
      - RW
@@ -544,10 +549,12 @@ Registers
      - Any write starts a snapshot.
    * - 0x014
      - STATUS
-     - RO
+     - RO, bit 5 W1C
      - see text
      - Bit 0 core in reset, bit 1 sweep busy, bit 2 flush busy, bit 3
-       snapshot busy, bit 4 enable write queued or busy.
+       snapshot busy, bit 4 enable write queued or busy, bit 5
+       ``write_refused``. A write with bit 5 at 1 clears bit 5, and the
+       other bits of a STATUS write are ignored.
    * - 0x020
      - UNITS_USED
      - RO
@@ -586,13 +593,15 @@ Registers
 
 Bits not named read 0 and are ignored on writes. Other addresses read 0.
 Writes to RO registers and to unmapped addresses are ignored with OKAY.
+A STATUS write gets OKAY.
 
 STATUS bit 0 and bit 1 are core states synchronized to the fabric clock,
 so they follow the core two or three fabric cycles late. Bit 2 is 1 while
 the FLUSH request or its synchronized acknowledge is 1, and bit 3 likewise
 for SNAPSHOT. Bit 4 is 1 while an enable value is queued or the ENABLE
-request or its synchronized acknowledge is 1. After both resets and the
-sweep, STATUS reads 0.
+request or its synchronized acknowledge is 1. Bit 5 records that a
+transfer got an ERROR response (see Error responses). After both resets
+and the sweep, STATUS reads 0.
 
 Handshakes
 ----------
@@ -615,21 +624,70 @@ To change install enable, write CONTROL and poll STATUS bit 4 until it
 reads 0. CONTROL then reads the new value. A read of CONTROL before that
 returns the value that was active before.
 
-A FLUSH write while bit 2 is 1 and a SNAPSHOT write while bit 3 is 1 are
-ignored with OKAY. A flush is never queued.
+A FLUSH write while bit 2 is 1 and a SNAPSHOT write while bit 3 is 1 get
+an ERROR response and have no effect, so a flush or snapshot is never
+queued and never dropped without a response. A driver that writes FLUSH or
+SNAPSHOT without polling first can retry on ERROR, or read STATUS bit 5
+later to learn whether any write was refused.
 
 Error responses
 ---------------
 
-A write to FLUSH or SNAPSHOT gets an ERROR response, and has no effect,
-when STATUS bit 0 is 1 in the first cycle of the write's data phase. The
-ERROR takes two cycles: in the first ``ahb_hreadyout`` is 0 and
+The ERROR decision is made in the address phase of a write, from the
+STATUS value that a read in that address phase would return (the value
+that stands after the edge, as above). A write to FLUSH or SNAPSHOT gets an
+ERROR response, and has no effect, in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Write
+     - ERROR when the address phase sees
+   * - FLUSH or SNAPSHOT
+     - STATUS bit 0 at 1 (core in reset)
+   * - FLUSH
+     - STATUS bit 2 at 1 (flush busy)
+   * - SNAPSHOT
+     - STATUS bit 3 at 1 (snapshot busy)
+
+A FLUSH write whose data has bit 0 at 0 is judged the same way, because
+the data is not known in the address phase. A FLUSH write right behind a
+FLUSH write that started a flush gets ERROR, since bit 2 already reads 1
+in its address phase, and the same holds for SNAPSHOT.
+
+The ERROR takes two cycles: in the first ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` 1, in the second ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 1.
 Every other transfer gets OKAY. Because bit 0 is synchronized, a FLUSH or
 SNAPSHOT write in the first two or three fabric cycles of a core reset
 gets OKAY and is served when the core leaves reset (a flush after the
 sweep), and one in the first two or three fabric cycles after the core's
 release still gets ERROR.
+
+Refused writes
+--------------
+
+STATUS bit 5, ``write_refused``, is set by every transfer that gets an
+ERROR response, whatever its cause, and stays 1 until it is cleared by a
+STATUS write with bit 5 at 1 or by a fabric reset. Let the refused write's
+address phase be sampled at edge t. Bit 5 is set at edge t, so a STATUS
+read whose address phase is sampled at edge t+1 or later returns bit 5 at
+1. A master sees ERROR at edge t+1 and can start its next transfer at edge
+t+2 at the earliest, so that transfer, if it reads STATUS, already sees
+the bit.
+
+A clearing write takes effect at the end of its data phase, edge u. A
+STATUS read right behind it, with its address phase at edge u, returns the
+value after the clear, bit 5 at 0, as for every register that a read right
+behind a write returns. A write with bit 5 at 0 leaves bit 5 as it is.
+
+When a refused write's address phase and a clearing write's data phase
+fall on the same edge (a STATUS write with bit 5 at 1 followed at once by
+a refused FLUSH or SNAPSHOT write), the set wins and bit 5 reads 1. A
+fabric reset wins over both: bit 5 reads 0 after a fabric reset, and a
+transfer sampled while the fabric domain is in reset gets OKAY, is ignored
+and never sets bit 5, even when STATUS bit 0 or the busy bits are 1 at
+that time. A core reset alone does not change bit 5.
 
 Resets
 ======
@@ -713,8 +771,8 @@ Fabric reset alone
        k+1 are ignored, and read data for them has no meaning. A transfer
        whose data phase ends at edge j+1 or later has no effect, and an
        ERROR response in progress is cut short. The transfer sampled at
-       edge k+2 is taken. SEED, the snapshot copies and a queued enable
-       value read 0 afterwards.
+       edge k+2 is taken. SEED, the snapshot copies, a queued enable
+       value and STATUS bit 5 read 0 afterwards.
    * - Lookup, install
      - Unaffected. Install enable, the core seed, the table and the
        counters keep their values.
@@ -796,8 +854,11 @@ Where requests meet
        new seed. Lookups are served throughout and return store content.
        A command whose first word was taken completes before the flush.
    * - Flush during flush
-     - The second FLUSH write is ignored with OKAY. A new SEED written
-       meanwhile is used only by a later flush.
+     - The second FLUSH write gets ERROR, has no effect and sets STATUS
+       bit 5. A new SEED written meanwhile is used only by a later flush.
+   * - Snapshot during snapshot
+     - The second SNAPSHOT write gets ERROR, has no effect and sets STATUS
+       bit 5.
    * - Snapshot during a flush, stalled or not
      - Served at once, with zero wait states on the bus. The copies hold
        the counters of that moment, which are cleared only at the end of
@@ -819,4 +880,37 @@ Where requests meet
    * - AHB writes during a core reset
      - CONTROL and SEED writes get OKAY. The core takes a queued enable
        value as soon as it leaves reset, and commands wait for the sweep
-       in any case. FLUSH and SNAPSHOT get ERROR while STATUS bit 0 is 1.
+       in any case. FLUSH and SNAPSHOT get ERROR while STATUS bit 0 is 1,
+       and each such ERROR sets STATUS bit 5.
+
+Revision 1
+==========
+
+Releases 1.0 and 1.1 carry revision 1 of the control port. It differs from
+revision 2 in these points alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ID register
+     - 0x4F485401
+     - 0x4F485402
+   * - FLUSH write whose address phase sees STATUS bit 2 at 1
+     - OKAY, ignored
+     - two-cycle ERROR, no effect
+   * - SNAPSHOT write whose address phase sees STATUS bit 3 at 1
+     - OKAY, ignored
+     - two-cycle ERROR, no effect
+   * - FLUSH or SNAPSHOT write while STATUS bit 0 is 1
+     - two-cycle ERROR, no effect
+     - unchanged
+   * - STATUS bit 5
+     - reads 0, writes ignored
+     - ``write_refused``, set by every ERROR, cleared by a write of 1 and
+       by a fabric reset
+
+Software that must work with both revisions reads the ID register first.
