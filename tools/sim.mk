@@ -12,9 +12,10 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 XSIM_NETLIST ?= $(SCAN_NETLIST)
 SCAN_BAD_CHAIN ?= 7
+XSIM_TB ?= tests/xsim/reset_x_tb.sv
 
-SIM_RTL = $(sort $(wildcard rtl/*.v))
-SIM_MACROS = $(sort $(wildcard tb/models/fakeram_*.v))
+SIM_RTL ?= $(sort $(wildcard rtl/*.v))
+SIM_MACROS ?= $(sort $(wildcard tb/models/fakeram_*.v))
 SIM_CELL_SOURCE ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELL_FILES = $(sort $(wildcard $(SIM_CELL_SOURCE)/asap7sc7p5t_*_RVT_*.v))
 SIM_CLOCK_GATE = $(wildcard $(SIM_CELL_SOURCE)/asap7sc7p5t_SEQ_RVT_*.v)
@@ -64,13 +65,13 @@ xsim: xsim-rtl xsim-netlist
 # Reset from X and watch the control outputs
 xsim-rtl:
 	mkdir -p $(SIM_DIR)/xsim
-	$(SIM_RUN) --top reset_x_tb -DCONTEXTS=$(CONTEXTS) tests/xsim/reset_x_tb.sv $(SIM_RTL) $(SIM_MACROS) \
+	$(SIM_RUN) --top reset_x_tb -DCONTEXTS=$(CONTEXTS) $(XSIM_TB) $(SIM_RTL) $(SIM_MACROS) \
 	  -v $(SIM_CLOCK_GATE) 2>&1 | tee $(SIM_DIR)/xsim/rtl.log
 	@grep -qx 'XSIM PASS' $(SIM_DIR)/xsim/rtl.log || { echo "Four-state run of the RTL did not pass"; exit 1; }
 
 xsim-netlist: $(XSIM_NETLIST) $(SIM_CELLS)
 	mkdir -p $(SIM_DIR)/xsim
-	$(SIM_RUN) --top reset_x_tb tests/xsim/reset_x_tb.sv $(XSIM_NETLIST) $(SIM_NETLIST_LIBRARY) \
+	$(SIM_RUN) --top reset_x_tb $(XSIM_TB) $(XSIM_NETLIST) $(SIM_NETLIST_LIBRARY) \
 	  2>&1 | tee $(SIM_DIR)/xsim/netlist.log
 	@grep -qx 'XSIM PASS' $(SIM_DIR)/xsim/netlist.log || { echo "Four-state run of the netlist did not pass"; exit 1; }
 
@@ -78,7 +79,7 @@ xsim-netlist: $(XSIM_NETLIST) $(SIM_CELLS)
 xsim-bad:
 	rm -rf $(SIM_DIR)/xsim_bad
 	python3 tests/cases/drop_control_reset.py rtl $(SIM_DIR)/xsim_bad/rtl
-	if $(SIM_RUN) --top reset_x_tb -DCONTEXTS=$(CONTEXTS) tests/xsim/reset_x_tb.sv $(SIM_DIR)/xsim_bad/rtl/*.v \
+	if $(SIM_RUN) --top reset_x_tb -DCONTEXTS=$(CONTEXTS) $(XSIM_TB) $(SIM_DIR)/xsim_bad/rtl/*.v \
 	  $(SIM_MACROS) -v $(SIM_CLOCK_GATE) > $(SIM_DIR)/xsim_bad/rtl.log 2>&1; then \
 	  echo "The four-state run passed an unreset install_rsp_valid"; exit 1; fi
 	grep -m 1 '^FAIL: install_rsp_valid is x' $(SIM_DIR)/xsim_bad/rtl.log
