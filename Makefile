@@ -16,6 +16,7 @@ include tools/layout.mk
 include tools/sim.mk
 include flow/backend.mk
 include tools/backend.mk
+include flow/r12.mk
 include model/model.mk
 include tests/proofs/proofs.mk
 

@@ -1,0 +1,69 @@
+# Release 1.2: revision 2 of the control port, made in metal on release 1.1
+#
+# Include after flow/backend.mk. The patch in eco/ is applied to a copy of
+# the sources under the build folder, and the copy is synthesized with the
+# base's script and settings. tools/r12.mk holds the rules that run the
+# router on release 1.1's routed database.
+
+R12_DIR ?= $(BUILD)/r12
+R12_SRC := $(R12_DIR)/src
+R12_PATCH := eco/r12.patch
+R12_EDITS := eco/r12_edits.csv
+R12_CONFIG := signoff/$(DESIGN)_r12.toml
+R12_COPIED := rtl tb model tests
+R12_SOURCES = $(sort $(shell find $(R12_COPIED) -type f))
+R12_STAMP := $(R12_SRC)/inputs.sha256
+R12_READY := $(R12_SRC)/applied
+R12_RTL = $(addprefix $(R12_SRC)/,$(RTL_FILES))
+R12_SYNTH_DIR := $(R12_DIR)/synth
+R12_SYNTH_NETLIST := $(R12_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: r12-src r12-patch r12-synth r12-bench
+
+# Copy the sources and apply the patch
+$(R12_STAMP): $(R12_PATCH) FORCE
+	$(call update_stamp,sha256sum $(R12_PATCH) $(R12_SOURCES))
+
+$(R12_READY): $(R12_STAMP)
+	rm -rf $(R12_SRC)/rtl $(R12_SRC)/tb $(R12_SRC)/model $(R12_SRC)/tests
+	mkdir -p $(R12_SRC)
+	cp -r $(R12_COPIED) $(R12_SRC)/
+	patch -p1 -d $(R12_SRC) --no-backup-if-mismatch < $(R12_PATCH)
+	touch $@
+
+r12-src: $(R12_READY)
+
+# Write the patch again from an edited copy
+# Edit the files under build/r12/src, then run this target. The copy is
+# compared with the project's own sources, file by file.
+r12-patch:
+	@test -f $(R12_READY) || { echo "No patched copy in $(R12_SRC)"; exit 1; }
+	{ echo "Revision 2 of the control port, for release 1.2."; \
+	  echo "Written by make r12-patch from the edited copy in build/r12/src."; \
+	  echo "Apply with patch -p1 to a copy of rtl, tb, model and tests."; echo; \
+	  for file in $$( { printf '%s\n' $(R12_SOURCES); (cd $(R12_SRC) && find $(R12_COPIED) -type f); } | sort -u); do \
+	    old=$$file; new=$(R12_SRC)/$$file; \
+	    [ -f $$old ] || old=/dev/null; [ -f $$new ] || new=/dev/null; \
+	    if cmp -s $$old $$new; then continue; fi; \
+	    diff -uN --label a/$$file --label b/$$file $$old $$new || true; \
+	  done; } > $(R12_PATCH).new
+	mv $(R12_PATCH).new $(R12_PATCH)
+	@echo "$(R12_PATCH): $$(grep -c '^+++ ' $(R12_PATCH)) files"
+
+# Synthesize the patched copy with the base's script and settings
+$(R12_SYNTH_NETLIST): $(R12_READY) FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(R12_RTL)"
+
+r12-synth: $(R12_SYNTH_NETLIST)
+
+# Sign-off function checks of the change on its RTL
+r12-bench: $(R12_READY)
+	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/r12_bench
+
+# Four-state reset run of the patched RTL
+R12_SIM_ARGS = XSIM_TB=$(R12_SRC)/tests/xsim/reset_x_tb.sv SIM_RTL="$(R12_RTL)" \
+  SIM_MACROS="$(sort $(wildcard $(R12_SRC)/tb/models/fakeram_*.v))" SIM_DIR=$(R12_DIR)/sim
+
+.PHONY: r12-xsim-rtl
+r12-xsim-rtl: $(R12_READY)
+	$(MAKE) --no-print-directory xsim-rtl $(R12_SIM_ARGS)
