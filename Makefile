@@ -17,6 +17,7 @@ include tools/sim.mk
 include flow/backend.mk
 include tools/backend.mk
 include flow/r12.mk
+include tools/r12.mk
 include model/model.mk
 include tests/proofs/proofs.mk
 

@@ -14,7 +14,7 @@ R12_COPIED := rtl tb model tests
 R12_SOURCES = $(sort $(shell find $(R12_COPIED) -type f))
 R12_STAMP := $(R12_SRC)/inputs.sha256
 R12_READY := $(R12_SRC)/applied
-R12_RTL = $(addprefix $(R12_SRC)/,$(RTL_FILES))
+R12_RTL := $(addprefix $(R12_SRC)/,$(sort $(wildcard rtl/*.v)))
 R12_SYNTH_DIR := $(R12_DIR)/synth
 R12_SYNTH_NETLIST := $(R12_SYNTH_DIR)/$(DESIGN).v
 
@@ -51,10 +51,9 @@ r12-patch:
 	@echo "$(R12_PATCH): $$(grep -c '^+++ ' $(R12_PATCH)) files"
 
 # Synthesize the patched copy with the base's script and settings
-$(R12_SYNTH_NETLIST): $(R12_READY) FORCE
+# The synthesis stamp decides whether the netlist is made again.
+r12-synth: $(R12_READY)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(R12_RTL)"
-
-r12-synth: $(R12_SYNTH_NETLIST)
 
 # Sign-off function checks of the change on its RTL
 r12-bench: $(R12_READY)
@@ -67,3 +66,15 @@ R12_SIM_ARGS = XSIM_TB=$(R12_SRC)/tests/xsim/reset_x_tb.sv SIM_RTL="$(R12_RTL)" 
 .PHONY: r12-xsim-rtl
 r12-xsim-rtl: $(R12_READY)
 	$(MAKE) --no-print-directory xsim-rtl $(R12_SIM_ARGS)
+
+# Hand-off views of the changed layout
+# The view rules read LAYOUT_DIR, and -o keeps them from remaking the
+# changed database by the base's rules.
+R12_VIEWS_DIR := $(R12_DIR)/views
+R12_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_r12
+R12_VIEW_ARGS = LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) \
+  -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def
+
+.PHONY: r12-views
+r12-views: r12-layout
+	$(MAKE) --no-print-directory views $(R12_VIEW_ARGS)
