@@ -119,6 +119,32 @@ class Plan:
         return "flop" if SCAN_FLOP.match(master) else "logic"
 
 
+# Edit list of a change made with spares
+
+class Edits:
+    def __init__(self, path):
+        self.path = path
+        self.pins = {}
+        self.functions = {}
+        lines = open_text(path).splitlines()
+        if not lines or [word.strip() for word in lines[0].split(",")][:3] != ["instance", "pin", "net"]:
+            raise CheckError(f"{path} does not begin with the header instance,pin,net")
+        for number, line in enumerate(lines[1:], 2):
+            if not line.strip():
+                continue
+            words = [word.strip() for word in line.split(",", 3)]
+            if len(words) < 3 or not all(words[:3]):
+                raise CheckError(f"{path} line {number}: cannot read '{line.strip()}'")
+            key = (words[0], words[1])
+            if key in self.pins:
+                raise CheckError(f"{path} line {number}: {words[0]} {words[1]} is named twice")
+            self.pins[key] = words[2]
+        if not self.pins:
+            raise CheckError(f"{path} holds no edits")
+        self.cells = sorted({owner for owner, _ in self.pins})
+        self.nets = sorted(set(self.pins.values()))
+
+
 def read_config(path):
     settings = {}
     pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$")
@@ -473,10 +499,11 @@ def check_groups(layout, plan, regions, checker):
 
 # Ties, outputs and spare flops
 
-def check_ties(view, groups, plan, checker):
+def check_ties(view, groups, plan, checker, edits=None):
     checker.group(f"ties and outputs of the combinational spares in {view.title}")
     library = view.library
-    tied = opened = 0
+    changed = edits.pins if edits else {}
+    tied = opened = used = 0
     lost_nets = []
     for group, cells in sorted(groups.items()):
         wanted = {"hi": set(), "lo": set()}
@@ -495,16 +522,21 @@ def check_ties(view, groups, plan, checker):
                 drivers[tie] = (name, outputs[0])
                 wanted[tie].add((name, outputs[0]))
             elif kind == "flop":
-                wanted["lo"].add((name, "D"))
+                if (name, "D") not in changed:
+                    wanted["lo"].add((name, "D"))
             else:
                 inputs = library.pins(master, "INPUT")
                 outputs = library.pins(master, "OUTPUT")
                 if not inputs or not outputs:
                     raise CheckError(f"the LEF of {master} lacks input or output pins")
                 for pin in inputs:
-                    wanted[plan.roles[role][4]].add((name, pin))
+                    if (name, pin) not in changed:
+                        wanted[plan.roles[role][4]].add((name, pin))
                 for pin in outputs:
                     net = view.net_of.get((name, pin))
+                    if (name, pin) in changed:
+                        used += 1
+                        continue
                     others = [member for member in view.members.get(net, []) if member != (name, pin)]
                     if others:
                         shown = ", ".join(f"{owner} {other}" for owner, other in others[:3])
@@ -529,7 +561,56 @@ def check_ties(view, groups, plan, checker):
                 checker.fail(f"tie net {net} is driven by {view.drivers(net)}, planned {drivers[level]}")
             tied += len(wanted[level] & members)
     checker.fail_list(lost_nets, f"{len(lost_nets)} tie nets missing")
-    checker.say(f"  {tied} pins on their tie nets, {opened} outputs open")
+    checker.say(f"  {tied} pins on their tie nets, {opened} outputs open, {used} outputs used by the change")
+
+
+def check_edits(view, edits, checker):
+    checker.group(f"pins of the change in {view.title}")
+    wrong = []
+    for (owner, pin), net in sorted(edits.pins.items()):
+        if owner not in view.masters:
+            wrong.append(f"{owner} is missing")
+            continue
+        actual = view.net_of.get((owner, pin))
+        if actual != net:
+            wrong.append(f"{owner} {pin} is {'on net ' + actual if actual else 'unconnected'}, the change puts it on {net}")
+    for message in wrong:
+        checker.fail(message)
+
+    # Each net of the change needs one driver and a load
+    for net in edits.nets:
+        drivers = view.drivers(net)
+        loads = [member for member in view.members.get(net, []) if member not in drivers]
+        if len(drivers) != 1 or not loads:
+            checker.fail(f"net {net} has {len(drivers)} drivers and {len(loads)} loads")
+    checker.say(f"  {len(edits.pins) - len(wrong)} of {len(edits.pins)} pins on the nets that "
+                f"{os.path.basename(edits.path)} gives, {len(edits.nets)} nets")
+
+
+def report_reach(layout, edits, checker):
+    checker.group("reach of each new connection, driver to load")
+    checker.say("  " + "load".ljust(40) + "net".ljust(28) + "driver".ljust(30) + "um".rjust(6))
+
+    def centre(owner):
+        box = layout.box(owner)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    reaches = []
+    for (owner, pin), net in sorted(edits.pins.items(), key=lambda item: item[1]):
+        if layout.is_driver(owner, pin):
+            continue
+        drivers = layout.drivers(net)
+        if len(drivers) != 1 or drivers[0][0] == "PIN":
+            checker.fail(f"net {net} has no single cell driver in the DEF")
+            continue
+        (x, y), (driver_x, driver_y) = centre(owner), centre(drivers[0][0])
+        reach = abs(x - driver_x) + abs(y - driver_y)
+        reaches.append(reach)
+        checker.say("  " + f"{owner} {pin}".ljust(40) + net.ljust(28) + f"{drivers[0][0]} {drivers[0][1]}".ljust(30)
+                    + f"{reach:6.1f}")
+    if reaches:
+        checker.say(f"  {len(reaches)} connections, the longest {max(reaches):.1f} um "
+                    f"(Manhattan distance between cell centres)")
 
 
 def spare_flops(groups, plan):
@@ -843,7 +924,16 @@ def run(arguments, checker):
     # Check the layout
     groups, centres = check_groups(layout, plan, regions, checker)
     flops = spare_flops(groups, plan)
-    check_ties(layout, groups, plan, checker)
+    edits = None
+    if arguments.edits:
+        checker.say(f"Reading the change {arguments.edits}")
+        edits = Edits(arguments.edits)
+        spares = [name for name in edits.cells if SPARE_NAME.match(name)]
+        checker.say(f"  {len(edits.pins)} pins on {len(edits.nets)} nets, {len(spares)} spare cells used, "
+                    f"{len(edits.cells) - len(spares)} other cells rewired")
+        checker.fail_list([name for name in spares if name not in layout.masters], "spares of the change missing")
+        check_edits(layout, edits, checker)
+    check_ties(layout, groups, plan, checker, edits)
     check_flops(layout, flops, checker)
 
     # Check each netlist
@@ -852,15 +942,33 @@ def run(arguments, checker):
         view = NetlistView(path, library, arguments.top)
         checker.say(f"  {len(view.masters)} instances, {len(view.members)} nets")
         check_view_cells(view, layout, groups, checker)
-        check_ties(view, groups, plan, checker)
+        if edits:
+            check_edits(view, edits, checker)
+        check_ties(view, groups, plan, checker, edits)
         check_flops(view, flops, checker)
         check_chains(view, flops, checker)
 
-    # Measure the reach of the groups
+    # Measure the reach of the change and of the groups
+    if edits:
+        report_reach(layout, edits, checker)
+        report_left(layout, groups, edits, checker)
     distance = check_distance(layout, centres, plan, regions, checker)
     if distance is not None:
         rc_path = arguments.rc or os.path.join(os.path.dirname(os.path.abspath(arguments.lef_dir)), "setRC.tcl")
         report_delay(distance, rc_path, arguments.liberty_dir, checker)
+
+
+def report_left(layout, groups, edits, checker):
+    checker.group("spare cells left after the change")
+    used = set(edits.cells)
+    left = Counter()
+    taken = Counter()
+    for cells in groups.values():
+        for name in cells.values():
+            (taken if name in used else left)[layout.masters[name]] += 1
+    for master in sorted(set(left) | set(taken)):
+        checker.say(f"  {master:24} {taken[master]:4} used {left[master]:5} left")
+    checker.say(f"  {sum(taken.values())} used, {sum(left.values())} left")
 
 
 def write_report(path, checker):
@@ -883,6 +991,7 @@ def main():
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--rc", help="wire RC settings; by default setRC.tcl beside the LEF folder")
     parser.add_argument("--top", default="pinner_oht")
+    parser.add_argument("--edits", help="edit list of a change made with spares (instance,pin,net)")
     parser.add_argument("--report", help="copy of the printed report")
     arguments = parser.parse_args()
 
