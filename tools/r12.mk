@@ -7,6 +7,8 @@
 R12_FLOW := $(CURDIR)/$(R12_DIR)/flow
 R12_RESULTS := $(R12_FLOW)/results/asap7/pinner_oht/r12
 R12_STAMPS := $(R12_FLOW)/stamps
+R12_BASE_DIR := $(CURDIR)/$(BUILD)/flow
+R12_BASE_RESULTS := $(R12_BASE_DIR)/results/asap7/pinner_oht/base
 R12_ECO_INPUTS = $(CURDIR)/flow/r12_eco.tcl $(CURDIR)/$(R12_EDITS) $(CURDIR)/flow/extraction.tcl \
   $(BACKEND_CONFIG) $(CURDIR)/tools/r12.mk
 
@@ -19,22 +21,22 @@ R12_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: r12-layout
 
 # Redo the change when the base database or the change's inputs differ
-$(R12_STAMPS)/eco.sha256: $(LAYOUT_DIR)/final.odb layout-force
+$(R12_STAMPS)/eco.sha256: $(R12_BASE_DIR)/final.odb layout-force
 	@mkdir -p $(@D)
-	@{ echo "threads $(BACKEND_THREADS)"; sha256sum $(LAYOUT_DIR)/final.odb $(R12_ECO_INPUTS); } > $@.new
+	@{ echo "threads $(BACKEND_THREADS)"; sha256sum $(R12_BASE_DIR)/final.odb $(R12_ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stale: r12 $(notdir $@)"; fi
 
 # Rewire the spares and route the touched nets, then the final report and GDS
 $(R12_FLOW)/final.odb: $(R12_STAMPS)/eco.sha256
 	mkdir -p $(R12_RESULTS)
-	cp $(LAYOUT_RESULTS)/1_2_yosys.sdc $(R12_RESULTS)/1_2_yosys.sdc
+	cp $(R12_BASE_RESULTS)/1_2_yosys.sdc $(R12_RESULTS)/1_2_yosys.sdc
 	rm -f $(R12_RESULTS)/6_1_fill.odb $(R12_RESULTS)/6_final.odb $(R12_RESULTS)/6_final.gds
 	$(R12_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/r12_eco.tcl RUN_LOG_NAME_STEM=r12_eco \
-	  R12_BASE=$(LAYOUT_DIR)/final.odb R12_EDITS=$(CURDIR)/$(R12_EDITS) \
+	  R12_BASE=$(R12_BASE_DIR)/final.odb R12_EDITS=$(CURDIR)/$(R12_EDITS) \
 	  R12_OUTPUT=$(R12_RESULTS)/6_1_fill.odb R12_REPORT=$(R12_FLOW)/r12_eco.rpt
 	@test -s $(R12_RESULTS)/6_1_fill.odb || { echo "The change wrote no database"; exit 1; }
-	cp $(LAYOUT_RESULTS)/5_route.sdc $(R12_RESULTS)/5_route.sdc
-	cp $(LAYOUT_RESULTS)/5_route.sdc $(R12_RESULTS)/6_1_fill.sdc
+	cp $(R12_BASE_RESULTS)/5_route.sdc $(R12_RESULTS)/5_route.sdc
+	cp $(R12_BASE_RESULTS)/5_route.sdc $(R12_RESULTS)/6_1_fill.sdc
 	$(R12_ORFS) do-6_final.sdc do-6_report do-gds
 	cp $(R12_RESULTS)/6_final.v $(R12_FLOW)/final.v
 	cp $(R12_RESULTS)/6_final.odb $@
