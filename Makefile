@@ -44,7 +44,8 @@ help:
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make ci           everything CI runs"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff      release 1.2: release 1.1 from a clean checkout to GDS, the change in metal, then sign-off"
+	@echo "make signoff-base release 1.1 alone: every level to GDS, then sign-off"
 
 # Run the function checks on the RTL
 bench:

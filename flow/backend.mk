@@ -17,7 +17,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 STAGE_DEFS = $(addprefix $(LAYOUT_DIR)/, cts.def grt.def route.def eco.def)
 
-.PHONY: cts grt route eco final views clock-report routed-picture signoff
+.PHONY: cts grt route eco final views clock-report routed-picture signoff-base signoff-checks
 
 cts: $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.odb $(LAYOUT_DIR)/grt.def
@@ -103,8 +103,10 @@ views-bad: views-check-bad views-compare-bad views-driver-bad
 
 SPARES_DIR ?= $(BUILD)/spares
 SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
+SPARES_EDITS ?=
 SPARES_CHECK = python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def \
-  --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS)
+  --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS) \
+  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS))
 
 # Check the spare groups, their ties, scan and clock, and their reach
 spares-check: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v
@@ -155,11 +157,18 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # the last line fails if any did, or if a simulation target is not defined.
 # Each check has a line of its own, because make -n runs a line that calls
 # $(MAKE) in full. SIGNOFF_ARGS can narrow the sign-off (--only slack) while
-# you work, and the verdict is then PARTIAL.
+# you work, and the verdict is then PARTIAL. signoff-checks judges the layout
+# in LAYOUT_DIR with the configuration CONFIG and builds nothing, so a change
+# such as release 1.2 runs it on its own folders (flow/r12.mk).
 SIGNOFF_FAILURES = $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
+SIGNOFF_TARGETS ?= scan-sim xsim
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
+# Release 1.1's own sign-off
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	@if ps -eo args= | grep -E '(^|/)signoff run' | grep -q -v -e '--only' -e '--early'; then \
 	  echo "make signoff: another whole sign-off is running"; exit 1; fi
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)); rm -f $(SIGNOFF_FAILURES)
@@ -175,7 +184,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
 	-$(VIEWS_CHECK) --out $(VIEWS_DIR)/check || echo check_views >> $(SIGNOFF_FAILURES)
 	-mkdir -p $(SPARES_DIR); $(SPARES_CHECK) --report $(SPARES_DIR)/spares.rpt || echo check_spares >> $(SIGNOFF_FAILURES)
-	-@for target in scan-sim xsim; do \
+	-@for target in $(SIGNOFF_TARGETS); do \
 	  if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 	    echo "make signoff: $$target"; \
 	    $(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILURES); \

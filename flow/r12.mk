@@ -78,3 +78,27 @@ R12_VIEW_ARGS = LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) SIGNOFF_OUT=$(
 .PHONY: r12-views
 r12-views: r12-layout
 	$(MAKE) --no-print-directory views $(R12_VIEW_ARGS)
+
+# Sign-off of the changed layout, with the project's checks on it
+# make signoff rebuilds release 1.1 and the patched copy, makes the change
+# and judges it. Release 1.1's own sign-off is make signoff-base.
+R12_CHECK_ARGS = CONFIG=$(R12_CONFIG) LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) \
+  SIGNOFF_OUT=$(R12_SIGNOFF_OUT) CLOCK_REPORT_DIR=$(R12_DIR)/clock_report SPARES_DIR=$(R12_DIR)/spares \
+  SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks" \
+  -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def -o $(R12_FLOW)/final.v -o $(R12_FLOW)/final.gds
+
+.PHONY: signoff
+signoff: r12-synth r12-views
+	$(MAKE) --no-print-directory signoff-checks $(R12_CHECK_ARGS)
+
+# Cones of the registers that revision 2 changes, in the copy's synthesized
+# netlist and in release 1.1's routed one, from which the edit list is drawn
+R12_REGISTERS = u_ahb.ahb_hreadyout u_ahb.ahb_hresp u_ahb.write_phase u_ahb.write_refused \
+  'u_ahb.ahb_hrdata[0]$$' 'u_ahb.ahb_hrdata[1]$$' 'u_ahb.ahb_hrdata[5]$$'
+
+.PHONY: r12-cones
+r12-cones: r12-synth
+	python3 scripts/register_cones.py $(R12_SYNTH_NETLIST) $(R12_REGISTERS) --depth 6 > $(R12_DIR)/cones_revision2.txt
+	python3 scripts/register_cones.py $(BUILD)/flow/final.v $(filter-out u_ahb.write_refused,$(R12_REGISTERS)) \
+	  --depth 6 > $(R12_DIR)/cones_release11.txt
+	@echo "Cones in $(R12_DIR)/cones_revision2.txt and $(R12_DIR)/cones_release11.txt"
