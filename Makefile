@@ -64,11 +64,13 @@ check-floorplan: $(PLACED_DEF)
 # Everything CI runs, in two halves that can go side by side
 ci: ci-function ci-layout
 
-ci-function:
+ci-function: $(R12_READY)
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad
+	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_r12
+	$(MAKE) --no-print-directory r12-xsim-rtl
 
-ci-layout: platform synth check-netlist ci-place
+ci-layout: platform synth check-netlist ci-place r12-synth
 	$(MAKE) --no-print-directory ci-place-bad
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(GLOBAL_PLACED_NETLIST)
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early

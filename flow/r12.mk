@@ -52,7 +52,7 @@ r12-patch:
 
 # Synthesize the patched copy with the base's script and settings
 # The synthesis stamp decides whether the netlist is made again.
-r12-synth: $(R12_READY)
+r12-synth: $(R12_READY) $(PLATFORM_READY)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(R12_RTL)"
 
 # Sign-off function checks of the change on its RTL
