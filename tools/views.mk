@@ -8,6 +8,7 @@ VIEW_THREADS ?= $(BACKEND_THREADS)
 VIEW_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(VIEW_THREADS)
 VIEW_SCRIPTS = $(CURDIR)/flow/view_libraries.tcl $(CURDIR)/flow/extraction.tcl
 VIEW_LIBERTY_DIR = $(LAYOUT_PLATFORM)/lib/NLDM
+VIEW_SETTINGS = $(CURDIR)/tools/view_settings.tcl
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/abstract.tcl $(CURDIR)/flow/band_checks.tcl
 	mkdir -p $(@D)
@@ -55,9 +56,9 @@ $(VIEWS_DIR)/parts/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIG
 
 # Timing view of one corner, each in a session of its own
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
-    $(CURDIR)/flow/timing_view.tcl $(VIEW_TIMING_SDC)
+    $(CURDIR)/flow/timing_view.tcl $(VIEW_SETTINGS) $(VIEW_TIMING_SDC)
 	VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_LIB=$@ \
-	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_LIBERTY_DIR=$(VIEW_LIBERTY_DIR) \
+	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_LIBERTY_DIR=$(VIEW_LIBERTY_DIR) VIEW_SETTINGS=$(VIEW_SETTINGS) \
 	  $(VIEW_RUN) $(CURDIR)/flow/timing_view.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
 	@test -s $@ || { echo "No timing view for $*"; exit 1; }
