@@ -23,4 +23,9 @@ read_spef $::env(VIEW_SPEF)
 set ::pinner_oht_corner $::env(VIEW_CORNER)
 read_sdc $::env(VIEW_SDC)
 
+# Apply the router's own settings for the view
+if { [info exists ::env(VIEW_SETTINGS)] } {
+  source $::env(VIEW_SETTINGS)
+}
+
 write_timing_model -library_name pinner_oht_$::env(VIEW_CORNER) -cell_name pinner_oht $::env(VIEW_LIB)
