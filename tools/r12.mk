@@ -4,10 +4,8 @@
 # flow/r12_eco.tcl on build/flow/final.odb, as a variant of its own in
 # build/r12/flow, and finishes with the flow's final report and GDS merge.
 
-R12_FLOW := $(CURDIR)/$(R12_DIR)/flow
 R12_RESULTS := $(R12_FLOW)/results/asap7/pinner_oht/r12
 R12_STAMPS := $(R12_FLOW)/stamps
-R12_BASE_DIR := $(CURDIR)/$(BUILD)/flow
 R12_BASE_RESULTS := $(R12_BASE_DIR)/results/asap7/pinner_oht/base
 R12_ECO_INPUTS = $(CURDIR)/flow/r12_eco.tcl $(CURDIR)/$(R12_EDITS) $(CURDIR)/flow/extraction.tcl \
   $(BACKEND_CONFIG) $(CURDIR)/tools/r12.mk
