@@ -17,6 +17,8 @@ R12_READY := $(R12_SRC)/applied
 R12_RTL := $(addprefix $(R12_SRC)/,$(sort $(wildcard rtl/*.v)))
 R12_SYNTH_DIR := $(R12_DIR)/synth
 R12_SYNTH_NETLIST := $(R12_SYNTH_DIR)/$(DESIGN).v
+R12_FLOW := $(CURDIR)/$(R12_DIR)/flow
+R12_BASE_DIR := $(CURDIR)/$(BUILD)/flow
 
 .PHONY: r12-src r12-patch r12-synth r12-bench
 
@@ -102,3 +104,27 @@ r12-cones: r12-synth
 	python3 scripts/register_cones.py $(BUILD)/flow/final.v $(filter-out u_ahb.write_refused,$(R12_REGISTERS)) \
 	  --depth 6 > $(R12_DIR)/cones_release11.txt
 	@echo "Cones in $(R12_DIR)/cones_revision2.txt and $(R12_DIR)/cones_release11.txt"
+
+# Masks that release 1.2 changes, from the difference of the two GDS files
+# The DEF reader puts the placement blockages on PLACEMENT_BLK, a layer that
+# the kit's technology names but gives no number, and the GDS holds it as
+# 31/0. The check fails if any layer below M1 differs.
+R12_MASKS_DIFF = python3 scripts/gds_layer_diff.py --threads $(THREADS) \
+  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --name 31/0=PLACEMENT_BLK
+
+.PHONY: r12-masks r12-masks-bad
+r12-masks: $(R12_BASE_DIR)/final.gds $(R12_FLOW)/final.gds
+	$(R12_MASKS_DIFF) --base $(R12_BASE_DIR)/final.gds --changed $(R12_FLOW)/final.gds \
+	  --report $(R12_DIR)/masks.txt
+
+# A copy of release 1.1 with a square added on the gate layer must fail,
+# with the layer named
+r12-masks-bad: $(R12_BASE_DIR)/final.gds
+	rm -rf $(R12_DIR)/masks_bad
+	python3 tests/cases/gds_base_change.py $< $(R12_DIR)/masks_bad/final.gds --layer 7/0
+	if $(R12_MASKS_DIFF) --base $< --changed $(R12_DIR)/masks_bad/final.gds \
+	  --report $(R12_DIR)/masks_bad/masks.txt > $(R12_DIR)/masks_bad/check.log; then \
+	  echo "The mask check passed a layout with a gate shape added"; exit 1; fi
+	grep 'FAIL: base layer Gate drawing (7/0) differs' $(R12_DIR)/masks_bad/check.log
+	@echo "The mask check failed on the added gate shape as expected"
