@@ -86,7 +86,7 @@ r12-views: r12-layout
 # and judges it. Release 1.1's own sign-off is make signoff-base.
 R12_CHECK_ARGS = CONFIG=$(R12_CONFIG) LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) \
   SIGNOFF_OUT=$(R12_SIGNOFF_OUT) CLOCK_REPORT_DIR=$(R12_DIR)/clock_report SPARES_DIR=$(R12_DIR)/spares \
-  SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks" \
+  SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks r12-cone-proof" \
   -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def -o $(R12_FLOW)/final.v -o $(R12_FLOW)/final.gds
 
 .PHONY: signoff
@@ -128,3 +128,29 @@ r12-masks-bad: $(R12_BASE_DIR)/final.gds
 	  echo "The mask check passed a layout with a gate shape added"; exit 1; fi
 	grep 'FAIL: base layer Gate drawing (7/0) differs' $(R12_DIR)/masks_bad/check.log
 	@echo "The mask check failed on the added gate shape as expected"
+
+# Proof of the CRC state registers that sign-off's equivalence leaves open
+# The copy's synthesis draws the CRC's XOR trees anew, and the sign-off
+# prover finds no inner point in common with the layout's trees. BDDs of the
+# cones, with every register, port and SRAM output as an input, decide them
+# at once. The row in signoff/pending names this target.
+R12_PROOF_REGISTERS = u_engine.u_rehash.crc_state
+R12_CONE_PROOF = python3 scripts/cone_equivalence.py --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+  $(addprefix --registers ,$(R12_PROOF_REGISTERS))
+
+.PHONY: r12-cone-proof r12-cone-proof-bad
+r12-cone-proof:
+	$(R12_CONE_PROOF) --changed $(R12_VIEWS_DIR)/$(DESIGN).v --reference $(R12_SYNTH_NETLIST) \
+	  --out $(R12_DIR)/cone_proof
+
+# A reference with one XOR of the CRC made an XNOR must fail
+r12-cone-proof-bad:
+	rm -rf $(R12_DIR)/cone_proof_bad
+	mkdir -p $(R12_DIR)/cone_proof_bad
+	python3 tests/cases/swap_cone_gate.py $(R12_SYNTH_NETLIST) 'u_engine.u_rehash.crc_state[5]' \
+	  $(R12_DIR)/cone_proof_bad/reference.v
+	if $(R12_CONE_PROOF) --changed $(R12_VIEWS_DIR)/$(DESIGN).v --reference $(R12_DIR)/cone_proof_bad/reference.v \
+	  --out $(R12_DIR)/cone_proof_bad > $(R12_DIR)/cone_proof_bad/check.log; then \
+	  echo "The cone proof passed a reference with a swapped gate"; exit 1; fi
+	grep 'FAIL: next state of u_engine.u_rehash.crc_state\[5\] differs' $(R12_DIR)/cone_proof_bad/check.log
+	@echo "The cone proof failed on the swapped gate as expected"
