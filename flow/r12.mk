@@ -89,8 +89,9 @@ R12_CHECK_ARGS = CONFIG=$(R12_CONFIG) LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIE
   SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks r12-cone-proof" \
   -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def -o $(R12_FLOW)/final.v -o $(R12_FLOW)/final.gds
 
+# The frozen check and the mask list read release 1.1's DEF and GDS.
 .PHONY: signoff
-signoff: r12-synth r12-views
+signoff: r12-synth r12-views $(R12_BASE_DIR)/final.def $(R12_BASE_DIR)/final.gds
 	$(MAKE) --no-print-directory signoff-checks $(R12_CHECK_ARGS)
 
 # Cones of the registers that revision 2 changes, in the copy's synthesized
