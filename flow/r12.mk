@@ -155,3 +155,13 @@ r12-cone-proof-bad:
 	  echo "The cone proof passed a reference with a swapped gate"; exit 1; fi
 	grep 'FAIL: next state of u_engine.u_rehash.crc_state\[5\] differs' $(R12_DIR)/cone_proof_bad/check.log
 	@echo "The cone proof failed on the swapped gate as expected"
+
+# Picture of the change: used spares in green, routed nets in yellow
+.PHONY: r12-picture
+r12-picture: doc/images/change_r12.png
+
+doc/images/change_r12.png: $(R12_FLOW)/final.gds $(R12_FLOW)/final.def $(R12_EDITS) scripts/change_picture.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(R12_FLOW)/final.gds -rd def_path=$(R12_FLOW)/final.def \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd edits=$(R12_EDITS) -rd report=$(R12_FLOW)/r12_eco.rpt \
+	  -rd png=$@ -r scripts/change_picture.py
