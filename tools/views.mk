@@ -10,7 +10,10 @@ VIEW_SCRIPTS = $(CURDIR)/flow/view_libraries.tcl $(CURDIR)/flow/extraction.tcl
 VIEW_LIBERTY_DIR = $(LAYOUT_PLATFORM)/lib/NLDM
 VIEW_SETTINGS = $(CURDIR)/tools/view_settings.tcl
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/abstract.tcl $(CURDIR)/flow/band_checks.tcl
+# Folder of the layout whose views are written; a change names its own
+VIEW_SOURCE_DIR ?= $(LAYOUT_DIR)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SOURCE_DIR)/final.odb $(CURDIR)/flow/abstract.tcl $(CURDIR)/flow/band_checks.tcl
 	mkdir -p $(@D)
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ $(VIEW_RUN) \
 	  $(CURDIR)/flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
@@ -23,7 +26,7 @@ PARASITICS_LEFS = $(addprefix $(LAYOUT_PLATFORM)/lef/, asap7_tech_1x_201209.lef 
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_SRAM_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_SOURCE_DIR)/final.def $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
 	PARASITICS_DEF=$(abspath $<) PARASITICS_SPEF=$@ RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
 	  PARASITICS_LEFS="$(PARASITICS_LEFS)" openroad -exit -no_init -no_splash -threads $(VIEW_THREADS) \
@@ -31,13 +34,13 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/parasitics.t
 	  || { tail -20 $(VIEWS_DIR)/parasitics.log; exit 1; }
 
 # Netlists without and with the taps, fillers and decaps
-$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/write_netlist.tcl
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEW_SOURCE_DIR)/final.odb $(CURDIR)/flow/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_ODB=$< NETLIST_FILE=$@ $(VIEW_RUN) \
 	  $(CURDIR)/flow/write_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/netlist.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_physical.v: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/write_netlist.tcl
+$(VIEWS_DIR)/$(DESIGN)_physical.v: $(VIEW_SOURCE_DIR)/final.odb $(CURDIR)/flow/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_ODB=$< NETLIST_FILE=$@ NETLIST_PHYSICAL=1 $(VIEW_RUN) \
 	  $(CURDIR)/flow/write_netlist.tcl > $(VIEWS_DIR)/netlist_physical.log 2>&1 \
@@ -45,7 +48,7 @@ $(VIEWS_DIR)/$(DESIGN)_physical.v: $(LAYOUT_DIR)/final.odb $(CURDIR)/flow/write_
 
 # Constraints of one mode at one corner, each corner in a session of its own
 # The stem is MODE_CORNER.
-$(VIEWS_DIR)/parts/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
+$(VIEWS_DIR)/parts/$(DESIGN)_%.sdc: $(VIEW_SOURCE_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
     $(CURDIR)/flow/mode_constraints.tcl $(wildcard $(CURDIR)/constraints/*.sdc)
 	mkdir -p $(@D)
 	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_OUTPUT=$@ \
@@ -55,7 +58,7 @@ $(VIEWS_DIR)/parts/$(DESIGN)_%.sdc: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIG
 	@test -s $@ || { echo "No constraints for $*"; exit 1; }
 
 # Timing view of one corner, each in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_SOURCE_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SCRIPTS) \
     $(CURDIR)/flow/timing_view.tcl $(VIEW_SETTINGS) $(VIEW_TIMING_SDC)
 	VIEW_CORNER=$* VIEW_ODB=$< VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN).spef VIEW_LIB=$@ \
 	  VIEW_SDC=$(VIEW_TIMING_SDC) VIEW_LIBERTY_DIR=$(VIEW_LIBERTY_DIR) VIEW_SETTINGS=$(VIEW_SETTINGS) \
