@@ -104,7 +104,7 @@ views-bad: views-check-bad views-compare-bad views-driver-bad
 SPARES_DIR ?= $(BUILD)/spares
 SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
 SPARES_EDITS ?=
-SPARES_CHECK = python3 scripts/check_spares.py --def $(LAYOUT_DIR)/final.def \
+SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) \
   --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS) \
   $(if $(SPARES_EDITS),--edits $(SPARES_EDITS))
 
@@ -158,8 +158,9 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # Each check has a line of its own, because make -n runs a line that calls
 # $(MAKE) in full. SIGNOFF_ARGS can narrow the sign-off (--only slack) while
 # you work, and the verdict is then PARTIAL. signoff-checks judges the layout
-# in LAYOUT_DIR with the configuration CONFIG and builds nothing, so a change
-# such as release 1.2 runs it on its own folders (flow/r12.mk).
+# that FINAL_DEF, FINAL_NETLIST and FINAL_GDS name with the configuration
+# CONFIG, so a change such as release 1.2 runs it on its own files
+# (flow/r12.mk).
 SIGNOFF_FAILURES = $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
 SIGNOFF_TARGETS ?= scan-sim xsim

@@ -70,12 +70,12 @@ r12-xsim-rtl: $(R12_READY)
 	$(MAKE) --no-print-directory xsim-rtl $(R12_SIM_ARGS)
 
 # Hand-off views of the changed layout
-# The view rules read LAYOUT_DIR, and -o keeps them from remaking the
-# changed database by the base's rules.
+# The view rules take the layout from VIEW_SOURCE_DIR, so the change's own
+# rules make its database and the base's stage rules are not involved.
 R12_VIEWS_DIR := $(R12_DIR)/views
 R12_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_r12
-R12_VIEW_ARGS = LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) \
-  -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def
+R12_VIEW_ARGS = VIEW_SOURCE_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) SIGNOFF_OUT=$(R12_SIGNOFF_OUT) \
+  FINAL_GDS=$(R12_FLOW)/final.gds
 
 .PHONY: r12-views
 r12-views: r12-layout
@@ -84,10 +84,14 @@ r12-views: r12-layout
 # Sign-off of the changed layout, with the project's checks on it
 # make signoff rebuilds release 1.1 and the patched copy, makes the change
 # and judges it. Release 1.1's own sign-off is make signoff-base.
-R12_CHECK_ARGS = CONFIG=$(R12_CONFIG) LAYOUT_DIR=$(R12_FLOW) VIEWS_DIR=$(R12_VIEWS_DIR) \
+# The files are named one by one and not by LAYOUT_DIR, because the make
+# calls inside the checks would otherwise take the base's stage rules for
+# the change's folder.
+R12_CHECK_ARGS = CONFIG=$(R12_CONFIG) FINAL_DEF=$(R12_FLOW)/final.def FINAL_NETLIST=$(R12_FLOW)/final.v \
+  VIEW_SOURCE_DIR=$(R12_FLOW) \
+  FINAL_GDS=$(R12_FLOW)/final.gds VIEWS_DIR=$(R12_VIEWS_DIR) \
   SIGNOFF_OUT=$(R12_SIGNOFF_OUT) CLOCK_REPORT_DIR=$(R12_DIR)/clock_report SPARES_DIR=$(R12_DIR)/spares \
-  SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks r12-cone-proof" \
-  -o $(R12_FLOW)/final.odb -o $(R12_FLOW)/final.def -o $(R12_FLOW)/final.v -o $(R12_FLOW)/final.gds
+  SPARES_EDITS=$(R12_EDITS) $(R12_SIM_ARGS) SIGNOFF_TARGETS="scan-sim xsim r12-masks r12-cone-proof"
 
 # The frozen check and the mask list read release 1.1's DEF and GDS.
 .PHONY: signoff
