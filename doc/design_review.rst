@@ -366,3 +366,68 @@ that covers it. The layout results are those of release run S9 (commit
      - Sign-off electrical and clock checks; ``scripts/clock_report`` at
        every corner and mode.
      - pass: worst clock path pin 56.3 ps at SS
+
+Release 1.2
+===========
+
+The plan of release 1.2 (revision 2 of the control port, made in metal on
+release 1.1) was read against the released project before the work began.
+Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R12-1
+     - A fabric reset alone, with the core in reset, lets a FLUSH write
+       sampled in the last reset cycle see ``take_error`` at 1 while it
+       gets OKAY, because the synchronized core-reset bit has no reset. If
+       a set won over the reset, bit 5 would read 1 after the reset with
+       no ERROR given.
+     - high
+     - The reset wins over a set. The set term is the one that drives
+       ERROR with the reset low (the complement of ``ahb_hreadyout``'s next
+       state), and the reset also clears the hold term, since the spare
+       flop has no reset.
+     - Bench runs ``ahb`` and ``reset`` on the RTL and on the changed
+       netlist (with the core held in reset, a FLUSH or SNAPSHOT write at
+       every edge from the one before the fabric reset acts to the first
+       after it, at reset lengths 4 and 6); four-state reset run of the
+       patched RTL and the changed netlist. On a scratch copy of the RTL
+       whose set won over the reset, the bench failed at the write of the
+       last reset edge.
+     - pass (S10)
+   * - R12-2
+     - A configuration that points ``design`` at a copy's design
+       description still reads ``rtl/``, ``tb/`` and ``model/`` from the
+       project's root, so the checks would judge revision 1 and pass
+       without testing the change.
+     - high
+     - The change's design description names the copy's files by their
+       paths from the root (``build/r12/src/...``), the SRAM models too,
+       and make builds the copy before CI runs it. The first whole run
+       uses ``--record``.
+     - CI runs lock, design and bench of ``signoff/pinner_oht_r12.toml``
+       on the copy; the bench fails on the copy before its tests were
+       changed (ID 0x4f485402 read where 0x4f485401 was expected).
+     - pass (S10)
+   * - R12-3
+     - The sign-off equivalence compares the changed layout with the
+       patched copy's netlist. Synthesis of the copy draws the whole
+       netlist anew, so the CRC XOR trees of the delete rehash share no
+       inner point with the layout's, and the prover leaves 31 CRC state
+       registers undecided, which fails the check.
+     - medium
+     - None in the design: the copy must use the base's synthesis script
+       and settings, and the layout's logic is frozen. The item stands as
+       a ``tool:`` row in ``signoff/pending``, and a BDD proof of the 32
+       registers' cones stands in.
+     - ``make r12-cone-proof`` in ``make signoff``;
+       ``make r12-cone-proof-bad`` (one XOR made an XNOR) fails.
+     - open (tool row)

@@ -743,6 +743,55 @@ limits and a ``[frozen]`` table whose start is the final DEF of release
 and via layers may then differ. A spare flop that moves to another clock
 changes the tree's sinks, which that table lists with its reason.
 
+Revision 2 in release 1.2
+-------------------------
+
+Release 1.2 is the first metal-only change on release 1.1. It carries
+revision 2 of the control port (interface document, sections Error
+responses, Refused writes and Revision 1). At the ports nothing changes
+but the AHB behaviour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Revision 2
+   * - ID register
+     - 0x4F485402 (0x4F485401 in releases 1.0 and 1.1)
+   * - FLUSH write while STATUS bit 2 is 1, SNAPSHOT write while bit 3 is 1
+     - two-cycle ERROR, no effect (OKAY and ignored in revision 1)
+   * - STATUS bit 5 ``write_refused``
+     - set by every ERROR, cleared by a STATUS write with bit 5 at 1 and by
+       a fabric reset
+   * - Port list, pin shapes, pin order, outline, clock tree
+     - unchanged
+
+The hand-off views of release 1.2 are written from the changed database
+(``make signoff`` writes them into ``build/r12/views``). The LEF abstract
+is byte for byte that of release 1.1, because the change touches no pin,
+no obstruction and no M7 band. The Liberty views and the netlist change
+with the new AHB logic, and the SPEF with the 46 rerouted nets. The
+port constraints move by less than 0.1 ps. Take all of them from release
+1.2 together, and check your AHB driver against the ID before you rely on
+bit 5.
+
+The change used 17 of the 792 spare cells, in groups ``spare_g08``,
+``spare_g15`` and ``spare_g22`` at the top of the logic region. 775
+remain for later changes. Every other group is whole. In these three the
+NAND2 and AO22 cells are used up, and so are the NOR2 cells of
+``spare_g08`` and ``spare_g15``. Their buffers, OAI22, XOR2 and clock
+gates remain, with every inverter but ``spare_g08_inv2_0``, the AOI22 of
+``spare_g08`` and ``spare_g15``, ``spare_g22_nor2_1`` and every flop but
+``spare_g22_sdf_0``. ``eco/r12_edits.csv`` lists
+the cells used, and ``make signoff`` prints the spares left in
+``build/r12/spares/spares.rpt``. The used spare flop
+``spare_g22_sdf_0`` holds ``write_refused``, stays on scan chain 15 and
+shifts like any other flop, so the scan chains are unchanged. A later
+change starts from the routed database of release 1.2,
+``build/r12/flow/final.odb``, in the same way as this one started from
+release 1.1.
+
 Metal fill
 ==========
 

@@ -2,6 +2,144 @@
 Pinner-OHT release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 carries revision 2 of the control port, made on the routed
+database of release 1.1 in the metal and via layers alone. Busy FLUSH and
+SNAPSHOT writes get a two-cycle ERROR instead of OKAY, STATUS bit 5
+(``write_refused``) records every ERROR until software writes 1 to it,
+and the ID register reads 0x4F485402. The lookup and install ports, the
+outline, the pins and every target of release 1.1 stay as they were.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Revision 2 of the control port, with a table of what differs in
+       revision 1
+     - ``doc/interface.rst``, sections Error responses, Refused writes and
+       Revision 1
+   * - The RTL, bench and four-state change as a patch, applied to a copy
+       under ``build/r12/src`` and synthesized with the base's script
+     - ``eco/r12.patch``, ``flow/r12.mk`` (``make r12-src``, ``make
+       r12-synth``, ``make r12-patch``)
+   * - The edit list (17 spare cells, three rewired pins) and the script
+       that applies it to release 1.1's ``final.odb`` as a stage of its own
+     - ``eco/r12_edits.csv``, ``flow/r12_eco.tcl``, ``tools/r12.mk``;
+       specification, section Revision 2 in metal
+   * - A sign-off configuration of the change with the same locked limits,
+       its own design description, a ``[frozen]`` table and goals of no
+       added, removed, moved or resized cell
+     - ``signoff/pinner_oht_r12.toml``, ``designs/pinner_oht_r12.json``
+   * - ``make signoff`` judges the change; release 1.1's sign-off is
+       ``make signoff-base``
+     - ``flow/r12.mk``, ``flow/backend.mk``
+   * - The spare check reads the edit list, checks the used spares on their
+       nets and reports the reach of each new connection
+     - ``scripts/check_spares.py --edits``
+   * - A list of the shapes that differ on each GDS layer, which fails on a
+       base layer, with a bad case
+     - ``scripts/gds_layer_diff.py``, ``tests/cases/gds_base_change.py``,
+       ``make r12-masks``, ``make r12-masks-bad``
+   * - A BDD proof of the CRC state registers, which stands in for the
+       sign-off equivalence on them, with a bad case
+     - ``scripts/cone_equivalence.py``, ``tests/cases/swap_cone_gate.py``,
+       ``make r12-cone-proof``, ``make r12-cone-proof-bad``,
+       ``signoff/pending``
+   * - The cones from which the edit list is drawn
+     - ``scripts/register_cones.py``, ``make r12-cones``
+   * - Timing views written with the inputs of a gate that share a net
+       timed one by one, as sign-off times them
+     - ``tools/view_settings.tcl``, ``flow/timing_view.tcl``
+   * - A picture of the change
+     - ``scripts/change_picture.py``, ``doc/images/change_r12.png``
+   * - CI runs the copy's lock, design and bench checks, its four-state run
+       and its synthesis
+     - ``Makefile``
+
+Masks
+-----
+
+The change needs new masks for V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6.
+The base layers, M1 (its 14 new shapes lie inside existing M1), M7, M8, M9
+and V6 to V8 are those of release 1.1 (run S10, ``make r12-masks``).
+
+Signed off, and what is not
+---------------------------
+
+Run S10, the first whole ``make signoff SIGNOFF_ARGS=--record`` of the
+change, gave SIGNOFF OPEN: 28 checks passed in both modes at SS, TT and FF,
+among them the frozen check (no cell added, removed, moved or resized,
+base layers, pins, pin order, outline and clock tree kept, 46 nets
+rerouted), the bench on the patched RTL and on both netlists, coverage,
+mutants, rtl, timing, DRC and LVS. The equivalence check stays open on 31
+CRC state registers, which it leaves undecided (``runs/revision2.rst``).
+The project's BDD proof covers them, and every project check passes. So
+release 1.2 is not signed off by the sign-off command on that one item.
+
+.. list-table:: Figures of S10 against release 1.1 (S9)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit or target
+     - S9 (1.1)
+     - S10 (1.2)
+   * - Setup, ``core_clk``, SS / hold, FF
+     - 0
+     - +36.2 ps / +13.6 ps
+     - +36.2 ps / +13.6 ps
+   * - Setup, ``fabric_clk``, SS / hold, FF
+     - 0
+     - +544.1 ps / +14.4 ps
+     - +486.0 ps / +14.4 ps
+   * - Setup, ``shift``, SS
+     - 0
+     - +4.72 ns
+     - +4.72 ns
+   * - Power on the workload
+     - reported
+     - 55.52 mW
+     - 55.52 mW
+   * - Nets rerouted
+     - recorded
+     - none
+     - 46
+   * - Timing model against flat timing
+     - 10 ps
+     - within 7.8 ps
+     - within 0.6 ps
+   * - Spare cells left
+     - reported
+     - 792
+     - 775
+
+What stays open in 1.2
+----------------------
+
+Everything listed for releases 1.1 and 1.0 below still holds, except the
+timing model gap of 1.1, which is closed, and the lack of a metal-only
+change, which this release is. In addition:
+
+* The sign-off equivalence leaves 31 CRC state registers undecided (row in
+  ``signoff/pending``), so the change's verdict is SIGNOFF OPEN. A later
+  change will meet the same registers, because any change of the RTL text
+  makes synthesis draw the netlist anew.
+* The 120 ``LIG.LISD.S.7`` markers where each group's TIEHI and TIELO abut
+  are in the base layers and stay. The specification (section Revision 2
+  in metal) says how the next base-layer release removes them.
+* The spare check still accepts inverter pairs on the scan enable path and
+  does not check that a spare flop takes the nearest flop's clock.
+* ``make signoff`` of S10 stopped after the sign-off command, when a check
+  began to rebuild release 1.1's stages in the change's folder; the make
+  rules were mended and the project checks ran one by one on S10's build.
+
 Release 1.1
 ===========
 

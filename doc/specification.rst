@@ -1065,6 +1065,181 @@ Modes and scan), so the change may need a spare buffer on the next SI. A
 new D path is timed for setup and hold like any other, and spare buffers
 serve as hold delay.
 
+Revision 2 in metal
+===================
+
+Release 1.2 carries revision 2 of the control port (interface document,
+sections Error responses and Refused writes). It is made on release 1.1's
+routed database in the metal and via layers alone, from 17 spare cells and
+three rewired pins of the base logic. No cell is added, removed, moved or
+resized, and decap and filler stay. Release 1.1's RTL, bench, constraints
+and flow scripts stay as they are, so that make still rebuilds that
+database. The change to the RTL, the bench and the four-state run is the
+patch ``eco/r12.patch``, which make applies to a copy under
+``build/r12/src``. The reference model covers the table alone and does not
+change, because the bench's AHB monitor holds the register behaviour.
+
+Logic
+-----
+
+All of the new logic sits in ``ahb_regs``, in the north-west corner of the
+logic region, and runs on ``fabric_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Function
+     - Logic
+   * - ERROR decision
+     - ``take_error`` was ``take & hwrite & core_write & in_reset_sync``.
+       In revision 2 its last term is ``in_reset_sync | busy``, where
+       ``busy`` is STATUS bit 2 for FLUSH and bit 3 for SNAPSHOT, selected
+       by ``ahb_haddr[2]`` (1 for FLUSH at 0x00C, 0 for SNAPSHOT at 0x010).
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``write_phase`` already take
+       ``take_error``, so they need no change of their own.
+   * - ``write_refused``
+     - A spare scan flop without reset. Its next state is
+       ``set | (write_refused & ~clear & ~rst)``, where ``set`` is the
+       complement of ``ahb_hreadyout``'s next state (``take_error & ~rst``)
+       and ``clear`` is a data-phase write of STATUS with ``ahb_hwdata[5]``
+       at 1.
+   * - STATUS bit 5
+     - ``ahb_hrdata[5]`` takes ``write_refused & ~clear & ~rst`` when a read
+       of STATUS is taken, which is the value after the edge, as for the
+       other STATUS bits.
+   * - ID
+     - Bit 0 of the ID read drops out of the OR that selects the registers
+       whose bit 0 can be 1 (CONTROL takes the ID's place at that input),
+       and bit 1 gets the ID address decode ORed in.
+
+The reset takes precedence in both terms of ``write_refused``. A transfer
+sampled in the last cycle of a fabric reset can see ``take_error`` at 1,
+since ``in_reset_sync`` has no reset, while it gets OKAY. Because ``set``
+is taken from the next state of ``ahb_hreadyout``, which the reset holds
+at 1, such a transfer never sets the bit, and the reset also clears the
+hold term, since the spare flop has no reset pin of its own.
+
+Spare cells and connections
+---------------------------
+
+The edit list ``eco/r12_edits.csv`` gives every pin of the change with its
+net. It uses three groups at the top of the logic region, 6 to 17 um from
+the AHB registers: ``spare_g15`` (ERROR decision and the STATUS read
+decode), ``spare_g08`` (the STATUS write decode and the ID bit 1 OR) and
+``spare_g22`` (the register and the bit 5 read, next to the only spare
+flops on ``fabric_clk`` near the registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Spare cell
+     - Function
+   * - ``spare_g15_nor2_0``, ``spare_g15_nor2_1``
+     - STATUS bit 2 at 0 and STATUS bit 3 at 0 (busy and start of each
+       handshake)
+   * - ``spare_g15_ao22``
+     - The busy bit of the addressed register at 0, selected by
+       ``ahb_haddr[2]`` and its complement
+   * - ``spare_g15_nand2_0``
+     - ``in_reset_sync | busy``, into pin D of ``_65227_`` (the AND4 that
+       makes ``take_error``)
+   * - ``spare_g15_nand2_1``
+     - Read of STATUS taken (complement)
+   * - ``spare_g08_nand2_0``, ``spare_g08_nand2_1``, ``spare_g08_nor2_0``
+     - ``write_phase`` and ``write_word`` at 5 but for bit 2
+   * - ``spare_g08_inv2_0``, ``spare_g08_nor2_1``
+     - ``write_word[2] & ahb_hwdata[5]``
+   * - ``spare_g08_ao22``
+     - Bit 1 of the read value OR the ID decode, into pin A1 of ``_41134_``
+   * - ``spare_g22_aoi22``
+     - ``write_refused & ~clear``, from the flop's QN
+   * - ``spare_g22_nand2_0``
+     - The hold term (complement), with ``~rst``
+   * - ``spare_g22_nand2_1``
+     - The next state of ``write_refused``, into the flop's D
+   * - ``spare_g22_sdf_0``
+     - ``write_refused``
+   * - ``spare_g22_nor2_0``, ``spare_g22_ao22``
+     - STATUS bit 5 into ``ahb_hrdata[5]``, ORed with revision 1's next
+       state
+
+The third rewired pin is input E of ``_41089_``, the OR5 for bit 0, moved
+from the ID decode to the CONTROL decode. The inverter ``_41100_`` that
+drove the old input of ``_65227_`` is left without load. The new
+connections reach at most 30.9 um, from the input buffer of
+``ahb_haddr[2]`` to ``spare_g15_ao22``, and the new nets at most 29.5 um
+(from ``spare_g08`` to ``spare_g22``). ``make signoff`` prints every
+connection with its length in ``build/r12/spares/spares.rpt``. The change
+leaves 775 of the 792 spare cells.
+
+The flop ``spare_g22_sdf_0`` stays on its leaf net
+``clknet_leaf_4_fabric_clk`` of the fabric clock tree and in its place on
+scan chain 15 (position 137 of 242, after ``u_ahb.counters[69]``). Its QN
+feeds both the next SI, as before, and ``spare_g22_aoi22``. No clock pin
+moves, so the clock tree is that of release 1.1.
+
+Timing of the new paths
+-----------------------
+
+The new paths run on ``fabric_clk`` (2.5 ns), from the AHB input ports and
+the AHB registers to the AHB registers, through two to four spare cells.
+In run S10 the router's own extraction gives at least 410 ps of setup
+slack and 18.8 ps of hold slack on every changed register input, so no
+hold buffer was needed and the spare buffers are all left. With the
+sign-off parasitics of S10 the worst ``fabric_clk`` setup path is now the
+STATUS bit 5 read into ``ahb_hrdata[5]`` (+486.0 ps at SS, against +544.1
+ps on another read bit in release 1.1), and the snapshot copies into
+``ahb_hrdata[1]`` lose 36 ps to the ID bit 1 OR (+419.1 ps). Hold of
+``fabric_clk`` (+14.4 ps at FF) and every ``core_clk`` figure are those of
+release 1.1.
+
+Deriving the edit list
+----------------------
+
+You can follow these steps for a later change.
+
+1. Write the RTL change as a patch in ``eco/`` and synthesize the copy
+   with the base's script (``make r12-synth``). Find the registers whose
+   next state changes from the RTL diff: here ``ahb_hreadyout``,
+   ``ahb_hresp`` and ``write_phase`` (through ``take_error``),
+   ``ahb_hrdata`` bits 0, 1 and 5, and the new ``write_refused``.
+2. Print their input cones in the copy's synthesized netlist and in the
+   base's routed netlist (``make r12-cones``). The copy's cones show the
+   new terms. In the base's cones, find the nets that already carry each
+   input of those terms: here the address decodes, the handshake busy and
+   start terms, ``take``, the write-word flops and the reset.
+3. Write each correction as a small function of those nets, and place it
+   on the spare cell types of the groups nearest to the registers, with
+   inverters and AO22 or AOI22 cells standing in for OR and AND gates
+   where a group runs out of NAND2 and NOR2. Prefer changing one shared
+   term (here ``take_error``) to changing each register.
+4. Write the edit list, run ``make r12-layout`` and read the report of
+   the change (``build/r12/flow/r12_eco.rpt``): nets created, nets routed,
+   and slack on each changed register input.
+5. Let sign-off prove the changed layout equal to the copy's netlist
+   (``equiv``) and to the copy's RTL (``rtl``), and check that nothing but
+   metal changed (``frozen``).
+
+The copy's synthesis draws the whole netlist anew, even for a small change
+of the text, so its CRC XOR trees share no inner point with those of the
+layout, and the sign-off prover leaves the 32 CRC state registers of the
+delete rehash undecided (31 in S10). ``make r12-cone-proof`` proves them
+with BDDs of their cones (``scripts/cone_equivalence.py``), and the item
+stands as a row in ``signoff/pending``. A later change will meet the same
+registers.
+
+Base-layer items for the next release
+-------------------------------------
+
+The DRC run of release 1.1 found 120 stock-class ``LIG.LISD.S.7`` markers
+where the TIEHI and the TIELO of each group abut. They are in the base
+layers, which this change may not touch, so release 1.2 keeps them. The
+next release that changes the base layers removes them by leaving one
+free site between the two tie cells when the groups are placed
+(``flow/spare_cells.tcl``), so that a filler cell stands between them.
+
 Timing budgets
 ==============
 
@@ -1317,7 +1492,12 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   figure within 10 ps,
 * the spare cells against their plan: groups, mix and count per region,
   ties and open outputs, the scan and clock of the spare flops, and the
-  26 um reach.
+  26 um reach, and for a change the pins of its edit list,
+* for a change in metal, the shapes of every GDS layer against the base,
+  failing on any base layer, and the masks that the change needs,
+* for release 1.2, a BDD proof of the 32 CRC state registers of the
+  delete rehash against the patched copy's netlist, which stands in for
+  the sign-off equivalence on them (see section Revision 2 in metal).
 
 Results
 -------

@@ -7,11 +7,13 @@ corner for setup and the fast corner for hold, in mode ``func``. Records:
 ``signoff.rst`` (C1 to C4, S1 to S4), ``closure.rst`` (H1 to H3, C5, S5
 to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
-``mutant_proofs.rst`` and ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1).
+``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
+and ``revision2.rst`` (E1 and S10, release 1.2).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S9, which S8 also gave, and the
-sign-off record check compares against it.
+``signoff.csv`` holds the figures of S9 (``pinner_oht``), which S8 also
+gave, and those of S10 (``pinner_oht_r12``), and the sign-off record check
+compares each configuration against its own rows.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
@@ -42,6 +44,8 @@ C7    d73122c   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S9    ff60010   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 B1    51b24c5   6         GDS (clean, 1.0)        n/a      n/a    n/a      0         n/a      7,355 um2
 C8    0907f0f   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+E1    dad4974   6         change in metal, checks +36.2    0      +13.6    0         0        7,411 um2
+S10   f68eddb   6         change, sign-off (open) +36.2    0      +13.6    0         0        7,411 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -60,3 +64,10 @@ build a second time with the release bars, and passed. S8 to S9 carry the
 S9 is the release run of release 1.1, with the release bars run after it
 on its build. B1 rebuilt release 1.0 to GDS and gave S7's layout; it was
 not signed off again.
+
+E1 and S10 are release 1.2's change in metal on release 1.1's routed
+database; their slack, area and DRC are those of the changed layout, whose
+cells are release 1.1's. E1 ran the sign-off command's logic and layout
+checks alone. S10 gave SIGNOFF OPEN on the equivalence of 31 CRC state
+registers, which a row in ``signoff/pending`` lists, and its project
+checks ran one by one after the run.
