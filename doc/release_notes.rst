@@ -29,7 +29,7 @@ What changed
        under ``build/r12/src`` and synthesized with the base's script
      - ``eco/r12.patch``, ``flow/r12.mk`` (``make r12-src``, ``make
        r12-synth``, ``make r12-patch``)
-   * - The edit list (17 spare cells, three rewired pins) and the script
+   * - The edit list (17 spare cells, four rewired pins of the base logic) and the script
        that applies it to release 1.1's ``final.odb`` as a stage of its own
      - ``eco/r12_edits.csv``, ``flow/r12_eco.tcl``, ``tools/r12.mk``;
        specification, section Revision 2 in metal

@@ -1071,7 +1071,7 @@ Revision 2 in metal
 Release 1.2 carries revision 2 of the control port (interface document,
 sections Error responses and Refused writes). It is made on release 1.1's
 routed database in the metal and via layers alone, from 17 spare cells and
-three rewired pins of the base logic. No cell is added, removed, moved or
+four rewired pins of the base logic. No cell is added, removed, moved or
 resized, and decap and filler stay. Release 1.1's RTL, bench, constraints
 and flow scripts stay as they are, so that make still rebuilds that
 database. The change to the RTL, the bench and the four-state run is the
@@ -1165,8 +1165,10 @@ flops on ``fabric_clk`` near the registers):
      - STATUS bit 5 into ``ahb_hrdata[5]``, ORed with revision 1's next
        state
 
-The third rewired pin is input E of ``_41089_``, the OR5 for bit 0, moved
-from the ID decode to the CONTROL decode. The inverter ``_41100_`` that
+Four pins of the base logic are rewired: pin D of ``_65227_`` and of
+``ahb_hrdata[5]``, pin A1 of ``_41134_`` (the AO32 of bit 1), and input E
+of ``_41089_``, the OR5 for bit 0, which moves from the ID decode to the
+CONTROL decode. The inverter ``_41100_`` that
 drove the old input of ``_65227_`` is left without load. The new
 connections reach at most 30.9 um, from the input buffer of
 ``ahb_haddr[2]`` to ``spare_g15_ao22``, and the new nets at most 29.5 um
@@ -1176,7 +1178,8 @@ leaves 775 of the 792 spare cells.
 
 The flop ``spare_g22_sdf_0`` stays on its leaf net
 ``clknet_leaf_4_fabric_clk`` of the fabric clock tree and in its place on
-scan chain 15 (position 137 of 242, after ``u_ahb.counters[69]``). Its QN
+scan chain 15 (the 138th of its 242 flops from ``scan_in[15]``, after
+``u_ahb.counters[69]``). Its QN
 feeds both the next SI, as before, and ``spare_g22_aoi22``. No clock pin
 moves, so the clock tree is that of release 1.1.
 

@@ -3,7 +3,7 @@ Release 1.2 runs: revision 2 in metal
 
 Release 1.2 makes revision 2 of the control port (Pinner-OHT specification,
 section Revision 2 in metal) on the routed database of release 1.1, with 17
-spare cells and three rewired pins. E1 was the first run of the change
+spare cells and four rewired pins of the base logic. E1 was the first run of the change
 (``make r12-layout`` at ``dad4974``), followed by the sign-off command's
 logic and layout checks on its result. S10 was the first whole ``make
 signoff SIGNOFF_ARGS=--record`` of the change, in the working build folder

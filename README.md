@@ -27,7 +27,7 @@ write while that handshake is busy now gets a two-cycle ERROR instead of
 being ignored with OKAY, STATUS bit 5 (`write_refused`) records every
 ERROR until software clears it, and the ID register reads 0x4F485402
 (`doc/interface.rst`, sections Refused writes and Revision 1). The change
-uses 17 of the 792 spare cells and rewires three pins of the base logic
+uses 17 of the 792 spare cells and rewires four pins of the base logic
 (`eco/r12_edits.csv`). No cell is added, removed, moved or resized, and
 the base layers, pins, pin order, outline and clock tree are those of
 release 1.1. It needs new masks for **V1, M2, V2, M3, V3, M4, V4, M5, V5
