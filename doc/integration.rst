@@ -767,7 +767,8 @@ but the AHB behaviour:
    * - Port list, pin shapes, pin order, outline, clock tree
      - unchanged
 
-The hand-off views of release 1.2 are written from the changed database
+The figures in this section come from release run S11 at commit
+``ab1ab38``. The hand-off views of release 1.2 are written from the changed database
 (``make signoff`` writes them into ``build/r12/views``). The LEF abstract
 is byte for byte that of release 1.1, because the change touches no pin,
 no obstruction and no M7 band. The Liberty views and the netlist change

@@ -70,11 +70,22 @@ The change needs new masks for V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6.
 The base layers, M1 (its 14 new shapes lie inside existing M1), M7, M8, M9
 and V6 to V8 are those of release 1.1 (run S10, ``make r12-masks``).
 
+Release run
+-----------
+
+Release 1.2 is commit ``ab1ab38``. Its release run S11 was a whole ``make
+signoff SIGNOFF_ARGS=--record`` from a clean clone of that commit with an
+empty build folder, on 8 threads, in 23 minutes 49 seconds. It gave
+SIGNOFF OPEN and ``make signoff: PASS``, rebuilt release 1.1's router
+database byte for byte as in S9, and gave the change's router database,
+DEF, netlists, views and recorded figures of run S10 byte for byte. CI in
+a clean clone passed on the same commit (C9). The sign-off command's
+release bars were not run, because they allow no open item.
+
 Signed off, and what is not
 ---------------------------
 
-Run S10, the first whole ``make signoff SIGNOFF_ARGS=--record`` of the
-change, gave SIGNOFF OPEN: 28 checks passed in both modes at SS, TT and FF,
+Runs S10 and S11 gave SIGNOFF OPEN: 28 checks passed in both modes at SS, TT and FF,
 among them the frozen check (no cell added, removed, moved or resized,
 base layers, pins, pin order, outline and clock tree kept, 46 nets
 rerouted), the bench on the patched RTL and on both netlists, coverage,
@@ -83,14 +94,14 @@ CRC state registers, which it leaves undecided (``runs/revision2.rst``).
 The project's BDD proof covers them, and every project check passes. So
 release 1.2 is not signed off by the sign-off command on that one item.
 
-.. list-table:: Figures of S10 against release 1.1 (S9)
+.. list-table:: Figures of S11 (equal to S10) against release 1.1 (S9)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
      - Limit or target
      - S9 (1.1)
-     - S10 (1.2)
+     - S11 (1.2)
    * - Setup, ``core_clk``, SS / hold, FF
      - 0
      - +36.2 ps / +13.6 ps
@@ -138,7 +149,7 @@ change, which this release is. In addition:
   does not check that a spare flop takes the nearest flop's clock.
 * ``make signoff`` of S10 stopped after the sign-off command, when a check
   began to rebuild release 1.1's stages in the change's folder; the make
-  rules were mended and the project checks ran one by one on S10's build.
+  rules were mended, and S11 ran every check through make.
 
 Release 1.1
 ===========

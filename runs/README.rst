@@ -8,11 +8,12 @@ corner for setup and the fast corner for hold, in mode ``func``. Records:
 to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
-and ``revision2.rst`` (E1 and S10, release 1.2).
+and ``revision2.rst`` (E1, S10, C9 and S11, release 1.2).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
 ``signoff.csv`` holds the figures of S9 (``pinner_oht``), which S8 also
-gave, and those of S10 (``pinner_oht_r12``), and the sign-off record check
+gave, and those of S10 (``pinner_oht_r12``), which S11 also gave, and the
+sign-off record check
 compares each configuration against its own rows.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
@@ -46,6 +47,8 @@ B1    51b24c5   6         GDS (clean, 1.0)        n/a      n/a    n/a      0    
 C8    0907f0f   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 E1    dad4974   6         change in metal, checks +36.2    0      +13.6    0         0        7,411 um2
 S10   f68eddb   6         change, sign-off (open) +36.2    0      +13.6    0         0        7,411 um2
+C9    ab1ab38   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S11   ab1ab38   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -70,4 +73,5 @@ database; their slack, area and DRC are those of the changed layout, whose
 cells are release 1.1's. E1 ran the sign-off command's logic and layout
 checks alone. S10 gave SIGNOFF OPEN on the equivalence of 31 CRC state
 registers, which a row in ``signoff/pending`` lists, and its project
-checks ran one by one after the run.
+checks ran one by one after the run. S11 is the release run of release
+1.2, with every check run through make, and C9 is CI beside it.

@@ -120,6 +120,35 @@ spare check with the edit list, scan shift through all 16 chains, the
 four-state run of the patched RTL and the changed netlist, the mask list
 and the cone proof.
 
+Release run
+-----------
+
+S11 was a whole ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+of ``ab1ab38`` with an empty build folder, on 8 threads, in 23 minutes 49
+seconds. It rebuilt release 1.1, whose router database equals S9's byte for
+byte, made the change, and ran the sign-off command and every project
+check through make::
+
+    PASS  frozen       5 of 5 items passed, 151 s
+    OPEN  equiv        5 of 6 items passed, 873 s
+            error registers: 31 of 10566 registers' next states are undecided: ...
+            [open: tool: the equivalence prover leaves the next state of 31 CRC ...]
+    SIGNOFF OPEN pinner_oht_r12 (not signed off): 28 passed; open: equiv; ...
+    slvt_share: PASS 3.31% SLVT of 45429 cells (limit 25%)
+    compare_timing_model: PASS, every figure within 10 ps
+    check_spares: PASS
+    SCAN PASS
+    XSIM PASS
+    Verdict: PASS, no base layer differs
+    cone_equivalence: PASS
+    make signoff: PASS
+
+The change's router database, DEF and netlist, the copy's synthesized
+netlist, the views and the recorded figures are those of S10 byte for byte,
+so ``runs/signoff.csv`` did not change. C9, CI in a clean clone of
+``ab1ab38`` with an empty home folder, passed in 6 minutes 6 seconds beside
+S11, with the copy's lock, design and bench checks and its four-state run.
+
 Figures against S9
 ------------------
 
@@ -189,7 +218,10 @@ Not run or not checked
 ----------------------
 
 * The whole ``make signoff`` of S10 stopped after the sign-off command; its
-  project checks ran one by one afterwards on the same build.
+  project checks ran one by one afterwards on the same build. S11 ran them
+  all through make.
+* The sign-off command's release bars (``--release``) were not run on S11,
+  since they allow no open item.
 * The sign-off mutants check draws its own mutants: 27 of 30 caught (90%),
   19 of 20 of the control ones (95%), with the four survivors of release
   1.1 (proved in ``mutant_proofs.rst``). Of its three mutants in the AHB

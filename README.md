@@ -36,10 +36,15 @@ and M6**; every base layer, M1, M7 to M9 and V6 to V8 are unchanged
 
 ![Release 1.2: used spares in green, rerouted nets in yellow](doc/images/change_r12.png)
 
-`make signoff` rebuilds release 1.1 from a clean checkout, applies the
-patch in `eco/` to a copy of the sources and synthesizes it, makes the
-change (`flow/r12_eco.tcl`), and signs the changed layout off with
-`signoff/pinner_oht_r12.toml`. In run S10 it gives **SIGNOFF OPEN**: 28
+**Release 1.2 is commit `ab1ab38`.** `make signoff` rebuilds release 1.1
+from a clean checkout, applies the patch in `eco/` to a copy of the
+sources and synthesizes it, makes the change (`flow/r12_eco.tcl`), and
+signs the changed layout off with `signoff/pinner_oht_r12.toml`. Its
+release run S11, a whole `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of `ab1ab38` with an empty build folder on 8 threads (23 minutes 49
+seconds), gives **SIGNOFF OPEN** and `make signoff: PASS`, with the same
+router databases, DEF, netlists and recorded figures as run S10 in the
+working build folder, byte for byte. 28
 checks pass in both modes at SS, TT and FF, the frozen check among them,
 and one item stays open. The sign-off equivalence proves the changed
 layout equal to the patched copy's netlist for every register but 31 CRC
@@ -48,7 +53,7 @@ the copy's synthesis drew their XOR trees anew. That item stands as a
 `tool:` row in `signoff/pending`, and the project's BDD proof of those
 registers (`make r12-cone-proof`) stands in. **Release 1.2 is therefore
 not signed off by the sign-off command on that item.** Every project check
-passes on S10's layout: SLVT share, no 256x256 macro, floorplan and M7
+passes in S11: SLVT share, no 256x256 macro, floorplan and M7
 bands, clock report, timing model against flat timing (within 0.6 ps),
 read-back of every view, the spare cells with the edit list, the scan
 shift through all 16 chains, the four-state reset run of the patched RTL
@@ -58,9 +63,11 @@ and the changed netlist, the mask list and the cone proof.
 in the base layout, and **release 1.0** is commit `51b24c5` (release run
 S7). Both stay buildable from their commits: check one out and run `make
 signoff` with an empty build folder. Release 1.1's own sign-off is `make
-signoff-base` at any later commit. Run S10 rebuilt release 1.1 on the way
-and gave S9's router database byte for byte, and run B1 rebuilt release
-1.0 from a clean clone and gave S7's.
+signoff-base` at any later commit. Runs S10 and S11 rebuilt release 1.1
+on the way and gave S9's router database byte for byte, and run B1 rebuilt
+release 1.0 from a clean clone and gave S7's. CI in a clean clone with an
+empty home folder passed on `ab1ab38` (C9, 6 minutes 6 seconds, beside
+S11). The commits after `ab1ab38` change documents and run records only.
 
 What stays open is listed in `doc/release_notes.rst`: the CRC equivalence
 item above, the churn interval of 32 cycles a pair, the figures that rest
@@ -69,8 +76,8 @@ in `runs/`.
 
 ## Targets and results
 
-Figures come from run S10, the first whole `make signoff` of release 1.2
-(report excerpts in `runs/revision2.rst`); where they equal those of
+Figures come from release run S11 on commit `ab1ab38`, which equal those
+of run S10 (report excerpts in `runs/revision2.rst`); where they equal those of
 release 1.1's release run S9, the S9 record (`runs/spare_cells.rst`) gives
 their detail. SRAM timing, power and drop rest on the macros' typical-only
 views and are estimates.
