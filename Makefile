@@ -46,6 +46,16 @@ help:
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      release 1.2: release 1.1 from a clean checkout to GDS, the change in metal, then sign-off"
 	@echo "make signoff-base release 1.1 alone: every level to GDS, then sign-off"
+	@echo "make r12-src      the patched copy of rtl, tb, model and tests under build/r12/src"
+	@echo "make r12-patch    eco/r12.patch written again from the edited copy"
+	@echo "make r12-synth    synthesis of the patched copy"
+	@echo "make r12-bench    sign-off lock, design and bench checks on the patched copy"
+	@echo "make r12-cones    cones of the registers that revision 2 changes, in both netlists"
+	@echo "make r12-layout   the change in metal on release 1.1's routed database"
+	@echo "make r12-views    hand-off views of the changed layout"
+	@echo "make r12-masks    shapes that differ on each GDS layer; r12-masks-bad must fail"
+	@echo "make r12-cone-proof  BDD proof of the CRC state registers; r12-cone-proof-bad must fail"
+	@echo "make r12-picture  picture of the change"
 
 # Run the function checks on the RTL
 bench:

@@ -1223,7 +1223,8 @@ You can follow these steps for a later change.
    and slack on each changed register input.
 5. Let sign-off prove the changed layout equal to the copy's netlist
    (``equiv``) and to the copy's RTL (``rtl``), and check that nothing but
-   metal changed (``frozen``).
+   metal changed (``frozen``, which starts from ``build/flow/final.def``,
+   the DEF of release 1.1's routed database).
 
 The copy's synthesis draws the whole netlist anew, even for a small change
 of the text, so its CRC XOR trees share no inner point with those of the

@@ -8,6 +8,9 @@ def = "build/r12/flow/final.def"
 gds = "build/r12/flow/final.gds"
 
 # Release 1.1's routed layout, changed in metal and via layers alone
+# The start is the DEF that the flow writes from release 1.1's routed
+# database, because the sign-off command reads DEF and not the router's
+# database.
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]

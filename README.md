@@ -67,7 +67,9 @@ signoff-base` at any later commit. Runs S10 and S11 rebuilt release 1.1
 on the way and gave S9's router database byte for byte, and run B1 rebuilt
 release 1.0 from a clean clone and gave S7's. CI in a clean clone with an
 empty home folder passed on `ab1ab38` (C9, 6 minutes 6 seconds, beside
-S11). The commits after `ab1ab38` change documents and run records only.
+S11). The commits after `ab1ab38` change documents, run records, the
+help text of make and a comment in the change's sign-off configuration,
+and no build input.
 
 What stays open is listed in `doc/release_notes.rst`: the CRC equivalence
 item above, the churn interval of 32 cycles a pair, the figures that rest
