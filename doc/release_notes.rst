@@ -150,6 +150,18 @@ change, which this release is. In addition:
 * ``make signoff`` of S10 stopped after the sign-off command, when a check
   began to rebuild release 1.1's stages in the change's folder; the make
   rules were mended, and S11 ran every check through make.
+* The timing model comparison judges the worst figure of each interface,
+  not each port, which hid release 1.1's model gap until it became an
+  interface's worst figure. With the fix the model reads the AHB hold 0.2
+  ps optimistic, and the install hold 0.5 to 0.6 ps pessimistic, which was
+  not traced; ``install_cmd_data[127]`` reads 1.45 ps apart, also not
+  traced.
+* The bench's AHB monitor accepts either response where the interface
+  document leaves the timing open (STATUS bit 0 in the two or three fabric
+  cycles around a core reset edge, a busy bit after a fabric reset until a
+  STATUS read shows it), and the directed tests pin the exact outcomes.
+* The change used no buffer, OAI22 or XOR2 spare, so those cells are not
+  yet proved in a change.
 
 Release 1.1
 ===========
