@@ -45,8 +45,8 @@ C7    d73122c   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S9    ff60010   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 B1    51b24c5   6         GDS (clean, 1.0)        n/a      n/a    n/a      0         n/a      7,355 um2
 C8    0907f0f   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
-E1    dad4974   6         change in metal, checks +36.2    0      +13.6    0         0        7,411 um2
-S10   f68eddb   6         change, sign-off (open) +36.2    0      +13.6    0         0        7,411 um2
+E1    dad4974   6         metal change, checks    +36.2    0      +13.6    0         0        7,411 um2
+S10   f68eddb   6         change, sign-off open   +36.2    0      +13.6    0         0        7,411 um2
 C9    ab1ab38   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S11   ab1ab38   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
