@@ -50,6 +50,7 @@ S10   f68eddb   6         change, sign-off open   +36.2    0      +13.6    0    
 C9    ab1ab38   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S11   ab1ab38   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 C10   03b02ef   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S12   dff22a9   6         base sign-off (1.1)     +36.2    0      +13.6    0         0        7,411 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -76,4 +77,9 @@ checks alone. S10 gave SIGNOFF OPEN on the equivalence of 31 CRC state
 registers, which a row in ``signoff/pending`` lists, and its project
 checks ran one by one after the run. S11 is the release run of release
 1.2, with every check run through make, and C9 is CI beside it. C10 is CI
-on the release 1.2 documents, in 5 minutes 16 seconds.
+on the release 1.2 documents, in 5 minutes 16 seconds. S12 is ``make
+signoff-base`` in the working build folder: release 1.1's own sign-off
+after the release 1.2 work, with SIGNOFF PASS (29 checks, the record
+against S9 included), ``make signoff: PASS`` in 17 minutes, and release
+1.1's timing model within 0.6 ps of flat timing with the new view
+setting.

@@ -149,6 +149,21 @@ so ``runs/signoff.csv`` did not change. C9, CI in a clean clone of
 ``ab1ab38`` with an empty home folder, passed in 6 minutes 6 seconds beside
 S11, with the copy's lock, design and bench checks and its four-state run.
 
+Release 1.1's sign-off
+----------------------
+
+S12 ran ``make signoff-base`` at ``dff22a9`` in the working build folder,
+which holds release 1.1's layout of S11. It wrote release 1.1's views anew
+with the view setting of this release and gave::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pinner_oht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    compare_timing_model: PASS, every figure within 10 ps
+    make signoff: PASS
+
+Its timing model now reads every figure within 0.6 ps of flat timing, where
+S9's read the install input setup 7.8 ps apart.
+
 Figures against S9
 ------------------
 
