@@ -15,7 +15,7 @@ module reset_x_tb;
   localparam bit [11:0] A_SNAPSHOT = 12'h010;
   localparam bit [11:0] A_STATUS = 12'h014;
   localparam bit [11:0] A_UNITS_USED = 12'h020;
-  localparam bit [31:0] ID_VALUE = 32'h4F485401;
+  localparam bit [31:0] ID_VALUE = 32'h4F485402;
 
   localparam bit [3:0] ST_NEW = 4'd0;
   localparam bit [3:0] ST_DUPLICATE = 4'd1;
@@ -307,6 +307,7 @@ module reset_x_tb;
     if (data !== ID_VALUE) fail($sformatf("ID reads 0x%08h", data));
     ahb_read(A_STATUS, data);
     if ($isunknown(data)) fail("STATUS reads unknown bits");
+    if (data[5] !== 1'b0) fail($sformatf("STATUS bit 5 reads %b after reset", data[5]));
     ahb_write(A_SEED, 32'h1234_5678);
     ahb_write(A_CONTROL, 32'd1);
 
