@@ -7,7 +7,8 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(CURDIR)
 BUILD := build
 DESIGN := pinner_oht
-CONFIG := signoff/$(DESIGN).toml
+CONFIG := signoff/$(DESIGN)_1200.toml
+MISSION_CONFIG := signoff/$(DESIGN).toml
 CONTEXTS ?= 6
 THREADS ?= 8
 
@@ -16,8 +17,6 @@ include tools/layout.mk
 include tools/sim.mk
 include flow/backend.mk
 include tools/backend.mk
-include flow/r12.mk
-include tools/r12.mk
 include model/model.mk
 include tests/proofs/proofs.mk
 
@@ -44,22 +43,12 @@ help:
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make ci           everything CI runs"
-	@echo "make signoff      release 1.2: release 1.1 from a clean checkout to GDS, the change in metal, then sign-off"
-	@echo "make signoff-base release 1.1 alone: every level to GDS, then sign-off"
-	@echo "make r12-src      the patched copy of rtl, tb, model and tests under build/r12/src"
-	@echo "make r12-patch    eco/r12.patch written again from the edited copy"
-	@echo "make r12-synth    synthesis of the patched copy"
-	@echo "make r12-bench    sign-off lock, design and bench checks on the patched copy"
-	@echo "make r12-cones    cones of the registers that revision 2 changes, in both netlists"
-	@echo "make r12-layout   the change in metal on release 1.1's routed database"
-	@echo "make r12-views    hand-off views of the changed layout"
-	@echo "make r12-masks    shapes that differ on each GDS layer; r12-masks-bad must fail"
-	@echo "make r12-cone-proof  BDD proof of the CRC state registers; r12-cone-proof-bad must fail"
-	@echo "make r12-picture  picture of the change"
+	@echo "make signoff      every level to GDS, sign-off of both grades and the project's checks"
 
-# Run the function checks on the RTL
+# Run the function checks on the RTL at both grades
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_mission
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
@@ -74,13 +63,12 @@ check-floorplan: $(PLACED_DEF)
 # Everything CI runs, in two halves that can go side by side
 ci: ci-function ci-layout
 
-ci-function: $(R12_READY)
+ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
+	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad
-	signoff run $(R12_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_r12
-	$(MAKE) --no-print-directory r12-xsim-rtl
 
-ci-layout: platform synth check-netlist ci-place r12-synth
+ci-layout: platform synth check-netlist ci-place
 	$(MAKE) --no-print-directory ci-place-bad
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(GLOBAL_PLACED_NETLIST)
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early

@@ -4,7 +4,8 @@
 # the rules that run the router and reads the folders set here.
 
 VIEWS_DIR ?= $(BUILD)/views
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_1200
+MISSION_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 # Parasitics that a hand-run ECO round may take from an earlier sign-off
 # run. The flow leaves it empty, so that the ECO stage extracts its own and
 # does not depend on the sign-off that follows it.
@@ -17,7 +18,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 STAGE_DEFS = $(addprefix $(LAYOUT_DIR)/, cts.def grt.def route.def eco.def)
 
-.PHONY: cts grt route eco final views clock-report routed-picture signoff-base signoff-checks
+.PHONY: cts grt route eco final views clock-report routed-picture signoff signoff-checks
 
 cts: $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.odb $(LAYOUT_DIR)/grt.def
@@ -103,10 +104,8 @@ views-bad: views-check-bad views-compare-bad views-driver-bad
 
 SPARES_DIR ?= $(BUILD)/spares
 SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
-SPARES_EDITS ?=
 SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) \
-  --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS) \
-  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS))
+  --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS)
 
 # Check the spare groups, their ties, scan and clock, and their reach
 spares-check: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v
@@ -153,20 +152,17 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 
 # Whole sign-off and the project's own checks
 # Only one whole sign-off fits in memory at a time, so the target refuses to
-# start beside another. Every check runs and notes a failure in a file, and
-# the last line fails if any did, or if a simulation target is not defined.
-# Each check has a line of its own, because make -n runs a line that calls
-# $(MAKE) in full. SIGNOFF_ARGS can narrow the sign-off (--only slack) while
-# you work, and the verdict is then PARTIAL. signoff-checks judges the layout
-# that FINAL_DEF, FINAL_NETLIST and FINAL_GDS name with the configuration
-# CONFIG, so a change such as release 1.2 runs it on its own files
-# (flow/r12.mk).
+# start beside another, and the two grades are signed off one after the
+# other on the same layout. Every check runs and notes a failure in a file,
+# and the last line fails if any did, or if a simulation target is not
+# defined. Each check has a line of its own, because make -n runs a line
+# that calls $(MAKE) in full. SIGNOFF_ARGS can narrow both sign-offs (--only
+# slack) while you work, and the verdicts are then PARTIAL.
 SIGNOFF_FAILURES = $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
 SIGNOFF_TARGETS ?= scan-sim xsim
 
-# Release 1.1's own sign-off
-signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
@@ -175,6 +171,9 @@ signoff-checks:
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)); rm -f $(SIGNOFF_FAILURES)
 	@echo "make signoff: sign-off of $(FINAL_DEF)"
 	-signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILURES)
+	@echo "make signoff: sign-off of the same layout at the mission's period"
+	-signoff run $(MISSION_CONFIG) -j $(THREADS) --out $(MISSION_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  || echo signoff_mission >> $(SIGNOFF_FAILURES)
 	-scripts/slvt_share $(FINAL_NETLIST) || echo slvt_share >> $(SIGNOFF_FAILURES)
 	-scripts/check_no_256x256 $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo check_no_256x256 >> $(SIGNOFF_FAILURES)
 	-python3 scripts/check_floorplan.py $(FINAL_DEF) --abstract $(VIEWS_DIR)/$(DESIGN).lef \

@@ -1,31 +1,31 @@
 {
   "top": "pinner_oht",
   "files": [
-    "build/r12/src/rtl/reset_register.v",
-    "build/r12/src/rtl/sync_cell.v",
-    "build/r12/src/rtl/clock_gate.v",
-    "build/r12/src/rtl/cdc_handshake.v",
-    "build/r12/src/rtl/sram_256x128.v",
-    "build/r12/src/rtl/sram_256x64.v",
-    "build/r12/src/rtl/store_port.v",
-    "build/r12/src/rtl/lookup_path.v",
-    "build/r12/src/rtl/unit_allocator.v",
-    "build/r12/src/rtl/template_hash.v",
-    "build/r12/src/rtl/install_intake.v",
-    "build/r12/src/rtl/template_compare.v",
-    "build/r12/src/rtl/bucket_table.v",
-    "build/r12/src/rtl/refcount_table.v",
-    "build/r12/src/rtl/table_sweep.v",
-    "build/r12/src/rtl/install_engine.v",
-    "build/r12/src/rtl/ahb_regs.v",
-    "build/r12/src/rtl/pinner_oht.v"
+    "rtl/reset_register.v",
+    "rtl/sync_cell.v",
+    "rtl/clock_gate.v",
+    "rtl/cdc_handshake.v",
+    "rtl/sram_256x128.v",
+    "rtl/sram_256x64.v",
+    "rtl/store_port.v",
+    "rtl/lookup_path.v",
+    "rtl/unit_allocator.v",
+    "rtl/template_hash.v",
+    "rtl/install_intake.v",
+    "rtl/template_compare.v",
+    "rtl/bucket_table.v",
+    "rtl/refcount_table.v",
+    "rtl/table_sweep.v",
+    "rtl/install_engine.v",
+    "rtl/ahb_regs.v",
+    "rtl/pinner_oht.v"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "fabric_clk",
@@ -48,13 +48,13 @@
   "bench": {
     "top": "pinner_oht_tb",
     "files": [
-      "build/r12/src/model/pinner_ref_pkg.sv",
-      "build/r12/src/tb/pinner_oht_tb.sv"
+      "model/pinner_ref_pkg.sv",
+      "tb/pinner_oht_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r12/src/tests/cases/hash_cases.hex",
-      "build/r12/src/tests/cases/compare_pairs.hex"
+      "tests/cases/hash_cases.hex",
+      "tests/cases/compare_pairs.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/r12/src/model/pinner_ref_pkg.sv",
+  "model": "model/pinner_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"

@@ -1,57 +1,18 @@
-include = "signoff/pinner_oht.limits.toml"
-design = "designs/pinner_oht_r12.json"
-patience = 3
+# Pinner-OHT sign-off settings shared by both grades
 
 [files]
-synth = "build/r12/synth/pinner_oht.v"
-def = "build/r12/flow/final.def"
-gds = "build/r12/flow/final.gds"
-
-# Release 1.1's routed layout, changed in metal and via layers alone
-# The start is the DEF that the flow writes from release 1.1's routed
-# database, because the sign-off command reads DEF and not the router's
-# database.
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "revision 2 is made from spare cells of release 1.1 by rewiring in metal and via layers"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/synth/pinner_oht.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # SRAM models with plain writes
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/r12/src/tb/models/fakeram_256x128.v"]
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/r12/src/tb/models/fakeram_256x64.v"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+model = ["tb/models/fakeram_256x64.v"]
 
 # Scan added by the layout flow
 [[inserted]]
