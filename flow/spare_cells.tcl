@@ -124,6 +124,9 @@ foreach cell $spare_cells {
     error "spare cells: no library holds $master_name"
   }
   dict incr group_rows $row [expr { $count * [$master getWidth] }]
+  if { $role == "tielo" } {
+    dict incr group_rows $row $site_width
+  }
 }
 set group_height [dict size $group_rows]
 
@@ -220,6 +223,12 @@ foreach entry $spare_grid {
           }
           set inst [odb::dbInst_create $block $master $inst_name]
           lassign [dict get $next_x $cell_row] segment cell_x
+
+          # Leave a site free ahead of the TIELO, since a TIELO that abuts
+          # the TIEHI breaks the LISD spacing rule (LIG.LISD.S.7)
+          if { $role == "tielo" } {
+            set cell_x [expr { $cell_x + $site_width }]
+          }
           $inst setOrient [$segment getOrient]
           $inst setLocation $cell_x [[$segment getBBox] yMin]
           $inst setPlacementStatus FIRM
