@@ -16,6 +16,10 @@ read_def $::env(CLASSES_DEF)
 
 proc read_parasitics { } {
   set spef $::env(CLASSES_SPEF)
+  if { $spef == "" } {
+    estimate_parasitics -placement
+    return
+  }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef $spef
   sta::set_path_divider /
@@ -26,13 +30,21 @@ proc read_parasitics { } {
 # needs the wires. Once the constraints have asked for an arrival, the timer
 # keeps each net's reduced model, and only a second reading brings in the
 # port loads set after that.
+# Estimate wires of a placed layout from the platform's layer values, with
+# ideal clocks as the flow times it before the tree
+set placed [expr { $::env(CLASSES_SPEF) == "" }]
+if { $placed } {
+  source $platform/setRC.tcl
+}
 read_parasitics
-set ::clock_tree_built 1
+set ::clock_tree_built [expr { !$placed }]
 set here [pwd]
 cd $::env(CLASSES_ROOT)
 source $::env(CLASSES_SDC)
 cd $here
-set_propagated_clock [all_clocks]
+if { !$placed } {
+  set_propagated_clock [all_clocks]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
@@ -121,7 +133,8 @@ proc collect { side } {
     set start [get_property $end startpoint]
     set start_clock [get_property $end startpoint_clock]
     set end_clock [get_property $end endpoint_clock]
-    set capture_pin [get_property $end endpoint_clock_pin]
+    # Ideal clocks have no clock path, and the property would read through it
+    set capture_pin [expr { $::placed ? "NULL" : [get_property $end endpoint_clock_pin] }]
     set buffers 0
     set buffer_delay 0.0
     set previous ""
