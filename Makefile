@@ -42,6 +42,8 @@ help:
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
+	@echo "make counter-proof  proof that each error counter holds, steps by one, saturates or clears"
+	@echo "make counter-proof-bad  the same proof on a split counter, which must fail"
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      every level to GDS, sign-off of both grades and the project's checks"
 
@@ -67,6 +69,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad
+	$(MAKE) --no-print-directory counter-proof counter-proof-bad
 
 ci-layout: platform synth check-netlist ci-place
 	$(MAKE) --no-print-directory ci-place-bad
