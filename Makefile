@@ -42,6 +42,7 @@ help:
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
+	@echo "make tie-cell-markers  LISD markers of lone tie cells under the flow's DRC deck"
 	@echo "make counter-proof  proof that each error counter holds, steps by one, saturates or clears"
 	@echo "make counter-proof-bad  the same proof on a split counter, which must fail"
 	@echo "make ci           everything CI runs"
@@ -61,6 +62,11 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Markers of the kit's tie cells on their own
+.PHONY: tie-cell-markers
+tie-cell-markers:
+	$${PYTHON_EXE:-python3} scripts/tie_cell_markers.py --platform $(FLOW_HOME)/platforms/asap7 --out $(BUILD)/tie_cells
 
 # Everything CI runs, in two halves that can go side by side
 ci: ci-function ci-layout
