@@ -61,10 +61,10 @@ module reset_x_tb;
 
   wire [15:0] scan_out;
 
-  // Core clock at 909 ps, fabric clock at 2.5 ns with an offset, as the two are asynchronous
+  // Core clock at 833 ps, fabric clock at 2.5 ns with an offset, as the two are asynchronous
   always begin
-    #0.455 core_clk = 1'b1;
-    #0.454 core_clk = 1'b0;
+    #0.417 core_clk = 1'b1;
+    #0.416 core_clk = 1'b0;
   end
 
   initial begin
