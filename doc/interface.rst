@@ -35,7 +35,8 @@ Ports
      - 1
      - south
      -
-     - Core clock, 909 ps in ``func``, 10 ns in ``shift``.
+     - Core clock, 833 ps (1.2 GHz speed grade) or 909 ps (1.1 GHz) in
+       ``func``, 10 ns in ``shift``.
    * - ``core_rst_n``
      - in
      - 1
@@ -701,9 +702,11 @@ at least, and ``fabric_rst_n`` at 4 consecutive rising edges of
 to its own clock, both clocks must run during reset, and both resets must
 be asserted at power-up. A reset takes one edge for its reset register,
 one for the clock gates to open and the gated flops to take it, and three
-edges of the other clock for the other side to see it. That is 2 + 7.5 ns
-/ 0.909 ns = 10.25 core cycles for the core reset (16 with margin) and 2 +
-2.73 ns / 2.5 ns = 3.09 fabric cycles for the fabric reset (4).
+edges of the other clock for the other side to see it. With the core clock
+at 833 ps that is 2 + 7.5 ns / 0.833 ns = 11.0 core cycles, or 12 whole
+edges, for the core reset (16 with margin) and 2 + 2.5 ns / 2.5 ns = 3
+fabric cycles for the fabric reset (4). At 909 ps the same terms give 10.25
+and 3.09 cycles, so the two minimum lengths are the same at both grades.
 
 Timing at the port
 ------------------

@@ -22,14 +22,17 @@ hash seed and the install enable, flushes the table, and reads occupancy
 and error counters.
 
 The block is hardened flat as the single level ``pinner_oht`` on ASAP7 at
-1.1 GHz, with seven single-port fakeram macros of the platform. Because
+1.2 GHz (833 ps), and the same layout is also signed off at the mission's
+1.1 GHz (909 ps), with seven single-port fakeram macros of the platform. Because
 there is one level, there is no flat timing across a hierarchy to run.
 The plan allowed 80 to 100 minutes for a flat run to GDS. On this flow a
 run from synthesis to GDS took about 5 minutes on 8 threads, and a whole
 ``make signoff`` about 20, in runs S2 to S4. Release run S9 (commit
 ``ff60010``), a clean rebuild on 8 threads, reached GDS in about 3 minutes
-and finished ``make signoff`` in 23. Judge experiments at global route all the same,
-since the sign-off run is most of the time.
+and finished ``make signoff`` in 23. From release 2.0 ``make signoff``
+signs the layout off at both grades in turn and takes about 30 minutes
+(run S13). Judge experiments at global route all the same, since the
+sign-off runs are most of the time.
 
 What you see at the ports and registers, and what you verify against, is
 given in the interface specification. This document gives the design
@@ -572,13 +575,18 @@ Clocks
      - Mode ``shift``
      - Uncertainty (hold, setup)
    * - ``core_clk``
-     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz), or 909 ps (1.1 GHz) for the mission grade
      - 10 ns
      - 8 ps, 30 ps
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 8 ps, 75 ps
+
+The layout is built for 833 ps, the 1,200 MHz speed grade, and the same
+layout is also signed off with the core clock at the mission's 909 ps
+(section Speed grades). The constraints take the core period from
+``CORE_PERIOD_PS``, which each sign-off configuration sets.
 
 The two clocks are asynchronous. Paths between them pass a synchronizer or
 are data held still by a handshake, and are bounded to the faster period
@@ -599,37 +607,44 @@ buffer beside a nearby leaf buffer, so that each macro is clocked at about
 the time of the registers around it. The buffer is a copy of the leaf's or
 the largest of the tree, fed from the leaf's input or one of the two levels
 above, and of the trials whose slew stays within the 60 ps clock path
-limit the hook takes the one that keeps the register spread least. In
-release run S9 all seven are ``BUFx12f``.
+limit the hook takes the one that keeps the register spread least.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-Release run S9 (commit ``ff60010``), with its tree of SLVT buffers, gave
-the figures below, with ``scripts/clock_report`` for the insertion delay
-and the slews. The registers include the 88 spare flops.
+Run S13, with its tree of SLVT buffers, gave the figures below, with
+``scripts/clock_report`` for the insertion delay and the slews and the
+sign-off command for the port register skew. The registers include the 88
+spare flops. Release 1.1's figures (run S9) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
+     - Run S13
      - Run S9
      - Target
    * - Insertion delay at SS (mean)
-     - 220.4 ps (209.6 to 233.8 ps)
+     - 217.3 ps (200.2 to 230.2 ps)
+     - 220.4 ps
      - 250 ps
-   * - Register skew at SS
-     - 24.2 ps
-     - 45 ps
+   * - Register skew at SS, TT, FF
+     - 30.0, 28.4, 29.3 ps
+     - 24.2 ps at SS, 28.3 ps at FF
+     - 40 ps
    * - Port register skew at SS
      - 11.8 ps
-     - 45 ps
+     - 11.8 ps
+     - 40 ps
    * - Register clock pin slew at TT
+     - 32.5 ps
      - 33.0 ps
      - 60 ps
    * - Worst clock path pin slew at SS
+     - 57.8 ps
      - 56.3 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
+     - -7.2 to +8.2 ps
      - -16.7 to +12.4 ps
      - none
 
@@ -698,12 +713,15 @@ to see it:
   of sampling uncertainty), so that the other side sees the dropped
   acknowledge or request and the core-in-reset status.
 
-For the core reset the third term is 3 x 2.5 ns = 7.5 ns = 8.25 core
-cycles, so 2 + 9 = 11 core edges are needed, and the specification asks
-for at least 16 consecutive low edges of ``core_clk`` (14.5 ns) to leave
-margin. For the fabric reset it is 3 x 0.909 ns = 2.73 ns = 1.09 fabric
-cycles, so 2 + 1.09 = 3.09 fabric cycles are needed, and the specification
-asks for at least 4 consecutive low edges of ``fabric_clk`` (10 ns).
+At 833 ps the third term for the core reset is 3 x 2.5 ns = 7.5 ns = 9.0
+core cycles (9.004, so 10 whole edges), and 2 + 10 = 12 core edges are
+needed. The specification asks for at least 16 consecutive low edges of
+``core_clk`` (13.3 ns at 833 ps, 14.5 ns at 909 ps) to leave margin. For
+the fabric reset it is 3 x 0.833 ns = 2.5 ns = 1.0 fabric cycle, so 2 + 1
+= 3 fabric cycles are needed, and the specification asks for at least 4
+consecutive low edges of ``fabric_clk`` (10 ns). The core period of the
+mission grade (909 ps) needs 11 and 3.09, so the same 16 and 4 hold at
+both grades.
 
 Modes and scan
 ==============
@@ -1032,6 +1050,11 @@ repair never sizes, buffers or removes them. A change clears dont_touch on
 the cells and nets that it rewires. The instances are named
 ``spare_gNN_ROLE`` (for example ``spare_g07_nand2_1``).
 
+One site is left free between the TIEHI and the TIELO of each group, so
+that a filler cell stands between them. Abutted, as in releases 1.1 and
+1.2, the two tie cells break the LISD spacing rule ``LIG.LISD.S.7``, which
+gave 120 markers in the DRC run of release 1.1.
+
 The spare flops are scan flops with only D tied (low). Each takes the
 clock net of the nearest flop at the time of placement, gated or not, and
 ``scan_en`` on SE, and the stitcher puts it on the chain of its strip. The
@@ -1065,25 +1088,12 @@ Modes and scan), so the change may need a spare buffer on the next SI. A
 new D path is timed for setup and hold like any other, and spare buffers
 serve as hold delay.
 
-Revision 2 in metal
-===================
+Revision 2
+==========
 
-Release 1.2 carries revision 2 of the control port (interface document,
-sections Error responses and Refused writes). It is made on release 1.1's
-routed database in the metal and via layers alone, from 17 spare cells and
-four rewired pins of the base logic. No cell is added, removed, moved or
-resized, and decap and filler stay. Release 1.1's RTL, bench, constraints
-and flow scripts stay as they are, so that make still rebuilds that
-database. The change to the RTL, the bench and the four-state run is the
-patch ``eco/r12.patch``, which make applies to a copy under
-``build/r12/src``. The reference model covers the table alone and does not
-change, because the bench's AHB monitor holds the register behaviour.
-
-Logic
------
-
-All of the new logic sits in ``ahb_regs``, in the north-west corner of the
-logic region, and runs on ``fabric_clk``:
+Revision 2 of the control port (interface document, sections Error
+responses and Refused writes) is part of the RTL from release 2.0. It sits
+in ``ahb_regs`` and runs on ``fabric_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -1092,163 +1102,35 @@ logic region, and runs on ``fabric_clk``:
    * - Function
      - Logic
    * - ERROR decision
-     - ``take_error`` was ``take & hwrite & core_write & in_reset_sync``.
-       In revision 2 its last term is ``in_reset_sync | busy``, where
-       ``busy`` is STATUS bit 2 for FLUSH and bit 3 for SNAPSHOT, selected
-       by ``ahb_haddr[2]`` (1 for FLUSH at 0x00C, 0 for SNAPSHOT at 0x010).
-       ``ahb_hreadyout``, ``ahb_hresp`` and ``write_phase`` already take
-       ``take_error``, so they need no change of their own.
+     - ``take_error`` is ``take & hwrite & core_write & (in_reset_sync |
+       refused)``, where ``refused`` is STATUS bit 2 for a FLUSH write and
+       bit 3 for a SNAPSHOT write, as a read in the same cycle returns them.
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``write_phase`` follow
+       ``take_error``.
    * - ``write_refused``
-     - A spare scan flop without reset. Its next state is
-       ``set | (write_refused & ~clear & ~rst)``, where ``set`` is the
-       complement of ``ahb_hreadyout``'s next state (``take_error & ~rst``)
-       and ``clear`` is a data-phase write of STATUS with ``ahb_hwdata[5]``
-       at 1.
+     - A register cleared by the fabric reset. It is set by ``take_error``
+       and cleared by a data-phase write of STATUS with ``ahb_hwdata[5]``
+       at 1, and a set wins over a clear in the same cycle.
    * - STATUS bit 5
-     - ``ahb_hrdata[5]`` takes ``write_refused & ~clear & ~rst`` when a read
-       of STATUS is taken, which is the value after the edge, as for the
-       other STATUS bits.
+     - ``write_refused``'s next state, as for the other STATUS bits, so a
+       read right behind a clearing write returns 0.
    * - ID
-     - Bit 0 of the ID read drops out of the OR that selects the registers
-       whose bit 0 can be 1 (CONTROL takes the ID's place at that input),
-       and bit 1 gets the ID address decode ORed in.
+     - 0x4F485402.
 
-The reset takes precedence in both terms of ``write_refused``. A transfer
-sampled in the last cycle of a fabric reset can see ``take_error`` at 1,
-since ``in_reset_sync`` has no reset, while it gets OKAY. Because ``set``
-is taken from the next state of ``ahb_hreadyout``, which the reset holds
-at 1, such a transfer never sets the bit, and the reset also clears the
-hold term, since the spare flop has no reset pin of its own.
-
-Spare cells and connections
----------------------------
-
-The edit list ``eco/r12_edits.csv`` gives every pin of the change with its
-net. It uses three groups at the top of the logic region, 6 to 17 um from
-the AHB registers: ``spare_g15`` (ERROR decision and the STATUS read
-decode), ``spare_g08`` (the STATUS write decode and the ID bit 1 OR) and
-``spare_g22`` (the register and the bit 5 read, next to the only spare
-flops on ``fabric_clk`` near the registers):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Spare cell
-     - Function
-   * - ``spare_g15_nor2_0``, ``spare_g15_nor2_1``
-     - STATUS bit 2 at 0 and STATUS bit 3 at 0 (busy and start of each
-       handshake)
-   * - ``spare_g15_ao22``
-     - The busy bit of the addressed register at 0, selected by
-       ``ahb_haddr[2]`` and its complement
-   * - ``spare_g15_nand2_0``
-     - ``in_reset_sync | busy``, into pin D of ``_65227_`` (the AND4 that
-       makes ``take_error``)
-   * - ``spare_g15_nand2_1``
-     - Read of STATUS taken (complement)
-   * - ``spare_g08_nand2_0``, ``spare_g08_nand2_1``, ``spare_g08_nor2_0``
-     - ``write_phase`` and ``write_word`` at 5 but for bit 2
-   * - ``spare_g08_inv2_0``, ``spare_g08_nor2_1``
-     - ``write_word[2] & ahb_hwdata[5]``
-   * - ``spare_g08_ao22``
-     - Bit 1 of the read value OR the ID decode, into pin A1 of ``_41134_``
-   * - ``spare_g22_aoi22``
-     - ``write_refused & ~clear``, from the flop's QN
-   * - ``spare_g22_nand2_0``
-     - The hold term (complement), with ``~rst``
-   * - ``spare_g22_nand2_1``
-     - The next state of ``write_refused``, into the flop's D
-   * - ``spare_g22_sdf_0``
-     - ``write_refused``
-   * - ``spare_g22_nor2_0``, ``spare_g22_ao22``
-     - STATUS bit 5 into ``ahb_hrdata[5]``, ORed with revision 1's next
-       state
-
-Four pins of the base logic are rewired: pin D of ``_65227_`` and of
-``ahb_hrdata[5]``, pin A1 of ``_41134_`` (the AO32 of bit 1), and input E
-of ``_41089_``, the OR5 for bit 0, which moves from the ID decode to the
-CONTROL decode. The inverter ``_41100_`` that
-drove the old input of ``_65227_`` is left without load. The new
-connections reach at most 30.9 um, from the input buffer of
-``ahb_haddr[2]`` to ``spare_g15_ao22``, and the new nets at most 29.5 um
-(from ``spare_g08`` to ``spare_g22``). ``make signoff`` prints every
-connection with its length in ``build/r12/spares/spares.rpt``. The change
-leaves 775 of the 792 spare cells.
-
-The flop ``spare_g22_sdf_0`` stays on its leaf net
-``clknet_leaf_4_fabric_clk`` of the fabric clock tree and in its place on
-scan chain 15 (the 138th of its 242 flops from ``scan_in[15]``, after
-``u_ahb.counters[69]``). Its QN
-feeds both the next SI, as before, and ``spare_g22_aoi22``. No clock pin
-moves, so the clock tree is that of release 1.1.
-
-Timing of the new paths
------------------------
-
-The new paths run on ``fabric_clk`` (2.5 ns), from the AHB input ports and
-the AHB registers to the AHB registers, through two to four spare cells.
-In run S10 the router's own extraction gives at least 410 ps of setup
-slack and 18.8 ps of hold slack on every changed register input, so no
-hold buffer was needed and the spare buffers are all left. With the
-sign-off parasitics of S10 the worst ``fabric_clk`` setup path is now the
-STATUS bit 5 read into ``ahb_hrdata[5]`` (+486.0 ps at SS, against +544.1
-ps on another read bit in release 1.1), and the snapshot copies into
-``ahb_hrdata[1]`` lose 36 ps to the ID bit 1 OR (+419.1 ps). Hold of
-``fabric_clk`` (+14.4 ps at FF) and every ``core_clk`` figure are those of
-release 1.1.
-
-Deriving the edit list
-----------------------
-
-You can follow these steps for a later change.
-
-1. Write the RTL change as a patch in ``eco/`` and synthesize the copy
-   with the base's script (``make r12-synth``). Find the registers whose
-   next state changes from the RTL diff: here ``ahb_hreadyout``,
-   ``ahb_hresp`` and ``write_phase`` (through ``take_error``),
-   ``ahb_hrdata`` bits 0, 1 and 5, and the new ``write_refused``.
-2. Print their input cones in the copy's synthesized netlist and in the
-   base's routed netlist (``make r12-cones``). The copy's cones show the
-   new terms. In the base's cones, find the nets that already carry each
-   input of those terms: here the address decodes, the handshake busy and
-   start terms, ``take``, the write-word flops and the reset.
-3. Write each correction as a small function of those nets, and place it
-   on the spare cell types of the groups nearest to the registers, with
-   inverters and AO22 or AOI22 cells standing in for OR and AND gates
-   where a group runs out of NAND2 and NOR2. Prefer changing one shared
-   term (here ``take_error``) to changing each register.
-4. Write the edit list, run ``make r12-layout`` and read the report of
-   the change (``build/r12/flow/r12_eco.rpt``): nets created, nets routed,
-   and slack on each changed register input.
-5. Let sign-off prove the changed layout equal to the copy's netlist
-   (``equiv``) and to the copy's RTL (``rtl``), and check that nothing but
-   metal changed (``frozen``, which starts from ``build/flow/final.def``,
-   the DEF of release 1.1's routed database).
-
-The copy's synthesis draws the whole netlist anew, even for a small change
-of the text, so its CRC XOR trees share no inner point with those of the
-layout, and the sign-off prover leaves the 32 CRC state registers of the
-delete rehash undecided (31 in S10). ``make r12-cone-proof`` proves them
-with BDDs of their cones (``scripts/cone_equivalence.py``), and the item
-stands as a row in ``signoff/pending``. A later change will meet the same
-registers.
-
-Base-layer items for the next release
--------------------------------------
-
-The DRC run of release 1.1 found 120 stock-class ``LIG.LISD.S.7`` markers
-where the TIEHI and the TIELO of each group abut. They are in the base
-layers, which this change may not touch, so release 1.2 keeps them. The
-next release that changes the base layers removes them by leaving one
-free site between the two tie cells when the groups are placed
-(``flow/spare_cells.tcl``), so that a filler cell stands between them.
+Release 1.2 (commit ``ab1ab38``) made the same behaviour in the metal and
+via layers of release 1.1 from 17 spare cells, and its specification
+describes that change and how its edit list was derived (section Revision 2
+in metal). In release 1.2 the reset of ``write_refused`` came from the
+next state of ``ahb_hreadyout``, because the spare flop had no reset. The
+RTL of release 2.0 resets it directly, and the bench's cases of a transfer
+in the last cycle of a fabric reset hold both.
 
 Timing budgets
 ==============
 
 All budgets are at SS, 0.63 V, 100 C, with a 5% derate on cells and nets
-and 10% on the macros.
+and 10% on the macros, for the core clock at 833 ps. At the mission's 909
+ps every core budget grows by 76 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1257,31 +1139,33 @@ and 10% on the macros.
    * - Path
      - Budget
    * - Core cycle
-     - 909 - 30 = 879 ps, which with the 5% late derate leaves 879 / 1.05 =
-       837 ps of underated path delay.
+     - 833 - 30 = 803 ps, which with the 5% late derate leaves 803 / 1.05 =
+       765 ps of underated path delay.
    * - Macro read
      - 218 ps clock to output, 218 x 1.1 = 240 ps derated.
    * - Macro setup and hold
      - 50 ps each, 55 ps derated.
    * - Port registers to macro pins (edge 1)
-     - One cycle, 879 - 55 = 824 ps, including the hold buffers. The
+     - One cycle, 803 - 55 = 748 ps, including the hold buffers. The
        estimate is about 400 ps: clock to output 85 ps, row adders and
        arbitration 150 ps, wire across column B 50 ps, three hold buffers
        105 ps.
    * - Macro to capture (edge 2)
-     - 879 - 240 ps less the capture setup, about 600 ps of margin.
+     - 803 - 240 ps less the capture setup, about 520 ps of margin.
    * - Capture to output registers (edge 3)
      - One cycle for the rotate and the crossing of column B.
    * - Lookup input and output
-     - 360 ps outside, so 909 - 360 - 30 = 519 ps, about 520 ps, inside.
+     - 360 ps outside, so 833 - 360 - 30 = 443 ps, about 440 ps, inside.
    * - Install input and output
-     - 500 ps outside, so 909 - 500 - 30 = 379 ps, about 380 ps, inside.
+     - 500 ps outside, so 833 - 500 - 30 = 303 ps inside, less derate, for
+       the pin buffer, the wire to the port register and its clock to
+       output or setup.
    * - AHB input and output
      - 1,250 ps outside, so 2,500 - 1,250 - 75 = 1,175 ps inside.
    * - Allocator find-and-mark
-     - Two register stages of one cycle each (879 ps less derate each).
+     - Two register stages of one cycle each (803 ps less derate each).
    * - Trial netlist
-     - Placed WNS within 45 ps (5% of 909 ps) at SS, with scan flops,
+     - Placed WNS within 42 ps (5% of 833 ps) at SS, with scan flops,
        clock gates, derates and uncertainty.
 
 Port delays count from the mean clock arrival at the registers. Synthesis
@@ -1374,12 +1258,94 @@ sat one tree level higher than in S9.
 The SRAM inputs took fewer buffers than the estimate above, and the scan
 order of section Modes and scan keeps the scan class small.
 
+Speed grades
+============
+
+One layout serves two grades. It is built and signed off with the core
+clock at 833 ps (1.2 GHz, the speed grade of release 2.0), and signed off
+again at the mission's 909 ps (1.1 GHz). Every other limit is the same at
+both grades, in the same units: the fabric clock, the port budgets as
+absolute times outside the block, the outline, the power and the
+cycle-counted rates. At one lookup per cycle the speed grade answers 1,200
+lookups per microsecond. The install rate is stated, as at 909 ps, with
+lookups in three cycles of four, because lookups keep their priority at the
+store and take more of its cycles at a higher lookup load.
+
+Paths at 833 ps
+---------------
+
+The paths that release 1.1 left within 76 ps of the limit at 909 ps would
+fail at 833 ps if their logic stayed as it was synthesized for 909 ps. The
+planned changes were a register on the refcount read data, a register
+between the CRC state and the first mix add of each hash, a CRC data term
+computed a cycle ahead, a north strip of install port registers with an
+input skid and a result buffer, and counters with a predicted carry. Each
+was to be made only where a placed path at 833 ps called for it.
+
+Synthesis and placement of the revision 2 RTL at 833 ps (trial runs T1
+and T2 in the run records) gave a placed WNS of +42.4 ps at SS, with scan
+flops, clock gates, derates and uncertainty, so none of them is called
+for. The synthesis maps the same RTL to faster logic for the shorter
+period, and repair finishes the job. The table gives the worst endpoint of
+each planned path at placement (T2) and after routing with sign-off's
+parasitics (S13), both at SS in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Path
+     - Placed (T2)
+     - Routed (S13)
+     - Planned change
+   * - Refcount read into the count arithmetic
+     - +60.8 ps
+     - +29.5 ps
+     - Register on the read data, not made
+   * - CRC word step of the delete rehash (into ``crc_state``)
+     - +42.4 ps
+     - +45.2 ps
+     - Data term a cycle ahead, not made
+   * - First mix step after the CRC state (into ``mix_value``)
+     - +53.9 ps
+     - +44.5 ps
+     - Register before the add, not made
+   * - ``install_rsp_ready`` into the result skid
+     - +78.2 ps
+     - +29.6 ps
+     - North strip with a result buffer, not made
+   * - ``install_cmd_valid`` into ``u_intake.ready_q``
+     - +95.9 ps
+     - +18.1 ps
+     - North strip with an input skid, not made
+   * - Error counters
+     - +130.7 ps
+     - +88.3 ps
+     - Predicted carry, not made
+   * - Allocator find-and-mark
+     - +103.6 ps
+     - +69.9 ps
+     - None planned
+
+The placed figures use wires estimated from placement and ideal clocks, so
+the port paths read better there than after the tree, where the port
+budgets count from the mean clock arrival and hold repair has added
+buffers on the inputs. The install input path is the worst path of the
+routed layout at 833 ps, with 18.1 ps to spare. If a later layout misses
+there, the north strip of port registers is the planned fix. The error
+counters keep their single-edge increment, and ``make counter-proof``
+proves that each one only holds, steps by one, saturates or clears. The lookup latency (4 cycles),
+the install interval and ``CONTEXTS`` are those of release 1.2, since the
+RTL is unchanged apart from revision 2.
+
 RTL freeze
 ==========
 
-The RTL is frozen from commit 2d7838f, which also freezes the outline. From then on,
-an RTL change needs a reason from a report, a review or a failing test,
-and its commit names that reason.
+The RTL of release 2.0 is frozen from commit e4271ff, which folds revision
+2 into the RTL of release 1.2. The outline is the one frozen with the first
+RTL freeze at commit 2d7838f. From then on, an RTL change needs a reason
+from a report, a review or a failing test, and its commit names that
+reason.
 
 Verification and sign-off
 =========================
@@ -1482,7 +1448,7 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * no ``fakeram7_256x256`` in any netlist or layout,
 * utilization against the frozen outline (48% to start),
 * clock skew and insertion delay of each clock at each corner, against
-  targets of 45 ps skew (5% of the core cycle) and 250 ps insertion delay
+  targets of 40 ps skew (5% of the 833 ps core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
   slew),
 * a scan shift simulation through every chain, in mode ``shift``,
@@ -1497,22 +1463,18 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * the spare cells against their plan: groups, mix and count per region,
   ties and open outputs, the scan and clock of the spare flops, and the
   26 um reach, and for a change the pins of its edit list,
-* for a change in metal, the shapes of every GDS layer against the base,
-  failing on any base layer, and the masks that the change needs,
-* for release 1.2, a BDD proof of the 32 CRC state registers of the
-  delete rehash against the patched copy's netlist, which stands in for
-  the sign-off equivalence on them (see section Revision 2 in metal).
+* in CI, a proof by induction that each error counter only holds, steps by
+  one, saturates or clears, and that a snapshot copies values that the
+  counters held (``make counter-proof``, which fails on a split counter).
 
 Results
 -------
 
-Every figure comes from release run S9 (commit ``ff60010``), the release
-run of release 1.1, a whole ``make signoff`` from a clean clone with an
-empty build folder, which gave SIGNOFF PASS and ``make signoff: PASS``.
-Run S8 (commit ``d73122c``), with the same build inputs, gave the same
-router database, DEF and netlist. Release 1.0 (run S7, commit ``51b24c5``)
-is compared with it in the release notes. The bench figures are those of
-the bench check at 6 contexts.
+Every figure comes from run S13, a whole ``make signoff`` in the working
+build folder on the build inputs of release 2.0, which gave SIGNOFF PASS
+under both configurations and ``make signoff: PASS``. Figures at 909 ps
+are those of ``signoff/pinner_oht.toml`` on the same layout. The bench
+figures are those of the bench check at 6 contexts and 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1524,33 +1486,34 @@ the bench check at 6 contexts.
      - 5 cycles at most
      - 4 cycles
    * - Lookup rate
-     - 1,000 per 1,000 cycles at least
-     - 1,000
+     - 1,000 per 1,000 cycles, and 1,200 per microsecond at 833 ps
+     - 1,000, and 1,200.5 per microsecond
    * - Install interval x contexts
      - 32 at most
-     - 4.04 x 6 = 24.24 (one-unit installs, the slowest size)
+     - 4.08 x 6 = 24.48 (one-unit installs, the slowest size)
    * - Churn interval
      - reported
-     - 32.05 cycles a pair
+     - 32 cycles a pair
    * - First BUCKET_FULL
      - reported
-     - 411 templates
+     - 493 templates
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +36.2 ps (func, SS), hold +13.6 ps (FF)
+     - setup +18.1 ps at 833 ps and +94.1 ps at 909 ps (func, SS), hold
+       +8.8 ps (FF)
    * - Static IR drop
      - 2.5% per rail
-     - 1.80% (12.6 mV), an estimate on the SRAMs' Liberty power plus
+     - 1.90% (13.3 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 3.31% of 45,429 cells
+     - 5.91% of 45,515 cells
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 220.4 ps
+     - 217.3 ps
    * - Clock skew, ``core_clk``
-     - 45 ps target
-     - 24.2 ps at SS, 28.3 ps at FF (the worst corner)
+     - 40 ps target
+     - 30.0 ps at SS (the worst corner), 28.4 ps at TT, 29.3 ps at FF
    * - Spare cells
      - every site within 26 um of a group
      - 792 cells in 44 groups, farthest site 24.6 um
