@@ -8,13 +8,14 @@ corner for setup and the fast corner for hold, in mode ``func``. Records:
 to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
-and ``revision2.rst`` (E1, S10, C9 and S11, release 1.2).
+``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
+``speed_grade.rst`` (T1, T2 and S13, release 2.0).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S9 (``pinner_oht``), which S8 also
-gave, and those of S10 (``pinner_oht_r12``), which S11 also gave, and the
-sign-off record check
-compares each configuration against its own rows.
+``signoff.csv`` holds the figures of S13 under both configurations
+(``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
+sign-off record check compares each configuration against its own rows.
+The rows of releases 1.1 and 1.2 are in their commits.
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
@@ -51,6 +52,9 @@ C9    ab1ab38   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S11   ab1ab38   6         release run (clean)     +36.2    0      +13.6    0         0        7,411 um2
 C10   03b02ef   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S12   dff22a9   6         base sign-off (1.1)     +36.2    0      +13.6    0         0        7,411 um2
+T1    d0fcbbf   6         GDS, slack at 833 ps    +34.5    0      +13.6    0         n/a      n/a
+T2    65d37ba   6         GDS, sign-off (833 ps)  +18.1    0      +8.8     0         0        7,438 um2
+S13   9d216d8   6         sign-off, both grades   +18.1    0      +8.8     0         0        7,438 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -83,3 +87,12 @@ after the release 1.2 work, with SIGNOFF PASS (29 checks, the record
 against S9 included), ``make signoff: PASS`` in 17 minutes, and release
 1.1's timing model within 0.6 ps of flat timing with the new view
 setting.
+
+T1 to S13 are release 2.0, built for the core clock at 833 ps, and their
+slack is that of ``core_clk`` at 833 ps; at 909 ps S13 gave +94.1 ps on
+the same layout. T1 ran the sign-off command's slack and electrical checks
+alone. T2 is T1 with a free site between the tie cells of each spare
+group, and its whole sign-off of ``signoff/pinner_oht_1200.toml`` passed
+every check but the record, which had no rows yet. S13 is the first whole
+``make signoff SIGNOFF_ARGS=--record`` with both configurations, which
+wrote the rows of ``signoff.csv``.
