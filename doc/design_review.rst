@@ -431,3 +431,85 @@ Each row names the test or run that covers it.
      - ``make r12-cone-proof`` in ``make signoff``;
        ``make r12-cone-proof-bad`` (one XOR made an XNOR) fails.
      - open (tool row)
+
+The targets of release 1.2 named in R12-1 to R12-3 (``make r12-*``) are in
+commit ``ab1ab38``. Release 2.0 builds revision 2 from the RTL, so R12-3
+no longer applies: the sign-off equivalence of S13 passed.
+
+Release 2.0
+===========
+
+The plan of release 2.0 (the 1,200 MHz speed grade, with revision 2 in the
+RTL) was read against the released project before the work began. Each row
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R20-1
+     - A locked pending list whose only row is ``*`` has no colon, so it
+       might be read as a row of the project's own and let no sign-off
+       item stand open, and every landing would fail the lock check while
+       closure is open.
+     - none
+     - Not a fault: the lock check reads the locked row as covering every
+       item.
+     - The lock check of both configurations in CI on every landing.
+     - pass (S13)
+   * - R20-2
+     - At 833 ps an install port has 303 ps inside the block. With release
+       1.1's netlist, ``install_cmd_valid`` into ``u_intake.ready_q`` and
+       ``install_rsp_ready`` into the result skid would miss by about 30
+       ps, and the time is pin buffering and wire from the north pins.
+     - high
+     - The netlist synthesized for 833 ps meets every install port (worst
+       +18.1 ps, ``install_cmd_valid``), so the north strip of port
+       registers was not built. It stays the planned fix if a later
+       layout misses there. The floorplan check has no strip to hold.
+     - Port setup of every ``install_*`` port at SS in both sign-off
+       configurations (``runs/speed_grade.rst``).
+     - pass (S13)
+   * - R20-3
+     - A 16-bit counter whose increment is split over two cycles holds
+       0x0000 for one edge between 0x00FF and 0x0100, and a SNAPSHOT
+       served then copies a value that the counter never held. The bench
+       takes exact snapshots only when the block is quiet.
+     - high
+     - No counter is split: the error counters keep their single-edge
+       increment, which meets 833 ps with +88.3 ps to spare.
+     - ``make counter-proof`` (CI): each counter only holds, steps by one,
+       saturates or clears, and the snapshot copies the values of the
+       cycle before, proved by induction, so for a snapshot in every
+       cycle of every carry. ``make counter-proof-bad`` fails on a copy
+       whose counter takes its carry an edge late.
+     - pass (CI)
+   * - R20-4
+     - At 800 Gb/s of minimum-size packets lookups fill 99.2% of the
+       cycles at 1.2 GHz, so the engine gets about one store cycle in 126
+       and a new install takes 126 cycles or more, while the rate goal is
+       measured with lookups in three cycles of four.
+     - medium
+     - The grade claims the lookup rate (1,200 lookups per microsecond)
+       and states the install rate at the mission's lookup load only.
+     - The workload run under ``signoff/pinner_oht_1200.toml``:
+       ``lookups_per_us`` 1,200.5 and interval x contexts 24.48.
+     - pass (S13)
+   * - R20-5
+     - The list of paths at risk counted the allocator and left out the
+       CRC word step of the delete rehash, which a register after
+       ``crc_state`` does not shorten. A plain register inside the CRC
+       loop would break one word per cycle.
+     - medium
+     - The CRC keeps one word per cycle. Its word step meets 833 ps
+       (+42.4 ps placed, +45.2 ps routed), so the data term was not moved
+       a cycle ahead.
+     - Setup of the CRC state registers at SS in sign-off (S13); the
+       bench's hash cases.
+     - pass (S13)

@@ -2,8 +2,147 @@
 Pinner-OHT release notes
 =========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1,200 MHz speed grade: the same block, with revision 2
+of the control port in the RTL, built from synthesis to GDS on a new base
+layout with the core clock at 833 ps. The same layout is signed off at the
+mission's 909 ps as well, so it serves both grades. Every mask is new: the
+base layers (well, diffusion, gate and the local interconnect), M1 to M9
+and every via layer. The ports, pin order, outline and every target of
+release 1.1 stay as they were, in the same units, and release 1.2's change
+of the control port is now part of the RTL, the bench and the four-state
+run.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Revision 2 of the control port in the RTL, the bench and the
+       four-state run; the bench equals the locked revision 2 bench
+     - ``rtl/ahb_regs.v``, ``tb/``, ``tests/xsim/reset_x_tb.sv``;
+       specification, section Revision 2
+   * - Two sign-off configurations on one layout: 833 ps with the speed
+       grade's limits and its lookup rate goal, and 909 ps with the
+       mission's limits
+     - ``signoff/pinner_oht_1200.toml``, ``signoff/pinner_oht.toml``,
+       ``signoff/pinner_oht_common.toml``, ``designs/pinner_oht_1200.json``,
+       ``design.json``
+   * - The core period taken from ``CORE_PERIOD_PS``, which each
+       configuration's ``func`` mode sets; the flow builds for 833 ps
+     - ``constraints/func.sdc``
+   * - ``make signoff`` signs the layout off at both grades in turn
+     - ``flow/backend.mk``
+   * - A free site between the TIEHI and the TIELO of each spare group
+     - ``flow/spare_cells.tcl``
+   * - A proof that each error counter holds, steps by one, saturates or
+       clears, and that a snapshot copies values the counters held, in CI
+     - ``tests/proofs/error_counters_check.sv``, ``make counter-proof``,
+       ``make counter-proof-bad``
+   * - Path class tables of a placed layout
+     - ``scripts/path_classes --placed``
+   * - The LISD markers of lone tie cells under the flow's DRC deck
+     - ``scripts/tie_cell_markers.py``, ``make tie-cell-markers``
+   * - Release 1.2's patch, edit list, change stage, configuration and
+       their scripts left the head; release 1.2 is commit ``ab1ab38``
+     - 
+
+No pipeline change was made for the shorter period. Synthesis and
+placement at 833 ps met the trial target (placed WNS +42.4 ps), and every
+path that the plan expected to fail met 833 ps after routing
+(specification, section Paths at 833 ps). The lookup latency (4 cycles),
+the install interval, ``CONTEXTS`` (6) and the ports' behaviour are those
+of release 1.2.
+
+Signed off
+----------
+
+Run S13 gave SIGNOFF PASS under both configurations in modes ``func`` and
+``shift`` at SS, TT and FF, and every project check passed: clock slew at
+every tree pin and corner, scan shift through all 16 chains, the
+four-state runs, floorplan and M7 bands, SLVT share, no 256x256 macro, the
+spare check, the timing model against flat timing (within 0.6 ps) and
+the read-back of every view. Its record is ``runs/speed_grade.rst``.
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.0 (S13)
+     - 1.1 (S9)
+     - Change
+   * - ``core_clk`` setup at SS
+     - +18.1 ps at 833 ps, +94.1 ps at 909 ps
+     - +36.2 ps at 909 ps
+     - 
+   * - Hold at FF
+     - +8.8 ps
+     - +13.6 ps
+     - -4.8 ps
+   * - Cells placed (spares included)
+     - 45,515
+     - 45,429
+     - +86
+   * - Flops
+     - 10,580
+     - 10,579
+     - +1 (``write_refused``)
+   * - Standard cell area
+     - 7,438 um2
+     - 7,411 um2
+     - +0.4%
+   * - Utilization (floorplan check, taps left out)
+     - 53.4%
+     - 53.3%
+     - +0.1 points
+   * - SLVT share
+     - 5.91%
+     - 3.31%
+     - +2.60 points
+   * - Power on the workload
+     - 58.48 mW at 1.2 GHz
+     - 55.52 mW at 1.1 GHz
+     - +5.3%
+   * - Static IR drop (estimate)
+     - 1.90%
+     - 1.80%
+     - +0.10 points
+   * - ``core_clk`` skew, worst corner
+     - 30.0 ps (SS)
+     - 28.3 ps (FF)
+     - +1.7 ps
+
+What stays open
+---------------
+
+* The spare groups still show the ``LIG.LISD.S.7`` markers of their tie
+  cells, eight a group, 352 on the whole die. The free site between the
+  TIEHI and the TIELO removes none, because each tie cell gives four
+  markers on its own in every flavour and orientation (``make
+  tie-cell-markers``). The markers are of the stock class, which the
+  sign-off DRC does not judge, and the target of no marker at a group is
+  not met.
+* The install input path is the worst path at 833 ps (+18.1 ps). The
+  north strip of port registers remains the planned fix if a later layout
+  misses there.
+* The grade claims the lookup rate, 1,200 lookups per microsecond. The
+  install rate is stated at the mission's lookup load (lookups in three
+  cycles of four) only, because lookups keep their priority at the store.
+* The sign-off DRC runs on a fifth of the die, and every figure that rests
+  on the SRAM views is an estimate. The churn interval is 32 cycles a pair.
+
 Release 1.2
 ===========
+
+The files that this section names are those of commit ``ab1ab38``. Release
+2.0 took the change out of the head.
 
 Release 1.2 carries revision 2 of the control port, made on the routed
 database of release 1.1 in the metal and via layers alone. Busy FLUSH and
