@@ -54,7 +54,7 @@ C10   03b02ef   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S12   dff22a9   6         base sign-off (1.1)     +36.2    0      +13.6    0         0        7,411 um2
 T1    d0fcbbf   6         GDS, slack at 833 ps    +34.5    0      +13.6    0         n/a      n/a
 T2    65d37ba   6         GDS, sign-off (833 ps)  +18.1    0      +8.8     0         0        7,438 um2
-S13   9d216d8   6         sign-off, both grades   +18.1    0      +8.8     0         0        7,438 um2
+S13   0c6c531   6         sign-off, both grades   +18.1    0      +8.8     0         0        7,438 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at

@@ -85,8 +85,10 @@ S13: both grades
 ----------------
 
 S13 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the working
-build folder at ``9d216d8`` (its build inputs are those of ``f26decc``),
-in 29 minutes 34 seconds. Both sign-offs passed::
+build folder at ``0c6c531``, in 29 minutes 34 seconds. The four-state run
+of S13 still clocked the core at 909 ps. ``473e3d0`` moved it to 833 ps
+afterwards, and the RTL, the routed netlist and the bad copy gave the same
+results there. Both sign-offs passed::
 
     SIGNOFF PASS pinner_oht_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
