@@ -9,14 +9,144 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-The figures in these notes come from run S9 at commit ``ff60010``, the
-release run of release 1.1. It was a whole ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder,
-and gave SIGNOFF PASS and ``make signoff: PASS``. Release 1.0 (commit
-``51b24c5``, run S7) had the figures of the earlier notes. Each table and
-paragraph that gives a figure names the run. The outline, the pin
-positions and the M7 bands are frozen with the RTL and do not change
-between runs.
+The figures in these notes come from run S13, a whole ``make signoff
+SIGNOFF_ARGS=--record`` in the working build folder on the build inputs
+of release 2.0. It gave SIGNOFF PASS under both sign-off configurations
+and ``make signoff: PASS``. A release run is made from a clean clone at
+the release commit, with an empty build folder and the same build inputs.
+Each table and paragraph that gives a figure names the run. The outline,
+the pin positions and the M7 bands are frozen with the RTL, and the
+abstract and floorplan check of S13 read the same values as those of
+earlier releases. Releases 1.2 (commit ``ab1ab38``), 1.1 (``ff60010``) and
+1.0 (``51b24c5``) are each built by checking out the commit and running
+``make signoff`` with an empty build folder.
+
+Speed grades
+============
+
+Release 2.0 is the 1,200 MHz speed grade of the block. It has the RTL of
+release 1.2 with revision 2 of the control port in it, built from
+synthesis to GDS on a new base layout with ``core_clk`` at 833 ps. The
+same layout is signed off at the mission's 909 ps as well, so one block
+serves both grades. ``fabric_clk`` stays at 2.5 ns. No pipeline stage was
+added for the shorter period (Pinner-OHT specification, sections Speed
+grades and Paths at 833 ps).
+
+.. list-table:: Grades (S13)
+   :header-rows: 1
+   :widths: 20 12 12 32 12 12
+
+   * - Grade
+     - ``core_clk``
+     - ``fabric_clk``
+     - Sign-off configuration
+     - Setup, SS
+     - Hold, FF
+   * - 1,200 MHz
+     - 833 ps
+     - 2.5 ns
+     - ``signoff/pinner_oht_1200.toml``
+     - +18.1 ps
+     - +8.8 ps
+   * - 1.1 GHz (mission)
+     - 909 ps
+     - 2.5 ns
+     - ``signoff/pinner_oht.toml``
+     - +94.1 ps
+     - +8.8 ps
+
+Constraints at either grade
+---------------------------
+
+The hand-off constraints are written at 833 ps. In
+``pinner_oht_func.sdc`` the core period appears in three lines only, the
+clock and the two bounds on the clock crossings::
+
+    create_clock -name core_clk -period 833.000 [get_ports {core_clk}]
+    set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {fabric_clk}] 833.000
+    set_max_delay -ignore_clock_latency -from [get_clocks {fabric_clk}] -to [get_clocks {core_clk}] 833.000
+
+To integrate the block at 909 ps, change 833.000 to 909.000 in these
+three lines and nothing else. The port budgets are absolute times outside
+the block (360 ps at the lookup port, 500 ps at the install port and
+1,250 ps at the AHB port), and the file counts them from the block's own
+clock arrival, so its port delays hold at both grades. The reset and scan
+ports take half and a fifth of the period, which the file of S13 gives
+for 833 ps (416 ps and 166 ps). At 909 ps these leave your side less time
+than the block's sign-off at 909 ps assumed (454 ps and 181 ps), so they
+are safe to keep. The arcs of the Liberty models do not depend on the
+core period, and every other view is the same for both grades.
+
+Install port
+------------
+
+Nothing changed at the install port. Its pins, protocol and registers are
+those of release 1.2, and ``install_cmd_ready`` still comes from the
+register ``u_intake.ready_q``. The port has less setup margin at 833 ps,
+and its input ``install_cmd_valid`` starts the worst path of the block at
+that grade.
+
+.. list-table:: Setup slack of the install ports at SS (S13, path class tables on the sign-off parasitics of each configuration)
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Port
+     - Direction
+     - 833 ps
+     - 909 ps
+   * - ``install_cmd_valid``
+     - in
+     - +18.1 ps
+     - +94.1 ps
+   * - ``install_rsp_ready``
+     - in
+     - +29.6 ps
+     - +105.6 ps
+   * - ``install_cmd_last``
+     - in
+     - +32.0 ps
+     - +108.0 ps
+   * - ``install_cmd_data``
+     - in
+     - +73.8 ps
+     - +149.8 ps
+   * - ``install_cmd_op``
+     - in
+     - +81.5 ps
+     - +157.5 ps
+   * - ``install_cmd_size``
+     - in
+     - +87.4 ps
+     - +163.4 ps
+   * - ``install_cmd_ready``
+     - out
+     - +78.4 ps
+     - +154.4 ps
+   * - ``install_rsp_valid``
+     - out
+     - +94.3 ps
+     - +170.3 ps
+   * - ``install_rsp_index``
+     - out
+     - +121.7 ps
+     - +197.7 ps
+   * - ``install_rsp_status``
+     - out
+     - +127.8 ps
+     - +203.8 ps
+
+Rates
+-----
+
+At one lookup per cycle the 1,200 MHz grade answers 1,200 lookups per
+microsecond (1,200.5 in the goal check of S13). The install rate is
+stated only at the mission's lookup load, size-4 lookups in three cycles
+of four. There the workload bench of S13 at 833 ps took 4.08 cycles per
+new install with six contexts, 4.08 x 6 = 24.48 against the limit of 32.
+Lookups keep their priority at the store, so at a higher lookup load the
+installs get fewer store cycles and take longer. No install rate is
+claimed for a higher lookup load, such as that of 800 Gb/s of
+minimum-size packets.
 
 Outline
 =======
@@ -26,7 +156,7 @@ no origin offset and places its foreign cell at (0, 0), and the top cell
 of the GDS spans (0, 0) to (155.034, 192.78). Every coordinate in these
 notes is measured from that corner, with the block in orientation R0.
 
-.. list-table:: Outline (frozen at RTL freeze, read back from S9)
+.. list-table:: Outline (frozen at RTL freeze, read back from S13)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -48,7 +178,7 @@ sites of 0.054 um and 8 rows of 0.27 um. The core holds six columns, and
 the macros of each column are stacked down from the north edge of the
 core.
 
-.. list-table:: Columns, west to east (S9 floorplan check)
+.. list-table:: Columns, west to east (S13 floorplan check)
    :header-rows: 1
    :widths: 20 18 10 52
 
@@ -95,7 +225,7 @@ stands for all its bits, highest bit first. Every port appears exactly
 once, or the floorplan stops. The order is frozen with the outline, so a
 change to the file means a new layout and a new sign-off run.
 
-.. list-table:: Pins by edge (S9 abstract)
+.. list-table:: Pins by edge (S13 abstract)
    :header-rows: 1
    :widths: 9 8 7 34 42
 
@@ -130,7 +260,7 @@ table below sums up the order by interface. Positions are pin centres,
 west to east on the north and south edges and north to south on the
 east edge.
 
-.. list-table:: Pin order by interface
+.. list-table:: Pin order by interface (S13 abstract)
    :header-rows: 1
    :widths: 8 20 7 18 47
 
@@ -219,11 +349,11 @@ the budgets as plain delays at each corner (section Views).
    * - ``lookup_*``
      - ``core_clk``
      - 0, 360 ps
-     - about 520 ps
+     - about 440 ps at 833 ps, 520 ps at 909 ps
    * - ``install_*``
      - ``core_clk``
      - 0, 500 ps
-     - about 380 ps
+     - about 300 ps at 833 ps, 380 ps at 909 ps
    * - ``ahb_*``
      - ``fabric_clk``
      - 0, 1,250 ps
@@ -237,35 +367,43 @@ the budgets as plain delays at each corner (section Views).
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S9, committed constraints, sign-off parasitics)
+.. list-table:: Worst port paths (S13, committed constraints, sign-off parasitics)
    :header-rows: 1
-   :widths: 22 10 14 54
+   :widths: 16 9 12 12 51
 
    * - Check
      - Corner
-     - Slack
+     - 833 ps
+     - 909 ps
      - Path
    * - Input hold
      - FF
-     - +14.4 ps
+     - +8.8 ps
+     - +8.8 ps
      - ``fabric_rst_n`` to ``u_fabric_reset.rst``, the worst hold path
-       from any input
+       of the block
    * - Output hold
      - FF
-     - +50.2 ps
-     - ``u_lookup.g_output[1].held[103]`` to ``lookup_rsp_data[231]``
+     - +52.3 ps
+     - +52.3 ps
+     - ``u_ahb.ahb_hrdata[18]`` to ``ahb_hrdata[18]``
    * - Output setup
      - SS
-     - +94.9 ps
-     - ``u_core_reset.rst`` to ``install_rsp_valid``
+     - +78.4 ps
+     - +154.4 ps
+     - ``u_intake.ready_q`` to ``install_cmd_ready``
    * - Input setup
      - SS
-     - +46.9 ps
-     - ``install_cmd_valid`` to ``u_intake.ready_q``
+     - +18.1 ps
+     - +94.1 ps
+     - ``install_cmd_valid`` to ``u_intake.ready_q``, the block's worst
+       setup path
    * - Input setup
      - TT
-     - +157.3 ps
-     - The same path, the block's worst setup path at TT
+     - +111.5 ps
+     - +187.5 ps
+     - ``install_rsp_ready`` to ``u_engine.skid_status[1]``, the block's
+       worst setup path at TT
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles
@@ -281,7 +419,7 @@ column and its 1 um halo, are reserved for your routing. They hold 896
 of the 2,422 M7 tracks (57.32 um, 37.0% of the width). The block routes
 no signal in them and has no M7 strap there.
 
-.. list-table:: Reserved M7 bands (S9 abstract)
+.. list-table:: Reserved M7 bands (S13 abstract)
    :header-rows: 1
    :widths: 22 20 12 46
 
@@ -307,7 +445,7 @@ no signal in them and has no M7 strap there.
 an M7 routing blockage on each. The abstract shows them as the gaps in
 its M7 obstruction, which covers 19.881 to 80.431, 99.153 to 117.151 and
 135.873 to 155.034 um over the full height, so a track on a band's edge
-stays open to you. The floorplan check of S9 read the abstract and
+stays open to you. The floorplan check of S13 read the abstract and
 found 896 of the 2,422 M7 tracks open.
 
 Because M6 and M8 are obstructed over the whole block, a wire that you
@@ -327,7 +465,7 @@ over the block, so connect your grid to the block's straps where they
 lie, either with straps of your own on the same positions or from the
 layer above.
 
-.. list-table:: Supply pins (S9 abstract)
+.. list-table:: Supply pins (S13 abstract)
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -364,21 +502,35 @@ and the M8 and M9 straps.
 
 The sign-off limit is a static drop of 2.5% of the supply on each rail,
 measured from the block's M9 pins with ideal sources on all 14 straps
-of the rail. The M8 pins were not used as sources.
+of the rail. The M8 pins were not used as sources. The drop follows the
+power of the workload, so it is larger at the 1,200 MHz grade.
 
-.. list-table:: Static IR drop at 0.70 V (S9)
+.. list-table:: Static IR drop at 0.70 V (S13)
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 10 10 20 20 40
 
    * - Rail
+     - Grade
      - Block drop
      - Left to the top
      - Worst point
    * - ``VDD``
+     - 833 ps
+     - 1.90% (13.3 mV)
+     - 0.60% (4.2 mV)
+     - ``u_bucket_bank0.u_macro``, (10.52, 169.78)
+   * - ``VSS``
+     - 833 ps
+     - 1.85% (12.9 mV)
+     - 0.65% (4.6 mV)
+     - ``u_bucket_bank0.u_macro``, (10.52, 169.39)
+   * - ``VDD``
+     - 909 ps
      - 1.80% (12.6 mV)
      - 0.70% (4.9 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 169.78)
    * - ``VSS``
+     - 909 ps
      - 1.75% (12.3 mV)
      - 0.75% (5.2 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 169.39)
@@ -386,21 +538,23 @@ of the rail. The M8 pins were not used as sources.
 In a hierarchy the drops add. The drop of your grid from the bumps to the
 block's M9 pins comes on top of the block's own, so if your chip holds the
 same 2.5% per rail from bump to cell, your grid may drop no more than the
-"left to the top" column at the block's pins. The analysis took the power
-of the workload run at TT, 55.52 mW in all, of which the SRAMs draw 44.06
-mW. Each SRAM draws its Liberty power, about 3.1 to 3.2 mW, plus the 4 mW
-for each 256x128 macro and 2 mW for each 256x64 macro that the Pinner-OHT
-specification plans (section Power grid), which gives about 7.2 and 5.1
-mW. The SRAM power rests on their typical-only views and on the planned
-figures, so the drop is an estimate. Only the static drop was judged.
-Dynamic drop and electromigration were not.
+"left to the top" column of your grade at the block's pins. The analysis
+took the power of the workload run at TT, 58.48 mW in all at 833 ps and
+55.54 mW at 909 ps, of which the SRAMs draw 46.01 and 44.08 mW. Each SRAM
+draws its Liberty power, about 3.4 to 3.5 mW at 833 ps and 3.1 to 3.2 mW
+at 909 ps, plus the 4 mW for each 256x128 macro and 2 mW for each 256x64
+macro that the Pinner-OHT specification plans (section Power grid). At 833
+ps that gives about 7.5 and 5.4 mW. The SRAM power rests on their
+typical-only views and on the planned figures, so the drop is an estimate.
+Only the static drop was judged. Dynamic drop and electromigration were
+not.
 
 Clocks
 ======
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 16 20 16 24 24
+   :widths: 16 22 14 24 24
 
    * - Clock
      - ``func``
@@ -408,29 +562,29 @@ Clocks
      - Uncertainty (hold, setup)
      - Registers (macros)
    * - ``core_clk``
-     - 909 ps (1.1 GHz)
+     - 833 ps (1.2 GHz), or 909 ps (1.1 GHz) at the mission grade
      - 10 ns
      - 8 ps, 30 ps
-     - 10,337 (7)
+     - 10,339 (7)
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 8 ps, 75 ps
-     - 242
+     - 241
 
 The two clocks are asynchronous and the block synchronizes every
 crossing itself, so you need no phase relation between them. Both clocks
 must run while either reset is asserted.
 
-The register counts are those of the S9 layout and include the 88 spare
+The register counts are those of the S13 layout and include the 88 spare
 flops (section Spare cells). The clock report below was read on the
-routed S9 layout with the sign-off parasitics. Insertion delay is the
+routed S13 layout with the sign-off parasitics. Insertion delay is the
 mean of early and late arrival from the clock port to each register
 clock pin, and skew is the spread over the registers. The tree is the
-same in both modes, and the report gives the same figures for
-``shift``.
+same in both modes and at both grades, and the report gives the same
+figures for ``shift``.
 
-.. list-table:: Insertion delay and skew (S9, clock report)
+.. list-table:: Insertion delay and skew (S13, clock report)
    :header-rows: 1
    :widths: 14 8 14 14 14 12 24
 
@@ -443,83 +597,83 @@ same in both modes, and the report gives the same figures for
      - SRAM clocks from the mean (ps)
    * - ``core_clk``
      - SS
-     - 209.6
-     - 220.4
-     - 233.8
-     - 24.2
-     - -16.7 to +12.4
+     - 200.2
+     - 217.3
+     - 230.2
+     - 30.0
+     - -7.2 to +8.2
    * - ``core_clk``
      - TT
-     - 155.5
-     - 165.8
-     - 181.9
-     - 26.4
-     - -7.2 to +14.8
+     - 151.8
+     - 164.7
+     - 180.2
+     - 28.4
+     - -2.8 to +11.6
    * - ``core_clk``
      - FF
-     - 126.3
-     - 136.4
-     - 154.7
-     - 28.3
-     - -1.8 to +16.1
+     - 124.2
+     - 136.0
+     - 153.5
+     - 29.3
+     - -0.3 to +14.4
    * - ``fabric_clk``
      - SS
-     - 138.4
-     - 139.2
-     - 140.4
-     - 2.0
+     - 133.0
+     - 134.7
+     - 137.4
+     - 4.5
      -
    * - ``fabric_clk``
      - TT
-     - 107.5
-     - 108.5
-     - 110.2
-     - 2.8
+     - 104.2
+     - 106.3
+     - 107.6
+     - 3.4
      -
    * - ``fabric_clk``
      - FF
-     - 90.9
-     - 92.2
-     - 94.3
-     - 3.4
+     - 89.0
+     - 91.5
+     - 92.8
+     - 3.8
      -
 
 The port registers are the ones that meet your paths. Their largest
 distance from the mean arrival, which is where the port budgets count
 from, is the port register skew.
 
-.. list-table:: Port register skew in mode func (S9, sign-off clock check)
+.. list-table:: Port register skew in mode func (S13, sign-off clock check)
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 16 14 12 12 12 34
 
    * - Clock
      - Port registers
      - SS
      - TT
      - FF
-     - Bar
+     - Bar (5% of the period)
    * - ``core_clk``
      - 747
-     - 9.5 ps
-     - 10.3 ps
      - 11.8 ps
-     - 45.5 ps (5% of the period)
+     - 11.0 ps
+     - 11.1 ps
+     - 41.65 ps at 833 ps, 45.45 ps at 909 ps
    * - ``fabric_clk``
-     - 112
-     - 1.1 ps
-     - 1.8 ps
-     - 2.2 ps
-     - 125 ps (5% of the period)
+     - 114
+     - 2.7 ps
+     - 1.9 ps
+     - 2.1 ps
+     - 125 ps
 
-The worst register clock pin slew is 45.0 ps at SS, 33.0 ps at TT and
-27.4 ps at FF (S9), against the project's 60 ps at TT. From release 1.1
+The worst register clock pin slew is 44.3 ps at SS, 32.5 ps at TT and
+28.5 ps at FF (S13), against the project's 60 ps at TT. From release 1.1
 the constraints hold every other pin of the clock tree to 60 ps at each
-corner as well. The worst of those pins is a buffer input at 56.3 ps
+corner as well. The worst of those pins is a buffer input at 57.8 ps
 (SS). Each SRAM clock pin has a ``BUFx12f`` of its own and sees at most
-49.8 ps. Balance your own tree to the mean insertion delay of the corner
-you close at. The Liberty
-views carry the block's insertion delay in their clock arcs, so a top
-level timed with them sees it without further settings.
+46.6 ps. Balance your own tree to the mean insertion delay of the corner
+you close at. The Liberty views carry the block's insertion delay in their
+clock arcs, so a top level timed with them sees it without further
+settings.
 
 Resets
 ======
@@ -530,9 +684,9 @@ be asserted at power-up. After that they are independent. Either can be
 asserted alone, they may overlap in any way, and no order of release is
 required.
 
-.. list-table:: Resets
+.. list-table:: Resets (budgets as in the S13 constraints)
    :header-rows: 1
-   :widths: 18 14 36 32
+   :widths: 18 14 34 34
 
    * - Port
      - Clock
@@ -540,8 +694,10 @@ required.
      - Budget outside (func)
    * - ``core_rst_n``
      - ``core_clk``
-     - Low at 16 consecutive rising edges (14.5 ns)
-     - Half a period, 454.5 ps
+     - Low at 16 consecutive rising edges (13.3 ns at 833 ps, 14.5 ns at
+       909 ps)
+     - Half a period, which the constraints round down to 416 ps at 833
+       ps and 454 ps at 909 ps
    * - ``fabric_rst_n``
      - ``fabric_clk``
      - Low at 4 consecutive rising edges (10 ns)
@@ -549,11 +705,12 @@ required.
 
 A reset shorter than its minimum may leave the other domain without
 seeing it, because each minimum covers the reset register, the opening
-of the clock gates and three edges of the other clock. ``fabric_rst_n``
-is the AHB HRESETn. Its path into ``u_fabric_reset`` has the least hold
-margin of any input (14.4 ps at FF in S9), so it must not arrive
-earlier than the mean arrival of ``fabric_clk`` at the block's
-registers, which is the minimum delay of 0 that the constraints assume.
+of the clock gates and three edges of the other clock. The same minimum
+lengths hold at both grades. ``fabric_rst_n`` is the AHB HRESETn. Its
+path into ``u_fabric_reset`` has the least hold margin of any path in the
+block (8.8 ps at FF in S13), so it must not arrive earlier than the mean
+arrival of ``fabric_clk`` at the block's registers, which is the minimum
+delay of 0 that the constraints assume.
 
 A core reset alone empties the table. Every unit becomes free, the
 counters clear, install enable returns to 1 and the core seed to 0. The
@@ -577,16 +734,16 @@ interface, section Resets.
 Scan
 ====
 
-The block has full scan in 16 chains, and every one of its 10,579
+The block has full scan in 16 chains, and every one of its 10,580
 registers is on a chain, the 88 spare flops among them. The RTL ties
 ``scan_out`` to 0, so only the routed netlist carries the chains. There
 is no separate test-mode port. Mode ``shift`` is the test mode, with
-``scan_en`` at 1 and both clocks at 10 ns (100 MHz). ``scan_en`` also
-drives the test enable of every clock gate in use, so a 1 opens every
-gate (the spare clock gates are tied off). Hold ``scan_en`` at 0 in
-functional operation.
+``scan_en`` at 1 and both clocks at 10 ns (100 MHz) at either grade.
+``scan_en`` also drives the test enable of every clock gate in use, so a
+1 opens every gate (the spare clock gates are tied off). Hold ``scan_en``
+at 0 in functional operation.
 
-.. list-table:: Scan chains (S9, routed netlist)
+.. list-table:: Scan chains (S13, routed netlist)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -594,34 +751,36 @@ functional operation.
      - Clock
      - Flops each
      - Polarity
-   * - 0 to 6, 8 to 13
+   * - 0 to 2, 4 to 6, 8 to 10, 12, 13
      - ``core_clk``
      - 689
      - inverting
-   * - 7, 14
+   * - 3, 7, 11, 14
      - ``core_clk``
      - 690
      - not inverting
    * - 15
      - ``fabric_clk``
-     - 242
-     - not inverting
+     - 241
+     - inverting
 
 An inverting chain returns at ``scan_out`` the complement of the bits
 shifted in at ``scan_in``, so your test program must know the polarity
-of each chain. A full load takes 690 shift cycles, 6.90 us at 100 MHz.
-Each chain stays within one clock domain, so the two clocks need no
-phase relation during shift either.
+of each chain. The polarities are those of this layout and differ from
+those of releases 1.1 and 1.2. A full load takes 690 shift cycles, 6.90
+us at 100 MHz. Each chain stays within one clock
+domain, so the two clocks need no phase relation during shift either.
 
-In S9 the scan shift check traced the chains in the routed netlist and
+In S13 the scan shift check traced the chains in the routed netlist and
 shifted random bits through all 16 for 990 cycles at 10 ns, and every
-chain passed. Mode ``shift`` had a setup slack of +4.72 ns at SS and a
-hold slack of +13.6 ps at FF, and the scan outputs +7.51 ns of output
+chain passed. Mode ``shift`` had a setup slack of +4.70 ns at SS and a
+hold slack of +8.8 ps at FF, and the scan outputs +7.60 ns of output
 setup at SS. The layout gave ``scan_en`` a buffer tree of its own
-(10,668 pins, 12 buffer levels in S9) and timed it as a ``core_clk``
-input with a fifth of the period outside. The sign-off holds ``scan_en``
-constant in each mode, so the switch between shift and capture is timed
-only by the layout. Capture is timed by mode ``func``.
+(10,669 pins and 17 buffer levels at the clock tree stage of S13) and
+timed it as a ``core_clk`` input with a fifth of the period outside. The
+sign-off holds ``scan_en`` constant in each mode, so the switch between
+shift and capture is timed only by the layout. Capture is timed by mode
+``func``.
 
 Memories
 ========
@@ -637,12 +796,14 @@ Every figure that rests on these views is an estimate:
 
 * the macro read time (218 ps, taken as 240 ps) and setup and hold (50
   ps, taken as 55 ps), and with them the slack of every path into and
-  out of a macro. The worst setup path of S9 at SS, +36.2 ps, starts at
-  ``u_refcount.u_macro/rd_out[52]``,
+  out of a macro. The worst setup path from a macro at SS in S13,
+  +29.5 ps at 833 ps and +105.5 ps at 909 ps, starts at
+  ``u_refcount.u_macro/rd_out[48]``,
 * the hold buffers at the macro inputs, which were sized to the typical
   hold time at the fast corner,
-* the SRAM power, 44.06 of the 55.52 mW of the workload run (S9), which
-  adds the planned 4 or 2 mW to each macro's Liberty power (see Power),
+* the SRAM power, 46.01 of the 58.48 mW of the workload run at 833 ps
+  (S13), which adds the planned 4 or 2 mW to each macro's Liberty power
+  (see Power),
 * the static IR drop, whose worst point lies at a macro.
 
 The DRC and the connectivity check of the sign-off take the macros as
@@ -654,8 +815,10 @@ Spare cells
 
 From release 1.1 the block carries 792 spare cells in 44 groups of 18, so
 that a later change to its logic can be made in the metal and via layers
-alone, on the base layers of release 1.1. The picture below marks them in
-red over the routed M2 and M3 of release run S9.
+alone, on the base layers of the release. In release 2.0 every one of the
+792 is unused. The spare check of S13 found every input of a
+combinational spare on its tie net and every output open. The picture
+below marks the spares in red over the routed M2 and M3 of run S13.
 
 .. image:: images/spares.png
    :alt: Routed layout with the spare cells marked
@@ -704,7 +867,7 @@ red over the routed M2 and M3 of release run S9.
      - x 144.4; y 17.9 to 174.9 every 31.4
 
 No standard-cell site lies more than 26 um from the centre of a group
-(24.6 um in S9). The instances are named ``spare_gNN_ROLE``, with the
+(24.62 um in S13). The instances are named ``spare_gNN_ROLE``, with the
 group number NN from 00 to 43 in the order of the table above (by region,
 then by column and row), for example ``spare_g07_nand2_1``. Each group
 has two tie nets, ``spare_gNN_hi`` and ``spare_gNN_lo``. Every input of a
@@ -712,6 +875,16 @@ combinational spare is on one of them, and its output is open. The spare
 cells are fixed, and the combinational spares, tie cells and tie nets
 carry dont_touch. ``make spares-check`` checks all of this on the final
 layout.
+
+From release 2.0 a free site, filled by a filler cell, stands between the
+TIEHI and the TIELO of each group. Each tie cell still carries four
+``LIG.LISD.S.7`` markers of its own. The rule checks the corner spacing
+of LIG and LISD shapes on different nets, and the deck reads the GDS
+without nets, so it flags the cell's own gate-to-diffusion ties in every
+flavour and orientation of the kit's tie cells (Release 2.0 runs: the
+1,200 MHz speed grade, section Trial T2: tie cells of the spare groups).
+The markers are of the stock class, which the sign-off DRC does not
+judge, and the free site removes none of them (see Known limits).
 
 The two spare flops of a group are on the scan chains, with SE on
 ``scan_en`` and CLK on the clock of the nearest flop, and only D tied
@@ -722,9 +895,9 @@ flop's SI, so they change no output.
 A metal-only change
 -------------------
 
-A change starts from the routed database of release 1.1,
-``build/flow/final.odb``, which ``make final`` rebuilds from the release
-commit (release run S9 and run S8 gave the same final DEF). Its steps
+A change starts from the routed database of release 2.0,
+``build/flow/final.odb``, which ``make final`` rebuilds when you check
+out the release commit and start from an empty build folder. Its steps
 are:
 
 #. Load the database and the sign-off parasitics of each corner.
@@ -737,85 +910,52 @@ are:
    incrementally. Place no cell and move none.
 #. Extract, time both modes at SS and FF, and write the GDS.
 
-Sign the change off with a configuration of its own, with the same
-limits and a ``[frozen]`` table whose start is the final DEF of release
-1.1, keeping the base layers, the pins and the outline. Only the metal
-and via layers may then differ. A spare flop that moves to another clock
-changes the tree's sinks, which that table lists with its reason.
+Sign the change off at each grade that it is to serve, with a
+configuration of its own for each. Keep the limits of that grade and add
+a ``[frozen]`` table whose start is the final DEF of release 2.0, keeping
+the base layers, the pins and the outline. Only the metal and via layers
+may then differ. A spare flop that moves to another clock changes the
+tree's sinks, which that table lists with its reason. The Pinner-OHT
+specification, section Spare cells, gives the rules for using a spare
+flop.
 
-Revision 2 in release 1.2
--------------------------
+Revision 2
+----------
 
-Release 1.2 is the first metal-only change on release 1.1. It carries
-revision 2 of the control port (interface document, sections Error
-responses, Refused writes and Revision 1). At the ports nothing changes
-but the AHB behaviour:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Revision 2
-   * - ID register
-     - 0x4F485402 (0x4F485401 in releases 1.0 and 1.1)
-   * - FLUSH write while STATUS bit 2 is 1, SNAPSHOT write while bit 3 is 1
-     - two-cycle ERROR, no effect (OKAY and ignored in revision 1)
-   * - STATUS bit 5 ``write_refused``
-     - set by every ERROR, cleared by a STATUS write with bit 5 at 1 and by
-       a fabric reset
-   * - Port list, pin shapes, pin order, outline, clock tree
-     - unchanged
-
-The figures in this section come from release run S11 at commit
-``ab1ab38``. The hand-off views of release 1.2 are written from the changed database
-(``make signoff`` writes them into ``build/r12/views``). The LEF abstract
-is byte for byte that of release 1.1, because the change touches no pin,
-no obstruction and no M7 band. The Liberty views and the netlist change
-with the new AHB logic, and the SPEF with the 46 rerouted nets. The
-port constraints move by less than 0.1 ps. Take all of them from release
-1.2 together, and check your AHB driver against the ID before you rely on
-bit 5.
-
-The change used 17 of the 792 spare cells, in groups ``spare_g08``,
-``spare_g15`` and ``spare_g22`` at the top of the logic region. 775
-remain for later changes. Every other group is whole. In these three the
-NAND2 and AO22 cells are used up, and so are the NOR2 cells of
-``spare_g08`` and ``spare_g15``. Their buffers, OAI22, XOR2 and clock
-gates remain, with every inverter but ``spare_g08_inv2_0``, the AOI22 of
-``spare_g08`` and ``spare_g15``, ``spare_g22_nor2_1`` and every flop but
-``spare_g22_sdf_0``. ``eco/r12_edits.csv`` lists
-the cells used, and ``make signoff`` prints the spares left in
-``build/r12/spares/spares.rpt``. The used spare flop
-``spare_g22_sdf_0`` holds ``write_refused``, stays on scan chain 15 and
-shifts like any other flop, so the scan chains are unchanged. A later
-change starts from the routed database of release 1.2,
-``build/r12/flow/final.odb``, in the same way as this one started from
-release 1.1.
+Release 1.2 (commit ``ab1ab38``) made revision 2 of the control port as a
+metal-only change on release 1.1. From release 2.0 revision 2 is part of
+the RTL, and the layout was built anew, so release 1.2's use of spare
+cells does not apply. At the ports revision 2 changes only the AHB
+behaviour. The ID register reads 0x4F485402, a FLUSH or SNAPSHOT write
+while the port is busy gets a two-cycle ERROR and has no effect, and
+STATUS bit 5 ``write_refused`` records every ERROR (Pinner-OHT interface,
+sections Error responses and Refused writes). Check your AHB driver
+against the ID before you rely on bit 5.
 
 Metal fill
 ==========
 
 The block carries no metal fill. The layout runs with ``USE_FILL = 0``,
-and the S9 GDS holds no fill shapes, only the kit's filler cells in the
+and the S13 GDS holds no fill shapes, only the kit's filler cells in the
 standard cell rows. The ASAP7 DRC deck of the sign-off has no density
 rules, and none were checked.
 
 If your chip needs fill, insert it over the block as part of the chip,
 with the block's GDS in place. The block's parasitics and therefore all
-of its S9 timing include no fill, so re-extract the block with your fill
-and time it again, and treat the hold margin of 13.6 ps at FF as the
+of its S13 timing include no fill, so re-extract the block with your fill
+and time it again, and treat the hold margin of 8.8 ps at FF as the
 first figure to watch. Fill in the M7 bands is yours to place.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of ``pinner_oht`` under
-``build/views/`` from the routed database. The views of run S9 were written
-by its ``make signoff`` at commit ``ff60010`` from the layout that the
-sign-off command judged, and every figure in this section comes from those
-views and from the logs of S9, which include the read-back and the model
-comparison below. The view GDS is identical to the GDS that sign-off
+``build/views/`` from the routed database. The views of run S13 were
+written by its ``make signoff`` from the layout that the sign-off command
+judged, and every figure in this section comes from those views and from
+the logs of S13, which include the read-back and the model comparison
+below. The constraints are written with ``core_clk`` at 833 ps (section
+Speed grades). The view GDS is identical to the GDS that sign-off
 checked. The SPEF is extracted in OpenROAD from the final DEF with the
 kit's rules, as sign-off extracts it, and equals the sign-off parasitics
 apart from the date in its header.
@@ -849,12 +989,12 @@ apart from the date in its header.
        model gives the top no hold that flat timing would not.
    * - Netlist
      - ``pinner_oht.v``
-     - The routed netlist without taps, fillers and decaps: 45,436 cells,
-       the seven SRAMs and the 792 spare cells among them, with the 2,466
+     - The routed netlist without taps, fillers and decaps: 45,522 cells,
+       the seven SRAMs and the 792 spare cells among them, with the 2,646
        hold buffers and the 16 scan chains.
    * - Netlist
      - ``pinner_oht_physical.v``
-     - Every cell of the layout, 127,994 in all, of which 82,558 are taps,
+     - Every cell of the layout, 128,265 in all, of which 82,743 are taps,
        fillers and decaps, with the ``VDD`` and ``VSS`` connections.
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
@@ -888,7 +1028,7 @@ corner. Set the Tcl variable ``pinner_oht_corner`` (or
 ``PINNER_OHT_CORNER`` in the environment) to ``SS``, ``TT`` or ``FF``
 before you read a file, or it stops with an error.
 
-.. list-table:: Reference registers and their clock arrival (S9)
+.. list-table:: Reference registers and their clock arrival (S13)
    :header-rows: 1
    :widths: 14 8 50 14 14
 
@@ -899,34 +1039,34 @@ before you read a file, or it stops with an error.
      - Late (ps)
    * - ``core_clk``
      - SS
-     - ``u_engine.g_context[4].template[402]``
-     - 194.5
-     - 228.4
+     - ``u_allocator.g_segment[18].map_bits[10]``
+     - 191.7
+     - 227.0
    * - ``core_clk``
      - TT
-     - ``u_allocator.g_segment[3].quad_offset[2]``
-     - 146.9
-     - 173.1
+     - ``u_lookup.g_capture[1].captured[64]``
+     - 147.7
+     - 171.2
    * - ``core_clk``
      - FF
-     - ``u_engine.g_context[1].template[130]``
+     - ``u_intake.g_buffer[0].g_unit[0].slice[57]``
      - 122.1
-     - 142.3
+     - 142.5
    * - ``fabric_clk``
      - SS
-     - ``u_ahb.counters[12]``
-     - 121.5
-     - 141.0
+     - ``u_ahb.seed[17]``
+     - 117.4
+     - 135.9
    * - ``fabric_clk``
      - TT
-     - ``u_ahb.counters[86]``
-     - 95.7
-     - 110.6
+     - ``u_ahb.ahb_hrdata[12]``
+     - 93.8
+     - 108.2
    * - ``fabric_clk``
      - FF
-     - ``u_ahb.counters[54]``
-     - 82.2
-     - 94.5
+     - ``u_ahb.enable_queued``
+     - 81.5
+     - 93.8
 
 Your budget at each interface is the one of the block's limits, counted
 from the block's mean register clock arrival: 360 ps for the lookup port
@@ -937,9 +1077,10 @@ their clock at the block's mean arrival, your side of each path has
 exactly that budget. A register clocked earlier gains the difference for
 inputs to the block and loses it for outputs, and one clocked later does
 the opposite. Measured from the edge at the block's clock pin, the
-budgets become the numbers below.
+budgets become the numbers below. They do not depend on the core period,
+so they hold at both grades.
 
-.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S9)
+.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S13)
    :header-rows: 1
    :widths: 16 8 19 19 19 19
 
@@ -951,58 +1092,58 @@ budgets become the numbers below.
      - Output, min delay
    * - Lookup
      - SS
-     - 588.4
-     - 194.5
-     - 165.5
-     - -228.4
+     - 587.0
+     - 191.7
+     - 168.3
+     - -227.0
    * - Lookup
      - TT
-     - 533.1
-     - 146.9
-     - 213.1
-     - -173.1
+     - 531.2
+     - 147.7
+     - 212.3
+     - -171.2
    * - Lookup
      - FF
-     - 502.3
+     - 502.5
      - 122.1
-     - 237.9
-     - -142.3
+     - 238.0
+     - -142.5
    * - Install
      - SS
-     - 728.4
-     - 194.5
-     - 305.5
-     - -228.4
+     - 727.0
+     - 191.7
+     - 308.3
+     - -227.0
    * - Install
      - TT
-     - 673.1
-     - 146.9
-     - 353.1
-     - -173.1
+     - 671.2
+     - 147.7
+     - 352.3
+     - -171.2
    * - Install
      - FF
-     - 642.3
+     - 642.5
      - 122.1
-     - 377.9
-     - -142.3
+     - 378.0
+     - -142.5
    * - AHB
      - SS
-     - 1,391.0
-     - 121.5
-     - 1,128.5
-     - -141.0
+     - 1,385.9
+     - 117.4
+     - 1,132.6
+     - -135.9
    * - AHB
      - TT
-     - 1,360.6
-     - 95.7
-     - 1,154.3
-     - -110.6
+     - 1,358.2
+     - 93.8
+     - 1,156.2
+     - -108.2
    * - AHB
      - FF
-     - 1,344.5
-     - 82.2
-     - 1,167.8
-     - -94.5
+     - 1,343.8
+     - 81.5
+     - 1,168.5
+     - -93.8
 
 An input must reach the block's pin no later than the first column and
 no earlier than the second. An output is checked as if your capture
@@ -1012,14 +1153,14 @@ negative of the fourth after the edge for hold. ``core_rst_n`` and
 place of the interface budget, counted from the same registers.
 
 The plain numbers reproduce the input checks of the committed
-constraints to within 2.2 ps, the hand-off slack being the higher one,
+constraints to within 2.4 ps, the hand-off slack being the higher one,
 because the reference arrivals were read without the test driver on the
-clock ports. Output checks read up to 33.0 ps lower, because an output
+clock ports. Output checks read up to 35.6 ps lower, because an output
 path no longer gets credit for the clock path that its register shares
 with the reference register. Your tree gives no such credit either, so
 the lower figures are the ones to plan with.
 
-.. list-table:: Worst port slack, committed against hand-off constraints (S9, flat, sign-off parasitics), ps
+.. list-table:: Worst port slack, committed against hand-off constraints (S13 at 833 ps, flat, sign-off parasitics), ps
    :header-rows: 1
    :widths: 12 8 20 20 20 20
 
@@ -1031,47 +1172,49 @@ the lower figures are the ones to plan with.
      - Output hold
    * - Lookup
      - SS
-     - 300.1, 301.4
-     - 74.4, 75.6
-     - 253.6, 220.6
-     - 117.4, 84.5
+     - 152.8, 155.2
+     - 117.3, 119.6
+     - 156.0, 120.5
+     - 124.4, 89.0
    * - Lookup
      - FF
-     - 410.2, 410.6
-     - 22.8, 23.2
-     - 402.2, 382.5
-     - 50.2, 30.4
+     - 314.2, 314.5
+     - 38.3, 38.7
+     - 311.6, 291.6
+     - 54.8, 34.9
    * - Install
      - SS
-     - 46.9, 48.2
-     - 57.4, 58.6
-     - 94.9, 61.8
-     - 118.5, 85.5
+     - 18.1, 20.5
+     - 61.4, 63.7
+     - 78.4, 42.8
+     - 123.3, 87.9
    * - Install
      - FF
-     - 213.1, 213.5
-     - 15.3, 15.7
-     - 221.4, 201.7
-     - 59.5, 39.8
+     - 153.7, 154.0
+     - 19.7, 20.0
+     - 188.5, 168.5
+     - 60.1, 40.1
    * - AHB
      - SS
-     - 544.1, 546.3
-     - 52.9, 55.1
-     - 977.4, 957.8
-     - 119.4, 99.8
+     - 518.4, 520.4
+     - 53.0, 55.1
+     - 993.7, 975.3
+     - 118.9, 100.4
    * - AHB
      - FF
-     - 870.5, 871.4
-     - 16.6, 17.4
-     - 1,085.3, 1,072.9
-     - 52.9, 40.6
+     - 852.3, 853.1
+     - 16.8, 17.6
+     - 1,092.0, 1,079.7
+     - 52.3, 40.0
 
 The committed figures are the worst port paths of each interface in the
-sign-off timing of S9. The hand-off figures come from the flat timing of
-the model comparison of S9 (see below), which reads the view netlist, the
-sign-off parasitics and the hand-off constraints. Its input slacks are
-used as they stand, and the output slacks follow from its latest and
-earliest output arrivals and the port delays above.
+path class tables of S13 at 833 ps, which time the layout with the
+committed constraints and the sign-off parasitics and find the same
+worst paths as the sign-off. The hand-off figures come from the flat
+timing of the model comparison of S13 (see below), which reads the view
+netlist, the sign-off parasitics and the hand-off constraints. Its input
+slacks are used as they stand, and the output slacks follow from its
+latest and earliest output arrivals and the port delays above.
 
 Read-back and model against flat
 --------------------------------
@@ -1079,9 +1222,9 @@ Read-back and model against flat
 ``make views-check`` reads every view back in a fresh session of the
 tool that uses it and holds it to the layout's DEF. It fails on any error
 and on any warning that it does not list as harmless. ``make signoff``
-runs it on the views that it has just written, and it passed in S9.
+runs it on the views that it has just written, and it passed in S13.
 
-.. list-table:: Read-back (S9 views, make views-check)
+.. list-table:: Read-back (S13 views, make views-check)
    :header-rows: 1
    :widths: 18 16 66
 
@@ -1099,22 +1242,22 @@ runs it on the views that it has just written, and it passed in S9.
    * - SDC
      - OpenROAD
      - Each mode's file read on that test top at each corner, with no
-       netlist of the block: two clocks, and a worst slack of 40.3 ps
-       (setup, SS) and 15.6 ps (hold, FF) in mode ``func``.
+       netlist of the block: two clocks, and a worst slack of 20.3 ps
+       (setup, SS) and 10.2 ps (hold, FF) in mode ``func`` at 833 ps.
    * - Netlist and SPEF
      - OpenSTA
-     - The netlist links with 45,436 cells, and each corner's SPEF reads
-       onto it. 909 drivers have no parasitics: the 616 open outputs of
-       the spare cells, 287 full adders' ``CON`` outputs that drive
+     - The netlist links with 45,522 cells, and each corner's SPEF reads
+       onto it. 760 drivers have no parasitics: the 616 open outputs of
+       the spare cells, 138 full adders' ``CON`` outputs that drive
        nothing, and the six AHB inputs that the design does not read
        (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``).
    * - Physical netlist
      - OpenROAD
-     - Read with the LEFs, it links with 127,994 cells, 82,558 of them
+     - Read with the LEFs, it links with 128,265 cells, 82,743 of them
        taps, fillers and decaps, as in the layout.
    * - GDS
      - KLayout
-     - One top cell, ``pinner_oht``, 253 cells, box (0, 0) to
+     - One top cell, ``pinner_oht``, 269 cells, box (0, 0) to
        (155.034, 192.78) equal to the die, shapes on M1 to M9 and 43
        layers in all, the seven SRAM instances (their cells are empty)
        and a label for every port and supply.
@@ -1135,9 +1278,10 @@ delay. Every figure must agree within 10 ps, about 1% of the core clock
 period and a third of the 30 ps shift of the failing case. ``make
 signoff`` runs the comparison on its own parasitics, and ``make
 views-compare-bad`` shows it failing on a copy of the SS model with one
-lookup clock-to-output arc 30 ps later. In S9 it passed at every corner:
+lookup clock-to-output arc 30 ps later. In S13, with the hand-off SDC at
+833 ps, it passed at every corner:
 
-.. list-table:: Model against flat, SS (S9), ps
+.. list-table:: Model against flat, SS (S13), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1148,66 +1292,136 @@ lookup clock-to-output arc 30 ps later. In S9 it passed at every corner:
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 301.4
-     - 301.1
-     - -0.2
+     - 155.2
+     - 155.0
+     - -0.1
    * - Lookup
      - Input hold slack
-     - 75.6
-     - 75.8
+     - 119.6
+     - 119.8
      - +0.2
    * - Lookup
      - Output delay, max
-     - 492.9
-     - 493.0
-     - +0.1
+     - 514.2
+     - 514.4
+     - +0.2
    * - Lookup
      - Output delay, min
-     - 320.9
-     - 320.8
-     - -0.1
+     - 323.9
+     - 323.9
+     - +0.0
    * - Install
      - Input setup slack
-     - 48.2
-     - 40.3
-     - -7.8
+     - 20.5
+     - 20.3
+     - -0.2
    * - Install
      - Input hold slack
-     - 58.6
-     - 59.1
-     - +0.6
+     - 63.7
+     - 63.9
+     - +0.2
    * - Install
      - Output delay, max
-     - 511.6
-     - 511.9
-     - +0.3
+     - 451.8
+     - 452.0
+     - +0.1
    * - Install
      - Output delay, min
-     - 322.0
-     - 321.9
+     - 322.8
+     - 322.8
      - -0.1
    * - AHB
      - Input setup slack
-     - 546.3
-     - 545.9
-     - -0.3
+     - 520.4
+     - 520.0
+     - -0.4
    * - AHB
      - Input hold slack
      - 55.1
-     - 54.8
+     - 55.1
+     - +0.1
+   * - AHB
+     - Output delay, max
+     - 317.1
+     - 317.4
+     - +0.3
+   * - AHB
+     - Output delay, min
+     - 244.4
+     - 244.4
+     - +0.0
+
+.. list-table:: Model against flat, TT (S13), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 262.7
+     - 262.7
+     - -0.0
+   * - Lookup
+     - Input hold slack
+     - 73.7
+     - 73.7
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 359.1
+     - 359.4
+     - +0.3
+   * - Lookup
+     - Output delay, min
+     - 235.6
+     - 235.6
+     - +0.0
+   * - Install
+     - Input setup slack
+     - 112.7
+     - 112.6
      - -0.2
+   * - Install
+     - Input hold slack
+     - 38.1
+     - 38.2
+     - +0.1
+   * - Install
+     - Output delay, max
+     - 325.8
+     - 326.2
+     - +0.5
+   * - Install
+     - Output delay, min
+     - 238.4
+     - 238.3
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 736.1
+     - 735.5
+     - -0.6
+   * - AHB
+     - Input hold slack
+     - 30.0
+     - 30.1
+     - +0.1
    * - AHB
      - Output delay, max
-     - 338.6
-     - 338.9
-     - +0.3
+     - 226.0
+     - 226.4
+     - +0.4
    * - AHB
      - Output delay, min
-     - 248.9
-     - 248.8
-     - -0.0
+     - 178.4
+     - 178.4
+     - +0.1
 
-.. list-table:: Model against flat, TT (S9), ps
+.. list-table:: Model against flat, FF (S13), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1218,177 +1432,114 @@ lookup clock-to-output arc 30 ps later. In S9 it passed at every corner:
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 376.6
-     - 376.5
-     - -0.1
-   * - Lookup
-     - Input hold slack
-     - 42.1
-     - 42.1
-     - +0.1
-   * - Lookup
-     - Output delay, max
-     - 341.8
-     - 342.1
-     - +0.3
-   * - Lookup
-     - Output delay, min
-     - 231.0
-     - 231.1
-     - +0.0
-   * - Install
-     - Input setup slack
-     - 157.1
-     - 152.0
-     - -5.1
-   * - Install
-     - Input hold slack
-     - 30.2
-     - 30.7
-     - +0.5
-   * - Install
-     - Output delay, max
-     - 373.9
-     - 374.2
-     - +0.4
-   * - Install
-     - Output delay, min
-     - 237.2
-     - 237.2
-     - +0.0
-   * - AHB
-     - Input setup slack
-     - 755.8
-     - 755.4
-     - -0.4
-   * - AHB
-     - Input hold slack
-     - 29.3
-     - 29.2
-     - -0.1
-   * - AHB
-     - Output delay, max
-     - 239.0
-     - 239.3
-     - +0.3
-   * - AHB
-     - Output delay, min
-     - 180.8
-     - 180.8
+     - 314.5
+     - 314.5
      - -0.0
-
-.. list-table:: Model against flat, FF (S9), ps
-   :header-rows: 1
-   :widths: 14 26 15 15 15
-
-   * - Interface
-     - Figure
-     - Flat
-     - Model
-     - Model - flat
-   * - Lookup
-     - Input setup slack
-     - 410.6
-     - 410.4
-     - -0.1
    * - Lookup
      - Input hold slack
-     - 23.2
-     - 23.3
+     - 38.7
+     - 38.8
      - +0.1
    * - Lookup
      - Output delay, max
-     - 258.6
-     - 258.8
+     - 273.4
+     - 273.5
      - +0.1
    * - Lookup
      - Output delay, min
-     - 180.8
-     - 180.8
-     - +0.0
+     - 185.4
+     - 185.4
+     - +0.1
    * - Install
      - Input setup slack
-     - 213.5
-     - 210.2
-     - -3.2
+     - 154.0
+     - 153.9
+     - -0.1
    * - Install
      - Input hold slack
-     - 15.7
-     - 16.2
-     - +0.5
+     - 20.0
+     - 20.1
+     - +0.1
    * - Install
      - Output delay, max
-     - 299.4
-     - 299.8
-     - +0.4
+     - 256.5
+     - 256.6
+     - +0.1
    * - Install
      - Output delay, min
-     - 190.1
-     - 190.0
-     - -0.1
-   * - AHB
-     - Input setup slack
-     - 871.4
-     - 871.0
-     - -0.4
-   * - AHB
-     - Input hold slack
-     - 17.4
-     - 17.4
-     - -0.1
-   * - AHB
-     - Output delay, max
-     - 184.2
-     - 184.3
+     - 190.6
+     - 190.6
      - +0.0
    * - AHB
+     - Input setup slack
+     - 853.1
+     - 852.6
+     - -0.5
+   * - AHB
+     - Input hold slack
+     - 17.6
+     - 17.7
+     - +0.1
+   * - AHB
+     - Output delay, max
+     - 176.8
+     - 176.9
+     - +0.1
+   * - AHB
      - Output delay, min
-     - 143.1
-     - 143.1
-     - -0.0
+     - 141.8
+     - 141.8
+     - +0.0
 
-All but one figure of the model agree with flat timing within 0.6 ps,
-because the model was written from the hand-off SPEF, which equals the
-parasitics that flat timing reads. The exception is the input setup
-slack of the install port, which the model gives 7.8 ps lower than flat
-timing at SS, 5.1 ps lower at TT and 3.2 ps lower at FF. The model errs
-on the safe side there, and the cause of the gap has not been traced. The
-model's input hold slack reads up to 0.6 ps higher than flat timing
-(install port, at every corner), so keep that much of the hold margin at
-those inputs.
+Every figure of the model agrees with flat timing within 0.6 ps, because
+the model was written from the hand-off SPEF, which equals the parasitics
+that flat timing reads. The model's input hold slack reads up to 0.2 ps
+higher than flat timing (lookup and install ports at SS), so keep that
+much of the hold margin at those inputs. Note that the comparison judges
+the worst figure of each interface, not each port.
 
 The models' clock-to-output arcs carry no derate, while their setup and
 hold arcs do. Time them with the 5% cell derate of the block's
 constraints on the block instance, as the comparison did. In a trial of
 the comparison on the S4 views with the block instance exempted from the
 derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
-ps at TT and FF. That trial was not repeated for release 1.1.
+ps at TT and FF. That trial was not repeated for releases 1.1 and 2.0.
 
 Known limits
 ============
 
 The sign-off record (Sign-off runs, section What stays open) lists the
 items that stay open in the design. The limits below gather them with
-those that the S9 reports show.
+those that the S13 reports show.
 
-* The churn interval is 32.05 cycles for each delete and new install pair
-  at full occupancy (S9 bench check), four times the 8 cycles that the
-  store allows. Order rules 3 and 5 serialize each pair. Plan your control
-  software for at most one replacement every 32 core cycles on a full
-  table.
-* The first BUCKET_FULL came at 411 live single-unit templates in the
-  bench's capacity run (S9 bench check), well short of the 1,024 units of
-  the store, because a template can live only in one of its two bucket
-  rows.
+* The install input ``install_cmd_valid`` into ``u_intake.ready_q`` is
+  the worst path of the layout at 833 ps, with +18.1 ps at SS (S13). If a
+  later layout misses there, the planned fix is a north strip of install
+  port registers (Pinner-OHT specification, section Paths at 833 ps).
+* The install rate is stated only at the mission's lookup load (section
+  Speed grades). At a higher lookup load the installs get fewer store
+  cycles.
+* The churn interval is 32.0 cycles for each delete and new install pair
+  at full occupancy (S13 bench check at 833 ps, 32.05 cycles at 909 ps),
+  four times the 8 cycles that the store allows. Order rules 3 and 5
+  serialize each pair. Plan your control software for at most one
+  replacement every 32 core cycles on a full table.
+* The first BUCKET_FULL came at 493 live single-unit templates in the
+  bench's capacity run at 833 ps and at 411 in the run at 909 ps (S13
+  bench check), well short of the 1,024 units of the store, because a
+  template can live only in one of its two bucket rows.
 * Every figure that rests on the SRAM views is an estimate (see Memories).
   The SRAM cells in the GDS are empty, because the platform gives no
   layout for them.
-* The sign-off DRC ran on a fifth of the die (64 of 320 windows of 10 um),
-  and 73,176 markers in 13 rules that stock blocks also break were not
-  judged (S9). The thirteenth rule, ``LIG.LISD.S.7``, is new in release
-  1.1, and its 120 markers all lie in the kit's tie cells of the spare
-  groups. ASAP7 has no LVS deck, so the connectivity check traced
-  metal and vias to the cell pins and extracted no devices.
+* The sign-off DRC ran on a fifth of the die (64 of its 320 windows), and
+  71,021 markers in 13 rules that stock blocks also break were not judged
+  (S13). Among them are 120 ``LIG.LISD.S.7`` markers, all in the kit's
+  tie cells of the spare groups that the windows cover. At four markers
+  for each of the 88 tie cells, the whole die holds 352 (section Spare
+  cells). The target of no marker at a group is therefore not met, and
+  the sign-off lists it as pending. ASAP7 has no LVS deck, so the
+  connectivity check traced metal and vias to the cell pins and
+  extracted no devices.
 * A delete whose size code is larger than the live template at its index,
   over units never written, gives an unknown bucket row for a few cycles
   in four-state simulation. The answer was NOT_FOUND in the engine's own
@@ -1399,5 +1550,5 @@ those that the S9 reports show.
 * The bench replays the counterexamples of the protocol models only at the
   offsets and stall patterns that it sweeps.
 * The sign-off's comparison of the netlist with the RTL is not a full
-  proof. 64 of its 32,905 compare points, the CRC state of
-  ``u_engine.u_rehash``, rest on 20,000 random cycles (S9).
+  proof. 64 of its 32,913 compare points, the CRC state of
+  ``u_engine.u_rehash``, rest on 20,000 random cycles (S13).

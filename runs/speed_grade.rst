@@ -85,7 +85,10 @@ S13: both grades
 ----------------
 
 S13 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the working
-build folder at ``0c6c531``, in 29 minutes 34 seconds. The four-state run
+build folder at ``0c6c531``, in 29 minutes 34 seconds. It took the
+synthesis, placement and routing of T2 from that folder, since their
+inputs had not changed, and built the views and ran both sign-offs and
+every project check. The four-state run
 of S13 still clocked the core at 909 ps. ``473e3d0`` moved it to 833 ps
 afterwards, and the RTL, the routed netlist and the bad copy gave the same
 results there. Both sign-offs passed::
