@@ -462,7 +462,7 @@ names the test or run that covers it.
      - Not a fault: the lock check reads the locked row as covering every
        item.
      - The lock check of both configurations in CI on every landing.
-     - pass (S13)
+     - pass (S13, S14)
    * - R20-2
      - At 833 ps an install port has 303 ps inside the block. With release
        1.1's netlist, ``install_cmd_valid`` into ``u_intake.ready_q`` and
@@ -475,7 +475,7 @@ names the test or run that covers it.
        layout misses there. The floorplan check has no strip to hold.
      - Port setup of every ``install_*`` port at SS in both sign-off
        configurations (``runs/speed_grade.rst``).
-     - pass (S13)
+     - pass (S13, S14)
    * - R20-3
      - A 16-bit counter whose increment is split over two cycles holds
        0x0000 for one edge between 0x00FF and 0x0100, and a SNAPSHOT
@@ -489,7 +489,7 @@ names the test or run that covers it.
        cycle before, proved by induction, so for a snapshot in every
        cycle of every carry. ``make counter-proof-bad`` fails on a copy
        whose counter takes its carry an edge late.
-     - pass (CI)
+     - pass (C11)
    * - R20-4
      - At 800 Gb/s of minimum-size packets lookups fill 99.2% of the
        cycles at 1.2 GHz, so the engine gets about one store cycle in 126
@@ -500,7 +500,7 @@ names the test or run that covers it.
        and states the install rate at the mission's lookup load only.
      - The workload run under ``signoff/pinner_oht_1200.toml``:
        ``lookups_per_us`` 1,200.5 and interval x contexts 24.48.
-     - pass (S13)
+     - pass (S13, S14)
    * - R20-5
      - The list of paths at risk counted the allocator and left out the
        CRC word step of the delete rehash, which a register after
@@ -512,4 +512,4 @@ names the test or run that covers it.
        a cycle ahead.
      - Setup of the CRC state registers at SS in sign-off (S13); the
        bench's hash cases.
-     - pass (S13)
+     - pass (S13, S14)

@@ -12,8 +12,9 @@ timing views have no port-to-port arcs.
 The figures in these notes come from run S13, a whole ``make signoff
 SIGNOFF_ARGS=--record`` in the working build folder on the build inputs
 of release 2.0. It gave SIGNOFF PASS under both sign-off configurations
-and ``make signoff: PASS``. A release run is made from a clean clone at
-the release commit, with an empty build folder and the same build inputs.
+and ``make signoff: PASS``. The release run S14, from a clean clone of
+the release commit ``2c03e81`` with an empty build folder, rebuilt the
+same layout, netlists and views byte for byte and passed the same way.
 Each table and paragraph that gives a figure names the run. The outline,
 the pin positions and the M7 bands are frozen with the RTL, and the
 abstract and floorplan check of S13 read the same values as those of

@@ -63,8 +63,11 @@ of release 1.2.
 Signed off
 ----------
 
-Run S13 gave SIGNOFF PASS under both configurations in modes ``func`` and
-``shift`` at SS, TT and FF, and every project check passed: clock slew at
+Release 2.0 is commit ``2c03e81``. Its release run S14, from a clean
+clone with an empty build folder, and the working run S13 before it gave
+the same layout byte for byte and SIGNOFF PASS under both configurations
+in modes ``func`` and ``shift`` at SS, TT and FF, and every project check
+passed: clock slew at
 every tree pin and corner, scan shift through all 16 chains, the
 four-state runs, floorplan and M7 bands, SLVT share, no 256x256 macro, the
 spare check, the timing model against flat timing (within 0.6 ps) and

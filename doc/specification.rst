@@ -1472,7 +1472,9 @@ Results
 
 Every figure comes from run S13, a whole ``make signoff`` in the working
 build folder on the build inputs of release 2.0, which gave SIGNOFF PASS
-under both configurations and ``make signoff: PASS``. Figures at 909 ps
+under both configurations and ``make signoff: PASS``. The release run S14
+(commit ``2c03e81``) rebuilt the same layout from a clean clone and gave
+the same figures. Figures at 909 ps
 are those of ``signoff/pinner_oht.toml`` on the same layout. The bench
 figures are those of the bench check at 6 contexts and 833 ps.
 

@@ -9,7 +9,7 @@ to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
 ``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
-``speed_grade.rst`` (T1, T2 and S13, release 2.0).
+``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
 ``signoff.csv`` holds the figures of S13 under both configurations
@@ -55,6 +55,8 @@ S12   dff22a9   6         base sign-off (1.1)     +36.2    0      +13.6    0    
 T1    d0fcbbf   6         GDS, slack at 833 ps    +34.5    0      +13.6    0         n/a      n/a
 T2    65d37ba   6         GDS, sign-off (833 ps)  +18.1    0      +8.8     0         0        7,438 um2
 S13   0c6c531   6         sign-off, both grades   +18.1    0      +8.8     0         0        7,438 um2
+S14   2c03e81   6         release run (clean)     +18.1    0      +8.8     0         0        7,438 um2
+C11   2c03e81   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -95,4 +97,6 @@ alone. T2 is T1 with a free site between the tie cells of each spare
 group, and its whole sign-off of ``signoff/pinner_oht_1200.toml`` passed
 every check but the record, which had no rows yet. S13 is the first whole
 ``make signoff SIGNOFF_ARGS=--record`` with both configurations, which
-wrote the rows of ``signoff.csv``.
+wrote the rows of ``signoff.csv``. S14 is the release run of release 2.0,
+with the same layout and rows as S13, and C11 is CI beside it, in 5
+minutes 51 seconds.

@@ -232,6 +232,27 @@ The project's checks, all on the S13 layout:
   scan shift through all 16 chains and the four-state runs of the RTL and
   the routed netlist: PASS.
 
+S14: release run
+----------------
+
+S14 was the release run of release 2.0: a clean clone of ``2c03e81`` with
+an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``,
+in 29 minutes 12 seconds. It rebuilt every stage from synthesis and gave::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS: 16 chains, 10580 flops
+    make signoff: PASS
+
+Its synthesized netlist, router database, final DEF and netlist, LEF,
+Liberty, view netlist and SDC equal those of S13 byte for byte, its GDS
+and SPEF differ only in their date stamps, and the rows that it recorded
+equal S13's rows in ``signoff.csv``. Every figure above is therefore also
+S14's. CI in a clean clone with an empty home folder (C11) passed on the
+same commit in 5 minutes 51 seconds, and ``make mutant-proofs`` proved
+the four surviving mutants again on the current RTL (5 proofs passed in
+851 seconds).
+
 What was not checked: the DRC ran on 64 of the 320 windows, as the sign-off
 command samples them, and SRAM timing, power and drop rest on the macros'
 typical-only views and are estimates.

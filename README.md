@@ -14,7 +14,7 @@ fakeram_256x64 count bank.
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
 The picture is made by `make routed-picture` from the routed DEF of run
-S13. West to east: the bucket and count banks, the logic region, store
+S13, which release run S14 rebuilt byte for byte. West to east: the bucket and count banks, the logic region, store
 column A, the read channel, store column B and the lookup strip on the east
 edge. `make spares-picture` draws the same layout with its 792 spare cells
 marked (`doc/images/spares.png`).
@@ -38,10 +38,16 @@ after routing (`doc/specification.rst`, section Paths at 833 ps). The
 lookup latency stays 4 cycles, the ports and the outline are those of
 release 1.2, and every mask is new.
 
-Run S13, a whole `make signoff SIGNOFF_ARGS=--record` in the working build
-folder on 8 threads (29 minutes 34 seconds), gave **SIGNOFF PASS** under
-both configurations in modes `func` and `shift` at SS, TT and FF, and
-`make signoff: PASS` (`runs/speed_grade.rst`). The grade claims the lookup
+**Release 2.0 is commit `2c03e81`.** Its release run S14, a whole `make
+signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder on 8 threads (29 minutes 12 seconds), rebuilt every stage from
+synthesis and gave **SIGNOFF PASS** under both configurations in modes
+`func` and `shift` at SS, TT and FF, and `make signoff: PASS`: every
+project check passed (`runs/speed_grade.rst`). Its layout, netlists and
+views equal those of the working run S13 byte for byte, apart from the
+date stamps of the GDS and SPEF. CI in a clean clone with an empty home
+folder passed on the same commit (C11, 5 minutes 51 seconds). The commits
+after `2c03e81` change documents, run records and the pending list only. The grade claims the lookup
 rate. The install rate is stated at the mission's lookup load only (lookups
 in three cycles of four), because lookups keep their priority at the store.
 One target of the release is not met: the spare groups still show the
@@ -61,7 +67,8 @@ the SRAMs' typical-only views, and the known weaknesses of the records in
 
 ## Targets and results
 
-Figures come from run S13. Where the grades differ, both are given. SRAM
+Figures come from run S13, which release run S14 repeated exactly. Where
+the grades differ, both are given. SRAM
 timing, power and drop rest on the macros' typical-only views and are
 estimates.
 
