@@ -20,7 +20,7 @@ include tools/backend.mk
 include model/model.mk
 include tests/proofs/proofs.mk
 
-.PHONY: help bench mutants early ci ci-function ci-layout check-floorplan
+.PHONY: help bench mutants early ci ci-function ci-layout check-floorplan check-floorplan-bad
 
 help:
 	@echo "make bench        sign-off lock, design and bench checks on the RTL"
@@ -42,6 +42,7 @@ help:
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
+	@echo "make check-floorplan-bad  the floorplan check on an overfull layout, which must fail"
 	@echo "make tie-cell-markers  LISD markers of lone tie cells under the flow's DRC deck"
 	@echo "make counter-proof  proof that each error counter holds, steps by one, saturates or clears"
 	@echo "make counter-proof-bad  the same proof on a split counter, which must fail"
@@ -63,6 +64,20 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
+# The floorplan check on a layout packed past its utilization window
+FLOORPLAN_BAD_SOURCE ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(GLOBAL_PLACED_DEF))
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/floorplan_bad
+	python3 tests/cases/overfill_layout.py $(FLOORPLAN_BAD_SOURCE) $(BUILD)/floorplan_bad/overfull.def
+	if python3 scripts/check_floorplan.py $(BUILD)/floorplan_bad/overfull.def \
+	  > $(BUILD)/floorplan_bad/check.log; then \
+	  cat $(BUILD)/floorplan_bad/check.log; echo "Floorplan check passed an overfull layout"; exit 1; fi
+	cat $(BUILD)/floorplan_bad/check.log
+	grep -q "FAIL, 1 findings" $(BUILD)/floorplan_bad/check.log \
+	  && grep -q "FAIL: utilization .* outside 54 to 67 %" $(BUILD)/floorplan_bad/check.log \
+	  || { echo "Floorplan check failed for another reason"; exit 1; }
+	@echo "Floorplan check failed on an overfull layout, as it must"
+
 # Markers of the kit's tie cells on their own
 .PHONY: tie-cell-markers
 tie-cell-markers:
@@ -82,3 +97,4 @@ ci-layout: platform synth check-netlist ci-place
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(GLOBAL_PLACED_NETLIST)
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_DEF)
+	$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_BAD_SOURCE=$(GLOBAL_PLACED_DEF)

@@ -39,12 +39,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# The outline is frozen at a core 150.714 um wide and 188.46 um tall, the
-# 48 % utilization of the 6-context netlist (5,905 um2 of cells and
-# 7,725 um2 of macros) with the height at 1.25 times the width, rounded to
-# whole sites (0.054 um) and rows (0.27 um). The 2.16 um margin is a whole
+# The compact outline gives a core 138.024 um wide and 172.53 um tall, with
+# the height at 1.25 times the width, rounded to whole sites (0.054 um) and
+# rows (0.27 um), and a die of 25,173.5 um2. A width of 138.15 um or more
+# adds a row and breaks the 25,200 um2 goal. The 2.16 um margin is a whole
 # number of both. Set CORE_WIDTH empty to size the core from the netlist.
-CORE_WIDTH ?= 150.7
+CORE_WIDTH ?= 138.0
 ifeq ($(CORE_WIDTH),)
 export CORE_UTILIZATION = 48
 export CORE_ASPECT_RATIO = 1.25
@@ -82,7 +82,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The logic region has about 8,550 um2 of rows for about 5,075 um2 of
+# placed logic, a density of 0.59. At 0.50 the placer would spill engine and
+# hash cells into the read channel.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/global_place_finish.tcl

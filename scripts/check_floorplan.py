@@ -15,6 +15,12 @@ CHAIN_CLOCKS = {**{chain: "core_clk" for chain in range(15)}, 15: "fabric_clk"}
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 ROW_HEIGHT = 0.27
 
+# The compact outline starts at 57 % with the synthesized netlist and has
+# routed this RTL at 63.3 to 65.1 %, and a north strip of port registers adds
+# 0.5 %. The bottom keeps 3 points below the start, and the top leaves about
+# 330 um2 of cells for repair beyond the widest spread seen.
+UTILIZATION_WINDOW = (54.0, 67.0)
+
 
 class Checker:
     def __init__(self):
@@ -491,8 +497,9 @@ def main():
                         help="platform folder whose cell and macro LEFs give the sizes")
     parser.add_argument("--abstract", help="abstract LEF of the block, whose M7 bands must be open")
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
-                        help="placed utilization window in percent; default from the start "
-                             "utilization less 3 up to 65")
+                        default=UTILIZATION_WINDOW,
+                        help="utilization window in percent, cells without taps and macros "
+                             "over the core")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -502,8 +509,7 @@ def main():
         print(f"check_floorplan: no LEF files under {args.platform}")
         return 1
     checker = Checker()
-    start = float(config.get("CORE_UTILIZATION", "48"))
-    checker.utilization_low, checker.utilization_high = args.utilization or (start - 3, 65.0)
+    checker.utilization_low, checker.utilization_high = args.utilization
     print(f"Reading {args.def_file}")
     sizes = read_lef_sizes(lefs)
     layout = Layout(args.def_file)
