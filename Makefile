@@ -38,6 +38,8 @@ help:
 	@echo "make spares-bad   the spare check on a copy with three faults, which must fail"
 	@echo "make spares-picture  picture of the routed layout with the spare cells marked"
 	@echo "make routed-picture  picture of the routed layout"
+	@echo "make congestion-map  global-route congestion by region, with a picture"
+	@echo "make drop-map     static drop of each rail by region, from the last sign-off"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"

@@ -18,7 +18,7 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 STAGE_DEFS = $(addprefix $(LAYOUT_DIR)/, cts.def grt.def route.def eco.def)
 
-.PHONY: cts grt route eco final views clock-report routed-picture signoff signoff-checks
+.PHONY: cts grt route eco final views clock-report routed-picture congestion-map drop-map signoff signoff-checks
 
 cts: $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.odb $(LAYOUT_DIR)/grt.def
@@ -149,6 +149,29 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	  $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	  $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef)" \
 	  $(PICTURE_EXE) -exit -no_splash scripts/layout_picture.tcl
+
+# Global-route congestion of the placed layout, by region and as a picture
+# The router runs again on the DEF of the global-route stage, since the heat
+# map is only filled with the GUI running.
+CONGESTION_DIR = $(BUILD)/congestion
+congestion-map: doc/images/congestion.png
+
+doc/images/congestion.png: $(LAYOUT_DIR)/grt.def scripts/congestion_heatmap.tcl scripts/congestion_map.py
+	mkdir -p $(CONGESTION_DIR) $(@D)
+	rm -f $(CONGESTION_DIR)/routing.csv
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
+	  PICTURE_CSV=$(CONGESTION_DIR)/routing.csv \
+	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef)" \
+	  $(PICTURE_EXE) -gui -no_splash -threads $(BACKEND_THREADS) scripts/congestion_heatmap.tcl \
+	  < /dev/null > $(CONGESTION_DIR)/route.log 2>&1
+	@test -s $(CONGESTION_DIR)/routing.csv || { tail -5 $(CONGESTION_DIR)/route.log; echo "No congestion map"; exit 1; }
+	python3 scripts/congestion_map.py $(CONGESTION_DIR)/routing.csv $< --png $@ | tee $(CONGESTION_DIR)/regions.rpt
+
+# Static drop of each rail by region, from the last sign-off
+drop-map: $(FINAL_DEF)
+	python3 scripts/drop_by_region.py $(SIGNOFF_OUT)/ir $(FINAL_DEF)
 
 # Whole sign-off and the project's own checks
 # Only one whole sign-off fits in memory at a time, so the target refuses to
