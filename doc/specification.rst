@@ -412,7 +412,9 @@ from a flushed table, and reports the slowest size as
 
 The store limits every size, because a four-unit lookup holds all four
 banks in three cycles of four. The interval times the contexts is 4.04 x 6
-= 24.24 against the limit of 32.
+= 24.24 against the limit of 32. At 833 ps the same testbench draws other
+templates and measures 4.08 x 6 = 24.48 (section Capacity gives the
+cause).
 
 Once the store is full, every new install needs a delete first, and the
 delete reads its template from the store. A pair then needs two free store
@@ -479,11 +481,61 @@ Two-unit templates reach BUCKET_FULL near the same count, before the 512
 that the store could hold. Four-unit templates fill the store at 256, well
 before the buckets.
 
-The capacity run measured 411 live single-unit templates at the first
-BUCKET_FULL (``bucket_full_templates`` 411), inside the estimated range.
-This measured figure is the capacity of the table, and the estimate above
-stands only as its derivation. The workload run keeps the table well below
-it.
+The capacity run measures 493 live single-unit templates at the first
+BUCKET_FULL at 833 ps and 411 at 909 ps (``bucket_full_templates``), both
+inside the estimated range. The estimate above is the capacity of the
+table, and each measured figure is one draw from it. The workload run keeps
+the table well below it.
+
+The two grades run the same RTL and testbench, and the figures differ
+because of the testbench's random stream, not the design. Every random
+value of the testbench comes from one xorshift stream, seeded by
+``+seed``, which also gives the idle values driven on the lookup, install
+and AHB inputs at every core and fabric edge (ten draws a core edge, four
+a fabric edge). The grades differ only in the core period passed to the
+testbench, and the fabric clock stays at 2.5 ns in both, so a different
+number of draws falls between two template draws. The capacity run then
+inserts a different set of templates, and the workload run uses another
+flush seed and other templates. Run Q1 (``runs/bench_figures.rst``) gave
+the evidence:
+
+.. list-table:: Bench figures against the core period
+   :header-rows: 1
+
+   * - Testbench and core period
+     - First BUCKET_FULL
+     - Install interval
+   * - 833 ps (speed grade)
+     - 493
+     - 4.08
+   * - 909 ps (mission)
+     - 411
+     - 4.04
+   * - Built for 909 ps, run at 833 ps
+     - 493
+     - 4.08
+   * - Built for 833 ps, run at 909 ps
+     - 411
+     - not run
+   * - Copy with a separate stream for templates and the flush seed, any
+       period from 0.6 to 2.0 ns
+     - 426
+     - 4.02
+
+With the templates drawn from a stream of their own, the figures no
+longer move with the period, and all twelve bench runs still pass. On that
+copy, 200 seeds gave a median of 435 live templates at the first
+BUCKET_FULL, with 10% and 90% points of 369 and 507, which matches the
+estimate above. Over 20 seeds the worst install interval lay between 4.01
+and 4.12 cycles on the locked testbench. The crossing that carries AHB
+writes into the core (``rtl/cdc_handshake.v``) holds its data while the
+request is up and acknowledges only a request that is still up, so no
+clock ratio drops or repeats a write. Every bench run passed at core
+periods from 0.5 to 1.6 ns. From 2.0 ns the handshake run outlasts its
+watchdog of 1,000,000 core cycles, because its length grows with the
+period, and with the watchdog raised it passed up to 5.0 ns. No finding in
+the design follows from the difference. The locked testbench is unchanged, so each grade keeps
+reporting its own draw.
 
 Memories
 ========
@@ -611,41 +663,42 @@ limit the hook takes the one that keeps the register spread least.
 Port registers are checked against the mean clock arrival at the
 registers, which is where the port budgets count from.
 
-Run S13, with its tree of SLVT buffers, gave the figures below, with
-``scripts/clock_report`` for the insertion delay and the slews and the
-sign-off command for the port register skew. The registers include the 88
-spare flops. Release 1.1's figures (run S9) are given for comparison.
+Run S15, on the compact outline with its tree of SLVT buffers, gave the
+figures below, with ``scripts/clock_report`` for the insertion delay and
+the slews and the sign-off command for the port register skew. The
+registers include the 88 spare flops. Release 2.0's figures (run S13) are
+given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
+     - Run S15
      - Run S13
-     - Run S9
      - Target
    * - Insertion delay at SS (mean)
+     - 215.7 ps (201.4 to 228.0 ps)
      - 217.3 ps (200.2 to 230.2 ps)
-     - 220.4 ps
      - 250 ps
    * - Register skew at SS, TT, FF
+     - 26.5, 19.4, 17.7 ps
      - 30.0, 28.4, 29.3 ps
-     - 24.2 ps at SS, 28.3 ps at FF
      - 40 ps
    * - Port register skew at SS
-     - 11.8 ps
+     - 9.9 ps
      - 11.8 ps
      - 40 ps
    * - Register clock pin slew at TT
+     - 31.2 ps
      - 32.5 ps
-     - 33.0 ps
      - 60 ps
    * - Worst clock path pin slew at SS
+     - 59.5 ps
      - 57.8 ps
-     - 56.3 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
+     - -25.4 to -2.2 ps
      - -7.2 to +8.2 ps
-     - -16.7 to +12.4 ps
      - none
 
 Resets
@@ -754,29 +807,48 @@ Outline
 -------
 
 The outline is a rectangle whose east edge is the long side, with the
-height 1.25 times the width, at 48% utilization. The first estimate of the
-contents was 7,700 um2 of standard cells (about 50,000 instances) and 7,725
-um2 of macros::
+height 1.25 times the width and a margin of 2.16 um, a whole number of both
+sites (0.054 um) and rows (0.27 um). From release 2.1 the die is the
+compact outline of at most 25,200 um2. Releases 1.0 to 2.0 used the
+outline of the first RTL freeze, sized at the 48% starting utilization of
+the statement of work, and release 2.0 (commit ``2c03e81``) stays
+buildable as that layout.
+
+The first outline was derived from the 6-context netlist, with its 5,905
+um2 of cells and 7,725 um2 of macros::
 
     macros   = 4 x 16.72 x 84 + 3 x 16.72 x 42
              = 5,617.9 + 2,106.7 = 7,724.6 um2
-    core     = (7,700 + 7,725) / 0.48 = 32,135 um2
-    width    = sqrt(32,135 / 1.25) = 160.3 um, height = 200.4 um
-
-This gave a first core of 160 um by 200 um. The outline was then
-recomputed from the synthesized 6-context netlist, with its 5,905 um2 of
-cells, and rounded to whole sites (0.054 um) and rows (0.27 um)::
-
     core     = (5,905 + 7,725) / 0.48 = 13,630 / 0.48 = 28,396 um2
-    width    = sqrt(28,396 / 1.25) = 150.72 um
-             -> 2,791 sites = 150.714 um
-    height   = 1.25 x 150.714 = 188.39 um
-             -> 698 rows = 188.46 um
+    width    = sqrt(28,396 / 1.25) = 150.72 um -> 2,791 sites = 150.714 um
+    height   = 1.25 x 150.714 = 188.39 um -> 698 rows = 188.46 um
+    die      = 155.034 x 192.78 um = 29,887.5 um2
 
-The core is 150.714 um wide and 188.46 um tall (28,403.6 um2, 48.0%
-utilization). A margin of 2.16 um, a whole number of both sites and rows,
-surrounds it, so the die is 155.034 um by 192.78 um (29,887.5 um2). This
-outline is frozen at RTL freeze.
+The 48% start assumed a read path bound by wiring. Release 2.0 routed at
+53.4% with no global-route overflow and met both grades, and sixteen
+copies of the block sit on each router chip, so release 2.1 gives that
+margin back. Its starting utilization is about 57%, a deliberate departure
+from the statement of work, and the die goal is at most 25,200 um2::
+
+    width    = 138.0 um -> 2,556 sites = 138.024 um
+    height   = 1.25 x 138.0 = 172.5 um -> 639 rows = 172.53 um
+    core     = 138.024 x 172.53 = 23,813.3 um2
+    die      = 142.344 x 176.85 um = 25,173.5 um2
+    start    = (5,905 + 7,725) / 23,813.3 = 57.2%
+
+The flow sets this with ``CORE_WIDTH`` 138.0. A width of 138.15 um or more
+rounds to 640 rows, and the die then exceeds 25,200 um2. The macro columns
+set the floor: two 84 um store macros stacked 0.192 um apart need a core
+at least 168.2 um tall, or about 134.6 um wide at aspect 1.25 (a die of
+about 24,000 um2).
+
+Routed, the cells of this RTL have taken between 7,355 and 7,766 um2
+(runs S3 to S14 of the run table), which is 63.3% to 65.1%
+of the compact core with the macros. The floorplan check accepts 54% to
+67%, cells without taps and macros over the core. The low end is the
+start less 3 points, and the high end covers the widest routed figure,
+plus 110 um2 for a north strip of install port registers (R20-2) and
+about 330 um2 for repair.
 
 Columns
 -------
@@ -796,7 +868,7 @@ From west to east the core holds:
        from the north edge of the core (126.4 um), orientation MY, pins
        facing east.
    * - Logic region
-     - 62.55
+     - 49.86
      - Intake, hash, contexts, engine, allocator, AHB registers. The north
        pins lie over this region.
    * - Store column A
@@ -820,11 +892,23 @@ row, so no cell lands in the gap). The lowest read pin of a macro sits
 0.048 um above its bottom edge, and with the macros abutting, the via to
 that pin broke the M4 spacing to the macro below.
 
-The logic region takes what is left: 150.714 - 3 x 16.72 - 20.0 - 18.0 =
-62.55 um. With the 62 um below the west column it offers about 62.55 x
-188.46 + 16.72 x 62 = 12,800 um2, less the macro keep-outs. Its share of
-the cells is about 5,905 - 630 - 200 = 5,075 um2 (the channel's and the
-strip's cells are derived below), some 40%.
+The logic region takes what is left: 138.024 - 3 x 16.72 - 20.0 - 18.0 =
+49.86 um. Its rows, outside the macro keep-outs, cover 8,295 um2, and the
+rows below the west column another 749 um2, 9,044 um2 in all (the
+hold-buffer strips beside the macro pins are kept free for repair). The
+plan put about 5,905 - 630 - 200 = 5,075 um2 of synthesized cells there
+(the channel's and the strip's cells are derived below), a density of
+0.56, against about 0.40 in the 2.0 outline. The placer spreads cells to
+its target density over the free area, so at the density of 0.50 used up
+to release 2.0 the region would hold only about 4,500 um2 and push engine
+and hash cells into the read channel. The density is 0.62 from release
+2.1, a little above the region's share, so that repair has room.
+
+In run T3 the placed layout held 4,695 um2 in the logic region (0.52 of
+its rows), 1,106 um2 in the read channel (0.36) and 1,221 um2 in the east
+strip (0.42). The placer moved more of the lookup and response logic
+east than the plan assumed, which left the logic region below the plan's
+density. Global routing ended without overflow.
 
 The compare sits in the channel, so the engine's 512-bit reads never cross
 column A westward. The 512 write bits cross column A from the contexts on
@@ -854,7 +938,7 @@ East strip width
 ----------------
 
 The strip holds the 25 request registers and the 527 response registers,
-552 scan flops or about 200 um2, which would fit in 200 / 0.48 / 188 =
+552 scan flops or about 200 um2, which would fit in 200 / 0.48 / 172 =
 2.2 um. Its width is set instead by the landing of the 512 read bits from
 M6 onto the output registers and on to the M4 pins, and by the tap-cell
 limit above. It must be at least 15 um wide, and the layout uses 18.0 um.
@@ -878,15 +962,16 @@ snapped to a routing track.
    * - East
      - ``lookup_req_*`` (25), ``lookup_rsp_*`` (527)
      - 552
-     - The core height, 188.46 / 552 = 0.341 um
+     - The core height, 172.53 / 552 = 0.313 um (6.5 M4 tracks)
    * - North
      - ``ahb_*`` (86), ``install_*`` (150)
      - 236
-     - The logic region only, 62.55 / 236 = 0.265 um
+     - The logic region only, 49.86 / 236 = 0.211 um (4.4 M5 tracks); the
+       150 ``install_*`` pins take about 31.7 um of it
    * - South
      - clocks, resets, ``scan_en`` (5), ``scan_in``, ``scan_out`` (32)
      - 37
-     - The core width, 150.714 / 37 = 4.073 um
+     - The core width, 138.024 / 37 = 3.730 um
    * - West
      - none
      - 0
@@ -899,11 +984,12 @@ M7 reservation
 
 Signals route on M1 to M7, and M8 and M9 carry power only. At least one
 third of the M7 tracks is reserved for the top level. M7 runs vertically
-at a 64 nm pitch, so the 155.034 um die has 2,422 tracks. Three
+at a 64 nm pitch, so the 142.344 um die has 2,224 tracks. Three
 full-height bands, one over each macro column, cover the column's 16.72 um
 and 1 um of halo on each side. The west band runs on to the die's west
 edge, because its halo ends within the core margin. Together the bands
-cover 57.32 um, 37.0% of the die width, and hold 896 of the 2,422 tracks.
+cover 57.32 um, 40.3% of the die width, and hold 896 of the 2,224 tracks
+(37.0% of the 2.0 outline's 2,422).
 The block routes no signal in the bands. The abstract leaves the bands
 open and obstructs the rest of M7.
 
@@ -918,11 +1004,13 @@ The analysis takes the cells' power from the activity of the workload run
 at TT. Each SRAM instance draws its Liberty power with 4 mW added
 for a 256x128 macro and 2 mW for a 256x64 macro, 4 x 4 + 3 x 2 = 22 mW in
 all. The sign-off command adds these figures (``power.macro_mw`` of its
-configuration) on top of each instance's Liberty power. In release run S9
-(commit ``ff60010``) the seven SRAMs drew 44.06 mW of the 55.52 mW, about 7.2 mW
-for each 256x128 macro and 5.1 mW for each 256x64 macro, and the worst
-static drop was 1.80% (12.6 mV) on ``VDD`` and 1.75% on ``VSS``, both at
-``u_bucket_bank0``.
+configuration) on top of each instance's Liberty power. In run S15 (the
+compact outline, at 833 ps) the seven SRAMs drew 46.05 mW of the 58.47 mW,
+and the worst static drop was 1.91% (13.4 mV) on ``VDD`` and 1.90% on
+``VSS``, both at ``u_bucket_bank0``, where that macro's power enters the
+grid. The logic region, denser on the compact outline, has a mean drop of
+0.93 mV and a worst point of 6.38 mV (0.91%) on ``VDD``, against 0.70 and
+6.96 mV in release 2.0 (``make drop-map``, ``runs/compact_outline.rst``).
 
 Spare cells
 ===========
@@ -1001,7 +1089,7 @@ are kept clear.
      - Groups
    * - Logic region
      - between the west column and store column A, full height
-     - 4 x 7 (15.1 x 26.9 um)
+     - 4 x 7 (12.0 x 24.6 um)
      - 28
    * - Under store column A
      - below the two store banks
@@ -1009,7 +1097,7 @@ are kept clear.
      - 1
    * - Read channel
      - between the store columns, full height
-     - 1 x 6 (31.4 um)
+     - 1 x 6 (28.8 um)
      - 6
    * - Under store column B
      - below the two store banks
@@ -1017,18 +1105,18 @@ are kept clear.
      - 1
    * - Lookup strip
      - east of store column B, full height
-     - 1 x 6 (31.4 um)
+     - 1 x 6 (28.8 um)
      - 6
    * - Beside the bucket and count column
      - below the three small banks
-     - 1 x 2 (30.5 um)
+     - 1 x 2 (22.5 um)
      - 2
 
 The 44 groups hold 792 cells and 105.9 um2, about 1.7% of the placed
 cells and 1.4% of the standard cell area. No standard-cell site may lie
-more than 26 um (Manhattan) from the centre of a group. In release run
-S9 the farthest site lies 24.6 um from a group, at the east
-edge of the read channel. Over that distance a ``BUFx2`` at SS spends
+more than 26 um (Manhattan) from the centre of a group. On the compact
+outline (run S15) the farthest site lies 23.3 um from a group, in the read
+channel, against 24.6 um on the 2.0 outline. Over that distance a ``BUFx2`` at SS spends
 about 13.6 ps: 11.9 ps more cell delay for the wire's 4.3 fF and 1.7 ps in
 the wire itself, with the platform's wire estimate of 0.032 kohm and
 0.173 fF per um. A change spends about that on the way to a spare and
@@ -1342,8 +1430,10 @@ RTL freeze
 ==========
 
 The RTL of release 2.0 is frozen from commit e4271ff, which folds revision
-2 into the RTL of release 1.2. The outline is the one frozen with the first
-RTL freeze at commit 2d7838f. From then on, an RTL change needs a reason
+2 into the RTL of release 1.2, and release 2.1 keeps it unchanged. The
+outline frozen with the first RTL freeze at commit 2d7838f served up to
+release 2.0. Release 2.1 moves to the compact outline on purpose (section
+Outline). From then on, an RTL change needs a reason
 from a report, a review or a failing test, and its commit names that
 reason.
 
@@ -1446,7 +1536,9 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 
 * the SLVT share, at most 25% of cells,
 * no ``fakeram7_256x256`` in any netlist or layout,
-* utilization against the frozen outline (48% to start),
+* utilization of the compact outline, 54% to 67% of the core (section
+  Outline), which ``make check-floorplan-bad`` shows failing on a layout
+  packed to 68.5%,
 * clock skew and insertion delay of each clock at each corner, against
   targets of 40 ps skew (5% of the 833 ps core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
@@ -1470,13 +1562,11 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S13, a whole ``make signoff`` in the working
-build folder on the build inputs of release 2.0, which gave SIGNOFF PASS
-under both configurations and ``make signoff: PASS``. The release run S14
-(commit ``2c03e81``) rebuilt the same layout from a clean clone and gave
-the same figures. Figures at 909 ps
-are those of ``signoff/pinner_oht.toml`` on the same layout. The bench
-figures are those of the bench check at 6 contexts and 833 ps.
+Every figure comes from run S15, the first whole ``make signoff`` of the
+compact outline, which gave SIGNOFF PASS under both configurations and
+``make signoff: PASS``. Figures at 909 ps are those of
+``signoff/pinner_oht.toml`` on the same layout. The bench figures are
+those of the bench check at 6 contexts and 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1498,27 +1588,30 @@ figures are those of the bench check at 6 contexts and 833 ps.
      - 32 cycles a pair
    * - First BUCKET_FULL
      - reported
-     - 493 templates
+     - 493 templates (411 at 909 ps, section Capacity)
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +18.1 ps at 833 ps and +94.1 ps at 909 ps (func, SS), hold
-       +8.8 ps (FF)
+     - setup +29.4 ps at 833 ps and +105.4 ps at 909 ps (func, SS), hold
+       +12.8 ps (FF)
    * - Static IR drop
      - 2.5% per rail
-     - 1.90% (13.3 mV), an estimate on the SRAMs' Liberty power plus
+     - 1.91% (13.4 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 5.91% of 45,515 cells
+     - 5.50% of 45,485 cells
+   * - Utilization
+     - 54% to 67% (section Outline)
+     - 63.8%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 217.3 ps
+     - 215.7 ps
    * - Clock skew, ``core_clk``
      - 40 ps target
-     - 30.0 ps at SS (the worst corner), 28.4 ps at TT, 29.3 ps at FF
+     - 26.5 ps at SS (the worst corner), 19.4 ps at TT, 17.7 ps at FF
    * - Spare cells
      - every site within 26 um of a group
-     - 792 cells in 44 groups, farthest site 24.6 um
+     - 792 cells in 44 groups, farthest site 23.3 um
 
 Protocol models
 ===============
