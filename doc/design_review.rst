@@ -513,3 +513,81 @@ names the test or run that covers it.
      - Setup of the CRC state registers at SS in sign-off (S13); the
        bench's hash cases.
      - pass (S13, S14)
+
+Release 2.1
+===========
+
+The plan of release 2.1 (the compact outline, a die of at most 25,200 um2)
+was read against release 2.0 before the work began. Each row names the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R21-1
+     - A die of 25,200 um2 puts the starting utilization at (5,905 +
+       7,725) / 23,813 = 57.2%, against the statement of work's 48%, and
+       moves the outline after the first RTL freeze. Holding 48% needs
+       release 2.0's die.
+     - high
+     - The change is made on purpose and stated with its reason (release
+       2.0 routed at 53.4% with no overflow and met both grades), and
+       release 2.0 stays buildable as the layout at 48%.
+     - The specification, sections Outline and RTL freeze; the release
+       notes of 2.1.
+     - done
+   * - R21-2
+     - The floorplan check accepted 45% to 65%. At the new core 65%
+       leaves 7,754 um2 of standard cells, and this RTL has routed at up
+       to 7,766 um2 (S3), which would fail ``make signoff``.
+     - medium
+     - The window is 54% to 67%, derived for the new core in the
+       specification (section Outline). It covers 63.3% to 65.1% seen on
+       this RTL, a north strip (110 um2) and about 330 um2 for repair.
+     - ``scripts/check_floorplan.py`` on the routed layout (63.8% in
+       S15); ``make check-floorplan-bad`` fails on a copy packed to
+       68.5%, in CI.
+     - pass (S15, C13)
+   * - R21-3
+     - The logic region falls to about 8,550 um2 of rows for about 5,075
+       um2 of placed cells. At the placement density of 0.50 it holds
+       about 4,300 um2, so placement overfills it or pushes engine and
+       hash cells into the read channel.
+     - medium
+     - The placement density is 0.62, set from the region's rows (9,044
+       um2 with those below the west column) and cells before the first
+       trial. The trial was judged on placed slack, overflow, the
+       congestion map and the class table.
+     - Trial T3 (``runs/compact_outline.rst``): placed WNS +43.9 ps, no
+       global-route overflow, no gcell of the logic region at 90%, 16 in
+       the read channel.
+     - pass (T3)
+   * - R21-4
+     - The record check holds die and core area to within 2% of
+       ``runs/signoff.csv``, which held release 2.0's rows, so a first
+       whole run of 2.1 without recording fails under both
+       configurations.
+     - low
+     - The first whole run of 2.1 was made with ``--record`` and its rows
+       are committed. Release 2.0's rows stay in its commit.
+     - Run S15, 23 figures of each configuration written.
+     - pass (S15)
+   * - R21-5
+     - The plan put the 236 north pins on 138 um and the M7 bands at 50.2
+       um. The pin order spreads the north pins over the logic region
+       only (49.86 um, 0.21 um a pin), and the bands with their halos and
+       the west band to the die edge cover 57.32 um.
+     - low
+     - The figures are corrected in the specification (sections Pins and
+       M7 reservation).
+     - ``scripts/check_floorplan.py`` on the routed layout and the
+       abstract: pins east 552, north 236, south 37, and 896 of 2,224 M7
+       tracks (40.3%) open.
+     - pass (S15)

@@ -2,6 +2,156 @@
 Pinner-OHT release notes
 =========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 on the compact outline: the same RTL, the same
+two grades (833 ps and 909 ps) and the same ports and pin order, on a new
+layout whose die is 142.344 x 176.85 um (25,173.5 um2) against 155.034 x
+192.78 um (29,887.5 um2). Every mask is new.
+
+One requirement of the statement of work changes on purpose. The floorplan
+starts at 57.2% utilization instead of 48%, because release 2.0 routed at
+53.4% with no global-route overflow and met both grades, and the block is
+placed sixteen times on each router chip. Release 2.0 (commit ``2c03e81``)
+stays buildable as the layout at 48%. Every other requirement and target
+of release 2.0 stands, in the same units.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Die goal of 25,200 um2 at most in both locked limits files
+     - ``signoff/pinner_oht_1200.limits.toml``,
+       ``signoff/pinner_oht.limits.toml``
+   * - Core width 138.0 um (core 138.024 x 172.53 um), placement density
+       0.62 from the logic region's rows and cells
+     - ``flow/config.mk``; specification, section Outline
+   * - Floorplan check window of 54% to 67% for the new core, with a case
+       packed to 68.5% that must fail, in CI
+     - ``scripts/check_floorplan.py``, ``tests/cases/overfill_layout.py``,
+       ``make check-floorplan-bad``
+   * - Congestion map of the global route and static drop by region
+     - ``scripts/congestion_heatmap.tcl``, ``scripts/congestion_map.py``,
+       ``make congestion-map``, ``scripts/drop_by_region.py``, ``make
+       drop-map``
+   * - The cause of the different bench figures of the two grades
+     - specification, section Capacity; ``runs/bench_figures.rst``
+   * - The tie-cell marker row left the pending list, which is now empty
+     - ``signoff/pending`` removed
+
+Nothing else of the flow changed. The channel and strip widths (20.0 and
+18.0 um), the halos and the hold-buffer strips are those of release 2.0,
+because the trial at the new outline met every criterion with them
+(placed WNS +43.9 ps at SS, no global-route overflow, no gcell of the
+logic region at 90% of capacity). The RTL is release 2.0's, and the north
+strip of install port registers was not built, because the install inputs
+meet 833 ps (+29.4 ps).
+
+Signed off
+----------
+
+Run S15, the first whole ``make signoff SIGNOFF_ARGS=--record`` of the
+compact outline, gave SIGNOFF PASS under both configurations in modes
+``func`` and ``shift`` at SS, TT and FF, and every project check passed:
+clock slew at every tree pin and corner, scan shift through all 16 chains,
+the four-state runs, floorplan and M7 bands, SLVT share, no 256x256 macro,
+the spare check, the timing model against flat timing (within 0.7 ps) and
+the read-back of every view. Its rows replace release 2.0's in
+``runs/signoff.csv``. Its record is ``runs/compact_outline.rst``.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.1 (S15)
+     - 2.0 (S13)
+     - Change
+   * - Die
+     - 25,173.5 um2
+     - 29,887.5 um2
+     - -15.8%
+   * - Core
+     - 23,813.3 um2
+     - 28,403.6 um2
+     - -16.2%
+   * - Utilization (floorplan check, taps left out)
+     - 63.8%
+     - 53.4%
+     - +10.4 points
+   * - ``core_clk`` setup at SS
+     - +29.4 ps at 833 ps, +105.4 ps at 909 ps
+     - +18.1 ps, +94.1 ps
+     - +11.3 ps
+   * - Hold at FF
+     - +12.8 ps
+     - +8.8 ps
+     - +4.0 ps
+   * - Cells placed (spares included)
+     - 45,485
+     - 45,515
+     - -30
+   * - Flops
+     - 10,580
+     - 10,580
+     - 0
+   * - Hold buffers
+     - 2,937
+     - 2,646
+     - +291
+   * - Standard cell area
+     - 7,462 um2
+     - 7,438 um2
+     - +0.3%
+   * - SLVT share
+     - 5.50%
+     - 5.91%
+     - -0.41 points
+   * - Wire length
+     - 400,623 um
+     - 416,634 um
+     - -3.8%
+   * - Power on the workload
+     - 58.47 mW at 1.2 GHz, 55.52 mW at 1.1 GHz
+     - 58.48 mW, 55.54 mW
+     - 0.0%
+   * - Static IR drop (estimate)
+     - 1.91%
+     - 1.90%
+     - +0.01 points
+   * - ``core_clk`` skew, worst corner
+     - 26.5 ps (SS)
+     - 30.0 ps (SS)
+     - -3.5 ps
+   * - ``core_clk`` insertion delay at SS
+     - 215.7 ps
+     - 217.3 ps
+     - -1.6 ps
+
+What stays open
+---------------
+
+* The spare groups show the ``LIG.LISD.S.7`` markers of their tie cells,
+  four a tie cell (352 on the die). They are of a stock class, which the
+  sign-off DRC does not judge, so the statement of work's rule of no DRC
+  class beyond a stock block's holds. Release 2.0's target of no marker at
+  a group rested on a wrong premise and is withdrawn.
+* The worst clock path pin slew at SS is 59.5 ps against the 60 ps limit.
+* The install input path is still the worst path at 833 ps (+29.4 ps).
+  The north strip of port registers remains the planned fix if a later
+  layout misses there.
+* The hold buffers rose by 291, on paths between ordinary registers, and
+  the cause was not traced.
+* The sign-off DRC runs on a fifth of the die, every figure that rests on
+  the SRAM views is an estimate, and the churn interval is 32 cycles a
+  pair.
+
 Release 2.0
 ===========
 

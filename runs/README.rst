@@ -9,13 +9,18 @@ to S7, C6), ``path_classes.rst`` (worst paths and hold buffers by class of S4
 and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
 ``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
-``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0).
+``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0),
+``compact_outline.rst`` (T3 and S15, release 2.1) and
+``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S13 under both configurations
+``signoff.csv`` holds the figures of S15 under both configurations
 (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
 sign-off record check compares each configuration against its own rows.
-The rows of releases 1.1 and 1.2 are in their commits.
+The rows of releases 1.1, 1.2 and 2.0 are in their commits. C12 and C13
+are CI in a clean clone with an empty home folder on ``276938b`` (5
+minutes 53 seconds) and on ``e622417``, the compact outline with its
+floorplan window (5 minutes 49 seconds).
 
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 Run   Commit    Contexts  Stage reached           WNS      TNS    Hold     Overflow  DRC      Cell area
@@ -57,6 +62,11 @@ T2    65d37ba   6         GDS, sign-off (833 ps)  +18.1    0      +8.8     0    
 S13   0c6c531   6         sign-off, both grades   +18.1    0      +8.8     0         0        7,438 um2
 S14   2c03e81   6         release run (clean)     +18.1    0      +8.8     0         0        7,438 um2
 C11   2c03e81   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C12   276938b   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+Q1    276938b   6         bench at both periods   n/a      n/a    n/a      n/a       n/a      n/a
+T3    b4c2a99   6         global route, compact   +43.9    0      n/a      0         n/a      7,095 um2
+S15   b4c2a99   6         sign-off, both grades   +29.4    0      +12.8    0         0        7,462 um2
+C13   e622417   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -100,3 +110,12 @@ every check but the record, which had no rows yet. S13 is the first whole
 wrote the rows of ``signoff.csv``. S14 is the release run of release 2.0,
 with the same layout and rows as S13, and C11 is CI beside it, in 5
 minutes 51 seconds.
+
+Q1 ran the bench outside the project's flow, under both configurations and
+with the periods set by hand, to trace why the two grades give different
+bench figures. T3 and S15 are release 2.1, the same RTL on the compact
+outline (die 25,173.5 um2), with ``core_clk`` at 833 ps; at 909 ps S15
+gave +105.4 ps. T3 stopped after global routing, and its slack is the
+placement report's, with ideal clocks. S15 is the first whole ``make
+signoff SIGNOFF_ARGS=--record`` at the new outline, which wrote the rows
+of ``signoff.csv``.

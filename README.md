@@ -14,104 +14,109 @@ fakeram_256x64 count bank.
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
 The picture is made by `make routed-picture` from the routed DEF of run
-S13, which release run S14 rebuilt byte for byte. West to east: the bucket and count banks, the logic region, store
+S15. West to east: the bucket and count banks, the logic region, store
 column A, the read channel, store column B and the lookup strip on the east
 edge. `make spares-picture` draws the same layout with its 792 spare cells
-marked (`doc/images/spares.png`).
+marked (`doc/images/spares.png`), and `make congestion-map` the
+global-route congestion of its placement (`doc/images/congestion.png`).
 
 ## Status
 
-**Release 2.0** is the 1,200 MHz speed grade. One layout, built from the
-RTL to GDS with `core_clk` at 833 ps, serves two grades:
+**Release 2.1** is release 2.0 on the compact outline: the same RTL and the
+same two grades on a new layout whose die is 142.344 x 176.85 um
+(25,173.5 um2), 15.8% less than release 2.0's 29,887.5 um2. Sixteen copies
+of the block sit on each router chip. The starting utilization rises on
+purpose from the 48% of the statement of work to 57.2%, because release
+2.0 routed at 53.4% with no global-route overflow and met both grades
+(`doc/specification.rst`, section Outline). Every mask is new, and the
+ports, the pin order and the timing at the ports are those of release 2.0.
 
 | Grade | `core_clk` | Sign-off configuration | Lookups per microsecond |
 |---|---|---|---|
 | 1,200 MHz (speed grade) | 833 ps | `signoff/pinner_oht_1200.toml` | 1,200 |
 | 1,100 MHz (mission) | 909 ps | `signoff/pinner_oht.toml` | 1,100 |
 
-Revision 2 of the control port is now part of the RTL, the bench and the
-four-state run (`doc/interface.rst`, sections Refused writes and Revision
-1), and the bench equals the locked revision 2 bench. No pipeline stage was
-added for the shorter period: synthesis and placement at 833 ps met the
-trial target, and every path that the plan expected to fail met 833 ps
-after routing (`doc/specification.rst`, section Paths at 833 ps). The
-lookup latency stays 4 cycles, the ports and the outline are those of
-release 1.2, and every mask is new.
+Run S15, the first whole `make signoff SIGNOFF_ARGS=--record` of the
+compact outline on 8 threads (27 minutes 44 seconds), rebuilt every stage
+from synthesis and gave **SIGNOFF PASS** under both configurations in modes
+`func` and `shift` at SS, TT and FF, and `make signoff: PASS`: every project
+check passed (`runs/compact_outline.rst`). Its rows are in
+`runs/signoff.csv`. No RTL change was needed: placed WNS at SS was +43.9
+ps, the global route ended without overflow, and the install input paths
+meet 833 ps, so the north strip of port registers was not built.
 
-**Release 2.0 is commit `2c03e81`.** Its release run S14, a whole `make
-signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
-folder on 8 threads (29 minutes 12 seconds), rebuilt every stage from
-synthesis and gave **SIGNOFF PASS** under both configurations in modes
-`func` and `shift` at SS, TT and FF, and `make signoff: PASS`: every
-project check passed (`runs/speed_grade.rst`). Its layout, netlists and
-views equal those of the working run S13 byte for byte, apart from the
-date stamps of the GDS and SPEF. CI in a clean clone with an empty home
-folder passed on the same commit (C11, 5 minutes 51 seconds). The commits
-after `2c03e81` change documents, run records and the pending list only. The grade claims the lookup
-rate. The install rate is stated at the mission's lookup load only (lookups
-in three cycles of four), because lookups keep their priority at the store.
-One target of the release is not met: the spare groups still show the
-`LIG.LISD.S.7` markers of their tie cells, which each tie cell gives on its
-own (stock class, not judged by the sign-off DRC).
+**Releases 2.0, 1.2, 1.1 and 1.0** are commits `2c03e81` (run S14),
+`ab1ab38` (run S11), `ff60010` (run S9) and `51b24c5` (run S7). Each stays
+buildable from its commit: check it out and run `make signoff` with an
+empty build folder. Release 2.0 is the layout at the statement of work's
+48% starting utilization. Release 1.2 was revision 2 made in the metal
+layers of release 1.1; its patch, change stage and configuration are in
+`ab1ab38` and no longer in the head.
 
-**Releases 1.2, 1.1 and 1.0** are commits `ab1ab38` (run S11), `ff60010`
-(run S9) and `51b24c5` (run S7). Each stays buildable from its commit:
-check it out and run `make signoff` with an empty build folder. Release
-1.2 was revision 2 made in the metal layers of release 1.1; its patch,
-change stage and configuration are in `ab1ab38` and no longer in the head.
-
-What stays open is listed in `doc/release_notes.rst`: the tie-cell markers
-above, the churn interval of 32 cycles a pair, the figures that rest on
-the SRAMs' typical-only views, and the known weaknesses of the records in
-`runs/`.
+What stays open is listed in `doc/release_notes.rst`: the churn interval of
+32 cycles a pair, the figures that rest on the SRAMs' typical-only views,
+and the known weaknesses of the records in `runs/`.
 
 ## Targets and results
 
-Figures come from run S13, which release run S14 repeated exactly. Where
-the grades differ, both are given. SRAM
+Figures come from run S15. Where the grades differ, both are given. SRAM
 timing, power and drop rest on the macros' typical-only views and are
 estimates.
 
 | Target | Limit | 1,200 MHz (833 ps) | 1,100 MHz (909 ps) |
 |---|---|---|---|
-| `core_clk` setup at SS (func) | 30 ps uncertainty, 5% OCV | +18.1 ps | +94.1 ps |
-| Hold at FF (both modes) | 8 ps uncertainty | +8.8 ps | +8.8 ps |
-| `fabric_clk` setup at SS and hold at FF (func) | 2.5 ns, 75 ps setup and 8 ps hold uncertainty | +518.4 ps, +8.8 ps | +518.4 ps, +8.8 ps |
-| Core-to-fabric snapshot copy at SS, bounded to the core period | 833 or 909 ps | +381.3 ps | +457.3 ps |
-| Scan shift (10 ns) | met | shift setup +4.70 ns at SS | same layout |
+| `core_clk` setup at SS (func) | 30 ps uncertainty, 5% OCV | +29.4 ps | +105.4 ps |
+| Hold at FF (both modes) | 8 ps uncertainty | +12.8 ps | +12.8 ps |
+| Scan shift (10 ns) | met | shift setup +4.78 ns at SS | same layout |
 | Lookup latency | 5 cycles at most | 4 cycles | 4 cycles |
 | Lookups per 1,000 cycles | 1,000 at least | 1,000 | 1,000 |
 | Lookups per microsecond | 1,200 at least (speed grade) | 1,200.5 | 1,100 |
 | Install interval x contexts, worst of 1-, 2- and 4-unit templates, lookups in three cycles of four | 32 at most | 4.08 x 6 = 24.48 | 4.04 x 6 = 24.24 |
 | Churn interval (delete and install pair, full table) | reported | 32 cycles | 32.05 cycles |
-| Power on the workload | reported | 58.48 mW (SRAMs 46.01 mW) | 55.54 mW |
-| Static IR drop per rail | 2.5% | 1.90% (estimate) | same layout |
-| SLVT share | 25% of cells at most | 5.91% | same layout |
+| First BUCKET_FULL (one draw of the bench's random stream, see the specification, section Capacity) | reported | 493 templates | 411 templates |
+| Power on the workload | reported | 58.47 mW (SRAMs 46.05 mW) | 55.52 mW |
+| Static IR drop per rail | 2.5% | 1.91% `VDD`, 1.90% `VSS` (estimate) | 1.81% |
+| SLVT share | 25% of cells at most | 5.50% | same layout |
 | 256x256 macro in netlist or layout | none | none | none |
-| Outline (`die_area_um2` goal, frozen at RTL freeze) | 29,888 um2 at most, east edge long, aspect 1.25 | core 150.714 x 188.46 um, die 155.034 x 192.78 um (29,887.5 um2) | same layout |
-| Cells | about 50,000 | 37,913 synthesized; 45,515 placed, of which 792 spare cells | same layout |
-| Clock skew, `core_clk` | 40 ps at every corner | 30.0 ps at SS, 28.4 ps at TT, 29.3 ps at FF | same layout |
-| Clock insertion delay, `core_clk` at SS | 250 ps | 217.3 ps | same layout |
-| Clock path slew, every tree pin, every corner | 60 ps (constraints) | 57.8 ps at SS | same layout |
-| Timing model against flat timing at the ports | 10 ps | within 0.6 ps at every corner | |
-| Spare cells | 44 groups, every site within 26 um of a group, no `LIG.LISD.S.7` marker at a group | 792 in 44 groups, farthest site 24.62 um; 8 stock-class markers a group remain (not met) | same layout |
+| Outline (`die_area_um2` goal) | 25,200 um2 at most, east edge long, aspect 1.25 | core 138.024 x 172.53 um, die 142.344 x 176.85 um (25,173.5 um2) | same layout |
+| Utilization (floorplan check, taps left out) | 54% to 67% | 63.8% | same layout |
+| Cells | about 50,000 | 37,913 synthesized; 45,485 placed, of which 792 spare cells | same layout |
+| Clock skew, `core_clk` | 40 ps at every corner | 26.5 ps at SS, 19.4 ps at TT, 17.7 ps at FF | same layout |
+| Clock insertion delay, `core_clk` at SS | 250 ps | 215.7 ps | same layout |
+| Clock path slew, every tree pin, every corner | 60 ps (constraints) | 59.5 ps at SS | same layout |
+| M7 for the top level | a third of the tracks | 896 of 2,224 (40.3%), open in the abstract | same layout |
+| Timing model against flat timing at the ports | 10 ps | within 0.7 ps at every corner | |
+| Spare cells | 44 groups, every site within 26 um of a group | 792 in 44 groups, farthest site 23.27 um | same layout |
 | Coverage (lines, branches) | 90% | 100%, 98.4% | |
 | Mutants caught (all, control) | 85%, 70% | 90%, 95%; the four survivors are those of release 1.1, each with a proof (`runs/mutant_proofs.rst`) | |
 | Error counters hold, step by one, saturate or clear | proved | proved by induction (`make counter-proof`, in CI) | |
-| DRC, LVS, routing | clean | clean (0 beyond stock markers) | same layout |
+| DRC, LVS, routing | clean | clean: 0 violations; 63,595 markers of 14 stock rules in the 54 sampled windows, of which 92 are `LIG.LISD.S.7` of the spare groups' tie cells (each kit tie cell gives 4 on its own, `make tie-cell-markers`; 352 on the die) | same layout |
 | ID register | 0x4F485402 (revision 2) | read by the bench on RTL and both netlists | same |
 
-Against release 1.1 (run S9), release 2.0 has 45,515 placed cells (+86),
-10,580 flops (+1, `write_refused`), 7,438 um2 of standard cells (+0.4%),
-53.4% utilization by the floorplan check (53.3%), 5.91% SLVT (3.31%),
-58.48 mW at 1.2 GHz (55.52 mW at 1.1 GHz), 1.90% static drop (1.80%) and
-30.0 ps of skew at its worst corner (28.3 ps).
+Against release 2.0 (run S13):
+
+| Figure | 2.1 (S15) | 2.0 (S13) | Change |
+|---|---|---|---|
+| Die | 142.344 x 176.85 um, 25,173.5 um2 | 155.034 x 192.78 um, 29,887.5 um2 | -15.8% |
+| Core | 138.024 x 172.53 um, 23,813.3 um2 | 150.714 x 188.46 um, 28,403.6 um2 | -16.2% |
+| Utilization (floorplan check) | 63.8% | 53.4% | +10.4 points |
+| Cells placed | 45,485 | 45,515 | -30 |
+| Flops | 10,580 | 10,580 | 0 |
+| Hold buffers | 2,937 | 2,646 | +291 |
+| Standard cell area | 7,462 um2 | 7,438 um2 | +0.3% |
+| SLVT share | 5.50% | 5.91% | -0.41 points |
+| Wire length | 400,623 um | 416,634 um | -3.8% |
+| Power at 1.2 GHz | 58.47 mW | 58.48 mW | 0.0% |
+| Power at 1.1 GHz | 55.52 mW | 55.54 mW | 0.0% |
+| Static IR drop (worst rail) | 1.91% | 1.90% | +0.01 points |
+| `core_clk` skew, worst corner | 26.5 ps (SS) | 30.0 ps (SS) | -3.5 ps |
+| `core_clk` insertion delay at SS | 215.7 ps | 217.3 ps | -1.6 ps |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | the test command: lock, design and bench of both configurations, coverage and mutants of the speed grade's, the four-state run and its bad case, the error counter proof and its bad case; synthesis, netlist checks, placement through global placement at 833 ps with its checks, the equivalence proof of the placed netlist, the early sign-off check and the floorplan check |
+| `make -j2 ci` | the test command: lock, design and bench of both configurations, coverage and mutants of the speed grade's, the four-state run and its bad case, the error counter proof and its bad case; synthesis, netlist checks, placement through global placement at 833 ps on the compact outline with its checks and the floorplan check's failing case, the equivalence proof of the placed netlist, the early sign-off check and the floorplan check |
 | `make signoff` | rebuilds every stage from a clean checkout to GDS and views, signs the layout off with both configurations in both modes at SS, TT and FF, and runs the project's own checks |
 | `make bench` | lock, design and bench of both configurations on the RTL |
 | `make views` | GDS, LEF abstract (M7 bands open, supply pins on M8 and M9), Liberty per corner, netlists with and without physical cells, SPEF per corner and a stand-alone SDC per mode, under `build/views/` |
@@ -140,7 +145,7 @@ pictures, the sign-off command's checks and the models.
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/model_checking.rst` | the protocol models and what they found |
 | `doc/integration.rst` | notes for chip integration |
-| `doc/release_notes.rst` | what releases 2.0, 1.2, 1.1 and 1.0 contain, what is signed off and what stays open |
+| `doc/release_notes.rst` | what releases 2.1, 2.0, 1.2, 1.1 and 1.0 contain, what is signed off and what stays open |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Layout of the repository
