@@ -906,9 +906,9 @@ and hash cells into the read channel. The density is 0.62 from release
 
 In run T3 the placed layout held 4,695 um2 in the logic region (0.52 of
 its rows), 1,106 um2 in the read channel (0.36) and 1,221 um2 in the east
-strip (0.42). The placer moved more of the lookup and response logic
-east than the plan assumed, which left the logic region below the plan's
-density. Global routing ended without overflow.
+strip (0.42). The placer moved engine and intake cells east into the
+channel and the strip, more than the plan assumed, which left the logic
+region below the plan's density. Global routing ended without overflow.
 
 The compare sits in the channel, so the engine's 512-bit reads never cross
 column A westward. The 512 write bits cross column A from the contexts on
@@ -934,6 +934,13 @@ wiring together come to about 18 um, and the channel is 20.0 um. Note that
 a row narrower than about 14 um beside a macro receives no tap cells in
 this flow, so the channel must never shrink below that.
 
+On the compact outline the channel keeps its 20.0 um. The placer put
+1,106 um2 of cells in it (a density of 0.36 of its rows) in trial T3, 563
+um2 of them from the engine and 110 um2 from the intake, and
+the global route left 16 of its gcells at 90% of capacity or more, along
+the pins of column B, and none above. A narrower channel would give that
+wiring fewer tracks and the logic region only what it does not need.
+
 East strip width
 ----------------
 
@@ -942,6 +949,10 @@ The strip holds the 25 request registers and the 527 response registers,
 2.2 um. Its width is set instead by the landing of the 512 read bits from
 M6 onto the output registers and on to the M4 pins, and by the tap-cell
 limit above. It must be at least 15 um wide, and the layout uses 18.0 um.
+On the compact outline the placer filled the strip to 0.42 of its rows
+in trial T3, with 409 um2 of lookup cells, 275 um2 of engine cells and
+432 um2 of cells that synthesis left without a module name. Its
+congestion stayed below 90%, so the width is unchanged.
 
 Pins
 ----

@@ -81,10 +81,12 @@ routing unchanged. The placed cells split over the regions as follows
     read channel                    3,100       1,106     0.36
     east strip                      2,929       1,221     0.42
 
-The placer moved more of the lookup and response logic into the east strip
-and the read channel than the plan assumed (200 and 630 um2), so the logic
-region and the rows below the west column together hold 0.52 of their
-rows rather than the planned 0.56. The rows below the west column stay
+The placer put more cells into the east strip and the read channel than
+the plan assumed (200 and 630 um2). Of the strip's cells, 409 um2 are the
+lookup port's, 275 um2 the engine's and 432 um2 have no module name, and
+of the channel's, 563 um2 are the engine's and 110 um2 the intake's. The
+logic region and the rows below the west column together hold 0.52 of
+their rows rather than the planned 0.56. The rows below the west column stay
 sparse, and the reason was not traced.
 
 .. image:: ../doc/images/placed.png
