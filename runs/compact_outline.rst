@@ -114,6 +114,13 @@ core area of the compact outline replace release 2.0's rows (29,887.5 and
     SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     make signoff: PASS
 
+The layout files of ``flow/backend.mk`` changed while S15 ran (the
+congestion and drop maps were added), so the scan shift step at the end
+of the run found the clock tree stage stale and rebuilt the clock tree,
+routing and GDS. The rebuilt DEF has the hash that sign-off recorded, and
+the GDS differs only in its date stamp. The release run, from a clean
+clone, does not repeat this.
+
 The worst setup path at 833 ps is again ``install_cmd_valid`` into
 ``u_intake.ready_q``, now at +29.4 ps (+18.1 ps in S13), followed by
 ``install_rsp_ready`` into the engine's result skid at +29.6 ps. The install
