@@ -554,7 +554,7 @@ test or run that covers it.
      - ``scripts/check_floorplan.py`` on the routed layout (63.8% in
        S15); ``make check-floorplan-bad`` fails on a copy packed to
        68.5%, in CI.
-     - pass (S15, C13)
+     - pass (S15, S16, C13)
    * - R21-3
      - The logic region falls to about 8,550 um2 of rows for about 5,075
        um2 of placed cells. At the placement density of 0.50 it holds
@@ -578,7 +578,7 @@ test or run that covers it.
      - The first whole run of 2.1 was made with ``--record`` and its rows
        are committed. Release 2.0's rows stay in its commit.
      - Run S15, 23 figures of each configuration written.
-     - pass (S15)
+     - pass (S15, S16)
    * - R21-5
      - The plan put the 236 north pins on 138 um and the M7 bands at 50.2
        um. The pin order spreads the north pins over the logic region
@@ -590,4 +590,4 @@ test or run that covers it.
      - ``scripts/check_floorplan.py`` on the routed layout and the
        abstract: pins east 552, north 236, south 37, and 896 of 2,224 M7
        tracks (40.3%) open.
-     - pass (S15)
+     - pass (S15, S16)

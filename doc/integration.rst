@@ -52,7 +52,10 @@ available at commit ``2c03e81``.
 The figures in these notes come from run S15, the first whole ``make
 signoff SIGNOFF_ARGS=--record`` of the compact outline, in the working
 build folder on commit ``b4c2a99``. It gave SIGNOFF PASS under both
-sign-off configurations and ``make signoff: PASS``. Each table and
+sign-off configurations and ``make signoff: PASS``. The release run S16,
+from a clean clone of the release commit ``86388a2`` with an empty build
+folder, rebuilt the same layout, netlists and views byte for byte (the GDS
+and SPEF apart from their date stamps) and passed the same way. Each table and
 paragraph that gives a figure names the run, and a comparison with release
 2.0 names run S13. Release 2.0 (commit ``2c03e81``) and releases 1.2
 (``ab1ab38``), 1.1 (``ff60010``) and 1.0 (``51b24c5``) are each built by

@@ -56,8 +56,10 @@ meet 833 ps (+29.4 ps).
 Signed off
 ----------
 
-Run S15, the first whole ``make signoff SIGNOFF_ARGS=--record`` of the
-compact outline, gave SIGNOFF PASS under both configurations in modes
+Release 2.1 is commit ``86388a2``. Its release run S16, from a clean
+clone with an empty build folder, and the working run S15 before it, the
+first whole ``make signoff SIGNOFF_ARGS=--record`` of the compact outline,
+gave the same layout byte for byte and SIGNOFF PASS under both configurations in modes
 ``func`` and ``shift`` at SS, TT and FF, and every project check passed:
 clock slew at every tree pin and corner, scan shift through all 16 chains,
 the four-state runs, floorplan and M7 bands, SLVT share, no 256x256 macro,

@@ -10,7 +10,7 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
 ``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
 ``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0),
-``compact_outline.rst`` (T3 and S15, release 2.1) and
+``compact_outline.rst`` (T3, S15 and S16, release 2.1) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
@@ -67,6 +67,7 @@ Q1    276938b   6         bench at both periods   n/a      n/a    n/a      n/a  
 T3    b4c2a99   6         global route, compact   +43.9    0      n/a      0         n/a      7,095 um2
 S15   b4c2a99   6         sign-off, both grades   +29.4    0      +12.8    0         0        7,462 um2
 C13   e622417   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S16   86388a2   6         release run (clean)     +29.4    0      +12.8    0         0        7,462 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -118,4 +119,5 @@ outline (die 25,173.5 um2), with ``core_clk`` at 833 ps; at 909 ps S15
 gave +105.4 ps. T3 stopped after global routing, and its slack is the
 placement report's, with ideal clocks. S15 is the first whole ``make
 signoff SIGNOFF_ARGS=--record`` at the new outline, which wrote the rows
-of ``signoff.csv``.
+of ``signoff.csv``. S16 is the release run of release 2.1, with the same
+layout and rows as S15.

@@ -252,5 +252,18 @@ spare groups' tie cells, which each kit tie cell gives four of on its own
 ``GATE.S.1`` (22 markers, near the north edge of the logic region) is among
 the stock rules here and did not appear in S13's windows.
 
+S16: the release run
+--------------------
+
+S16 was the release run of release 2.1: a clean clone of ``86388a2`` with
+an empty build folder, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``,
+27 minutes 29 seconds. It rebuilt every stage from synthesis and gave
+SIGNOFF PASS under both configurations and ``make signoff: PASS``, with
+every project check passing. Its routed DEF, netlists, abstract, Liberty
+views and constraints equal those of S15 byte for byte. Its GDS and SPEF
+differ only in their date stamps (the GDS in 1,596 bytes of its library
+and structure dates, the SPEF in its date line). Its recorded rows equal
+the committed ``runs/signoff.csv``, so the clone's work tree stayed clean.
+
 Not checked: the congestion map of the flow's own router, which writes a
 report only for gcells over capacity, and the drop under a real bump map.

@@ -14,7 +14,7 @@ fakeram_256x64 count bank.
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
 The picture is made by `make routed-picture` from the routed DEF of run
-S15. West to east: the bucket and count banks, the logic region, store
+S15, which release run S16 rebuilt byte for byte. West to east: the bucket and count banks, the logic region, store
 column A, the read channel, store column B and the lookup strip on the east
 edge. `make spares-picture` draws the same layout with its 792 spare cells
 marked (`doc/images/spares.png`), and `make congestion-map` the
@@ -28,20 +28,25 @@ same two grades on a new layout whose die is 142.344 x 176.85 um
 of the block sit on each router chip. The starting utilization rises on
 purpose from the 48% of the statement of work to 57.2%, because release
 2.0 routed at 53.4% with no global-route overflow and met both grades
-(`doc/specification.rst`, section Outline). Every mask is new, and the
-ports, the pin order and the timing at the ports are those of release 2.0.
+(Pinner-OHT specification, section Outline). Every mask is new, and the
+ports, the pin order and the port budgets are those of release 2.0.
 
 | Grade | `core_clk` | Sign-off configuration | Lookups per microsecond |
 |---|---|---|---|
 | 1,200 MHz (speed grade) | 833 ps | `signoff/pinner_oht_1200.toml` | 1,200 |
 | 1,100 MHz (mission) | 909 ps | `signoff/pinner_oht.toml` | 1,100 |
 
-Run S15, the first whole `make signoff SIGNOFF_ARGS=--record` of the
-compact outline on 8 threads (27 minutes 44 seconds), rebuilt every stage
-from synthesis and gave **SIGNOFF PASS** under both configurations in modes
+**Release 2.1 is commit `86388a2`.** Its release run S16, a whole `make
+signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder on 8 threads (27 minutes 29 seconds), rebuilt every stage from
+synthesis and gave **SIGNOFF PASS** under both configurations in modes
 `func` and `shift` at SS, TT and FF, and `make signoff: PASS`: every project
-check passed (`runs/compact_outline.rst`). Its rows are in
-`runs/signoff.csv`. No RTL change was needed: placed WNS at SS was +43.9
+check passed (`runs/compact_outline.rst`). Its layout, netlists, Liberty
+views and constraints equal those of the working run S15 byte for byte,
+the GDS and SPEF apart from their date stamps, and its recorded rows equal
+the committed `runs/signoff.csv`. CI in a clean clone with an empty home
+folder passed on the same flow inputs (C13, 5 minutes 49 seconds). The
+commits after `86388a2` change documents and run records only. No RTL change was needed: placed WNS at SS was +43.9
 ps, the global route ended without overflow, and the install input paths
 meet 833 ps, so the north strip of port registers was not built.
 
@@ -59,7 +64,7 @@ and the known weaknesses of the records in `runs/`.
 
 ## Targets and results
 
-Figures come from run S15. Where the grades differ, both are given. SRAM
+Figures come from run S15, which release run S16 repeated exactly. Where the grades differ, both are given. SRAM
 timing, power and drop rest on the macros' typical-only views and are
 estimates.
 
@@ -122,6 +127,8 @@ Against release 2.0 (run S13):
 | `make views` | GDS, LEF abstract (M7 bands open, supply pins on M8 and M9), Liberty per corner, netlists with and without physical cells, SPEF per corner and a stand-alone SDC per mode, under `build/views/` |
 | `make views-check views-compare` | reads every view back in the tool that uses it, and compares the timing model with flat timing at the ports |
 | `make spares-check` | checks the spare cells of the final layout against their plan in `flow/spare_cells.cfg` |
+| `make congestion-map drop-map` | the global-route congestion of the placement and the static drop of each rail, by floorplan region |
+| `make check-floorplan-bad` | the floorplan check on a layout packed past its utilization window, which must fail |
 | `make mutant-proofs` | equivalence proofs of the mutants that the bench leaves (outside CI) |
 | `make model` | the two protocol models (outside CI, about six minutes) |
 | `make help` | every other target |
