@@ -68,6 +68,7 @@ T3    b4c2a99   6         global route, compact   +43.9    0      n/a      0    
 S15   b4c2a99   6         sign-off, both grades   +29.4    0      +12.8    0         0        7,462 um2
 C13   e622417   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S16   86388a2   6         release run (clean)     +29.4    0      +12.8    0         0        7,462 um2
+C14   16862a3   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -120,4 +121,4 @@ gave +105.4 ps. T3 stopped after global routing, and its slack is the
 placement report's, with ideal clocks. S15 is the first whole ``make
 signoff SIGNOFF_ARGS=--record`` at the new outline, which wrote the rows
 of ``signoff.csv``. S16 is the release run of release 2.1, with the same
-layout and rows as S15.
+layout and rows as S15. C14 is CI on its records, in 5 minutes 23 seconds.

@@ -45,10 +45,13 @@ check passed (`runs/compact_outline.rst`). Its layout, netlists, Liberty
 views and constraints equal those of the working run S15 byte for byte,
 the GDS and SPEF apart from their date stamps, and its recorded rows equal
 the committed `runs/signoff.csv`. CI in a clean clone with an empty home
-folder passed on the same flow inputs (C13, 5 minutes 49 seconds). The
-commits after `86388a2` change documents and run records only. No RTL change was needed: placed WNS at SS was +43.9
-ps, the global route ended without overflow, and the install input paths
-meet 833 ps, so the north strip of port registers was not built.
+folder passed on the same flow inputs (C13, 5 minutes 49 seconds) and on
+the records of S16 (`16862a3`, C14, 5 minutes 23 seconds). The
+commits after `86388a2` change documents and run records only.
+
+No RTL change was needed: placed WNS at SS was +43.9 ps, the global route
+ended without overflow, and the install input paths meet 833 ps, so the
+north strip of port registers was not built.
 
 **Releases 2.0, 1.2, 1.1 and 1.0** are commits `2c03e81` (run S14),
 `ab1ab38` (run S11), `ff60010` (run S9) and `51b24c5` (run S7). Each stays
@@ -58,15 +61,17 @@ empty build folder. Release 2.0 is the layout at the statement of work's
 layers of release 1.1; its patch, change stage and configuration are in
 `ab1ab38` and no longer in the head.
 
-What stays open is listed in `doc/release_notes.rst`: the churn interval of
-32 cycles a pair, the figures that rest on the SRAMs' typical-only views,
-and the known weaknesses of the records in `runs/`.
+What stays open is listed in `doc/release_notes.rst`: the worst clock path
+pin slew of 59.5 ps against the 60 ps limit, 291 more hold buffers than in
+release 2.0 for a reason not traced, the churn interval of 32 cycles a
+pair, the figures that rest on the SRAMs' typical-only views, and the
+known weaknesses of the records in `runs/`.
 
 ## Targets and results
 
-Figures come from run S15, which release run S16 repeated exactly. Where the grades differ, both are given. SRAM
-timing, power and drop rest on the macros' typical-only views and are
-estimates.
+Figures come from run S15, which release run S16 repeated exactly. Where
+the grades differ, both are given. SRAM timing, power and drop rest on the
+macros' typical-only views and are estimates.
 
 | Target | Limit | 1,200 MHz (833 ps) | 1,100 MHz (909 ps) |
 |---|---|---|---|
