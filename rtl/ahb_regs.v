@@ -3,6 +3,7 @@
 module ahb_regs (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         ahb_hsel,
     // Byte lanes, the sequential flag and the transfer size do not change a word access
@@ -116,16 +117,20 @@ module ahb_regs (
     wire write_snapshot = write_phase & (write_word == WORD_SNAPSHOT);
     wire write_status = write_phase & (write_word == WORD_STATUS);
 
-    // Hold the seed
+    // Hold the seed on a gated clock
     reg  [31:0] seed;
     wire [31:0] seed_next = write_seed ? ahb_hwdata : seed;
+    wire        seed_clk;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            seed <= 32'd0;
-        end else begin
-            seed <= seed_next;
-        end
+    clock_gate u_seed_gate (
+        .clk         (clk),
+        .enable      (rst | write_seed),
+        .test_enable (scan_en),
+        .gated_clk   (seed_clk)
+    );
+
+    always @(posedge seed_clk) begin
+        seed <= rst ? 32'd0 : ahb_hwdata;
     end
 
     // Flush handshake
@@ -140,6 +145,7 @@ module ahb_regs (
         .REQUEST_WIDTH (32),
         .REPLY_WIDTH   (1)
     ) u_flush (
+        .test_enable      (scan_en),
         .src_clk          (clk),
         .src_rst          (rst),
         .src_start        (flush_start),
@@ -168,6 +174,7 @@ module ahb_regs (
         .REQUEST_WIDTH (1),
         .REPLY_WIDTH   (112)
     ) u_snapshot (
+        .test_enable      (scan_en),
         .src_clk          (clk),
         .src_rst          (rst),
         .src_start        (snapshot_start),
@@ -183,15 +190,20 @@ module ahb_regs (
         .dst_reply_data   (snapshot_counters)
     );
 
+    // Hold the counter copy on a gated clock
     reg  [111:0] counters;
     wire [111:0] counters_next = snapshot_done ? snapshot_reply : counters;
+    wire         counters_clk;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            counters <= 112'd0;
-        end else begin
-            counters <= counters_next;
-        end
+    clock_gate u_counters_gate (
+        .clk         (clk),
+        .enable      (rst | snapshot_done),
+        .test_enable (scan_en),
+        .gated_clk   (counters_clk)
+    );
+
+    always @(posedge counters_clk) begin
+        counters <= rst ? 112'd0 : snapshot_reply;
     end
 
     // Queue one enable write behind the handshake
@@ -221,6 +233,7 @@ module ahb_regs (
         .REQUEST_WIDTH (1),
         .REPLY_WIDTH   (1)
     ) u_enable (
+        .test_enable      (scan_en),
         .src_clk          (clk),
         .src_rst          (rst),
         .src_start        (enable_start),

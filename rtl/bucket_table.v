@@ -4,6 +4,7 @@ module bucket_table #(
 ) (
   input                      clk,
   input                      rst,
+  input                      scan_en,
   input                      sweep_write,
   input      [7:0]           sweep_row,
   input                      req_valid,
@@ -44,20 +45,16 @@ module bucket_table #(
       bucket0_ce <= 1'b0;
       bucket0_we <= 1'b0;
       bucket0_addr <= 8'd0;
-      bucket0_wdata <= 64'd0;
       bucket1_ce <= 1'b0;
       bucket1_we <= 1'b0;
       bucket1_addr <= 8'd0;
-      bucket1_wdata <= 64'd0;
     end else if (sweep_write) begin
       bucket0_ce <= 1'b1;
       bucket0_we <= 1'b1;
       bucket0_addr <= sweep_row;
-      bucket0_wdata <= 64'd0;
       bucket1_ce <= 1'b1;
       bucket1_we <= 1'b1;
       bucket1_addr <= sweep_row;
-      bucket1_wdata <= 64'd0;
     end else begin
       bucket0_ce <= read_op | write0;
       bucket0_we <= write0;
@@ -67,12 +64,33 @@ module bucket_table #(
         bucket0_addr <= req_row0;
       if (read_op | write1)
         bucket1_addr <= req_row1;
-      if (write0)
-        bucket0_wdata <= req_data;
-      if (write1)
-        bucket1_wdata <= req_data;
     end
   end
+
+  // Write data on gated clocks, cleared by reset and the sweep
+  wire clear = rst | sweep_write;
+  wire wdata0_clk;
+  wire wdata1_clk;
+
+  clock_gate u_wdata0_gate (
+    .clk(clk),
+    .enable(clear | write0),
+    .test_enable(scan_en),
+    .gated_clk(wdata0_clk)
+  );
+
+  clock_gate u_wdata1_gate (
+    .clk(clk),
+    .enable(clear | write1),
+    .test_enable(scan_en),
+    .gated_clk(wdata1_clk)
+  );
+
+  always @(posedge wdata0_clk)
+    bucket0_wdata <= clear ? 64'd0 : req_data;
+
+  always @(posedge wdata1_clk)
+    bucket1_wdata <= clear ? 64'd0 : req_data;
 
   // Track reads to the cycle their data leaves the macros
   reg                 pin_read;

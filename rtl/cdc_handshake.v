@@ -4,6 +4,8 @@ module cdc_handshake #(
     parameter REQUEST_WIDTH = 1,
     parameter REPLY_WIDTH = 1
 ) (
+    input  wire                     test_enable,
+
     input  wire                     src_clk,
     input  wire                     src_rst,
     input  wire                     src_start,
@@ -48,8 +50,24 @@ module cdc_handshake #(
     end
 
     // Keep the request data without reset, so that a reset never moves it while the other side samples it
-    always @(posedge src_clk) begin
-        if (~src_rst & src_start & ~src_busy) begin
+    wire request_load = ~src_rst & src_start & ~src_busy;
+    wire request_clk;
+
+    generate
+        if (REQUEST_WIDTH >= 16) begin : g_request_gate
+            clock_gate u_gate (
+                .clk         (src_clk),
+                .enable      (request_load),
+                .test_enable (test_enable),
+                .gated_clk   (request_clk)
+            );
+        end else begin : g_request_clock
+            assign request_clk = src_clk;
+        end
+    endgenerate
+
+    always @(posedge request_clk) begin
+        if (request_load) begin
             request_data <= src_request_data;
         end
     end
@@ -76,8 +94,24 @@ module cdc_handshake #(
     end
 
     // Capture the request data on the first cycle of a synchronized request
-    always @(posedge dst_clk) begin
-        if (request_sync & ~request_seen) begin
+    wire capture_load = request_sync & ~request_seen;
+    wire capture_clk;
+
+    generate
+        if (REQUEST_WIDTH >= 16) begin : g_capture_gate
+            clock_gate u_gate (
+                .clk         (dst_clk),
+                .enable      (capture_load),
+                .test_enable (test_enable),
+                .gated_clk   (capture_clk)
+            );
+        end else begin : g_capture_clock
+            assign capture_clk = dst_clk;
+        end
+    endgenerate
+
+    always @(posedge capture_clk) begin
+        if (capture_load) begin
             captured_data <= request_data;
         end
     end
@@ -96,8 +130,24 @@ module cdc_handshake #(
         end
     end
 
-    always @(posedge dst_clk) begin
-        if (~dst_rst & dst_accept & dst_pending) begin
+    wire reply_load = ~dst_rst & dst_accept & dst_pending;
+    wire reply_clk;
+
+    generate
+        if (REPLY_WIDTH >= 16) begin : g_reply_gate
+            clock_gate u_gate (
+                .clk         (dst_clk),
+                .enable      (reply_load),
+                .test_enable (test_enable),
+                .gated_clk   (reply_clk)
+            );
+        end else begin : g_reply_clock
+            assign reply_clk = dst_clk;
+        end
+    endgenerate
+
+    always @(posedge reply_clk) begin
+        if (reply_load) begin
             reply_data <= dst_reply_data;
         end
     end

@@ -340,11 +340,7 @@ module install_engine #(
           state <= S_IDLE;
           op <= 1'b0;
           size <= 2'd0;
-          hash <= 32'd0;
-          index <= 10'd0;
           status <= STATUS_NEW;
-          row0 <= 64'd0;
-          row1 <= 64'd0;
           candidates <= 4'd0;
           full <= 1'b0;
           write_bank <= 1'b0;
@@ -361,8 +357,6 @@ module install_engine #(
           valid <= 1'b1;
           op <= cmd_op;
           size <= cmd_size;
-          hash <= cmd_hash;
-          index <= cmd_index;
           candidates <= 4'd0;
           full <= 1'b0;
           locked <= 1'b0;
@@ -374,7 +368,6 @@ module install_engine #(
           if (cmd_malformed) begin
             state <= S_DONE;
             status <= STATUS_MALFORMED;
-            index <= 10'd0;
             lock_settled <= 1'b1;
             alloc_settled <= 1'b1;
           end else if (cmd_op == OP_DELETE) begin
@@ -427,10 +420,8 @@ module install_engine #(
                 state <= S_DELETE_HASH;
 
             S_DELETE_HASH:
-              if (rehash_done[i]) begin
-                hash <= rehash_value;
+              if (rehash_done[i])
                 state <= S_LOCK;
-              end
 
             // Lock both rows in command order and read them
             S_LOCK:
@@ -442,8 +433,6 @@ module install_engine #(
 
             S_ROWS:
               if (rows_done[i]) begin
-                row0 <= rows_bank0;
-                row1 <= rows_bank1;
                 if (op == OP_DELETE) begin
                   write_bank <= rows_found_bank;
                   write_slot <= rows_found_slot;
@@ -464,7 +453,6 @@ module install_engine #(
                   end else if (rows_full) begin
                     state <= S_DONE;
                     status <= STATUS_BUCKET_FULL;
-                    index <= 10'd0;
                     locked <= 1'b0;
                     alloc_settled <= 1'b1;
                   end else begin
@@ -481,7 +469,6 @@ module install_engine #(
             S_COMPARE_WAIT:
               if (compare_done[i]) begin
                 if (compare_equal) begin
-                  index <= candidate_index;
                   alloc_settled <= 1'b1;
                   state <= S_COUNT;
                 end else begin
@@ -491,7 +478,6 @@ module install_engine #(
                   end else if (full) begin
                     state <= S_DONE;
                     status <= STATUS_BUCKET_FULL;
-                    index <= 10'd0;
                     locked <= 1'b0;
                     alloc_settled <= 1'b1;
                   end else begin
@@ -535,7 +521,6 @@ module install_engine #(
             S_ALLOC_WAIT:
               if (alloc_finish[i]) begin
                 if (alloc_ok) begin
-                  index <= alloc_base;
                   alloc_settled <= 1'b1;
                   store_todo <= 1'b1;
                   bucket_todo <= 1'b1;
@@ -546,7 +531,6 @@ module install_engine #(
                 end else begin
                   state <= S_DONE;
                   status <= STATUS_FULL;
-                  index <= 10'd0;
                   alloc_settled <= 1'b1;
                   locked <= 1'b0;
                 end
@@ -584,6 +568,72 @@ module install_engine #(
             default: begin
             end
           endcase
+        end
+      end
+
+      // Events that write the bucket rows, hash and index. A take wins over
+      // each of them, and a retire needs state S_DONE.
+      wire rows_load = ~take_onehot[i] & (state == S_ROWS) & rows_done[i];
+      wire rehash_load = ~take_onehot[i] & (state == S_DELETE_HASH) & rehash_done[i];
+      wire compare_end = ~take_onehot[i] & (state == S_COMPARE_WAIT) & compare_done[i];
+      wire alloc_end = ~take_onehot[i] & (state == S_ALLOC_WAIT) & alloc_finish[i];
+
+      // Bucket rows on a gated clock
+      wire rows_clk;
+
+      clock_gate u_rows_gate (
+        .clk(clk),
+        .enable(rst | rows_load),
+        .test_enable(scan_en),
+        .gated_clk(rows_clk)
+      );
+
+      always @(posedge rows_clk) begin
+        row0 <= rst ? 64'd0 : rows_bank0;
+        row1 <= rst ? 64'd0 : rows_bank1;
+      end
+
+      // Hash on a gated clock, from the command or the rehash
+      wire hash_clk;
+
+      clock_gate u_hash_gate (
+        .clk(clk),
+        .enable(rst | take_onehot[i] | rehash_load),
+        .test_enable(scan_en),
+        .gated_clk(hash_clk)
+      );
+
+      always @(posedge hash_clk)
+        hash <= rst ? 32'd0 : take_onehot[i] ? cmd_hash : rehash_value;
+
+      // Index on a gated clock
+      wire index_clk;
+
+      clock_gate u_index_gate (
+        .clk(clk),
+        .enable(rst | take_onehot[i] | rows_load | compare_end | alloc_end),
+        .test_enable(scan_en),
+        .gated_clk(index_clk)
+      );
+
+      always @(posedge index_clk) begin
+        if (rst) begin
+          index <= 10'd0;
+        end else if (take_onehot[i]) begin
+          index <= cmd_malformed ? 10'd0 : cmd_index;
+        end else if (rows_load) begin
+          if (op != OP_DELETE && !(|rows_candidate) && rows_full)
+            index <= 10'd0;
+        end else if (compare_end) begin
+          if (compare_equal)
+            index <= candidate_index;
+          else if (!(|candidates_left) && full)
+            index <= 10'd0;
+        end else if (alloc_end) begin
+          if (alloc_ok)
+            index <= alloc_base;
+          else if (!(alloc_retry || older_delete_busy[i]))
+            index <= 10'd0;
         end
       end
 
@@ -884,6 +934,7 @@ module install_engine #(
   ) u_buckets (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sweep_write(sweep_write),
     .sweep_row(sweep_row),
     .req_valid(bucket_writing | (|lock_ready)),
@@ -950,6 +1001,7 @@ module install_engine #(
   refcount_table u_counts (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .sweep_write(sweep_write),
     .sweep_row(sweep_row),
     .op_valid(|count_request),
@@ -1093,10 +1145,46 @@ module install_engine #(
   wire [10:0] push_units = (push_size == 2'd0) ? 11'd1 : (push_size == 2'd1) ? 11'd2 : 11'd4;
   wire        counters_clear = flush_state == FLUSH_FINISH;
 
-  always @(posedge clk) begin
+  // Usage and error counters on gated clocks. Each gate opens on reset, on
+  // the flush clear and on a push of a status that its counters count.
+  wire push_usage = push & (push_status == STATUS_NEW || push_status == STATUS_FREED);
+  wire push_error = push & (push_status == STATUS_MALFORMED || push_status == STATUS_FULL ||
+                            push_status == STATUS_BUCKET_FULL || push_status == STATUS_NOT_FOUND ||
+                            push_status == STATUS_SATURATED);
+  wire usage_clk;
+  wire error_clk;
+
+  clock_gate u_usage_gate (
+    .clk(clk),
+    .enable(rst | counters_clear | push_usage),
+    .test_enable(scan_en),
+    .gated_clk(usage_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk(clk),
+    .enable(rst | counters_clear | push_error),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always @(posedge usage_clk) begin
     if (rst || counters_clear) begin
       units_used <= 11'd0;
       live_templates <= 11'd0;
+    end else if (push_usage) begin
+      if (push_status == STATUS_NEW) begin
+        units_used <= units_used + push_units;
+        live_templates <= live_templates + 11'd1;
+      end else begin
+        units_used <= units_used - push_units;
+        live_templates <= live_templates - 11'd1;
+      end
+    end
+  end
+
+  always @(posedge error_clk) begin
+    if (rst || counters_clear) begin
       err_malformed <= 16'd0;
       err_full <= 16'd0;
       err_bucket_full <= 16'd0;
@@ -1104,14 +1192,6 @@ module install_engine #(
       err_saturated <= 16'd0;
     end else if (push) begin
       case (push_status)
-        STATUS_NEW: begin
-          units_used <= units_used + push_units;
-          live_templates <= live_templates + 11'd1;
-        end
-        STATUS_FREED: begin
-          units_used <= units_used - push_units;
-          live_templates <= live_templates - 11'd1;
-        end
         STATUS_MALFORMED:
           if (err_malformed != 16'hFFFF)
             err_malformed <= err_malformed + 16'd1;
@@ -1137,7 +1217,6 @@ module install_engine #(
   always @(posedge clk) begin
     if (rst) begin
       flush_state <= FLUSH_IDLE;
-      seed_q <= 32'd0;
     end else begin
       case (flush_state)
         FLUSH_IDLE:
@@ -1149,11 +1228,8 @@ module install_engine #(
         FLUSH_SWEEP:
           if (!sweep_active)
             flush_state <= FLUSH_FINISH;
-        FLUSH_FINISH: begin
+        FLUSH_FINISH:
           flush_state <= FLUSH_RELEASE;
-          if (flush_pending)
-            seed_q <= flush_seed;
-        end
         default:
           if (!flush_pending)
             flush_state <= FLUSH_IDLE;
@@ -1161,7 +1237,21 @@ module install_engine #(
     end
   end
 
-  assign flush_accept = (flush_state == FLUSH_FINISH) && flush_pending;
+  // Seed on a gated clock
+  wire seed_load = (flush_state == FLUSH_FINISH) & flush_pending;
+  wire seed_clk;
+
+  clock_gate u_seed_gate (
+    .clk(clk),
+    .enable(rst | seed_load),
+    .test_enable(scan_en),
+    .gated_clk(seed_clk)
+  );
+
+  always @(posedge seed_clk)
+    seed_q <= rst ? 32'd0 : flush_seed;
+
+  assign flush_accept = seed_load;
   assign alloc_clear = flush_state == FLUSH_FINISH;
   assign intake_stop = flush_pending || flush_state != FLUSH_IDLE || sweep_active;
   assign seed = seed_q;
@@ -1172,14 +1262,26 @@ module install_engine #(
   reg         snapshot_accept_q;
   reg         snapshot_served;
 
+  wire snapshot_take = snapshot_pending & ~snapshot_served;
+  wire snapshot_clk;
+
+  // Copy on a gated clock
+  clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(rst | snapshot_take),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always @(posedge snapshot_clk)
+    snapshot_q <= rst ? 112'd0 : {err_saturated, err_not_found, err_bucket_full, err_full, err_malformed,
+                                  5'd0, live_templates, 5'd0, units_used};
+
   always @(posedge clk) begin
     if (rst) begin
-      snapshot_q <= 112'd0;
       snapshot_accept_q <= 1'b0;
       snapshot_served <= 1'b0;
-    end else if (snapshot_pending && !snapshot_served) begin
-      snapshot_q <= {err_saturated, err_not_found, err_bucket_full, err_full, err_malformed,
-                     5'd0, live_templates, 5'd0, units_used};
+    end else if (snapshot_take) begin
       snapshot_accept_q <= 1'b1;
       snapshot_served <= 1'b1;
     end else begin

@@ -47,7 +47,6 @@ module install_intake (
   reg         buffer_op [0:1];
   reg  [1:0]  buffer_size [0:1];
   reg         buffer_malformed [0:1];
-  reg  [31:0] buffer_hash [0:1];
   reg         fill_select;
   reg         out_select;
   reg  [2:0]  word_count;
@@ -192,7 +191,6 @@ module install_intake (
         buffer_op[buffer_number] <= 1'b0;
         buffer_size[buffer_number] <= 2'd0;
         buffer_malformed[buffer_number] <= 1'b0;
-        buffer_hash[buffer_number] <= 32'd0;
       end
     end else begin
       fill_select <= fill_select_next;
@@ -214,11 +212,33 @@ module install_intake (
           if (word_last)
             buffer_malformed[buffer_number] <= command_malformed;
         end
-        if (hash_valid && hash_tag == buffer_number[0])
-          buffer_hash[buffer_number] <= hash_value;
       end
     end
   end
+
+  // Hash of each buffer on a gated clock
+  wire [63:0] buffer_hash;
+
+  genvar hash_buffer;
+  generate
+    for (hash_buffer = 0; hash_buffer < 2; hash_buffer = hash_buffer + 1) begin : g_hash
+      wire       load = hash_valid && hash_tag == hash_buffer;
+      wire       value_clk;
+      reg [31:0] value;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(load | rst),
+        .test_enable(scan_en),
+        .gated_clk(value_clk)
+      );
+
+      always @(posedge value_clk)
+        value <= rst ? 32'd0 : hash_value;
+
+      assign buffer_hash[32*hash_buffer +: 32] = value;
+    end
+  endgenerate
 
   // Template slices on gated clocks, one gate per buffer and unit
   wire [1023:0] buffer_data;
@@ -261,7 +281,7 @@ module install_intake (
   assign cmd_op = buffer_op[out_select];
   assign cmd_size = buffer_size[out_select];
   assign cmd_malformed = buffer_malformed[out_select];
-  assign cmd_hash = out_ready ? buffer_hash[out_select] : hash_value;
+  assign cmd_hash = out_ready ? buffer_hash[32*out_select +: 32] : hash_value;
   assign cmd_template = out_select ? buffer_data[1023:512] : buffer_data[511:0];
   assign cmd_index = cmd_template[9:0];
 

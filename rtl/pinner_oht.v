@@ -340,6 +340,7 @@ module pinner_oht #(
     ahb_regs u_ahb (
         .clk                   (fabric_clk),
         .rst                   (fabric_rst),
+        .scan_en               (scan_en),
         .ahb_hsel              (ahb_hsel),
         .ahb_haddr             (ahb_haddr),
         .ahb_htrans            (ahb_htrans),

@@ -2,6 +2,7 @@
 module refcount_table (
   input             clk,
   input             rst,
+  input             scan_en,
   input             sweep_write,
   input      [7:0]  sweep_row,
   input             op_valid,
@@ -113,12 +114,10 @@ module refcount_table (
       refcount_ce <= 1'b0;
       refcount_we <= 1'b0;
       refcount_addr <= 8'd0;
-      refcount_wdata <= 64'd0;
     end else if (sweep_write) begin
       refcount_ce <= 1'b1;
       refcount_we <= 1'b1;
       refcount_addr <= sweep_row;
-      refcount_wdata <= 64'd0;
     end else if (accept) begin
       refcount_ce <= 1'b1;
       refcount_we <= 1'b0;
@@ -127,11 +126,26 @@ module refcount_table (
       refcount_ce <= 1'b1;
       refcount_we <= 1'b1;
       refcount_addr <= row;
-      refcount_wdata <= row_updated;
     end else begin
       refcount_ce <= 1'b0;
       refcount_we <= 1'b0;
     end
   end
+
+  // Write data on a gated clock, cleared by reset and the sweep. No
+  // operation is accepted in the modify step, so the write step's own
+  // condition is the whole load.
+  wire clear = rst | sweep_write;
+  wire wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(clear | (state == STEP_MODIFY && code != COUNT_READ)),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
+
+  always @(posedge wdata_clk)
+    refcount_wdata <= clear ? 64'd0 : row_updated;
 
 endmodule
