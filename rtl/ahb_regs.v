@@ -285,12 +285,18 @@ module ahb_regs (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            ahb_hrdata <= 32'd0;
-        end else if (take & ~ahb_hwrite) begin
-            ahb_hrdata <= read_value;
-        end
+    // Read data on a gated clock
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (rst | (take & ~ahb_hwrite)),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        ahb_hrdata <= rst ? 32'd0 : read_value;
     end
 
 endmodule

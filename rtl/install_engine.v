@@ -703,8 +703,17 @@ module install_engine #(
   // Record age order; a new context is younger than every valid one
   integer younger;
   integer elder;
+  wire    age_clk;
 
-  always @(posedge clk) begin
+  // Age order on a gated clock, which only a take changes
+  clock_gate u_age_gate (
+    .clk(clk),
+    .enable(rst | cmd_take),
+    .test_enable(scan_en),
+    .gated_clk(age_clk)
+  );
+
+  always @(posedge age_clk) begin
     if (rst) begin
       age <= {C*C{1'b0}};
     end else begin
@@ -811,6 +820,7 @@ module install_engine #(
   ) u_compare (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .check(compare_check),
     .check_tag(store_owner),
     .bank_mask(store_banks),
@@ -890,6 +900,7 @@ module install_engine #(
   ) u_rehash (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .seed(seed_q),
     .word_valid(rehash_feed),
     .word_first(rehash_word == 2'd0),

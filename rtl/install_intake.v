@@ -83,6 +83,7 @@ module install_intake (
   ) u_hash (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .seed(seed),
     .word_valid(word_consume),
     .word_first(word_first),

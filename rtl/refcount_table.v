@@ -78,9 +78,6 @@ module refcount_table (
       lane <= 2'd0;
       row <= 8'd0;
       done <= 1'b0;
-      old_count <= 16'd0;
-      new_count <= 16'd0;
-      lanes_used <= 4'd0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -88,9 +85,6 @@ module refcount_table (
           state <= STEP_MODIFY;
         STEP_MODIFY: begin
           done <= 1'b1;
-          old_count <= lane_old;
-          new_count <= lane_new;
-          lanes_used <= {|refcount_rdata[63:48], |refcount_rdata[47:32], |refcount_rdata[31:16], |refcount_rdata[15:0]};
           if (code == COUNT_READ)
             state <= STEP_IDLE;
           else
@@ -106,6 +100,23 @@ module refcount_table (
         row <= op_index[9:2];
       end
     end
+  end
+
+  // Results of the modify step on a gated clock
+  wire result_clk;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(rst | (state == STEP_MODIFY)),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    old_count <= rst ? 16'd0 : lane_old;
+    new_count <= rst ? 16'd0 : lane_new;
+    lanes_used <= rst ? 4'd0 :
+                  {|refcount_rdata[63:48], |refcount_rdata[47:32], |refcount_rdata[31:16], |refcount_rdata[15:0]};
   end
 
   // Register the macro pins, sweep first

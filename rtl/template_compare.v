@@ -4,6 +4,7 @@ module template_compare #(
 ) (
   input                      clk,
   input                      rst,
+  input                      scan_en,
   input                      check,
   input      [TAG_WIDTH-1:0] check_tag,
   input      [3:0]           bank_mask,
@@ -33,20 +34,26 @@ module template_compare #(
   reg [3:0]           group_mask;
   reg [31:0]          group_result;
 
+  wire group_clk;
+
+  clock_gate u_group_gate (
+    .clk(clk),
+    .enable(rst | check),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always @(posedge group_clk) begin
+    group_tag <= rst ? {TAG_WIDTH{1'b0}} : check_tag;
+    group_mask <= rst ? 4'd0 : bank_mask;
+    group_result <= rst ? 32'd0 : group_differs;
+  end
+
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       group_valid <= 1'b0;
-      group_tag <= {TAG_WIDTH{1'b0}};
-      group_mask <= 4'd0;
-      group_result <= 32'd0;
-    end else begin
+    else
       group_valid <= check;
-      if (check) begin
-        group_tag <= check_tag;
-        group_mask <= bank_mask;
-        group_result <= group_differs;
-      end
-    end
   end
 
   // Reduce over the banks of the candidate

@@ -4,6 +4,7 @@ module template_hash #(
 ) (
   input                      clk,
   input                      rst,
+  input                      scan_en,
   input      [31:0]          seed,
   input                      word_valid,
   input                      word_first,
@@ -69,21 +70,35 @@ module template_hash #(
     end
   endgenerate
 
-  always @(posedge clk) begin
+  // Running CRC, size and tag on a gated clock
+  wire crc_clk;
+
+  clock_gate u_crc_gate (
+    .clk(clk),
+    .enable(rst | word_valid),
+    .test_enable(scan_en),
+    .gated_clk(crc_clk)
+  );
+
+  always @(posedge crc_clk) begin
     if (rst) begin
       crc_state <= 32'hFFFFFFFF;
-      crc_done <= 1'b0;
       crc_size <= 2'd0;
       crc_tag <= {TAG_WIDTH{1'b0}};
     end else begin
-      if (word_valid)
-        crc_state <= crc_word;
-      crc_done <= word_valid & word_last;
-      if (word_valid & word_last) begin
+      crc_state <= crc_word;
+      if (word_last) begin
         crc_size <= word_size;
         crc_tag <= word_tag;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      crc_done <= 1'b0;
+    else
+      crc_done <= word_valid & word_last;
   end
 
   // Size byte, final XOR, seed and first add
@@ -103,36 +118,50 @@ module template_hash #(
   reg  [31:0]          mix_value;
   reg  [TAG_WIDTH-1:0] mix_tag;
 
+  wire mix_clk;
+
+  clock_gate u_mix_gate (
+    .clk(clk),
+    .enable(rst | crc_done),
+    .test_enable(scan_en),
+    .gated_clk(mix_clk)
+  );
+
+  always @(posedge mix_clk) begin
+    mix_value <= rst ? 32'd0 : mix_x1;
+    mix_tag <= rst ? {TAG_WIDTH{1'b0}} : crc_tag;
+  end
+
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       mix_valid <= 1'b0;
-      mix_value <= 32'd0;
-      mix_tag <= {TAG_WIDTH{1'b0}};
-    end else begin
+    else
       mix_valid <= crc_done;
-      if (crc_done) begin
-        mix_value <= mix_x1;
-        mix_tag <= crc_tag;
-      end
-    end
   end
 
   // Non-linear mix, second add with the swapped seed, final shift
   wire [31:0] mix_x2 = mix_value ^ ({mix_value[24:0], mix_value[31:25]} & {mix_value[12:0], mix_value[31:13]});
   wire [31:0] mix_x3 = mix_x2 + {seed[15:0], seed[31:16]};
 
+  wire hash_clk;
+
+  clock_gate u_hash_gate (
+    .clk(clk),
+    .enable(rst | mix_valid),
+    .test_enable(scan_en),
+    .gated_clk(hash_clk)
+  );
+
+  always @(posedge hash_clk) begin
+    hash_tag <= rst ? {TAG_WIDTH{1'b0}} : mix_tag;
+    hash <= rst ? 32'd0 : mix_x3 ^ (mix_x3 >> 15);
+  end
+
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       hash_valid <= 1'b0;
-      hash_tag <= {TAG_WIDTH{1'b0}};
-      hash <= 32'd0;
-    end else begin
+    else
       hash_valid <= mix_valid;
-      if (mix_valid) begin
-        hash_tag <= mix_tag;
-        hash <= mix_x3 ^ (mix_x3 >> 15);
-      end
-    end
   end
 
 endmodule
