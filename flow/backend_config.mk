@@ -19,9 +19,11 @@ export CTS_CLUSTER_DIAMETER = 30
 # Clock wires are priced as M5, the middle of the clock layers M4 to M7.
 export CLOCK_WIRE_LAYER = M5
 
-# Clock pin slew aim at the slow corner, in ps. Meeting the sign-off limit
-# of the typical corner at the slow one leaves the margin of the corner.
-export CLOCK_SLEW_AIM = 60
+# Clock pin slew aim at the slow corner, in ps. The aim stays 10 ps under
+# the 60 ps limit that holds at every corner, because a tree aimed at the
+# limit itself met it with 0.5 ps to spare, and extraction moves a trunk
+# net's slew by more than that.
+export CLOCK_SLEW_AIM = 50
 
 # Port registers may lie this far from the mean clock arrival, in ps. The
 # sign-off bar is the larger of 5 % of the period and 30 ps.
