@@ -40,6 +40,8 @@ help:
 	@echo "make routed-picture  picture of the routed layout"
 	@echo "make congestion-map  global-route congestion by region, with a picture"
 	@echo "make drop-map     static drop of each rail by region, from the last sign-off"
+	@echo "make power-table  power by unit and register group, from the last sign-off of both grades"
+	@echo "make power-table-bad  the power table on a damaged power report, which must fail"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist"
 	@echo "make model        protocol models (outside CI)"
@@ -100,3 +102,32 @@ ci-layout: platform synth check-netlist ci-place
 	signoff run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out $(BUILD)/signoff/ci_early
 	python3 scripts/check_floorplan.py $(GLOBAL_PLACED_DEF)
 	$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_BAD_SOURCE=$(GLOBAL_PLACED_DEF)
+
+# Power by unit and register group, from the last sign-off of both grades
+POWER_RUN ?= $(BUILD)/signoff
+POWER_NETLIST ?= $(BUILD)/flow/final.v
+POWER_TABLE_DIR = $(BUILD)/power_table
+
+.PHONY: power-table power-table-bad
+
+power-table:
+	@mkdir -p $(POWER_TABLE_DIR)
+	python3 scripts/power_by_group.py $(POWER_RUN)/$(DESIGN)_1200/power $(POWER_NETLIST) \
+	  --csv $(POWER_TABLE_DIR)/$(DESIGN)_1200.csv | tee $(POWER_TABLE_DIR)/$(DESIGN)_1200.rpt
+	python3 scripts/power_by_group.py $(POWER_RUN)/$(DESIGN)/power $(POWER_NETLIST) \
+	  --csv $(POWER_TABLE_DIR)/$(DESIGN).csv | tee $(POWER_TABLE_DIR)/$(DESIGN).rpt
+
+# The power table on a copy with a cut row and an unfinished group list
+POWER_BAD_SOURCE ?= $(POWER_RUN)/$(DESIGN)_1200
+power-table-bad:
+	@mkdir -p $(BUILD)/power_table_bad
+	python3 tests/cases/damage_power_table.py $(POWER_BAD_SOURCE) $(BUILD)/power_table_bad/run
+	if python3 scripts/power_by_group.py $(BUILD)/power_table_bad/run/power $(POWER_NETLIST) \
+	  > $(BUILD)/power_table_bad/check.log; then \
+	  cat $(BUILD)/power_table_bad/check.log; echo "Power table passed a damaged power report"; exit 1; fi
+	cat $(BUILD)/power_table_bad/check.log
+	grep -q "^power_by_group: FAIL, instances.tsv line [0-9]*: 5 fields, expected 6" $(BUILD)/power_table_bad/check.log \
+	  && grep -q "^power_by_group: FAIL, .*clocks.log has no SCRIPT FINISHED line" $(BUILD)/power_table_bad/check.log \
+	  && grep -q "^power_by_group: FAIL, 2 faults in the power files" $(BUILD)/power_table_bad/check.log \
+	  || { echo "Power table failed for another reason"; exit 1; }
+	@echo "Power table failed on a damaged power report, as it must"
