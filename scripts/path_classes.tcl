@@ -95,6 +95,9 @@ proc path_class { start end start_clock end_clock } {
        || [regexp $handshake $start_cell] || [regexp $handshake $end_cell] } {
     return crossing
   }
+  if { !$end_port && [file tail $end] == "ENA" } {
+    return gate_enable
+  }
   if { !$end_port && [regexp {^(SI|SE)$} [file tail $end]] } {
     return scan
   }
