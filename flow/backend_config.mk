@@ -25,6 +25,10 @@ export CLOCK_WIRE_LAYER = M5
 # net's slew by more than that.
 export CLOCK_SLEW_AIM = 50
 
+# An SRAM clock pin farther than this from its leaf, in um, gets a second
+# buffer beside it
+export SRAM_CLOCK_REPEAT_UM = 30
+
 # Port registers may lie this far from the mean clock arrival, in ps. The
 # sign-off bar is the larger of 5 % of the period and 30 ps.
 export PORT_SKEW_LIMIT = 30

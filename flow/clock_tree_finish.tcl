@@ -240,6 +240,33 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $net
 
+  # Repeat a long way near the macro pin
+  # Most registers around the store banks sit behind clock gates, so the
+  # nearest free leaf can lie 60 um or more from a macro's clock pin. A second
+  # buffer of the largest size then drives the pin from close by, and the
+  # copy drives only the wire to it.
+  set slew_pins [list ${name}_buffer/Y $inst_name/$pin_name]
+  if { $best_distance > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
+    set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+    set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
+    $repeater setLocation {*}$pin_center
+    $repeater setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block ${name}_pin_net]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    foreach repeater_iterm [$repeater getITerms] {
+      if { [$repeater_iterm isInputSignal] } {
+        $repeater_iterm connect $net
+      } elseif { [$repeater_iterm isOutputSignal] } {
+        $repeater_iterm connect $pin_net
+      }
+    }
+    $iterm connect $pin_net
+    lappend slew_pins ${name}_repeater/A ${name}_repeater/Y
+    tree_note "$inst_name/$pin_name lies [format %.1f [expr { double($best_distance) / $units }]] um from its leaf,\
+      repeated by ${name}_repeater"
+  }
+
   # Try the leaf's feed and the two levels above it, each with the leaf's
   # buffer and with the largest buffer of the tree
   # A feed higher up clocks the macro earlier, but its load delays every
@@ -268,7 +295,7 @@ foreach entry $::sram_clock_pins {
       estimate_parasitics -placement
       lassign [tree_means $leaves] trial_leaves means spreads
       set gap [expr { [tree_arrival $pin] - [dict get $means $clock] }]
-      set slew [expr { max([get_property [get_pins ${name}_buffer/Y] slew_max], [get_property [get_pins $pin] slew_max]) }]
+      set slew [tcl::mathfunc::max {*}[lmap slew_pin $slew_pins { get_property [get_pins $slew_pin] slew_max }]]
       lappend trials [list $candidate $trial_master [dict get $spreads $clock] $gap $slew]
     }
   }
