@@ -14,6 +14,35 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
+# Block the seams between stacked macros below M5
+# The macros of a column stand 0.19 um apart, and the router took the M2
+# and M4 tracks in that seam as a short way across the column, which left
+# one edge of the seam between store banks 3 and 2 over capacity. Wires
+# that cross a column go over it on M5 and M6.
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros [$inst getBBox]
+  }
+}
+set seams 0
+foreach lower $macros {
+  foreach upper $macros {
+    set gap [expr { [$upper yMin] - [$lower yMax] }]
+    set left [expr { max([$lower xMin], [$upper xMin]) }]
+    set right [expr { min([$lower xMax], [$upper xMax]) }]
+    if { $gap <= 0 || $gap >= [$block getDbUnitsPerMicron] || $right <= $left } {
+      continue
+    }
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        $left [$lower yMax] $right [$upper yMin]
+    }
+    incr seams
+  }
+}
+puts "Global route: $seams macro seams blocked below M5"
+
 # Check that the reserved M7 bands are still blocked
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set bands 0
