@@ -12,7 +12,7 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 XSIM_NETLIST ?= $(SCAN_NETLIST)
 SCAN_BAD_CHAIN ?= 7
-XSIM_TB ?= tests/xsim/reset_x_tb.sv
+XSIM_TB ?= tests/xsim/reset_x_tb.sv tests/xsim/gate_enable_check.sv
 
 SIM_RTL ?= $(sort $(wildcard rtl/*.v))
 SIM_MACROS ?= $(sort $(wildcard tb/models/fakeram_*.v))
@@ -22,7 +22,7 @@ SIM_CLOCK_GATE = $(wildcard $(SIM_CELL_SOURCE)/asap7sc7p5t_SEQ_RVT_*.v)
 SIM_CELLS = $(foreach flavour,R L SL,$(SIM_DIR)/cells/asap7sc7p5t_$(flavour).v)
 SIM_NETLIST_LIBRARY = $(SIM_MACROS) $(addprefix -v ,$(SIM_CELLS))
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-rtl xsim-netlist xsim-bad
+.PHONY: scan-sim scan-sim-bad xsim xsim-rtl xsim-netlist xsim-bad xsim-gate-bad
 
 # The platform models only the RVT cells, so the LVT and SLVT names are
 # made from them. The flavours differ in timing alone, which -nospecify drops.
@@ -84,3 +84,16 @@ xsim-bad:
 	  echo "The four-state run passed an unreset install_rsp_valid"; exit 1; fi
 	grep -m 1 '^FAIL: install_rsp_valid is x' $(SIM_DIR)/xsim_bad/rtl.log
 	@echo "Unreset install_rsp_valid failed as expected"
+
+# RTL whose age-order gate opens on an unreset register must fail on that gate
+xsim-gate-bad:
+	rm -rf $(SIM_DIR)/xsim_gate_bad
+	python3 tests/cases/unknown_gate_enable.py rtl $(SIM_DIR)/xsim_gate_bad/rtl
+	if $(SIM_RUN) --top reset_x_tb -DCONTEXTS=$(CONTEXTS) $(XSIM_TB) $(SIM_DIR)/xsim_gate_bad/rtl/*.v \
+	  $(SIM_MACROS) -v $(SIM_CLOCK_GATE) > $(SIM_DIR)/xsim_gate_bad/rtl.log 2>&1; then \
+	  echo "The four-state run passed a gate enable that no reset sets"; exit 1; fi
+	grep -m 1 '^FAIL: reset_x_tb.dut.u_engine.u_age_gate.u_cell.u_enable_check enable is x' \
+	  $(SIM_DIR)/xsim_gate_bad/rtl.log
+	@if grep '^FAIL: ' $(SIM_DIR)/xsim_gate_bad/rtl.log | grep -v -q 'u_age_gate'; then \
+	  echo "The four-state run failed elsewhere too"; exit 1; fi
+	@echo "Unknown gate enable failed as expected"
