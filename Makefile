@@ -43,7 +43,8 @@ help:
 	@echo "make power-table  power by unit and register group, from the last sign-off of both grades"
 	@echo "make power-table-bad  the power table on a damaged power report, which must fail"
 	@echo "make scan-sim     scan shift through every chain of the netlist"
-	@echo "make xsim         four-state reset check of the RTL and the netlist"
+	@echo "make xsim         four-state reset check of the RTL and the netlist, with every clock gate's enable"
+	@echo "make xsim-gate-bad  the four-state run on RTL with an unreset gate enable, which must fail"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make check-floorplan-bad  the floorplan check on an overfull layout, which must fail"
@@ -93,7 +94,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
-	$(MAKE) --no-print-directory xsim-rtl xsim-bad
+	$(MAKE) --no-print-directory xsim-rtl xsim-bad xsim-gate-bad
 	$(MAKE) --no-print-directory counter-proof counter-proof-bad
 
 ci-layout: platform synth check-netlist ci-place

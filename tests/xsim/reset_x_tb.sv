@@ -121,6 +121,7 @@ module reset_x_tb;
   int core_cycle = 0;
   int fabric_cycle = 0;
   int unknowns = 0;
+  int gate_count = 0;
   int failures = 0;
   int shown [string];
 
@@ -343,7 +344,8 @@ module reset_x_tb;
     install_rsp_ready = 1'b0;
     repeat (100) @(negedge core_clk);
 
-    $display("Checked %0d core and %0d fabric cycles after reset", core_cycle, fabric_cycle);
+    $display("Checked %0d core and %0d fabric cycles after reset, and the enables of %0d clock gates",
+             core_cycle, fabric_cycle, gate_count);
     if (unknowns != 0 || failures != 0)
       $error("XSIM FAIL: unknown samples: %0d, other failures: %0d", unknowns, failures);
     else
