@@ -44,3 +44,9 @@ puts "Global route: $in_bands guides inside the M7 bands, $above above $::env(MA
 if { $in_bands > 0 || $above > 0 } {
   error "global route left signal guides in the reserved M7 bands or above the top signal layer"
 }
+
+# Take the seam blockages of the route preparation out again
+foreach obstruction $::seam_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "Global route: [llength $::seam_obstructions] seam blockages taken out"

@@ -14,11 +14,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.0
 
-# Block the seams between stacked macros below M5
+# Block the seams between stacked macros below M5 for global routing
 # The macros of a column stand 0.19 um apart, and the router took the M2
 # and M4 tracks in that seam as a short way across the column, which left
 # one edge of the seam between store banks 3 and 2 over capacity. Wires
-# that cross a column go over it on M5 and M6.
+# that cross a column go over it on M5 and M6. The checks after the route
+# take the blockages out again, because detailed routing holds the macro
+# pins at the seam to their spacing.
+set ::seam_obstructions {}
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -35,8 +38,8 @@ foreach lower $macros {
       continue
     }
     foreach layer {M1 M2 M3 M4} {
-      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
-        $left [$lower yMax] $right [$upper yMin]
+      lappend ::seam_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        $left [$lower yMax] $right [$upper yMin]]
     }
     incr seams
   }

@@ -166,10 +166,12 @@ proc spare_room { x y } {
   return ""
 }
 
-# Nearest functional scan flop, whose clock a spare flop shares
+# Nearest functional scan flop on a free clock, whose clock a spare flop shares
+# Most flops sit behind clock gates, and a spare flop under a gate could
+# only serve logic that loads under that gate's enable.
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
+  if { [string match SDF* [[$inst getMaster] getName]] && [llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0 } {
     set box [$inst getBBox]
     lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
