@@ -174,6 +174,17 @@ proc tree_report_means { leaves } {
 
 lassign [tree_report_means $leaves] leaf_mean clock_mean
 
+# Place an SRAM clock copy for a feed
+# A copy that drives a repeater stands beside the feed's own driver, so
+# that the feed net, which also drives registers, carries only a stub.
+proc tree_place_copy { buffer feed anchor repeated } {
+  set feed_driver [tree_driver $feed]
+  if { $repeated && $feed_driver != "" } {
+    set anchor [$feed_driver getInst]
+  }
+  $buffer setLocation {*}[$anchor getLocation]
+}
+
 # Hang each SRAM clock pin on the register tree
 # A copy of the nearest leaf driver of the same clock, fed from that driver's
 # input, clocks the macro at about the time of the registers around it.
@@ -245,8 +256,9 @@ foreach entry $::sram_clock_pins {
   # nearest free leaf can lie 60 um or more from a macro's clock pin. A second
   # buffer of the largest size then drives the pin from close by, and the
   # copy drives only the wire to it.
-  set slew_pins [list ${name}_buffer/Y $inst_name/$pin_name]
-  if { $best_distance > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
+  set slew_pins [list ${name}_buffer/A ${name}_buffer/Y $inst_name/$pin_name]
+  set repeated [expr { $best_distance > $::env(SRAM_CLOCK_REPEAT_UM) * $units }]
+  if { $repeated } {
     set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
     set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
     $repeater setLocation {*}$pin_center
@@ -292,6 +304,7 @@ foreach entry $::sram_clock_pins {
     foreach trial_master [lsort -unique $masters] {
       $buffer swapMaster $trial_master
       tree_feed $buffer $candidate
+      tree_place_copy $buffer $candidate [$driver getInst] $repeated
       estimate_parasitics -placement
       lassign [tree_means $leaves] trial_leaves means spreads
       set gap [expr { [tree_arrival $pin] - [dict get $means $clock] }]
@@ -302,7 +315,8 @@ foreach entry $::sram_clock_pins {
 
   # Keep the trials within the clock slew aim, or else the one with least slew
   # A small buffer on the long wire to the macro pin gave 96 ps at SS, over
-  # the clock path limit of the constraints.
+  # the clock path limit of the constraints. The copy's input counts too,
+  # since a large copy at the end of a wide leaf net once read 62.6 ps there.
   set within {}
   foreach trial $trials {
     if { [lindex $trial 4] <= $::env(CLOCK_SLEW_AIM) } {
@@ -323,6 +337,7 @@ foreach entry $::sram_clock_pins {
   lassign $best feed master spread gap slew
   $buffer swapMaster $master
   tree_feed $buffer $feed
+  tree_place_copy $buffer $feed [$driver getInst] $repeated
   tree_note "$pin on [$master getName] ${name}_buffer, fed from [$feed getName],\
     [format %+.1f $gap] ps from the register mean, register spread [format %.1f $spread] ps,\
     slew [format %.1f $slew] ps"
