@@ -51,6 +51,8 @@ help:
 	@echo "make tie-cell-markers  LISD markers of lone tie cells under the flow's DRC deck"
 	@echo "make counter-proof  proof that each error counter holds, steps by one, saturates or clears"
 	@echo "make counter-proof-bad  the same proof on a split counter, which must fail"
+	@echo "make gating-proofs  proof that each gated unit equals release 2.1 with scan_en at 0"
+	@echo "make gating-proofs-bad  the engine proof on a gate that misses the flush clear, which must fail"
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      every level to GDS, sign-off of both grades and the project's checks"
 
@@ -96,6 +98,7 @@ ci-function:
 	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad xsim-gate-bad
 	$(MAKE) --no-print-directory counter-proof counter-proof-bad
+	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad
 
 ci-layout: platform synth check-netlist ci-place
 	$(MAKE) --no-print-directory ci-place-bad

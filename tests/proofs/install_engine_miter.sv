@@ -73,11 +73,20 @@ module install_engine_miter (
     if (!settled)
       cycle <= cycle + 2'd1;
 
+  // Hold scan_en at 0 in both copies when the clock gates are compared,
+  // because a gate that scan opens loads its flops in every cycle
+`ifdef SCAN_OFF
+  wire unit_scan_en = 1'b0;
+`else
+  wire unit_scan_en = scan_en;
+`endif
+
   gold_install_engine #(
     .CONTEXTS(6)
   ) u_gold (
     .*,
     .rst(unit_rst),
+    .scan_en(unit_scan_en),
     .cmd_take(gold_cmd_take),
     .intake_stop(gold_intake_stop),
     .seed(gold_seed),
@@ -120,6 +129,7 @@ module install_engine_miter (
   ) u_gate (
     .*,
     .rst(unit_rst),
+    .scan_en(unit_scan_en),
     .cmd_take(gate_cmd_take),
     .intake_stop(gate_intake_stop),
     .seed(gate_seed),

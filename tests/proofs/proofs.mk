@@ -16,6 +16,24 @@ mutant-proofs-bad:
 	python3 tests/proofs/run_proofs.py --build $(PROOFS_BUILD) --jobs $(PROOFS_JOBS) \
 	  --time-limit $(PROOFS_TIME_LIMIT) --bad
 
+# Clock gating proofs against release 2.1
+
+GATING_JOBS ?= 3
+GATING_TIME_LIMIT ?= 900
+
+.PHONY: gating-proofs gating-proofs-bad
+
+# Prove each gated unit equal to release 2.1 with scan_en at 0
+gating-proofs:
+	python3 tests/proofs/run_proofs.py --gating --build $(PROOFS_BUILD)/gating --jobs $(GATING_JOBS) \
+	  --time-limit $(GATING_TIME_LIMIT)
+
+# Check that the engine proof fails on a copy whose error counter gate
+# misses the flush clear
+gating-proofs-bad:
+	python3 tests/proofs/run_proofs.py --gating --bad --build $(PROOFS_BUILD)/gating_bad --jobs $(GATING_JOBS) \
+	  --time-limit $(GATING_TIME_LIMIT)
+
 # Proof of the error counters and the snapshot copy
 
 COUNTERS_DIR ?= $(PROOFS_BUILD)/counters

@@ -20,7 +20,7 @@ module refcount_table_miter (
   wire [7:0]  gold_refcount_addr, gate_refcount_addr;
   wire [63:0] gold_refcount_wdata, gate_refcount_wdata;
 
-  // Hold reset over the first two cycles
+  // Hold reset over the first two cycles, and scan_en at 0 as in mode func
   reg [1:0] cycle = 2'd0;
   wire      settled = cycle == 2'd2;
   wire      unit_rst = rst | !settled;
@@ -32,6 +32,7 @@ module refcount_table_miter (
   gold_refcount_table u_gold (
     .*,
     .rst(unit_rst),
+    .scan_en(1'b0),
     .op_ready(gold_op_ready),
     .done(gold_done),
     .old_count(gold_old_count),
@@ -46,6 +47,7 @@ module refcount_table_miter (
   gate_refcount_table u_gate (
     .*,
     .rst(unit_rst),
+    .scan_en(1'b0),
     .op_ready(gate_op_ready),
     .done(gate_done),
     .old_count(gate_old_count),

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Mutant equivalence proofs
+# Mutant and clock gating equivalence proofs
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -15,6 +16,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+
+# Release 2.1 of the RTL, the gold copy of the clock gating proofs
+REFERENCE = "86388a2"
 
 ENGINE_CASE_END = """            default: begin
             end
@@ -102,12 +106,21 @@ MUTATIONS = {
              "            status <= (i == 0) ? (STATUS_MALFORMED ^ 4'd1) : STATUS_MALFORMED;\n"),
         ],
     },
+    "error_gate_flush": {
+        "file": "rtl/install_engine.v",
+        "edits": [
+            (".enable(rst | counters_clear | push_error),", ".enable(rst | push_error),"),
+        ],
+    },
 }
 
 # Proofs: unit, the gate's mutation (None: both copies unmutated), the
 # flow (sby file, or a model script whose miter goes through signal
-# correspondence), the lemma proof whose facts a miter assumes, and the
-# result that the run must give
+# correspondence), the lemma proof whose facts a miter assumes, the commit
+# that the gold copy comes from (default: the working tree), the script
+# when it is not named after the proof, whether the sweep merges flops
+# first, whether a random search runs ahead of the sweep, the assertion that
+# a failing proof must fail on, and the result that the run must give
 PROOFS = {
     "install_engine_lemmas": {"unit": "install_engine", "mutation": None, "flow": "sby", "expect": "PASS"},
     "mutant7": {"unit": "refcount_table", "mutation": "mutant7", "flow": "sby", "expect": "PASS"},
@@ -122,6 +135,16 @@ PROOFS = {
     "bad_mutant27_ports": {"unit": "install_intake", "mutation": "mutant27", "flow": "sby", "expect": "FAIL"},
     "bad_malformed0": {"unit": "install_engine", "mutation": "malformed0", "flow": "abc",
                        "needs": "install_engine_lemmas", "expect": "FAIL"},
+    "gating_install_engine": {"unit": "install_engine", "mutation": None, "flow": "abc", "gold": REFERENCE,
+                              "latches_first": True, "search": True, "expect": "PASS"},
+    "gating_install_intake": {"unit": "install_intake", "mutation": None, "flow": "abc", "gold": REFERENCE,
+                              "latches_first": True, "search": True, "expect": "PASS"},
+    "gating_ahb_regs": {"unit": "ahb_regs", "mutation": None, "flow": "abc", "gold": REFERENCE,
+                        "latches_first": True, "search": True, "expect": "PASS"},
+    "bad_gating_error_gate": {"unit": "install_engine", "mutation": "error_gate_flush", "flow": "abc",
+                              "gold": REFERENCE, "script": "gating_install_engine", "latches_first": True,
+                              "search": True, "failing": "gold_snapshot_counters == gate_snapshot_counters",
+                              "expect": "FAIL"},
 }
 
 
@@ -141,24 +164,44 @@ simplemap
 dffunmap
 aigmap
 opt_clean
-write_aiger -I -B -zinit -map model.aim model.aig
+tee -q -o properties.txt printattrs t:$assert
+write_aiger -I -B -zinit -map model.aim -ywmap model.ywmap model.aig
 """
 
 # Merge the signals that induction proves equal under the constraints, then
 # fold the constraints into one property. What is left has no flops when
 # every pair merged, and a SAT check settles it, because the reachability
-# engine leaves a property without flops undecided.
-ABC_REDUCE = ("read_aiger model.aig; print_stats; scorr -c -m; print_stats; fold; strash; orpos; print_stats; "
-              "write_aiger reduced.aig")
+# engine leaves a property without flops undecided. The reduced model with
+# one output per assertion is kept to name the assertion of a counterexample.
+ABC_REDUCE = ("read_aiger model.aig; print_stats; {sweep}; print_stats; fold; strash; "
+              "write_aiger properties.aig; orpos; print_stats; write_aiger reduced.aig")
+SWEEP = "scorr -c -m"
+
+# Merge the flops first. The engine's clock gating miter then takes about a
+# fifth of the time that the full sweep alone takes.
+SWEEP_LATCHES_FIRST = "scorr -c -m -l; print_stats; scorr -c -m"
 ABC_COMBINATIONAL = "read_aiger reduced.aig; iprove"
 ABC_SEQUENTIAL = "read_aiger reduced.aig; pdr -v -T {limit}"
 
+# Simulate random inputs with the reset input held at 0 ahead of the sweep.
+# This finds a fault that shows only after two table sweeps of 256 rows,
+# which the reachability engine does not reach in time. Each hit is replayed
+# with the reset input set to 0, and the check of its output must succeed.
+ABC_SEARCH = ("read_aiger model.aig; fold; &get; &cof -V {reset} -C 0; &put; "
+              "sim -F {frames} -W 8 -T {limit} -v; write_cex -a search.aiw")
+ABC_REPLAY = "read_aiger model.aig; fold; print_stats; read_cex replay.aiw"
+SEARCH_FRAMES = 1200
+
 GOOD = ["mutant7", "mutant27_intake", "mutant25", "mutant93", "mutant27_engine"]
 BAD = ["bad_mutant105", "bad_mutant27_ports", "bad_malformed0"]
+GATING = ["gating_install_engine", "gating_install_intake", "gating_ahb_regs"]
+GATING_BAD = ["bad_gating_error_gate"]
+
+PREFIX = "mutant-proofs"
 
 
 def log(message):
-    print(f"mutant-proofs: {message}", flush=True)
+    print(f"{PREFIX}: {message}", flush=True)
 
 
 def connections(text):
@@ -195,14 +238,29 @@ def clock_gates_as_enables(text):
         text = text.replace(sensitivity, f"@(posedge {ports['clk']}) if {enable}")
 
 
-def copy_rtl(target, copy, mutation):
-    """Copy the RTL with every module renamed to copy_name."""
+def reference_sources(commit):
+    """Texts of the RTL files at a commit, by file name."""
+    check = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{commit}^{{commit}}"], capture_output=True)
+    if check.returncode:
+        raise SystemExit(f"commit {commit} is not in the clone at {ROOT}, fetch it to run these proofs")
+    listing = subprocess.run(["git", "-C", str(ROOT), "ls-tree", "--name-only", commit, "rtl/"],
+                             capture_output=True, text=True, check=True).stdout.split()
+    return {Path(name).name: subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:{name}"],
+                                            capture_output=True, text=True, check=True).stdout
+            for name in sorted(listing) if name.endswith(".v")}
+
+
+def copy_rtl(target, copy, mutation, commit=None):
+    """Copy the RTL, from the working tree or a commit, with every module
+    renamed to copy_name."""
     target.mkdir(parents=True)
-    sources = sorted((ROOT / "rtl").glob("*.v"))
-    modules = [re.search(r"^module\s+(\w+)", source.read_text(), re.M).group(1) for source in sources]
-    for source in sources:
-        text = source.read_text()
-        name = f"rtl/{source.name}"
+    if commit:
+        sources = reference_sources(commit)
+    else:
+        sources = {source.name: source.read_text() for source in sorted((ROOT / "rtl").glob("*.v"))}
+    modules = [re.search(r"^module\s+(\w+)", text, re.M).group(1) for text in sources.values()]
+    for file_name, text in sources.items():
+        name = f"rtl/{file_name}"
         if mutation and MUTATIONS[mutation]["file"] == name:
             for old, new in MUTATIONS[mutation]["edits"]:
                 if text.count(old) != 1:
@@ -211,7 +269,7 @@ def copy_rtl(target, copy, mutation):
         text = clock_gates_as_enables(text)
         for module in modules:
             text = re.sub(rf"\b{module}\b", f"{copy}_{module}", text)
-        (target / source.name).write_text(text)
+        (target / file_name).write_text(text)
 
 
 UNIT_FILES = {
@@ -219,32 +277,55 @@ UNIT_FILES = {
     "install_intake": ["template_hash", "install_intake"],
     "install_engine": ["template_hash", "template_compare", "bucket_table", "table_sweep", "refcount_table",
                        "install_engine"],
+    "ahb_regs": ["sync_cell", "cdc_handshake", "ahb_regs"],
 }
 
+# Resets of each unit, the cycles they are held for, and the flops that
+# keep their power-up value. The control port needs a third cycle for the
+# synchronizers that sample the other clock's flops. Its handshake data has
+# no reset, and its miter starts both copies from one shared value there.
+RESETS = {
+    "ahb_regs": {"inputs": ["rst", "core_rst"], "cycles": 3,
+                 "kept": r"^u_(flush|snapshot|enable)\.(request|captured|reply)_data$"},
+}
+PLAIN_RESET = {"inputs": ["rst"], "cycles": 2, "kept": None}
 
-def check_reset(unit, build):
-    """Check that two reset cycles set every flop of the unit.
+
+def check_reset(unit, build, commit=None):
+    """Check that the reset cycles set every flop of the unit.
 
     The proofs start both copies from zeros. This is no loss only if no
     flop still holds its power-up value after the reset, which a
     simulation with undefined initial values and defined inputs shows."""
-    folder = build / f"reset_{unit}"
+    reset = RESETS.get(unit, PLAIN_RESET)
+    cycles = reset["cycles"]
+    where = f" at {commit}" if commit else ""
+    folder = build / (f"reset_{unit}_{commit}" if commit else f"reset_{unit}")
     if folder.exists():
         shutil.rmtree(folder)
-    copy_rtl(folder / "gold", "gold", None)
+    copy_rtl(folder / "gold", "gold", None, commit)
     files = " ".join(f"gold/{name}.v" for name in UNIT_FILES[unit])
     parameters = " -G CONTEXTS=6" if unit == "install_engine" else ""
+    held = " ".join(f"-set-at {step} {name} 1" for step in range(1, cycles + 1) for name in reset["inputs"])
     script = (f"plugin -i slang; read_slang --top gold_{unit}{parameters} {files}; hierarchy -top gold_{unit}; "
               "proc; flatten; memory -nomap; memory_map; opt_clean; "
-              "sat -seq 3 -set-init-undef -enable_undef -set-def-inputs -set-at 1 rst 1 -set-at 2 rst 1 -show-regs")
+              f"sat -seq {cycles + 1} -set-init-undef -enable_undef -set-def-inputs {held} -show-regs")
     result = subprocess.run(["yosys", "-p", script], cwd=folder, capture_output=True, text=True)
     (folder / "sat.log").write_text(result.stdout + result.stderr)
-    after = [line.split() for line in result.stdout.splitlines() if line.split()[:1] == ["3"]]
-    unset = [fields[1] for fields in after if "x" in fields[-1]]
+    after = [line.split() for line in result.stdout.splitlines() if line.split()[:1] == [str(cycles + 1)]]
+    unset = [fields[1].lstrip("\\") for fields in after if "x" in fields[-1]]
+    kept = [name for name in unset if reset["kept"] and re.search(reset["kept"], name)]
+    unset = [name for name in unset if name not in kept]
     if result.returncode or not after or unset:
-        log(f"{unit}: reset check FAILED, {len(after)} flops read, unset after two reset cycles: {' '.join(unset)}")
+        log(f"{unit}{where}: reset check FAILED, {len(after)} flops read, unset after {cycles} reset cycles: "
+            f"{' '.join(unset)}")
         return False
-    log(f"{unit}: all {len(after)} flops are set after two reset cycles, whatever their power-up values")
+    if kept:
+        log(f"{unit}{where}: {len(after) - len(kept)} of {len(after)} flops are set after {cycles} reset cycles, "
+            f"whatever their power-up values, and the handshake data keeps them: {' '.join(kept)}")
+    else:
+        log(f"{unit}{where}: all {len(after)} flops are set after {cycles} reset cycles, whatever their power-up "
+            "values")
     return True
 
 
@@ -253,15 +334,16 @@ def prepare(name, build, time_limit):
     folder = build / name
     if folder.exists():
         shutil.rmtree(folder)
-    copy_rtl(folder / "gold", "gold", None)
+    copy_rtl(folder / "gold", "gold", None, proof.get("gold"))
     copy_rtl(folder / "gate", "gate", proof["mutation"])
     for wrapper in list(HERE.glob("*.sv")) + list(HERE.glob("*.svh")):
         shutil.copy(wrapper, folder)
+    script = proof.get("script", name)
     if proof["flow"] == "sby":
-        text = (HERE / f"{name}.sby").read_text()
+        text = (HERE / f"{script}.sby").read_text()
         (folder / f"{name}.sby").write_text(text.replace("[options]\n", f"[options]\ntimeout {time_limit}\n", 1))
     else:
-        text = (HERE / f"{name}.ys").read_text()
+        text = (HERE / f"{script}.ys").read_text()
         (folder / f"{name}.ys").write_text(text + AIGER_STEPS)
     return folder
 
@@ -315,16 +397,79 @@ def run_sby(name, folder, time_limit):
     return words[0] if words else "ERROR"
 
 
+def assertion(folder, output):
+    """Source line of the assertion behind one output of the model."""
+    names = json.loads((folder / "model.ywmap").read_text())["asserts"]
+    if output >= len(names):
+        return f"output {output}"
+    sources = {}
+    cell = None
+    for line in (folder / "properties.txt").read_text().splitlines():
+        if line and not line[0].isspace():
+            cell = line.strip()
+        match = re.search(r'src="([^":]+):(\d+)', line)
+        if cell and match:
+            sources[cell] = (match.group(1), int(match.group(2)))
+    if names[output][-1] not in sources:
+        return f"output {output}"
+    file_name, number = sources[names[output][-1]]
+    lines = (folder / file_name).read_text().splitlines() if (folder / file_name).exists() else []
+    text = lines[number - 1].strip() if number <= len(lines) else ""
+    return f"{file_name}:{number} {text}".strip()
+
+
+def search(name, folder, limit):
+    """Look for a counterexample by random simulation and replay it."""
+    reset = [line.split() for line in (folder / "model.aim").read_text().splitlines()]
+    reset = [int(fields[1]) for fields in reset if fields[0] == "input" and fields[3:] == ["rst"]]
+    if not reset:
+        return None
+    pattern = r"Simulation of"
+    command = ABC_SEARCH.format(reset=reset[0], frames=SEARCH_FRAMES, limit=limit)
+    code, lines = follow(["timeout", str(limit), "yosys-abc", "-c", command], folder, "abc_search.log", name,
+                         limit, pattern)
+    hit = re.search(r"asserted output (\d+) in frame (\d+)", "".join(lines))
+    if code or not hit or not (folder / "search.aiw").exists():
+        return None
+    output, frame = int(hit.group(1)), int(hit.group(2))
+
+    # Replay with the reset input at 0
+    code, lines = follow(["yosys-abc", "-c", "read_aiger model.aig; fold; print_stats"], folder, "abc_stats.log",
+                         name, limit, r"(?!)")
+    stats = [line for line in lines if "i/o =" in line]
+    if code or not stats:
+        return None
+    flops = int(re.search(r"lat =\s*(\d+)", stats[-1]).group(1))
+    rows = [row for row in (folder / "search.aiw").read_text().splitlines() if row and not row.startswith("#")]
+    steps = [row[:reset[0]] + "0" + row[reset[0] + 1:] for row in rows[1:]]
+    (folder / "replay.aiw").write_text("\n".join(["1", f"b{output}", "0" * flops] + steps + ["."]) + "\n")
+    code, lines = follow(["yosys-abc", "-c", ABC_REPLAY], folder, "abc_replay.log", name, limit,
+                         r"verification")
+    if code or "Counter-example verification succeeded" not in "".join(lines):
+        log(f"{name}: the counterexample of the search does not replay")
+        return None
+    failing = assertion(folder, output)
+    (folder / "failing").write_text(f"{failing}\n{frame}\n")
+    log(f"{name}: counterexample, {failing} fails in frame {frame}")
+    return "FAIL"
+
+
 def run_abc(name, folder, time_limit):
     start = time.monotonic()
     code, _ = follow(["yosys", "-q", "-l", "model.log", f"{name}.ys"], folder, "yosys.log", name, time_limit,
                      r"ERROR")
     if code:
         return "ERROR"
-    limit = max(1, int(time_limit - (time.monotonic() - start)))
+    limit = int(time_limit - (time.monotonic() - start))
+    if limit > 0 and PROOFS[name].get("search") and search(name, folder, min(limit, 300)) == "FAIL":
+        return "FAIL"
+    limit = int(time_limit - (time.monotonic() - start))
+    if limit <= 0:
+        return "TIMEOUT"
     pattern = r"i/o =|Property|asserted in frame|Reached timeout|SATISFIABLE|^\s*\d+ : .*sec$"
-    code, lines = follow(["timeout", str(limit), "yosys-abc", "-c", ABC_REDUCE], folder, "abc_reduce.log", name,
-                         time_limit, pattern)
+    sweep = SWEEP_LATCHES_FIRST if PROOFS[name].get("latches_first") else SWEEP
+    code, lines = follow(["timeout", str(limit), "yosys-abc", "-c", ABC_REDUCE.format(sweep=sweep)], folder,
+                         "abc_reduce.log", name, time_limit, pattern)
     stats = [line for line in lines if "i/o =" in line]
     if code or not stats or not (folder / "reduced.aig").exists():
         return "TIMEOUT" if code == 124 else "ERROR"
@@ -356,15 +501,21 @@ def run(name, build, time_limit):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, type=Path)
     parser.add_argument("--time-limit", type=int, default=1800, help="seconds for each proof")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--bad", action="store_true", help="run the cases that must fail")
+    parser.add_argument("--gating", action="store_true", help="prove the clock gates against release 2.1")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
-    names = arguments.names or (BAD if arguments.bad else GOOD)
+    if arguments.gating:
+        PREFIX = "gating-proofs-bad" if arguments.bad else "gating-proofs"
+        names = arguments.names or (GATING_BAD if arguments.bad else GATING)
+    else:
+        names = arguments.names or (BAD if arguments.bad else GOOD)
     unknown = [name for name in names if name not in PROOFS]
     if unknown:
         raise SystemExit(f"unknown proofs: {' '.join(unknown)}")
@@ -373,14 +524,24 @@ def main():
     start = time.monotonic()
     results = {}
 
-    units = sorted({PROOFS[name]["unit"] for name in names})
-    if not all([check_reset(unit, build) for unit in units]):
-        log("0 passed, 1 failed: the reset check failed")
+    # Check the reset of every copy that a proof reads
+    copies = {(PROOFS[name]["unit"], None) for name in names}
+    copies |= {(PROOFS[name]["unit"], PROOFS[name]["gold"]) for name in names if PROOFS[name].get("gold")}
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        checked = list(pool.map(lambda copy: check_reset(copy[0], build, copy[1]), sorted(copies, key=str)))
+    if not all(checked):
+        log("FAIL, the reset check failed" if arguments.gating else "0 passed, 1 failed: the reset check failed")
         return 1
 
     def check(name):
         result, seconds = run(name, build, arguments.time_limit)
         expect = PROOFS[name]["expect"]
+        failing = build / name / "failing"
+        if result == "FAIL" and "failing" in PROOFS[name]:
+            named = failing.read_text().split("\n")[0] if failing.exists() else "an unnamed assertion"
+            if PROOFS[name]["failing"] not in named:
+                log(f"{name}: the counterexample fails {named}, not {PROOFS[name]['failing']}")
+                result = "FAIL ON ANOTHER ASSERTION"
         outcome = "as expected" if result == expect else f"expected {expect}"
         log(f"VERDICT {name}: {result} in {seconds:.0f} s ({outcome})")
         results[name] = result == expect
@@ -401,7 +562,17 @@ def main():
         list(pool.map(check, ready))
 
     failures = sum(not results[name] for name in names)
-    log(f"{len(names) - failures} passed, {failures} failed in {time.monotonic() - start:.0f} s")
+    total = time.monotonic() - start
+    if not arguments.gating:
+        log(f"{len(names) - failures} passed, {failures} failed in {total:.0f} s")
+    elif failures:
+        log(f"FAIL, {failures} of {len(names)} proofs did not end as expected, in {total:.0f} s")
+    elif arguments.bad:
+        frame = (build / names[0] / "failing").read_text().split("\n")[1]
+        log(f"PASS, the proof failed on the copy whose error counter gate misses the flush clear, with a "
+            f"counterexample in frame {frame}, in {total:.0f} s")
+    else:
+        log(f"PASS, {len(names)} units equal to release 2.1 ({REFERENCE}) with scan_en at 0, in {total:.0f} s")
     return 1 if failures else 0
 
 
