@@ -591,3 +591,87 @@ test or run that covers it.
        abstract: pins east 552, north 236, south 37, and 896 of 2,224 M7
        tracks (40.3%) open.
      - pass (S15, S16)
+
+Release 2.2
+===========
+
+The plan of release 2.2 (power recovery by register clock gating) was read
+against release 2.1 before the work began. Each row names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R22-1
+     - A gate at an SRAM clock pin would be an ICGx1, which the flow keeps
+       out of repair, and the tree builder never buffers that net because
+       the macro pins are off the tree while it runs. At SS an ICGx1 into
+       the pin's 27 fF gives 385 ps against the 60 ps clock path limit.
+     - high
+     - The SRAM clocks are not gated (R22-3). The tree was read again with
+       the 42 new register gates in it: it is aimed at 50 ps at SS, and an
+       SRAM clock pin over 30 um from its free leaf gets a second buffer
+       beside it, because the registers around the store banks are now
+       gated and the nearest free leaf lay up to 83 um away (trial T4,
+       71.6 ps at ``u_store_bank2.u_macro/clk``).
+     - ``make clock-report`` at every corner on the layout of S18: worst
+       clock path pin 47.9 ps at SS (``clkbuf_leaf_0__11207_/A``), 12.1
+       ps under the limit; skew 29.0, 24.5 and 23.8 ps; insertion delay
+       229.0 ps at SS.
+     - pass (S18)
+   * - R22-2
+     - An SRAM gate's enable is checked at the gate, a gate delay ahead of
+       the macro, against the gate's own setup, a loss of 90 to 120 ps on
+       the store enables, which keep 124.9 and 129.0 ps at 833 ps.
+     - high
+     - The SRAM gates are dropped (R22-3), so no store enable path
+       changes.
+     - The class table of S18 against S15: the store bank 0 and 2 enables
+       start at ``u_lookup.request_index`` in both and read 123.5 and
+       136.2 ps (124.9 and 129.0 ps in S15). No gate lies on them.
+     - pass (S18)
+   * - R22-3
+     - The SRAM views charge 1.345 pJ on every clock edge whatever
+       ``ce_in`` is, so gating them would remove about 10.6 mW from the
+       report where a compiled memory would save little. A whole-power
+       goal of 46 mW would rest on that figure.
+     - high
+     - The only goal is ``stdcell_power_mw``: at most 10.0 mW at 1.2 GHz
+       and 9.2 mW at 1.1 GHz. The specification states the SRAM clock
+       energy as a property of the views (section SRAM clock energy).
+     - The sign-off power report of S18 at both grades against S16:
+       standard cells 9.08 mW at 1.2 GHz and 8.33 mW at 1.1 GHz against
+       12.42 and 11.40 mW, SRAMs 46.04 and 44.11 mW against 46.05 and
+       44.12 mW.
+     - pass (S18)
+   * - R22-4
+     - A gate opened by a group's load enable alone stays closed in the
+       cycle of any other write (the error counters' flush clear, a
+       context hash's rehash). The sign-off equivalence check compares the
+       netlist with the same gated RTL, so it passes such a gate.
+     - medium
+     - Each gate opens on the OR of every condition that can change its
+       group. Each changed unit is proved equal to its release 2.1 RTL
+       with ``scan_en`` at 0, with each gate read as an enable.
+     - ``make gating-proofs`` (engine, intake and control port, in CI);
+       ``make gating-proofs-bad`` fails at frame 547 on a copy whose
+       error-counter gate misses the flush clear.
+     - pass
+   * - R22-5
+     - The plan counted the store write data and the intake's word
+       register as ungated (both are gated), a context's state,
+       candidates and status (5, 4 and 4 flops) as groups of 16 or more,
+       and said that the tree builder may clone a gate.
+     - low
+     - The list comes from ``make power-table`` on release 2.1, and the
+       README gives the power by unit from the same table.
+     - The README's power table by unit (S18 against S16).
+     - pass (S18)
+

@@ -642,10 +642,11 @@ layout is also signed off with the core clock at the mission's 909 ps
 
 The two clocks are asynchronous. Paths between them pass a synchronizer or
 are data held still by a handshake, and are bounded to the faster period
-with no hold check. Every clock gate is an ICG cell behind ``clock_gate``,
-takes ``scan_en`` on its test enable, and is forced open while its
-domain's ``rst`` is 1, so that the synchronous reset reaches every gated
-flop.
+with no hold check. Every clock gate is an ICG cell behind ``clock_gate``
+and takes ``scan_en`` on its test enable. A gate in front of flops with a
+reset is forced open while its domain's ``rst`` is 1, so that the
+synchronous reset reaches every gated flop. The data registers of the
+handshakes have no reset, and their gates open on their own load alone.
 
 Clock tree
 ----------
@@ -658,48 +659,67 @@ they talk to. They are hung on the register tree afterwards, each through a
 buffer beside a nearby leaf buffer, so that each macro is clocked at about
 the time of the registers around it. The buffer is a copy of the leaf's or
 the largest of the tree, fed from the leaf's input or one of the two levels
-above, and of the trials whose slew stays within the 60 ps clock path
-limit the hook takes the one that keeps the register spread least.
-Port registers are checked against the mean clock arrival at the
-registers, which is where the port budgets count from.
+above, and of the trials whose slew stays within the aim the hook takes
+the one that keeps the register spread least. Only leaves of the free
+tree serve, so that a macro is never clocked through a gate. In release
+2.2 the registers around the store banks are behind gates, and the
+nearest free leaf can lie 50 um or more from a macro's clock pin. A pin
+farther than 30 um from its leaf therefore gets a second buffer of the
+largest size beside it, and the copy then stands beside its feed's driver
+and drives only the wire to that buffer. Port registers are checked
+against the mean clock arrival at the registers, which is where the port
+budgets count from.
 
-Run S15, on the compact outline with its tree of SLVT buffers, gave the
-figures below, with ``scripts/clock_report`` for the insertion delay and
-the slews and the sign-off command for the port register skew. The
-registers include the 88 spare flops. Release 2.0's figures (run S13) are
-given for comparison.
+The tree builder and the hook aim at a clock path slew of 50 ps at SS,
+10 ps under the limit that holds at every pin and corner. Release 2.1's
+tree, aimed at the limit itself, met it with 0.5 ps to spare
+(``clkbuf_2_2__f__11208_/A``, 59.5 ps), and extraction moves a trunk
+net's slew by more than that.
+
+Run S18, release 2.2 with 131 gates in the tree, gave the figures below,
+with ``scripts/clock_report`` for the insertion delay and the slews and
+the sign-off command for the port register skew and the register pin
+slew. The registers include the 88 spare flops. Release 2.1's figures (run
+S15, which its release run S16 repeated) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
+     - Run S18
      - Run S15
-     - Run S13
      - Target
    * - Insertion delay at SS (mean)
+     - 229.0 ps (216.9 to 245.9 ps)
      - 215.7 ps (201.4 to 228.0 ps)
-     - 217.3 ps (200.2 to 230.2 ps)
      - 250 ps
    * - Register skew at SS, TT, FF
+     - 29.0, 24.5, 23.8 ps
      - 26.5, 19.4, 17.7 ps
-     - 30.0, 28.4, 29.3 ps
      - 40 ps
    * - Port register skew at SS
+     - 11.5 ps
      - 9.9 ps
-     - 11.8 ps
      - 40 ps
    * - Register clock pin slew at TT
+     - 27.4 ps
      - 31.2 ps
-     - 32.5 ps
      - 60 ps
    * - Worst clock path pin slew at SS
+     - 47.9 ps
      - 59.5 ps
-     - 57.8 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
+     - -17.0 to +16.0 ps
      - -25.4 to -2.2 ps
-     - -7.2 to +8.2 ps
      - none
+
+The insertion delay grew by 13.3 ps because each new gate and the buffer
+after it stand between a leaf of the free tree and their registers. The
+worst clock path pin is now the input of a leaf buffer behind the lookup
+path's output gate 3 (``clkbuf_leaf_0__11207_/A``), where the buffer after
+the gate drives the wire to the leaf buffers of its 128 flops. The trunk
+nets of the free tree stay under the 50 ps aim.
 
 Resets
 ======
@@ -799,6 +819,235 @@ buffer. With the earlier serpentine order, run S4 had 5,208 hops across a
 gate and 4,355 hold buffers on scan inputs. Release run S9 (commit
 ``ff60010``) had 714 changes of clock gate along its chains and 756 hold
 buffers on scan inputs. The 88 spare flops are stitched like the others.
+
+Power
+=====
+
+The sign-off power report takes the activity of the workload run
+(``+test=workload +contexts=6``) at TT and each cell's Liberty power. It
+adds 4 mW to each 256x128 macro and 2 mW to each 256x64 macro for the IR
+analysis (section Power grid), 22 mW in all. The standard cells are the
+clock tree and clock gates, the flops and the other logic, and their sum
+(``stdcell_power_mw``) must stay within 10.0 mW at 1.2 GHz and 9.2 mW at
+1.1 GHz.
+
+Where the power goes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, mW
+     - Release 2.1, 1.2 GHz
+     - Release 2.2, 1.2 GHz
+     - Release 2.1, 1.1 GHz
+     - Release 2.2, 1.1 GHz
+   * - SRAMs, with the 22 mW added
+     - 46.05
+     - 46.04
+     - 44.12
+     - 44.11
+   * - Clock tree and gates
+     - 3.19
+     - 2.70
+     - 2.94
+     - 2.48
+   * - Flops
+     - 6.32
+     - 3.58
+     - 5.80
+     - 3.29
+   * - Other logic
+     - 2.91
+     - 2.79
+     - 2.66
+     - 2.56
+   * - Standard cells
+     - 12.42
+     - 9.08
+     - 11.40
+     - 8.33
+   * - Total
+     - 58.47
+     - 55.11
+     - 55.52
+     - 52.44
+
+Release 2.1's figures are those of its release run S16, and release 2.2's
+those of run S18. ``make power-table`` reads the sign-off power report's
+table of instances and the routed netlist, traces each flop's clock pin
+back through the tree, shares each tree cell's power among the clock pins
+below it, and sums flops, tree and gates by register group and by unit.
+The routed netlist names the other logic cells by number, so their power
+is given for the block as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, mW at 1.2 GHz (flops, their tree and gates)
+     - Release 2.1
+     - Release 2.2
+   * - ``u_engine``
+     - 4.72
+     - 1.77
+   * - ``u_lookup``
+     - 2.20
+     - 2.20
+   * - ``u_intake``
+     - 1.13
+     - 0.91
+   * - ``u_allocator``
+     - 0.67
+     - 0.77
+   * - ``u_ahb``
+     - 0.52
+     - 0.10
+   * - Spare flops
+     - 0.09
+     - 0.31
+   * - Other logic of the block
+     - 2.91
+     - 2.79
+
+SRAM clock energy
+-----------------
+
+The SRAM views charge 1.345 pJ on every clock edge, rising and falling,
+whether or not ``ce_in`` is asserted. For the seven macros that is 22.6 mW
+at 1.2 GHz and 20.7 mW at 1.1 GHz, the largest single part of the report.
+It is a property of the views, not of the design: a compiled memory with
+its chip enable off draws little more than its clock pin load, about
+15 uW a macro. The SRAM clocks are not gated, and the standard-cell goal
+leaves the SRAMs out.
+
+A gate in front of each macro would take about 10.6 mW out of the report
+at 1.2 GHz, since the store banks are enabled in 72% of cycles, the bucket
+banks in 28% and 24% and the count bank in 32%. It would cost more than it
+shows. The macro clock pin carries 27 fF, which an ICGx1 drives with a
+385 ps transition at SS against the 60 ps clock path limit, so the gate
+would have to be an ICGx8DC. Its enable would then be checked a gate delay
+ahead of the macro against the gate's own setup of 107 to 119 ps at SS, a
+loss of 90 to 120 ps on the store enable paths, which keep 124.9 and
+129.0 ps at 833 ps in release 2.1. Clocking the macros later to make up
+for it breaks the count read and the hold of the macro inputs at FF.
+
+Register clock gating
+---------------------
+
+Every group of about 16 or more flops that loads on an enable sits behind a
+clock gate. Each gate is the ``clock_gate`` wrapper around an ICGx1 with
+``scan_en`` on its test enable (section Clocks). A gate opens on the OR of
+every condition that can change its group: the reset, each load, the flush
+clear and any other write. Where that OR is exactly the group's load
+condition, the flops drop their own enable mux and take a new value at
+every edge of the gated clock. The others keep their mux, and their gate
+only stops the clock in cycles where no condition can hold. Release 2.2
+adds these gates to the 89 of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 38 16
+
+   * - Group
+     - Flops
+     - Gate opens on
+     - Own enable
+   * - ``u_engine.g_context[i]``: ``row0``, ``row1``
+     - 6 x 128
+     - the rows returning in ``S_ROWS``
+     - dropped
+   * - ``u_engine.g_context[i].hash``
+     - 6 x 32
+     - a take, the rehash of a delete in ``S_DELETE_HASH``
+     - dropped
+   * - ``u_engine.g_context[i].index``
+     - 6 x 10
+     - a take, the rows returning, the end of a compare or of an
+       allocation
+     - kept
+   * - ``u_engine.age``
+     - 36
+     - a take
+     - kept
+   * - ``units_used``, ``live_templates``
+     - 22
+     - the flush clear, a NEW or FREED result
+     - kept
+   * - ``err_malformed`` to ``err_saturated``
+     - 80
+     - the flush clear, a result of an error status
+     - kept
+   * - ``u_engine.snapshot_q``
+     - 112
+     - a snapshot taken
+     - dropped
+   * - ``u_engine.seed_q``
+     - 32
+     - the end of a flush with a seed pending
+     - dropped
+   * - ``u_buckets.bucket0_wdata``, ``bucket1_wdata``
+     - 2 x 64
+     - the sweep, a bucket write to the bank
+     - dropped
+   * - ``u_counts.refcount_wdata``
+     - 64
+     - the sweep, the write step of a count change
+     - dropped
+   * - ``u_counts``: ``old_count``, ``new_count``, ``lanes_used``
+     - 36
+     - the modify step
+     - dropped
+   * - ``u_compare``: ``group_result``, ``group_tag``, ``group_mask``
+     - 39
+     - a check
+     - dropped
+   * - ``u_rehash`` and ``u_intake.u_hash``: ``crc_state`` with size and
+       tag
+     - 37, 35
+     - a word
+     - dropped (size and tag kept)
+   * - ``u_rehash`` and ``u_intake.u_hash``: ``mix_value`` with its tag
+     - 35, 33
+     - the CRC done
+     - dropped
+   * - ``u_rehash`` and ``u_intake.u_hash``: ``hash`` with its tag
+     - 35, 33
+     - the mix done
+     - dropped
+   * - ``u_intake.g_hash[b].value`` (buffer hashes)
+     - 2 x 32
+     - the hash of the buffer arriving
+     - dropped
+   * - ``u_ahb``: ``seed``, ``counters``, ``ahb_hrdata``
+     - 32, 112, 32
+     - a SEED write, the end of a snapshot, a read
+     - dropped
+   * - ``u_flush.request_data``, ``u_flush.captured_data``,
+       ``u_snapshot.reply_data``
+     - 32, 32, 112
+     - the handshake's own load
+     - kept
+
+Every gate except those of the handshake data, which has no reset, also
+opens on its domain's ``rst`` (section Clocks). The store write data, the
+intake's word register and template slices, the context templates, the
+lookup path's capture and output registers and the allocator's segments
+were gated before release 2.2. A context's ``state``, ``candidates`` and
+``status`` (5, 4 and 4 flops) change under different conditions from any
+larger group and stay on the free clock, as do the store access stage
+(17 flops, where the store enable paths start) and the free stage (12
+flops). The lookup path's ``unit_select`` has no enable. In
+``cdc_handshake`` a register of under 16 bits keeps the free clock, so the
+enable handshake has no gate.
+
+With release 2.2, 9,968 of the 10,492 flops (95.0%, spare flops left out)
+are behind 131 gates, against 7,776 (74.1%) behind 89 in release 2.1
+(``make power-table``). The sign-off equivalence check compares the
+netlist with the same gated RTL, so it cannot see a gate whose enable
+misses a condition. ``make gating-proofs`` proves each changed unit equal
+to its release 2.1 RTL with ``scan_en`` at 0, with each gate read as an
+enable on its flops, and ``make gating-proofs-bad`` shows the proof
+failing on a copy whose error-counter gate misses the flush clear.
 
 Floorplan
 =========
@@ -1015,13 +1264,14 @@ The analysis takes the cells' power from the activity of the workload run
 at TT. Each SRAM instance draws its Liberty power with 4 mW added
 for a 256x128 macro and 2 mW for a 256x64 macro, 4 x 4 + 3 x 2 = 22 mW in
 all. The sign-off command adds these figures (``power.macro_mw`` of its
-configuration) on top of each instance's Liberty power. In run S15 (the
-compact outline, at 833 ps) the seven SRAMs drew 46.05 mW of the 58.47 mW,
-and the worst static drop was 1.91% (13.4 mV) on ``VDD`` and 1.90% on
+configuration) on top of each instance's Liberty power. In run S18
+(release 2.2, at 833 ps) the seven SRAMs drew 46.04 mW of the 55.11 mW,
+and the worst static drop was 1.88% (13.2 mV) on ``VDD`` and 1.88% on
 ``VSS``, both at ``u_bucket_bank0``, where that macro's power enters the
-grid. The logic region, denser on the compact outline, has a mean drop of
-0.93 mV and a worst point of 6.38 mV (0.91%) on ``VDD``, against 0.70 and
-6.96 mV in release 2.0 (``make drop-map``, ``runs/compact_outline.rst``).
+grid. The logic region has a mean drop of 0.79 mV and a worst point of
+5.93 mV (0.85%) on ``VDD``, against 0.93 and 6.38 mV in release 2.1, whose
+standard cells drew 3.3 mW more (``make drop-map``,
+``runs/power_recovery.rst``).
 
 Spare cells
 ===========
@@ -1126,8 +1376,8 @@ are kept clear.
 The 44 groups hold 792 cells and 105.9 um2, about 1.7% of the placed
 cells and 1.4% of the standard cell area. No standard-cell site may lie
 more than 26 um (Manhattan) from the centre of a group. On the compact
-outline (run S15) the farthest site lies 23.3 um from a group, in the read
-channel, against 24.6 um on the 2.0 outline. Over that distance a ``BUFx2`` at SS spends
+outline (runs S15 and S18) the farthest site lies 23.3 um from a group, in
+the read channel, against 24.6 um on the 2.0 outline. Over that distance a ``BUFx2`` at SS spends
 about 13.6 ps: 11.9 ps more cell delay for the wire's 4.3 fF and 1.7 ps in
 the wire itself, with the platform's wire estimate of 0.032 kohm and
 0.173 fF per um. A change spends about that on the way to a spare and
@@ -1155,8 +1405,12 @@ that a filler cell stands between them. Abutted, as in releases 1.1 and
 gave 120 markers in the DRC run of release 1.1.
 
 The spare flops are scan flops with only D tied (low). Each takes the
-clock net of the nearest flop at the time of placement, gated or not, and
-``scan_en`` on SE, and the stitcher puts it on the chain of its strip. The
+clock net of the nearest flop on the free clock at the time of placement,
+and ``scan_en`` on SE, and the stitcher puts it on the chain of its strip.
+Up to release 2.1 a spare flop took the nearest flop's clock, gated or
+not. With 95% of the flops behind gates in release 2.2, that put 82 of the
+88 spare flops behind a gate, where a change could only use them for logic
+that loads under that gate's enable. The
 design thus stays full scan, and the clock tree and sign-off see no
 unclocked register. A flop tied off entirely would stop the stitcher, and
 its tied clock would stop the clock tree stage. The flops carry no
@@ -1446,7 +1700,10 @@ outline frozen with the first RTL freeze at commit 2d7838f served up to
 release 2.0. Release 2.1 moves to the compact outline on purpose (section
 Outline). From then on, an RTL change needs a reason
 from a report, a review or a failing test, and its commit names that
-reason.
+reason. Release 2.2 changes the RTL in commits d78d619 and d4d1567 for the
+power goal, with the groups taken from the power table of release 2.1
+(section Register clock gating), and every changed unit is proved equal to
+release 2.1's with ``scan_en`` at 0.
 
 Verification and sign-off
 =========================
@@ -1555,8 +1812,11 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
   slew),
 * a scan shift simulation through every chain, in mode ``shift``,
-* a short four-state simulation in which no control output is unknown after
-  both resets,
+* a short four-state simulation in which no control output and no clock
+  gate's enable is unknown after both resets,
+* in CI, the proof that each gated unit equals its release 2.1 RTL with
+  ``scan_en`` at 0 (``make gating-proofs``, which fails on a gate that
+  misses the flush clear),
 * the floorplan targets: pin sides, keep-outs, macro orientation, the 16
   chains and their clocks, routing layers, and the open M7 bands in the
   written abstract,
@@ -1573,8 +1833,8 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S15, the first whole ``make signoff`` of the
-compact outline, which gave SIGNOFF PASS under both configurations and
+Every figure comes from run S18, the first whole ``make signoff`` of
+release 2.2 to pass, which gave SIGNOFF PASS under both configurations and
 ``make signoff: PASS``. Figures at 909 ps are those of
 ``signoff/pinner_oht.toml`` on the same layout. The bench figures are
 those of the bench check at 6 contexts and 833 ps.
@@ -1602,24 +1862,30 @@ those of the bench check at 6 contexts and 833 ps.
      - 493 templates (411 at 909 ps, section Capacity)
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +29.4 ps at 833 ps and +105.4 ps at 909 ps (func, SS), hold
-       +12.8 ps (FF)
+     - setup +33.3 ps at 833 ps and +109.3 ps at 909 ps (func, SS), hold
+       +9.3 ps (FF)
+   * - Standard-cell power on the workload
+     - 10.0 mW at 1.2 GHz, 9.2 mW at 1.1 GHz
+     - 9.08 mW and 8.33 mW (section Power)
    * - Static IR drop
      - 2.5% per rail
-     - 1.91% (13.4 mV), an estimate on the SRAMs' Liberty power plus
+     - 1.88% (13.2 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 5.50% of 45,485 cells
+     - 4.15% of 44,347 cells
    * - Utilization
      - 54% to 67% (section Outline)
      - 63.8%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 215.7 ps
+     - 229.0 ps
    * - Clock skew, ``core_clk``
      - 40 ps target
-     - 26.5 ps at SS (the worst corner), 19.4 ps at TT, 17.7 ps at FF
+     - 29.0 ps at SS (the worst corner), 24.5 ps at TT, 23.8 ps at FF
+   * - Clock path slew
+     - 60 ps at every tree pin and corner
+     - 47.9 ps at SS
    * - Spare cells
      - every site within 26 um of a group
      - 792 cells in 44 groups, farthest site 23.3 um
