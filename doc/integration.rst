@@ -9,55 +9,84 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-Release 2.1 is release 2.0 on a compact outline. The RTL, the ports, the
-pin order, the two speed grades and the port budgets are those of release
-2.0, but the block is laid out anew on a die of 25,173.5 um2 against
-29,887.5 um2, so every mask and every view is new. For you the outline, the
-pin positions and the M7 bands move, and the block comes with a new
-abstract of 142.344 by 176.85 um. Replace every view of release 2.0 and
-check your floorplan, pin access and M7 routing against the figures below.
-The starting utilization rose on purpose from 48% to 57.2% (Pinner-OHT
-specification, section Outline). Release 2.0 is the 48% outline and stays
-available at commit ``2c03e81``.
+Release 2.2 is release 2.1 with register clock gating. Every register
+group of about 16 flops or more that loads on an enable now sits behind a
+clock gate, 131 gates in all and 42 of them new, and 95.0% of the flops
+are behind one (Pinner-OHT specification, section Register clock gating).
+The function, the ports, the pin order, the pin positions, the outline
+(142.344 by 176.85 um), the M7 bands, the supply straps, the port budgets
+and the two speed grades are unchanged from release 2.1. The abstract of
+release 2.2 is identical to that of release 2.1, and so are the pins of
+its DEF.
 
-.. list-table:: What moves from release 2.0 to release 2.1
+The RTL changed, so every mask is new and the block was laid out anew on
+the same floorplan. For you the block draws less power, its clock tree has
+a new insertion delay and skew, and the hold margins at its ports moved.
+The Liberty timing models of the three corners, the netlists and the
+SPEF were written again from the release 2.2 database. Replace every view
+of release 2.1 and time your top level again with the new models. The
+figures that changed are summed up below and given in full in the
+sections that follow. Release 2.1 stays available at commit ``86388a2``.
+
+.. list-table:: What changes from release 2.1 to release 2.2
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 40 30 30
 
    * - Item
+     - Release 2.2 (S18)
      - Release 2.1 (S15)
-     - Release 2.0 (S13)
-   * - Die
-     - 142.344 x 176.85 um
-     - 155.034 x 192.78 um
-   * - Core
-     - 138.024 x 172.53 um
-     - 150.714 x 188.46 um
-   * - East pins, M4
-     - y = 2.32 to 174.54 um
-     - y = 2.32 to 190.43 um
-   * - North pins, M5
-     - x = 18.97 to 68.65 um
-     - x = 19.02 to 81.32 um
-   * - South pins, M5
-     - x = 4.04 to 138.30 um
-     - x = 4.19 to 150.83 um
-   * - M7 bands
-     - 0 to 19.88, 67.742 to 86.462 and 104.462 to 123.182 um
-     - 0 to 19.88, 80.43 to 99.15 and 117.15 to 135.87 um
-   * - Supply straps on M9
-     - 13 per rail
-     - 14 per rail
+   * - Power at 1.2 GHz, all and standard cells
+     - 55.11 mW, 9.08 mW
+     - 58.47 mW, 12.42 mW
+   * - Power at 1.1 GHz, all and standard cells
+     - 52.44 mW, 8.33 mW
+     - 55.52 mW, 11.40 mW
+   * - ``core_clk`` insertion delay at SS, mean
+     - 229.0 ps
+     - 215.7 ps
+   * - ``fabric_clk`` insertion delay at SS, mean
+     - 163.7 ps
+     - 131.2 ps
+   * - ``core_clk`` skew at SS, TT, FF
+     - 29.0, 24.5, 23.8 ps
+     - 26.5, 19.4, 17.7 ps
+   * - Port register skew at SS, ``core_clk`` and ``fabric_clk``
+     - 11.5 ps, 3.0 ps
+     - 9.9 ps, 2.1 ps
+   * - Worst hold at FF
+     - +9.3 ps, input ``install_cmd_data[127]``
+     - +12.8 ps, between scan flops
+   * - Worst input hold at FF
+     - +9.3 ps, ``install_cmd_data[127]``
+     - +14.0 ps, ``fabric_rst_n``
+   * - Worst setup at SS, 833 ps and 909 ps
+     - +33.3 ps, +109.3 ps
+     - +29.4 ps, +105.4 ps
+   * - Static IR drop on ``VDD`` at 833 ps
+     - 1.88% (13.2 mV)
+     - 1.91% (13.4 mV)
+   * - Cells in the netlist view, standard cell area
+     - 44,354, 7,355 um2
+     - 45,492, 7,462 um2
+   * - Clock gates, flops behind a gate
+     - 131, 95.0%
+     - 89, 74.1%
 
-The figures in these notes come from run S15, the first whole ``make
-signoff SIGNOFF_ARGS=--record`` of the compact outline, in the working
-build folder on commit ``b4c2a99``. It gave SIGNOFF PASS under both
-sign-off configurations and ``make signoff: PASS``. The release run S16,
-from a clean clone of the release commit ``86388a2`` with an empty build
-folder, rebuilt the same layout, netlists and views byte for byte (the GDS
-and SPEF apart from their date stamps) and passed the same way. Each table and
-paragraph that gives a figure names the run, and a comparison with release
-2.0 names run S13. Release 2.0 (commit ``2c03e81``) and releases 1.2
+The scan chains changed as well (section Scan), and the spare flops now
+take the clock of the nearest flop on the free, ungated clock (section
+Spare cells).
+
+The figures in these notes come from run S18, the first whole ``make
+signoff SIGNOFF_ARGS=--record`` of release 2.2 that passed, in the working
+build folder on commit ``a372d02``. It gave SIGNOFF PASS under both
+sign-off configurations and ``make signoff: PASS``. The later commits up
+to the release commit ``c9e7bf4`` add proofs, records and pictures and
+change none of the layout's inputs. The release run S19 builds the
+release commit from a clean clone with an empty build folder, and its
+record is in Release 2.2 runs: power recovery. Each table and paragraph
+that gives a figure names the run, and a comparison with release 2.1
+names run S15, whose figures its release run S16 repeated. Release 2.1
+(commit ``86388a2``), release 2.0 (``2c03e81``) and releases 1.2
 (``ab1ab38``), 1.1 (``ff60010``) and 1.0 (``51b24c5``) are each built by
 checking out the commit and running ``make signoff`` with an empty build
 folder.
@@ -65,15 +94,15 @@ folder.
 Speed grades
 ============
 
-Release 2.1 is the 1,200 MHz speed grade of the block. It has the RTL of
-release 2.0, which is that of release 1.2 with revision 2 of the control
-port in it, built from synthesis to GDS on the compact outline with
-``core_clk`` at 833 ps. The same layout is signed off at the mission's 909
-ps as well, so one block serves both grades. ``fabric_clk`` stays at 2.5
-ns. No pipeline stage was added for the shorter period (Pinner-OHT
-specification, sections Speed grades and Paths at 833 ps).
+Release 2.2 is the 1,200 MHz speed grade of the block. It has the RTL of
+release 2.1 with the clock gates added, built from synthesis to GDS on the
+compact outline with ``core_clk`` at 833 ps. The same layout is signed off
+at the mission's 909 ps as well, so one block serves both grades.
+``fabric_clk`` stays at 2.5 ns. No pipeline stage was added for the
+shorter period (Pinner-OHT specification, sections Speed grades and Paths
+at 833 ps).
 
-.. list-table:: Grades (S15)
+.. list-table:: Grades (S18)
    :header-rows: 1
    :widths: 20 12 12 32 12 12
 
@@ -87,14 +116,14 @@ specification, sections Speed grades and Paths at 833 ps).
      - 833 ps
      - 2.5 ns
      - ``signoff/pinner_oht_1200.toml``
-     - +29.4 ps
-     - +12.8 ps
+     - +33.3 ps
+     - +9.3 ps
    * - 1.1 GHz (mission)
      - 909 ps
      - 2.5 ns
      - ``signoff/pinner_oht.toml``
-     - +105.4 ps
-     - +12.8 ps
+     - +109.3 ps
+     - +9.3 ps
 
 Constraints at either grade
 ---------------------------
@@ -121,65 +150,81 @@ period, and every other view is the same for both grades.
 Install port
 ------------
 
-The install port's pins, protocol and registers are those of release 2.0,
-and only its pin positions moved with the outline. ``install_cmd_ready``
-still comes from the register ``u_intake.ready_q``, gated by the core
-reset register ``u_core_reset.rst``, and in S15 the worst setup path to
-that output starts at the reset register. The port has less setup margin
-at 833 ps, and its input ``install_cmd_valid`` starts the worst path of
-the block at that grade.
+The install port's pins, protocol and registers are those of release 2.1.
+``install_cmd_ready`` still comes from the register ``u_intake.ready_q``,
+gated by the core reset register ``u_core_reset.rst``, and in S18 the worst
+setup path to that output starts at the reset register. The port has less
+setup margin at 833 ps than the other interfaces, and its inputs
+``install_rsp_ready`` and ``install_cmd_valid`` have the least setup margin
+of any input at that grade. In release 2.1 ``install_cmd_valid`` started
+the worst path of the block. In S18 the worst setup path, +33.3 ps at SS,
+lies inside the intake's hash and meets no port.
 
-.. list-table:: Setup slack of the install ports at SS and 833 ps (S15, path class tables on the sign-off parasitics)
+.. list-table:: Setup slack of the install ports at SS and 833 ps (path class tables on the sign-off parasitics, S18 against S15)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 20 20 20
 
    * - Port
      - Direction
-     - Slack
-   * - ``install_cmd_valid``
-     - in
-     - +29.4 ps
+     - S18
+     - S15
    * - ``install_rsp_ready``
      - in
+     - +45.1 ps
      - +29.6 ps
-   * - ``install_cmd_size``
+   * - ``install_cmd_valid``
      - in
-     - +66.7 ps
-   * - ``install_cmd_data``
-     - in
-     - +74.8 ps
+     - +45.3 ps
+     - +29.4 ps
    * - ``install_cmd_last``
      - in
+     - +82.1 ps
      - +76.7 ps
+   * - ``install_cmd_size``
+     - in
+     - +87.1 ps
+     - +66.7 ps
    * - ``install_cmd_op``
      - in
+     - +95.6 ps
      - +88.5 ps
+   * - ``install_cmd_data``
+     - in
+     - +101.6 ps
+     - +74.8 ps
    * - ``install_cmd_ready``
      - out
+     - +66.8 ps
      - +82.1 ps
    * - ``install_rsp_valid``
      - out
+     - +85.3 ps
      - +87.2 ps
-   * - ``install_rsp_status``
-     - out
-     - +135.8 ps
    * - ``install_rsp_index``
      - out
+     - +148.6 ps
      - +136.8 ps
+   * - ``install_rsp_status``
+     - out
+     - +150.2 ps
+     - +135.8 ps
 
-The path class tables of S15 were run at 833 ps only. At 909 ps each of
-these paths has 76 ps more, the difference in period, as the tables of S13
-at 909 ps showed for every install port. The 909 ps sign-off of S15
-confirms this for the worst input (+105.4 ps) and the worst output
-(+158.1 ps).
+Every input gained setup margin, and the outputs ``install_cmd_ready``
+and ``install_rsp_valid`` lost 15.3 and 1.9 ps.
+The path class tables of S18 were run at 833 ps only. At 909 ps each of
+these paths has 76 ps more, the difference in period, as the tables of
+release 2.0 (S13) at 909 ps showed for every install port. The 909 ps
+sign-off of S18 confirms this for the worst output (+142.8 ps at SS) and,
+at TT, for ``install_rsp_ready`` (+123.2 ps at 833 ps, +199.2 ps at 909
+ps). The worst install input at SS was not timed at 909 ps in S18.
 
 Rates
 -----
 
 At one lookup per cycle the 1,200 MHz grade answers 1,200 lookups per
-microsecond (1,200.5 in the goal check of S15). The install rate is
+microsecond (1,200.5 in the goal check of S18). The install rate is
 stated only at the mission's lookup load, size-4 lookups in three cycles
-of four. There the workload bench of S15 at 833 ps took 4.08 cycles per
+of four. There the workload bench of S18 at 833 ps took 4.08 cycles per
 new install with six contexts, 4.08 x 6 = 24.48 against the limit of 32.
 Lookups keep their priority at the store, so at a higher lookup load the
 installs get fewer store cycles and take longer. No install rate is
@@ -194,7 +239,7 @@ no origin offset and places its foreign cell at (0, 0), and the top cell
 of the GDS spans (0, 0) to (142.344, 176.85). Every coordinate in these
 notes is measured from that corner, with the block in orientation R0.
 
-.. list-table:: Outline (read back from S15)
+.. list-table:: Outline (read back from S18)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -212,13 +257,13 @@ notes is measured from that corner, with the block in orientation R0.
      - 138.024 x 172.53 um, 23,813.3 um2
 
 The margin between core and die is 2.16 um on every side, which is 40
-sites of 0.054 um and 8 rows of 0.27 um. The core height is 1.25 times
-its width, rounded to whole sites and rows. The floorplan check of S15
-found the placed cells (7,462 um2) and macros (7,725 um2) at 63.8% of
-the core. The core holds six columns, and the macros of each column are
-stacked down from the north edge of the core.
+sites of 0.054 um and 8 rows of 0.27 um. The core height is 1.25 times its
+width, rounded to whole sites and rows. The floorplan check of S18 found
+the placed cells (7,355 um2) and macros (7,725 um2) at 63.3% of the core,
+against 7,462 um2 and 63.8% in S15. The core holds six columns, and the
+macros of each column are stacked down from the north edge of the core.
 
-.. list-table:: Columns, west to east (S15 floorplan check and DEF)
+.. list-table:: Columns, west to east (S18 floorplan check and DEF)
    :header-rows: 1
    :widths: 20 18 10 52
 
@@ -254,9 +299,7 @@ stacked down from the north edge of the core.
      - 18.002
      - Lookup port and output registers
 
-Only the logic region is narrower than in release 2.0 (62.55 um). The
-other columns keep their widths, and everything east of the logic region
-lies 12.69 um further west.
+The columns and every macro position are those of release 2.1.
 
 Pins
 ====
@@ -266,12 +309,13 @@ position. It names, for each edge, the layer, the span and the ports in
 order, and the floorplan spreads them evenly over the span, starting half
 a pitch in from its ends, and snaps each to a routing track. A bus name
 stands for all its bits, highest bit first. Every port appears exactly
-once, or the floorplan stops. Release 2.1 keeps the file of release 2.0,
-so each edge holds the same pins in the same order. The spans shrank with
-the core, so every pin position and pitch changed. A change to the file
-means a new layout and a new sign-off run.
+once, or the floorplan stops. Release 2.2 keeps the file and the outline
+of release 2.1, so every pin lies where it did in release 2.1. The PINS
+section of the S18 DEF and the pins of the S18 abstract are identical to
+those of S15. A change to the file means a new layout and a new sign-off
+run.
 
-.. list-table:: Pins by edge (S15 abstract)
+.. list-table:: Pins by edge (S18 abstract)
    :header-rows: 1
    :widths: 9 8 7 34 42
 
@@ -306,7 +350,7 @@ table below sums up the order by interface. Positions are pin centres,
 west to east on the north and south edges and north to south on the
 east edge.
 
-.. list-table:: Pin order by interface (S15 abstract)
+.. list-table:: Pin order by interface (S18 abstract)
    :header-rows: 1
    :widths: 8 20 7 18 47
 
@@ -382,7 +426,7 @@ constraints assume a BUFx2 driver on every input and 4 fF on every
 output. From release 1.1 they also set design rules: a transition limit
 of 320 ps on data nets and of 60 ps on every pin of a clock path, and a
 fanout limit of 64. The hand-off constraints carry the same rules and give
-the budgets as plain delays at each corner (section Views). Release 2.1
+the budgets as plain delays at each corner (section Views). Release 2.2
 changes none of the budgets.
 
 .. list-table:: Port budgets in mode func
@@ -414,7 +458,7 @@ changes none of the budgets.
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S15, committed constraints, sign-off parasitics)
+.. list-table:: Worst port paths (S18, committed constraints, sign-off parasitics)
    :header-rows: 1
    :widths: 16 9 12 12 51
 
@@ -425,38 +469,51 @@ changes none of the budgets.
      - Path
    * - Input hold
      - FF
-     - +14.0 ps
-     - +14.0 ps
-     - ``fabric_rst_n`` to ``u_fabric_reset.rst``. The block's worst
-       hold path, +12.8 ps, runs between scan flops.
+     - +9.3 ps
+     - +9.3 ps
+     - ``install_cmd_data[127]`` to ``u_intake.word_data[127]``, the
+       block's worst hold path
    * - Output hold
      - FF
-     - +52.8 ps
-     - +52.8 ps
-     - ``u_lookup.g_output[0].held[114]`` to ``lookup_rsp_data[114]``
+     - +50.2 ps
+     - +50.2 ps
+     - ``u_lookup.g_output[1].held[70]`` to ``lookup_rsp_data[198]``
    * - Output setup
      - SS
-     - +82.1 ps
-     - +158.1 ps
+     - +66.8 ps
+     - +142.8 ps
      - ``u_core_reset.rst`` to ``install_cmd_ready``
    * - Input setup
      - SS
-     - +29.4 ps
-     - +105.4 ps
-     - ``install_cmd_valid`` to ``u_intake.ready_q``, the block's worst
-       setup path
+     - +45.1 ps
+     - not timed
+     - ``install_rsp_ready`` to ``u_engine.skid_index[5]``
    * - Input setup
      - TT
-     - +113.8 ps
-     - +189.8 ps
-     - ``install_rsp_ready`` to ``u_engine.skid_status[2]``, the block's
+     - +123.2 ps
+     - +199.2 ps
+     - ``install_rsp_ready`` to ``u_engine.skid_index[5]``, the block's
        worst setup path at TT
 
-The 833 ps figures come from the path class tables of S15 and the setup
-figures at 909 ps from the sign-off of S15 at that period. Hold does not
-depend on the period. The output hold row counts only the interface ports
-(lookup, install and AHB). The scan output ``scan_out[12]`` has slightly
-less, +52.0 ps at FF, and is the worst output hold of the sign-off.
+The 833 ps figures come from the path class tables of S18 and the 909 ps
+figures from the sign-off of S18 at that period. Hold does not depend on
+the period. The sign-off at 909 ps reports only the worst setup path at
+SS, which lies inside the block, so the worst input at SS was not timed at
+909 ps. It gains the 76 ps of the longer period, as the same path does at
+TT. The output hold row counts only the interface ports (lookup, install
+and AHB). The scan output ``scan_out[3]`` has less, +43.8 ps at FF, and is
+the worst output hold of the sign-off.
+
+Hold at the inputs is where release 2.2 differs most for you. In S15 the
+least input hold margin was +14.0 ps at ``fabric_rst_n``, and the install
+inputs had +25.8 ps or more. In S18 the install command data has the
+least, +9.3 ps at FF on ``install_cmd_data[127]``, and that path is the
+block's worst hold path. At FF the other install inputs keep at least
+17.8 ps, the AHB inputs 15.5 ps, the lookup inputs 19.2 ps, the scan
+inputs 16.0 ps and ``fabric_rst_n`` 17.6 ps (S18, path class tables).
+These margins hold only if no input changes earlier than the minimum
+delay of 0 that the constraints assume, counted from the block's mean
+register clock arrival.
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles
@@ -470,13 +527,10 @@ M7 runs vertically at a 64 nm pitch, which gives 2,224 tracks over the
 142.344 um die width. Three full-height bands, one over each macro
 column and its 1 um halo, are reserved for your routing. They hold 896
 of the 2,224 M7 tracks (57.32 um, 40.3% of the width). The block routes
-no signal in them and has no M7 strap there. The bands keep their widths
-and their 896 tracks from release 2.0, but the middle and east bands lie
-12.69 um further west, with the store columns. The track grid shifts
-against them, so the middle band holds one track fewer than before and
-the east band one more.
+no signal in them and has no M7 strap there. The bands and their
+blockages in the DEF are those of release 2.1.
 
-.. list-table:: Reserved M7 bands (S15 abstract and DEF)
+.. list-table:: Reserved M7 bands (S18 abstract and DEF)
    :header-rows: 1
    :widths: 16 24 12 10 38
 
@@ -506,7 +560,7 @@ the east band one more.
 an M7 routing blockage on each. The abstract shows them as the gaps in
 its M7 obstruction, which covers 19.881 to 67.741, 86.463 to 104.461 and
 123.183 to 142.344 um over the full height, so a track on a band's edge
-stays open to you. The floorplan check of S15 read the abstract and
+stays open to you. The floorplan check of S18 read the abstract and
 found 896 of the 2,224 M7 tracks open.
 
 Because M6 and M8 are obstructed over the whole block, a wire that you
@@ -524,10 +578,9 @@ vertical M9 straps, and the M8 pins its horizontal M8 straps, each 1.6 um
 wide at a 10.8 um pitch. The abstract obstructs the rest of M8 and M9
 over the block, so connect your grid to the block's straps where they
 lie, either with straps of your own on the same positions or from the
-layer above. The strap pitch and offsets are those of release 2.0, and
-the smaller outline holds fewer and shorter straps.
+layer above. The straps are those of release 2.1.
 
-.. list-table:: Supply pins (S15 abstract)
+.. list-table:: Supply pins (S18 abstract)
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -562,12 +615,81 @@ uses M1 and M2 rails, M5 straps (0.12 um, 2.16 um pitch), M6 straps (0.288
 um, 4.32 um pitch), M7 straps outside the bands (0.544 um, 7.2 um pitch)
 and the M8 and M9 straps.
 
+Power draw
+----------
+
+The sign-off power report takes the activity of the workload run
+(``+test=workload +contexts=6``) at TT and the Liberty power of each cell
+and macro. The clock gates cut the power of the standard cells by 26.9% at
+both grades, most of it in the flops, and leave the SRAMs as they were.
+
+.. list-table:: Power of the workload run at TT, mW (S18 against S15)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part
+     - 1.2 GHz, S18
+     - 1.2 GHz, S15
+     - 1.1 GHz, S18
+     - 1.1 GHz, S15
+   * - SRAMs, with the 22 mW planned
+     - 46.04
+     - 46.05
+     - 44.11
+     - 44.12
+   * - Clock tree and gates
+     - 2.70
+     - 3.19
+     - 2.48
+     - 2.94
+   * - Flops
+     - 3.58
+     - 6.32
+     - 3.29
+     - 5.80
+   * - Other logic
+     - 2.79
+     - 2.91
+     - 2.56
+     - 2.66
+   * - Standard cells
+     - 9.08
+     - 12.42
+     - 8.33
+     - 11.40
+   * - Total
+     - 55.11
+     - 58.47
+     - 52.44
+     - 55.52
+
+The block's Liberty models carry no power, so take the block's power for
+your own roll-up from this table. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+The SRAM line is the Liberty power of the seven fakeram views, 24.04 mW at
+1.2 GHz and 22.11 mW at 1.1 GHz, plus the 4 mW for each 256x128 macro and
+2 mW for each 256x64 macro that the Pinner-OHT specification plans for the
+IR analysis (section Power grid). Of the Liberty power, 22.6 mW at 1.2 GHz
+and 20.7 mW at 1.1 GHz is clock energy. The views charge 1.345 pJ on every
+clock edge, rising and falling, whether or not ``ce_in`` is asserted. That
+is a property of the views and not of the design (Pinner-OHT
+specification, section SRAM clock energy). A compiled memory with its chip
+enable off draws little more than its clock pin load, about 15 uW a macro,
+and the banks are enabled in 24% to 72% of the cycles of the workload.
+The SRAM clocks are not gated. If your roll-up takes the memories from
+models of your own, replace the SRAM line with them rather than adding
+them to the block's figure.
+
+IR drop
+-------
+
 The sign-off limit is a static drop of 2.5% of the supply on each rail,
 measured from the block's M9 pins with ideal sources on all 13 straps
 of the rail. The M8 pins were not used as sources. The drop follows the
 power of the workload, so it is larger at the 1,200 MHz grade.
 
-.. list-table:: Static IR drop at 0.70 V (S15)
+.. list-table:: Static IR drop at 0.70 V (S18)
    :header-rows: 1
    :widths: 10 10 20 20 40
 
@@ -578,38 +700,41 @@ power of the workload, so it is larger at the 1,200 MHz grade.
      - Worst point
    * - ``VDD``
      - 833 ps
-     - 1.91% (13.4 mV)
-     - 0.59% (4.1 mV)
+     - 1.88% (13.2 mV)
+     - 0.62% (4.3 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 153.84)
    * - ``VSS``
      - 833 ps
-     - 1.90% (13.3 mV)
-     - 0.60% (4.2 mV)
+     - 1.88% (13.1 mV)
+     - 0.62% (4.4 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 153.46)
    * - ``VDD``
      - 909 ps
-     - 1.81% (12.7 mV)
-     - 0.69% (4.8 mV)
+     - 1.79% (12.5 mV)
+     - 0.71% (5.0 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 153.84)
    * - ``VSS``
      - 909 ps
-     - 1.80% (12.6 mV)
-     - 0.70% (4.9 mV)
+     - 1.78% (12.5 mV)
+     - 0.72% (5.0 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 153.46)
 
-In a hierarchy the drops add. The drop of your grid from the bumps to the
-block's M9 pins comes on top of the block's own, so if your chip holds the
-same 2.5% per rail from bump to cell, your grid may drop no more than the
-"left to the top" column of your grade at the block's pins.
+The drop is about 0.03 points below that of S15 on each rail at 833 ps
+(1.91% and 1.90%) and lies at the same point. In a hierarchy the drops add. The
+drop of your grid from the bumps to the block's M9 pins comes on top of
+the block's own, so if your chip holds the same 2.5% per rail from bump to
+cell, your grid may drop no more than the "left to the top" column of your
+grade at the block's pins.
 
 The worst drop lies at the bucket and count macros of the west column, and
 the standard cells see much less. The table gives the drop at the cell and
 macro terminals by region at 833 ps (``scripts/drop_by_region.py`` on the
-S15 voltages). The denser logic region of release 2.1 has a higher mean
-drop than release 2.0 (0.70 mV on ``VDD`` in S13) and a lower worst point
-(6.96 mV in S13).
+S18 voltages). Against S15 every mean moved by 0.08 mV or less and most
+worst points fell a little. The logic region's worst point on ``VSS`` rose
+from 4.48 to 5.93 mV, still below that of the rows below the west
+column.
 
-.. list-table:: Static drop by region at 833 ps (S15), mV
+.. list-table:: Static drop by region at 833 ps (S18), mV
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -619,42 +744,40 @@ drop than release 2.0 (0.70 mV on ``VDD`` in S13) and a lower worst point
      - ``VSS`` mean
      - ``VSS`` worst
    * - Logic region
-     - 0.93
-     - 6.38
-     - 0.87
-     - 4.48
+     - 0.86
+     - 6.22
+     - 0.79
+     - 5.93
    * - Below the west column
-     - 1.95
-     - 8.16
-     - 1.86
-     - 8.45
-   * - Read channel
-     - 1.31
-     - 2.43
-     - 1.31
-     - 2.67
-   * - Lookup strip
-     - 0.82
-     - 1.89
-     - 0.85
+     - 1.91
+     - 8.09
      - 1.81
+     - 8.38
+   * - Read channel
+     - 1.30
+     - 2.47
+     - 1.30
+     - 2.91
+   * - Lookup strip
+     - 0.81
+     - 2.07
+     - 0.85
+     - 1.97
    * - Bucket and count macros
      -
-     - 11.61 to 13.37
+     - 11.50 to 13.18
      -
-     - 11.46 to 13.27
+     - 11.36 to 13.13
    * - Store macros
      -
-     - 4.22 to 4.39
+     - 4.22 to 4.35
      -
-     - 4.20 to 4.45
+     - 4.20 to 4.39
 
-The analysis took the power of the workload run at TT, 58.47 mW in all at
-833 ps and 55.52 mW at 909 ps, of which the SRAMs draw 46.05 and 44.12
-mW (S15). Each SRAM draws its Liberty power, about 3.4 to 3.5 mW at 833
-ps and 3.1 to 3.2 mW at 909 ps, plus the 4 mW for each 256x128 macro and
-2 mW for each 256x64 macro that the Pinner-OHT specification plans
-(section Power grid). At 833 ps that gives about 7.5 and 5.4 mW. The SRAM
+The analysis took the power of the workload run at TT, 55.11 mW in all at
+833 ps and 52.44 mW at 909 ps (S18). Each SRAM draws its Liberty power,
+about 3.4 to 3.5 mW at 833 ps and 3.1 to 3.2 mW at 909 ps, plus the
+planned 4 or 2 mW. At 833 ps that gives about 7.5 and 5.4 mW. The SRAM
 power rests on their typical-only views and on the planned figures, so
 the drop is an estimate. Only the static drop was judged. Dynamic drop
 and electromigration were not.
@@ -675,26 +798,28 @@ Clocks
      - 833 ps (1.2 GHz), or 909 ps (1.1 GHz) at the mission grade
      - 10 ns
      - 8 ps, 30 ps
-     - 10,337 (7)
+     - 10,332 (7)
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 8 ps, 75 ps
-     - 243
+     - 248
 
 The two clocks are asynchronous and the block synchronizes every
 crossing itself, so you need no phase relation between them. Both clocks
 must run while either reset is asserted.
 
-The register counts are those of the S15 layout and include the 88 spare
-flops, 86 on ``core_clk`` and 2 on ``fabric_clk`` (section Spare cells).
-The clock report below was read on the routed S15 layout with the
+The register counts are those of the S18 layout and include the 88 spare
+flops, 81 on ``core_clk`` and 7 on ``fabric_clk`` (section Spare cells).
+In S15 the spare flops were 86 on ``core_clk`` and 2 on ``fabric_clk``.
+The tree holds the 131 clock gates of release 2.2. The SRAM clocks are not
+gated. The clock report below was read on the routed S18 layout with the
 sign-off parasitics. Insertion delay is the mean of early and late
 arrival from the clock port to each register clock pin, and skew is the
 spread over the registers. The tree is the same in both modes and at
 both grades, and the report gives the same figures for ``shift``.
 
-.. list-table:: Insertion delay and skew (S15, clock report)
+.. list-table:: Insertion delay and skew (S18, clock report)
    :header-rows: 1
    :widths: 14 8 14 14 14 12 24
 
@@ -707,52 +832,61 @@ both grades, and the report gives the same figures for ``shift``.
      - SRAM clocks from the mean (ps)
    * - ``core_clk``
      - SS
-     - 201.4
-     - 215.7
-     - 228.0
-     - 26.5
-     - -25.4 to -2.2
+     - 216.9
+     - 229.0
+     - 245.9
+     - 29.0
+     - -17.0 to +16.0
    * - ``core_clk``
      - TT
-     - 152.2
-     - 162.4
-     - 171.6
-     - 19.4
-     - -13.6 to +2.0
+     - 162.8
+     - 172.0
+     - 187.4
+     - 24.5
+     - -9.0 to +15.3
    * - ``core_clk``
      - FF
-     - 124.2
-     - 133.3
-     - 141.8
-     - 17.7
-     - -6.8 to +5.4
+     - 131.4
+     - 140.7
+     - 155.2
+     - 23.8
+     - -4.8 to +15.2
    * - ``fabric_clk``
      - SS
-     - 129.1
-     - 131.2
-     - 132.9
-     - 3.8
+     - 160.7
+     - 163.7
+     - 166.8
+     - 6.1
      -
    * - ``fabric_clk``
      - TT
-     - 100.4
-     - 102.3
-     - 103.9
-     - 3.6
+     - 123.7
+     - 125.1
+     - 131.2
+     - 7.5
      -
    * - ``fabric_clk``
      - FF
-     - 84.8
-     - 87.3
-     - 88.9
-     - 4.1
+     - 102.5
+     - 104.1
+     - 111.6
+     - 9.1
      -
+
+Every figure of this table changed from S15. The mean insertion delay at
+SS rose by 13.3 ps on ``core_clk`` (215.7 ps in S15) and by 32.5 ps on
+``fabric_clk`` (131.2 ps), because a register behind a gate is clocked
+through the gate and the buffer after it (Pinner-OHT specification,
+section Clock tree). The skew grew by 2.5 to 6.1 ps on ``core_clk`` and by
+2.3 to 5.0 ps on ``fabric_clk``. The SRAM clocks lay 2 to 25 ps ahead of
+the register mean at SS in S15 and now lie between 17.0 ps ahead and
+16.0 ps behind it.
 
 The port registers are the ones that meet your paths. Their largest
 distance from the mean arrival, which is where the port budgets count
 from, is the port register skew.
 
-.. list-table:: Port register skew in mode func (S15, sign-off clock check)
+.. list-table:: Port register skew in mode func (S18, sign-off clock check)
    :header-rows: 1
    :widths: 16 14 12 12 12 34
 
@@ -763,27 +897,33 @@ from, is the port register skew.
      - FF
      - Bar (5% of the period)
    * - ``core_clk``
-     - 744
-     - 9.9 ps
-     - 7.6 ps
-     - 6.9 ps
+     - 747
+     - 11.5 ps
+     - 9.2 ps
+     - 9.3 ps
      - 41.65 ps at 833 ps, 45.45 ps at 909 ps
    * - ``fabric_clk``
-     - 113
-     - 2.1 ps
-     - 1.9 ps
-     - 2.5 ps
+     - 115
+     - 3.0 ps
+     - 6.0 ps
+     - 7.5 ps
      - 125 ps
 
-The worst register clock pin slew is 43.4 ps at SS, 31.2 ps at TT and
-25.9 ps at FF (S15), against the project's 60 ps at TT. From release 1.1
-the constraints hold every other pin of the clock tree to 60 ps at each
-corner as well. The worst of those pins is a buffer input at 59.5 ps
-(SS), 0.5 ps inside the limit. Each SRAM clock pin has a ``BUFx12f`` of
-its own and sees at most 45.8 ps. Balance your own tree to the mean
-insertion delay of the corner you close at. The Liberty views carry the
-block's insertion delay in their clock arcs, so a top level timed with
-them sees it without further settings.
+In S15 the port register skew of ``core_clk`` was 9.9, 7.6 and 6.9 ps and
+that of ``fabric_clk`` 2.1, 1.9 and 2.5 ps.
+
+The worst register clock pin slew is 38.2 ps at SS, 27.4 ps at TT and
+22.3 ps at FF (S18), against the project's 60 ps at TT (43.4, 31.2 and
+25.9 ps in S15). From release 1.1 the constraints hold every other pin of
+the clock tree to 60 ps at each corner as well. The worst of those pins is
+a buffer input at 47.9 ps (SS), against 59.5 ps in S15, because the tree
+is now aimed 10 ps under the limit. Each SRAM clock pin is driven by a
+buffer of its own, and the pins of ``u_bucket_bank0``, ``u_store_bank0``
+and ``u_store_bank2``, whose nearest free leaf lies over 30 um away, by a
+``BUFx12f`` beside the pin. The SRAM clock pins see at most 33.2 ps (SS).
+Balance your own tree to the mean insertion delay of the corner you close
+at. The Liberty views carry the block's insertion delay in their clock
+arcs, so a top level timed with them sees it without further settings.
 
 Resets
 ======
@@ -794,7 +934,7 @@ be asserted at power-up. After that they are independent. Either can be
 asserted alone, they may overlap in any way, and no order of release is
 required.
 
-.. list-table:: Resets (budgets as in the S15 constraints)
+.. list-table:: Resets (budgets as in the S18 constraints)
    :header-rows: 1
    :widths: 18 14 34 34
 
@@ -817,11 +957,11 @@ A reset shorter than its minimum may leave the other domain without
 seeing it, because each minimum covers the reset register, the opening
 of the clock gates and three edges of the other clock. The same minimum
 lengths hold at both grades. ``fabric_rst_n`` is the AHB HRESETn. Its
-path into ``u_fabric_reset`` has the least hold margin of any input port
-(14.0 ps at FF in S15, against 12.8 ps for the block's worst hold path),
-so it must not arrive earlier than the mean arrival of ``fabric_clk`` at
-the block's registers, which is the minimum delay of 0 that the
-constraints assume.
+path into ``u_fabric_reset`` has 17.6 ps of hold margin at FF in S18
+(14.0 ps in S15, when it had the least of any input port), so it must not
+arrive earlier than the mean arrival of ``fabric_clk`` at the block's
+registers, which is the minimum delay of 0 that the constraints assume.
+``core_rst_n`` has 33.3 ps.
 
 A core reset alone empties the table. Every unit becomes free, the
 counters clear, install enable returns to 1 and the core seed to 0. The
@@ -854,7 +994,7 @@ is no separate test-mode port. Mode ``shift`` is the test mode, with
 1 opens every gate (the spare clock gates are tied off). Hold ``scan_en``
 at 0 in functional operation.
 
-.. list-table:: Scan chains (S15, routed netlist)
+.. list-table:: Scan chains (S18, routed netlist)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -862,34 +1002,36 @@ at 0 in functional operation.
      - Clock
      - Flops each
      - Polarity
-   * - 0 to 6, 8 to 13
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``core_clk``
      - 689
      - inverting
-   * - 7, 14
+   * - 0, 5, 10
      - ``core_clk``
-     - 690
+     - 688
      - not inverting
    * - 15
      - ``fabric_clk``
-     - 243
-     - inverting
+     - 248
+     - not inverting
 
 An inverting chain returns at ``scan_out`` the complement of the bits
 shifted in at ``scan_in``, so your test program must know the polarity
-of each chain. The polarities and the chain lengths are those of this
-layout and differ from those of release 2.0, so take them from the S15
-netlist, not from a test program of an earlier release. A full load
-takes 690 shift cycles, 6.90 us at 100 MHz. Each chain stays within one
-clock domain, so the two clocks need no phase relation during shift
-either.
+of each chain. The contents, lengths and polarities of the chains are
+those of this layout and differ from those of release 2.1 (where chains
+7 and 14 held 690 flops and chain 15 held 243 and inverted), so take them
+from the S18 netlist, not from a test program of an earlier release. A
+full load takes 689 shift cycles, 6.89 us at 100 MHz. Each chain stays
+within one clock domain, so the two clocks need no phase relation during
+shift either.
 
-In S15 the scan shift check traced the chains in the routed netlist and
-shifted random bits through all 16 for 990 cycles at 10 ns, and every
-chain passed. Mode ``shift`` had a setup slack of +4.78 ns at SS and a
-hold slack of +12.8 ps at FF, and the scan outputs +7.51 ns of output
+In S18 the scan shift check traced the chains in the routed netlist and
+shifted random bits through all 16 for 989 cycles at 10 ns, and every
+chain passed. Mode ``shift`` had a setup slack of +4.74 ns at SS and a
+hold slack of +9.3 ps at FF, and the scan outputs +7.57 ns of output
 setup at SS. The layout gave ``scan_en`` a buffer tree of its own
-(10,669 pins and 12 buffer levels at the clock tree stage of S15) and
+(10,711 pins and 11 buffer levels at the clock tree stage of S18, against
+10,669 pins and 12 levels in S15, since it now reaches 42 more gates) and
 timed it as a ``core_clk`` input with a fifth of the period outside. The
 sign-off holds ``scan_en`` constant in each mode, so the switch between
 shift and capture is timed only by the layout. Capture is timed by mode
@@ -910,29 +1052,31 @@ Every figure that rests on these views is an estimate:
 * the macro read time (218 ps, taken as 240 ps) and setup and hold (50
   ps, taken as 55 ps), and with them the slack of every path into and
   out of a macro. The worst setup path from a macro at SS and 833 ps in
-  S15, +39.6 ps, starts at ``u_refcount.u_macro/rd_out[19]``. It was not
-  tabled at 909 ps,
+  S18, +48.8 ps, starts at ``u_refcount.u_macro/rd_out[50]`` (+39.6 ps in
+  S15). It was not tabled at 909 ps,
 * the hold buffers at the macro inputs, which were sized to the typical
   hold time at the fast corner,
-* the SRAM power, 46.05 of the 58.47 mW of the workload run at 833 ps
-  (S15), which adds the planned 4 or 2 mW to each macro's Liberty power
-  (see Power),
+* the SRAM power, 46.04 of the 55.11 mW of the workload run at 833 ps
+  (S18), which adds the planned 4 or 2 mW to each macro's Liberty power
+  and in which the views charge clock energy on every edge (section
+  Power),
 * the static IR drop, whose worst point lies at a macro.
 
 The DRC and the connectivity check of the sign-off take the macros as
-black boxes with their LEF pins. Their clock pins are on the block's
-register tree, and their arrival is given in the clock table above.
+black boxes with their LEF pins. Their clock pins hang on the ungated part
+of the block's register tree, and their arrival is given in the clock
+table above.
 
 Spare cells
 ===========
 
 From release 1.1 the block carries 792 spare cells in 44 groups of 18, so
 that a later change to its logic can be made in the metal and via layers
-alone, on the base layers of the release. In release 2.1 every one of the
-792 is unused. The spare check of S15 found every input of a
-combinational spare on its tie net and every output open. The picture
-below marks the spares in red over the routed M2 and M3 of the compact
-outline.
+alone, on the base layers of the release. In release 2.2 every one of the
+792 is unused, and each group stands where it stood in release 2.1. The
+spare check of S18 found every input of a combinational spare on its tie
+net and every output open. The picture below marks the spares in red over
+the routed M2 and M3 of the S18 layout.
 
 .. image:: images/spares.png
    :alt: Routed layout with the spare cells marked
@@ -961,7 +1105,7 @@ On the compact outline the logic region's grid of 4 by 7 has a pitch of
 each at a pitch of 28.8 um, and the 2 groups beside the bucket and count
 column lie 22.5 um apart.
 
-.. list-table:: Spare groups by region (S15)
+.. list-table:: Spare groups by region (S18)
    :header-rows: 1
 
    * - Region
@@ -987,7 +1131,7 @@ column lie 22.5 um apart.
      - x 131.7; y 16.5 to 160.3 every 28.8
 
 No standard-cell site lies more than 26 um from the centre of a group
-(23.27 um in S15, in the read channel near ``spare_g34``). The instances
+(23.27 um in S18, in the read channel near ``spare_g34``). The instances
 are named ``spare_gNN_ROLE``, with the group number NN from 00 to 43 in
 the order of the table above (by region, then by column and row), for
 example ``spare_g07_nand2_1``. Each group has two tie nets,
@@ -998,26 +1142,33 @@ dont_touch. ``make spares-check`` checks all of this on the final layout.
 
 From release 2.0 a free site, filled by a filler cell, stands between the
 TIEHI and the TIELO of each group. Each kit tie cell gives four
-``LIG.LISD.S.7`` markers on its own (``make tie-cell-markers``), so the
-88 tie cells carry 352 on the die. The rule checks the corner spacing of
-LIG and LISD shapes on different nets, and the deck reads the GDS
-without nets, so it flags the cell's own gate-to-diffusion ties in every
-flavour and orientation of the kit's tie cells (Release 2.0 runs: the
-1,200 MHz speed grade, section Trial T2: tie cells of the spare groups).
-The markers are of the stock class, which the sign-off DRC does not
-judge, and the free site removes none of them. Release 2.0's target of
+``LIG.LISD.S.7`` markers on its own (``make tie-cell-markers``), so the 88
+tie cells of the spare groups carry 352 on the die. Release 2.2 also has
+ten ``TIELOx1`` cells in the logic, on constant bits of
+``u_engine.snapshot_q``, which carry 40 more. The rule checks the corner
+spacing of LIG and LISD shapes on different nets, and the deck reads the
+GDS without nets, so it flags the cell's own gate-to-diffusion ties in
+every flavour and orientation of the kit's tie cells (Release 2.0 runs:
+the 1,200 MHz speed grade, section Trial T2: tie cells of the spare
+groups). The markers are of the stock class, which the sign-off DRC does
+not judge, and the free site removes none of them. Release 2.0's target of
 no marker at a spare group was withdrawn (see Known limits).
 
 The two spare flops of a group are on the scan chains, with SE on
-``scan_en`` and CLK on the clock of the nearest flop, and only D tied
-low. They count in the chain lengths of section Scan and in the clock
-tree's sinks. In functional mode they hold 0 and drive only the next
-flop's SI, so they change no output.
+``scan_en`` and CLK on the clock net of the nearest flop on the free
+clock, and only D tied low. Up to release 2.1 a spare flop took the clock
+of its nearest flop, gated or not. With 95% of the flops behind gates
+that rule put 82 of the 88 spare flops behind a gate, where a change could
+use them only for logic that loads under that gate's enable. In S18, 81
+spare flops are on ``core_clk`` and 7 on ``fabric_clk``, all ungated.
+They count in the chain lengths of section Scan and in the clock tree's
+sinks. In functional mode they hold 0 and drive only the next flop's SI,
+so they change no output.
 
 A metal-only change
 -------------------
 
-A change starts from the routed database of release 2.1,
+A change starts from the routed database of release 2.2,
 ``build/flow/final.odb``, which ``make final`` rebuilds when you check
 out the release commit and start from an empty build folder. Its steps
 are:
@@ -1034,13 +1185,17 @@ are:
 
 Sign the change off at each grade that it is to serve, with a
 configuration of its own for each. Keep the limits of that grade and add
-a ``[frozen]`` table whose start is the final DEF of release 2.1, keeping
+a ``[frozen]`` table whose start is the final DEF of release 2.2, keeping
 the base layers, the pins and the outline. Only the metal and via layers
-may then differ. A spare flop that moves to another clock changes the
-tree's sinks, which that table lists with its reason. The Pinner-OHT
-specification, section Spare cells, gives the rules for using a spare
-flop. A change made on release 2.0 does not carry over to release 2.1,
-because the two have different base layers.
+may then differ. A spare flop that must load under a clock gate's enable
+moves its CLK pin to a leaf net of that gate. The scan hops into and out
+of it then cross a gate, and the change may need a spare buffer on the
+next SI for hold. Such a move
+changes the tree's sinks, which that table lists with its reason. The
+Pinner-OHT specification, sections Spare cells and Using a spare flop,
+gives the rules for using a spare flop. A change made on release 2.1 does
+not carry over to release 2.2, because the two have different base
+layers.
 
 Revision 2
 ----------
@@ -1059,30 +1214,35 @@ Metal fill
 ==========
 
 The block carries no metal fill. The layout runs with ``USE_FILL = 0``,
-and the S15 GDS holds no fill shapes, only the kit's filler cells in the
+and the S18 GDS holds no fill shapes, only the kit's filler cells in the
 standard cell rows. The ASAP7 DRC deck of the sign-off has no density
 rules, and none were checked.
 
 If your chip needs fill, insert it over the block as part of the chip,
-with the block's GDS in place. The block's parasitics and therefore all
-of its S15 timing include no fill, so re-extract the block with your fill
-and time it again, and treat the hold margin of 12.8 ps at FF as the
-first figure to watch. Fill in the M7 bands is yours to place.
+with the block's GDS in place. The block's parasitics and therefore all of
+its S18 timing include no fill, so re-extract the block with your fill and
+time it again, and treat the hold margin of 9.3 ps at FF, at the
+``install_cmd_data`` inputs, as the first figure to watch. Fill in the M7
+bands is yours to place.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of ``pinner_oht`` under
-``build/views/`` from the routed database. The views of run S15 were
+``build/views/`` from the routed database. The views of run S18 were
 written by its ``make signoff`` from the layout that the sign-off command
 judged, and every figure in this section comes from those views and from
-the logs of S15, which include the read-back and the model comparison
+the logs of S18, which include the read-back and the model comparison
 below. The constraints are written with ``core_clk`` at 833 ps (section
 Speed grades). The view GDS is identical to the GDS that sign-off
 checked. The SPEF is extracted in OpenROAD from the final DEF with the
 kit's rules, as sign-off extracts it, and equals the sign-off parasitics
-apart from the date in its header. Every view is new in release 2.1, so
-none of release 2.0 may be mixed with them.
+apart from the date in its header. Every view except the abstract is new
+in release 2.2, so none of release 2.1 may be mixed with them. The
+abstract of S18 is identical to that of S15. The Liberty models have the
+same pins and the same kinds of arc as those of release 2.1, with new
+values, and the hand-off constraints differ from those of release 2.1 only
+in their port delays.
 
 .. list-table::
    :header-rows: 1
@@ -1113,12 +1273,12 @@ none of release 2.0 may be mixed with them.
        model gives the top no hold that flat timing would not.
    * - Netlist
      - ``pinner_oht.v``
-     - The routed netlist without taps, fillers and decaps: 45,492 cells,
-       the seven SRAMs and the 792 spare cells among them, with the 2,937
+     - The routed netlist without taps, fillers and decaps: 44,354 cells,
+       the seven SRAMs and the 792 spare cells among them, with the 2,773
        hold buffers and the 16 scan chains.
    * - Netlist
      - ``pinner_oht_physical.v``
-     - Every cell of the layout, 107,477 in all, of which 61,985 are taps,
+     - Every cell of the layout, 106,032 in all, of which 61,678 are taps,
        fillers and decaps, with the ``VDD`` and ``VSS`` connections.
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
@@ -1152,7 +1312,7 @@ corner. Set the Tcl variable ``pinner_oht_corner`` (or
 ``PINNER_OHT_CORNER`` in the environment) to ``SS``, ``TT`` or ``FF``
 before you read a file, or it stops with an error.
 
-.. list-table:: Reference registers and their clock arrival (S15)
+.. list-table:: Reference registers and their clock arrival (S18)
    :header-rows: 1
    :widths: 14 8 50 14 14
 
@@ -1163,42 +1323,43 @@ before you read a file, or it stops with an error.
      - Late (ps)
    * - ``core_clk``
      - SS
-     - ``u_intake.g_buffer[0].g_unit[2].slice[3]``
-     - 192.3
-     - 222.9
+     - ``u_engine.g_context[3].template[437]``
+     - 204.0
+     - 237.9
    * - ``core_clk``
      - TT
-     - ``u_engine.g_context[1].template[225]``
-     - 145.5
-     - 168.8
+     - ``u_intake.g_buffer[1].g_unit[0].slice[68]``
+     - 154.8
+     - 178.6
    * - ``core_clk``
      - FF
-     - ``u_engine.g_context[4].template[235]``
-     - 120.0
-     - 139.0
+     - ``u_lookup.g_capture[3].captured[90]``
+     - 126.9
+     - 146.8
    * - ``fabric_clk``
      - SS
-     - ``u_ahb.counters[47]``
-     - 101.7
-     - 118.0
+     - ``u_ahb.u_snapshot.u_acknowledge_sync.stage[0]``
+     - 145.1
+     - 166.4
    * - ``fabric_clk``
      - TT
-     - ``u_ahb.seed[17]``
-     - 82.4
-     - 95.3
+     - ``u_ahb.counters[87]``
+     - 110.6
+     - 129.1
    * - ``fabric_clk``
      - FF
-     - ``u_ahb.counters[97]``
-     - 72.6
-     - 83.6
+     - ``u_ahb.counters[103]``
+     - 92.9
+     - 107.7
 
-Because these arrivals leave out the test driver, they lie below the
-means of the clock report, which keeps it. For ``core_clk`` the midpoint
-of early and late lies 8 ps below the report's mean at SS, as in release
-2.0. For ``fabric_clk`` it lies 21 ps below at SS (8 ps in S13), and the
-test driver sees a slower edge at the ``fabric_clk`` pin than before
-(31.5 ps against 14.6 ps at SS). Time your side with your own driver on
-the clock pins.
+Because these arrivals leave out the test driver, they lie below the means
+of the clock report, which keeps it. For both clocks the midpoint of early
+and late lies 8 ps below the report's mean at SS. In S15 that of
+``fabric_clk`` lay 21 ps below, because the test driver saw a slower edge
+at the ``fabric_clk`` pin (31.5 ps at SS, against 14.6 ps in S18). The
+reference arrivals lie 6.9 to 15.0 ps later than in S15 on ``core_clk``
+and 20.3 to 48.4 ps later on ``fabric_clk``, with the insertion delay.
+Time your side with your own driver on the clock pins.
 
 Your budget at each interface is the one of the block's limits, counted
 from the block's mean register clock arrival: 360 ps for the lookup port
@@ -1210,9 +1371,10 @@ exactly that budget. A register clocked earlier gains the difference for
 inputs to the block and loses it for outputs, and one clocked later does
 the opposite. Measured from the edge at the block's clock pin, the
 budgets become the numbers below. They do not depend on the core period,
-so they hold at both grades.
+so they hold at both grades. Every number moved with the insertion delay
+of release 2.2, so take none of them from release 2.1.
 
-.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S15)
+.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S18)
    :header-rows: 1
    :widths: 16 8 19 19 19 19
 
@@ -1224,58 +1386,58 @@ so they hold at both grades.
      - Output, min delay
    * - Lookup
      - SS
-     - 582.9
-     - 192.3
-     - 167.7
-     - -222.9
+     - 597.9
+     - 204.0
+     - 156.0
+     - -237.9
    * - Lookup
      - TT
-     - 528.8
-     - 145.5
-     - 214.5
-     - -168.8
+     - 538.6
+     - 154.8
+     - 205.2
+     - -178.6
    * - Lookup
      - FF
-     - 499.0
-     - 120.0
-     - 240.0
-     - -139.0
+     - 506.8
+     - 126.9
+     - 233.1
+     - -146.8
    * - Install
      - SS
-     - 722.9
-     - 192.3
-     - 307.7
-     - -222.9
+     - 737.9
+     - 204.0
+     - 296.0
+     - -237.9
    * - Install
      - TT
-     - 668.8
-     - 145.5
-     - 354.5
-     - -168.8
+     - 678.6
+     - 154.8
+     - 345.2
+     - -178.6
    * - Install
      - FF
-     - 639.0
-     - 120.0
-     - 380.0
-     - -139.0
+     - 646.8
+     - 126.9
+     - 373.1
+     - -146.8
    * - AHB
      - SS
-     - 1,368.0
-     - 101.7
-     - 1,148.3
-     - -118.0
+     - 1,416.4
+     - 145.1
+     - 1,105.0
+     - -166.4
    * - AHB
      - TT
-     - 1,345.3
-     - 82.4
-     - 1,167.6
-     - -95.3
+     - 1,379.1
+     - 110.6
+     - 1,139.4
+     - -129.1
    * - AHB
      - FF
-     - 1,333.6
-     - 72.6
-     - 1,177.4
-     - -83.6
+     - 1,357.7
+     - 92.9
+     - 1,157.1
+     - -107.7
 
 An input must reach the block's pin no later than the first column and
 no earlier than the second. An output is checked as if your capture
@@ -1285,14 +1447,15 @@ negative of the fourth after the edge for hold. ``core_rst_n`` and
 place of the interface budget, counted from the same registers.
 
 The plain numbers reproduce the input checks of the committed
-constraints to within 4.2 ps, the hand-off slack being the higher one,
+constraints to within 3.9 ps, the hand-off slack being the higher one,
 because the reference arrivals were read without the test driver on the
-clock ports. Output checks read up to 32.1 ps lower, because an output
+clock ports. Output checks read up to 33.9 ps lower, because an output
 path no longer gets credit for the clock path that its register shares
 with the reference register. Your tree gives no such credit either, so
-the lower figures are the ones to plan with.
+the lower figures are the ones to plan with. At SS and 833 ps that leaves
+``install_cmd_ready`` +32.9 ps of output setup.
 
-.. list-table:: Worst port slack, committed against hand-off constraints (S15 at 833 ps, flat, sign-off parasitics), ps
+.. list-table:: Worst port slack, committed against hand-off constraints (S18 at 833 ps, flat, sign-off parasitics), ps
    :header-rows: 1
    :widths: 12 8 20 20 20 20
 
@@ -1304,46 +1467,46 @@ the lower figures are the ones to plan with.
      - Output hold
    * - Lookup
      - SS
-     - 200.0, 203.7
-     - 100.9, 104.3
-     - 139.4, 107.3
-     - 119.0, 87.0
+     - 235.0, 237.2
+     - 68.7, 70.8
+     - 133.9, 100.0
+     - 118.0, 84.2
    * - Lookup
      - FF
-     - 328.1, 328.8
-     - 33.0, 33.7
-     - 309.6, 290.8
-     - 52.8, 33.9
+     - 341.5, 342.3
+     - 19.2, 19.9
+     - 304.1, 284.3
+     - 50.2, 30.4
    * - Install
      - SS
-     - 29.4, 33.0
-     - 68.4, 71.8
-     - 82.1, 50.0
-     - 118.3, 86.4
+     - 45.1, 47.3
+     - 39.7, 41.8
+     - 66.8, 32.9
+     - 112.3, 78.5
    * - Install
      - FF
-     - 158.0, 158.7
-     - 25.8, 26.5
-     - 182.8, 164.0
-     - 59.3, 40.5
+     - 162.8, 163.6
+     - 9.3, 10.0
+     - 178.4, 158.5
+     - 56.7, 36.9
    * - AHB
      - SS
-     - 520.9, 525.1
-     - 52.4, 56.6
-     - 989.4, 973.1
-     - 119.0, 102.7
+     - 486.3, 490.2
+     - 47.0, 50.9
+     - 1,008.3, 985.1
+     - 117.8, 94.7
    * - AHB
      - FF
-     - 855.3, 856.9
-     - 15.9, 17.5
-     - 1,090.3, 1,079.3
-     - 53.1, 42.1
+     - 841.3, 842.2
+     - 15.5, 16.3
+     - 1,098.9, 1,084.2
+     - 51.6, 36.8
 
 The committed figures are the worst port paths of each interface in the
-path class tables of S15 at 833 ps, which time the layout with the
+path class tables of S18 at 833 ps, which time the layout with the
 committed constraints and the sign-off parasitics and find the same
 worst paths as the sign-off. The hand-off figures come from the flat
-timing of the model comparison of S15 (see below), which reads the view
+timing of the model comparison of S18 (see below), which reads the view
 netlist, the sign-off parasitics and the hand-off constraints. Its input
 slacks are used as they stand, and the output slacks follow from its
 latest and earliest output arrivals and the port delays above.
@@ -1354,9 +1517,9 @@ Read-back and model against flat
 ``make views-check`` reads every view back in a fresh session of the
 tool that uses it and holds it to the layout's DEF. It fails on any error
 and on any warning that it does not list as harmless. ``make signoff``
-runs it on the views that it has just written, and it passed in S15.
+runs it on the views that it has just written, and it passed in S18.
 
-.. list-table:: Read-back (S15 views, make views-check)
+.. list-table:: Read-back (S18 views, make views-check)
    :header-rows: 1
    :widths: 18 16 66
 
@@ -1375,20 +1538,21 @@ runs it on the views that it has just written, and it passed in S15.
    * - SDC
      - OpenROAD
      - Each mode's file read on that test top at each corner, with no
-       netlist of the block: two clocks, and a worst slack of 32.8 ps
-       (setup, SS) and 16.2 ps (hold, FF) in mode ``func`` at 833 ps.
+       netlist of the block: two clocks, and a worst slack of 32.46 ps
+       (setup, SS) and 10.45 ps (hold, FF) in mode ``func`` at 833 ps
+       (32.8 ps and 16.2 ps in S15).
    * - Netlist and SPEF
      - OpenSTA
-     - The netlist links with 45,492 cells, and each corner's SPEF reads
-       onto it. 760 drivers have no parasitics, the same count as in
-       S13. The S15 log gives the count alone. In S13 they were the 616
-       open outputs of the spare cells, 138 full adders' ``CON`` outputs
-       that drive nothing, and the six AHB inputs that the design does
-       not read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``),
-       and the spare check of S15 again finds 616 open outputs.
+     - The netlist links with 44,354 cells, and each corner's SPEF reads
+       onto it. 773 drivers have no parasitics (760 in S15). The S18 log
+       gives the count alone. A count in the S18 view netlist finds the
+       616 open outputs of the spare cells, which the spare check of S18
+       also finds, 151 full adders' ``CON`` outputs that drive nothing
+       (138 in S15), and the six AHB inputs that the design does not read
+       (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``).
    * - Physical netlist
      - OpenROAD
-     - Read with the LEFs, it links with 107,477 cells, 61,985 of them
+     - Read with the LEFs, it links with 106,032 cells, 61,678 of them
        taps, fillers and decaps, as in the layout.
    * - GDS
      - KLayout
@@ -1413,10 +1577,10 @@ delay. Every figure must agree within 10 ps, about 1% of the core clock
 period and a third of the 30 ps shift of the failing case. ``make
 signoff`` runs the comparison on its own parasitics, and ``make
 views-compare-bad`` shows it failing on a copy of the SS model with one
-lookup clock-to-output arc 30 ps later. In S15, with the hand-off SDC at
+lookup clock-to-output arc 30 ps later. In S18, with the hand-off SDC at
 833 ps, it passed at every corner:
 
-.. list-table:: Model against flat, SS (S15), ps
+.. list-table:: Model against flat, SS (S18), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1427,66 +1591,66 @@ lookup clock-to-output arc 30 ps later. In S15, with the hand-off SDC at
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 203.7
-     - 203.5
+     - 237.2
+     - 237.0
      - -0.2
    * - Lookup
      - Input hold slack
-     - 104.3
-     - 104.5
+     - 70.8
+     - 71.0
      - +0.2
    * - Lookup
      - Output delay, max
-     - 528.0
-     - 528.2
-     - +0.1
+     - 547.0
+     - 547.1
+     - +0.2
    * - Lookup
      - Output delay, min
-     - 317.9
-     - 317.9
-     - -0.1
+     - 330.1
+     - 330.1
+     - +0.0
    * - Install
      - Input setup slack
-     - 33.0
-     - 32.8
+     - 47.3
+     - 47.1
      - -0.2
    * - Install
      - Input hold slack
-     - 71.8
-     - 72.0
-     - +0.2
+     - 41.8
+     - 42.3
+     - +0.5
    * - Install
      - Output delay, max
-     - 445.3
-     - 445.3
-     - -0.0
+     - 474.1
+     - 474.6
+     - +0.5
    * - Install
      - Output delay, min
-     - 317.3
-     - 317.2
+     - 324.4
+     - 324.3
      - -0.1
    * - AHB
      - Input setup slack
-     - 525.1
-     - 524.8
+     - 490.2
+     - 489.9
      - -0.3
    * - AHB
      - Input hold slack
-     - 56.6
-     - 56.8
+     - 50.9
+     - 51.1
      - +0.2
    * - AHB
      - Output delay, max
-     - 303.6
-     - 304.0
-     - +0.4
+     - 334.9
+     - 335.1
+     - +0.2
    * - AHB
      - Output delay, min
-     - 228.7
-     - 228.7
-     - -0.0
+     - 269.1
+     - 269.1
+     - +0.0
 
-.. list-table:: Model against flat, TT (S15), ps
+.. list-table:: Model against flat, TT (S18), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1497,66 +1661,66 @@ lookup clock-to-output arc 30 ps later. In S15, with the hand-off SDC at
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 289.6
-     - 289.5
-     - -0.1
+     - 309.0
+     - 308.8
+     - -0.2
    * - Lookup
      - Input hold slack
-     - 59.7
-     - 59.8
-     - +0.1
+     - 38.6
+     - 38.8
+     - +0.2
    * - Lookup
      - Output delay, max
-     - 363.6
-     - 363.9
-     - +0.4
-   * - Lookup
-     - Output delay, min
-     - 230.7
-     - 230.7
-     - +0.0
-   * - Install
-     - Input setup slack
-     - 114.8
-     - 114.7
-     - -0.1
-   * - Install
-     - Input hold slack
-     - 45.9
-     - 46.0
-     - +0.1
-   * - Install
-     - Output delay, max
-     - 325.0
-     - 325.3
+     - 378.6
+     - 378.9
      - +0.3
-   * - Install
+   * - Lookup
      - Output delay, min
-     - 234.6
-     - 234.6
+     - 237.3
+     - 237.3
      - -0.0
+   * - Install
+     - Input setup slack
+     - 125.3
+     - 125.2
+     - -0.1
+   * - Install
+     - Input hold slack
+     - 21.9
+     - 22.4
+     - +0.5
+   * - Install
+     - Output delay, max
+     - 345.1
+     - 345.4
+     - +0.3
+   * - Install
+     - Output delay, min
+     - 239.9
+     - 239.8
+     - -0.1
    * - AHB
      - Input setup slack
-     - 740.0
-     - 739.7
-     - -0.3
+     - 714.5
+     - 714.3
+     - -0.2
    * - AHB
      - Input hold slack
-     - 29.7
-     - 29.8
+     - 25.9
+     - 26.0
      - +0.1
    * - AHB
      - Output delay, max
-     - 216.1
-     - 216.3
+     - 237.6
+     - 237.9
      - +0.3
    * - AHB
      - Output delay, min
-     - 167.6
-     - 167.6
+     - 194.3
+     - 194.3
      - +0.0
 
-.. list-table:: Model against flat, FF (S15), ps
+.. list-table:: Model against flat, FF (S18), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1567,70 +1731,72 @@ lookup clock-to-output arc 30 ps later. In S15, with the hand-off SDC at
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 328.8
-     - 328.7
-     - -0.1
+     - 342.3
+     - 342.1
+     - -0.2
    * - Lookup
      - Input hold slack
-     - 33.7
-     - 33.8
+     - 19.9
+     - 20.1
      - +0.1
    * - Lookup
      - Output delay, max
-     - 272.2
-     - 272.6
+     - 285.6
+     - 285.9
      - +0.3
    * - Lookup
      - Output delay, min
-     - 180.9
-     - 180.9
+     - 185.2
+     - 185.2
      - -0.0
    * - Install
      - Input setup slack
-     - 158.7
-     - 158.6
-     - -0.1
+     - 163.6
+     - 163.4
+     - -0.2
    * - Install
      - Input hold slack
-     - 26.5
-     - 27.2
-     - +0.7
+     - 10.0
+     - 10.4
+     - +0.4
    * - Install
      - Output delay, max
-     - 259.0
-     - 259.0
-     - +0.0
+     - 271.4
+     - 271.8
+     - +0.5
    * - Install
      - Output delay, min
-     - 187.5
-     - 187.5
-     - +0.0
+     - 191.7
+     - 191.6
+     - -0.1
    * - AHB
      - Input setup slack
-     - 856.9
-     - 856.6
-     - -0.3
+     - 842.2
+     - 842.0
+     - -0.2
    * - AHB
      - Input hold slack
-     - 17.5
-     - 17.6
+     - 16.3
+     - 16.4
      - +0.1
    * - AHB
      - Output delay, max
-     - 168.3
-     - 168.5
-     - +0.2
+     - 183.7
+     - 183.8
+     - +0.1
    * - AHB
      - Output delay, min
-     - 133.7
-     - 133.7
+     - 152.5
+     - 152.4
      - -0.0
 
-Every figure of the model agrees with flat timing within 0.7 ps, because
-the model was written from the hand-off SPEF, which equals the parasitics
-that flat timing reads. The model's input hold slack reads up to 0.7 ps
-higher than flat timing (install port at FF, 0.2 ps at SS), so keep that
-much of the hold margin at those inputs. Note that the comparison judges
+Every figure of the model agrees with flat timing within 0.5 ps (0.7 ps
+in S15), because the model was written from the hand-off SPEF, which
+equals the parasitics that flat timing reads. The model's input hold
+slack reads up to 0.5 ps higher than flat timing (install port at SS and
+TT, 0.4 ps at FF), so keep that much of the hold margin at those inputs.
+At FF the model gives the install inputs 10.4 ps of hold against 10.0 ps
+flat. Note that the comparison judges
 the worst figure of each interface, not each port.
 
 The models' clock-to-output arcs carry no derate, while their setup and
@@ -1638,57 +1804,75 @@ hold arcs do. Time them with the 5% cell derate of the block's
 constraints on the block instance, as the comparison did. In a trial of
 the comparison on the S4 views with the block instance exempted from the
 derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
-ps at TT and FF. That trial was not repeated for releases 1.1, 2.0 and
-2.1.
+ps at TT and FF. That trial was not repeated for releases 1.1 to 2.2.
 
 Known limits
 ============
 
 The sign-off record (Sign-off runs, section What stays open) lists the
 items that stay open in the design. The limits below gather them with
-those that the S15 reports show.
+those that the S18 reports show.
 
-* The install input ``install_cmd_valid`` into ``u_intake.ready_q`` is
-  the worst path of the layout at 833 ps, with +29.4 ps at SS (S15). The
-  install inputs meet 833 ps on the compact outline, so the north strip
-  of install port registers was not built. If a later layout misses
-  there, that strip is the planned fix (Pinner-OHT specification, section
-  Paths at 833 ps).
+* The worst hold path of the block is the input ``install_cmd_data[127]``
+  into ``u_intake.word_data[127]``, with +9.3 ps at FF (S18), against
+  +12.8 ps between scan flops in release 2.1. It holds only if your side
+  keeps to the minimum delay of 0, counted from the block's mean register
+  clock arrival (section Port timing).
+* The install inputs have the least setup margin of the ports at 833 ps,
+  +45.1 ps at SS on ``install_rsp_ready`` (S18), and the worst setup path
+  of the layout, +33.3 ps, lies in the intake's hash. The install inputs
+  meet 833 ps on the compact outline, so the north strip of install port
+  registers was not built. If a later layout misses there, that strip is
+  the planned fix (Pinner-OHT specification, section Paths at 833 ps).
 * The install rate is stated only at the mission's lookup load (section
   Speed grades). At a higher lookup load the installs get fewer store
   cycles.
 * The churn interval is 32.0 cycles for each delete and new install pair
-  at full occupancy (S15 bench check at 833 ps, 32.05 cycles at 909 ps),
+  at full occupancy (S18 bench check at 833 ps, 32.05 cycles at 909 ps),
   four times the 8 cycles that the store allows. Order rules 3 and 5
   serialize each pair. Plan your control software for at most one
   replacement every 32 core cycles on a full table.
 * The first BUCKET_FULL came at 493 live single-unit templates in the
-  bench's capacity run at 833 ps and at 411 in the run at 909 ps (S15
+  bench's capacity run at 833 ps and at 411 in the run at 909 ps (S18
   bench check), well short of the 1,024 units of the store, because a
   template can live only in one of its two bucket rows. The two figures
   differ because the testbench draws other templates at the two periods,
   not because of the design (Pinner-OHT specification, section Capacity).
 * Every figure that rests on the SRAM views is an estimate (see Memories).
   The SRAM cells in the GDS are empty, because the platform gives no
-  layout for them.
+  layout for them. The views charge the SRAM clock energy on every edge,
+  so the SRAM power is that of the views and not of a compiled memory
+  (section Power).
+* The power comes from one workload at TT, simulated without cell delays,
+  so glitch power is left out. The block's Liberty models carry no power.
 * The sign-off DRC ran on a fifth of the die (54 of its 270 windows) and
-  found no violation (S15). It left 63,595 markers in 14 rules that stock
-  blocks also break unjudged. Among them are 92 ``LIG.LISD.S.7`` markers
-  of the kit's tie cells in the spare groups that the windows cover. Each
-  kit tie cell gives four on its own, so the 88 tie cells carry 352 on
-  the whole die (section Spare cells). The sign-off DRC does not judge
-  this stock class, and the target of release 2.0 of no marker at a
-  spare group was withdrawn. ASAP7 has no LVS deck, so the connectivity
-  check traced metal and vias to the cell pins and extracted no devices.
+  found no violation (S18). It left 62,700 markers in 13 rules that stock
+  blocks also break unjudged (63,595 in 14 rules in S15). Among them are
+  120 ``LIG.LISD.S.7`` markers of the kit's tie cells that the windows
+  cover, 88 at the spare groups and 32 at the tie cells of
+  ``u_engine.snapshot_q``. Each kit tie cell gives four on its own, so the
+  98 tie cells carry 392 on the whole die (section Spare cells). The
+  sign-off DRC does not judge this stock class, and the target of release
+  2.0 of no marker at a spare group was withdrawn. ASAP7 has no LVS deck,
+  so the connectivity check traced metal and vias to the cell pins and
+  extracted no devices.
 * A delete whose size code is larger than the live template at its index,
   over units never written, gives an unknown bucket row for a few cycles
   in four-state simulation. The answer was NOT_FOUND in the engine's own
   four-state runs, and the project's four-state check does not cover the
   case.
-* Four mutants survive the first draw of the mutant check. Each was shown
-  to change no port in any cycle.
+* Five mutants survive the first draw of the mutant check in S18 (8, 28
+  and 29 of all mutants, 90 and 92 of the control mutants). The four
+  survivors of release 2.1 were each shown to change no port in any
+  cycle. No such proof of the five survivors of release 2.2 is part of
+  S18, and none was checked for these notes.
 * The bench replays the counterexamples of the protocol models only at the
   offsets and stall patterns that it sweeps.
 * The sign-off's comparison of the netlist with the RTL is not a full
-  proof. 64 of its 32,912 compare points, the CRC state of
-  ``u_engine.u_rehash``, rest on 20,000 random cycles (S15).
+  proof. 64 of its 32,874 compare points, the CRC state of
+  ``u_engine.u_rehash``, rest on 20,000 random cycles (S18). It compares
+  with ``scan_en`` at 0 only, against the same gated RTL, so it cannot
+  see a gate whose enable misses a condition. The gated units are proven
+  equal to their release 2.1 RTL by separate proofs, which run in CI and
+  not in the sign-off (Pinner-OHT specification, section Register clock
+  gating).
