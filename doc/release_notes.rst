@@ -2,6 +2,182 @@
 Pinner-OHT release notes
 =========================
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the power of its own logic cut by
+register clock gating. The function, the ports and pin order, the outline
+and the two grades (833 ps and 909 ps) are those of release 2.1. Every
+register group of about 16 flops or more that loads on an enable sits
+behind a clock gate, so the RTL changes and every mask is new. Release 2.1
+(commit ``86388a2``) stays buildable from its commit.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Goal ``stdcell_power_mw`` (clock, flops and other logic on the
+       workload) of at most 10.0 mW at 1.2 GHz and 9.2 mW at 1.1 GHz in
+       both locked limits files
+     - ``signoff/pinner_oht_1200.limits.toml``,
+       ``signoff/pinner_oht.limits.toml``
+   * - 42 clock gates in the engine, the intake and the control port; 131
+       gates in all and 95.0% of the flops behind one (74.1% before)
+     - ``rtl/install_engine.v``, ``rtl/bucket_table.v``,
+       ``rtl/refcount_table.v``, ``rtl/template_hash.v``,
+       ``rtl/template_compare.v``, ``rtl/install_intake.v``,
+       ``rtl/ahb_regs.v``, ``rtl/cdc_handshake.v``; specification,
+       section Register clock gating
+   * - Power table by unit and register group from the sign-off power
+       report, with a damaged-report case that must fail
+     - ``scripts/power_by_group.py``, ``make power-table``, ``make
+       power-table-bad``
+   * - Proofs that each gated unit equals its release 2.1 RTL with
+       ``scan_en`` at 0, and a case whose gate misses the flush clear,
+       in CI
+     - ``tests/proofs/run_proofs.py``, ``make gating-proofs``, ``make
+       gating-proofs-bad``
+   * - Every gate's enable checked for unknowns in the four-state runs,
+       with a failing case in CI
+     - ``tests/xsim/gate_enable_check.sv``, ``make xsim-gate-bad``
+   * - Clock tree aimed 10 ps under the 60 ps slew limit; an SRAM clock
+       pin over 30 um from its free leaf gets a second buffer beside it
+     - ``flow/backend_config.mk``, ``flow/clock_tree_finish.tcl``;
+       specification, section Clock tree
+   * - The seams between stacked macros blocked below M5 for global
+       routing only
+     - ``flow/global_route_prepare.tcl``, ``flow/global_route_checks.tcl``
+   * - Spare flops on the free clock of their nearest flop
+     - ``flow/spare_cells.tcl``; specification, section Spare cells
+   * - A path class for the gates' enable pins
+     - ``scripts/path_classes``
+
+The SRAMs, their wrappers, the store port, the lookup path and the
+allocator are those of release 2.1. The SRAM clocks are not gated, because
+the views charge the clock energy whatever ``ce_in`` is and a gate at the
+macro pin would cost the store enables 90 to 120 ps (specification,
+section SRAM clock energy).
+
+Signed off
+----------
+
+Release 2.2 is commit ``c9e7bf4``. Its release run S19, from a clean
+clone with an empty build folder, and the working run S18 before it, the
+first whole ``make signoff SIGNOFF_ARGS=--record`` of release 2.2 to pass,
+gave the same layout byte for byte and SIGNOFF PASS under both
+configurations in modes ``func`` and ``shift`` at SS, TT and FF, with the
+``stdcell_power_mw`` goal met at both grades. Every project check passed:
+clock slew at every tree pin and corner, scan shift through all 16 chains,
+the four-state runs with every gate's enable, floorplan and M7 bands,
+SLVT share, no 256x256 macro, the spare check, the timing model against
+flat timing (within 0.5 ps) and the read-back of every view. The proofs
+of the gated units against release 2.1 pass in CI. S18's rows replace
+release 2.1's in ``runs/signoff.csv``. Its record is
+``runs/power_recovery.rst``.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.2 (S18)
+     - 2.1 (S16)
+     - Change
+   * - Standard-cell power at 1.2 GHz and 1.1 GHz
+     - 9.08 mW, 8.33 mW
+     - 12.42 mW, 11.40 mW
+     - -26.9%
+   * - Power at 1.2 GHz and 1.1 GHz
+     - 55.11 mW, 52.44 mW
+     - 58.47 mW, 55.52 mW
+     - -5.7%, -5.5%
+   * - Flops behind a gate
+     - 9,968 of 10,492 (95.0%)
+     - 7,776 (74.1%)
+     - +20.9 points
+   * - Clock gates, tree buffers
+     - 131, 1,183
+     - 89, 942
+     - +42, +241
+   * - Hold buffers
+     - 2,773
+     - 2,937
+     - -164
+   * - ``core_clk`` setup at SS
+     - +33.3 ps at 833 ps, +109.3 ps at 909 ps
+     - +29.4 ps, +105.4 ps
+     - +3.9 ps
+   * - Hold at FF
+     - +9.3 ps
+     - +12.8 ps
+     - -3.5 ps
+   * - ``core_clk`` skew, worst corner
+     - 29.0 ps (SS)
+     - 26.5 ps (SS)
+     - +2.5 ps
+   * - ``core_clk`` insertion delay at SS
+     - 229.0 ps
+     - 215.7 ps
+     - +13.3 ps
+   * - Worst clock path pin slew at SS
+     - 47.9 ps
+     - 59.5 ps
+     - -11.6 ps
+   * - Static IR drop (estimate)
+     - 1.88%
+     - 1.91%
+     - -0.03 points
+   * - Cells placed (spares included), standard cell area
+     - 44,347, 7,355 um2
+     - 45,485, 7,462 um2
+     - -1,138, -1.4%
+   * - Utilization (floorplan check)
+     - 63.3%
+     - 63.8%
+     - -0.5 points
+   * - SLVT share
+     - 4.15%
+     - 5.50%
+     - -1.35 points
+
+What stays open
+---------------
+
+* Hold at FF is +9.3 ps, on ``install_cmd_data[127]`` into the intake's
+  word register, against +12.8 ps in release 2.1. The clock insertion
+  delay grew by 13.3 ps with the gates, and the port budgets count from
+  the registers' mean arrival.
+* The SRAM class of hold buffers grew from 1,090 to 1,360. The macros
+  that the write buses reach are now clocked later against the registers
+  that write them (store banks 1 and 3 by 13 to 14 ps at FF), because
+  the free leaves that feed them are fewer and some feeds pass a
+  repeater. The port and other classes fell by 453 and the scan class
+  grew by 19, so the total fell by 164 (``runs/power_recovery.rst``).
+* The spare flops on the free clock cost 0.22 mW at 1.2 GHz.
+* Ten TIELO cells now drive the constant bits of the engine's snapshot
+  copy, whose flops lost their enable mux. Each gives four stock-class
+  ``LIG.LISD.S.7`` markers on its own, as the spare groups' tie cells do
+  (32 in the sampled DRC windows of S18, 40 on the die). The sign-off DRC
+  does not judge that class.
+* Two branches of the counters' gated blocks (``rtl/install_engine.v``,
+  the usage counters' hold and the error counters' default arm) run only
+  when ``scan_en`` holds a gate open, so the bench cannot reach them.
+  Coverage is 99.9% of lines and 97.7% of branches.
+* The mutant proofs run outside CI (``runs/mutant_proofs.rst``).
+* The rows below the west column stay sparse (0.25), because the
+  placement density of 0.62 leaves about 2,050 um2 of the core empty and
+  nothing draws cells to that corner. A lower density fills it but takes
+  cells out of the logic region and lengthens the wiring by 3.8%, so the
+  rows are not used.
+* The sign-off DRC runs on a fifth of the die, every figure that rests on
+  the SRAM views is an estimate, and the churn interval is 32 cycles a
+  pair.
+
 Release 2.1
 ===========
 

@@ -1876,7 +1876,7 @@ those of the bench check at 6 contexts and 833 ps.
      - 4.15% of 44,347 cells
    * - Utilization
      - 54% to 67% (section Outline)
-     - 63.8%
+     - 63.3%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
      - 229.0 ps

@@ -10,14 +10,15 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``mutant_proofs.rst``, ``spare_cells.rst`` (S8, C7, S9 and B1, release 1.1)
 ``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
 ``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0),
-``compact_outline.rst`` (T3, S15 and S16, release 2.1) and
+``compact_outline.rst`` (T3, S15 and S16, release 2.1),
+``power_recovery.rst`` (T4 to T10, S17 to S19, release 2.2) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S15 under both configurations
+``signoff.csv`` holds the figures of S18 under both configurations
 (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
 sign-off record check compares each configuration against its own rows.
-The rows of releases 1.1, 1.2 and 2.0 are in their commits. C12 and C13
+The rows of releases 1.1, 1.2, 2.0 and 2.1 are in their commits. C12 and C13
 are CI in a clean clone with an empty home folder on ``276938b`` (5
 minutes 53 seconds) and on ``e622417``, the compact outline with its
 floorplan window (5 minutes 49 seconds).
@@ -69,6 +70,16 @@ S15   b4c2a99   6         sign-off, both grades   +29.4    0      +12.8    0    
 C13   e622417   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S16   86388a2   6         release run (clean)     +29.4    0      +12.8    0         0        7,462 um2
 C14   16862a3   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+T4    2142458   6         GDS, power and slack    +25.5    0      +17.2    0         n/a      n/a
+T5    2142458   6         clock tree report       n/a      n/a    n/a      n/a       n/a      n/a
+T6    816ed4d   6         global route            n/a      n/a    n/a      1         n/a      n/a
+T7    f8d4a81   6         GDS, power and slack    +23.3    0      +12.8    0         n/a      n/a
+S17   8cc1184   6         sign-off, both grades   +23.3    0      +12.8    0         4 (M4)   7,339 um2
+T8    bf73e2f   6         GDS, routing and equiv  +30.0    0      +17.2    0         0        n/a
+T9    bf73e2f   6         GDS, clock report       n/a      n/a    n/a      0         n/a      n/a
+T10   a372d02   6         GDS, power and slack    +33.3    0      +9.3     0         0        n/a
+S18   a372d02   6         sign-off, both grades   +33.3    0      +9.3     0         0        7,355 um2
+S19   c9e7bf4   6         release run (clean)     +33.3    0      +9.3     0         0        7,355 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -122,3 +133,15 @@ placement report's, with ideal clocks. S15 is the first whole ``make
 signoff SIGNOFF_ARGS=--record`` at the new outline, which wrote the rows
 of ``signoff.csv``. S16 is the release run of release 2.1, with the same
 layout and rows as S15. C14 is CI on its records, in 5 minutes 23 seconds.
+
+T4 to S19 are release 2.2, the RTL with register clock gating on the
+compact outline, with ``core_clk`` at 833 ps; at 909 ps S18 gave +109.3
+ps. T4, T7, T8 and T10 ran the sign-off command's slack check and others
+alone on the routed layout; T4's placed WNS was +43.4 ps. T5 was dropped
+at its clock tree report, T6 stopped at global routing with one edge over
+capacity and T9 at a failing clock report. T9 is ``bf73e2f`` with the SRAM
+clock copy's input counted in the hook's slew trials, and T10 the hook of
+``a372d02``. S17 failed the routing and
+equivalence checks, and its rows were not kept. S18 is the first whole
+``make signoff SIGNOFF_ARGS=--record`` of release 2.2 that passed, which
+wrote the rows of ``signoff.csv``. S19 is the release run of release 2.2.

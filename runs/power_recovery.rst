@@ -224,6 +224,23 @@ enables, which start at ``u_lookup.request_index`` in both releases, read
 136.4 ps (bank 0) and 132.7 ps (bank 2) against 124.9 and 129.0 ps in
 S15; no gate lies on them (R22-2).
 
+S19: the release run
+--------------------
+
+S19 was ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone
+of ``c9e7bf4`` with an empty build folder, 28 minutes 55 seconds. It
+rebuilt every stage from synthesis and gave the same verdicts as S18::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: PASS
+
+Its DEF, netlists, abstract, Liberty views and constraints equal S18's
+byte for byte. The GDS equals S18's in every record but the date stamps,
+and the SPEF in every line but its date. Every figure of both reports
+equals S18's but the RTL simulation time, and the rows it recorded equal
+the committed ``runs/signoff.csv``.
+
 Hold buffers
 ------------
 
