@@ -1806,7 +1806,8 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * no ``fakeram7_256x256`` in any netlist or layout,
 * utilization of the compact outline, 54% to 67% of the core (section
   Outline), which ``make check-floorplan-bad`` shows failing on a layout
-  packed to 68.5%,
+  packed past the top of the window (68.5% from release 2.1's routed
+  layout, 67.9% from release 2.2's global placement in CI),
 * clock skew and insertion delay of each clock at each corner, against
   targets of 40 ps skew (5% of the 833 ps core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree

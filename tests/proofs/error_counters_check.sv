@@ -1,7 +1,8 @@
 // Error counter proof
 
-// Every input of the whole engine is free in every cycle, reset included,
-// which allows more than the chip can do. The counters are read by name.
+// Every input of the whole engine but scan_en is free in every cycle, reset
+// included, which allows more than the chip can do. The counters are read
+// by name.
 module error_counters_check (
   input          clk,
   input          rst,
@@ -66,6 +67,13 @@ module error_counters_check (
   wire          refcount_we;
   wire [7:0]    refcount_addr;
   wire [63:0]   refcount_wdata;
+
+  // Hold scan_en at 0
+  // It opens every clock gate, and a group whose gate opens exactly on its
+  // load has no hold mux of its own. In the netlist those flops then shift
+  // their scan input, so the RTL's function in that mode means nothing.
+  always @*
+    assume (!scan_en);
 
   // Hold reset over the first two cycles
   reg [1:0] cycle = 2'd0;
