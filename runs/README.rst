@@ -80,6 +80,8 @@ T9    bf73e2f   6         GDS, clock report       n/a      n/a    n/a      0    
 T10   a372d02   6         GDS, power and slack    +33.3    0      +9.3     0         0        n/a
 S18   a372d02   6         sign-off, both grades   +33.3    0      +9.3     0         0        7,355 um2
 S19   c9e7bf4   6         release run (clean)     +33.3    0      +9.3     0         0        7,355 um2
+C15   7526a2b   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C16   fcf64fc   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -145,3 +147,7 @@ clock copy's input counted in the hook's slew trials, and T10 the hook of
 equivalence checks, and its rows were not kept. S18 is the first whole
 ``make signoff SIGNOFF_ARGS=--record`` of release 2.2 that passed, which
 wrote the rows of ``signoff.csv``. S19 is the release run of release 2.2.
+C15 is CI in a clean clone with an empty home folder on the records of
+S19, which failed the error counter proof: with ``scan_en`` free, the
+snapshot copy's gate opened without a snapshot. The proof now holds
+``scan_en`` at 0, and C16 passed in 8 minutes 51 seconds.

@@ -241,6 +241,23 @@ and the SPEF in every line but its date. Every figure of both reports
 equals S18's but the RTL simulation time, and the rows it recorded equal
 the committed ``runs/signoff.csv``.
 
+CI
+--
+
+C15, CI in a clean clone with an empty home folder on ``7526a2b``, failed
+the error counter proof, which had not run on the gated RTL before::
+
+    failed assertion error_counters_check.copy_still at error_counters_check.sv:154.7-154.63 step 5
+
+The proof leaves every engine input free, ``scan_en`` included. The
+snapshot copy's gate opens exactly on a snapshot, so its flops lost their
+own hold mux, and with ``scan_en`` at 1 the gate was open and the copy
+changed without a snapshot. ``scan_en`` at 1 is the shift mode, in which
+the netlist's flops take their scan input, so the proof now holds it at
+0 as the gating proofs do. The split-counter case fails on the counter's
+step again. C16 on ``fcf64fc`` passed every CI check in 8 minutes 51
+seconds, with the gating proofs and their failing case among them.
+
 Hold buffers
 ------------
 

@@ -47,7 +47,10 @@ at both grades, and `make signoff: PASS`: every project check passed
 constraints equal those of the working run S18 byte for byte, the GDS and
 SPEF apart from their date stamps, and its recorded rows equal the
 committed `runs/signoff.csv`. The commits after `c9e7bf4` change
-documents, run records and the mutant proofs only.
+documents, run records and the proofs only. CI in a clean clone with an
+empty home folder passed on `fcf64fc` (C16, 8 minutes 51 seconds), after
+the error counter proof was made to hold `scan_en` at 0 (C15 had failed
+on it, `runs/power_recovery.rst`).
 
 Each changed unit is proved equal to its release 2.1 RTL with `scan_en` at
 0 (`make gating-proofs`, in CI), and the proof fails on a copy whose
