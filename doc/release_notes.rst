@@ -56,6 +56,10 @@ What changed
      - ``flow/spare_cells.tcl``; specification, section Spare cells
    * - A path class for the gates' enable pins
      - ``scripts/path_classes``
+   * - The error counter proof holds ``scan_en`` at 0, because a group
+       whose gate opens exactly on its load has no hold mux and moves in
+       the RTL whenever ``scan_en`` holds the gate open (CI run C15)
+     - ``tests/proofs/error_counters_check.sv``
 
 The SRAMs, their wrappers, the store port, the lookup path and the
 allocator are those of release 2.1. The SRAM clocks are not gated, because
