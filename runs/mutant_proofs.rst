@@ -1,14 +1,21 @@
 Mutant proofs
 =============
 
-The mutant check of sign-off run S4 (fc106a9) left four survivors in its
-first draw. The sign-off command proves a mutant equivalent only from a
-start of zeros and gives up after about a minute, and only survivor 7 had a
-bounded proof, which was never kept. Survivors 7, 25 and 93 are now proven
-equivalent at the ports of the smallest unit that holds them, without a
-depth bound. Survivor 27 is not equivalent at the intake's ports, and its
-proof follows the one bit it changes through the engine to the pins of the
-template banks. The RTL has not changed since fc106a9.
+The mutant check of run S17 left five survivors on the RTL of release 2.2
+(b4def88). Survivors 8 and 29 are the mutations that release 2.1 left as
+survivors 7 and 27, and their proofs carry over under the new numbers.
+Survivor 92 is proven equivalent at the engine's ports. Survivor 90 is not
+equivalent at the ports of ``ahb_regs``, but it is equivalent under the
+reset lengths and clock periods that the block requires of its
+environment. Survivor 28 is not equivalent, and a new engine invariant,
+which the unmutated RTL meets and the mutant breaks, now catches it.
+Mutant 94 of the control draw was proven equivalent by the sign-off
+command itself.
+
+Release 2.1's survivors 25 and 93 are no longer drawn. The hash and index
+of a context are now written in their own gated always blocks, so the text
+edits of those two proofs no longer apply, and the proofs were removed. The
+record of release 2.1 stays in commit 86388a2.
 
 Run the proofs with ``make mutant-proofs`` and the cases that must fail
 with ``make mutant-proofs-bad``. Both write into ``PROOFS_BUILD`` (default
@@ -20,100 +27,183 @@ How a proof is built
 
 ``tests/proofs/run_proofs.py`` copies ``rtl/`` twice into the build
 folder, renames the modules of the copies ``gold_*`` and ``gate_*`` and
-applies the mutation to the gate copy as a text edit. Each edit is written
-so that it gives exactly the mutated mux of the mutant check's description
-(see the table of mutations in the script). Each clock gate is replaced by
-an enable on its flops: the gate latches ``enable | test_enable`` while the
-clock is low, so its flops take their input at exactly the edges where
-that OR was 1.
+applies the mutation to the gate copy as a text edit. Each edit gives
+exactly the mutated mux of the mutant check's description (see the table
+of mutations in the script). A mutant of one context is confined to it by
+a compare on the loop index (``i == 5``), and a mutant of one handshake
+instance by a compare on its reply width, which only ``u_snapshot`` has at
+112. Each clock gate is replaced by an enable on its flops: the gate
+latches ``enable | test_enable`` while the clock is low, so its flops take
+their input at exactly the edges where that OR was 1.
 
 A miter feeds both copies the same inputs, starts them from zeros, holds
 ``rst`` at 1 for the first two cycles and compares every output in every
 later cycle, with ``rst`` free from then on. Before the proofs, a
-simulation with undefined initial values shows that two reset cycles set
-every flop of each unit (12 in ``refcount_table``, 47 in
+simulation with undefined initial values shows that the reset cycles set
+every flop of each unit (12 in ``refcount_table``, 46 in
 ``install_intake``, 220 in ``install_engine``), so a start from zeros
-covers every power-up state. ``CONTEXTS`` is 6 throughout.
+covers every power-up state. In ``ahb_regs`` three cycles set 28 of its 33
+flops. The other five hold handshake data without a reset, and the control
+port miter starts both copies from one shared value there. That miter
+gives each clock its own edges, which covers every phase and ratio of the
+fabric and core clocks. ``CONTEXTS`` is 6 throughout.
 
-The refcount miter goes to property directed reachability. The intake and
-engine miters go to signal correspondence, which merges every pair of
-signals that 1-step induction proves equal. When every flop has merged, a
-SAT check shows that no output can differ. Flops that are left would go to
-property directed reachability.
+The refcount miter goes to property directed reachability. The other
+miters go to signal correspondence, which merges every pair of signals
+that 1-step induction proves equal. When every flop has merged, a SAT
+check shows that no output can differ. Flops that are left go to property
+directed reachability. Note that the sweep merges each constraint into a
+constant as well, so the reduced model has lost its assumptions. A
+counterexample of the reduced model therefore counts only when a bounded
+check of the whole model, with its constraints, fails by the same frame.
+The proof of survivor 90 needs its constraints in the reachability step,
+so its sweep keeps them.
 
 The engine miters assume a set of engine invariants on the unmutated
 copy: every valid context is out of ``S_IDLE`` and every invalid one in
 it, each state belongs to its operation, the age order is strict among
-valid contexts, and a delete's store read and rehash stay tied to one
-context in ``S_DELETE_READ`` or ``S_DELETE_HASH`` at every stage. A
-separate proof, ``install_engine_lemmas``, asserts the same invariants on
-one copy and proves them by 1-induction. The script runs it first, and a
-miter that depends on it does not run if it fails.
+valid contexts, a delete's store read and rehash stay tied to one context
+in ``S_DELETE_READ`` or ``S_DELETE_HASH`` at every stage, and a context
+reaches ``S_DONE`` only with ``alloc_settled`` at 1. A separate proof,
+``install_engine_lemmas``, asserts the same invariants on one copy and
+proves them by 1-induction. The script runs it first, and a miter that
+depends on it does not run if it fails.
 
 Results
 -------
 
-Run of 1c869cb, ``make mutant-proofs`` with three proofs at a time:
+Run of the working tree with the RTL of b4def88, ``make mutant-proofs``
+with three proofs at a time:
 
-========  ====================  =====================  ======================  =====  =======  =======
-Survivor  Place                 Proof                  Method                  Depth  Verdict  Time
-========  ====================  =====================  ======================  =====  =======  =======
-7         refcount_table.v:101  mutant7                reachability (PDR)      none   PASS     1 s
-25        install_engine.v:430  mutant25               correspondence, 1-step  none   PASS     551 s
-93        install_engine.v:483  mutant93               correspondence, 1-step  none   PASS     1,227 s
-27        install_intake.v:246  mutant27_intake        correspondence, 1-step  none   PASS     6 s
-27        install_intake.v:246  mutant27_engine        correspondence, 1-step  none   PASS     565 s
-(lemmas)  install_engine.v      install_engine_lemmas  k-induction, k = 1      none   PASS     29 s
-========  ====================  =====================  ======================  =====  =======  =======
+========  ====================  =====================  ============================  =====  =======  =======
+Survivor  Place                 Proof                  Method                        Depth  Verdict  Time
+========  ====================  =====================  ============================  =====  =======  =======
+8         refcount_table.v:96   mutant8                reachability (PDR)            none   PASS     1 s
+29        install_intake.v:267  mutant29_intake        correspondence, 1-step        none   PASS     4 s
+29        install_intake.v:267  mutant29_engine        correspondence, 1-step        none   PASS     320 s
+92        install_engine.v:409  mutant92               correspondence, 1-step        none   PASS     311 s
+90        cdc_handshake.v:133   mutant90               correspondence, then PDR      none   PASS     1,028 s
+(lemmas)  install_engine.v      install_engine_lemmas  k-induction, k = 1            none   PASS     17 s
+========  ====================  =====================  ============================  =====  =======  =======
 
-The whole target took 21 minutes 46 seconds on three threads and peaked
-at 3.6 GB. Its closing lines::
+The whole target took 17 minutes 49 seconds on three threads, with the
+bad cases and the clock gating proofs running beside it for part of that
+time. Its closing lines::
 
-    mutant-proofs: install_engine: all 220 flops are set after two reset cycles, whatever their power-up values
-    mutant-proofs: VERDICT install_engine_lemmas: PASS in 29 s (as expected)
-    mutant-proofs: VERDICT mutant7: PASS in 1 s (as expected)
-    mutant-proofs: VERDICT mutant27_intake: PASS in 6 s (as expected)
-    mutant-proofs: VERDICT mutant25: PASS in 551 s (as expected)
-    mutant-proofs: VERDICT mutant27_engine: PASS in 565 s (as expected)
-    mutant-proofs: VERDICT mutant93: PASS in 1227 s (as expected)
-    mutant-proofs: 5 passed, 0 failed in 1306 s
+    mutant-proofs: install_engine: all 220 flops are set after 2 reset cycles, whatever their power-up values
+    mutant-proofs: VERDICT install_engine_lemmas: PASS in 17 s (as expected)
+    mutant-proofs: VERDICT mutant8: PASS in 1 s (as expected)
+    mutant-proofs: VERDICT mutant29_intake: PASS in 4 s (as expected)
+    mutant-proofs: VERDICT mutant92: PASS in 311 s (as expected)
+    mutant-proofs: VERDICT mutant29_engine: PASS in 320 s (as expected)
+    mutant-proofs: VERDICT mutant90: PASS in 1028 s (as expected)
+    mutant-proofs: 5 passed, 0 failed in 1069 s
 
-Almost all of each engine proof's time goes to signal correspondence on
-about 12,200 flops, where both copies of every flop merge.
+Each engine proof spends almost all of its time in signal correspondence,
+where both copies of every flop merge. The proof of survivor 90 spends
+about 1,000 s in property directed reachability on the 1,413 flops that
+are left.
 
-Survivor 7 inverts bit 1 of ``lane`` whenever no operation is accepted. An
+Survivor 8 inverts bit 1 of ``lane`` whenever no operation is accepted. An
 operation is accepted in ``STEP_IDLE`` or ``STEP_WRITE`` and always passes
 one cycle in ``STEP_READ``, where none is accepted, so the bit is inverted
 twice before ``STEP_MODIFY``, the only state that reads ``lane``.
 
-Survivor 25 lets context 4 take ``rehash_value`` whenever its rehash
-result arrives, in any state. The invariants show that a rehash result for
-a context arrives only while that context is in ``S_DELETE_HASH``, where
-the original takes it too.
-
-Survivor 93 loads the candidate index of context 0 while it waits for
-another context's compare. Its index then differs from the original's
-only in ``S_COMPARE`` to ``S_ALLOC_RETRY``, where no unit reads it, and
-every way out of those states loads it again. The miter compares the
-index outside those states as well.
-
-Survivor 27
+Survivor 92
 -----------
 
-Survivor 27 sets bit 62 of the last unit of the second assembly buffer
+Survivor 92 sets the status of context 5 to ``STATUS_NOT_FOUND`` whenever
+its count read returns in ``S_DELETE_COUNT_WAIT``, also when the delete
+goes on to ``S_DELETE_READ``. The status is read only through
+``push_status``, when the context is the oldest and in ``S_DONE``, and
+every way from ``S_DELETE_READ`` to ``S_DONE`` sets it again
+(``STATUS_NOT_FOUND``, ``STATUS_RELEASED`` or ``STATUS_FREED``). The miter
+of ``mutant92`` adds one compare, the status of context 5 in ``S_DONE``
+only, which gives the sweep a pair of signals that is equal in both
+copies. With it every flop merges. The proof also rests on the age order
+invariant, which leaves at most one done context with no older one, so
+``push_id`` cannot encode contexts 1 and 4 together as 5.
+
+Survivor 90
+-----------
+
+Survivor 90 drops ``~dst_rst`` from ``reply_load`` of the snapshot
+handshake, so a snapshot accepted in the first edge of a core reset loads
+``snapshot_counters`` into the reply register. The original ignores it.
+The acknowledge is 0 at such an edge, and the fabric side copies the reply
+only at ``src_done``. The question is whether an acknowledge can still
+reach the fabric side after such a load, without a new load of its own.
+
+It can, if the resets are short. ``bad_mutant90_ports`` compares the
+ports with every phase and ratio of the clocks and any reset, and fails
+on ``ahb_hrdata`` in frame 22. A snapshot is acknowledged and its reply
+loaded, and a core reset of one edge clears the acknowledge before the
+fabric side has synchronized it. One core edge later the request is
+pending again, and a second core reset starts while ``snapshot_accept`` is
+1, so the mutant loads the reply. The fabric side, which sampled the first
+acknowledge, completes the snapshot and reads the counter word, and the
+original returns 0x4 against the mutant's 0x0.
+
+The block requires a core reset of 16 core edges at least and a fabric
+reset of 4 fabric edges at least (Pinner-OHT interface, Resets). In mode
+``func`` the fabric period is 2.5 ns and the core period 833 ps or 909 ps
+(Pinner-OHT interface, Ports), so a fabric period holds 2 to 4 core
+edges. ``mutant90`` assumes exactly these rules and compares every port:
+
+* A core reset holds ``dst_rst`` over 16 core edges, which spans at least
+  four fabric periods, so an acknowledge that the reset cleared has
+  passed the synchronizer long before the request can be pending again.
+  Each later acknowledge comes with a load in both copies.
+* The fabric reset length and the lower bound on core edges matter as
+  well. Without them a fabric reset drops a request whose acknowledge is
+  still on its way, a new request follows at once, and the old acknowledge
+  completes it. A trial run with the core reset rule and an upper bound
+  on core edges alone found that case.
+
+Under these rules the mutant is equivalent at the ports of ``ahb_regs``.
+
+Survivor 28
+-----------
+
+Survivor 28 leaves ``alloc_settled`` of context 5 at 0 when an install
+finds its bucket full in ``S_ROWS``. The context then goes to ``S_DONE``
+unsettled and stays so until it retires. A younger install in ``S_ALLOC``
+meanwhile sees an older allocation pending and waits for context 5 to
+retire, which delays ``alloc_req``. That delay can move an allocation
+behind a free from an older delete and change the index that it returns,
+so the mutant is not equivalent. The bench does not show it.
+
+The new invariant ``done_settled`` kills it: every context in ``S_DONE``
+has ``alloc_settled`` at 1. Every way into ``S_DONE`` sets the flag or
+comes from a state where it is set already (a delete, a count after an
+equal compare, a write after a granted allocation), and a second invariant
+keeps it set in those states, so the pair is 1-inductive. It holds on the
+RTL (``install_engine_lemmas`` above), and the clock gating proofs, which
+assert the invariants on the release 2.1 copy, still pass with it.
+``bad_mutant28_lemmas`` runs the invariants on the mutated copy.
+The bucket table sweeps its 256 rows after reset before the first lock, so
+a bounded check is too deep for the solver, and the random search of the
+clock gating proofs finds the failure instead. It fails on
+``g_order[5].done_settled`` in frame 279 and replays with the reset input
+at 0.
+
+Survivor 29
+-----------
+
+Survivor 29 sets bit 62 of the last unit of the second assembly buffer
 whenever a first word clears it, which is bit 446 of ``cmd_template``. The
-intake's ports show it: ``bad_mutant27_ports`` compares every output and
+intake's ports show it: ``bad_mutant29_ports`` compares every output and
 finds bit 446 differing at step 6 of its trace, where a reset cycle with a
 first word held loads the mutated clear into that slice and the template
 then shows the second buffer. Any command of fewer than four units in the
 second buffer does the same. The bench cannot see the bit, so the proof
 follows it:
 
-#. ``mutant27_intake``: every intake output matches except bit 446 of
+#. ``mutant29_intake``: every intake output matches except bit 446 of
    ``cmd_template``, and that bit matches whenever ``cmd_valid`` is 1 for a
    well-formed install (``cmd_op`` 0, ``cmd_malformed`` 0) of four units
    (``cmd_size[1]`` 1).
-#. ``mutant27_engine``: two unmutated engines, each with its own store
+#. ``mutant29_engine``: two unmutated engines, each with its own store
    port, get the same inputs except bit 446 of ``cmd_template``, which may
    differ except under that condition. Every engine output other than the
    store data matches, the store ports' grant, enables, write enables and
@@ -130,41 +220,53 @@ and read data match, and the mutant changes no port of ``pinner_oht``.
 Assumptions
 -----------
 
-Both steps for survivor 27 hold ``scan_en`` at 0, as mode ``func`` does
+Both steps for survivor 29 hold ``scan_en`` at 0, as mode ``func`` does
 (Pinner-OHT interface, Ports). With ``scan_en`` at 1 every clock gate is
 open, a cleared slice of a held command is loaded again, and the bit
 reaches the intake's ports for a four-unit install, which the first
 attempt at the intake proof showed. Mode ``shift`` only shifts the scan
-chains of the netlist. The other proofs leave ``scan_en`` free. No proof
-assumes anything else about its inputs: the engine invariants are proven,
-and the template bit's condition is the guarantee of the intake proof.
+chains of the netlist. The control port miter holds ``scan_en`` at 0 too.
+The reply register's load does not depend on it, because the register
+loads only on ``reply_load`` whether its gate is open or not.
+``mutant90`` also assumes the reset lengths and clock periods above. The
+other proofs leave ``scan_en`` free. No proof assumes anything else about
+its inputs: the engine invariants are proven, and the template bit's
+condition is the guarantee of the intake proof.
 
 Bad cases
 ---------
 
 ``make mutant-proofs-bad`` runs observable mutations through the same
-miters. Each must give a counterexample, and each did in the run
-of 1c869cb, which took 9 minutes 41 seconds:
+miters. Each must give a counterexample, and each did in the same run,
+which took 6 minutes 18 seconds:
 
-====================  ==================  ===================================================  ==========================
-Case                  Unit                Mutation                                             Result
-====================  ==================  ===================================================  ==========================
-bad_mutant105         refcount_table      ``!sweep_write`` inverted in ``op_ready``            counterexample, step 2
-bad_mutant27_ports    install_intake      survivor 27, every output compared                   counterexample, step 6
-bad_malformed0        install_engine      bit 0 of ``STATUS_MALFORMED`` inverted, context 0    counterexample, frame 4
-====================  ==================  ===================================================  ==========================
+====================  ==================  ======================================================  ==========================
+Case                  Unit                Mutation                                                Result
+====================  ==================  ======================================================  ==========================
+bad_mutant105         refcount_table      ``!sweep_write`` inverted in ``op_ready``               counterexample, step 2
+bad_mutant29_ports    install_intake      survivor 29, every output compared                      counterexample, step 6
+bad_mutant90_ports    ahb_regs            survivor 90, any reset length and clock ratio           counterexample, frame 22
+bad_malformed0        install_engine      bit 0 of ``STATUS_MALFORMED`` inverted, context 0       counterexample, frame 4
+bad_mutant28_lemmas   install_engine      survivor 28, engine invariants on the mutated copy      ``done_settled``, frame 279
+====================  ==================  ======================================================  ==========================
 
-Mutant 105 comes from the control draw of S4, and the bench catches it.
-The malformed status mutation is not a drawn mutant, but the bench checks
+The frames of ``bad_mutant90_ports`` and ``bad_malformed0`` come from
+the bounded check of the whole model with its constraints. Mutant 105
+comes from an earlier control draw, and the bench catches it. The
+malformed status mutation is not a drawn mutant, but the bench checks
 the status of malformed commands. It runs through the engine flow with the
 invariants assumed, which shows that assuming them does not hide this
-difference. A wrong invariant
-(a rehash tag that never reaches 2) made the lemma proof fail its
-induction step.
+difference. A wrong invariant (a rehash tag that never reaches 2) made the
+lemma proof fail its induction step.
 
 What stays open
 ---------------
 
-The last step for survivor 27, that a bank ignores write data unless it is
-written, rests on the macro model and is not proven here. The proofs run
-outside CI.
+* The last step for survivor 29, that a bank ignores write data unless it
+  is written, rests on the macro model and is not proven here.
+* Survivor 90 is proven only under the reset lengths and clock periods of
+  the interface. With a core reset shorter than 16 edges the fabric side
+  can read a reply that the mutant loaded in reset.
+* Survivor 28 is caught by the invariant proof, not by the locked bench.
+  No run shows it changing a port of the engine or of ``pinner_oht``.
+* The proofs run outside CI.

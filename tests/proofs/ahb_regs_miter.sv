@@ -52,10 +52,13 @@ module ahb_regs_miter (
       core_cycle <= core_cycle + 2'd1;
   end
 
-  // Connect scan_en on the gate copy only, because the older copy has no
-  // such port, and hold it at 0 as in mode func
+  // Hold scan_en at 0 as in mode func. A gold copy of release 2.1 has no
+  // such port.
   gold_ahb_regs u_gold (
     .*,
+`ifdef CURRENT_GOLD
+    .scan_en(1'b0),
+`endif
     .rst(unit_rst),
     .core_rst(unit_core_rst),
     .ahb_hrdata(gold_ahb_hrdata),
@@ -98,6 +101,45 @@ module ahb_regs_miter (
       assume (u_gold.u_enable.captured_data == u_gate.u_enable.captured_data);
       assume (u_gold.u_enable.reply_data == u_gate.u_enable.reply_data);
     end
+
+`ifdef INTERFACE_RULES
+  // Hold each reset over its minimum length once it is asserted, 16 core
+  // edges and 4 fabric edges, and let 2 to 4 core edges pass in each fabric
+  // period, as a fabric period of 2.5 ns and a core period of 0.833 ns to
+  // 0.909 ns give in mode func
+  reg [4:0] core_reset_edges = 5'd0;
+  reg [2:0] fabric_reset_edges = 3'd0;
+  reg [2:0] core_edges = 3'd0;
+  reg [2:0] core_edges_seen = 3'd0;
+  reg       fabric_period_short = 1'b0;
+  wire [2:0] core_edges_since = core_edges - core_edges_seen;
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 3'd1;
+    if (!core_rst)
+      core_reset_edges <= 5'd0;
+    else if (core_reset_edges != 5'd16)
+      core_reset_edges <= core_reset_edges + 5'd1;
+  end
+
+  always @(posedge clk) begin
+    core_edges_seen <= core_edges;
+    fabric_period_short <= started && core_edges_since < 3'd2;
+    if (!rst)
+      fabric_reset_edges <= 3'd0;
+    else if (fabric_reset_edges != 3'd4)
+      fabric_reset_edges <= fabric_reset_edges + 3'd1;
+  end
+
+  always @* begin
+    if (core_reset_edges != 5'd0 && core_reset_edges != 5'd16)
+      assume (core_rst);
+    if (fabric_reset_edges != 3'd0 && fabric_reset_edges != 3'd4)
+      assume (rst);
+    assume (core_edges_since <= 3'd4);
+    assume (!fabric_period_short);
+  end
+`endif
 
   // Compare every output in every later cycle
   always @* begin

@@ -16,6 +16,8 @@
   localparam [4:0] S_DELETE_HASH = 5'd5;
   localparam [4:0] S_COMPARE = 5'd8;
   localparam [4:0] S_COMPARE_WAIT = 5'd9;
+  localparam [4:0] S_COUNT = 5'd10;
+  localparam [4:0] S_COUNT_WAIT = 5'd11;
   localparam [4:0] S_ALLOC = 5'd12;
   localparam [4:0] S_ALLOC_WAIT = 5'd13;
   localparam [4:0] S_ALLOC_RETRY = 5'd14;
@@ -27,6 +29,7 @@
 
   wire [7:0] valid;
   wire [7:0] op;
+  wire [7:0] alloc_settled;
   wire [4:0] state [0:7];
   wire [C*C-1:0] age = u_gold.age;
 
@@ -39,10 +42,12 @@
         assign valid[k] = u_gold.g_context[k].valid;
         assign state[k] = u_gold.g_context[k].state;
         assign op[k] = u_gold.g_context[k].op;
+        assign alloc_settled[k] = u_gold.g_context[k].alloc_settled;
       end else begin : g_pad
         assign valid[k] = 1'b0;
         assign state[k] = S_IDLE;
         assign op[k] = 1'b0;
+        assign alloc_settled[k] = 1'b1;
       end
     end
   endgenerate
@@ -58,6 +63,12 @@
         if (state[k] == S_COMPARE || state[k] == S_COMPARE_WAIT || state[k] >= S_ALLOC && state[k] <= S_WRITE)
           `LEMMA (!op[k]);
         `LEMMA (!age[k*C+k]);
+
+        // Check that a context is done only once its allocation has
+        // settled, and that a delete, a count and a write stay settled
+        done_settled: `LEMMA (state[k] != S_DONE || alloc_settled[k]);
+        if (valid[k] && (op[k] || state[k] == S_COUNT || state[k] == S_COUNT_WAIT || state[k] == S_WRITE))
+          `LEMMA (alloc_settled[k]);
       end
       for (other = 0; other < C; other = other + 1) begin : g_other
         if (other != k) begin : g_pair

@@ -169,20 +169,15 @@ module install_engine_miter (
 
 `include "install_engine_invariants.svh"
 
-`ifdef INDEX0_STALE
-  // Compare the index of context 0 wherever it can be read. The gate may
-  // load it early while the context compares or allocates, and every way
-  // out of those states loads it again.
-  function automatic stale(input [4:0] state);
-    stale = state == S_COMPARE || state == S_COMPARE_WAIT || state == S_ALLOC ||
-            state == S_ALLOC_WAIT || state == S_ALLOC_RETRY;
-  endfunction
-
-  wire [9:0] index_gold = stale(u_gold.g_context[0].state) ? 10'd0 : u_gold.g_context[0].index;
-  wire [9:0] index_gate = stale(u_gate.g_context[0].state) ? 10'd0 : u_gate.g_context[0].index;
+`ifdef STATUS5_DONE
+  // Compare the status of context 5 in S_DONE only, where the retire reads
+  // it. The gate may set it early while a delete runs, and every way into
+  // S_DONE sets it again.
+  wire [3:0] status_gold = u_gold.g_context[5].state == S_DONE ? u_gold.g_context[5].status : 4'd0;
+  wire [3:0] status_gate = u_gate.g_context[5].state == S_DONE ? u_gate.g_context[5].status : 4'd0;
 
   always @*
-    assert (index_gold == index_gate);
+    assert (status_gold == status_gate);
 `endif
 
   // Compare every output in every later cycle

@@ -20,34 +20,16 @@ HERE = Path(__file__).resolve().parent
 # Release 2.1 of the RTL, the gold copy of the clock gating proofs
 REFERENCE = "86388a2"
 
-ENGINE_CASE_END = """            default: begin
-            end
-          endcase
-"""
-
-COMPARE_WAIT_INDEX = """                if (compare_equal) begin
-                  index <= candidate_index;
-                  alloc_settled <= 1'b1;
-"""
-
-COMPARE_WAIT_FULL = """                  end else if (full) begin
-                    state <= S_DONE;
-                    status <= STATUS_BUCKET_FULL;
-                    index <= 10'd0;
-                    locked <= 1'b0;
-                    alloc_settled <= 1'b1;
-                  end else begin
-                    state <= S_ALLOC;
-"""
-
-# Each mutation is a list of replacements made only in the gate copy. The
-# register that a mutant changes loses its assignments in the case arm and
-# gets them back in one statement after the case, below the reset, take
-# and retire arms as before. No two assignments to it then overlap, because
+# Each mutation is a list of replacements made in the mutated copy, and
+# each gives exactly the mux of the mutant check's description. A mutant of
+# one context or one instance is confined to it by a compare on the loop
+# index or on a parameter. Where the mutated mux drives only some bits of a
+# register, the register loses its assignment and gets it back in one
+# statement after the block. No two assignments to it then overlap, because
 # a Verilog frontend was seen to let an earlier assignment to a whole
 # register win over a later one to one of its bits.
 MUTATIONS = {
-    "mutant7": {
+    "mutant8": {
         "file": "rtl/refcount_table.v",
         "edits": [
             ("        lane <= op_index[1:0];\n", ""),
@@ -59,36 +41,48 @@ MUTATIONS = {
 """),
         ],
     },
-    "mutant25": {
+    "mutant28": {
         "file": "rtl/install_engine.v",
         "edits": [
-            ("""              if (rehash_done[i]) begin
-                hash <= rehash_value;
-""", """              if (rehash_done[i]) begin
-"""),
-            (ENGINE_CASE_END, ENGINE_CASE_END + """          if ((state == S_DELETE_HASH || i == 4) && rehash_done[i])
-            hash <= rehash_value;
+            ("""                  end else if (rows_full) begin
+                    state <= S_DONE;
+                    status <= STATUS_BUCKET_FULL;
+                    locked <= 1'b0;
+                    alloc_settled <= 1'b1;
+""", """                  end else if (rows_full) begin
+                    state <= S_DONE;
+                    status <= STATUS_BUCKET_FULL;
+                    locked <= 1'b0;
+                    if (i != 5)
+                      alloc_settled <= 1'b1;
 """),
         ],
     },
-    "mutant27": {
+    "mutant29": {
         "file": "rtl/install_intake.v",
         "edits": [
             ("            slice <= 128'd0;\n",
              "            slice <= (buffer == 1 && unit == 3) ? (128'd1 << 62) : 128'd0;\n"),
         ],
     },
-    "mutant93": {
+    "mutant90": {
+        "file": "rtl/cdc_handshake.v",
+        "edits": [
+            ("    wire reply_load = ~dst_rst & dst_accept & dst_pending;\n",
+             "    wire reply_load = ((REPLY_WIDTH == 112) | ~dst_rst) & dst_accept & dst_pending;\n"),
+        ],
+    },
+    "mutant92": {
         "file": "rtl/install_engine.v",
         "edits": [
-            (COMPARE_WAIT_INDEX, COMPARE_WAIT_INDEX.replace("                  index <= candidate_index;\n", "")),
-            (COMPARE_WAIT_FULL, COMPARE_WAIT_FULL.replace("                    index <= 10'd0;\n", "")),
-            (ENGINE_CASE_END, ENGINE_CASE_END + """          if (state == S_COMPARE_WAIT && (compare_done[i] || i == 0)) begin
-            if (compare_equal)
-              index <= candidate_index;
-            else if (!(|candidates_left) && full)
-              index <= 10'd0;
-          end
+            ("""                end else begin
+                  state <= S_DELETE_READ;
+                end
+""", """                end else begin
+                  state <= S_DELETE_READ;
+                  if (i == 5)
+                    status <= STATUS_NOT_FOUND;
+                end
 """),
         ],
     },
@@ -117,24 +111,30 @@ MUTATIONS = {
 # Proofs: unit, the gate's mutation (None: both copies unmutated), the
 # flow (sby file, or a model script whose miter goes through signal
 # correspondence), the lemma proof whose facts a miter assumes, the commit
-# that the gold copy comes from (default: the working tree), the script
-# when it is not named after the proof, whether the sweep merges flops
-# first, whether a random search runs ahead of the sweep, the assertion that
-# a failing proof must fail on, and the result that the run must give
+# that the gold copy comes from (default: the working tree), whether the
+# mutation goes into the gold copy instead, for a proof that reads that copy
+# alone, the script when it is not named after the proof, whether the sweep
+# merges flops first or keeps the constraints, whether a random search runs
+# ahead of the sweep, the assertion that a failing proof must fail on, and
+# the result that the run must give
 PROOFS = {
     "install_engine_lemmas": {"unit": "install_engine", "mutation": None, "flow": "sby", "expect": "PASS"},
-    "mutant7": {"unit": "refcount_table", "mutation": "mutant7", "flow": "sby", "expect": "PASS"},
-    "mutant25": {"unit": "install_engine", "mutation": "mutant25", "flow": "abc",
-                 "needs": "install_engine_lemmas", "expect": "PASS"},
-    "mutant93": {"unit": "install_engine", "mutation": "mutant93", "flow": "abc",
-                 "needs": "install_engine_lemmas", "expect": "PASS"},
-    "mutant27_intake": {"unit": "install_intake", "mutation": "mutant27", "flow": "abc", "expect": "PASS"},
-    "mutant27_engine": {"unit": "install_engine", "mutation": None, "flow": "abc",
+    "mutant8": {"unit": "refcount_table", "mutation": "mutant8", "flow": "sby", "expect": "PASS"},
+    "mutant29_intake": {"unit": "install_intake", "mutation": "mutant29", "flow": "abc", "expect": "PASS"},
+    "mutant29_engine": {"unit": "install_engine", "mutation": None, "flow": "abc",
                         "needs": "install_engine_lemmas", "expect": "PASS"},
+    "mutant92": {"unit": "install_engine", "mutation": "mutant92", "flow": "abc",
+                 "needs": "install_engine_lemmas", "expect": "PASS"},
+    "mutant90": {"unit": "ahb_regs", "mutation": "mutant90", "flow": "abc", "keep_constraints": True,
+                 "expect": "PASS"},
     "bad_mutant105": {"unit": "refcount_table", "mutation": "mutant105", "flow": "sby", "expect": "FAIL"},
-    "bad_mutant27_ports": {"unit": "install_intake", "mutation": "mutant27", "flow": "sby", "expect": "FAIL"},
+    "bad_mutant29_ports": {"unit": "install_intake", "mutation": "mutant29", "flow": "sby", "expect": "FAIL"},
+    "bad_mutant90_ports": {"unit": "ahb_regs", "mutation": "mutant90", "flow": "abc",
+                           "failing": "gold_ahb_hrdata == gate_ahb_hrdata", "expect": "FAIL"},
     "bad_malformed0": {"unit": "install_engine", "mutation": "malformed0", "flow": "abc",
                        "needs": "install_engine_lemmas", "expect": "FAIL"},
+    "bad_mutant28_lemmas": {"unit": "install_engine", "mutation": "mutant28", "flow": "abc", "mutate_gold": True,
+                            "search": True, "failing": "g_order[5].done_settled", "expect": "FAIL"},
     "gating_install_engine": {"unit": "install_engine", "mutation": None, "flow": "abc", "gold": REFERENCE,
                               "latches_first": True, "search": True, "expect": "PASS"},
     "gating_install_intake": {"unit": "install_intake", "mutation": None, "flow": "abc", "gold": REFERENCE,
@@ -180,6 +180,12 @@ SWEEP = "scorr -c -m"
 # Merge the flops first. The engine's clock gating miter then takes about a
 # fifth of the time that the full sweep alone takes.
 SWEEP_LATCHES_FIRST = "scorr -c -m -l; print_stats; scorr -c -m"
+
+# Keep the constraints through the sweep when the reachability engine needs
+# them, as the control port miter does for the reset lengths and the clock
+# ratio
+SWEEP_KEEP = "scorr -c"
+
 ABC_COMBINATIONAL = "read_aiger reduced.aig; iprove"
 ABC_SEQUENTIAL = "read_aiger reduced.aig; pdr -v -T {limit}"
 
@@ -192,8 +198,8 @@ ABC_SEARCH = ("read_aiger model.aig; fold; &get; &cof -V {reset} -C 0; &put; "
 ABC_REPLAY = "read_aiger model.aig; fold; print_stats; read_cex replay.aiw"
 SEARCH_FRAMES = 1200
 
-GOOD = ["mutant7", "mutant27_intake", "mutant25", "mutant93", "mutant27_engine"]
-BAD = ["bad_mutant105", "bad_mutant27_ports", "bad_malformed0"]
+GOOD = ["mutant8", "mutant29_intake", "mutant90", "mutant92", "mutant29_engine"]
+BAD = ["bad_mutant105", "bad_mutant29_ports", "bad_mutant90_ports", "bad_malformed0", "bad_mutant28_lemmas"]
 GATING = ["gating_install_engine", "gating_install_intake", "gating_ahb_regs"]
 GATING_BAD = ["bad_gating_error_gate"]
 
@@ -334,8 +340,11 @@ def prepare(name, build, time_limit):
     folder = build / name
     if folder.exists():
         shutil.rmtree(folder)
-    copy_rtl(folder / "gold", "gold", None, proof.get("gold"))
-    copy_rtl(folder / "gate", "gate", proof["mutation"])
+    if proof.get("mutate_gold"):
+        copy_rtl(folder / "gold", "gold", proof["mutation"])
+    else:
+        copy_rtl(folder / "gold", "gold", None, proof.get("gold"))
+        copy_rtl(folder / "gate", "gate", proof["mutation"])
     for wrapper in list(HERE.glob("*.sv")) + list(HERE.glob("*.svh")):
         shutil.copy(wrapper, folder)
     script = proof.get("script", name)
@@ -411,7 +420,9 @@ def assertion(folder, output):
         if cell and match:
             sources[cell] = (match.group(1), int(match.group(2)))
     if names[output][-1] not in sources:
-        return f"output {output}"
+        # Name a labelled assertion without a source line by its label
+        label = names[output][-1].lstrip("\\")
+        return f"output {output}" if label.startswith("$") else label
     file_name, number = sources[names[output][-1]]
     lines = (folder / file_name).read_text().splitlines() if (folder / file_name).exists() else []
     text = lines[number - 1].strip() if number <= len(lines) else ""
@@ -454,6 +465,32 @@ def search(name, folder, limit):
     return "FAIL"
 
 
+def confirm(name, folder, text, limit):
+    """Check a counterexample of the reduced model on the whole model.
+
+    The sweep with constraints merges each constraint into a constant, so
+    the reduced model has lost them and its counterexample may break one.
+    A bounded check of the whole model, whose constraints fold into its
+    assertions, must fail by the same frame. It also names the assertion."""
+    hit = re.search(r"asserted in frame (\d+)", text)
+    if not hit:
+        log(f"{name}: the reduced model has no flops left, so its counterexample has no frame to check")
+        return False
+    frame = int(hit.group(1))
+    command = f"read_aiger model.aig; fold; bmc3 -F {frame + 1} -T {limit}"
+    _, lines = follow(["timeout", str(limit + 30), "yosys-abc", "-c", command], folder, "abc_confirm.log", name,
+                      limit, r"was asserted in frame")
+    hit = re.search(r"Output (\d+) of miter .* was asserted in frame (\d+)", "".join(lines))
+    if not hit:
+        log(f"{name}: the counterexample of the reduced model breaks a constraint, the whole model holds "
+            f"to frame {frame}")
+        return False
+    failing = assertion(folder, int(hit.group(1)))
+    (folder / "failing").write_text(f"{failing}\n{hit.group(2)}\n")
+    log(f"{name}: counterexample, {failing} fails in frame {hit.group(2)}")
+    return True
+
+
 def run_abc(name, folder, time_limit):
     start = time.monotonic()
     code, _ = follow(["yosys", "-q", "-l", "model.log", f"{name}.ys"], folder, "yosys.log", name, time_limit,
@@ -467,7 +504,12 @@ def run_abc(name, folder, time_limit):
     if limit <= 0:
         return "TIMEOUT"
     pattern = r"i/o =|Property|asserted in frame|Reached timeout|SATISFIABLE|^\s*\d+ : .*sec$"
-    sweep = SWEEP_LATCHES_FIRST if PROOFS[name].get("latches_first") else SWEEP
+    if PROOFS[name].get("keep_constraints"):
+        sweep = SWEEP_KEEP
+    elif PROOFS[name].get("latches_first"):
+        sweep = SWEEP_LATCHES_FIRST
+    else:
+        sweep = SWEEP
     code, lines = follow(["timeout", str(limit), "yosys-abc", "-c", ABC_REDUCE.format(sweep=sweep)], folder,
                          "abc_reduce.log", name, time_limit, pattern)
     stats = [line for line in lines if "i/o =" in line]
@@ -485,7 +527,8 @@ def run_abc(name, folder, time_limit):
     if code == 0 and ("Property proved" in text or re.search(r"^UNSATISFIABLE", text, re.M)):
         return "PASS"
     if code == 0 and (re.search(r"was asserted in frame", text) or re.search(r"^SATISFIABLE", text, re.M)):
-        return "FAIL"
+        limit = max(60, int(time_limit - (time.monotonic() - start)))
+        return "FAIL" if confirm(name, folder, text, limit) else "UNKNOWN"
     return "TIMEOUT" if code == 124 or "timeout" in text.lower() else "UNKNOWN"
 
 
