@@ -1862,10 +1862,13 @@ those that the S18 reports show.
   four-state runs, and the project's four-state check does not cover the
   case.
 * Five mutants survive the first draw of the mutant check in S18 (8, 28
-  and 29 of all mutants, 90 and 92 of the control mutants). The four
-  survivors of release 2.1 were each shown to change no port in any
-  cycle. No such proof of the five survivors of release 2.2 is part of
-  S18, and none was checked for these notes.
+  and 29 of all mutants, 90 and 92 of the control mutants). 8, 29 and 92
+  are proved to change no port in any cycle. 90 shows at the AHB port
+  only if a core reset shorter than its minimum length meets a snapshot
+  acknowledge, and is proved equivalent under the interface's reset and
+  clock rules. 28 can delay a younger install's allocation, which the
+  bench does not see, and an engine invariant catches it. These proofs
+  run outside CI and outside ``make signoff``.
 * The bench replays the counterexamples of the protocol models only at the
   offsets and stall patterns that it sweeps.
 * The sign-off's comparison of the netlist with the RTL is not a full

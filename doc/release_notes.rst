@@ -172,7 +172,14 @@ What stays open
   the usage counters' hold and the error counters' default arm) run only
   when ``scan_en`` holds a gate open, so the bench cannot reach them.
   Coverage is 99.9% of lines and 97.7% of branches.
-* The mutant proofs run outside CI (``runs/mutant_proofs.rst``).
+* The mutant check of S17 and S18 left five survivors. 8, 29 and 92 are
+  proved equivalent. 90 drops the core reset from the snapshot reply
+  load, and a one-edge core reset during an acknowledge shows it at the
+  AHB port, so it is proved equivalent only under the interface's minimum
+  reset lengths and clock ratio. 28 leaves a context in ``S_DONE`` with
+  ``alloc_settled`` at 0, which the locked bench does not see and a new
+  engine invariant catches. The mutant proofs run outside CI, in about 18
+  and 6 minutes (``runs/mutant_proofs.rst``).
 * The rows below the west column stay sparse (0.25), because the
   placement density of 0.62 leaves about 2,050 um2 of the core empty and
   nothing draws cells to that corner. A lower density fills it but takes

@@ -144,7 +144,7 @@ and are estimates.
 | Timing model against flat timing at the ports | 10 ps | within 0.5 ps at every corner | |
 | Spare cells | 44 groups, every site within 26 um of a group | 792 in 44 groups, farthest site 23.27 um | same layout |
 | Coverage (lines, branches) | 90% | 99.9%, 97.7% | |
-| Mutants caught (all, control) | 85%, 70% | 90%, 90%; survivors 8, 28, 29, 90 and 92 (`runs/mutant_proofs.rst`) | |
+| Mutants caught (all, control) | 85%, 70% | 90%, 90%; survivors 8, 29 and 92 proved equivalent, 90 equivalent under the interface's reset and clock rules, 28 caught by an engine invariant (`runs/mutant_proofs.rst`) | |
 | Gated units equal to release 2.1 with `scan_en` at 0 | proved | proved (`make gating-proofs`, in CI) | |
 | Error counters hold, step by one, saturate or clear | proved | proved by induction (`make counter-proof`, in CI) | |
 | DRC, LVS, routing | clean | clean: 0 violations; 62,700 markers of 13 stock rules in the 54 sampled windows, 120 of them `LIG.LISD.S.7` from tie cells: 88 at the spare groups and 32 at ten TIELO cells that drive the constant bits of the engine's snapshot copy (each kit tie cell gives 4 on its own, `make tie-cell-markers`) | same layout |
