@@ -82,6 +82,7 @@ S18   a372d02   6         sign-off, both grades   +33.3    0      +9.3     0    
 S19   c9e7bf4   6         release run (clean)     +33.3    0      +9.3     0         0        7,355 um2
 C15   7526a2b   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C16   fcf64fc   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C17   ca96ff5   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -150,4 +151,6 @@ wrote the rows of ``signoff.csv``. S19 is the release run of release 2.2.
 C15 is CI in a clean clone with an empty home folder on the records of
 S19, which failed the error counter proof: with ``scan_en`` free, the
 snapshot copy's gate opened without a snapshot. The proof now holds
-``scan_en`` at 0, and C16 passed in 8 minutes 51 seconds.
+``scan_en`` at 0, and C16 passed in 8 minutes 51 seconds. C17 is CI on
+the mutant proofs of release 2.2, whose engine invariants the gating
+proofs share, in 9 minutes 22 seconds.

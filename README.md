@@ -50,7 +50,8 @@ committed `runs/signoff.csv`. The commits after `c9e7bf4` change
 documents, run records and the proofs only. CI in a clean clone with an
 empty home folder passed on `fcf64fc` (C16, 8 minutes 51 seconds), after
 the error counter proof was made to hold `scan_en` at 0 (C15 had failed
-on it, `runs/power_recovery.rst`).
+on it, `runs/power_recovery.rst`), and on `ca96ff5` with the mutant
+proofs of release 2.2 (C17, 9 minutes 22 seconds).
 
 Each changed unit is proved equal to its release 2.1 RTL with `scan_en` at
 0 (`make gating-proofs`, in CI), and the proof fails on a copy whose
