@@ -44,6 +44,8 @@ module install_engine #(
   output [9:0]   free_base,
   output [1:0]   free_size,
   output         alloc_clear,
+  output [7:0]   alloc_probe_row,
+  input  [3:0]   alloc_probe_free,
 
   // Handshakes
   input          flush_pending,
@@ -154,6 +156,30 @@ module install_engine #(
     end
   endfunction
 
+  // Units of a run inside its row of four
+  function [3:0] run_cover;
+    input [1:0] offset;
+    input [1:0] size;
+    begin
+      case (size)
+        2'd0:    run_cover = 4'b0001 << offset;
+        2'd1:    run_cover = offset[1] ? 4'b1100 : 4'b0011;
+        default: run_cover = 4'b1111;
+      endcase
+    end
+  endfunction
+
+  function runs_overlap;
+    input [9:0] first_index;
+    input [1:0] first_size;
+    input [9:0] second_index;
+    input [1:0] second_size;
+    begin
+      runs_overlap = first_index[9:2] == second_index[9:2] &&
+                     |(run_cover(first_index[1:0], first_size) & run_cover(second_index[1:0], second_size));
+    end
+  endfunction
+
   function [3:0] bank_set;
     input [1:0] first_bank;
     input [1:0] size;
@@ -174,6 +200,8 @@ module install_engine #(
   wire [C-1:0]          context_locked;
   wire [C-1:0]          context_lock_settled;
   wire [C-1:0]          context_alloc_settled;
+  wire [C-1:0]          context_writing;
+  wire [C-1:0]          context_run_allocated;
   wire [2*C-1:0]        context_size;
   wire [32*C-1:0]       context_hash;
   wire [10*C-1:0]       context_index;
@@ -225,8 +253,11 @@ module install_engine #(
   reg  [C-1:0]          older_alloc_pending;
   reg  [C-1:0]          older_install_busy;
   reg  [C-1:0]          older_delete_busy;
-  reg  [C-1:0]          older_busy;
   reg  [C-1:0]          lock_conflict;
+  reg  [C-1:0]          older_delete_overlap;
+  reg  [C-1:0]          older_install_holds;
+  reg  [C-1:0]          free_transit_overlap;
+  wire [C-1:0]          delete_start;
 
   // Shared results
   wire                  rows_valid;
@@ -259,6 +290,9 @@ module install_engine #(
   reg                   free_valid_q;
   reg  [9:0]            free_base_q;
   reg  [1:0]            free_size_q;
+  reg                   free_land_valid;
+  reg  [9:0]            free_land_base;
+  reg  [1:0]            free_land_size;
   reg                   rehash_busy;
   reg                   skid_valid;
   reg  [2:0]            flush_state;
@@ -292,6 +326,7 @@ module install_engine #(
       reg         count_todo;
       reg         count_busy;
       reg         free_todo;
+      reg         run_allocated;
 
       // Template on a gated clock
       wire        template_clk;
@@ -385,16 +420,14 @@ module install_engine #(
         end else begin
           case (state)
 
-            // Delete: wait for older installs, then check the count
+            // Delete: a misaligned index answers at once, others wait for rule 5
             S_DELETE_ORDER:
-              if (!older_install_busy[i]) begin
-                if (misaligned) begin
-                  state <= S_DONE;
-                  status <= STATUS_NOT_FOUND;
-                  lock_settled <= 1'b1;
-                end else begin
-                  state <= S_DELETE_COUNT;
-                end
+              if (misaligned) begin
+                state <= S_DONE;
+                status <= STATUS_NOT_FOUND;
+                lock_settled <= 1'b1;
+              end else if (delete_start[i]) begin
+                state <= S_DELETE_COUNT;
               end
 
             S_DELETE_COUNT:
@@ -571,6 +604,21 @@ module install_engine #(
         end
       end
 
+      // Track that every unit of the run is allocated in the free map: read
+      // the map at the take, and drop the flag when an overlapping free
+      // reaches the map.
+      wire take_run_allocated = ~|(alloc_probe_free & run_cover(cmd_index[1:0], cmd_size)) &
+                                ~(free_land_valid & runs_overlap(free_land_base, free_land_size, cmd_index, cmd_size));
+
+      always @(posedge clk) begin
+        if (rst)
+          run_allocated <= 1'b0;
+        else if (take_onehot[i])
+          run_allocated <= take_run_allocated;
+        else if (free_land_valid && runs_overlap(free_land_base, free_land_size, index, size))
+          run_allocated <= 1'b0;
+      end
+
       // Events that write the bucket rows, hash and index. A take wins over
       // each of them, and a retire needs state S_DONE.
       wire rows_load = ~take_onehot[i] & (state == S_ROWS) & rows_done[i];
@@ -645,6 +693,8 @@ module install_engine #(
       assign context_locked[i] = locked;
       assign context_lock_settled[i] = lock_settled;
       assign context_alloc_settled[i] = alloc_settled;
+      assign context_writing[i] = valid && state == S_WRITE;
+      assign context_run_allocated[i] = run_allocated;
       assign context_size[2*i +: 2] = size;
       assign context_hash[32*i +: 32] = hash;
       assign context_index[10*i +: 10] = index;
@@ -682,16 +732,44 @@ module install_engine #(
       older_alloc_pending[self] = |(age[self*C +: C] & context_valid & ~context_alloc_settled);
       older_install_busy[self] = |(age[self*C +: C] & context_busy & ~context_op);
       older_delete_busy[self] = |(age[self*C +: C] & context_busy & context_op);
-      older_busy[self] = |(age[self*C +: C] & context_busy);
       lock_conflict[self] = 1'b0;
+      older_delete_overlap[self] = 1'b0;
+      older_install_holds[self] = 1'b0;
       for (other = 0; other < C; other = other + 1) begin
         if (other != self && context_locked[other] &&
             (context_hash[32*other +: 8] == context_hash[32*self +: 8] ||
              context_hash[32*other+8 +: 8] == context_hash[32*self+8 +: 8]))
           lock_conflict[self] = 1'b1;
+
+        // Older deletes and installs on an overlapping run
+        if (age[self*C+other] && context_busy[other] && context_op[other] &&
+            runs_overlap(context_index[10*other +: 10], context_size[2*other +: 2],
+                         context_index[10*self +: 10], context_size[2*self +: 2]))
+          older_delete_overlap[self] = 1'b1;
+        if (age[self*C+other] && context_writing[other] &&
+            runs_overlap(context_index[10*other +: 10], context_size[2*other +: 2],
+                         context_index[10*self +: 10], context_size[2*self +: 2]))
+          older_install_holds[self] = 1'b1;
+        if (age[self*C+other] && alloc_finish[other] && alloc_ok &&
+            runs_overlap(alloc_base, context_size[2*other +: 2],
+                         context_index[10*self +: 10], context_size[2*self +: 2]))
+          older_install_holds[self] = 1'b1;
       end
+
+      // Frees on their way to the map
+      free_transit_overlap[self] =
+        (free_valid_q && runs_overlap(free_base_q, free_size_q,
+                                      context_index[10*self +: 10], context_size[2*self +: 2])) ||
+        (free_land_valid && runs_overlap(free_land_base, free_land_size,
+                                         context_index[10*self +: 10], context_size[2*self +: 2]));
     end
   end
+
+  // Rule 5: after every older install's writes, or at once on a run that
+  // is allocated and that no older command can change
+  assign delete_start = ~older_install_busy |
+                        (context_run_allocated & ~older_delete_overlap & ~older_install_holds &
+                         ~free_transit_overlap);
 
   // Take a command into the lowest free context
   wire [C-1:0] slot_free = ~context_valid;
@@ -1071,10 +1149,11 @@ module install_engine #(
   assign alloc_req = alloc_busy;
   assign alloc_size = alloc_size_q;
 
-  // Frees go out only from the oldest busy context
-  wire [C-1:0] free_ready = free_request & ~older_busy;
+  // Frees wait for every older install to settle its allocation, and the
+  // oldest ready delete is granted, one a cycle
+  wire [C-1:0] free_ready = free_request & ~older_alloc_pending;
 
-  assign free_grant = free_ready;
+  assign free_grant = oldest(free_ready, age);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1082,13 +1161,30 @@ module install_engine #(
       free_base_q <= 10'd0;
       free_size_q <= 2'd0;
     end else begin
-      free_valid_q <= |free_ready;
-      if (|free_ready) begin
-        free_base_q <= context_index_all[10*encode(free_ready) +: 10];
-        free_size_q <= context_size_all[2*encode(free_ready) +: 2];
+      free_valid_q <= |free_grant;
+      if (|free_grant) begin
+        free_base_q <= context_index_all[10*encode(free_grant) +: 10];
+        free_size_q <= context_size_all[2*encode(free_grant) +: 2];
       end
     end
   end
+
+  // Copy of the allocator's held free, which reaches the map a cycle later
+  always @(posedge clk) begin
+    if (rst) begin
+      free_land_valid <= 1'b0;
+      free_land_base <= 10'd0;
+      free_land_size <= 2'd0;
+    end else begin
+      free_land_valid <= free_valid_q & ~alloc_clear;
+      if (free_valid_q) begin
+        free_land_base <= free_base_q;
+        free_land_size <= free_size_q;
+      end
+    end
+  end
+
+  assign alloc_probe_row = cmd_index[9:2];
 
   assign free_valid = free_valid_q;
   assign free_base = free_base_q;
@@ -1348,16 +1444,16 @@ module install_engine #(
         if (lock_grant[check])
           assert (!older_lock_pending[check]);
         if (free_grant[check])
-          assert (!older_busy[check]);
+          assert (!older_alloc_pending[check]);
         if (alloc_load[check])
           assert (!older_alloc_pending[check]);
       end
       if (store_granted && store_kind_q == KIND_DELETE)
-        assert (~|(older_install_busy & store_grant));
+        assert (~|(older_install_holds & store_grant));
       if (store_granted && store_kind_q == KIND_WRITE)
         assert (|(context_locked & store_grant));
       assert ((lock_ready & (lock_ready - {{(C-1){1'b0}}, 1'b1})) == {C{1'b0}});
-      assert ((free_ready & (free_ready - {{(C-1){1'b0}}, 1'b1})) == {C{1'b0}});
+      assert ((free_grant & (free_grant - {{(C-1){1'b0}}, 1'b1})) == {C{1'b0}});
     end
   end
 `endif

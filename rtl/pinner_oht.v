@@ -160,6 +160,8 @@ module pinner_oht #(
     wire [9:0]  free_base;
     wire [1:0]  free_size;
     wire        alloc_clear;
+    wire [7:0]  alloc_probe_row;
+    wire [3:0]  alloc_probe_free;
 
     unit_allocator u_allocator (
         .clk        (core_clk),
@@ -173,7 +175,9 @@ module pinner_oht #(
         .free_valid (free_valid),
         .free_base  (free_base),
         .free_size  (free_size),
-        .clear      (alloc_clear)
+        .clear      (alloc_clear),
+        .probe_row  (alloc_probe_row),
+        .probe_free (alloc_probe_free)
     );
 
     // Command intake
@@ -279,6 +283,8 @@ module pinner_oht #(
         .free_base             (free_base),
         .free_size             (free_size),
         .alloc_clear           (alloc_clear),
+        .alloc_probe_row       (alloc_probe_row),
+        .alloc_probe_free      (alloc_probe_free),
         .flush_pending         (flush_pending),
         .flush_seed            (flush_seed),
         .flush_accept          (flush_accept),

@@ -15,7 +15,10 @@ module unit_allocator (
     input  wire [9:0]  free_base,
     input  wire [1:0]  free_size,
 
-    input  wire        clear
+    input  wire        clear,
+
+    input  wire [7:0]  probe_row,
+    output wire [3:0]  probe_free
 );
 
     // Find the first set bit as {found, index}, in a balanced tree
@@ -116,9 +119,10 @@ module unit_allocator (
     wire size_pair = (alloc_size == 2'd1);
     wire size_quad = (alloc_size == 2'd2);
 
-    wire [31:0]  candidate;
-    wire [31:0]  first_segment;
-    wire [159:0] segment_offset;
+    wire [31:0]   candidate;
+    wire [31:0]   first_segment;
+    wire [159:0]  segment_offset;
+    wire [1023:0] map_view;
 
     genvar segment;
     genvar position;
@@ -177,6 +181,7 @@ module unit_allocator (
             wire        free_here = free_pending & (free_base_held[9:5] == segment);
             wire [31:0] free_mask = {32{free_here}} & free_run;
 
+            assign map_view[32*segment +: 32] = map_bits;
             assign candidate[segment] = searching & ((size_unit & has_unit) | (size_pair & has_pair) | (size_quad & has_quad));
             assign segment_offset[5*segment +: 5] = offset;
 
@@ -199,6 +204,9 @@ module unit_allocator (
             end
         end
     endgenerate
+
+    // Read one row of four units for the engine's delete order check
+    assign probe_free = map_view[4*probe_row +: 4];
 
     // Pick the first segment (stage 2)
     wire found = |candidate;
