@@ -15,6 +15,7 @@ THREADS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tests/trace/trace.mk
 include flow/backend.mk
 include tools/backend.mk
 include model/model.mk
@@ -45,6 +46,8 @@ help:
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist, with every clock gate's enable"
 	@echo "make xsim-gate-bad  the four-state run on RTL with an unreset gate enable, which must fail"
+	@echo "make churn-trace  where the churn run's delete and install pairs spend their cycles"
+	@echo "make churn-trace-bad  the breakdown on damaged traces, each of which must fail"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make check-floorplan-bad  the floorplan check on an overfull layout, which must fail"
