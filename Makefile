@@ -16,6 +16,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tests/trace/trace.mk
+include tests/order/order.mk
 include flow/backend.mk
 include tools/backend.mk
 include model/model.mk
@@ -46,6 +47,8 @@ help:
 	@echo "make scan-sim     scan shift through every chain of the netlist"
 	@echo "make xsim         four-state reset check of the RTL and the netlist, with every clock gate's enable"
 	@echo "make xsim-gate-bad  the four-state run on RTL with an unreset gate enable, which must fail"
+	@echo "make order        directed tests of the command order, with the engine's assertions on"
+	@echo "make order-bad    the order tests on faulty copies of the engine, each of which must fail"
 	@echo "make churn-trace  where the churn run's delete and install pairs spend their cycles"
 	@echo "make churn-trace-bad  the breakdown on damaged traces, each of which must fail"
 	@echo "make model        protocol models (outside CI)"
@@ -100,6 +103,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad xsim-gate-bad
+	$(MAKE) --no-print-directory order order-bad
 	$(MAKE) --no-print-directory counter-proof counter-proof-bad
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad
 

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""RTL copies with one command order fault each, for the order testbench."""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import sys
+
+TARGET_FILE = "install_engine.v"
+
+TRANSIT_TERM = re.compile(
+    r"(      free_transit_overlap\[self\] =)\n"
+    r"        \(free_valid_q && runs_overlap\(.*?\)\);\n",
+    re.DOTALL)
+
+ALLOC_TERM = (
+    "        if (age[self*C+other] && alloc_finish[other] && alloc_ok &&\n"
+    "            runs_overlap(alloc_base, context_size[2*other +: 2],\n"
+    "                         context_index[10*self +: 10], context_size[2*self +: 2]))\n"
+    "          older_install_holds[self] = 1'b1;\n")
+
+# Fault name, what it breaks, and the edit as (pattern, replacement)
+FAULTS = [
+    ("F1", "rule 5b without the frees on their way to the map",
+     TRANSIT_TERM, r"\1 1'b0;\n"),
+    ("F2", "every ready free granted at once",
+     "  assign free_grant = oldest(free_ready, age);\n",
+     "  assign free_grant = free_ready;\n"),
+    ("F3", "frees that do not wait for older installs to settle",
+     "  wire [C-1:0] free_ready = free_request & ~older_alloc_pending;\n",
+     "  wire [C-1:0] free_ready = free_request;\n"),
+    ("F4", "an install's run taken only from its index",
+     ALLOC_TERM, ""),
+    ("F5", "rule 5b without the older deletes of an overlapping run",
+     "(context_run_allocated & ~older_delete_overlap & ~older_install_holds &\n",
+     "(context_run_allocated & ~older_install_holds &\n"),
+    ("F6", "rule 5 dropped, so that every delete starts at once",
+     "  assign delete_start = ~older_install_busy |\n",
+     "  assign delete_start = {C{1'b1}} | ~older_install_busy |\n"),
+]
+
+
+def apply_fault(text, pattern, replacement):
+    """Return the edited text, or None unless the pattern occurs exactly once."""
+    if isinstance(pattern, str):
+        if text.count(pattern) != 1:
+            return None
+        return text.replace(pattern, replacement)
+    edited, count = pattern.subn(replacement, text)
+    return edited if count == 1 else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("rtl", help="folder of the RTL")
+    parser.add_argument("output", help="folder that receives one copy per fault")
+    arguments = parser.parse_args()
+
+    sources = sorted(glob.glob(os.path.join(arguments.rtl, "*.v")))
+    if not sources:
+        print(f"FAIL: no RTL in {arguments.rtl}")
+        return 1
+    with open(os.path.join(arguments.rtl, TARGET_FILE)) as handle:
+        original = handle.read()
+
+    for name, what, pattern, replacement in FAULTS:
+        # Copy every source file
+        folder = os.path.join(arguments.output, name)
+        os.makedirs(folder, exist_ok=True)
+        for path in sources:
+            shutil.copy(path, folder)
+
+        # Edit the engine and check that the edit took
+        edited = apply_fault(original, pattern, replacement)
+        if edited is None or edited == original:
+            print(f"FAIL: {name}: the text to edit does not occur exactly once in {TARGET_FILE}")
+            return 1
+        with open(os.path.join(folder, TARGET_FILE), "w") as handle:
+            handle.write(edited)
+        print(f"{name}: {what}, in {folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1268 @@
+// Command order testbench
+`timescale 1ns/1ps
+
+module order_tb;
+  import pinner_ref_pkg::*;
+
+`ifdef CONTEXTS
+  localparam int C = `CONTEXTS;
+`else
+  localparam int C = 6;
+`endif
+
+  localparam int LATENCY = 4;
+  localparam int CORE_RESET_EDGES = 16;
+  localparam int FABRIC_RESET_EDGES = 4;
+  localparam int QUIET_LIMIT = 40000;
+  localparam int BUS_POLL_LIMIT = 2000;
+
+  localparam bit [11:0] A_FLUSH = 12'h00C;
+  localparam bit [11:0] A_SNAPSHOT = 12'h010;
+  localparam bit [11:0] A_STATUS = 12'h014;
+  localparam bit [11:0] A_COUNTERS = 12'h020;
+
+  // Engine states that the probes look for
+  localparam bit [4:0] S_DELETE_ORDER = 5'd1;
+  localparam bit [4:0] S_DELETE_COUNT_WAIT = 5'd3;
+
+  // Collisions counted by the probes
+  localparam int P_TRANSIT = 0;
+  localparam int P_TWO_READY = 1;
+  localparam int P_FREE_HELD = 2;
+  localparam int P_START_BEFORE_ALLOC = 3;
+  localparam int P_START_PAST_INSTALL = 4;
+  localparam int P_OVERLAP_WAIT = 5;
+  localparam int P_INNER_TEMPLATE = 6;
+  localparam int P_WRITE_WAIT = 7;
+  localparam int P_ALLOC_ANSWER = 8;
+  localparam int P_MISALIGNED_OVERLAP = 9;
+  localparam int PROBES = 10;
+
+  string probe_name[PROBES] = '{"transit", "two_ready", "free_held", "start_before_alloc",
+                                "start_past_install", "overlap_wait", "inner_template",
+                                "write_wait", "alloc_answer", "misaligned_overlap"};
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  real core_period_ns = 0.833;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0) core_clk = 1'b1;
+      #(core_period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // The fabric clock is asynchronous to the core, so it starts with an offset
+  initial begin
+    #0.3;
+    forever #1.25 fabric_clk = ~fabric_clk;
+  end
+
+  // Ports
+  logic lookup_req_valid = 1'b0;
+  logic [9:0] lookup_req_index = '0;
+  logic [1:0] lookup_req_size = '0;
+  logic [11:0] lookup_req_tag = '0;
+  wire lookup_rsp_valid;
+  wire [511:0] lookup_rsp_data;
+  wire [1:0] lookup_rsp_size;
+  wire [11:0] lookup_rsp_tag;
+
+  logic install_cmd_valid = 1'b0;
+  wire install_cmd_ready;
+  logic [127:0] install_cmd_data = '0;
+  logic install_cmd_op = 1'b0;
+  logic [1:0] install_cmd_size = '0;
+  logic install_cmd_last = 1'b0;
+  wire install_rsp_valid;
+  logic install_rsp_ready = 1'b1;
+  wire [9:0] install_rsp_index;
+  wire [3:0] install_rsp_status;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [15:0] scan_out;
+
+  pinner_oht #(.CONTEXTS(C)) dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_clk        (fabric_clk),
+    .fabric_rst_n      (fabric_rst_n),
+    .scan_en           (1'b0),
+    .scan_in           (16'd0),
+    .scan_out          (scan_out),
+    .lookup_req_valid  (lookup_req_valid),
+    .lookup_req_index  (lookup_req_index),
+    .lookup_req_size   (lookup_req_size),
+    .lookup_req_tag    (lookup_req_tag),
+    .lookup_rsp_valid  (lookup_rsp_valid),
+    .lookup_rsp_data   (lookup_rsp_data),
+    .lookup_rsp_size   (lookup_rsp_size),
+    .lookup_rsp_tag    (lookup_rsp_tag),
+    .install_cmd_valid (install_cmd_valid),
+    .install_cmd_ready (install_cmd_ready),
+    .install_cmd_data  (install_cmd_data),
+    .install_cmd_op    (install_cmd_op),
+    .install_cmd_size  (install_cmd_size),
+    .install_cmd_last  (install_cmd_last),
+    .install_rsp_valid (install_rsp_valid),
+    .install_rsp_ready (install_rsp_ready),
+    .install_rsp_index (install_rsp_index),
+    .install_rsp_status(install_rsp_status),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (3'd2),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp)
+  );
+
+  // One command as the bench sends it
+  class order_tx;
+    bit op;
+    bit [1:0] size;
+    bit [127:0] word[$];
+    int gap;
+    int expect_status;
+    int expect_index;
+    int planned_index;
+    pinner_command command;
+    bit [3:0] status;
+    bit [9:0] index;
+    longint t_take;
+    longint t_grant;
+    int reach[PROBES];
+
+    function new();
+      gap = 0;
+      expect_status = -1;
+      expect_index = -1;
+      t_take = -1;
+      t_grant = -1;
+      for (int p = 0; p < PROBES; p++)
+        reach[p] = 0;
+    endfunction
+
+    function string describe();
+      if (op)
+        return $sformatf("delete %0d size %0d", word[0][9:0], size);
+      return $sformatf("install size %0d unit0 %h", size, word[0][31:0]);
+    endfunction
+  endclass
+
+  // Bench state
+  pinner_ref model;
+  pinner_ref plan;
+  longint cycle = 0;
+  bit running = 1'b0;
+  int failures = 0;
+  int case_failures = 0;
+  int cases_passed = 0;
+  int cases_failed = 0;
+  string case_name = "setup";
+  bit verbose = 1'b0;
+  bit trace = 1'b0;
+  bit [63:0] random_state = 64'h9E3779B97F4A7C15;
+  int next_id = 0;
+
+  order_tx tx_queue[$];
+  order_tx drive_tx = null;
+  int drive_word = 0;
+  int drive_gap = 0;
+  order_tx partial = null;
+  order_tx pending[$];
+  order_tx untaken[$];
+  order_tx slot_tx[C];
+  order_tx last_sent = null;
+
+  function automatic void fail(string message);
+    failures++;
+    case_failures++;
+    $display("FAIL: %s: %s", case_name, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, case_name, message);
+  endfunction
+
+  // Random values from one xorshift stream
+  function automatic bit [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic bit [511:0] random_template(bit [1:0] size);
+    bit [511:0] value;
+    value = '0;
+    for (int k = 0; k < size_units(size); k++)
+      value[128*k +: 128] = {random64(), random64()};
+    return value;
+  endfunction
+
+  function automatic bit runs_overlap(int first_base, int first_size, int second_base, int second_size);
+    int first_end;
+    int second_end;
+    first_end = first_base + size_units(2'(first_size));
+    second_end = second_base + size_units(2'(second_size));
+    return first_base < second_end && second_base < first_end;
+  endfunction
+
+  function automatic bit aligned(int index, bit [1:0] size);
+    return index % size_units(size) == 0;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Core side: words, takes, results, lookups and probes at every edge
+
+  typedef struct {
+    int index;
+    bit [1:0] size;
+    bit [11:0] tag;
+    bit [511:0] data;
+    longint t_sample;
+  } lookup_item;
+
+  lookup_item lookup_queue[$];
+  lookup_item lookup_expect[$];
+  int lookups_checked = 0;
+
+  function automatic pinner_command new_command(order_tx tx);
+    pinner_command command;
+    command = new();
+    command.id = next_id++;
+    command.op = tx.op;
+    command.size = tx.size;
+    return command;
+  endfunction
+
+  function automatic string reach_list(order_tx tx);
+    string text;
+    text = "";
+    for (int p = 0; p < PROBES; p++)
+      if (tx.reach[p] > 0)
+        text = {text, $sformatf(" %s=%0d", probe_name[p], tx.reach[p])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic void retire(order_tx tx, bit [3:0] status, bit [9:0] index);
+    bit [3:0] expect_status;
+    bit [9:0] expect_index;
+    string why;
+    if (!model.apply(tx.command, 1'b1, status, index, cycle, expect_status, expect_index, why))
+      fail(why);
+    if (tx.expect_status >= 0 && status != 4'(tx.expect_status))
+      fail($sformatf("%s: got %s %0d, the case expects %s, collisions met:%s", tx.describe(), status_name(status),
+                     index, status_name(4'(tx.expect_status)), reach_list(tx)));
+    else if (tx.expect_index >= 0 && index != 10'(tx.expect_index))
+      fail($sformatf("%s: got %s %0d, the case expects index %0d, collisions met:%s", tx.describe(),
+                     status_name(status), index, tx.expect_index, reach_list(tx)));
+    tx.status = status;
+    tx.index = index;
+    if (verbose)
+      note($sformatf("%s -> %s %0d (taken at %0d)", tx.describe(), status_name(status), index, tx.t_take));
+  endfunction
+
+  function automatic void watch_commands();
+    order_tx tx;
+    int slot;
+
+    // Words taken at this edge
+    if (install_cmd_valid && install_cmd_ready === 1'b1) begin
+      if (drive_tx == null) begin
+        fail("a command word was taken with nothing driven");
+      end else begin
+        if (partial == null) begin
+          partial = drive_tx;
+          partial.command = new_command(partial);
+          partial.command.t_first = cycle;
+        end
+        partial.command.word.push_back(install_cmd_data);
+        if (install_cmd_last) begin
+          partial.command.t_last = cycle;
+          pending.push_back(partial);
+          untaken.push_back(partial);
+          partial = null;
+        end
+        drive_word++;
+        if (drive_word == drive_tx.word.size())
+          drive_tx = null;
+      end
+    end
+
+    // Commands taken into contexts, in command order
+    for (slot = 0; slot < C; slot++)
+      if (dut.u_engine.take_onehot[slot]) begin
+        if (untaken.size() == 0) begin
+          fail($sformatf("context %0d took a command that the bench did not send", slot));
+        end else begin
+          tx = untaken.pop_front();
+          tx.t_take = cycle;
+          slot_tx[slot] = tx;
+        end
+      end
+
+    // Results
+    if (install_rsp_valid === 1'b1 && install_rsp_ready &&
+        ($isunknown(install_rsp_status) || $isunknown(install_rsp_index))) begin
+      fail($sformatf("result %b %b is unknown", install_rsp_status, install_rsp_index));
+    end else if (install_rsp_valid === 1'b1 && install_rsp_ready) begin
+      if (pending.size() == 0)
+        fail($sformatf("result %s %0d with no command in flight", status_name(install_rsp_status),
+                       install_rsp_index));
+      else
+        retire(pending.pop_front(), install_rsp_status, install_rsp_index);
+    end else if (install_rsp_valid !== 1'b0 && install_rsp_valid !== 1'b1) begin
+      fail("install_rsp_valid is unknown");
+    end
+  endfunction
+
+  function automatic void watch_lookups();
+    lookup_item item;
+    if (lookup_req_valid) begin
+      item = lookup_queue[0];
+      item.t_sample = cycle;
+      lookup_expect.push_back(item);
+    end
+    if (lookup_rsp_valid === 1'b1) begin
+      if (lookup_expect.size() == 0) begin
+        fail("lookup response with no request");
+      end else begin
+        item = lookup_expect.pop_front();
+        if (cycle - item.t_sample != LATENCY)
+          fail($sformatf("lookup %0d answered after %0d cycles", item.index, cycle - item.t_sample));
+        if (lookup_rsp_tag !== item.tag || lookup_rsp_data !== item.data)
+          fail($sformatf("lookup %0d size %0d returned %h, the model holds %h", item.index, item.size,
+                         lookup_rsp_data[127:0], item.data[127:0]));
+        lookups_checked++;
+      end
+    end
+  endfunction
+
+  // Per-context engine state for the probes
+  wire [4:0] context_state[C];
+  wire [3:0] context_inner_lanes[C];
+
+  for (genvar slot = 0; slot < C; slot++) begin : g_state
+    assign context_state[slot] = dut.u_engine.g_context[slot].state;
+    assign context_inner_lanes[slot] = dut.u_engine.g_context[slot].inner_lanes;
+  end
+
+  function automatic void hit(int slot, int probe);
+    if (slot_tx[slot] != null)
+      slot_tx[slot].reach[probe]++;
+  endfunction
+
+  // Count each collision against the command in the context where it shows
+  function automatic void watch_engine();
+    int index;
+    int size;
+    int ready;
+    bit in_engine_register;
+    bit in_allocator_register;
+    bit ordering;
+
+    if (trace) begin
+      string line;
+      line = $sformatf("[trace %0d]", cycle);
+      for (int slot = 0; slot < C; slot++)
+        line = {line, $sformatf(" %0d:%s%0d/%0d/%h%s", slot, dut.u_engine.context_valid[slot] ? "" : "-",
+                                context_state[slot], int'(dut.u_engine.context_index[10*slot +: 10]),
+                                dut.u_engine.context_hash[32*slot +: 16],
+                                dut.u_engine.context_locked[slot] ? "L" : "")};
+      line = {line, $sformatf(" freeq %0d:%0d land %0d alloc %0d/%0d", dut.u_engine.free_valid_q,
+                              dut.u_engine.free_base_q, dut.u_allocator.free_pending, dut.u_engine.alloc_busy,
+                              dut.u_allocator.alloc_done)};
+      $display("%s", line);
+    end
+
+    ready = 0;
+    for (int slot = 0; slot < C; slot++)
+      if (dut.u_engine.free_request[slot] && !dut.u_engine.older_alloc_pending[slot])
+        ready++;
+
+    for (int slot = 0; slot < C; slot++) begin
+      if (!dut.u_engine.context_valid[slot])
+        continue;
+      index = int'(dut.u_engine.context_index[10*slot +: 10]);
+      size = int'(dut.u_engine.context_size[2*slot +: 2]);
+      ordering = context_state[slot] == S_DELETE_ORDER && aligned(index, 2'(size));
+
+      if (dut.u_engine.free_grant[slot] && slot_tx[slot] != null)
+        slot_tx[slot].t_grant = cycle;
+
+      // A free of the run in the engine's or the allocator's free register
+      in_engine_register = dut.u_engine.free_valid_q &&
+                           runs_overlap(int'(dut.u_engine.free_base_q), int'(dut.u_engine.free_size_q), index, size);
+      in_allocator_register = dut.u_allocator.free_pending &&
+                              runs_overlap(int'(dut.u_allocator.free_base_held),
+                                           int'(dut.u_allocator.free_size_held), index, size);
+      if (ordering && dut.u_engine.context_run_allocated[slot] && !dut.u_engine.older_delete_overlap[slot] &&
+          !dut.u_engine.older_install_holds[slot] && (in_engine_register || in_allocator_register))
+        hit(slot, P_TRANSIT);
+
+      if (dut.u_engine.free_request[slot] && !dut.u_engine.older_alloc_pending[slot] && ready >= 2)
+        hit(slot, P_TWO_READY);
+      if (dut.u_engine.free_request[slot] && dut.u_engine.older_alloc_pending[slot])
+        hit(slot, P_FREE_HELD);
+      if (ordering && dut.u_engine.delete_start[slot] && dut.u_engine.older_alloc_pending[slot])
+        hit(slot, P_START_BEFORE_ALLOC);
+      if (ordering && dut.u_engine.delete_start[slot] && dut.u_engine.older_install_busy[slot])
+        hit(slot, P_START_PAST_INSTALL);
+      if (ordering && dut.u_engine.older_delete_overlap[slot])
+        hit(slot, P_OVERLAP_WAIT);
+      if (context_state[slot] == S_DELETE_COUNT_WAIT && dut.u_engine.count_done[slot] &&
+          |(dut.u_engine.count_lanes_used & context_inner_lanes[slot]))
+        hit(slot, P_INNER_TEMPLATE);
+      if (ordering && dut.u_engine.older_install_holds[slot])
+        hit(slot, P_WRITE_WAIT);
+      if (context_state[slot] == S_DELETE_ORDER && !aligned(index, 2'(size)) &&
+          dut.u_engine.older_delete_overlap[slot])
+        hit(slot, P_MISALIGNED_OVERLAP);
+
+      // The answer cycle of an older install's search, before its index holds the run
+      if (ordering && dut.u_allocator.alloc_ok)
+        for (int other = 0; other < C; other++)
+          if (dut.u_engine.age[slot*C + other] && dut.u_engine.alloc_finish[other] &&
+              runs_overlap(int'(dut.u_engine.alloc_base), int'(dut.u_engine.context_size[2*other +: 2]), index, size))
+            hit(slot, P_ALLOC_ANSWER);
+    end
+  endfunction
+
+  // Drive the next word and the next lookup
+  function automatic void drive();
+    lookup_item item;
+    if (drive_tx == null && tx_queue.size() > 0) begin
+      drive_tx = tx_queue.pop_front();
+      drive_word = 0;
+      drive_gap = drive_tx.gap;
+    end
+    install_cmd_valid <= 1'b0;
+    install_cmd_last <= 1'b0;
+    if (drive_tx != null) begin
+      if (drive_gap > 0) begin
+        drive_gap--;
+      end else begin
+        install_cmd_valid <= 1'b1;
+        install_cmd_op <= drive_tx.op;
+        install_cmd_size <= drive_tx.size;
+        install_cmd_data <= drive_tx.word[drive_word];
+        install_cmd_last <= drive_word == drive_tx.word.size() - 1;
+      end
+    end
+
+    if (lookup_req_valid)
+      void'(lookup_queue.pop_front());
+    lookup_req_valid <= 1'b0;
+    if (lookup_queue.size() > 0) begin
+      item = lookup_queue[0];
+      lookup_req_valid <= 1'b1;
+      lookup_req_index <= 10'(item.index);
+      lookup_req_size <= item.size;
+      lookup_req_tag <= item.tag;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (running) begin
+      watch_commands();
+      watch_lookups();
+      watch_engine();
+      drive();
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Fabric side
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                              output bit [31:0] read_data);
+    int waits;
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write_data;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < 8) begin
+      @(negedge fabric_clk);
+      waits++;
+    end
+    read_data = ahb_hrdata;
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("bus %s of 0x%03h answered ERROR", write ? "write" : "read", address));
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
+    ahb_transfer(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic wait_status_clear(bit [31:0] mask, string what);
+    bit [31:0] status;
+    for (int poll = 0; poll < BUS_POLL_LIMIT; poll++) begin
+      ahb_read(A_STATUS, status);
+      if ((status & mask) == 0)
+        return;
+    end
+    fail($sformatf("%s still busy after %0d STATUS reads", what, BUS_POLL_LIMIT));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Case steps
+
+  task automatic wait_core(int edges);
+    repeat (edges) @(posedge core_clk);
+  endtask
+
+  function automatic bit commands_busy();
+    return tx_queue.size() > 0 || drive_tx != null || partial != null || pending.size() > 0;
+  endfunction
+
+  // Wait until every command sent has its result
+  task automatic wait_quiet(int limit = QUIET_LIMIT);
+    int waited;
+    waited = 0;
+    while ((commands_busy() || lookup_queue.size() > 0 || lookup_expect.size() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("no result after %0d cycles, %0d commands in flight", limit, pending.size()));
+      finish_run();
+    end
+    wait_core(2);
+    plan.copy_from(model);
+  endtask
+
+  // Plan a command on the planner's copy of the table, to know the result in command order
+  function automatic void plan_command(order_tx tx);
+    pinner_command command;
+    bit [3:0] status;
+    bit [9:0] index;
+    string why;
+    command = new();
+    command.op = tx.op;
+    command.size = tx.size;
+    foreach (tx.word[w])
+      command.word.push_back(tx.word[w]);
+    void'(plan.apply(command, 1'b0, 4'd0, 10'd0, 0, status, index, why));
+    tx.planned_index = int'(index);
+  endfunction
+
+  function automatic order_tx send(order_tx tx, int gap, int expect_status, int expect_index);
+    tx.gap = gap;
+    tx.expect_status = expect_status;
+    tx.expect_index = expect_index;
+    plan_command(tx);
+    tx_queue.push_back(tx);
+    last_sent = tx;
+    return tx;
+  endfunction
+
+  function automatic order_tx send_install(bit [511:0] template_data, bit [1:0] size, int gap = 0,
+                                           int expect_status = -1, int expect_index = -1);
+    order_tx tx;
+    tx = new();
+    tx.op = 1'b0;
+    tx.size = size;
+    for (int k = 0; k < size_units(size); k++)
+      tx.word.push_back(template_data[128*k +: 128]);
+    return send(tx, gap, expect_status, expect_index);
+  endfunction
+
+  function automatic order_tx send_delete(int index, bit [1:0] size, int gap = 0, int expect_status = -1,
+                                          int expect_index = -1);
+    order_tx tx;
+    tx = new();
+    tx.op = 1'b1;
+    tx.size = size;
+    tx.word.push_back({64'(random64()), 54'(random64()), 10'(index)});
+    return send(tx, gap, expect_status, expect_index);
+  endfunction
+
+  // A template that the planner answers with the given status
+  function automatic bit [511:0] pick_with(bit [1:0] size, bit [3:0] status);
+    bit [511:0] template_data;
+    for (int tries = 0; tries < 4000; tries++) begin
+      template_data = random_template(size);
+      if (plan.predict_install(template_data, size) == status)
+        return template_data;
+    end
+    fail($sformatf("no template of size %0d that the planner answers %s", size, status_name(status)));
+    return template_data;
+  endfunction
+
+  function automatic bit [511:0] pick_new(bit [1:0] size);
+    return pick_with(size, ST_NEW);
+  endfunction
+
+  // Install new templates by size, four units first, so that first fit packs them
+  task automatic fill(int fours, int twos, int ones);
+    for (int i = 0; i < fours; i++)
+      void'(send_install(pick_new(2'd2), 2'd2, 0, ST_NEW));
+    for (int i = 0; i < twos; i++)
+      void'(send_install(pick_new(2'd1), 2'd1, 0, ST_NEW));
+    for (int i = 0; i < ones; i++)
+      void'(send_install(pick_new(2'd0), 2'd0, 0, ST_NEW));
+    wait_quiet(200000);
+    note($sformatf("table holds %0d templates in %0d units", model.counter[C_LIVE_TEMPLATES],
+                   model.counter[C_UNITS_USED]));
+  endtask
+
+  function automatic bit [511:0] live_template(int index);
+    return model.read_template(index, model.live_size[index]);
+  endfunction
+
+  // Flush with seed 0 and start from an empty table
+  task automatic flush_table();
+    wait_quiet();
+    ahb_write(A_FLUSH, 32'd1);
+    wait_status_clear(32'h04, "flush");
+    model.flush(32'd0);
+    plan.copy_from(model);
+    wait_core(4);
+  endtask
+
+  // Look up every live template and compare it with the model
+  task automatic check_lookups();
+    lookup_item item;
+    int first_count;
+    wait_quiet();
+    first_count = lookups_checked;
+    for (int u = 0; u < UNITS; u++)
+      if (model.live[u]) begin
+        item.index = u;
+        item.size = model.live_size[u];
+        item.tag = 12'(u);
+        item.data = model.read_template(u, model.live_size[u]);
+        lookup_queue.push_back(item);
+      end
+    wait_quiet();
+    if (lookups_checked - first_count != model.counter[C_LIVE_TEMPLATES])
+      fail($sformatf("%0d lookups answered for %0d live templates", lookups_checked - first_count,
+                     model.counter[C_LIVE_TEMPLATES]));
+  endtask
+
+  // Read the seven counters through a snapshot and compare them with the model
+  task automatic check_counters();
+    bit [31:0] value;
+    string names[COUNTERS] = '{"units_used", "live_templates", "err_malformed", "err_full",
+                               "err_bucket_full", "err_not_found", "err_saturated"};
+    wait_quiet();
+    ahb_write(A_SNAPSHOT, 32'd1);
+    wait_status_clear(32'h08, "snapshot");
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      ahb_read(A_COUNTERS + 12'(4 * slot), value);
+      if (value != 32'(model.counter[slot]))
+        fail($sformatf("snapshot %s is %0d, the model counts %0d", names[slot], value, model.counter[slot]));
+    end
+  endtask
+
+  function automatic void require_reach(order_tx tx, int probe, string what);
+    if (tx.reach[probe] == 0)
+      fail($sformatf("collision not reached: %s (probe %s on %s)", what, probe_name[probe], tx.describe()));
+  endfunction
+
+
+  task automatic start_case(string name);
+    case_name = name;
+    case_failures = 0;
+  endtask
+
+  task automatic end_case();
+    wait_quiet();
+    if (case_failures == 0) begin
+      cases_passed++;
+      $display("PASS: %s", case_name);
+    end else begin
+      cases_failed++;
+      $display("CASE FAILED: %s (%0d failures)", case_name, case_failures);
+    end
+    case_name = "between cases";
+    case_failures = 0;
+  endtask
+
+  task automatic finish_run();
+    $display("order: %0d passed, %0d failed", cases_passed, cases_failed + (case_failures > 0 ? 1 : 0));
+    if (failures == 0 && cases_failed == 0 && cases_passed > 0) begin
+      $display("ORDER PASS");
+      $finish;
+    end
+    $display("ORDER FAIL");
+    $fatal(1, "%0d failures", failures);
+  endtask
+
+  // A flushed store filled with 256 four-unit templates
+  task automatic full_table(output bit [511:0] first);
+    flush_table();
+    fill(256, 0, 0);
+    if (model.counter[C_UNITS_USED] != UNITS)
+      fail("the store is not full after the fill");
+    first = live_template(0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // R23-1: a delete of run 0 behind a reinstall, against the earlier free's travel
+
+  int sweep_last = 44;
+
+  task automatic test_r23_1();
+    bit [511:0] original;
+    bit [511:0] fresh;
+    order_tx first_delete;
+    order_tx install;
+    order_tx second_delete;
+    order_tx restore;
+    longint grant;
+    int phase_count[3];
+    int transit_cases;
+    string phase_name[3] = '{"before the grant", "in transit", "after landing"};
+    int phase;
+
+    start_case("r23_1 fill");
+    full_table(original);
+    end_case();
+
+    phase_count = '{0, 0, 0};
+    transit_cases = 0;
+    for (int offset = 0; offset <= sweep_last; offset++) begin
+      start_case($sformatf("r23_1 offset %0d", offset));
+      first_delete = send_delete(0, 2'd2, 0, ST_FREED, 0);
+      fresh = pick_new(2'd2);
+      install = send_install(fresh, 2'd2, 0, ST_NEW, 0);
+      second_delete = send_delete(0, 2'd2, offset, ST_FREED, 0);
+      wait_quiet();
+
+      // Place the second delete's take against the first delete's free grant
+      grant = first_delete.t_grant;
+      if (grant < 0) begin
+        fail("the first delete's free grant was not seen");
+        phase = 0;
+      end else if (second_delete.t_take <= grant) begin
+        phase = 0;
+      end else if (second_delete.t_take <= grant + 2) begin
+        phase = 1;
+      end else begin
+        phase = 2;
+      end
+      phase_count[phase]++;
+      if (second_delete.reach[P_TRANSIT] > 0)
+        transit_cases++;
+      note($sformatf("free granted at %0d, second delete taken at %0d (%s), probes%s", grant,
+                     second_delete.t_take, phase_name[phase], reach_list(second_delete)));
+
+      // Put the original template back on run 0, or build the table anew after a failure
+      restore = send_install(original, 2'd2, 0, ST_NEW, 0);
+      check_lookups();
+      check_counters();
+      if (case_failures > 0)
+        full_table(original);
+      end_case();
+    end
+
+    start_case("r23_1 coverage");
+    for (int p = 0; p < 3; p++)
+      if (phase_count[p] == 0)
+        fail($sformatf("no offset took the second delete %s", phase_name[p]));
+    if (transit_cases == 0)
+      fail($sformatf("collision not reached: no order check ran with the free in transit (probe %s)",
+                     probe_name[P_TRANSIT]));
+    note($sformatf("takes %0d before the grant, %0d in transit, %0d after landing, %0d with the free in transit",
+                   phase_count[0], phase_count[1], phase_count[2], transit_cases));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Installs held back by a stalled store bank
+
+  localparam int HOLD_STEP = 8;
+  int hold_last = 64;
+
+  // Lookups of unit 1023 in every cycle keep the engine off bank 3, so the
+  // duplicate install of that unit cannot compare until they stop. The
+  // other commands use banks 0 to 2 and go on.
+  task automatic hold_bank3(int length);
+    lookup_item item;
+    for (int k = 0; k < length; k++) begin
+      item.index = 1023;
+      item.size = 2'd0;
+      item.tag = 12'(k);
+      item.data = model.read_template(1023, 2'd0);
+      lookup_queue.push_back(item);
+    end
+  endtask
+
+  // A full table with single units at 1020 to 1023, the one at 1020 with a
+  // count of 3
+  task automatic stall_setup();
+    flush_table();
+    fill(255, 0, 4);
+    for (int k = 0; k < 2; k++)
+      void'(send_install(live_template(1020), 2'd0, 0, ST_DUPLICATE, 1020));
+    wait_quiet();
+  endtask
+
+  // Two deletes of unit 1020, the second waiting for the first, hold back
+  // every younger lock, so the younger deletes read the store before the
+  // duplicate install locks and compares
+  task automatic stall_front();
+    void'(send_delete(1020, 2'd0, 0, ST_RELEASED, 1020));
+    void'(send_delete(1020, 2'd0, 0, ST_RELEASED, 1020));
+    void'(send_install(live_template(1023), 2'd0, 0, ST_DUPLICATE, 1023));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // R23-2: two deletes wait on one late install and become ready together
+
+  task automatic test_r23_2();
+    order_tx younger[2];
+    order_tx refill[2];
+    int runs[2];
+    int got[2];
+    int together;
+
+    runs = '{1021, 1022};
+    together = 0;
+    for (int hold = 0; hold <= hold_last; hold += HOLD_STEP) begin
+      start_case($sformatf("r23_2 hold %0d", hold));
+      stall_setup();
+      hold_bank3(hold);
+      stall_front();
+      younger[0] = send_delete(runs[0], 2'd0, 0, ST_FREED, runs[0]);
+      younger[1] = send_delete(runs[1], 2'd0, 0, ST_FREED, runs[1]);
+      wait_quiet();
+      if (younger[0].reach[P_TWO_READY] > 0 && younger[1].reach[P_TWO_READY] > 0)
+        together++;
+      for (int d = 0; d < 2; d++)
+        note($sformatf("delete of %0d taken at %0d, free granted at %0d, probes%s", runs[d], younger[d].t_take,
+                       younger[d].t_grant, reach_list(younger[d])));
+      if (younger[0].t_grant >= 0 && younger[0].t_grant == younger[1].t_grant)
+        fail("both frees were granted in the same cycle");
+
+      // Each freed unit must be free: two single installs take exactly them, a third is FULL
+      for (int k = 0; k < 2; k++)
+        refill[k] = send_install(pick_new(2'd0), 2'd0, 0, ST_NEW);
+      void'(send_install(pick_with(2'd0, ST_FULL), 2'd0, 0, ST_FULL, 0));
+      wait_quiet();
+      for (int k = 0; k < 2; k++)
+        got[k] = int'(refill[k].index);
+      if (!((got[0] == runs[0] && got[1] == runs[1]) || (got[0] == runs[1] && got[1] == runs[0])))
+        fail($sformatf("the freed units %0d and %0d went to installs at %0d and %0d", runs[0], runs[1], got[0],
+                       got[1]));
+      check_lookups();
+      check_counters();
+      end_case();
+    end
+
+    start_case("r23_2 coverage");
+    if (together == 0)
+      fail($sformatf("collision not reached: no two deletes were ready to free in one cycle (probe %s)",
+                     probe_name[P_TWO_READY]));
+    note($sformatf("%0d of %0d holds had both deletes ready in one cycle", together, hold_last / HOLD_STEP + 1));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A younger delete is ready to free before an older install searches
+
+  task automatic test_free_before_alloc();
+    order_tx early_delete;
+    order_tx searching;
+    int held;
+
+    held = 0;
+    for (int hold = 0; hold <= hold_last; hold += HOLD_STEP) begin
+      start_case($sformatf("free_before_alloc hold %0d", hold));
+      stall_setup();
+      hold_bank3(hold);
+
+      // The single install searches only after the stalled duplicate, and
+      // command order gives it FULL, because unit 1021 is freed after it
+      stall_front();
+      searching = send_install(pick_with(2'd0, ST_FULL), 2'd0, 0, ST_FULL, 0);
+      early_delete = send_delete(1021, 2'd0, 0, ST_FREED, 1021);
+      wait_quiet();
+      if (early_delete.reach[P_FREE_HELD] > 0 && early_delete.reach[P_START_BEFORE_ALLOC] > 0)
+        held++;
+      note($sformatf("install taken at %0d, delete taken at %0d, free granted at %0d, probes%s", searching.t_take,
+                     early_delete.t_take, early_delete.t_grant, reach_list(early_delete)));
+      void'(send_install(pick_new(2'd0), 2'd0, 0, ST_NEW, 1021));
+      check_lookups();
+      check_counters();
+      end_case();
+    end
+
+    start_case("free_before_alloc coverage");
+    if (held == 0)
+      fail($sformatf("collision not reached: no delete started and held its free for an older install (probes %s, %s)",
+                     probe_name[P_START_BEFORE_ALLOC], probe_name[P_FREE_HELD]));
+    note($sformatf("%0d of %0d holds had the free held back", held, hold_last / HOLD_STEP + 1));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Deletes of a duplicated template behind the duplicate install
+
+  task automatic test_duplicate_release();
+    bit [511:0] template_data;
+    order_tx release_delete;
+    int started;
+    start_case("duplicate_release fill");
+    flush_table();
+    fill(200, 0, 0);
+    end_case();
+
+    started = 0;
+    for (int gap = 0; gap <= 6; gap++) begin
+      start_case($sformatf("duplicate_release gap %0d", gap));
+      template_data = live_template(4 * (10 + gap));
+      void'(send_install(template_data, 2'd2, 0, ST_DUPLICATE, 4 * (10 + gap)));
+      release_delete = send_delete(4 * (10 + gap), 2'd2, gap, ST_RELEASED, 4 * (10 + gap));
+      void'(send_delete(4 * (10 + gap), 2'd2, 0, ST_FREED, 4 * (10 + gap)));
+      void'(send_delete(4 * (10 + gap), 2'd2, 0, ST_NOT_FOUND, 4 * (10 + gap)));
+      wait_quiet();
+      if (release_delete.reach[P_START_PAST_INSTALL] > 0)
+        started++;
+      note($sformatf("probes%s", reach_list(release_delete)));
+      check_counters();
+      end_case();
+    end
+    start_case("duplicate_release coverage");
+    if (started == 0)
+      fail($sformatf("collision not reached: no delete started past the duplicate install (probe %s)",
+                     probe_name[P_START_PAST_INSTALL]));
+    check_lookups();
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A delete of the run that an older install has just been given
+
+  task automatic test_delete_behind_writer();
+    bit [511:0] original;
+    order_tx install;
+    order_tx writer_delete;
+    int write_waits;
+    int answer_checks;
+
+    start_case("delete_behind_writer fill");
+    flush_table();
+    fill(256, 0, 0);
+    original = live_template(256);
+    void'(send_delete(256, 2'd2, 0, ST_FREED, 256));
+    end_case();
+
+    write_waits = 0;
+    answer_checks = 0;
+    for (int gap = 0; gap <= 12; gap++) begin
+      start_case($sformatf("delete_behind_writer gap %0d", gap));
+      install = send_install(pick_new(2'd2), 2'd2, 0, ST_NEW, 256);
+      writer_delete = send_delete(256, 2'd2, gap, ST_FREED, 256);
+      wait_quiet();
+      if (writer_delete.reach[P_WRITE_WAIT] > 0)
+        write_waits++;
+      if (writer_delete.reach[P_ALLOC_ANSWER] > 0)
+        answer_checks++;
+      note($sformatf("install taken at %0d, delete taken at %0d, probes%s", install.t_take, writer_delete.t_take,
+                     reach_list(writer_delete)));
+      check_counters();
+      end_case();
+    end
+
+    start_case("delete_behind_writer coverage");
+    void'(send_install(original, 2'd2, 0, ST_NEW, 256));
+    check_lookups();
+    if (write_waits == 0)
+      fail($sformatf("collision not reached: no delete waited on an older install's writes (probe %s)",
+                     probe_name[P_WRITE_WAIT]));
+    if (answer_checks == 0)
+      fail($sformatf("collision not reached: no order check in an older install's answer cycle (probe %s)",
+                     probe_name[P_ALLOC_ANSWER]));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Cases from a script
+
+  int labels_index[string];
+  bit [511:0] labels_template[string];
+
+  function automatic int status_code(string name);
+    for (int code = 0; code <= 8; code++)
+      if (status_name(4'(code)) == name)
+        return code;
+    return -1;
+  endfunction
+
+  function automatic int probe_code(string name);
+    for (int p = 0; p < PROBES; p++)
+      if (probe_name[p] == name)
+        return p;
+    return -1;
+  endfunction
+
+  // Words of one line, without a comment
+  function automatic void split_words(string line, ref string words[$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#")
+        break;
+      if (line[i] <= 8'd32) begin
+        if (word != "")
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(i, i)};
+      end
+    end
+    if (word != "")
+      words.push_back(word);
+  endfunction
+
+  function automatic int resolve_index(string word, string where);
+    string label;
+    if (word.len() > 1 && word[0] == "@") begin
+      label = word.substr(1, word.len() - 1);
+      if (!labels_index.exists(label)) begin
+        fail($sformatf("%s: no label %s", where, label));
+        return 0;
+      end
+      return labels_index[label];
+    end
+    return word.atoi();
+  endfunction
+
+  // Check the collisions asked for once every result is in
+  task automatic script_checks(ref order_tx reach_tx[$], ref int reach_probe[$], ref string reach_where[$]);
+    wait_quiet();
+    foreach (reach_tx[r])
+      require_reach(reach_tx[r], reach_probe[r], $sformatf("%s on %s", probe_name[reach_probe[r]], reach_where[r]));
+    reach_tx.delete();
+    reach_probe.delete();
+    reach_where.delete();
+    check_lookups();
+    check_counters();
+  endtask
+
+  task automatic run_script(string path);
+    int file;
+    int line_number;
+    string line;
+    string words[$];
+    string where;
+    string reach_names[$];
+    int next_gap;
+    bit open;
+    bit [511:0] template_data;
+    bit [1:0] size;
+    order_tx tx;
+    int code;
+    order_tx reach_tx[$];
+    int reach_probe[$];
+    string reach_where[$];
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      start_case($sformatf("script %s", path));
+      fail("cannot open the case script");
+      end_case();
+      return;
+    end
+    open = 1'b0;
+    next_gap = 0;
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      where = $sformatf("%s line %0d", path, line_number);
+      split_words(line, words);
+      if (words.size() == 0)
+        continue;
+      case (words[0])
+        "case": begin
+          if (open) begin
+            script_checks(reach_tx, reach_probe, reach_where);
+            end_case();
+          end
+          start_case(words.size() > 1 ? words[1] : where);
+          open = 1'b1;
+          labels_index.delete();
+          labels_template.delete();
+          flush_table();
+        end
+        "fill":
+          fill(words[1].atoi(), words[2].atoi(), words[3].atoi());
+        "gap":
+          next_gap = words[1].atoi();
+        "install": begin
+          size = 2'(words[1].atoi());
+          if (words[2] == "new") begin
+            template_data = pick_new(size);
+          end else if (words[2].len() > 1 && words[2][0] == "@" &&
+                       labels_template.exists(words[2].substr(1, words[2].len() - 1))) begin
+            template_data = labels_template[words[2].substr(1, words[2].len() - 1)];
+          end else if (words[2].len() > 1 && words[2][0] == "=") begin
+            template_data = live_template(words[2].substr(1, words[2].len() - 1).atoi());
+          end else begin
+            fail($sformatf("%s: install wants new, @LABEL or =INDEX, not %s", where, words[2]));
+            template_data = '0;
+          end
+          tx = send_install(template_data, size, next_gap);
+          next_gap = 0;
+          if (words.size() > 3) begin
+            labels_index[words[3]] = tx.planned_index;
+            labels_template[words[3]] = template_data;
+          end
+        end
+        "delete": begin
+          tx = send_delete(resolve_index(words[1], where), 2'(words[2].atoi()), next_gap);
+          next_gap = 0;
+        end
+        "expect": begin
+          code = status_code(words[1]);
+          if (code < 0 || last_sent == null)
+            fail($sformatf("%s: cannot expect %s", where, words[1]));
+          else begin
+            last_sent.expect_status = code;
+            if (words.size() > 2)
+              last_sent.expect_index = resolve_index(words[2], where);
+          end
+        end
+        "reach": begin
+          code = probe_code(words[1]);
+          if (code < 0 || last_sent == null) begin
+            fail($sformatf("%s: no probe %s", where, words[1]));
+          end else begin
+            reach_tx.push_back(last_sent);
+            reach_probe.push_back(code);
+            reach_where.push_back(where);
+          end
+        end
+        "quiet":
+          script_checks(reach_tx, reach_probe, reach_where);
+        default:
+          fail($sformatf("%s: cannot read '%s'", where, words[0]));
+      endcase
+    end
+    $fclose(file);
+    if (open) begin
+      script_checks(reach_tx, reach_probe, reach_where);
+      end_case();
+    end else begin
+      start_case($sformatf("script %s", path));
+      fail("the script holds no case");
+      end_case();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+
+  function automatic bit selected(string tests, string name);
+    string words[$];
+    if (tests == "all")
+      return 1'b1;
+    split_words(tests, words);
+    foreach (words[w])
+      if (words[w] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string tests;
+    string scripts;
+    string words[$];
+    int seed;
+
+    tests = "all";
+    void'($value$plusargs("tests=%s", tests));
+    foreach (tests[i])
+      if (tests[i] == ",")
+        tests[i] = " ";
+    scripts = "";
+    void'($value$plusargs("scripts=%s", scripts));
+    foreach (scripts[i])
+      if (scripts[i] == ",")
+        scripts[i] = " ";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ 64'(seed);
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+    void'($value$plusargs("hold_last=%d", hold_last));
+    verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    model = new(1'b0);
+    plan = new(1'b0);
+    if (!crc_check())
+      fail("the reference CRC does not give the check value");
+
+    // Reset both domains for their minimum lengths
+    fork
+      begin
+        repeat (CORE_RESET_EDGES) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_EDGES) @(posedge fabric_clk);
+        fabric_rst_n <= 1'b1;
+      end
+    join
+    wait_core(4);
+    running = 1'b1;
+    $display("Running %s at %0.3f ns with %0d contexts", tests, core_period_ns, C);
+
+    if (selected(tests, "r23_1"))
+      test_r23_1();
+    if (selected(tests, "r23_2"))
+      test_r23_2();
+    if (selected(tests, "free_before_alloc"))
+      test_free_before_alloc();
+    if (selected(tests, "duplicate_release"))
+      test_duplicate_release();
+    if (selected(tests, "delete_behind_writer"))
+      test_delete_behind_writer();
+    split_words(scripts, words);
+    foreach (words[w])
+      run_script(words[w]);
+    finish_run();
+  end
+
+  // Stop a run that hangs outside the quiet waits
+  initial begin
+    longint limit;
+    limit = 4000000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (cycle > limit);
+    fail($sformatf("watchdog: still running after %0d core cycles", limit));
+    finish_run();
+  end
+
+endmodule
