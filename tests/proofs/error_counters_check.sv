@@ -21,6 +21,7 @@ module error_counters_check (
   input          alloc_done,
   input          alloc_ok,
   input [9:0]    alloc_base,
+  input [3:0]    alloc_probe_free,
   input          flush_pending,
   input [31:0]   flush_seed,
   input          snapshot_pending,
@@ -45,6 +46,7 @@ module error_counters_check (
   wire [511:0]  eng_wdata;
   wire          alloc_req;
   wire [1:0]    alloc_size;
+  wire [7:0]    alloc_probe_row;
   wire          free_valid;
   wire [9:0]    free_base;
   wire [1:0]    free_size;
