@@ -113,6 +113,11 @@ proc path_class { start end start_clock end_clock } {
   if { [string match lookup_rsp_* $end] || [regexp {^u_lookup\.(g_output\[\d+\]\.held|lookup_rsp_)} $end_cell] } {
     return lookup_rotate
   }
+  set order_end {^u_engine\.(g_context\[\d+\]\.(state|run_allocated|free_todo)|free_(valid|base|size)_q)}
+  set order_start {^u_engine\.(g_context\[\d+\]\.(index|size|state|valid|op|run_allocated|alloc_settled|free_todo)|age|free_(valid|base|size)_q|free_land_)|^u_allocator\.}
+  if { [regexp $order_end $end_cell] && [regexp $order_start $start_cell] } {
+    return order
+  }
   if { [string match u_allocator.* $start_cell] || [string match u_allocator.* $end_cell] } {
     return allocator
   }
