@@ -157,7 +157,7 @@ module install_engine #(
   endfunction
 
   // Units of a run inside its row of four
-  function [3:0] run_cover;
+  function automatic [3:0] run_cover;
     input [1:0] offset;
     input [1:0] size;
     begin
@@ -169,7 +169,7 @@ module install_engine #(
     end
   endfunction
 
-  function runs_overlap;
+  function automatic runs_overlap;
     input [9:0] first_index;
     input [1:0] first_size;
     input [9:0] second_index;
@@ -607,15 +607,18 @@ module install_engine #(
       // Track that every unit of the run is allocated in the free map: read
       // the map at the take, and drop the flag when an overlapping free
       // reaches the map.
+      // Keep the function calls out of the clocked block, where a reader
+      // could take the function's arguments for registers
       wire take_run_allocated = ~|(alloc_probe_free & run_cover(cmd_index[1:0], cmd_size)) &
                                 ~(free_land_valid & runs_overlap(free_land_base, free_land_size, cmd_index, cmd_size));
+      wire run_freed = free_land_valid & runs_overlap(free_land_base, free_land_size, index, size);
 
       always @(posedge clk) begin
         if (rst)
           run_allocated <= 1'b0;
         else if (take_onehot[i])
           run_allocated <= take_run_allocated;
-        else if (free_land_valid && runs_overlap(free_land_base, free_land_size, index, size))
+        else if (run_freed)
           run_allocated <= 1'b0;
       end
 
@@ -1155,6 +1158,8 @@ module install_engine #(
 
   assign free_grant = oldest(free_ready, age);
 
+  wire [ID_WIDTH-1:0] free_grant_id = encode(free_grant);
+
   always @(posedge clk) begin
     if (rst) begin
       free_valid_q <= 1'b0;
@@ -1163,8 +1168,8 @@ module install_engine #(
     end else begin
       free_valid_q <= |free_grant;
       if (|free_grant) begin
-        free_base_q <= context_index_all[10*encode(free_grant) +: 10];
-        free_size_q <= context_size_all[2*encode(free_grant) +: 2];
+        free_base_q <= context_index_all[10*free_grant_id +: 10];
+        free_size_q <= context_size_all[2*free_grant_id +: 2];
       end
     end
   end
