@@ -442,8 +442,9 @@ Command order
 Every result equals the result of running the commands one at a time in
 arrival order. The one freedom is which free aligned run a NEW template
 receives. The allocator is first-fit (lowest address) at the moment it
-searches, but a free reaches it only when the freeing delete is the oldest
-command in flight, and installs search in command order. A NEW index may
+searches, but a free reaches it only when every older install in flight
+has been given its run or finished without one, and installs search in
+command order. A NEW index may
 therefore differ from the one that a first-fit model in command order
 would pick. It is always a run that is free in a one-at-a-time model at
 that command. When you check results, compare every field exactly except

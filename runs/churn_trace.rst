@@ -1,5 +1,5 @@
-Churn trace of release 2.2
-==========================
+Churn trace of releases 2.2 and 2.3
+===================================
 
 The workload run of the locked testbench ends with churn on a full store.
 It fills the store with 256 four-unit templates and then sends 96 pairs,
@@ -150,8 +150,18 @@ pair, is not the limit.
 Release 2.3
 -----------
 
-The same target traces release 2.3 with ``TRACE_RELEASE=2.3`` on its
-commit. Its figures go in the column below.
+The same target traced release 2.3 on the engine of commit ``bed2c87``
+(``make churn-trace``, ``TRACE_RELEASE=2.3``). The bench printed
+``FIGURE churn_interval_cycles 11.38`` (the sign-off's bench reads 11.43).
+No delete waits for rule 5 any more: each leaves its order state in the
+cycle after its take and reads while the install of the pair before is
+still searching. A free waits for rule 2 in 0.16 cycles a pair. The pairs
+now overlap, and the contexts bound the interval. A pair holds contexts
+for 67.6 cycles (32.9 for the delete and 32.7 for the install), and
+67.6 / 6 = 11.3 cycles. The largest single wait is the install's 13.7
+cycles in ``S_LOCK`` for rule 1, because it locks only after its delete,
+which locks once its rehash is done. The store (8.0 cycles a pair) and
+the free chain (6.2 cycles a pair) stay below the contexts' bound.
 
 .. list-table:: Churn figures by release at 833 ps (pairs 16 to 95)
    :header-rows: 1
@@ -161,33 +171,35 @@ commit. Its figures go in the column below.
      - Release 2.3
    * - ``churn_interval_cycles``
      - 32.00
-     - open
+     - 11.38
    * - Delete, take to retire
      - 95
-     - open
+     - 32.9
    * - Install, take to retire
      - 95
-     - open
+     - 32.7
    * - Delete held by rule 5
      - 71
-     - open
+     - 0
    * - Install held by rule 1 order
      - 78
-     - open
+     - 13.7
    * - Install held by rule 3
      - 1
-     - open
+     - 1.3
    * - Free held by rule 2
      - 0
-     - open
+     - 0.16
+   * - Contexts held a pair, over 6 contexts
+     - 190 / 6 = 31.7
+     - 67.6 / 6 = 11.3
 
 Not checked
 -----------
 
 The trace runs in the project's simulator and not in the sign-off's, so
 its traffic differs from the sign-off's bench run. The condition table for
-release 2.3 was checked only on the engine of commit ``ab63e99``, where
-every order wait of the trace is explained by its condition. It must be
-checked again on the release's commit. The intake's own rate was not
+release 2.3 was checked on the engine of commit ``bed2c87``, where every
+order wait of the trace is explained by its condition. The intake's own rate was not
 measured. In release 2.2 a command waits at the intake for a free context
 in 90 % of the churn's cycles.
