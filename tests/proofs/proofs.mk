@@ -16,20 +16,22 @@ mutant-proofs-bad:
 	python3 tests/proofs/run_proofs.py --build $(PROOFS_BUILD) --jobs $(PROOFS_JOBS) \
 	  --time-limit $(PROOFS_TIME_LIMIT) --bad
 
-# Clock gating proofs against release 2.1
+# Clock gating proofs
 
 GATING_JOBS ?= 3
 GATING_TIME_LIMIT ?= 900
 
 .PHONY: gating-proofs gating-proofs-bad
 
-# Prove each gated unit equal to release 2.1 with scan_en at 0
+# Prove with scan_en at 0 that the engine's gates open on every write of
+# their groups, and the intake and the control port equal to release 2.1
 gating-proofs:
 	python3 tests/proofs/run_proofs.py --gating --build $(PROOFS_BUILD)/gating --jobs $(GATING_JOBS) \
 	  --time-limit $(GATING_TIME_LIMIT)
 
 # Check that the engine proof fails on a copy whose error counter gate
-# misses the flush clear
+# misses the flush clear, and on one whose context hash gate misses the
+# rehash load
 gating-proofs-bad:
 	python3 tests/proofs/run_proofs.py --gating --bad --build $(PROOFS_BUILD)/gating_bad --jobs $(GATING_JOBS) \
 	  --time-limit $(GATING_TIME_LIMIT)

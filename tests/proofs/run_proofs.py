@@ -17,7 +17,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 
-# Release 2.1 of the RTL, the gold copy of the clock gating proofs
+# Release 2.1 of the RTL, the gold copy of the intake's and the control
+# port's clock gating proofs
 REFERENCE = "86388a2"
 
 # Each mutation is a list of replacements made in the mutated copy, and
@@ -106,17 +107,51 @@ MUTATIONS = {
             (".enable(rst | counters_clear | push_error),", ".enable(rst | push_error),"),
         ],
     },
+    "hash_gate_rehash": {
+        "file": "rtl/install_engine.v",
+        "edits": [
+            (".enable(rst | take_onehot[i] | rehash_load),", ".enable(rst | take_onehot[i]),"),
+        ],
+    },
+}
+
+# Write conditions of the engine's clock gates whose flops have no enable
+# of their own, by module and gate, from the groups of section Register
+# clock gating. The open copy of the engine reads each of them as the
+# enable of its group and leaves every other gate open, so that there the
+# flops' own enables alone decide each load. Each condition is stated from
+# the unit's states and events rather than copied from the gate, and must
+# match the gate in every state, reachable or not, because the sweep proves
+# the two copies' flops equal by induction without invariants.
+WRITES = {
+    ("install_engine", "u_template_gate"): "rst | take_onehot[i] & cmd_op != OP_DELETE & !cmd_malformed",
+    ("install_engine", "u_rows_gate"): "rst | !take_onehot[i] & state == S_ROWS & rows_done[i]",
+    ("install_engine", "u_hash_gate"): "rst | take_onehot[i] | state == S_DELETE_HASH & rehash_done[i]",
+    ("install_engine", "u_store_data_gate"):
+        "rst | !store_pending & |store_request & store_kind_all[2*store_win_id +: 2] != KIND_DELETE",
+    ("install_engine", "u_rehash_data_gate"): "rst | rehash_capture",
+    ("install_engine", "u_seed_gate"): "rst | flush_state == FLUSH_FINISH & flush_pending",
+    ("install_engine", "u_snapshot_gate"): "rst | snapshot_pending & !snapshot_served",
+    ("template_hash", "u_crc_gate"): "rst | word_valid",
+    ("template_hash", "u_mix_gate"): "rst | crc_done",
+    ("template_hash", "u_hash_gate"): "rst | mix_valid",
+    ("template_compare", "u_group_gate"): "rst | check",
+    ("bucket_table", "u_wdata0_gate"): "rst | sweep_write | req_valid & req_write & !req_bank",
+    ("bucket_table", "u_wdata1_gate"): "rst | sweep_write | req_valid & req_write & req_bank",
+    ("refcount_table", "u_result_gate"): "rst | state == STEP_MODIFY",
+    ("refcount_table", "u_wdata_gate"): "rst | sweep_write | state == STEP_MODIFY & code != COUNT_READ",
 }
 
 # Proofs: unit, the gate's mutation (None: both copies unmutated), the
 # flow (sby file, or a model script whose miter goes through signal
 # correspondence), the lemma proof whose facts a miter assumes, the commit
 # that the gold copy comes from (default: the working tree), whether the
-# mutation goes into the gold copy instead, for a proof that reads that copy
-# alone, the script when it is not named after the proof, whether the sweep
-# merges flops first or keeps the constraints, whether a random search runs
-# ahead of the sweep, the assertion that a failing proof must fail on, and
-# the result that the run must give
+# gold copy has its clock gates opened (WRITES), whether the mutation goes
+# into the gold copy instead, for a proof that reads that copy alone, the
+# script when it is not named after the proof, whether the sweep merges
+# flops first or keeps the constraints, whether a random search runs ahead
+# of the sweep, the assertion that a failing proof must fail on, and the
+# result that the run must give
 PROOFS = {
     "install_engine_lemmas": {"unit": "install_engine", "mutation": None, "flow": "sby", "expect": "PASS"},
     "mutant8": {"unit": "refcount_table", "mutation": "mutant8", "flow": "sby", "expect": "PASS"},
@@ -135,16 +170,18 @@ PROOFS = {
                        "needs": "install_engine_lemmas", "expect": "FAIL"},
     "bad_mutant28_lemmas": {"unit": "install_engine", "mutation": "mutant28", "flow": "abc", "mutate_gold": True,
                             "search": True, "failing": "g_order[5].done_settled", "expect": "FAIL"},
-    "gating_install_engine": {"unit": "install_engine", "mutation": None, "flow": "abc", "gold": REFERENCE,
+    "gating_install_engine": {"unit": "install_engine", "mutation": None, "flow": "abc", "open_gold": True,
                               "latches_first": True, "search": True, "expect": "PASS"},
     "gating_install_intake": {"unit": "install_intake", "mutation": None, "flow": "abc", "gold": REFERENCE,
                               "latches_first": True, "search": True, "expect": "PASS"},
     "gating_ahb_regs": {"unit": "ahb_regs", "mutation": None, "flow": "abc", "gold": REFERENCE,
                         "latches_first": True, "search": True, "expect": "PASS"},
     "bad_gating_error_gate": {"unit": "install_engine", "mutation": "error_gate_flush", "flow": "abc",
-                              "gold": REFERENCE, "script": "gating_install_engine", "latches_first": True,
-                              "search": True, "failing": "gold_snapshot_counters == gate_snapshot_counters",
-                              "expect": "FAIL"},
+                              "open_gold": True, "script": "gating_install_engine", "latches_first": True,
+                              "search": True, "failing": "gold_errors == gate_errors", "expect": "FAIL"},
+    "bad_gating_hash_gate": {"unit": "install_engine", "mutation": "hash_gate_rehash", "flow": "abc",
+                             "open_gold": True, "script": "gating_install_engine", "latches_first": True,
+                             "search": True, "failing": "gold_hash == gate_hash", "expect": "FAIL"},
 }
 
 
@@ -193,15 +230,26 @@ ABC_SEQUENTIAL = "read_aiger reduced.aig; pdr -v -T {limit}"
 # This finds a fault that shows only after two table sweeps of 256 rows,
 # which the reachability engine does not reach in time. Each hit is replayed
 # with the reset input set to 0, and the check of its output must succeed.
+# A simulation of the same inputs then names the first assertion to fail.
 ABC_SEARCH = ("read_aiger model.aig; fold; &get; &cof -V {reset} -C 0; &put; "
               "sim -F {frames} -W 8 -T {limit} -v; write_cex -a search.aiw")
 ABC_REPLAY = "read_aiger model.aig; fold; print_stats; read_cex replay.aiw"
+ABC_TRACE = "read_aiger model.aig; fold; &get; &sim -m -F {frames} -W 1 -I trace.txt"
 SEARCH_FRAMES = 1200
 
 GOOD = ["mutant8", "mutant29_intake", "mutant90", "mutant92", "mutant29_engine"]
 BAD = ["bad_mutant105", "bad_mutant29_ports", "bad_mutant90_ports", "bad_malformed0", "bad_mutant28_lemmas"]
 GATING = ["gating_install_engine", "gating_install_intake", "gating_ahb_regs"]
-GATING_BAD = ["bad_gating_error_gate"]
+GATING_BAD = ["bad_gating_error_gate", "bad_gating_hash_gate"]
+
+# What each clock gating proof shows, for the closing line
+GATING_SHOWN = {
+    "gating_install_engine": "the engine with its gates read as enables equals its open copy",
+    "gating_install_intake": f"the intake equals release 2.1 ({REFERENCE})",
+    "gating_ahb_regs": f"the control port equals release 2.1 ({REFERENCE})",
+    "bad_gating_error_gate": "the error counter gate without the flush clear",
+    "bad_gating_hash_gate": "the context hash gate without the rehash load",
+}
 
 PREFIX = "mutant-proofs"
 
@@ -223,25 +271,33 @@ def connections(text):
     return ports
 
 
-def clock_gates_as_enables(text):
+def clock_gates_as_enables(text, module=None, opened=None):
     """Replace each clock gate by an enable on its flops.
 
     The gate latches enable | test_enable while the clock is low, so a flop
     on the gated clock takes its input at a clock edge exactly when that OR
     was 1 before the edge. A clock enable gives the same cycle behaviour and
-    keeps the proof on one clock."""
-    pattern = re.compile(r"clock_gate\s+\w+\s*\((.*?)\)\s*;", re.S)
+    keeps the proof on one clock. With opened, a set that collects the gates
+    found in WRITES, each gate takes its group's write condition from there
+    instead, or is left open."""
+    pattern = re.compile(r"clock_gate\s+(\w+)\s*\((.*?)\)\s*;", re.S)
     while True:
         match = pattern.search(text)
         if not match:
             return text
-        ports = connections(match.group(1))
-        enable = f"(({ports['enable']}) | ({ports['test_enable']}))"
+        ports = connections(match.group(2))
+        if opened is None:
+            enable = f" if (({ports['enable']}) | ({ports['test_enable']}))"
+        elif (module, match.group(1)) in WRITES:
+            opened.add((module, match.group(1)))
+            enable = f" if ({WRITES[module, match.group(1)]})"
+        else:
+            enable = ""
         text = text[:match.start()] + text[match.end():]
         sensitivity = f"@(posedge {ports['gated_clk']})"
         if sensitivity not in text:
             raise SystemExit(f"no flop on {ports['gated_clk']}")
-        text = text.replace(sensitivity, f"@(posedge {ports['clk']}) if {enable}")
+        text = text.replace(sensitivity, f"@(posedge {ports['clk']}){enable}")
 
 
 def reference_sources(commit):
@@ -256,26 +312,35 @@ def reference_sources(commit):
             for name in sorted(listing) if name.endswith(".v")}
 
 
-def copy_rtl(target, copy, mutation, commit=None):
+def copy_rtl(target, copy, mutation, commit=None, open_gates=False):
     """Copy the RTL, from the working tree or a commit, with every module
-    renamed to copy_name."""
+    renamed to copy_name, and its clock gates read as enables or, with
+    open_gates, opened."""
     target.mkdir(parents=True)
     if commit:
         sources = reference_sources(commit)
     else:
         sources = {source.name: source.read_text() for source in sorted((ROOT / "rtl").glob("*.v"))}
     modules = [re.search(r"^module\s+(\w+)", text, re.M).group(1) for text in sources.values()]
-    for file_name, text in sources.items():
+    opened = set() if open_gates else None
+    for (file_name, text), own in zip(sources.items(), modules):
         name = f"rtl/{file_name}"
         if mutation and MUTATIONS[mutation]["file"] == name:
             for old, new in MUTATIONS[mutation]["edits"]:
                 if text.count(old) != 1:
                     raise SystemExit(f"{mutation}: the text to replace occurs {text.count(old)} times in {name}")
                 text = text.replace(old, new)
-        text = clock_gates_as_enables(text)
+        text = clock_gates_as_enables(text, own, opened)
         for module in modules:
             text = re.sub(rf"\b{module}\b", f"{copy}_{module}", text)
         (target / file_name).write_text(text)
+
+    # Stop on a write condition whose gate is gone, so that a renamed gate
+    # is named here rather than by a counterexample
+    missing = sorted(set(WRITES) - opened) if open_gates else []
+    if missing:
+        raise SystemExit("write conditions for gates that the RTL does not have: " +
+                         " ".join(f"{module}.{gate}" for module, gate in missing))
 
 
 UNIT_FILES = {
@@ -297,7 +362,7 @@ RESETS = {
 PLAIN_RESET = {"inputs": ["rst"], "cycles": 2, "kept": None}
 
 
-def check_reset(unit, build, commit=None):
+def check_reset(unit, build, commit=None, open_gates=False):
     """Check that the reset cycles set every flop of the unit.
 
     The proofs start both copies from zeros. This is no loss only if no
@@ -305,14 +370,21 @@ def check_reset(unit, build, commit=None):
     simulation with undefined initial values and defined inputs shows."""
     reset = RESETS.get(unit, PLAIN_RESET)
     cycles = reset["cycles"]
-    where = f" at {commit}" if commit else ""
-    folder = build / (f"reset_{unit}_{commit}" if commit else f"reset_{unit}")
+    where = f" at {commit}" if commit else " with its gates open" if open_gates else ""
+    folder = build / ("reset_" + "_".join([unit] + ([commit] if commit else []) + (["open"] if open_gates else [])))
     if folder.exists():
         shutil.rmtree(folder)
-    copy_rtl(folder / "gold", "gold", None, commit)
+    copy_rtl(folder / "gold", "gold", None, commit, open_gates)
     files = " ".join(f"gold/{name}.v" for name in UNIT_FILES[unit])
     parameters = " -G CONTEXTS=6" if unit == "install_engine" else ""
     held = " ".join(f"-set-at {step} {name} 1" for step in range(1, cycles + 1) for name in reset["inputs"])
+
+    # Hold scan_en at 0, because the solver picks one input sequence, and
+    # one with scan_en at 1 opens every gate and hides a gate that misses
+    # the reset
+    top = (folder / "gold" / f"{UNIT_FILES[unit][-1]}.v").read_text()
+    if re.search(r"^\s*input\s+(wire\s+)?scan_en\b", top, re.M):
+        held += " -set scan_en 0"
     script = (f"plugin -i slang; read_slang --top gold_{unit}{parameters} {files}; hierarchy -top gold_{unit}; "
               "proc; flatten; memory -nomap; memory_map; opt_clean; "
               f"sat -seq {cycles + 1} -set-init-undef -enable_undef -set-def-inputs {held} -show-regs")
@@ -343,7 +415,7 @@ def prepare(name, build, time_limit):
     if proof.get("mutate_gold"):
         copy_rtl(folder / "gold", "gold", proof["mutation"])
     else:
-        copy_rtl(folder / "gold", "gold", None, proof.get("gold"))
+        copy_rtl(folder / "gold", "gold", None, proof.get("gold"), proof.get("open_gold", False))
         copy_rtl(folder / "gate", "gate", proof["mutation"])
     for wrapper in list(HERE.glob("*.sv")) + list(HERE.glob("*.svh")):
         shutil.copy(wrapper, folder)
@@ -459,7 +531,20 @@ def search(name, folder, limit):
     if code or "Counter-example verification succeeded" not in "".join(lines):
         log(f"{name}: the counterexample of the search does not replay")
         return None
-    failing = assertion(folder, output)
+
+    # Name the first frame of the trace in which any assertion fails. The
+    # search reports the lowest-numbered output that fails in any frame,
+    # which can be a later effect of the fault.
+    (folder / "trace.txt").write_text("\n".join(steps) + "\n")
+    command = ABC_TRACE.format(frames=len(steps))
+    code, _ = follow(["yosys-abc", "-c", command], folder, "abc_trace.log", name, limit, r"(?!)")
+    values = (folder / "trace_out.txt").read_text().splitlines() if (folder / "trace_out.txt").exists() else []
+    first = next(((step, row) for step, row in enumerate(values) if "1" in row), None)
+    if code or not first or first[0] > frame:
+        log(f"{name}: the trace of the counterexample gives no first failing frame")
+        return None
+    frame = first[0]
+    failing = "; ".join(assertion(folder, index) for index, bit in enumerate(first[1]) if bit == "1")
     (folder / "failing").write_text(f"{failing}\n{frame}\n")
     log(f"{name}: counterexample, {failing} fails in frame {frame}")
     return "FAIL"
@@ -550,7 +635,7 @@ def main():
     parser.add_argument("--time-limit", type=int, default=1800, help="seconds for each proof")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--bad", action="store_true", help="run the cases that must fail")
-    parser.add_argument("--gating", action="store_true", help="prove the clock gates against release 2.1")
+    parser.add_argument("--gating", action="store_true", help="prove that the clock gates open on every write")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
@@ -568,10 +653,11 @@ def main():
     results = {}
 
     # Check the reset of every copy that a proof reads
-    copies = {(PROOFS[name]["unit"], None) for name in names}
-    copies |= {(PROOFS[name]["unit"], PROOFS[name]["gold"]) for name in names if PROOFS[name].get("gold")}
+    copies = {(PROOFS[name]["unit"], None, False) for name in names}
+    copies |= {(PROOFS[name]["unit"], PROOFS[name]["gold"], False) for name in names if PROOFS[name].get("gold")}
+    copies |= {(PROOFS[name]["unit"], None, True) for name in names if PROOFS[name].get("open_gold")}
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        checked = list(pool.map(lambda copy: check_reset(copy[0], build, copy[1]), sorted(copies, key=str)))
+        checked = list(pool.map(lambda copy: check_reset(copy[0], build, copy[1], copy[2]), sorted(copies, key=str)))
     if not all(checked):
         log("FAIL, the reset check failed" if arguments.gating else "0 passed, 1 failed: the reset check failed")
         return 1
@@ -611,11 +697,12 @@ def main():
     elif failures:
         log(f"FAIL, {failures} of {len(names)} proofs did not end as expected, in {total:.0f} s")
     elif arguments.bad:
-        frame = (build / names[0] / "failing").read_text().split("\n")[1]
-        log(f"PASS, the proof failed on the copy whose error counter gate misses the flush clear, with a "
-            f"counterexample in frame {frame}, in {total:.0f} s")
+        frames = [(build / name / "failing").read_text().split("\n")[1] for name in names]
+        shown = ", ".join(f"{GATING_SHOWN[name]} in frame {frame}" for name, frame in zip(names, frames))
+        log(f"PASS, the engine proof failed with a counterexample on each copy: {shown}, in {total:.0f} s")
     else:
-        log(f"PASS, {len(names)} units equal to release 2.1 ({REFERENCE}) with scan_en at 0, in {total:.0f} s")
+        shown = ", ".join(GATING_SHOWN[name] for name in names)
+        log(f"PASS, with scan_en at 0 {shown}, in {total:.0f} s")
     return 1 if failures else 0
 
 
