@@ -57,8 +57,8 @@ help:
 	@echo "make tie-cell-markers  LISD markers of lone tie cells under the flow's DRC deck"
 	@echo "make counter-proof  proof that each error counter holds, steps by one, saturates or clears"
 	@echo "make counter-proof-bad  the same proof on a split counter, which must fail"
-	@echo "make gating-proofs  proof that each gated unit equals release 2.1 with scan_en at 0"
-	@echo "make gating-proofs-bad  the engine proof on a gate that misses the flush clear, which must fail"
+	@echo "make gating-proofs  with scan_en at 0, the engine against its open copy, the intake and control port against release 2.1"
+	@echo "make gating-proofs-bad  the engine proof on gates that miss the flush clear or the rehash load, which must fail"
 	@echo "make ci           everything CI runs"
 	@echo "make signoff      every level to GDS, sign-off of both grades and the project's checks"
 

@@ -236,28 +236,38 @@ Command order
 
 Every outcome equals the outcome of running the commands one at a time in
 arrival order. The only freedom is which free aligned run a NEW template
-receives. The engine enforces six rules:
+receives. Release 2.3 narrows rules 2, 3 and 5 so that a command waits only
+for older commands that can change what it reads or decides. The engine
+enforces six rules:
 
 1. Contexts take their bucket row locks in command order. A context cannot
    lock before every older context has locked or has finished without
    needing locks.
-2. A free reaches the allocator only when the freeing delete is the oldest
-   context in flight.
+2. A free reaches the allocator only when every older install in flight
+   has settled its allocation, that is, has been given a run or has
+   finished without needing one. One free is handed over a cycle; when
+   several deletes are ready to free, the oldest goes first.
 3. An install that finds no free run while an older delete is in flight
    waits until no older delete is in flight, then searches again and
    decides between NEW and FULL.
 4. An install searches the free map only after every older install has
    allocated or has finished without needing a run.
-5. A delete reads its template from the store only after every older
-   install in flight has finished all its writes (store, bucket and count)
-   or has finished without writing.
+5. A delete reads its count and its template only when one of these holds:
+
+   a. every older install in flight has finished all its writes (store,
+      bucket and count) or has finished without writing; or
+   b. every unit of its run is allocated in the free map, no older delete
+      in flight names a run that overlaps it, no free of an overlapping run
+      is on its way to the map, and no older install that holds an
+      overlapping run has writes still to land.
+
 6. A context releases its row locks only after all its writes have landed
    and its free, if any, has been handed to the allocator. It does not wait
    for its result to be delivered.
 
 Rules 1 to 3 stop a younger command from overtaking an older one on a
 row or on the free map, rule 4 keeps the last free run for the older of
-two installs, rule 5 keeps a delete from reading a run before the install
+two installs, rule 5 keeps a delete from reading a run before the command
 that owns it has written it, and rule 6 keeps a dying entry invisible to a
 younger install of the same template.
 
@@ -266,6 +276,48 @@ work is done, that is, until its writes have landed, its free has been
 handed to the allocator and its locks are released. A context that only
 waits for its result to leave is not in flight for rules 2 and 3, and it
 counts as locked, allocated and written for rules 1, 4 and 5.
+
+Rule 5b reads the free map, and its terms are fixed by the allocator's
+latencies:
+
+* A free is granted in cycle t, is held in the engine's free register in
+  t+1 and in the allocator's free register in t+2, and is in the map from
+  t+3. A freeing delete can finish and retire in t+1, so rule 5b compares
+  both free registers with the run as well as every older delete in
+  flight. A delete that checked only the contexts would see the run still
+  allocated and no older delete, and read a count that the free is about
+  to clear.
+* An install's search marks its run at the end of its search cycle s, the
+  answer with ``alloc_base`` arrives in s+1, and the install's index holds
+  the run from s+2. Rule 5b takes the install's run from ``alloc_base`` in
+  s+1 and from its index after that. In s itself the units are still free
+  in the map, so rule 5b does not hold.
+* Each context keeps a flag that every unit of its run was allocated in
+  the map in the cycle it was taken, and clears it when a free that
+  overlaps the run reaches the map. The flag therefore says what a read of
+  the map in the same cycle would say, except that a run that became
+  allocated after the take reads as not allocated, which only makes the
+  delete wait for rule 5a.
+
+Why rule 5b is enough: with every unit of the run allocated and no
+overlapping free on its way, each unit belongs to a template whose writes
+have landed, to an older install that still writes it (excluded), or to an
+older delete in flight (excluded). A younger install cannot be given a unit
+before the delete has locked (rule 1), and no older install can be given
+one, because a unit only becomes free through a free, and no older delete
+frees the run, the delete's own free waits for every older install to
+settle (rule 2), and a younger delete of an overlapping run waits for this
+one (rule 5b). The count lanes and store units that the delete reads are
+therefore those that command order gives. An older duplicate install of
+the template can still raise its count; it locks before the delete does
+and the delete decrements after it (rules 1 and 6).
+
+Rule 2 is no longer implied by rule 5. With rule 5b a younger delete can
+be ready to free while an older install has not yet searched, and that
+install must not be given the younger delete's run, since command order
+answers it from the map without that free. Two or more deletes can then
+wait on one late install and become ready in the same cycle, and the free
+path takes one free a cycle.
 
 Rule 3 is judged on the state at the start of the search, not when the
 no-run answer arrives. The allocator answers from the free map as it stood
@@ -277,13 +329,9 @@ older delete is in flight or any free was handed to the allocator while
 its search ran. It waits until no older delete is in flight and searches
 again.
 
-Rule 2 is implied by rule 5 in the protocol models. A delete reads its
-template only after every older install has finished its writes, so no
-older install is still searching when the delete frees. The rule is kept
-as written.
-
-A freeing delete may remove its entry and hand over its free in either
-order, and it releases its locks after both.
+A delete whose index is not aligned to its size reads nothing and answers
+NOT_FOUND as soon as it is taken. A freeing delete may remove its entry and
+hand over its free in either order, and it releases its locks after both.
 
 Results are queued in command order and delivered one per command on
 ``install_rsp_*``. A result is delivered only after every write of its
@@ -419,13 +467,45 @@ cause).
 Once the store is full, every new install needs a delete first, and the
 delete reads its template from the store. A pair then needs two free store
 cycles, so the store bounds the churn interval at 2 x 4 = 8 cycles a pair.
-The workload run measures 32.05 cycles a pair, four times that bound,
-because rules 3 and 5 serialize each pair. The delete must wait until the
-writes of the older installs have landed before it reads the store, and
-the install that follows finds no run and waits for the older delete to
-finish before it searches again. This is a known weakness of the engine.
-The churn interval is reported as ``churn_interval_cycles`` and has no
-goal.
+The workload run reports the churn interval as ``churn_interval_cycles``,
+with a goal of at most 16 cycles a pair. Release 2.3 measures 11.43 cycles
+at 833 ps and 11.08 at 909 ps, against 32.0 and 32.05 in release 2.2,
+where rules 3 and 5 ran the two commands of a pair, and the pairs, end to
+end.
+
+With the narrowed rules a delete reads as soon as it is taken, while the
+install of the pair before is still waiting for its free, and the pairs
+overlap. A trace of the churn run in the simulator (11.38 cycles a pair,
+run record Churn trace of releases 2.2 and 2.3, section Release 2.3) shows
+what bounds the interval:
+
+.. list-table:: Limits on the churn interval at 833 ps
+   :header-rows: 1
+
+   * - Limit
+     - Basis
+     - Cycles a pair
+   * - Contexts
+     - A delete holds its context 32.9 cycles from take to retire and the
+       install 32.7, of which 13.7 wait for the delete's row locks (rule 1)
+       and 4.7 for its free and the search after it. 67.6 / 6 contexts.
+     - 11.3
+   * - Store
+     - A delete read and an install write, one store cycle in four.
+     - 8
+   * - Rehash unit
+     - One delete at a time, busy 7 to 8 cycles a delete.
+     - 8
+   * - Free chain
+     - Free grant to the next install's search 2.5 cycles, search to
+       allocation 2.7, and the next free a cycle after the allocation
+       settles (rule 2).
+     - 6.2
+
+The contexts bound the interval. The install of a pair cannot lock its
+rows before its delete has locked (rule 1), and the delete locks only after
+its count read, store read and rehash, so the install holds a context for
+about 14 cycles before it does any work.
 
 Number of contexts
 ------------------
@@ -1044,10 +1124,35 @@ With release 2.2, 9,968 of the 10,492 flops (95.0%, spare flops left out)
 are behind 131 gates, against 7,776 (74.1%) behind 89 in release 2.1
 (``make power-table``). The sign-off equivalence check compares the
 netlist with the same gated RTL, so it cannot see a gate whose enable
-misses a condition. ``make gating-proofs`` proves each changed unit equal
-to its release 2.1 RTL with ``scan_en`` at 0, with each gate read as an
-enable on its flops, and ``make gating-proofs-bad`` shows the proof
-failing on a copy whose error-counter gate misses the flush clear.
+misses a condition. ``make gating-proofs`` checks this with ``scan_en`` at
+0 and each gate read as an enable on its flops. The intake and the control
+port are proved equal to their release 2.1 RTL. The engine changes
+function in release 2.3, so it is proved equal, from reset and for all
+inputs, to an open copy of itself. In that copy a gate whose flops keep
+their own enable always passes the clock, and a gate whose flops dropped
+it passes the clock on its group's write condition as the table above
+gives it. The context templates load on the take of a well-formed install,
+the store write data when a compare or write access is loaded, and the
+rehash data on the capture of a delete's read. Besides every output, the
+proof compares the flops of every group in every cycle, so a gate that
+misses a write fails in the next cycle even where no output shows it.
+``make gating-proofs-bad`` shows the engine proof failing on a copy whose
+error-counter gate misses the flush clear, and on one whose context hash
+gate misses the rehash load.
+
+The proof takes the write conditions from its own list, because nothing
+in the RTL states them apart from the gates. If you change a gate whose
+flops have no enable of their own, or add one, change its condition in
+that list as well. A gate of that kind that is missing from the list
+stays open and fails the proof, and a condition whose gate is gone stops
+the run.
+Each condition must equal the gate's enable in every state, reachable or
+not, since the sweep proves the flops of both copies equal by induction
+without invariants. Both copies start from zeros, so the proof alone
+cannot see a gate that misses only the reset of a flop that resets to 0.
+Ahead of the proofs, a check with undefined power-up values and ``scan_en``
+at 0 requires every flop of each copy to be set after the reset cycles,
+and that check fails on such a gate.
 
 Floorplan
 =========
@@ -1794,6 +1899,205 @@ prints ``BENCH FAIL``:
      - Live single-unit templates at the first BUCKET_FULL.
      - reported
 
+Command order testbench
+-----------------------
+
+The testbench ``tests/order/order_tb.sv`` checks the narrowed command order
+of release 2.3 with directed cases. It drives the block through its ports
+with the core clock at 833 ps and the fabric clock at 2.5 ns, and checks
+every result against the reference model in command order. Each case also
+states the results that command order gives, looks up every live template
+once its commands have settled, and compares a counter snapshot with the
+model. The RTL is compiled with ``PINNER_OHT_ASSERT``, so a failed engine
+assertion fails the run. Because the bench belongs to the project, it also
+watches the engine through hierarchical references and counts, for each
+command, the collisions that the case is built to reach. A test whose
+collision is not reached fails.
+
+You run it with ``make order``. The whole run simulates about 65,000 core
+cycles and takes a few seconds, and it ends with ``order: N passed, N
+failed`` and ``ORDER PASS``. ``ORDER_TESTS`` selects tests by name and
+``ORDER_SCRIPTS`` names the case scripts. The stalled-store tests need five
+contexts, so at ``CONTEXTS`` below 5 their collisions are not reached and
+they fail.
+
+.. list-table:: Tests of the command order bench
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - Test
+     - Commands
+     - Targets, and the collision it must reach
+   * - ``r23_1``
+     - On a store full of four-unit templates, a delete of run 0, an
+       install of a new four-unit template and a second delete of run 0,
+       sent 0 to 44 idle cycles after the install. Each offset is its own
+       case and puts the original template back on run 0. Command order
+       gives FREED 0, NEW 0, FREED 0.
+     - Rule 5b against a free on its way to the map. The second delete is
+       taken before the free grant at offsets 0 to 18, with the free in a
+       free register at 19 and 20, and after it lands from 21 on. Its order
+       check runs with the free in a free register at 20 offsets.
+   * - ``r23_2``
+     - Two deletes of unit 1020, a duplicate install of unit 1023 and
+       deletes of units 1021 and 1022. Lookups of unit 1023 in every cycle
+       keep the duplicate from comparing, for 0 to 64 cycles in steps of 8.
+       Two single installs must then take exactly units 1021 and 1022, and
+       a third must be FULL.
+     - Rule 2, one free a cycle. Both deletes are ready to free in the same
+       cycle while the duplicate has not settled (holds of 32 and more).
+   * - ``free_before_alloc``
+     - As ``r23_2``, with a single install behind the duplicate and one
+       delete of unit 1021 behind it. Command order gives the install FULL.
+     - Rule 2, the wait on older installs. The delete starts and is ready
+       to free while an older install has not settled.
+   * - ``duplicate_release``
+     - A duplicate install of a live template, then three deletes of it, the
+       first 0 to 6 cycles behind the install. Command order gives
+       DUPLICATE, RELEASED, FREED, NOT_FOUND.
+     - Rules 1, 5b and 6. The first delete starts while the install is in
+       flight.
+   * - ``delete_behind_writer``
+     - On a store with one free run, an install that takes it and a delete
+       of that run 0 to 12 cycles behind it. Command order gives NEW and
+       FREED.
+     - Rule 5b against an install that holds the run. The order check sees
+       the install's writes pending (gaps 0 to 8) and the cycle of its
+       allocator answer (gaps 0 to 4).
+   * - Case scripts
+     - ``tests/order/collisions.cases``: a two-unit delete inside a
+       four-unit delete in flight, aligned and misaligned, a four-unit
+       delete over two-unit templates, a four-unit delete over a single
+       template that an older install still writes, and a reinstall
+       behind a free.
+     - Rule 5b against older deletes of an overlapping run, and the count
+       check for a template that starts inside the run.
+
+Each test is seen to fail on a copy of the RTL with the fault it targets.
+``make order-bad`` builds the copies and passes only when each fails its
+test with the message given, and with an engine assertion where the fault
+breaks one. It also checks that a case script with a line the bench cannot
+read fails.
+
+.. list-table:: Faulty copies
+   :header-rows: 1
+   :widths: 8 36 22 34
+
+   * - Copy
+     - Change in the engine
+     - Caught by
+     - Failure
+   * - F1
+     - ``free_transit_overlap`` held at 0
+     - ``r23_1``, offsets 0 to 19
+     - The second delete gives NOT_FOUND where command order gives FREED,
+       after its order check met the free in a free register.
+   * - F2
+     - ``free_grant`` equal to ``free_ready``
+     - ``r23_2``, holds 32 to 64
+     - Both frees granted in one cycle, the one-hot assertion, and a
+       single install placed on a unit that is not free.
+   * - F3
+     - ``free_ready`` without ``~older_alloc_pending``
+     - ``free_before_alloc``, every hold
+     - The single install gives NEW 1021 where command order gives FULL,
+       and the assertion on the free grant fails.
+   * - F4
+     - The ``alloc_finish`` term of ``older_install_holds`` removed
+     - not caught
+     - See below.
+   * - F5
+     - ``delete_start`` without ``~older_delete_overlap``
+     - ``r23_1``, offsets 0 to 17
+     - The second delete gives NOT_FOUND where command order gives FREED.
+   * - F6
+     - ``delete_start`` held at 1, so rule 5 is gone
+     - ``delete_behind_writer``, every gap, and the script case
+       ``inner_template_in_flight``
+     - The delete gives NOT_FOUND where command order gives FREED, and the
+       counter snapshot disagrees with the model.
+
+No case can catch F4. The term it removes covers the cycle in which the
+allocator's answer carries an install's run and its index does not yet
+hold it. The bench reaches that cycle with a delete of the same run waiting
+(``delete_behind_writer``, gaps 0 to 4), but the delete's run flag is clear
+there. The units of the run were free in the map when the install searched,
+so they were free when the delete was taken, or a free of them has reached
+the map since, and either leaves the flag clear. Rule 5b therefore cannot
+hold in that cycle, and the delete waits for rule 5a with or without the
+term.
+
+The second delete of ``r23_1`` cannot be sent before the install's last
+word, because the words of a command are consecutive on the install port.
+
+Adding a case
+~~~~~~~~~~~~~
+
+You add a case to a script, one command or check a line, and the bench
+runs it from a flushed table with seed 0. A ``#`` starts a comment.
+
+.. list-table:: Case script lines
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Line
+     - Meaning
+   * - ``case NAME``
+     - Starts a case on a flushed table.
+   * - ``fill FOURS TWOS ONES``
+     - Installs new templates, four-unit first, and waits for them. First
+       fit packs them from unit 0.
+   * - ``gap N``
+     - Idle cycles before the next command.
+   * - ``install SIZE new [LABEL]``
+     - A template that command order answers NEW. The label keeps the
+       template and the run planned for it.
+   * - ``install SIZE @LABEL``, ``install SIZE =INDEX``
+     - The template of a label, or the live template at an index, again.
+   * - ``delete INDEX SIZE``
+     - A delete. ``@LABEL`` stands for the label's run.
+   * - ``expect STATUS [INDEX]``
+     - The result that command order gives the command above.
+   * - ``reach PROBE``
+     - The command above must meet this collision before the case ends.
+   * - ``quiet``
+     - Waits for every result, then checks lookups, counters and the
+       collisions asked for.
+
+.. list-table:: Collisions counted for a command
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Probe
+     - The command's context
+   * - ``transit``
+     - Runs its delete order check with the run allocated, no older
+       overlapping delete or install, and a free of an overlapping run in
+       the engine's or the allocator's free register.
+   * - ``two_ready``
+     - Is ready to free in a cycle in which another context is too.
+   * - ``free_held``
+     - Asks to free while an older install has not settled.
+   * - ``start_before_alloc``
+     - Passes its delete order check while an older install has not
+       settled.
+   * - ``start_past_install``
+     - Passes its delete order check while an older install is in flight.
+   * - ``overlap_wait``
+     - Waits in its delete order check on an older delete of an
+       overlapping run.
+   * - ``misaligned_overlap``
+     - Answers a misaligned delete while an older delete of an overlapping
+       run is in flight.
+   * - ``inner_template``
+     - Reads a count row in which a template starts inside its run.
+   * - ``write_wait``
+     - Waits in its delete order check on an older install that holds an
+       overlapping run.
+   * - ``alloc_answer``
+     - Is in its delete order check in the cycle that an older install's
+       allocator answer carries an overlapping run.
+
 Project checks
 --------------
 
@@ -1815,9 +2119,13 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output and no clock
   gate's enable is unknown after both resets,
-* in CI, the proof that each gated unit equals its release 2.1 RTL with
-  ``scan_en`` at 0 (``make gating-proofs``, which fails on a gate that
-  misses the flush clear),
+* in CI, the command order testbench (``make order``), and its faulty
+  copies of the engine, each of which must fail (``make order-bad``),
+* in CI, the clock gating proofs with ``scan_en`` at 0, in which the
+  engine's gates open on every write of their groups and the intake and
+  the control port equal their release 2.1 RTL (``make gating-proofs``,
+  whose engine proof fails on a gate that misses the flush clear or the
+  rehash load),
 * the floorplan targets: pin sides, keep-outs, macro orientation, the 16
   chains and their clocks, routing layers, and the open M7 bands in the
   written abstract,
