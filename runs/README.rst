@@ -11,14 +11,16 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``revision2.rst`` (E1, S10, C9 and S11, release 1.2) and
 ``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0),
 ``compact_outline.rst`` (T3, S15 and S16, release 2.1),
-``power_recovery.rst`` (T4 to T10, S17 to S19, release 2.2) and
+``power_recovery.rst`` (T4 to T10, S17 to S19, release 2.2),
+``churn_at_full_table.rst`` (T11, M1 and S20, release 2.3),
+``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S18 under both configurations
+``signoff.csv`` holds the figures of S20 under both configurations
 (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
 sign-off record check compares each configuration against its own rows.
-The rows of releases 1.1, 1.2, 2.0 and 2.1 are in their commits. C12 and C13
+The rows of releases 1.1, 1.2, 2.0, 2.1 and 2.2 are in their commits. C12 and C13
 are CI in a clean clone with an empty home folder on ``276938b`` (5
 minutes 53 seconds) and on ``e622417``, the compact outline with its
 floorplan window (5 minutes 49 seconds).
@@ -83,6 +85,9 @@ S19   c9e7bf4   6         release run (clean)     +33.3    0      +9.3     0    
 C15   7526a2b   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C16   fcf64fc   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C17   ca96ff5   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+T11   ab63e99   6         GDS, power and slack    +21.2    0      +13.9    0         n/a      n/a
+M1    ab63e99   6         mutant check            n/a      n/a    n/a      n/a       n/a      n/a
+S20   008b33f   6         sign-off, both grades   +21.2    0      +13.9    0         0        7,567 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -154,3 +159,13 @@ snapshot copy's gate opened without a snapshot. The proof now holds
 ``scan_en`` at 0, and C16 passed in 8 minutes 51 seconds. C17 is CI on
 the mutant proofs of release 2.2, whose engine invariants the gating
 proofs share, in 9 minutes 22 seconds.
+
+T11 to S20 are release 2.3, the narrowed command order on the compact
+outline, with ``core_clk`` at 833 ps; at 909 ps S20 gave +97.2 ps. T11's
+placed WNS was +62.9 ps, and it ran the sign-off command's power, slack,
+electrical and clock checks alone on the routed layout. M1 is the mutant
+check on T11's RTL, which failed with no mutant on because the RTL as its
+reader takes it drove each context's index from every context. The fix
+(``bed2c87``) left the netlist unchanged, so S20 signed off T11's layout.
+S20 is the first whole ``make signoff SIGNOFF_ARGS=--record`` of release
+2.3, which wrote the rows of ``signoff.csv``.
