@@ -2,6 +2,168 @@
 Pinner-OHT release notes
 =========================
 
+Release 2.3
+===========
+
+Release 2.3 is release 2.2 with a faster delete and install pair once the
+store is full. Command order rules 2, 3 and 5 are narrowed so that a
+delete and the install behind it overlap, while every command's outcome
+stays the one that running the commands one at a time in arrival order
+gives. The ports, the pin order, the outline, the memories, the clock
+gates and the two grades (833 ps and 909 ps) are those of release 2.2. The
+engine's RTL changes, so every mask is new. Release 2.2 (commit
+``c9e7bf4``) stays buildable from its commit.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Goal ``bench_churn_interval_cycles`` of at most 16 cycles a pair in
+       both locked limits files
+     - ``signoff/pinner_oht_1200.limits.toml``,
+       ``signoff/pinner_oht.limits.toml``
+   * - Rule 5: a delete of a run whose units are all allocated, that no
+       older delete names and no older install still writes, with no free
+       of it on the way to the map, reads at once; rule 2: a free waits
+       only until every older install has settled its allocation, and
+       one free is granted a cycle, to the oldest ready delete
+     - ``rtl/install_engine.v``; specification, section Command order
+   * - A read of the free map for the delete's run at its take
+     - ``rtl/unit_allocator.v`` (``probe_row``, ``probe_free``),
+       ``rtl/pinner_oht.v``
+   * - Both protocol models with the narrowed rules, the RTL's free
+       latency and mark gap, and the new collisions
+     - ``model/command_table.m``, ``model/engine_pipeline.m``; the Model
+       checking document
+   * - A command order testbench with the engine's assertions on, and
+       faulty copies of the engine that each case must fail, in CI
+     - ``tests/order/``, ``tests/cases/order_faults.py``, ``make order``,
+       ``make order-bad``
+   * - A churn trace that gives each pair's cycles by state and by rule
+     - ``tests/trace/``, ``scripts/churn_trace.py``, ``make churn-trace``
+   * - The engine's gating proof against an open copy of the engine in
+       place of release 2.1, with a second failing case (a hash gate that
+       misses the rehash load)
+     - ``tests/proofs/``, ``make gating-proofs``, ``make
+       gating-proofs-bad``
+   * - A path class for the command order conditions
+     - ``scripts/path_classes``
+
+Signed off
+----------
+
+Run S20, the first whole ``make signoff SIGNOFF_ARGS=--record`` of release
+2.3, gave SIGNOFF PASS under both configurations in modes ``func`` and
+``shift`` at SS, TT and FF, with the churn and ``stdcell_power_mw`` goals
+met at both grades. Every project check passed: clock slew at every tree
+pin and corner, scan shift through all 16 chains, the four-state runs
+with every gate's enable, floorplan and M7 bands, SLVT share, no 256x256
+macro, the spare check, the timing model against flat timing (within 0.5
+ps) and the read-back of every view. S20's rows replace release 2.2's in
+``runs/signoff.csv``. Its record is ``runs/churn_at_full_table.rst``.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.3 (S20)
+     - 2.2 (S18)
+     - Change
+   * - Churn interval at 833 ps and 909 ps
+     - 11.43, 11.08 cycles a pair
+     - 32.0, 32.05
+     - -64%, -65%
+   * - Install interval x contexts at 833 ps
+     - 24.48
+     - 24.48
+     - 0
+   * - Standard-cell power at 1.2 GHz and 1.1 GHz
+     - 9.53 mW, 8.76 mW
+     - 9.08 mW, 8.33 mW
+     - +5.0%
+   * - Power at 1.2 GHz and 1.1 GHz
+     - 55.46 mW, 52.77 mW
+     - 55.11 mW, 52.44 mW
+     - +0.6%
+   * - ``core_clk`` setup at SS
+     - +21.2 ps at 833 ps, +97.2 ps at 909 ps
+     - +33.3 ps, +109.3 ps
+     - -12.1 ps
+   * - Hold at FF
+     - +13.9 ps
+     - +9.3 ps
+     - +4.6 ps
+   * - ``core_clk`` skew, worst corner
+     - 25.3 ps (SS)
+     - 29.0 ps (SS)
+     - -3.7 ps
+   * - ``core_clk`` insertion delay at SS
+     - 220.8 ps
+     - 229.0 ps
+     - -8.2 ps
+   * - Worst clock path pin slew at SS
+     - 53.2 ps
+     - 47.9 ps
+     - +5.3 ps
+   * - Tree buffers, hold buffers
+     - 1,172, 3,684
+     - 1,183, 2,773
+     - -11, +911
+   * - Cells synthesized, placed
+     - 37,633, 46,127
+     - 36,606, 44,347
+     - +1,027, +1,780
+   * - Standard cell area, utilization (floorplan check)
+     - 7,567 um2, 64.2%
+     - 7,355 um2, 63.3%
+     - +2.9%, +0.9 points
+   * - Static IR drop (estimate)
+     - 1.88%
+     - 1.88%
+     - 0
+   * - SLVT share
+     - 4.08%
+     - 4.15%
+     - -0.07 points
+
+What stays open
+---------------
+
+* The six contexts bound the churn interval at about 11 cycles a pair. An
+  install holds its context about 14 cycles before it can lock its rows,
+  because it locks after its delete (rule 1), which locks only after its
+  count read, store read and rehash. The store's own bound is 8.
+* The standard cells draw 0.45 mW more at 1.2 GHz than in release 2.2
+  (9.53 against 9.08 mW, goal 10.0). The workload is 16% shorter with the
+  same commands, so its energy fell by 16%, but the churn phase does its
+  work in fewer cycles.
+* Hold buffers grew from 2,773 to 3,684, 610 of them in the SRAM class on
+  the write buses. The clock tree places the macros as in release 2.2
+  (-4.2 to +16.1 ps from the register mean at FF), and the cause in the
+  placement was not traced (``runs/churn_at_full_table.rst``).
+* Setup at 833 ps is +21.2 ps, on the port path ``install_cmd_last`` into
+  the intake's ``word_last``, where hold repair has put buffers on the
+  install inputs.
+* The first engine of release 2.3 (``ab63e99``) called a function that was
+  not automatic inside each context's clocked block. The simulator and
+  synthesis read it as intended, and the reader of the mutant check and of
+  the proofs took the function's arguments for registers that every
+  context drove. The functions are now automatic and called from wires.
+  No project check flags such a call.
+* The ``alloc_finish`` term of rule 5b (an install's run taken from the
+  allocator's answer before its index loads) cannot be seen at the ports,
+  because the run flag read at the take is already clear in that cycle.
+  The order testbench cannot catch a copy without it, and the term stays
+  in the RTL.
+* The sign-off DRC runs on a fifth of the die, and every figure that rests
+  on the SRAM views is an estimate.
+
 Release 2.2
 ===========
 
