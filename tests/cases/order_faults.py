@@ -21,6 +21,22 @@ ALLOC_TERM = (
     "                         context_index[10*self +: 10], context_size[2*self +: 2]))\n"
     "          older_install_holds[self] = 1'b1;\n")
 
+# Drawn mutants, each confined to the context or the call where the mutant
+# check placed it. M31 takes the engine register term of context 1, where a
+# two-unit run of the context covers its whole row. M104 lets context 1's
+# free past older ready deletes.
+ENGINE_REGISTER_TERM = (
+    "        (free_valid_q && runs_overlap(free_base_q, free_size_q,\n"
+    "                                      context_index[10*self +: 10], context_size[2*self +: 2])) ||\n")
+
+WHOLE_ROW_PAIR_TERM = (
+    "        (free_valid_q && (self != 1 ?\n"
+    "          runs_overlap(free_base_q, free_size_q,\n"
+    "                       context_index[10*self +: 10], context_size[2*self +: 2]) :\n"
+    "          free_base_q[9:2] == context_index[10*self+2 +: 8] &&\n"
+    "          |(run_cover(free_base_q[1:0], free_size_q) &\n"
+    "            (context_size[2*self +: 2] == 2'd0 ? 4'b0001 << context_index[10*self +: 2] : 4'b1111)))) ||\n")
+
 # Fault name, what it breaks, and the edit as (pattern, replacement)
 FAULTS = [
     ("F1", "rule 5b without the frees on their way to the map",
@@ -39,6 +55,14 @@ FAULTS = [
     ("F6", "rule 5 dropped, so that every delete starts at once",
      "  assign delete_start = ~older_install_busy |\n",
      "  assign delete_start = {C{1'b1}} | ~older_install_busy |\n"),
+    ("M31", "survivor 31, context 1 reading a two-unit run as its whole row against the engine's free register",
+     ENGINE_REGISTER_TERM, WHOLE_ROW_PAIR_TERM),
+    ("M95", "survivor 95, context 0 clearing its run flag in every cycle after the take",
+     "        else if (run_freed)\n",
+     "        else if (run_freed || i == 0)\n"),
+    ("M104", "survivor 104, context 1 granted its free past older ready deletes",
+     "  assign free_grant = oldest(free_ready, age);\n",
+     "  assign free_grant = oldest(free_ready, age) | {{(C-2){1'b0}}, free_ready[1], 1'b0};\n"),
 ]
 
 

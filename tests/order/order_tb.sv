@@ -36,11 +36,14 @@ module order_tb;
   localparam int P_WRITE_WAIT = 7;
   localparam int P_ALLOC_ANSWER = 8;
   localparam int P_MISALIGNED_OVERLAP = 9;
-  localparam int PROBES = 10;
+  localparam int P_NEIGHBOUR_TRANSIT = 10;
+  localparam int P_LATE_START = 11;
+  localparam int PROBES = 12;
 
   string probe_name[PROBES] = '{"transit", "two_ready", "free_held", "start_before_alloc",
                                 "start_past_install", "overlap_wait", "inner_template",
-                                "write_wait", "alloc_answer", "misaligned_overlap"};
+                                "write_wait", "alloc_answer", "misaligned_overlap",
+                                "neighbour_transit", "late_start"};
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -146,10 +149,12 @@ module order_tb;
     bit [9:0] index;
     longint t_take;
     longint t_grant;
+    int slot;
     int reach[PROBES];
 
     function new();
       gap = 0;
+      slot = -1;
       expect_status = -1;
       expect_index = -1;
       t_take = -1;
@@ -189,6 +194,10 @@ module order_tb;
   order_tx untaken[$];
   order_tx slot_tx[C];
   order_tx last_sent = null;
+
+  // Results that the bench still accepts before it holds install_rsp_ready
+  // low, or -1 for every result
+  int results_allowed = -1;
 
   function automatic void fail(string message);
     failures++;
@@ -314,6 +323,7 @@ module order_tb;
         end else begin
           tx = untaken.pop_front();
           tx.t_take = cycle;
+          tx.slot = slot;
           slot_tx[slot] = tx;
         end
       end
@@ -328,6 +338,8 @@ module order_tb;
                        install_rsp_index));
       else
         retire(pending.pop_front(), install_rsp_status, install_rsp_index);
+      if (results_allowed > 0)
+        results_allowed--;
     end else if (install_rsp_valid !== 1'b0 && install_rsp_valid !== 1'b1) begin
       fail("install_rsp_valid is unknown");
     end
@@ -358,6 +370,7 @@ module order_tb;
   // Per-context engine state for the probes
   wire [4:0] context_state[C];
   wire [3:0] context_inner_lanes[C];
+  int order_wait[C];
 
   for (genvar slot = 0; slot < C; slot++) begin : g_state
     assign context_state[slot] = dut.u_engine.g_context[slot].state;
@@ -377,6 +390,7 @@ module order_tb;
     bit in_engine_register;
     bit in_allocator_register;
     bit ordering;
+    bit late;
 
     if (trace) begin
       string line;
@@ -398,6 +412,12 @@ module order_tb;
         ready++;
 
     for (int slot = 0; slot < C; slot++) begin
+      // Count the cycles that a delete has spent in the order state before this one
+      late = order_wait[slot] > 0;
+      if (dut.u_engine.context_valid[slot] && context_state[slot] == S_DELETE_ORDER)
+        order_wait[slot]++;
+      else
+        order_wait[slot] = 0;
       if (!dut.u_engine.context_valid[slot])
         continue;
       index = int'(dut.u_engine.context_index[10*slot +: 10]);
@@ -436,6 +456,14 @@ module order_tb;
           dut.u_engine.older_delete_overlap[slot])
         hit(slot, P_MISALIGNED_OVERLAP);
 
+      // Starts by rule 5b alone, past an older install in flight
+      if (ordering && dut.u_engine.delete_start[slot] && dut.u_engine.older_install_busy[slot]) begin
+        if (dut.u_engine.free_valid_q && !in_engine_register && int'(dut.u_engine.free_base_q) / 4 == index / 4)
+          hit(slot, P_NEIGHBOUR_TRANSIT);
+        if (late)
+          hit(slot, P_LATE_START);
+      end
+
       // The answer cycle of an older install's search, before its index holds the run
       if (ordering && dut.u_allocator.alloc_ok)
         for (int other = 0; other < C; other++)
@@ -466,6 +494,8 @@ module order_tb;
         install_cmd_last <= drive_word == drive_tx.word.size() - 1;
       end
     end
+
+    install_rsp_ready <= results_allowed != 0;
 
     if (lookup_req_valid)
       void'(lookup_queue.pop_front());
@@ -1009,6 +1039,254 @@ module order_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Commands placed in a chosen context
+
+  localparam int PARK_LIMIT = 400;
+
+  // A delete of a misaligned pair, which answers NOT_FOUND at its take and
+  // holds its context until its result is accepted
+  function automatic order_tx send_parker();
+    return send_delete(1, 2'd1, 0, ST_NOT_FOUND, 1);
+  endfunction
+
+  task automatic wait_taken();
+    int waited;
+    waited = 0;
+    while ((tx_queue.size() > 0 || drive_tx != null || partial != null || untaken.size() > 0) &&
+           waited < PARK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= PARK_LIMIT)
+      fail($sformatf("commands not taken after %0d cycles", PARK_LIMIT));
+  endtask
+
+  function automatic int contexts_taken(int below);
+    int taken;
+    taken = 0;
+    for (int slot = 0; slot < below; slot++)
+      taken += dut.u_engine.context_valid[slot];
+    return taken;
+  endfunction
+
+  // Fill contexts 0 to target with parkers behind two plug results. The
+  // plugs fill the engine's result and skid registers, so that from then on
+  // each result the bench accepts lets exactly one more context retire.
+  // Then release the parkers below target, keep the one in target, and
+  // leave room below it for a group of commands.
+  task automatic park_begin(int target, int group);
+    int waited;
+    if (group + 2 > C)
+      fail($sformatf("a group of %0d commands and one placed command need %0d contexts, the engine has %0d", group,
+                     group + 2, C));
+    wait_quiet();
+    results_allowed = 0;
+    wait_core(2);
+    repeat (2) void'(send_parker());
+    wait_taken();
+    waited = 0;
+    while (contexts_taken(C) > 0 && waited < PARK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (target + 1) void'(send_parker());
+    wait_taken();
+    results_allowed = target;
+    waited = 0;
+    while ((results_allowed > 0 || contexts_taken(target) > 0) && waited < PARK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= PARK_LIMIT || !dut.u_engine.context_valid[target])
+      fail($sformatf("the parkers did not leave context %0d alone in use", target));
+
+    // Take the contexts that the group leaves below target now, so that the
+    // group and the placed command follow each other closely
+    repeat (target - group) void'(send_parker());
+    wait_taken();
+  endtask
+
+  // Once the group is taken, retire the parker in target, so that the next
+  // command goes there
+  task automatic park_end(int target);
+    int waited;
+    wait_taken();
+    if (contexts_taken(target) != target)
+      fail($sformatf("the group left a context below %0d free", target));
+    results_allowed = 1;
+    waited = 0;
+    while (dut.u_engine.context_valid[target] && waited < PARK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= PARK_LIMIT)
+      fail($sformatf("the parker in context %0d did not retire", target));
+  endtask
+
+  // Accept every result again once the placed command is taken
+  task automatic park_release(order_tx placed, int target);
+    wait_taken();
+    if (placed.slot != target)
+      fail($sformatf("%s went to context %0d, not %0d", placed.describe(), placed.slot, target));
+    results_allowed = -1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A two-unit delete against a free of the other pair of its row, in every context
+
+  int neighbour_gap_last = 40;
+
+  task automatic test_neighbour_transit();
+    order_tx first_delete;
+    order_tx second_delete;
+    int met[C];
+    int first_gap;
+
+    for (int target = 0; target < C; target++) begin
+      met[target] = -1;
+      for (int gap = 0; gap <= neighbour_gap_last && met[target] < 0; gap++) begin
+        start_case($sformatf("neighbour_transit context %0d gap %0d", target, gap));
+        flush_table();
+        fill(0, 8, 0);
+
+        // The install stays in flight while the free of run 2 travels, so
+        // only rule 5b can start the delete of run 0
+        park_begin(target, 2);
+        first_delete = send_delete(2, 2'd1, 0, ST_FREED, 2);
+        void'(send_install(pick_new(2'd1), 2'd1, 0, ST_NEW));
+        park_end(target);
+        second_delete = send_delete(0, 2'd1, gap, ST_FREED, 0);
+        park_release(second_delete, target);
+        wait_quiet();
+        if (second_delete.reach[P_NEIGHBOUR_TRANSIT] > 0)
+          met[target] = gap;
+        note($sformatf("free of run 2 granted at %0d, delete of run 0 taken at %0d in context %0d, probes%s",
+                       first_delete.t_grant, second_delete.t_take, second_delete.slot, reach_list(second_delete)));
+        check_lookups();
+        check_counters();
+        end_case();
+      end
+    end
+
+    start_case("neighbour_transit coverage");
+    for (int target = 0; target < C; target++)
+      if (met[target] < 0)
+        fail($sformatf("collision not reached in context %0d: no two-unit delete started with the other pair of its row in the engine's free register (probe %s)",
+                       target, probe_name[P_NEIGHBOUR_TRANSIT]));
+      else
+        note($sformatf("context %0d met the collision at gap %0d", target, met[target]));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A delete that waits for an older release of its run, then starts past an install, in every context
+
+  task automatic test_late_start();
+    bit [511:0] shared;
+    order_tx release_delete;
+    order_tx last_delete;
+    int met[C];
+
+    for (int target = 0; target < C; target++) begin
+      met[target] = -1;
+      for (int gap = 0; gap <= 4 && met[target] < 0; gap++) begin
+        start_case($sformatf("late_start context %0d gap %0d", target, gap));
+        flush_table();
+        fill(8, 0, 0);
+        shared = live_template(0);
+        void'(send_install(shared, 2'd2, 0, ST_DUPLICATE, 0));
+
+        // The release keeps run 0 allocated, and the install is still in
+        // flight when it ends
+        park_begin(target, 2);
+        release_delete = send_delete(0, 2'd2, 0, ST_RELEASED, 0);
+        void'(send_install(pick_new(2'd2), 2'd2, 0, ST_NEW));
+        park_end(target);
+        last_delete = send_delete(0, 2'd2, gap, ST_FREED, 0);
+        park_release(last_delete, target);
+        wait_quiet();
+        if (last_delete.reach[P_LATE_START] > 0)
+          met[target] = gap;
+        note($sformatf("release taken at %0d, delete taken at %0d in context %0d, probes%s", release_delete.t_take,
+                       last_delete.t_take, last_delete.slot, reach_list(last_delete)));
+        check_lookups();
+        check_counters();
+        end_case();
+      end
+    end
+
+    start_case("late_start coverage");
+    for (int target = 0; target < C; target++)
+      if (met[target] < 0)
+        fail($sformatf("collision not reached in context %0d: no delete waited in the order state and then started by rule 5b past an older install (probe %s)",
+                       target, probe_name[P_LATE_START]));
+      else
+        note($sformatf("context %0d met the collision at gap %0d", target, met[target]));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // R23-2 with the younger of the two ready deletes in every context
+
+  task automatic test_grant_order();
+    order_tx older;
+    order_tx younger;
+    order_tx refill[2];
+    int runs[2];
+    int got[2];
+    int met[C];
+
+    runs = '{1021, 1022};
+    for (int target = 0; target < C; target++) begin
+      met[target] = -1;
+      for (int hold = 0; hold <= hold_last && met[target] < 0; hold += HOLD_STEP) begin
+        start_case($sformatf("grant_order context %0d hold %0d", target, hold));
+        stall_setup();
+        park_begin(target, 4);
+        hold_bank3(hold);
+        stall_front();
+        older = send_delete(runs[0], 2'd0, 0, ST_FREED, runs[0]);
+        park_end(target);
+        younger = send_delete(runs[1], 2'd0, 0, ST_FREED, runs[1]);
+        park_release(younger, target);
+        wait_quiet();
+        if (older.reach[P_TWO_READY] > 0 && younger.reach[P_TWO_READY] > 0)
+          met[target] = hold;
+        note($sformatf("frees granted at %0d in context %0d and at %0d in context %0d, probes%s", older.t_grant,
+                       older.slot, younger.t_grant, younger.slot, reach_list(younger)));
+        if (older.t_grant >= 0 && older.t_grant == younger.t_grant)
+          fail($sformatf("the frees of contexts %0d and %0d were granted in the same cycle", older.slot, younger.slot));
+        else if (younger.t_grant >= 0 && younger.t_grant < older.t_grant)
+          fail($sformatf("the younger free in context %0d was granted before the older one in context %0d",
+                         younger.slot, older.slot));
+
+        // Each freed unit must be free: two single installs take exactly them, a third is FULL
+        for (int k = 0; k < 2; k++)
+          refill[k] = send_install(pick_new(2'd0), 2'd0, 0, ST_NEW);
+        void'(send_install(pick_with(2'd0, ST_FULL), 2'd0, 0, ST_FULL, 0));
+        wait_quiet();
+        for (int k = 0; k < 2; k++)
+          got[k] = int'(refill[k].index);
+        if (!((got[0] == runs[0] && got[1] == runs[1]) || (got[0] == runs[1] && got[1] == runs[0])))
+          fail($sformatf("the freed units %0d and %0d went to installs at %0d and %0d", runs[0], runs[1], got[0],
+                         got[1]));
+        check_lookups();
+        check_counters();
+        end_case();
+      end
+    end
+
+    start_case("grant_order coverage");
+    for (int target = 0; target < C; target++)
+      if (met[target] < 0)
+        fail($sformatf("collision not reached in context %0d: no younger delete there was ready to free with an older one (probe %s)",
+                       target, probe_name[P_TWO_READY]));
+      else
+        note($sformatf("context %0d met the collision at hold %0d", target, met[target]));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Cases from a script
 
   int labels_index[string];
@@ -1217,6 +1495,7 @@ module order_tb;
       random_state = random_state ^ 64'(seed);
     void'($value$plusargs("sweep_last=%d", sweep_last));
     void'($value$plusargs("hold_last=%d", hold_last));
+    void'($value$plusargs("neighbour_gap_last=%d", neighbour_gap_last));
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
     model = new(1'b0);
@@ -1249,6 +1528,12 @@ module order_tb;
       test_duplicate_release();
     if (selected(tests, "delete_behind_writer"))
       test_delete_behind_writer();
+    if (selected(tests, "neighbour_transit"))
+      test_neighbour_transit();
+    if (selected(tests, "late_start"))
+      test_late_start();
+    if (selected(tests, "grant_order"))
+      test_grant_order();
     split_words(scripts, words);
     foreach (words[w])
       run_script(words[w]);

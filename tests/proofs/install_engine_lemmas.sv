@@ -17,6 +17,7 @@ module install_engine_lemmas (
   input          alloc_done,
   input          alloc_ok,
   input [9:0]    alloc_base,
+  input [3:0]    alloc_probe_free,
   input          flush_pending,
   input [31:0]   flush_seed,
   input          snapshot_pending,
@@ -45,6 +46,7 @@ module install_engine_lemmas (
   wire [9:0]    free_base;
   wire [1:0]    free_size;
   wire          alloc_clear;
+  wire [7:0]    alloc_probe_row;
   wire          flush_accept;
   wire          snapshot_accept;
   wire [111:0]  snapshot_counters;

@@ -17,6 +17,7 @@ module install_engine_miter (
   input          alloc_done,
   input          alloc_ok,
   input [9:0]    alloc_base,
+  input [3:0]    alloc_probe_free,
   input          flush_pending,
   input [31:0]   flush_seed,
   input          snapshot_pending,
@@ -45,6 +46,7 @@ module install_engine_miter (
   wire [9:0]    gold_free_base, gate_free_base;
   wire [1:0]    gold_free_size, gate_free_size;
   wire          gold_alloc_clear, gate_alloc_clear;
+  wire [7:0]    gold_alloc_probe_row, gate_alloc_probe_row;
   wire          gold_flush_accept, gate_flush_accept;
   wire          gold_snapshot_accept, gate_snapshot_accept;
   wire [111:0]  gold_snapshot_counters, gate_snapshot_counters;
@@ -104,6 +106,7 @@ module install_engine_miter (
     .free_base(gold_free_base),
     .free_size(gold_free_size),
     .alloc_clear(gold_alloc_clear),
+    .alloc_probe_row(gold_alloc_probe_row),
     .flush_accept(gold_flush_accept),
     .snapshot_accept(gold_snapshot_accept),
     .snapshot_counters(gold_snapshot_counters),
@@ -147,6 +150,7 @@ module install_engine_miter (
     .free_base(gate_free_base),
     .free_size(gate_free_size),
     .alloc_clear(gate_alloc_clear),
+    .alloc_probe_row(gate_alloc_probe_row),
     .flush_accept(gate_flush_accept),
     .snapshot_accept(gate_snapshot_accept),
     .snapshot_counters(gate_snapshot_counters),
@@ -200,6 +204,7 @@ module install_engine_miter (
       assert (gold_free_base == gate_free_base);
       assert (gold_free_size == gate_free_size);
       assert (gold_alloc_clear == gate_alloc_clear);
+      assert (gold_alloc_probe_row == gate_alloc_probe_row);
       assert (gold_flush_accept == gate_flush_accept);
       assert (gold_snapshot_accept == gate_snapshot_accept);
       assert (gold_snapshot_counters == gate_snapshot_counters);

@@ -42,7 +42,7 @@ MUTATIONS = {
 """),
         ],
     },
-    "mutant28": {
+    "mutant29": {
         "file": "rtl/install_engine.v",
         "edits": [
             ("""                  end else if (rows_full) begin
@@ -59,7 +59,7 @@ MUTATIONS = {
 """),
         ],
     },
-    "mutant29": {
+    "mutant30": {
         "file": "rtl/install_intake.v",
         "edits": [
             ("            slice <= 128'd0;\n",
@@ -155,20 +155,20 @@ WRITES = {
 PROOFS = {
     "install_engine_lemmas": {"unit": "install_engine", "mutation": None, "flow": "sby", "expect": "PASS"},
     "mutant8": {"unit": "refcount_table", "mutation": "mutant8", "flow": "sby", "expect": "PASS"},
-    "mutant29_intake": {"unit": "install_intake", "mutation": "mutant29", "flow": "abc", "expect": "PASS"},
-    "mutant29_engine": {"unit": "install_engine", "mutation": None, "flow": "abc",
+    "mutant30_intake": {"unit": "install_intake", "mutation": "mutant30", "flow": "abc", "expect": "PASS"},
+    "mutant30_engine": {"unit": "install_engine", "mutation": None, "flow": "abc",
                         "needs": "install_engine_lemmas", "expect": "PASS"},
     "mutant92": {"unit": "install_engine", "mutation": "mutant92", "flow": "abc",
                  "needs": "install_engine_lemmas", "expect": "PASS"},
     "mutant90": {"unit": "ahb_regs", "mutation": "mutant90", "flow": "abc", "keep_constraints": True,
                  "expect": "PASS"},
     "bad_mutant105": {"unit": "refcount_table", "mutation": "mutant105", "flow": "sby", "expect": "FAIL"},
-    "bad_mutant29_ports": {"unit": "install_intake", "mutation": "mutant29", "flow": "sby", "expect": "FAIL"},
+    "bad_mutant30_ports": {"unit": "install_intake", "mutation": "mutant30", "flow": "sby", "expect": "FAIL"},
     "bad_mutant90_ports": {"unit": "ahb_regs", "mutation": "mutant90", "flow": "abc",
                            "failing": "gold_ahb_hrdata == gate_ahb_hrdata", "expect": "FAIL"},
     "bad_malformed0": {"unit": "install_engine", "mutation": "malformed0", "flow": "abc",
                        "needs": "install_engine_lemmas", "expect": "FAIL"},
-    "bad_mutant28_lemmas": {"unit": "install_engine", "mutation": "mutant28", "flow": "abc", "mutate_gold": True,
+    "bad_mutant29_lemmas": {"unit": "install_engine", "mutation": "mutant29", "flow": "abc", "mutate_gold": True,
                             "search": True, "failing": "g_order[5].done_settled", "expect": "FAIL"},
     "gating_install_engine": {"unit": "install_engine", "mutation": None, "flow": "abc", "open_gold": True,
                               "latches_first": True, "search": True, "expect": "PASS"},
@@ -237,8 +237,8 @@ ABC_REPLAY = "read_aiger model.aig; fold; print_stats; read_cex replay.aiw"
 ABC_TRACE = "read_aiger model.aig; fold; &get; &sim -m -F {frames} -W 1 -I trace.txt"
 SEARCH_FRAMES = 1200
 
-GOOD = ["mutant8", "mutant29_intake", "mutant90", "mutant92", "mutant29_engine"]
-BAD = ["bad_mutant105", "bad_mutant29_ports", "bad_mutant90_ports", "bad_malformed0", "bad_mutant28_lemmas"]
+GOOD = ["mutant8", "mutant30_intake", "mutant90", "mutant92", "mutant30_engine"]
+BAD = ["bad_mutant105", "bad_mutant30_ports", "bad_mutant90_ports", "bad_malformed0", "bad_mutant29_lemmas"]
 GATING = ["gating_install_engine", "gating_install_intake", "gating_ahb_regs"]
 GATING_BAD = ["bad_gating_error_gate", "bad_gating_hash_gate"]
 
