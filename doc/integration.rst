@@ -9,100 +9,118 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-Release 2.2 is release 2.1 with register clock gating. Every register
-group of about 16 flops or more that loads on an enable now sits behind a
-clock gate, 131 gates in all and 42 of them new, and 95.0% of the flops
-are behind one (Pinner-OHT specification, section Register clock gating).
-The function, the ports, the pin order, the pin positions, the outline
-(142.344 by 176.85 um), the M7 bands, the supply straps, the port budgets
-and the two speed grades are unchanged from release 2.1. The abstract of
-release 2.2 is identical to that of release 2.1, and so are the pins of
-its DEF.
+Release 2.3 is release 2.2 with command order rules 2, 3 and 5 of the
+install engine narrowed, so that a delete and the install behind it
+overlap (Pinner-OHT specification, sections Command order and Sustained
+rate). Every command still gets the result that running the commands one
+at a time in arrival order gives (Pinner-OHT interface, sections Outcomes
+and Command order). The ports, the pin order, the pin positions, the
+outline (142.344 by 176.85 um), the M7 bands, the supply straps, the port
+budgets and the two speed grades are unchanged from release 2.2. The
+abstract of release 2.3 is identical to that of release 2.2, byte for
+byte, and so are the pins of its DEF.
 
-The RTL changed, so every mask is new and the block was laid out anew on
-the same floorplan. For you the block draws less power, its clock tree has
-a new insertion delay and skew, and the hold margins at its ports moved.
-The Liberty timing models of the three corners, the netlists and the
-SPEF were written again from the release 2.2 database. Replace every view
-of release 2.1 and time your top level again with the new models. The
-figures that changed are summed up below and given in full in the
-sections that follow. Release 2.1 stays available at commit ``86388a2``.
+For you the change is the rate at which a full table can be refilled. A
+delete and a new install of four-unit templates on a full store, with
+lookups in three cycles of four, now take 11.43 cycles a pair at 833 ps
+and 11.08 at 909 ps, against 32.0 and 32.05 in release 2.2 (section
+Rates). The RTL changed (the engine, and a read-only probe port inside
+the allocator), so every mask is new and the block was laid out again on
+the same floorplan. Its clock tree has a new insertion delay and skew, the
+margins at its ports moved, and it draws a little more power. The Liberty
+timing models of the three corners, the netlists, the SPEF and the
+hand-off constraints were written again from the release 2.3 database.
+Replace every view of release 2.2 except the abstract and time your top
+level again with the new models. The figures that changed are summed up
+below and given in full in the sections that follow. Release 2.2 stays
+available at commit ``c9e7bf4``.
 
-.. list-table:: What changes from release 2.1 to release 2.2
+.. list-table:: What changes from release 2.2 to release 2.3
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
+     - Release 2.3 (S20)
      - Release 2.2 (S18)
-     - Release 2.1 (S15)
+   * - Churn interval on a full table, 833 ps and 909 ps
+     - 11.43, 11.08 cycles a pair
+     - 32.0, 32.05 cycles a pair
    * - Power at 1.2 GHz, all and standard cells
+     - 55.46 mW, 9.53 mW
      - 55.11 mW, 9.08 mW
-     - 58.47 mW, 12.42 mW
    * - Power at 1.1 GHz, all and standard cells
+     - 52.77 mW, 8.76 mW
      - 52.44 mW, 8.33 mW
-     - 55.52 mW, 11.40 mW
    * - ``core_clk`` insertion delay at SS, mean
+     - 220.8 ps
      - 229.0 ps
-     - 215.7 ps
    * - ``fabric_clk`` insertion delay at SS, mean
+     - 174.8 ps
      - 163.7 ps
-     - 131.2 ps
    * - ``core_clk`` skew at SS, TT, FF
+     - 25.3, 22.2, 23.3 ps
      - 29.0, 24.5, 23.8 ps
-     - 26.5, 19.4, 17.7 ps
    * - Port register skew at SS, ``core_clk`` and ``fabric_clk``
+     - 13.5 ps, 5.4 ps
      - 11.5 ps, 3.0 ps
-     - 9.9 ps, 2.1 ps
-   * - Worst hold at FF
-     - +9.3 ps, input ``install_cmd_data[127]``
-     - +12.8 ps, between scan flops
-   * - Worst input hold at FF
-     - +9.3 ps, ``install_cmd_data[127]``
-     - +14.0 ps, ``fabric_rst_n``
    * - Worst setup at SS, 833 ps and 909 ps
-     - +33.3 ps, +109.3 ps
-     - +29.4 ps, +105.4 ps
+     - +21.2 ps, +97.2 ps, input ``install_cmd_last``
+     - +33.3 ps, +109.3 ps, inside the intake's hash
+   * - Worst input setup at SS and 833 ps
+     - +21.2 ps, ``install_cmd_last``
+     - +45.1 ps, ``install_rsp_ready``
+   * - Worst hold at FF
+     - +13.9 ps, between scan flops
+     - +9.3 ps, input ``install_cmd_data[127]``
+   * - Worst input hold at FF
+     - +15.1 ps, ``ahb_hwdata[30]``
+     - +9.3 ps, ``install_cmd_data[127]``
    * - Static IR drop on ``VDD`` at 833 ps
      - 1.88% (13.2 mV)
-     - 1.91% (13.4 mV)
+     - 1.88% (13.2 mV)
    * - Cells in the netlist view, standard cell area
+     - 46,134, 7,567 um2
      - 44,354, 7,355 um2
-     - 45,492, 7,462 um2
+   * - Hold buffers
+     - 3,684
+     - 2,773
    * - Clock gates, flops behind a gate
+     - 131, 94.8%
      - 131, 95.0%
-     - 89, 74.1%
 
-The scan chains changed as well (section Scan), and the spare flops now
-take the clock of the nearest flop on the free, ungated clock (section
-Spare cells).
+The scan chains changed as well. All but chain 0 now return the bits
+shifted in without inverting them, and the chain lengths moved (section
+Scan). Of the 88 spare flops, 79 are now on ``core_clk`` and 9 on
+``fabric_clk`` (section Spare cells).
 
-The figures in these notes come from run S18, the first whole ``make
-signoff SIGNOFF_ARGS=--record`` of release 2.2 that passed, in the working
-build folder on commit ``a372d02``. It gave SIGNOFF PASS under both
-sign-off configurations and ``make signoff: PASS``. The later commits up
-to the release commit ``c9e7bf4`` add proofs, records and pictures and
-change none of the layout's inputs. The release run S19 builds the
-release commit from a clean clone with an empty build folder, and its
-record is in Release 2.2 runs: power recovery. Each table and paragraph
-that gives a figure names the run, and a comparison with release 2.1
-names run S15, whose figures its release run S16 repeated. Release 2.1
-(commit ``86388a2``), release 2.0 (``2c03e81``) and releases 1.2
-(``ab1ab38``), 1.1 (``ff60010``) and 1.0 (``51b24c5``) are each built by
-checking out the commit and running ``make signoff`` with an empty build
-folder.
+The figures in these notes come from run S20, the first whole ``make
+signoff SIGNOFF_ARGS=--record`` of release 2.3, in the working build folder
+on commit ``008b33f``. It gave SIGNOFF PASS under both sign-off
+configurations, with the churn goal of at most 16 cycles a pair met at
+both grades, and ``make signoff: PASS``. Its record is in Release 2.3
+runs: churn at a full table. The commits after ``008b33f`` up to
+``2f50e45`` add proofs, records and documents and change none of the
+layout's inputs. Release 2.3 has no release run from a clean clone yet,
+so S20 is the only whole sign-off of its layout. Each table and paragraph
+that gives a figure names the run, and a comparison with release 2.2 names run
+S18, whose figures its release run S19 repeated. Release 2.2 (commit
+``c9e7bf4``), release 2.1 (``86388a2``), release 2.0 (``2c03e81``) and
+releases 1.2 (``ab1ab38``), 1.1 (``ff60010``) and 1.0 (``51b24c5``) are
+each built by checking out the commit and running ``make signoff`` with an
+empty build folder.
 
 Speed grades
 ============
 
-Release 2.2 is the 1,200 MHz speed grade of the block. It has the RTL of
-release 2.1 with the clock gates added, built from synthesis to GDS on the
-compact outline with ``core_clk`` at 833 ps. The same layout is signed off
-at the mission's 909 ps as well, so one block serves both grades.
-``fabric_clk`` stays at 2.5 ns. No pipeline stage was added for the
-shorter period (Pinner-OHT specification, sections Speed grades and Paths
-at 833 ps).
+Release 2.3 is the 1,200 MHz speed grade of the block. It has the RTL of
+release 2.2 with the narrowed command order, built from synthesis to GDS
+on the compact outline with ``core_clk`` at 833 ps. The same layout is
+signed off at the mission's 909 ps as well, so one block serves both
+grades. ``fabric_clk`` stays at 2.5 ns. No pipeline stage was added for
+the shorter period (Pinner-OHT specification, sections Speed grades and
+Paths at 833 ps).
 
-.. list-table:: Grades (S18)
+.. list-table:: Grades (S20)
    :header-rows: 1
    :widths: 20 12 12 32 12 12
 
@@ -116,14 +134,14 @@ at 833 ps).
      - 833 ps
      - 2.5 ns
      - ``signoff/pinner_oht_1200.toml``
-     - +33.3 ps
-     - +9.3 ps
+     - +21.2 ps
+     - +13.9 ps
    * - 1.1 GHz (mission)
      - 909 ps
      - 2.5 ns
      - ``signoff/pinner_oht.toml``
-     - +109.3 ps
-     - +9.3 ps
+     - +97.2 ps
+     - +13.9 ps
 
 Constraints at either grade
 ---------------------------
@@ -150,86 +168,119 @@ period, and every other view is the same for both grades.
 Install port
 ------------
 
-The install port's pins, protocol and registers are those of release 2.1.
+The install port's pins, protocol and registers are those of release 2.2.
 ``install_cmd_ready`` still comes from the register ``u_intake.ready_q``,
-gated by the core reset register ``u_core_reset.rst``, and in S18 the worst
-setup path to that output starts at the reset register. The port has less
-setup margin at 833 ps than the other interfaces, and its inputs
-``install_rsp_ready`` and ``install_cmd_valid`` have the least setup margin
-of any input at that grade. In release 2.1 ``install_cmd_valid`` started
-the worst path of the block. In S18 the worst setup path, +33.3 ps at SS,
-lies inside the intake's hash and meets no port.
+gated by the core reset register ``u_core_reset.rst``. The port has less
+setup margin at 833 ps than the other interfaces, and in S20 its inputs
+start the worst setup paths of the block. ``install_cmd_last`` into
+``u_intake.word_last`` has +21.2 ps at SS, and ``install_rsp_ready`` into
+``u_engine.out_status[2]`` has +22.7 ps. In S18 the worst setup path, +33.3
+ps, lay inside the intake's hash, and the install inputs kept +45.1 ps or
+more.
 
-.. list-table:: Setup slack of the install ports at SS and 833 ps (path class tables on the sign-off parasitics, S18 against S15)
+.. list-table:: Setup slack of the install ports at SS and 833 ps (path class tables on the sign-off parasitics, S20 against S18)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Port
      - Direction
+     - S20
      - S18
-     - S15
-   * - ``install_rsp_ready``
-     - in
-     - +45.1 ps
-     - +29.6 ps
-   * - ``install_cmd_valid``
-     - in
-     - +45.3 ps
-     - +29.4 ps
    * - ``install_cmd_last``
      - in
+     - +21.2 ps
      - +82.1 ps
-     - +76.7 ps
+   * - ``install_rsp_ready``
+     - in
+     - +22.7 ps
+     - +45.1 ps
    * - ``install_cmd_size``
      - in
+     - +29.2 ps
      - +87.1 ps
-     - +66.7 ps
    * - ``install_cmd_op``
      - in
+     - +32.9 ps
      - +95.6 ps
-     - +88.5 ps
+   * - ``install_cmd_valid``
+     - in
+     - +35.6 ps
+     - +45.3 ps
    * - ``install_cmd_data``
      - in
+     - +76.3 ps
      - +101.6 ps
-     - +74.8 ps
-   * - ``install_cmd_ready``
-     - out
-     - +66.8 ps
-     - +82.1 ps
    * - ``install_rsp_valid``
      - out
+     - +67.8 ps
      - +85.3 ps
-     - +87.2 ps
-   * - ``install_rsp_index``
+   * - ``install_cmd_ready``
      - out
-     - +148.6 ps
-     - +136.8 ps
+     - +78.9 ps
+     - +66.8 ps
    * - ``install_rsp_status``
      - out
+     - +145.1 ps
      - +150.2 ps
-     - +135.8 ps
+   * - ``install_rsp_index``
+     - out
+     - +149.1 ps
+     - +148.6 ps
 
-Every input gained setup margin, and the outputs ``install_cmd_ready``
-and ``install_rsp_valid`` lost 15.3 and 1.9 ps.
-The path class tables of S18 were run at 833 ps only. At 909 ps each of
-these paths has 76 ps more, the difference in period, as the tables of
-release 2.0 (S13) at 909 ps showed for every install port. The 909 ps
-sign-off of S18 confirms this for the worst output (+142.8 ps at SS) and,
-at TT, for ``install_rsp_ready`` (+123.2 ps at 833 ps, +199.2 ps at 909
-ps). The worst install input at SS was not timed at 909 ps in S18.
+Every install input lost setup margin, from 9.7 ps on
+``install_cmd_valid`` to 62.7 ps on ``install_cmd_op``. On the command
+inputs hold repair put more buffers, and they lie on the setup paths as
+well. The path from ``install_cmd_last`` passes three hold buffers with
+129.4 ps of delay in S20, against one with 24.7 ps in S18. The worst path
+from ``install_rsp_ready`` now ends in the engine's result register, whose
+logic changed in release 2.3, and passes one hold buffer against two in
+S18. The outputs moved by -17.5 ps (``install_rsp_valid``) to +12.1 ps
+(``install_cmd_ready``).
+
+The path class tables of S20 were run at 833 ps only. At 909 ps each of
+these paths has 76 ps more, the difference in period. The 909 ps sign-off
+of S20 confirms this for the worst input (``install_cmd_last``, +97.2 ps
+at SS), for the worst output (``install_rsp_valid``, +143.8 ps at SS)
+and, at TT, for ``install_rsp_ready`` (+112.9 ps at 833 ps, +188.9 ps at
+909 ps).
 
 Rates
 -----
 
 At one lookup per cycle the 1,200 MHz grade answers 1,200 lookups per
-microsecond (1,200.5 in the goal check of S18). The install rate is
-stated only at the mission's lookup load, size-4 lookups in three cycles
-of four. There the workload bench of S18 at 833 ps took 4.08 cycles per
-new install with six contexts, 4.08 x 6 = 24.48 against the limit of 32.
+microsecond (1,200.5 in the goal check of S20). The install and churn
+rates are stated only at the mission's lookup load, size-4 lookups in
+three cycles of four.
+
+.. list-table:: Rates at the mission's lookup load (S20 bench runs)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 833 ps
+     - 909 ps
+     - Goal
+   * - New installs into a table with room, cycles per install x contexts
+     - 4.08 x 6 = 24.48
+     - 4.04 x 6 = 24.24
+     - 32 at most
+   * - Delete and new install pairs of four-unit templates on a full
+       store, cycles a pair
+     - 11.43
+     - 11.08
+     - 16 at most
+
+The churn interval was 32.0 cycles a pair at 833 ps and 32.05 at 909 ps
+in release 2.2 (S18), where each pair ran end to end. With the narrowed
+rules a delete reads as soon as it is taken, while the install of the
+pair before it still waits for its free, and the pairs overlap. The six
+contexts now bound the interval. The store alone would allow a pair every
+8 cycles (Pinner-OHT specification, section Sustained rate).
+
 Lookups keep their priority at the store, so at a higher lookup load the
-installs get fewer store cycles and take longer. No install rate is
-claimed for a higher lookup load, such as that of 800 Gb/s of
-minimum-size packets.
+installs and deletes get fewer store cycles and take longer. No install or
+churn rate is claimed for a higher lookup load, such as that of 800 Gb/s
+of minimum-size packets.
 
 Outline
 =======
@@ -239,7 +290,7 @@ no origin offset and places its foreign cell at (0, 0), and the top cell
 of the GDS spans (0, 0) to (142.344, 176.85). Every coordinate in these
 notes is measured from that corner, with the block in orientation R0.
 
-.. list-table:: Outline (read back from S18)
+.. list-table:: Outline (read back from S20)
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -258,12 +309,12 @@ notes is measured from that corner, with the block in orientation R0.
 
 The margin between core and die is 2.16 um on every side, which is 40
 sites of 0.054 um and 8 rows of 0.27 um. The core height is 1.25 times its
-width, rounded to whole sites and rows. The floorplan check of S18 found
-the placed cells (7,355 um2) and macros (7,725 um2) at 63.3% of the core,
-against 7,462 um2 and 63.8% in S15. The core holds six columns, and the
+width, rounded to whole sites and rows. The floorplan check of S20 found
+the placed cells (7,567 um2) and macros (7,725 um2) at 64.2% of the core,
+against 7,355 um2 and 63.3% in S18. The core holds six columns, and the
 macros of each column are stacked down from the north edge of the core.
 
-.. list-table:: Columns, west to east (S18 floorplan check and DEF)
+.. list-table:: Columns, west to east (S20 floorplan check and DEF)
    :header-rows: 1
    :widths: 20 18 10 52
 
@@ -299,7 +350,7 @@ macros of each column are stacked down from the north edge of the core.
      - 18.002
      - Lookup port and output registers
 
-The columns and every macro position are those of release 2.1.
+The columns and every macro position are those of releases 2.1 and 2.2.
 
 Pins
 ====
@@ -309,13 +360,12 @@ position. It names, for each edge, the layer, the span and the ports in
 order, and the floorplan spreads them evenly over the span, starting half
 a pitch in from its ends, and snaps each to a routing track. A bus name
 stands for all its bits, highest bit first. Every port appears exactly
-once, or the floorplan stops. Release 2.2 keeps the file and the outline
-of release 2.1, so every pin lies where it did in release 2.1. The PINS
-section of the S18 DEF and the pins of the S18 abstract are identical to
-those of S15. A change to the file means a new layout and a new sign-off
-run.
+once, or the floorplan stops. Release 2.3 keeps the file and the outline
+of release 2.2, so every pin lies where it did in release 2.2. The PINS
+section of the S20 DEF and the S20 abstract are identical to those of
+S18. A change to the file means a new layout and a new sign-off run.
 
-.. list-table:: Pins by edge (S18 abstract)
+.. list-table:: Pins by edge (S20 abstract)
    :header-rows: 1
    :widths: 9 8 7 34 42
 
@@ -350,7 +400,7 @@ table below sums up the order by interface. Positions are pin centres,
 west to east on the north and south edges and north to south on the
 east edge.
 
-.. list-table:: Pin order by interface (S18 abstract)
+.. list-table:: Pin order by interface (S20 abstract)
    :header-rows: 1
    :widths: 8 20 7 18 47
 
@@ -426,7 +476,7 @@ constraints assume a BUFx2 driver on every input and 4 fF on every
 output. From release 1.1 they also set design rules: a transition limit
 of 320 ps on data nets and of 60 ps on every pin of a clock path, and a
 fanout limit of 64. The hand-off constraints carry the same rules and give
-the budgets as plain delays at each corner (section Views). Release 2.2
+the budgets as plain delays at each corner (section Views). Release 2.3
 changes none of the budgets.
 
 .. list-table:: Port budgets in mode func
@@ -458,7 +508,7 @@ changes none of the budgets.
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S18, committed constraints, sign-off parasitics)
+.. list-table:: Worst port paths (S20, committed constraints, sign-off parasitics)
    :header-rows: 1
    :widths: 16 9 12 12 51
 
@@ -469,51 +519,50 @@ changes none of the budgets.
      - Path
    * - Input hold
      - FF
-     - +9.3 ps
-     - +9.3 ps
-     - ``install_cmd_data[127]`` to ``u_intake.word_data[127]``, the
-       block's worst hold path
+     - +15.1 ps
+     - +15.1 ps
+     - ``ahb_hwdata[30]`` to ``u_ahb.seed[30]``
    * - Output hold
      - FF
-     - +50.2 ps
-     - +50.2 ps
-     - ``u_lookup.g_output[1].held[70]`` to ``lookup_rsp_data[198]``
+     - +41.0 ps
+     - +41.0 ps
+     - ``u_lookup.g_output[2].held[63]`` to ``lookup_rsp_data[319]``
    * - Output setup
      - SS
-     - +66.8 ps
-     - +142.8 ps
-     - ``u_core_reset.rst`` to ``install_cmd_ready``
+     - +67.8 ps
+     - +143.8 ps
+     - ``u_engine.out_valid`` to ``install_rsp_valid``
    * - Input setup
      - SS
-     - +45.1 ps
-     - not timed
-     - ``install_rsp_ready`` to ``u_engine.skid_index[5]``
+     - +21.2 ps
+     - +97.2 ps
+     - ``install_cmd_last`` to ``u_intake.word_last``, the block's worst
+       setup path
    * - Input setup
      - TT
-     - +123.2 ps
-     - +199.2 ps
-     - ``install_rsp_ready`` to ``u_engine.skid_index[5]``, the block's
+     - +112.9 ps
+     - +188.9 ps
+     - ``install_rsp_ready`` to ``u_engine.out_status[2]``, the block's
        worst setup path at TT
 
-The 833 ps figures come from the path class tables of S18 and the 909 ps
-figures from the sign-off of S18 at that period. Hold does not depend on
-the period. The sign-off at 909 ps reports only the worst setup path at
-SS, which lies inside the block, so the worst input at SS was not timed at
-909 ps. It gains the 76 ps of the longer period, as the same path does at
-TT. The output hold row counts only the interface ports (lookup, install
-and AHB). The scan output ``scan_out[3]`` has less, +43.8 ps at FF, and is
-the worst output hold of the sign-off.
+The 833 ps figures come from the path class tables of S20 and the 909 ps
+figures from the sign-off of S20 at that period. Hold does not depend on
+the period. The output hold row counts only the interface ports (lookup,
+install and AHB). The scan output ``scan_out[13]`` has less, +38.8 ps at
+FF, and is the worst output hold of the sign-off.
 
-Hold at the inputs is where release 2.2 differs most for you. In S15 the
-least input hold margin was +14.0 ps at ``fabric_rst_n``, and the install
-inputs had +25.8 ps or more. In S18 the install command data has the
-least, +9.3 ps at FF on ``install_cmd_data[127]``, and that path is the
-block's worst hold path. At FF the other install inputs keep at least
-17.8 ps, the AHB inputs 15.5 ps, the lookup inputs 19.2 ps, the scan
-inputs 16.0 ps and ``fabric_rst_n`` 17.6 ps (S18, path class tables).
-These margins hold only if no input changes earlier than the minimum
-delay of 0 that the constraints assume, counted from the block's mean
-register clock arrival.
+Hold at the inputs moved again in release 2.3. In S18 the install command
+data had the least input hold margin, +9.3 ps at FF on
+``install_cmd_data[127]``, and that path was the block's worst hold path.
+In S20 the AHB write data has the least, +15.1 ps at FF on
+``ahb_hwdata[30]``, and the worst hold path of the block lies between two
+scan flops (+13.9 ps). At FF the AHB inputs other than the write data
+keep at least 17.1 ps, the install inputs 19.7 ps, the lookup inputs 27.5
+ps, the scan inputs 19.4 ps and ``fabric_rst_n`` 18.2 ps (S20, path class
+tables). These
+margins hold only if no input changes earlier than the minimum delay of 0
+that the constraints assume, counted from the block's mean register clock
+arrival.
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles
@@ -528,9 +577,9 @@ M7 runs vertically at a 64 nm pitch, which gives 2,224 tracks over the
 column and its 1 um halo, are reserved for your routing. They hold 896
 of the 2,224 M7 tracks (57.32 um, 40.3% of the width). The block routes
 no signal in them and has no M7 strap there. The bands and their
-blockages in the DEF are those of release 2.1.
+blockages in the DEF are those of releases 2.1 and 2.2.
 
-.. list-table:: Reserved M7 bands (S18 abstract and DEF)
+.. list-table:: Reserved M7 bands (S20 abstract and DEF)
    :header-rows: 1
    :widths: 16 24 12 10 38
 
@@ -560,7 +609,7 @@ blockages in the DEF are those of release 2.1.
 an M7 routing blockage on each. The abstract shows them as the gaps in
 its M7 obstruction, which covers 19.881 to 67.741, 86.463 to 104.461 and
 123.183 to 142.344 um over the full height, so a track on a band's edge
-stays open to you. The floorplan check of S18 read the abstract and
+stays open to you. The floorplan check of S20 read the abstract and
 found 896 of the 2,224 M7 tracks open.
 
 Because M6 and M8 are obstructed over the whole block, a wire that you
@@ -578,9 +627,9 @@ vertical M9 straps, and the M8 pins its horizontal M8 straps, each 1.6 um
 wide at a 10.8 um pitch. The abstract obstructs the rest of M8 and M9
 over the block, so connect your grid to the block's straps where they
 lie, either with straps of your own on the same positions or from the
-layer above. The straps are those of release 2.1.
+layer above. The straps are those of releases 2.1 and 2.2.
 
-.. list-table:: Supply pins (S18 abstract)
+.. list-table:: Supply pins (S20 abstract)
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -620,55 +669,59 @@ Power draw
 
 The sign-off power report takes the activity of the workload run
 (``+test=workload +contexts=6``) at TT and the Liberty power of each cell
-and macro. The clock gates cut the power of the standard cells by 26.9% at
-both grades, most of it in the flops, and leave the SRAMs as they were.
+and macro. In S20 the standard cells draw 5.0% more than in S18 at 1.2 GHz
+and 5.1% more at 1.1 GHz. The workload sends the same commands as before,
+but its churn phase is 2.8 times shorter, so the run ends 1,624 ns
+earlier at 1.2 GHz (8,142 ns against 9,766 ns) and its energy falls by 16%
+(451.6 nJ against 538.2 nJ). The standard cells do the same work in fewer
+cycles, so their mean power rises.
 
-.. list-table:: Power of the workload run at TT, mW (S18 against S15)
+.. list-table:: Power of the workload run at TT, mW (S20 against S18)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - Part
+     - 1.2 GHz, S20
      - 1.2 GHz, S18
-     - 1.2 GHz, S15
+     - 1.1 GHz, S20
      - 1.1 GHz, S18
-     - 1.1 GHz, S15
    * - SRAMs, with the 22 mW planned
+     - 45.93
      - 46.04
-     - 46.05
+     - 44.01
      - 44.11
-     - 44.12
    * - Clock tree and gates
+     - 2.75
      - 2.70
-     - 3.19
+     - 2.53
      - 2.48
-     - 2.94
    * - Flops
+     - 3.71
      - 3.58
-     - 6.32
+     - 3.41
      - 3.29
-     - 5.80
    * - Other logic
+     - 3.07
      - 2.79
-     - 2.91
+     - 2.82
      - 2.56
-     - 2.66
    * - Standard cells
+     - 9.53
      - 9.08
-     - 12.42
+     - 8.76
      - 8.33
-     - 11.40
    * - Total
+     - 55.46
      - 55.11
-     - 58.47
+     - 52.77
      - 52.44
-     - 55.52
 
 The block's Liberty models carry no power, so take the block's power for
 your own roll-up from this table. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
-The SRAM line is the Liberty power of the seven fakeram views, 24.04 mW at
-1.2 GHz and 22.11 mW at 1.1 GHz, plus the 4 mW for each 256x128 macro and
+The SRAM line is the Liberty power of the seven fakeram views, 23.93 mW at
+1.2 GHz and 22.01 mW at 1.1 GHz, plus the 4 mW for each 256x128 macro and
 2 mW for each 256x64 macro that the Pinner-OHT specification plans for the
 IR analysis (section Power grid). Of the Liberty power, 22.6 mW at 1.2 GHz
 and 20.7 mW at 1.1 GHz is clock energy. The views charge 1.345 pJ on every
@@ -676,10 +729,10 @@ clock edge, rising and falling, whether or not ``ce_in`` is asserted. That
 is a property of the views and not of the design (Pinner-OHT
 specification, section SRAM clock energy). A compiled memory with its chip
 enable off draws little more than its clock pin load, about 15 uW a macro,
-and the banks are enabled in 24% to 72% of the cycles of the workload.
-The SRAM clocks are not gated. If your roll-up takes the memories from
-models of your own, replace the SRAM line with them rather than adding
-them to the block's figure.
+and the banks are enabled in 29% to 71% of the cycles of the workload
+(S20). The SRAM clocks are not gated. If your roll-up takes the memories
+from models of your own, replace the SRAM line with them rather than
+adding them to the block's figure.
 
 IR drop
 -------
@@ -689,7 +742,7 @@ measured from the block's M9 pins with ideal sources on all 13 straps
 of the rail. The M8 pins were not used as sources. The drop follows the
 power of the workload, so it is larger at the 1,200 MHz grade.
 
-.. list-table:: Static IR drop at 0.70 V (S18)
+.. list-table:: Static IR drop at 0.70 V (S20)
    :header-rows: 1
    :widths: 10 10 20 20 40
 
@@ -719,8 +772,8 @@ power of the workload, so it is larger at the 1,200 MHz grade.
      - 0.72% (5.0 mV)
      - ``u_bucket_bank0.u_macro``, (10.52, 153.46)
 
-The drop is about 0.03 points below that of S15 on each rail at 833 ps
-(1.91% and 1.90%) and lies at the same point. In a hierarchy the drops add. The
+The drop equals that of S18 within 0.001 points on each rail at both
+grades and lies at the same point. In a hierarchy the drops add. The
 drop of your grid from the bumps to the block's M9 pins comes on top of
 the block's own, so if your chip holds the same 2.5% per rail from bump to
 cell, your grid may drop no more than the "left to the top" column of your
@@ -729,12 +782,13 @@ grade at the block's pins.
 The worst drop lies at the bucket and count macros of the west column, and
 the standard cells see much less. The table gives the drop at the cell and
 macro terminals by region at 833 ps (``scripts/drop_by_region.py`` on the
-S18 voltages). Against S15 every mean moved by 0.08 mV or less and most
-worst points fell a little. The logic region's worst point on ``VSS`` rose
-from 4.48 to 5.93 mV, still below that of the rows below the west
-column.
+S20 voltages). Against S18 every mean moved by 0.03 mV or less. The logic
+region's worst point on ``VSS`` fell from 5.93 to 4.30 mV, that of the
+read channel on ``VSS`` from 2.91 to 2.31 mV and those of the lookup strip
+by 0.33 mV (``VDD``) and 0.16 mV (``VSS``). The rows below the west column
+keep the worst drop of the standard cells.
 
-.. list-table:: Static drop by region at 833 ps (S18), mV
+.. list-table:: Static drop by region at 833 ps (S20), mV
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -744,38 +798,38 @@ column.
      - ``VSS`` mean
      - ``VSS`` worst
    * - Logic region
-     - 0.86
-     - 6.22
-     - 0.79
-     - 5.93
+     - 0.85
+     - 6.12
+     - 0.78
+     - 4.30
    * - Below the west column
-     - 1.91
+     - 1.93
      - 8.09
-     - 1.81
+     - 1.84
      - 8.38
    * - Read channel
-     - 1.30
-     - 2.47
-     - 1.30
-     - 2.91
+     - 1.31
+     - 2.50
+     - 1.32
+     - 2.31
    * - Lookup strip
-     - 0.81
-     - 2.07
-     - 0.85
-     - 1.97
+     - 0.78
+     - 1.74
+     - 0.82
+     - 1.81
    * - Bucket and count macros
      -
-     - 11.50 to 13.18
+     - 11.49 to 13.17
      -
-     - 11.36 to 13.13
+     - 11.36 to 13.14
    * - Store macros
      -
-     - 4.22 to 4.35
+     - 4.20 to 4.35
      -
-     - 4.20 to 4.39
+     - 4.18 to 4.39
 
-The analysis took the power of the workload run at TT, 55.11 mW in all at
-833 ps and 52.44 mW at 909 ps (S18). Each SRAM draws its Liberty power,
+The analysis took the power of the workload run at TT, 55.46 mW in all at
+833 ps and 52.77 mW at 909 ps (S20). Each SRAM draws its Liberty power,
 about 3.4 to 3.5 mW at 833 ps and 3.1 to 3.2 mW at 909 ps, plus the
 planned 4 or 2 mW. At 833 ps that gives about 7.5 and 5.4 mW. The SRAM
 power rests on their typical-only views and on the planned figures, so
@@ -798,28 +852,28 @@ Clocks
      - 833 ps (1.2 GHz), or 909 ps (1.1 GHz) at the mission grade
      - 10 ns
      - 8 ps, 30 ps
-     - 10,332 (7)
+     - 10,349 (7)
    * - ``fabric_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 8 ps, 75 ps
-     - 248
+     - 250
 
 The two clocks are asynchronous and the block synchronizes every
 crossing itself, so you need no phase relation between them. Both clocks
 must run while either reset is asserted.
 
-The register counts are those of the S18 layout and include the 88 spare
-flops, 81 on ``core_clk`` and 7 on ``fabric_clk`` (section Spare cells).
-In S15 the spare flops were 86 on ``core_clk`` and 2 on ``fabric_clk``.
-The tree holds the 131 clock gates of release 2.2. The SRAM clocks are not
-gated. The clock report below was read on the routed S18 layout with the
+The register counts are those of the S20 layout and include the 88 spare
+flops, 79 on ``core_clk`` and 9 on ``fabric_clk`` (section Spare cells).
+In S18 the registers were 10,332 and 248, with 81 and 7 spare flops. The
+tree holds the 131 clock gates that release 2.2 added. The SRAM clocks
+are not gated. The clock report below was read on the routed S20 layout with the
 sign-off parasitics. Insertion delay is the mean of early and late
 arrival from the clock port to each register clock pin, and skew is the
 spread over the registers. The tree is the same in both modes and at
 both grades, and the report gives the same figures for ``shift``.
 
-.. list-table:: Insertion delay and skew (S18, clock report)
+.. list-table:: Insertion delay and skew (S20, clock report)
    :header-rows: 1
    :widths: 14 8 14 14 14 12 24
 
@@ -832,61 +886,61 @@ both grades, and the report gives the same figures for ``shift``.
      - SRAM clocks from the mean (ps)
    * - ``core_clk``
      - SS
-     - 216.9
-     - 229.0
-     - 245.9
-     - 29.0
-     - -17.0 to +16.0
+     - 209.0
+     - 220.8
+     - 234.3
+     - 25.3
+     - -18.7 to +14.8
    * - ``core_clk``
      - TT
-     - 162.8
-     - 172.0
-     - 187.4
-     - 24.5
-     - -9.0 to +15.3
+     - 155.5
+     - 166.0
+     - 177.7
+     - 22.2
+     - -9.8 to +15.1
    * - ``core_clk``
      - FF
-     - 131.4
-     - 140.7
-     - 155.2
-     - 23.8
-     - -4.8 to +15.2
+     - 125.1
+     - 136.0
+     - 148.4
+     - 23.3
+     - -4.2 to +16.1
    * - ``fabric_clk``
      - SS
-     - 160.7
-     - 163.7
-     - 166.8
-     - 6.1
+     - 169.2
+     - 174.8
+     - 177.3
+     - 8.1
      -
    * - ``fabric_clk``
      - TT
-     - 123.7
-     - 125.1
-     - 131.2
-     - 7.5
+     - 129.7
+     - 132.7
+     - 137.4
+     - 7.8
      -
    * - ``fabric_clk``
      - FF
-     - 102.5
-     - 104.1
-     - 111.6
-     - 9.1
+     - 107.6
+     - 109.9
+     - 115.8
+     - 8.2
      -
 
-Every figure of this table changed from S15. The mean insertion delay at
-SS rose by 13.3 ps on ``core_clk`` (215.7 ps in S15) and by 32.5 ps on
-``fabric_clk`` (131.2 ps), because a register behind a gate is clocked
-through the gate and the buffer after it (Pinner-OHT specification,
-section Clock tree). The skew grew by 2.5 to 6.1 ps on ``core_clk`` and by
-2.3 to 5.0 ps on ``fabric_clk``. The SRAM clocks lay 2 to 25 ps ahead of
-the register mean at SS in S15 and now lie between 17.0 ps ahead and
-16.0 ps behind it.
+Every figure of this table changed from S18. The mean insertion delay at
+SS fell by 8.2 ps on ``core_clk`` (229.0 ps in S18) and rose by 11.1 ps on
+``fabric_clk`` (163.7 ps). The skew of ``core_clk`` fell by 0.5 to 3.7 ps
+at the three corners (29.0, 24.5 and 23.8 ps in S18). That of
+``fabric_clk`` rose by 2.0 ps at SS and 0.3 ps at TT and fell by 0.9 ps
+at FF. The SRAM clocks lay between 17.0 ps ahead of and 16.0 ps behind
+the register mean at SS in S18, and now lie between 18.7 ps ahead and
+14.8 ps behind it.
 
 The port registers are the ones that meet your paths. Their largest
 distance from the mean arrival, which is where the port budgets count
 from, is the port register skew.
 
-.. list-table:: Port register skew in mode func (S18, sign-off clock check)
+.. list-table:: Port register skew in mode func (S20, sign-off clock check)
    :header-rows: 1
    :widths: 16 14 12 12 12 34
 
@@ -897,30 +951,30 @@ from, is the port register skew.
      - FF
      - Bar (5% of the period)
    * - ``core_clk``
-     - 747
-     - 11.5 ps
-     - 9.2 ps
-     - 9.3 ps
+     - 745
+     - 13.5 ps
+     - 11.8 ps
+     - 12.2 ps
      - 41.65 ps at 833 ps, 45.45 ps at 909 ps
    * - ``fabric_clk``
-     - 115
-     - 3.0 ps
-     - 6.0 ps
-     - 7.5 ps
+     - 114
+     - 5.4 ps
+     - 4.8 ps
+     - 5.9 ps
      - 125 ps
 
-In S15 the port register skew of ``core_clk`` was 9.9, 7.6 and 6.9 ps and
-that of ``fabric_clk`` 2.1, 1.9 and 2.5 ps.
+In S18 the port register skew of ``core_clk`` was 11.5, 9.2 and 9.3 ps
+over 747 registers and that of ``fabric_clk`` 3.0, 6.0 and 7.5 ps over
+115.
 
-The worst register clock pin slew is 38.2 ps at SS, 27.4 ps at TT and
-22.3 ps at FF (S18), against the project's 60 ps at TT (43.4, 31.2 and
-25.9 ps in S15). From release 1.1 the constraints hold every other pin of
+The worst register clock pin slew is 37.8 ps at SS, 27.3 ps at TT and
+22.4 ps at FF (S20), against the project's 60 ps at TT (38.2, 27.4 and
+22.3 ps in S18). From release 1.1 the constraints hold every other pin of
 the clock tree to 60 ps at each corner as well. The worst of those pins is
-a buffer input at 47.9 ps (SS), against 59.5 ps in S15, because the tree
-is now aimed 10 ps under the limit. Each SRAM clock pin is driven by a
-buffer of its own, and the pins of ``u_bucket_bank0``, ``u_store_bank0``
-and ``u_store_bank2``, whose nearest free leaf lies over 30 um away, by a
-``BUFx12f`` beside the pin. The SRAM clock pins see at most 33.2 ps (SS).
+a buffer input at 53.2 ps (SS, ``clkbuf_leaf_65_core_clk/A``), against
+47.9 ps in S18. Each SRAM clock pin is driven by a buffer of its own, a
+``BUFx12f`` for each of the seven in S20, and the SRAM clock pins see at
+most 36.4 ps (SS), against 33.2 ps in S18.
 Balance your own tree to the mean insertion delay of the corner you close
 at. The Liberty views carry the block's insertion delay in their clock
 arcs, so a top level timed with them sees it without further settings.
@@ -934,7 +988,7 @@ be asserted at power-up. After that they are independent. Either can be
 asserted alone, they may overlap in any way, and no order of release is
 required.
 
-.. list-table:: Resets (budgets as in the S18 constraints)
+.. list-table:: Resets (budgets as in the S20 constraints)
    :header-rows: 1
    :widths: 18 14 34 34
 
@@ -957,11 +1011,10 @@ A reset shorter than its minimum may leave the other domain without
 seeing it, because each minimum covers the reset register, the opening
 of the clock gates and three edges of the other clock. The same minimum
 lengths hold at both grades. ``fabric_rst_n`` is the AHB HRESETn. Its
-path into ``u_fabric_reset`` has 17.6 ps of hold margin at FF in S18
-(14.0 ps in S15, when it had the least of any input port), so it must not
-arrive earlier than the mean arrival of ``fabric_clk`` at the block's
-registers, which is the minimum delay of 0 that the constraints assume.
-``core_rst_n`` has 33.3 ps.
+path into ``u_fabric_reset`` has 18.2 ps of hold margin at FF in S20
+(17.6 ps in S18), so it must not arrive earlier than the mean arrival of
+``fabric_clk`` at the block's registers, which is the minimum delay of 0
+that the constraints assume. ``core_rst_n`` has 40.1 ps (33.3 ps in S18).
 
 A core reset alone empties the table. Every unit becomes free, the
 counters clear, install enable returns to 1 and the core seed to 0. The
@@ -985,7 +1038,7 @@ interface, section Resets.
 Scan
 ====
 
-The block has full scan in 16 chains, and every one of its 10,580
+The block has full scan in 16 chains, and every one of its 10,599
 registers is on a chain, the 88 spare flops among them. The RTL ties
 ``scan_out`` to 0, so only the routed netlist carries the chains. There
 is no separate test-mode port. Mode ``shift`` is the test mode, with
@@ -994,7 +1047,7 @@ is no separate test-mode port. Mode ``shift`` is the test mode, with
 1 opens every gate (the spare clock gates are tied off). Hold ``scan_en``
 at 0 in functional operation.
 
-.. list-table:: Scan chains (S18, routed netlist)
+.. list-table:: Scan chains (S20, routed netlist)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -1002,37 +1055,37 @@ at 0 in functional operation.
      - Clock
      - Flops each
      - Polarity
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 0
      - ``core_clk``
      - 689
      - inverting
-   * - 0, 5, 10
+   * - 1 to 14
      - ``core_clk``
-     - 688
+     - 690
      - not inverting
    * - 15
      - ``fabric_clk``
-     - 248
+     - 250
      - not inverting
 
 An inverting chain returns at ``scan_out`` the complement of the bits
 shifted in at ``scan_in``, so your test program must know the polarity
 of each chain. The contents, lengths and polarities of the chains are
-those of this layout and differ from those of release 2.1 (where chains
-7 and 14 held 690 flops and chain 15 held 243 and inverted), so take them
-from the S18 netlist, not from a test program of an earlier release. A
-full load takes 689 shift cycles, 6.89 us at 100 MHz. Each chain stays
-within one clock domain, so the two clocks need no phase relation during
-shift either.
+those of this layout and differ from those of release 2.2, where chains
+1 to 4, 6 to 9 and 11 to 14 held 689 flops and inverted, chains 0, 5 and
+10 held 688 and did not, and chain 15 held 248. Take them from the S20
+netlist, not from a test program of an earlier release. A full load takes
+690 shift cycles, 6.90 us at 100 MHz. Each chain stays within one clock
+domain, so the two clocks need no phase relation during shift either.
 
-In S18 the scan shift check traced the chains in the routed netlist and
-shifted random bits through all 16 for 989 cycles at 10 ns, and every
-chain passed. Mode ``shift`` had a setup slack of +4.74 ns at SS and a
-hold slack of +9.3 ps at FF, and the scan outputs +7.57 ns of output
+In S20 the scan shift check traced the chains in the routed netlist and
+shifted random bits through all 16 for 990 cycles at 10 ns, and every
+chain passed. Mode ``shift`` had a setup slack of +4.71 ns at SS and a
+hold slack of +13.9 ps at FF, and the scan outputs +7.56 ns of output
 setup at SS. The layout gave ``scan_en`` a buffer tree of its own
-(10,711 pins and 11 buffer levels at the clock tree stage of S18, against
-10,669 pins and 12 levels in S15, since it now reaches 42 more gates) and
-timed it as a ``core_clk`` input with a fifth of the period outside. The
+(10,730 pins and 11 buffer levels at the clock tree stage of S20, against
+10,711 pins and 11 levels in S18) and timed it as a ``core_clk`` input
+with a fifth of the period outside. The
 sign-off holds ``scan_en`` constant in each mode, so the switch between
 shift and capture is timed only by the layout. Capture is timed by mode
 ``func``.
@@ -1052,12 +1105,12 @@ Every figure that rests on these views is an estimate:
 * the macro read time (218 ps, taken as 240 ps) and setup and hold (50
   ps, taken as 55 ps), and with them the slack of every path into and
   out of a macro. The worst setup path from a macro at SS and 833 ps in
-  S18, +48.8 ps, starts at ``u_refcount.u_macro/rd_out[50]`` (+39.6 ps in
-  S15). It was not tabled at 909 ps,
+  S20, +35.2 ps, starts at ``u_refcount.u_macro/rd_out[49]`` (+48.8 ps in
+  S18). It was not tabled at 909 ps,
 * the hold buffers at the macro inputs, which were sized to the typical
   hold time at the fast corner,
-* the SRAM power, 46.04 of the 55.11 mW of the workload run at 833 ps
-  (S18), which adds the planned 4 or 2 mW to each macro's Liberty power
+* the SRAM power, 45.93 of the 55.46 mW of the workload run at 833 ps
+  (S20), which adds the planned 4 or 2 mW to each macro's Liberty power
   and in which the views charge clock energy on every edge (section
   Power),
 * the static IR drop, whose worst point lies at a macro.
@@ -1072,11 +1125,11 @@ Spare cells
 
 From release 1.1 the block carries 792 spare cells in 44 groups of 18, so
 that a later change to its logic can be made in the metal and via layers
-alone, on the base layers of the release. In release 2.2 every one of the
-792 is unused, and each group stands where it stood in release 2.1. The
-spare check of S18 found every input of a combinational spare on its tie
-net and every output open. The picture below marks the spares in red over
-the routed M2 and M3 of the S18 layout.
+alone, on the base layers of the release. In release 2.3 every one of the
+792 is unused, and each group stands where it stood in releases 2.1 and
+2.2. The spare check of S20 found every input of a combinational spare on
+its tie net and every output open. The picture below marks the spares in red over
+the routed M2 and M3 of the S20 layout.
 
 .. image:: images/spares.png
    :alt: Routed layout with the spare cells marked
@@ -1105,7 +1158,7 @@ On the compact outline the logic region's grid of 4 by 7 has a pitch of
 each at a pitch of 28.8 um, and the 2 groups beside the bucket and count
 column lie 22.5 um apart.
 
-.. list-table:: Spare groups by region (S18)
+.. list-table:: Spare groups by region (S20)
    :header-rows: 1
 
    * - Region
@@ -1131,7 +1184,7 @@ column lie 22.5 um apart.
      - x 131.7; y 16.5 to 160.3 every 28.8
 
 No standard-cell site lies more than 26 um from the centre of a group
-(23.27 um in S18, in the read channel near ``spare_g34``). The instances
+(23.27 um in S20, in the read channel near ``spare_g34``). The instances
 are named ``spare_gNN_ROLE``, with the group number NN from 00 to 43 in
 the order of the table above (by region, then by column and row), for
 example ``spare_g07_nand2_1``. Each group has two tie nets,
@@ -1143,8 +1196,8 @@ dont_touch. ``make spares-check`` checks all of this on the final layout.
 From release 2.0 a free site, filled by a filler cell, stands between the
 TIEHI and the TIELO of each group. Each kit tie cell gives four
 ``LIG.LISD.S.7`` markers on its own (``make tie-cell-markers``), so the 88
-tie cells of the spare groups carry 352 on the die. Release 2.2 also has
-ten ``TIELOx1`` cells in the logic, on constant bits of
+tie cells of the spare groups carry 352 on the die. Releases 2.2 and 2.3
+also have ten ``TIELOx1`` cells in the logic, on constant bits of
 ``u_engine.snapshot_q``, which carry 40 more. The rule checks the corner
 spacing of LIG and LISD shapes on different nets, and the deck reads the
 GDS without nets, so it flags the cell's own gate-to-diffusion ties in
@@ -1159,8 +1212,9 @@ The two spare flops of a group are on the scan chains, with SE on
 clock, and only D tied low. Up to release 2.1 a spare flop took the clock
 of its nearest flop, gated or not. With 95% of the flops behind gates
 that rule put 82 of the 88 spare flops behind a gate, where a change could
-use them only for logic that loads under that gate's enable. In S18, 81
-spare flops are on ``core_clk`` and 7 on ``fabric_clk``, all ungated.
+use them only for logic that loads under that gate's enable. In S20, 79
+spare flops are on ``core_clk`` and 9 on ``fabric_clk``, all ungated (81
+and 7 in S18).
 They count in the chain lengths of section Scan and in the clock tree's
 sinks. In functional mode they hold 0 and drive only the next flop's SI,
 so they change no output.
@@ -1168,7 +1222,7 @@ so they change no output.
 A metal-only change
 -------------------
 
-A change starts from the routed database of release 2.2,
+A change starts from the routed database of release 2.3,
 ``build/flow/final.odb``, which ``make final`` rebuilds when you check
 out the release commit and start from an empty build folder. Its steps
 are:
@@ -1185,7 +1239,7 @@ are:
 
 Sign the change off at each grade that it is to serve, with a
 configuration of its own for each. Keep the limits of that grade and add
-a ``[frozen]`` table whose start is the final DEF of release 2.2, keeping
+a ``[frozen]`` table whose start is the final DEF of release 2.3, keeping
 the base layers, the pins and the outline. Only the metal and via layers
 may then differ. A spare flop that must load under a clock gate's enable
 moves its CLK pin to a leaf net of that gate. The scan hops into and out
@@ -1193,8 +1247,8 @@ of it then cross a gate, and the change may need a spare buffer on the
 next SI for hold. Such a move
 changes the tree's sinks, which that table lists with its reason. The
 Pinner-OHT specification, sections Spare cells and Using a spare flop,
-gives the rules for using a spare flop. A change made on release 2.1 does
-not carry over to release 2.2, because the two have different base
+gives the rules for using a spare flop. A change made on release 2.2 does
+not carry over to release 2.3, because the two have different base
 layers.
 
 Revision 2
@@ -1214,35 +1268,35 @@ Metal fill
 ==========
 
 The block carries no metal fill. The layout runs with ``USE_FILL = 0``,
-and the S18 GDS holds no fill shapes, only the kit's filler cells in the
+and the S20 GDS holds no fill shapes, only the kit's filler cells in the
 standard cell rows. The ASAP7 DRC deck of the sign-off has no density
 rules, and none were checked.
 
 If your chip needs fill, insert it over the block as part of the chip,
 with the block's GDS in place. The block's parasitics and therefore all of
-its S18 timing include no fill, so re-extract the block with your fill and
-time it again, and treat the hold margin of 9.3 ps at FF, at the
-``install_cmd_data`` inputs, as the first figure to watch. Fill in the M7
-bands is yours to place.
+its S20 timing include no fill, so re-extract the block with your fill and
+time it again, and treat the hold margins at FF as the first figures to
+watch, 13.9 ps between scan flops inside the block and 15.1 ps at the
+``ahb_hwdata`` inputs. Fill in the M7 bands is yours to place.
 
 Views
 =====
 
 ``make views`` writes the hand-off views of ``pinner_oht`` under
-``build/views/`` from the routed database. The views of run S18 were
+``build/views/`` from the routed database. The views of run S20 were
 written by its ``make signoff`` from the layout that the sign-off command
 judged, and every figure in this section comes from those views and from
-the logs of S18, which include the read-back and the model comparison
+the logs of S20, which include the read-back and the model comparison
 below. The constraints are written with ``core_clk`` at 833 ps (section
 Speed grades). The view GDS is identical to the GDS that sign-off
 checked. The SPEF is extracted in OpenROAD from the final DEF with the
 kit's rules, as sign-off extracts it, and equals the sign-off parasitics
 apart from the date in its header. Every view except the abstract is new
-in release 2.2, so none of release 2.1 may be mixed with them. The
-abstract of S18 is identical to that of S15. The Liberty models have the
-same pins and the same kinds of arc as those of release 2.1, with new
-values, and the hand-off constraints differ from those of release 2.1 only
-in their port delays.
+in release 2.3, so none of release 2.2 may be mixed with them. The
+abstract of S20 is identical to that of S18, byte for byte. The Liberty
+models have the same pins and the same kinds of arc as those of release
+2.2, with new values, and the hand-off constraints differ from those of
+release 2.2 only in their port delays.
 
 .. list-table::
    :header-rows: 1
@@ -1273,12 +1327,12 @@ in their port delays.
        model gives the top no hold that flat timing would not.
    * - Netlist
      - ``pinner_oht.v``
-     - The routed netlist without taps, fillers and decaps: 44,354 cells,
-       the seven SRAMs and the 792 spare cells among them, with the 2,773
+     - The routed netlist without taps, fillers and decaps: 46,134 cells,
+       the seven SRAMs and the 792 spare cells among them, with the 3,684
        hold buffers and the 16 scan chains.
    * - Netlist
      - ``pinner_oht_physical.v``
-     - Every cell of the layout, 106,032 in all, of which 61,678 are taps,
+     - Every cell of the layout, 107,333 in all, of which 61,199 are taps,
        fillers and decaps, with the ``VDD`` and ``VSS`` connections.
    * - SPEF
      - ``pinner_oht.spef`` and one copy per corner
@@ -1312,7 +1366,7 @@ corner. Set the Tcl variable ``pinner_oht_corner`` (or
 ``PINNER_OHT_CORNER`` in the environment) to ``SS``, ``TT`` or ``FF``
 before you read a file, or it stops with an error.
 
-.. list-table:: Reference registers and their clock arrival (S18)
+.. list-table:: Reference registers and their clock arrival (S20)
    :header-rows: 1
    :widths: 14 8 50 14 14
 
@@ -1323,42 +1377,43 @@ before you read a file, or it stops with an error.
      - Late (ps)
    * - ``core_clk``
      - SS
-     - ``u_engine.g_context[3].template[437]``
-     - 204.0
-     - 237.9
+     - ``u_engine.g_context[4].template[232]``
+     - 196.3
+     - 228.9
    * - ``core_clk``
      - TT
-     - ``u_intake.g_buffer[1].g_unit[0].slice[68]``
-     - 154.8
-     - 178.6
+     - ``u_engine.store_data[307]``
+     - 148.6
+     - 172.5
    * - ``core_clk``
      - FF
-     - ``u_lookup.g_capture[3].captured[90]``
-     - 126.9
-     - 146.8
+     - ``u_engine.g_context[1].template[429]``
+     - 122.7
+     - 141.5
    * - ``fabric_clk``
      - SS
-     - ``u_ahb.u_snapshot.u_acknowledge_sync.stage[0]``
-     - 145.1
-     - 166.4
+     - ``u_ahb.ahb_hrdata[25]``
+     - 151.3
+     - 175.9
    * - ``fabric_clk``
      - TT
-     - ``u_ahb.counters[87]``
-     - 110.6
-     - 129.1
+     - ``u_ahb.ahb_hrdata[0]``
+     - 116.5
+     - 134.8
    * - ``fabric_clk``
      - FF
-     - ``u_ahb.counters[103]``
-     - 92.9
-     - 107.7
+     - ``u_ahb.ahb_hrdata[15]``
+     - 97.7
+     - 112.3
 
 Because these arrivals leave out the test driver, they lie below the means
-of the clock report, which keeps it. For both clocks the midpoint of early
-and late lies 8 ps below the report's mean at SS. In S15 that of
-``fabric_clk`` lay 21 ps below, because the test driver saw a slower edge
-at the ``fabric_clk`` pin (31.5 ps at SS, against 14.6 ps in S18). The
-reference arrivals lie 6.9 to 15.0 ps later than in S15 on ``core_clk``
-and 20.3 to 48.4 ps later on ``fabric_clk``, with the insertion delay.
+of the clock report, which keeps it. At SS the midpoint of early and late
+lies 8.2 ps below the report's mean on ``core_clk`` and 11.2 ps below on
+``fabric_clk``, where the test driver sees a slower edge at the clock pin
+(17.6 ps at SS, against 14.6 ps in S18, when both clocks lay 8 ps below).
+Against S18 the reference arrivals lie 4.2 to 9.0 ps earlier on
+``core_clk`` and 4.7 to 9.5 ps later on ``fabric_clk``, with the
+insertion delay.
 Time your side with your own driver on the clock pins.
 
 Your budget at each interface is the one of the block's limits, counted
@@ -1372,9 +1427,9 @@ inputs to the block and loses it for outputs, and one clocked later does
 the opposite. Measured from the edge at the block's clock pin, the
 budgets become the numbers below. They do not depend on the core period,
 so they hold at both grades. Every number moved with the insertion delay
-of release 2.2, so take none of them from release 2.1.
+of release 2.3, so take none of them from release 2.2.
 
-.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S18)
+.. list-table:: Port delays in mode func, ps from the edge at the block's clock pin (S20)
    :header-rows: 1
    :widths: 16 8 19 19 19 19
 
@@ -1386,58 +1441,58 @@ of release 2.2, so take none of them from release 2.1.
      - Output, min delay
    * - Lookup
      - SS
-     - 597.9
-     - 204.0
-     - 156.0
-     - -237.9
+     - 588.9
+     - 196.3
+     - 163.7
+     - -228.9
    * - Lookup
      - TT
-     - 538.6
-     - 154.8
-     - 205.2
-     - -178.6
+     - 532.5
+     - 148.6
+     - 211.4
+     - -172.5
    * - Lookup
      - FF
-     - 506.8
-     - 126.9
-     - 233.1
-     - -146.8
+     - 501.5
+     - 122.7
+     - 237.3
+     - -141.5
    * - Install
      - SS
-     - 737.9
-     - 204.0
-     - 296.0
-     - -237.9
+     - 728.9
+     - 196.3
+     - 303.7
+     - -228.9
    * - Install
      - TT
-     - 678.6
-     - 154.8
-     - 345.2
-     - -178.6
+     - 672.5
+     - 148.6
+     - 351.4
+     - -172.5
    * - Install
      - FF
-     - 646.8
-     - 126.9
-     - 373.1
-     - -146.8
+     - 641.5
+     - 122.7
+     - 377.3
+     - -141.5
    * - AHB
      - SS
-     - 1,416.4
-     - 145.1
-     - 1,105.0
-     - -166.4
+     - 1,425.9
+     - 151.3
+     - 1,098.7
+     - -175.9
    * - AHB
      - TT
-     - 1,379.1
-     - 110.6
-     - 1,139.4
-     - -129.1
+     - 1,384.8
+     - 116.5
+     - 1,133.5
+     - -134.8
    * - AHB
      - FF
-     - 1,357.7
-     - 92.9
-     - 1,157.1
-     - -107.7
+     - 1,362.3
+     - 97.7
+     - 1,152.3
+     - -112.3
 
 An input must reach the block's pin no later than the first column and
 no earlier than the second. An output is checked as if your capture
@@ -1447,15 +1502,15 @@ negative of the fourth after the edge for hold. ``core_rst_n`` and
 place of the interface budget, counted from the same registers.
 
 The plain numbers reproduce the input checks of the committed
-constraints to within 3.9 ps, the hand-off slack being the higher one,
+constraints to within 2.8 ps, the hand-off slack being the higher one,
 because the reference arrivals were read without the test driver on the
-clock ports. Output checks read up to 33.9 ps lower, because an output
+clock ports. Output checks read up to 33.2 ps lower, because an output
 path no longer gets credit for the clock path that its register shares
 with the reference register. Your tree gives no such credit either, so
 the lower figures are the ones to plan with. At SS and 833 ps that leaves
-``install_cmd_ready`` +32.9 ps of output setup.
+the install outputs +34.6 ps of output setup.
 
-.. list-table:: Worst port slack, committed against hand-off constraints (S18 at 833 ps, flat, sign-off parasitics), ps
+.. list-table:: Worst port slack, committed against hand-off constraints (S20 at 833 ps, flat, sign-off parasitics), ps
    :header-rows: 1
    :widths: 12 8 20 20 20 20
 
@@ -1467,46 +1522,46 @@ the lower figures are the ones to plan with. At SS and 833 ps that leaves
      - Output hold
    * - Lookup
      - SS
-     - 235.0, 237.2
-     - 68.7, 70.8
-     - 133.9, 100.0
-     - 118.0, 84.2
+     - 207.5, 210.3
+     - 84.0, 86.7
+     - 157.7, 124.5
+     - 94.3, 61.2
    * - Lookup
      - FF
-     - 341.5, 342.3
-     - 19.2, 19.9
-     - 304.1, 284.3
-     - 50.2, 30.4
+     - 329.7, 330.8
+     - 27.5, 28.5
+     - 312.8, 293.9
+     - 41.0, 22.0
    * - Install
      - SS
-     - 45.1, 47.3
-     - 39.7, 41.8
-     - 66.8, 32.9
-     - 112.3, 78.5
+     - 21.2, 24.0
+     - 68.0, 70.6
+     - 67.8, 34.6
+     - 112.4, 79.2
    * - Install
      - FF
-     - 162.8, 163.6
-     - 9.3, 10.0
-     - 178.4, 158.5
-     - 56.7, 36.9
+     - 159.6, 160.7
+     - 19.7, 20.7
+     - 181.5, 162.5
+     - 56.9, 37.9
    * - AHB
      - SS
-     - 486.3, 490.2
-     - 47.0, 50.9
-     - 1,008.3, 985.1
-     - 117.8, 94.7
+     - 479.8, 481.9
+     - 45.5, 47.6
+     - 1,009.1, 984.5
+     - 115.7, 91.1
    * - AHB
      - FF
-     - 841.3, 842.2
-     - 15.5, 16.3
-     - 1,098.9, 1,084.2
-     - 51.6, 36.8
+     - 840.1, 841.0
+     - 15.1, 16.0
+     - 1,099.2, 1,084.5
+     - 50.6, 36.0
 
 The committed figures are the worst port paths of each interface in the
-path class tables of S18 at 833 ps, which time the layout with the
+path class tables of S20 at 833 ps, which time the layout with the
 committed constraints and the sign-off parasitics and find the same
 worst paths as the sign-off. The hand-off figures come from the flat
-timing of the model comparison of S18 (see below), which reads the view
+timing of the model comparison of S20 (see below), which reads the view
 netlist, the sign-off parasitics and the hand-off constraints. Its input
 slacks are used as they stand, and the output slacks follow from its
 latest and earliest output arrivals and the port delays above.
@@ -1517,9 +1572,9 @@ Read-back and model against flat
 ``make views-check`` reads every view back in a fresh session of the
 tool that uses it and holds it to the layout's DEF. It fails on any error
 and on any warning that it does not list as harmless. ``make signoff``
-runs it on the views that it has just written, and it passed in S18.
+runs it on the views that it has just written, and it passed in S20.
 
-.. list-table:: Read-back (S18 views, make views-check)
+.. list-table:: Read-back (S20 views, make views-check)
    :header-rows: 1
    :widths: 18 16 66
 
@@ -1538,25 +1593,25 @@ runs it on the views that it has just written, and it passed in S18.
    * - SDC
      - OpenROAD
      - Each mode's file read on that test top at each corner, with no
-       netlist of the block: two clocks, and a worst slack of 32.46 ps
-       (setup, SS) and 10.45 ps (hold, FF) in mode ``func`` at 833 ps
-       (32.8 ps and 16.2 ps in S15).
+       netlist of the block: two clocks, and a worst slack of 23.89 ps
+       (setup, SS) and 16.06 ps (hold, FF) in mode ``func`` at 833 ps
+       (32.46 ps and 10.45 ps in S18).
    * - Netlist and SPEF
      - OpenSTA
-     - The netlist links with 44,354 cells, and each corner's SPEF reads
-       onto it. 773 drivers have no parasitics (760 in S15). The S18 log
-       gives the count alone. A count in the S18 view netlist finds the
-       616 open outputs of the spare cells, which the spare check of S18
-       also finds, 151 full adders' ``CON`` outputs that drive nothing
-       (138 in S15), and the six AHB inputs that the design does not read
+     - The netlist links with 46,134 cells, and each corner's SPEF reads
+       onto it. 754 drivers have no parasitics (773 in S18). The S20 log
+       gives the count alone. A count in the S20 view netlist finds the
+       616 open outputs of the spare cells, which the spare check of S20
+       also finds, 132 full adders' ``CON`` outputs that drive nothing
+       (151 in S18), and the six AHB inputs that the design does not read
        (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``).
    * - Physical netlist
      - OpenROAD
-     - Read with the LEFs, it links with 106,032 cells, 61,678 of them
+     - Read with the LEFs, it links with 107,333 cells, 61,199 of them
        taps, fillers and decaps, as in the layout.
    * - GDS
      - KLayout
-     - One top cell, ``pinner_oht``, 267 cells, box (0, 0) to
+     - One top cell, ``pinner_oht``, 262 cells, box (0, 0) to
        (142.344, 176.85) equal to the die, shapes on M1 to M9 and 43
        layers in all, the seven SRAM instances (their cells are empty)
        and a label for every port and supply.
@@ -1577,10 +1632,10 @@ delay. Every figure must agree within 10 ps, about 1% of the core clock
 period and a third of the 30 ps shift of the failing case. ``make
 signoff`` runs the comparison on its own parasitics, and ``make
 views-compare-bad`` shows it failing on a copy of the SS model with one
-lookup clock-to-output arc 30 ps later. In S18, with the hand-off SDC at
+lookup clock-to-output arc 30 ps later. In S20, with the hand-off SDC at
 833 ps, it passed at every corner:
 
-.. list-table:: Model against flat, SS (S18), ps
+.. list-table:: Model against flat, SS (S20), ps
    :header-rows: 1
    :widths: 14 26 15 15 15
 
@@ -1591,249 +1646,257 @@ lookup clock-to-output arc 30 ps later. In S18, with the hand-off SDC at
      - Model - flat
    * - Lookup
      - Input setup slack
-     - 237.2
-     - 237.0
+     - 210.3
+     - 210.0
      - -0.2
    * - Lookup
      - Input hold slack
-     - 70.8
-     - 71.0
+     - 86.7
+     - 86.9
      - +0.2
    * - Lookup
      - Output delay, max
-     - 547.0
-     - 547.1
-     - +0.2
-   * - Lookup
-     - Output delay, min
-     - 330.1
-     - 330.1
-     - +0.0
-   * - Install
-     - Input setup slack
-     - 47.3
-     - 47.1
-     - -0.2
-   * - Install
-     - Input hold slack
-     - 41.8
-     - 42.3
-     - +0.5
-   * - Install
-     - Output delay, max
-     - 474.1
-     - 474.6
-     - +0.5
-   * - Install
-     - Output delay, min
-     - 324.4
-     - 324.3
-     - -0.1
-   * - AHB
-     - Input setup slack
-     - 490.2
-     - 489.9
-     - -0.3
-   * - AHB
-     - Input hold slack
-     - 50.9
-     - 51.1
-     - +0.2
-   * - AHB
-     - Output delay, max
-     - 334.9
-     - 335.1
-     - +0.2
-   * - AHB
-     - Output delay, min
-     - 269.1
-     - 269.1
-     - +0.0
-
-.. list-table:: Model against flat, TT (S18), ps
-   :header-rows: 1
-   :widths: 14 26 15 15 15
-
-   * - Interface
-     - Figure
-     - Flat
-     - Model
-     - Model - flat
-   * - Lookup
-     - Input setup slack
-     - 309.0
-     - 308.8
-     - -0.2
-   * - Lookup
-     - Input hold slack
-     - 38.6
-     - 38.8
-     - +0.2
-   * - Lookup
-     - Output delay, max
-     - 378.6
-     - 378.9
-     - +0.3
-   * - Lookup
-     - Output delay, min
-     - 237.3
-     - 237.3
-     - -0.0
-   * - Install
-     - Input setup slack
-     - 125.3
-     - 125.2
-     - -0.1
-   * - Install
-     - Input hold slack
-     - 21.9
-     - 22.4
-     - +0.5
-   * - Install
-     - Output delay, max
-     - 345.1
-     - 345.4
-     - +0.3
-   * - Install
-     - Output delay, min
-     - 239.9
-     - 239.8
-     - -0.1
-   * - AHB
-     - Input setup slack
-     - 714.5
-     - 714.3
-     - -0.2
-   * - AHB
-     - Input hold slack
-     - 25.9
-     - 26.0
-     - +0.1
-   * - AHB
-     - Output delay, max
-     - 237.6
-     - 237.9
-     - +0.3
-   * - AHB
-     - Output delay, min
-     - 194.3
-     - 194.3
-     - +0.0
-
-.. list-table:: Model against flat, FF (S18), ps
-   :header-rows: 1
-   :widths: 14 26 15 15 15
-
-   * - Interface
-     - Figure
-     - Flat
-     - Model
-     - Model - flat
-   * - Lookup
-     - Input setup slack
-     - 342.3
-     - 342.1
-     - -0.2
-   * - Lookup
-     - Input hold slack
-     - 19.9
-     - 20.1
-     - +0.1
-   * - Lookup
-     - Output delay, max
-     - 285.6
-     - 285.9
-     - +0.3
-   * - Lookup
-     - Output delay, min
-     - 185.2
-     - 185.2
-     - -0.0
-   * - Install
-     - Input setup slack
-     - 163.6
-     - 163.4
-     - -0.2
-   * - Install
-     - Input hold slack
-     - 10.0
-     - 10.4
+     - 514.8
+     - 515.2
      - +0.4
+   * - Lookup
+     - Output delay, min
+     - 298.1
+     - 298.1
+     - +0.0
+   * - Install
+     - Input setup slack
+     - 24.0
+     - 23.9
+     - -0.1
+   * - Install
+     - Input hold slack
+     - 70.6
+     - 70.8
+     - +0.2
    * - Install
      - Output delay, max
-     - 271.4
-     - 271.8
-     - +0.5
+     - 464.7
+     - 464.8
+     - +0.1
    * - Install
      - Output delay, min
-     - 191.7
-     - 191.6
+     - 316.1
+     - 316.0
      - -0.1
    * - AHB
      - Input setup slack
-     - 842.2
-     - 842.0
-     - -0.2
+     - 481.9
+     - 481.4
+     - -0.5
    * - AHB
      - Input hold slack
-     - 16.3
-     - 16.4
-     - +0.1
+     - 47.6
+     - 47.8
+     - +0.2
    * - AHB
      - Output delay, max
-     - 183.7
-     - 183.8
+     - 341.8
+     - 342.0
+     - +0.2
+   * - AHB
+     - Output delay, min
+     - 275.0
+     - 274.9
+     - -0.1
+
+.. list-table:: Model against flat, TT (S20), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 292.5
+     - 292.3
+     - -0.1
+   * - Lookup
+     - Input hold slack
+     - 47.8
+     - 48.0
+     - +0.2
+   * - Lookup
+     - Output delay, max
+     - 358.4
+     - 358.7
+     - +0.3
+   * - Lookup
+     - Output delay, min
+     - 216.8
+     - 216.8
+     - +0.0
+   * - Install
+     - Input setup slack
+     - 114.0
+     - 113.9
+     - -0.1
+   * - Install
+     - Input hold slack
+     - 38.4
+     - 38.6
+     - +0.2
+   * - Install
+     - Output delay, max
+     - 334.0
+     - 334.2
+     - +0.2
+   * - Install
+     - Output delay, min
+     - 233.7
+     - 233.6
+     - -0.1
+   * - AHB
+     - Input setup slack
+     - 711.4
+     - 711.0
+     - -0.4
+   * - AHB
+     - Input hold slack
+     - 25.1
+     - 25.3
+     - +0.2
+   * - AHB
+     - Output delay, max
+     - 242.9
+     - 243.1
      - +0.1
    * - AHB
      - Output delay, min
-     - 152.5
-     - 152.4
+     - 198.8
+     - 198.8
      - -0.0
 
-Every figure of the model agrees with flat timing within 0.5 ps (0.7 ps
-in S15), because the model was written from the hand-off SPEF, which
-equals the parasitics that flat timing reads. The model's input hold
-slack reads up to 0.5 ps higher than flat timing (install port at SS and
-TT, 0.4 ps at FF), so keep that much of the hold margin at those inputs.
-At FF the model gives the install inputs 10.4 ps of hold against 10.0 ps
-flat. Note that the comparison judges
-the worst figure of each interface, not each port.
+.. list-table:: Model against flat, FF (S20), ps
+   :header-rows: 1
+   :widths: 14 26 15 15 15
+
+   * - Interface
+     - Figure
+     - Flat
+     - Model
+     - Model - flat
+   * - Lookup
+     - Input setup slack
+     - 330.8
+     - 330.6
+     - -0.2
+   * - Lookup
+     - Input hold slack
+     - 28.5
+     - 28.6
+     - +0.1
+   * - Lookup
+     - Output delay, max
+     - 271.8
+     - 272.1
+     - +0.2
+   * - Lookup
+     - Output delay, min
+     - 171.5
+     - 171.4
+     - -0.1
+   * - Install
+     - Input setup slack
+     - 160.7
+     - 160.6
+     - -0.1
+   * - Install
+     - Input hold slack
+     - 20.7
+     - 20.9
+     - +0.2
+   * - Install
+     - Output delay, max
+     - 263.2
+     - 263.5
+     - +0.3
+   * - Install
+     - Output delay, min
+     - 187.4
+     - 187.4
+     - -0.0
+   * - AHB
+     - Input setup slack
+     - 841.0
+     - 840.6
+     - -0.4
+   * - AHB
+     - Input hold slack
+     - 16.0
+     - 16.1
+     - +0.1
+   * - AHB
+     - Output delay, max
+     - 188.2
+     - 188.4
+     - +0.2
+   * - AHB
+     - Output delay, min
+     - 156.3
+     - 156.2
+     - -0.1
+
+Every figure of the model agrees with flat timing within 0.5 ps, as in
+S18, because the model was written from the hand-off SPEF, which equals
+the parasitics that flat timing reads. The model's input hold slack reads
+up to 0.2 ps higher than flat timing at every interface and corner, so
+keep that much of the hold margin at your inputs. At FF the model gives
+the AHB inputs 16.1 ps of hold against 16.0 ps flat. Note that the
+comparison judges the worst figure of each interface, not each port.
 
 The models' clock-to-output arcs carry no derate, while their setup and
 hold arcs do. Time them with the 5% cell derate of the block's
 constraints on the block instance, as the comparison did. In a trial of
 the comparison on the S4 views with the block instance exempted from the
 derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
-ps at TT and FF. That trial was not repeated for releases 1.1 to 2.2.
+ps at TT and FF. That trial was not repeated for releases 1.1 to 2.3.
 
 Known limits
 ============
 
 The sign-off record (Sign-off runs, section What stays open) lists the
 items that stay open in the design. The limits below gather them with
-those that the S18 reports show.
+those that the S20 reports show.
 
-* The worst hold path of the block is the input ``install_cmd_data[127]``
-  into ``u_intake.word_data[127]``, with +9.3 ps at FF (S18), against
-  +12.8 ps between scan flops in release 2.1. It holds only if your side
-  keeps to the minimum delay of 0, counted from the block's mean register
-  clock arrival (section Port timing).
+* The worst hold path of the block runs between two scan flops of the
+  allocator, from ``u_allocator.g_segment[20].has_unit`` to the scan input
+  of ``u_allocator.g_segment[18].map_bits[27]``, with +13.9 ps at FF
+  (S20). The worst input is ``ahb_hwdata[30]`` into ``u_ahb.seed[30]``,
+  with +15.1 ps at FF, against +9.3 ps on ``install_cmd_data[127]`` in
+  release 2.2. The input margins hold only if your side keeps to the
+  minimum delay of 0, counted from the block's mean register clock arrival
+  (section Port timing).
 * The install inputs have the least setup margin of the ports at 833 ps,
-  +45.1 ps at SS on ``install_rsp_ready`` (S18), and the worst setup path
-  of the layout, +33.3 ps, lies in the intake's hash. The install inputs
+  and the worst setup path of the layout is one of them,
+  ``install_cmd_last`` into ``u_intake.word_last`` with +21.2 ps at SS
+  (S20). ``install_rsp_ready`` follows at +22.7 ps. The install inputs
   meet 833 ps on the compact outline, so the north strip of install port
   registers was not built. If a later layout misses there, that strip is
   the planned fix (Pinner-OHT specification, section Paths at 833 ps).
-* The install rate is stated only at the mission's lookup load (section
-  Speed grades). At a higher lookup load the installs get fewer store
-  cycles.
-* The churn interval is 32.0 cycles for each delete and new install pair
-  at full occupancy (S18 bench check at 833 ps, 32.05 cycles at 909 ps),
-  four times the 8 cycles that the store allows. Order rules 3 and 5
-  serialize each pair. Plan your control software for at most one
-  replacement every 32 core cycles on a full table.
+* The churn interval is 11.43 cycles for each delete and new install pair
+  of four-unit templates on a full store (S20 bench check at 833 ps, 11.08
+  cycles at 909 ps), against the goal of at most 16 and the 8 cycles that
+  the store allows. The six install contexts bound it. The install of a
+  pair cannot lock its rows before its delete has locked them (rule 1),
+  and the delete locks only after its count read, store read and rehash,
+  so the install holds a context for about 14 cycles before it does any
+  work (Pinner-OHT specification, section Sustained rate). On a full
+  table, plan your control software for at most one replacement every
+  11.43 core cycles on average, at the mission's lookup load.
+* The install and churn rates are stated only at the mission's lookup
+  load (section Rates). At a higher lookup load the installs and deletes
+  get fewer store cycles.
 * The first BUCKET_FULL came at 493 live single-unit templates in the
-  bench's capacity run at 833 ps and at 411 in the run at 909 ps (S18
+  bench's capacity run at 833 ps and at 411 in the run at 909 ps (S20
   bench check), well short of the 1,024 units of the store, because a
   template can live only in one of its two bucket rows. The two figures
   differ because the testbench draws other templates at the two periods,
@@ -1846,10 +1909,10 @@ those that the S18 reports show.
 * The power comes from one workload at TT, simulated without cell delays,
   so glitch power is left out. The block's Liberty models carry no power.
 * The sign-off DRC ran on a fifth of the die (54 of its 270 windows) and
-  found no violation (S18). It left 62,700 markers in 13 rules that stock
-  blocks also break unjudged (63,595 in 14 rules in S15). Among them are
-  120 ``LIG.LISD.S.7`` markers of the kit's tie cells that the windows
-  cover, 88 at the spare groups and 32 at the tie cells of
+  found no violation (S20). It left 65,601 markers in 13 rules that stock
+  blocks also break unjudged (62,700 in S18). Among them are 120
+  ``LIG.LISD.S.7`` markers of the kit's tie cells that the windows cover,
+  84 at the spare groups and 36 at the tie cells of
   ``u_engine.snapshot_q``. Each kit tie cell gives four on its own, so the
   98 tie cells carry 392 on the whole die (section Spare cells). The
   sign-off DRC does not judge this stock class, and the target of release
@@ -1861,21 +1924,25 @@ those that the S18 reports show.
   in four-state simulation. The answer was NOT_FOUND in the engine's own
   four-state runs, and the project's four-state check does not cover the
   case.
-* Five mutants survive the first draw of the mutant check in S18 (8, 28
-  and 29 of all mutants, 90 and 92 of the control mutants). 8, 29 and 92
-  are proved to change no port in any cycle. 90 shows at the AHB port
+* Seven mutants survive the first draw of the mutant check in S20 (8, 29,
+  30 and 31 of all mutants, 90, 95 and 104 of the control mutants). 8 and
+  30 are proved to change no port in any cycle. 90 shows at the AHB port
   only if a core reset shorter than its minimum length meets a snapshot
   acknowledge, and is proved equivalent under the interface's reset and
-  clock rules. 28 can delay a younger install's allocation, which the
-  bench does not see, and an engine invariant catches it. These proofs
-  run outside CI and outside ``make signoff``.
+  clock rules. 29 can delay a younger install's allocation, which the
+  bench does not see, and an engine invariant catches it. 31, 95 and 104
+  lie in the narrowed command order. 31 and 95 only delay a delete, and
+  104 frees the wrong run. A copy of the engine with each of them fails the
+  command order testbench, which runs in CI. The proofs run outside CI and
+  outside ``make signoff`` (runs record Mutant proofs).
 * The bench replays the counterexamples of the protocol models only at the
   offsets and stall patterns that it sweeps.
 * The sign-off's comparison of the netlist with the RTL is not a full
-  proof. 64 of its 32,874 compare points, the CRC state of
-  ``u_engine.u_rehash``, rest on 20,000 random cycles (S18). It compares
+  proof. 64 of its 32,941 compare points, the CRC state of
+  ``u_engine.u_rehash``, rest on 20,000 random cycles (S20). It compares
   with ``scan_en`` at 0 only, against the same gated RTL, so it cannot
-  see a gate whose enable misses a condition. The gated units are proven
-  equal to their release 2.1 RTL by separate proofs, which run in CI and
-  not in the sign-off (Pinner-OHT specification, section Register clock
-  gating).
+  see a gate whose enable misses a condition. Separate proofs cover the
+  gates, the engine's against an open copy of the engine and those of the
+  intake and the control port against their release 2.1 RTL. They run in
+  CI and not in the sign-off (Pinner-OHT specification, section Register
+  clock gating).
