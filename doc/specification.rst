@@ -1914,7 +1914,7 @@ watches the engine through hierarchical references and counts, for each
 command, the collisions that the case is built to reach. A test whose
 collision is not reached fails.
 
-You run it with ``make order``. The whole run simulates about 65,000 core
+You run it with ``make order``. The whole run simulates about 167,000 core
 cycles and takes a few seconds, and it ends with ``order: N passed, N
 failed`` and ``ORDER PASS``. ``ORDER_TESTS`` selects tests by name and
 ``ORDER_SCRIPTS`` names the case scripts. The stalled-store tests need five
@@ -1972,6 +1972,21 @@ they fail.
        behind a free.
      - Rule 5b against older deletes of an overlapping run, and the count
        check for a template that starts inside the run.
+   * - ``neighbour_transit``
+     - The pair at unit 2 freed, then behind a new install a delete of the
+       pair at unit 0 of the same row, its gap swept, once for each
+       context.
+     - Rule 5b against a two-unit free in the engine's free register. The
+       delete starts in the cycle that the register holds the other pair.
+   * - ``late_start``
+     - A release of a template of count 2 at run 0, a new install, and a
+       second delete of run 0, once for each context.
+     - Rule 5b after an older release of the same run. The last delete
+       starts by rule 5b while the install is in flight.
+   * - ``grant_order``
+     - ``r23_2`` with the younger of the two ready deletes in each context
+       in turn.
+     - Rule 2, the oldest ready delete granted first, in every context.
 
 Each test is seen to fail on a copy of the RTL with the fault it targets.
 ``make order-bad`` builds the copies and passes only when each fails its
@@ -2016,6 +2031,33 @@ read fails.
        ``inner_template_in_flight``
      - The delete gives NOT_FOUND where command order gives FREED, and the
        counter snapshot disagrees with the model.
+   * - M31
+     - Mutant 31 of the sign-off's draw: the two-unit case of
+       ``run_cover`` lost in context 1's compare with the engine's free
+       register
+     - ``neighbour_transit``, context 1
+     - The collision is not reached, because the delete waits.
+   * - M95
+     - Mutant 95: context 0's run flag cleared in every cycle
+     - ``late_start``, context 0
+     - The collision is not reached, because the delete waits for rule 5a.
+   * - M104
+     - Mutant 104: context 1's free granted whenever it is ready, past
+       older ready deletes
+     - ``grant_order``, context 1
+     - Two frees granted in one cycle, a wrong run freed, and the one-hot
+       assertion.
+
+The sign-off's mutant check of release 2.3 left three survivors in the new
+order logic, and the last three tests reach them. Each runs once for every
+context, because the context logic is replicated and a fault can sit in
+one copy. A test places its last command in a context by holding
+``install_rsp_ready`` low: two results fill the engine's result and skid
+registers, after which each result accepted lets exactly one context
+retire, and deletes of a misaligned pair hold the other contexts. These
+tests need six contexts. M31 and M95 only delay a delete, so no result can
+show them, and their tests catch them through a collision that is no
+longer reached in the mutated context.
 
 No case can catch F4. The term it removes covers the cycle in which the
 allocator's answer carries an install's run and its index does not yet
