@@ -2,17 +2,20 @@
 
 const
   CONTEXTS: 4;
-  COMMANDS: 5;
-  UNITS: 2;
-  ROWS: 2;
+  COMMANDS: 4;
+  UNITS: 3;
+  ROWS: 3;
   ENTRIES: 2;
   POSITIONS: 4;
   CAP: 2;
   HASH_CYCLES: 2;
 
   -- Rule left out for a negative run: 0 none, 1 to 6 the command order
-  -- rules, 7 one count update at a time, 8 the no-run check made when the
-  -- answer arrives instead of when the search starts.
+  -- rules, 7 one count update at a time, 8 the no-run retry without the
+  -- frees handed over during the search, 9 rule 5b without the free on its
+  -- way to the map, 10 rule 5b with an install's run taken from its index
+  -- only, 11 every ready free granted in one cycle into one free register,
+  -- 12 rule 5b without the older deletes, 13 rule 5b without the map.
   DROP_RULE: 0;
 
 type
@@ -20,6 +23,7 @@ type
   depth_t: 0..CONTEXTS;
   issued_t: 0..COMMANDS;
   unit_t: 0..UNITS-1;
+  size_t: 0..1;
   bank_t: 0..1;
   row_t: 0..ROWS-1;
   slot_t: 0..ENTRIES-1;
@@ -28,22 +32,24 @@ type
   signature_t: 0..1;
   wait_t: 0..HASH_CYCLES;
 
-  -- JUNK is store content that no command wrote
-  template_t: enum { JUNK, TA, TB, TC };
+  -- JUNK is store content that no command wrote. TD takes two units.
+  template_t: enum { JUNK, TA, TB, TC, TD };
   op_t: enum { INSTALL, DELETE };
   status_t: enum { NEW, DUPLICATE, RELEASED, FREED, FULL, BUCKET_FULL,
                    NOT_FOUND, SATURATED };
-  offer_t: enum { NO_COMMAND, INSTALL_A, INSTALL_B, INSTALL_C, DELETE_0, DELETE_1 };
-  count_op_t: enum { INCREMENT, DECREMENT, SET_ONE };
-  phase_t: enum { READ_WAIT, HASHING, LOCK_WAIT, ROWS_READ, COMPARE_WAIT,
-                  COMPARE, SEARCH_WAIT, SEARCHING, RETRY_WAIT, COUNTING,
-                  WRITING, DONE };
+  offer_t: enum { NO_COMMAND, INSTALL_A, INSTALL_B, INSTALL_C, INSTALL_D,
+                  DELETE_0, DELETE_1, DELETE_2, DELETE_PAIR };
+  count_op_t: enum { INCREMENT, DECREMENT, SET_ONE, READ_ONLY };
+  phase_t: enum { ORDER_WAIT, COUNT_CHECK, READ_WAIT, HASHING, LOCK_WAIT,
+                  ROWS_READ, COMPARE_WAIT, COMPARE, SEARCH_WAIT, SEARCHING,
+                  RETRY_WAIT, COUNTING, WRITING, DONE };
 
   -- The template field is not in the hardware entry. The model keeps it to
   -- check that no two entries hold equal templates.
   entry_t: record
     valid: boolean;
     index: unit_t;
+    size: size_t;
     signature: signature_t;
     template: template_t;
   end;
@@ -52,11 +58,19 @@ type
   row_pair_t: array [bank_t] of bucket_row_t;
   bucket_table_t: array [bank_t] of array [row_t] of bucket_row_t;
   count_row_t: array [unit_t] of count_t;
+  map_t: array [unit_t] of boolean;
+
+  free_t: record
+    valid: boolean;
+    base: unit_t;
+    size: size_t;
+  end;
 
   context_record_t: record
     op: op_t;
     template: template_t;
     index: unit_t;
+    size: size_t;
     row: array [bank_t] of row_t;
     phase: phase_t;
     status: status_t;
@@ -65,7 +79,6 @@ type
     has_locked: boolean;
     run_settled: boolean;
     writes_settled: boolean;
-    older_delete: boolean;
     rows: row_pair_t;
     cursor: position_t;
     bank: bank_t;
@@ -78,15 +91,13 @@ type
     count_request: boolean;
     count_op: count_op_t;
     count_answer: count_t;
-    run_answered: boolean;
-    run_found: boolean;
-    run: unit_t;
+    count_inner: boolean;
   end;
 
   table_t: record
     bucket: bucket_table_t;
     count: count_row_t;
-    used: array [unit_t] of boolean;
+    used: map_t;
     store: array [unit_t] of template_t;
   end;
 
@@ -100,8 +111,12 @@ type
     count_copy: count_row_t;
     search_busy: boolean;
     search_owner: context_t;
+    search_done: boolean;
     search_found: boolean;
-    search_unit: unit_t;
+    search_base: unit_t;
+    free_seen: boolean;
+    free_sent: free_t;
+    free_held: free_t;
   end;
 
 var
@@ -109,12 +124,14 @@ var
   reference: table_t;
   issued: issued_t;
 
--- TA and TC share rows and signature, TB uses the other rows
+-- TA and TC share rows and signature, TB and TD have rows of their own
 function bucket_row(template: template_t; bank: bank_t): row_t;
 begin
   switch template
   case TB:
     return 1;
+  case TD:
+    return 2;
   case JUNK:
     if bank = 0 then return 1; else return 0; endif;
   else
@@ -124,7 +141,68 @@ end;
 
 function signature(template: template_t): signature_t;
 begin
-  if template = TB | template = JUNK then return 1; else return 0; endif;
+  if template = TA | template = TC then return 0; else return 1; endif;
+end;
+
+function template_size(template: template_t): size_t;
+begin
+  if template = TD then return 1; else return 0; endif;
+end;
+
+function span(size: size_t): 1..2;
+begin
+  if size = 0 then return 1; else return 2; endif;
+end;
+
+function covers(base: unit_t; size: size_t; u: unit_t): boolean;
+begin
+  return u / span(size) = base / span(size);
+end;
+
+function overlap(base1: unit_t; size1: size_t; base2: unit_t; size2: size_t): boolean;
+begin
+  return exists u: unit_t do covers(base1, size1, u) & covers(base2, size2, u) endexists;
+end;
+
+function run_fits(base: unit_t; size: size_t): boolean;
+begin
+  return base % span(size) = 0 & base + span(size) <= UNITS;
+end;
+
+function run_free(used: map_t; base: unit_t; size: size_t): boolean;
+begin
+  return forall u: unit_t do !covers(base, size, u) | !used[u] endforall;
+end;
+
+function run_used(used: map_t; base: unit_t; size: size_t): boolean;
+begin
+  return forall u: unit_t do !covers(base, size, u) | used[u] endforall;
+end;
+
+function has_free_run(used: map_t; size: size_t): boolean;
+begin
+  return exists b: unit_t do run_fits(b, size) & run_free(used, b, size) endexists;
+end;
+
+function first_fit(used: map_t; size: size_t): unit_t;
+begin
+  for b: unit_t do
+    if run_fits(b, size) & run_free(used, b, size) then return b; endif;
+  endfor;
+  error "no free run";
+end;
+
+-- What a read of a run gives: a template only if the run holds all of it
+function read_run(table: table_t; base: unit_t; size: size_t): template_t;
+begin
+  if size = 0 then
+    if table.store[base] = TD then return JUNK; endif;
+    return table.store[base];
+  endif;
+  if forall u: unit_t do !covers(base, size, u) | table.store[u] = TD endforall then
+    return TD;
+  endif;
+  return JUNK;
 end;
 
 function position_bank(p: position_t): bank_t;
@@ -167,13 +245,14 @@ begin
   return valid_entries(rows[0]) = ENTRIES & valid_entries(rows[1]) = ENTRIES;
 end;
 
-function next_candidate(rows: row_pair_t; sig: signature_t; from: position_t): position_t;
+function next_candidate(rows: row_pair_t; sig: signature_t; size: size_t; from: position_t): position_t;
 var p: position_t;
 begin
   p := from;
   while p < POSITIONS do
     if rows[position_bank(p)][position_slot(p)].valid
-       & rows[position_bank(p)][position_slot(p)].signature = sig then
+       & rows[position_bank(p)][position_slot(p)].signature = sig
+       & rows[position_bank(p)][position_slot(p)].size = size then
       return p;
     endif;
     p := p + 1;
@@ -181,11 +260,12 @@ begin
   return POSITIONS;
 end;
 
-function find_index(rows: row_pair_t; u: unit_t): position_t;
+function find_entry(rows: row_pair_t; u: unit_t; size: size_t): position_t;
 begin
   for p := 0 to POSITIONS - 1 do
     if rows[position_bank(p)][position_slot(p)].valid
-       & rows[position_bank(p)][position_slot(p)].index = u then
+       & rows[position_bank(p)][position_slot(p)].index = u
+       & rows[position_bank(p)][position_slot(p)].size = size then
       return p;
     endif;
   endfor;
@@ -221,19 +301,48 @@ begin
   endexists;
 end;
 
-function oldest_in_flight(var old: engine_t; c: context_t): boolean;
+function older_delete_overlaps(var old: engine_t; c: context_t): boolean;
 begin
-  return forall o: context_t do
-    o >= c | old.context[o].phase = DONE
-  endforall;
+  return exists o: context_t do
+    o < c & old.context[o].op = DELETE & old.context[o].phase != DONE
+    & overlap(old.context[o].index, old.context[o].size, old.context[c].index, old.context[c].size)
+  endexists;
 end;
 
-function first_free(var old: engine_t): unit_t;
+function free_overlaps(free: free_t; base: unit_t; size: size_t): boolean;
 begin
-  for u: unit_t do
-    if !old.table.used[u] then return u; endif;
-  endfor;
-  error "no free unit";
+  return free.valid & overlap(free.base, free.size, base, size);
+end;
+
+-- An install holds its run from the allocator's answer, before its index loads
+function older_install_holds(var old: engine_t; c: context_t): boolean;
+begin
+  return exists o: context_t do
+    o < c & old.context[o].op = INSTALL
+    & ((old.context[o].phase = WRITING
+        & overlap(old.context[o].index, old.context[o].size, old.context[c].index, old.context[c].size))
+       | (DROP_RULE != 10 & old.context[o].phase = SEARCHING
+          & old.search_done & old.search_found & old.search_owner = o
+          & overlap(old.search_base, old.context[o].size, old.context[c].index, old.context[c].size)))
+  endexists;
+end;
+
+function delete_may_read(var old: engine_t; c: context_t): boolean;
+begin
+  if DROP_RULE = 5 | older_writes_settled(old, c) then return true; endif;
+  alias x: old.context[c] do
+    return (DROP_RULE = 13 | run_used(old.table.used, x.index, x.size))
+           & (DROP_RULE = 12 | !older_delete_overlaps(old, c))
+           & (DROP_RULE = 9
+              | (!free_overlaps(old.free_sent, x.index, x.size)
+                 & !free_overlaps(old.free_held, x.index, x.size)))
+           & !older_install_holds(old, c);
+  endalias;
+end;
+
+function frees_on_way(): boolean;
+begin
+  return engine.free_sent.valid | engine.free_held.valid;
 end;
 
 function store_wanted(): boolean;
@@ -270,8 +379,8 @@ begin
     undefine x.slot;
     undefine x.data;
     undefine x.wait;
-    undefine x.older_delete;
     undefine x.count_op;
+    undefine x.count_inner;
     x.store_pending := false;
     x.bucket_pending := false;
     x.count_pending := false;
@@ -289,16 +398,13 @@ begin
   engine.context[c].count_op := op;
 end;
 
--- Start a find-and-mark. Its first stage registers the free map of this cycle.
-procedure start_search(var old: engine_t; c: context_t);
+-- Hand the search to the allocator, which runs it once no free waits there
+procedure load_search(var old: engine_t; c: context_t);
 begin
   engine.search_busy := true;
   engine.search_owner := c;
-  engine.search_found := exists u: unit_t do !old.table.used[u] endexists;
-  if engine.search_found then
-    engine.search_unit := first_free(old);
-  endif;
-  engine.context[c].older_delete := older_delete_in_flight(old, c);
+  engine.search_done := false;
+  engine.free_seen := old.free_sent.valid;
   engine.context[c].phase := SEARCHING;
 end;
 
@@ -321,18 +427,41 @@ begin
 end;
 
 -- One context for one cycle
-procedure step(var old: engine_t; c: context_t; store_free: boolean; var store_used: boolean);
+procedure step(var old: engine_t; c: context_t; store_free: boolean;
+               var store_used: boolean; var free_granted: boolean);
 var p: position_t;
 var granted: boolean;
+var retry: boolean;
 begin
   alias x: engine.context[c]; y: old.context[c] do
     granted := store_free & !store_used;
 
     switch y.phase
+    case ORDER_WAIT:
+      if delete_may_read(old, c) then
+        request_count(c, READ_ONLY);
+        x.phase := COUNT_CHECK;
+      endif;
+
+    -- A zero count, or a template starting inside the run, ends the
+    -- delete before it reads the store, which may never have been written.
+    case COUNT_CHECK:
+      if !isundefined(y.count_answer) then
+        undefine x.count_answer;
+        undefine x.count_inner;
+        undefine x.count_op;
+        x.count_pending := false;
+        if y.count_answer = 0 | y.count_inner then
+          finish(c, NOT_FOUND);
+        else
+          x.phase := READ_WAIT;
+        endif;
+      endif;
+
     case READ_WAIT:
-      if (DROP_RULE = 5 | older_writes_settled(old, c)) & granted then
+      if granted then
         store_used := true;
-        x.data := old.table.store[y.index];
+        x.data := read_run(old.table, y.index, y.size);
         x.wait := HASH_CYCLES;
         x.phase := HASHING;
       endif;
@@ -367,10 +496,10 @@ begin
 
     case ROWS_READ:
       if y.op = INSTALL then
-        x.cursor := next_candidate(y.rows, signature(y.template), 0);
+        x.cursor := next_candidate(y.rows, signature(y.template), y.size, 0);
         compare_next(c);
       else
-        p := find_index(y.rows, y.index);
+        p := find_entry(y.rows, y.index, y.size);
         undefine x.rows;
         if p = POSITIONS then
           finish(c, NOT_FOUND);
@@ -385,7 +514,7 @@ begin
     case COMPARE_WAIT:
       if granted then
         store_used := true;
-        x.data := old.table.store[y.rows[position_bank(y.cursor)][position_slot(y.cursor)].index];
+        x.data := read_run(old.table, y.rows[position_bank(y.cursor)][position_slot(y.cursor)].index, y.size);
         x.phase := COMPARE;
       endif;
 
@@ -399,43 +528,52 @@ begin
         request_count(c, INCREMENT);
         x.phase := COUNTING;
       else
-        x.cursor := next_candidate(y.rows, signature(y.template), y.cursor + 1);
+        x.cursor := next_candidate(y.rows, signature(y.template), y.size, y.cursor + 1);
         compare_next(c);
       endif;
 
     case SEARCH_WAIT:
       if (DROP_RULE = 4 | older_installs_settled(old, c))
          & !old.search_busy & !engine.search_busy then
-        start_search(old, c);
+        load_search(old, c);
       endif;
 
     case RETRY_WAIT:
       if !older_delete_in_flight(old, c) & !old.search_busy & !engine.search_busy then
-        start_search(old, c);
+        load_search(old, c);
       endif;
 
+    -- The answer arrives in the cycle after the search marked the map
     case SEARCHING:
-      if y.run_answered then
-        x.run_answered := false;
-        undefine x.run_found;
-        undefine x.run;
-        if y.run_found then
-          x.index := y.run;
+      if old.search_done then
+        engine.search_busy := false;
+        undefine engine.search_owner;
+        undefine engine.search_done;
+        undefine engine.search_found;
+        undefine engine.search_base;
+        undefine engine.free_seen;
+        if old.search_found then
+          x.index := old.search_base;
           x.run_settled := true;
-          undefine x.older_delete;
           x.status := NEW;
           x.store_pending := true;
           x.bucket_pending := true;
           request_count(c, SET_ONE);
           x.phase := WRITING;
-        elsif DROP_RULE = 3 then
-          finish(c, FULL);
-        elsif DROP_RULE = 8 & older_delete_in_flight(old, c) then
-          x.phase := RETRY_WAIT;
-        elsif DROP_RULE != 8 & y.older_delete then
-          x.phase := RETRY_WAIT;
         else
-          finish(c, FULL);
+          switch DROP_RULE
+          case 3:
+            retry := false;
+          case 8:
+            retry := older_delete_in_flight(old, c);
+          else
+            retry := older_delete_in_flight(old, c) | old.free_seen | old.free_sent.valid;
+          endswitch;
+          if retry then
+            x.phase := RETRY_WAIT;
+          else
+            finish(c, FULL);
+          endif;
         endif;
       endif;
 
@@ -470,6 +608,7 @@ begin
             assert !e.valid "entry written over a live entry";
             e.valid := true;
             e.index := y.index;
+            e.size := y.size;
             e.signature := signature(y.template);
             e.template := y.template;
           else
@@ -483,8 +622,12 @@ begin
 
       if y.store_pending & granted then
         store_used := true;
-        assert engine.table.used[y.index] "store write to a free unit";
-        engine.table.store[y.index] := y.template;
+        assert run_used(engine.table.used, y.index, y.size) "store write to a free unit";
+        for u: unit_t do
+          if covers(y.index, y.size, u) then
+            engine.table.store[u] := y.template;
+          endif;
+        endfor;
         x.store_pending := false;
       endif;
 
@@ -497,9 +640,13 @@ begin
         endif;
       endif;
 
-      if y.free_wanted & (DROP_RULE = 2 | oldest_in_flight(old, c)) then
-        assert engine.table.used[y.index] "free of a free unit";
-        engine.table.used[y.index] := false;
+      -- One free a cycle, to the oldest ready delete
+      if y.free_wanted & (DROP_RULE = 2 | older_installs_settled(old, c))
+         & (DROP_RULE = 11 | !free_granted) then
+        engine.free_sent.valid := true;
+        engine.free_sent.base := y.index;
+        engine.free_sent.size := y.size;
+        free_granted := true;
         x.free_wanted := false;
       endif;
 
@@ -518,7 +665,6 @@ procedure check_result(var x: context_record_t);
 var b: bank_t;
 var s: slot_t;
 var found: boolean;
-var free: boolean;
 var rows: row_pair_t;
 var expected: status_t;
 var expected_index: unit_t;
@@ -536,7 +682,6 @@ begin
           expected_index := rows[position_bank(q)][position_slot(q)].index;
         endif;
       endfor;
-      free := exists u: unit_t do !r.used[u] endexists;
 
       if found then
         if r.count[expected_index] = CAP then
@@ -548,24 +693,31 @@ begin
       elsif rows_full(rows) then
         expected := BUCKET_FULL;
         expected_index := 0;
-      elsif !free then
+      elsif !has_free_run(r.used, x.size) then
         expected := FULL;
         expected_index := 0;
       else
         -- Any free run is accepted, so take the engine's
         expected := NEW;
         expected_index := x.index;
-        assert x.status != NEW | !r.used[x.index] "new template placed on a live unit";
+        assert x.status != NEW | run_free(r.used, x.index, x.size) "new template placed on a live unit";
         if x.status = NEW then
           b := place_bank(rows);
           s := free_slot(rows[b]);
-          r.bucket[b][bucket_row(x.template, b)][s].valid := true;
-          r.bucket[b][bucket_row(x.template, b)][s].index := x.index;
-          r.bucket[b][bucket_row(x.template, b)][s].signature := signature(x.template);
-          r.bucket[b][bucket_row(x.template, b)][s].template := x.template;
-          r.used[x.index] := true;
+          alias e: r.bucket[b][bucket_row(x.template, b)][s] do
+            e.valid := true;
+            e.index := x.index;
+            e.size := x.size;
+            e.signature := signature(x.template);
+            e.template := x.template;
+          endalias;
+          for u: unit_t do
+            if covers(x.index, x.size, u) then
+              r.used[u] := true;
+              r.store[u] := x.template;
+            endif;
+          endfor;
           r.count[x.index] := 1;
-          r.store[x.index] := x.template;
         endif;
       endif;
     else
@@ -574,7 +726,8 @@ begin
       for k: bank_t do
         for t: row_t do
           for e: slot_t do
-            if r.bucket[k][t][e].valid & r.bucket[k][t][e].index = x.index then
+            if r.bucket[k][t][e].valid & r.bucket[k][t][e].index = x.index
+               & r.bucket[k][t][e].size = x.size then
               if r.count[x.index] = CAP then
                 expected := RELEASED;
               elsif r.count[x.index] > 1 then
@@ -583,7 +736,11 @@ begin
               else
                 expected := FREED;
                 r.count[x.index] := 0;
-                r.used[x.index] := false;
+                for u: unit_t do
+                  if covers(x.index, x.size, u) then
+                    r.used[u] := false;
+                  endif;
+                endfor;
                 undefine r.bucket[k][t][e];
                 r.bucket[k][t][e].valid := false;
               endif;
@@ -603,13 +760,15 @@ begin
   alias x: engine.context[engine.depth] do
     undefine x;
     switch offer
-    case INSTALL_A, INSTALL_B, INSTALL_C:
+    case INSTALL_A, INSTALL_B, INSTALL_C, INSTALL_D:
       x.op := INSTALL;
       switch offer
       case INSTALL_A: x.template := TA;
       case INSTALL_B: x.template := TB;
-      else x.template := TC;
+      case INSTALL_C: x.template := TC;
+      else x.template := TD;
       endswitch;
+      x.size := template_size(x.template);
       for b: bank_t do
         x.row[b] := bucket_row(x.template, b);
       endfor;
@@ -618,8 +777,13 @@ begin
       x.writes_settled := false;
     else
       x.op := DELETE;
-      if offer = DELETE_0 then x.index := 0; else x.index := 1; endif;
-      x.phase := READ_WAIT;
+      switch offer
+      case DELETE_0, DELETE_PAIR: x.index := 0;
+      case DELETE_1: x.index := 1;
+      else x.index := 2;
+      endswitch;
+      if offer = DELETE_PAIR then x.size := 1; else x.size := 0; endif;
+      x.phase := ORDER_WAIT;
       x.run_settled := true;
       x.writes_settled := true;
     endswitch;
@@ -630,7 +794,6 @@ begin
     x.count_pending := false;
     x.free_wanted := false;
     x.count_request := false;
-    x.run_answered := false;
   endalias;
   engine.depth := engine.depth + 1;
   issued := issued + 1;
@@ -639,7 +802,8 @@ end;
 procedure retire();
 begin
   alias x: engine.context[0] do
-    assert !x.locked & !x.count_request & isundefined(x.count_answer) & !x.run_answered
+    assert !x.locked & !x.count_request & isundefined(x.count_answer)
+           & (!engine.search_busy | engine.search_owner != 0)
            "work left for a retired context";
     check_result(x);
   endalias;
@@ -661,28 +825,28 @@ begin
     engine.count_owner := engine.count_owner - 1;
   endif;
   if engine.search_busy then
-    assert engine.search_owner != 0 "search owned by a retired context";
     engine.search_owner := engine.search_owner - 1;
   endif;
   engine.depth := engine.depth - 1;
 end;
 
--- One clock cycle, with the intake offer, a free store and result ready as inputs
-ruleset offer: offer_t; store_free: boolean; ready: boolean do
+-- One clock cycle, with the intake offer and a free store as inputs
+ruleset offer: offer_t; store_free: boolean do
   rule "cycle"
     (offer = NO_COMMAND | (issued < COMMANDS & engine.depth < CONTEXTS))
     & (store_free | store_wanted())
-    & (ready | (engine.depth > 0 & engine.context[0].phase = DONE))
-    & (issued < COMMANDS | engine.depth > 0)
+    & (issued < COMMANDS | engine.depth > 0 | frees_on_way())
   ==>
   var old: engine_t;
   var store_used: boolean;
+  var free_granted: boolean;
   var row: count_row_t;
   var lane: count_t;
   var requester: depth_t;
   begin
     old := engine;
     store_used := false;
+    free_granted := false;
 
     -- Finish the count update read in the last cycle
     if old.count_busy then
@@ -699,10 +863,16 @@ ruleset offer: offer_t; store_free: boolean; ready: boolean do
         case SET_ONE:
           assert lane = 0 "count of a new template not zero";
           row[x.index] := 1;
+        case READ_ONLY:
+          x.count_inner := exists u: unit_t do
+            covers(x.index, x.size, u) & u != x.index & row[u] != 0
+          endexists;
         endswitch;
         x.count_answer := lane;
+        if x.count_op != READ_ONLY then
+          engine.table.count := row;
+        endif;
       endalias;
-      engine.table.count := row;
       engine.count_busy := false;
       undefine engine.count_owner;
       undefine engine.count_copy;
@@ -724,29 +894,45 @@ ruleset offer: offer_t; store_free: boolean; ready: boolean do
       endif;
     endif;
 
-    -- Second stage of the find-and-mark
-    if old.search_busy then
-      alias x: engine.context[old.search_owner] do
-        x.run_answered := true;
-        x.run_found := old.search_found;
-        if old.search_found then
-          x.run := old.search_unit;
-          engine.table.used[old.search_unit] := true;
+    -- Move the frees on: the engine's register, the allocator's, the map
+    if old.free_held.valid then
+      for u: unit_t do
+        if covers(old.free_held.base, old.free_held.size, u) then
+          assert engine.table.used[u] "free of a free unit";
+          engine.table.used[u] := false;
+        endif;
+      endfor;
+    endif;
+    engine.free_held := old.free_sent;
+    undefine engine.free_sent;
+    engine.free_sent.valid := false;
+
+    -- Search and mark while no free waits in the allocator
+    if old.search_busy & !old.search_done & !old.free_held.valid then
+      alias size: old.context[old.search_owner].size do
+        engine.search_done := true;
+        engine.search_found := has_free_run(old.table.used, size);
+        if engine.search_found then
+          engine.search_base := first_fit(old.table.used, size);
+          for u: unit_t do
+            if covers(engine.search_base, size, u) then
+              engine.table.used[u] := true;
+            endif;
+          endfor;
         endif;
       endalias;
-      engine.search_busy := false;
-      undefine engine.search_owner;
-      undefine engine.search_found;
-      undefine engine.search_unit;
+    endif;
+    if old.search_busy & old.free_sent.valid then
+      engine.free_seen := true;
     endif;
 
     for c: context_t do
       if c < old.depth then
-        step(old, c, store_free, store_used);
+        step(old, c, store_free, store_used, free_granted);
       endif;
     endfor;
 
-    if old.depth > 0 & old.context[0].phase = DONE & ready then
+    if old.depth > 0 & old.context[0].phase = DONE then
       retire();
     endif;
 
@@ -756,7 +942,7 @@ ruleset offer: offer_t; store_free: boolean; ready: boolean do
   endrule;
 endruleset;
 
-startstate "empty table"
+procedure clear_engine();
 begin
   undefine engine;
   for b: bank_t do
@@ -771,11 +957,65 @@ begin
     engine.table.used[u] := false;
     engine.table.store[u] := JUNK;
   endfor;
-  reference := engine.table;
   engine.depth := 0;
   engine.count_busy := false;
   engine.search_busy := false;
+  engine.free_sent.valid := false;
+  engine.free_held.valid := false;
   issued := 0;
+end;
+
+-- Place a template as an install run alone would
+procedure place(t: template_t; base: unit_t);
+var rows: row_pair_t;
+var b: bank_t;
+var s: slot_t;
+begin
+  for k: bank_t do
+    rows[k] := engine.table.bucket[k][bucket_row(t, k)];
+  endfor;
+  b := place_bank(rows);
+  s := free_slot(rows[b]);
+  alias e: engine.table.bucket[b][bucket_row(t, b)][s] do
+    e.valid := true;
+    e.index := base;
+    e.size := template_size(t);
+    e.signature := signature(t);
+    e.template := t;
+  endalias;
+  for u: unit_t do
+    if covers(base, template_size(t), u) then
+      engine.table.used[u] := true;
+      engine.table.store[u] := t;
+    endif;
+  endfor;
+  engine.table.count[base] := 1;
+end;
+
+startstate "empty table"
+begin
+  clear_engine();
+  reference := engine.table;
+endstartstate;
+
+-- Start with the delete of unit 0 taken, to keep the run short
+startstate "full table of single units, delete of unit 0 taken"
+begin
+  clear_engine();
+  place(TA, 0);
+  place(TB, 1);
+  place(TC, 2);
+  reference := engine.table;
+  take_command(DELETE_0);
+endstartstate;
+
+startstate "full table with a pair"
+begin
+  clear_engine();
+  place(TD, 0);
+  place(TA, 2);
+  reference := engine.table;
+  issued := 1;
 endstartstate;
 
 -- Table checks
@@ -789,36 +1029,41 @@ invariant "no two entries hold equal templates"
 
 -- A freeing delete may hand its run back before its entry removal lands,
 -- so a locked row can still name a unit that a new template holds.
-invariant "no two unlocked entries name one unit"
+invariant "no two unlocked entries overlap"
   forall b1: bank_t do forall r1: row_t do forall s1: slot_t do
   forall b2: bank_t do forall r2: row_t do forall s2: slot_t do
     (b1 = b2 & r1 = r2 & s1 = s2)
     | !engine.table.bucket[b1][r1][s1].valid | !engine.table.bucket[b2][r2][s2].valid
     | !isundefined(engine.lock_owner[b1][r1]) | !isundefined(engine.lock_owner[b2][r2])
-    | engine.table.bucket[b1][r1][s1].index != engine.table.bucket[b2][r2][s2].index
+    | !overlap(engine.table.bucket[b1][r1][s1].index, engine.table.bucket[b1][r1][s1].size,
+               engine.table.bucket[b2][r2][s2].index, engine.table.bucket[b2][r2][s2].size)
   endforall endforall endforall endforall endforall endforall;
 
 invariant "unlocked entry has its run, count and template"
   forall b: bank_t do forall r: row_t do forall s: slot_t do
     !engine.table.bucket[b][r][s].valid | !isundefined(engine.lock_owner[b][r])
-    | (engine.table.used[engine.table.bucket[b][r][s].index]
+    | (run_used(engine.table.used, engine.table.bucket[b][r][s].index, engine.table.bucket[b][r][s].size)
        & engine.table.count[engine.table.bucket[b][r][s].index] > 0
-       & engine.table.store[engine.table.bucket[b][r][s].index]
+       & read_run(engine.table, engine.table.bucket[b][r][s].index, engine.table.bucket[b][r][s].size)
          = engine.table.bucket[b][r][s].template)
   endforall endforall endforall;
 
 invariant "idle table matches command order"
-  engine.depth > 0 | engine.table = reference;
+  engine.depth > 0 | frees_on_way() | engine.table = reference;
 
 liveness "every command answered"
-  issued = COMMANDS & engine.depth = 0;
+  issued = COMMANDS & engine.depth = 0 & !frees_on_way();
 
 -- Collisions the run must reach
 cover "two installs want the last free run, the older one comparing"
-  engine.table.used[0] != engine.table.used[1]
+  (exists u: unit_t do !engine.table.used[u] endexists)
+  & (forall u1: unit_t do forall u2: unit_t do
+       u1 = u2 | engine.table.used[u1] | engine.table.used[u2]
+     endforall endforall)
   & exists c1: context_t do exists c2: context_t do
       c1 < c2 & c2 < engine.depth
       & engine.context[c1].op = INSTALL & engine.context[c2].op = INSTALL
+      & engine.context[c1].size = 0 & engine.context[c2].size = 0
       & (engine.context[c1].phase = COMPARE_WAIT | engine.context[c1].phase = COMPARE)
       & engine.context[c2].phase = SEARCH_WAIT
     endexists endexists;
@@ -844,8 +1089,9 @@ cover "delete names a unit that an older install took from another template"
   exists c1: context_t do exists c2: context_t do
     c1 < c2 & c2 < engine.depth
     & engine.context[c1].op = INSTALL & engine.context[c1].phase = WRITING
-    & engine.context[c2].op = DELETE & engine.context[c2].phase = READ_WAIT
+    & engine.context[c2].op = DELETE & engine.context[c2].phase = ORDER_WAIT
     & engine.context[c2].index = engine.context[c1].index
+    & engine.context[c2].size = engine.context[c1].size
     & engine.table.store[engine.context[c1].index] != JUNK
     & engine.table.store[engine.context[c1].index] != engine.context[c1].template
   endexists endexists;
@@ -857,3 +1103,56 @@ cover "count saturates"
   exists c: context_t do
     c < engine.depth & engine.context[c].phase = DONE & engine.context[c].status = SATURATED
   endexists;
+
+cover "delete reads while an older install has no run"
+  exists c1: context_t do exists c2: context_t do
+    c1 < c2 & c2 < engine.depth
+    & engine.context[c1].op = INSTALL & !engine.context[c1].run_settled
+    & engine.context[c2].op = DELETE & engine.context[c2].phase = COUNT_CHECK
+  endexists endexists;
+
+cover "younger delete ready to free while an older install searches"
+  exists c1: context_t do exists c2: context_t do
+    c1 < c2 & c2 < engine.depth
+    & engine.context[c1].op = INSTALL
+    & (engine.context[c1].phase = SEARCH_WAIT | engine.context[c1].phase = SEARCHING
+       | engine.context[c1].phase = RETRY_WAIT)
+    & engine.context[c2].op = DELETE & engine.context[c2].free_wanted
+  endexists endexists;
+
+cover "delete waits for a free on its way while an older install has no run"
+  exists c1: context_t do exists c2: context_t do
+    c1 < c2 & c2 < engine.depth
+    & engine.context[c1].op = INSTALL & !engine.context[c1].run_settled
+    & engine.context[c2].op = DELETE & engine.context[c2].phase = ORDER_WAIT
+    & run_used(engine.table.used, engine.context[c2].index, engine.context[c2].size)
+    & !older_delete_overlaps(engine, c2)
+    & (free_overlaps(engine.free_sent, engine.context[c2].index, engine.context[c2].size)
+       | free_overlaps(engine.free_held, engine.context[c2].index, engine.context[c2].size))
+  endexists endexists;
+
+cover "two deletes of overlapping runs"
+  exists c1: context_t do exists c2: context_t do
+    c1 < c2 & c2 < engine.depth
+    & engine.context[c1].op = DELETE & engine.context[c2].op = DELETE
+    & engine.context[c1].phase != ORDER_WAIT & engine.context[c1].phase != DONE
+    & engine.context[c2].phase = ORDER_WAIT
+    & engine.context[c1].size != engine.context[c2].size
+    & overlap(engine.context[c1].index, engine.context[c1].size,
+              engine.context[c2].index, engine.context[c2].size)
+  endexists endexists;
+
+cover "delete of a run with a template starting inside it"
+  exists c: context_t do
+    c < engine.depth & engine.context[c].phase = COUNT_CHECK
+    & !isundefined(engine.context[c].count_answer)
+    & engine.context[c].count_answer != 0 & engine.context[c].count_inner
+  endexists;
+
+cover "two deletes ready to free in one cycle"
+  exists c1: context_t do exists c2: context_t do
+    c1 < c2 & c2 < engine.depth
+    & engine.context[c1].op = DELETE & engine.context[c2].op = DELETE
+    & engine.context[c1].free_wanted & engine.context[c2].free_wanted
+    & older_installs_settled(engine, c2)
+  endexists endexists;
