@@ -634,8 +634,12 @@ that covers it.
      - The SRAM gates are dropped (R22-3), so no store enable path
        changes.
      - The class table of S18 against S15: the store bank 0 and 2 enables
-       start at ``u_lookup.request_index`` in both and read 123.5 and
-       136.2 ps (124.9 and 129.0 ps in S15). No gate lies on them.
+       start at ``u_lookup.request_index`` in both and read 136.4 and
+       132.7 ps (124.9 and 129.0 ps in S15). No gate lies on them. This
+       row first gave 123.5 and 136.2 ps, which were read from the class
+       table of the layout of trial T10 (run S17's parasitics), not S18's.
+       In release 2.3 (S20) the same enables start at
+       ``u_lookup.request_size[1]`` and read 163.0 and 109.1 ps.
      - pass (S18)
    * - R22-3
      - The SRAM views charge 1.345 pJ on every clock edge whatever
@@ -675,3 +679,72 @@ that covers it.
      - The README's power table by unit (S18 against S16).
      - pass (S18)
 
+Release 2.3
+===========
+
+The plan of release 2.3 (churn at a full table, with command order rules
+2, 3 and 5 narrowed) was read against release 2.2 before the work began.
+Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R23-1
+     - On a full table of four-unit templates, D1 = delete 0, I1 =
+       install TN and D2 = delete 0. D1's free is granted in cycle t but
+       reaches the map only at the end of t+2, and D1 can retire in t+1.
+       A rule 5 that looks only at the contexts lets D2 read run 0 in t+1
+       or t+2, find its count at 0 and answer NOT_FOUND, where command
+       order gives FREED 0, NEW 0, FREED 0 and TN leaks.
+     - high
+     - Rule 5b compares the engine's and the allocator's free registers
+       with the run as well as the older deletes in flight, takes an
+       install's run from ``alloc_base`` in the cycle of the answer, and
+       reads the map through a flag that the take sets and an overlapping
+       free clears (specification, section Command order).
+     - The pipeline model with the RTL's free latency and mark gap passes
+       and reaches the collision, and its variant without the in-transit
+       free gives FREED, NEW, NOT_FOUND on one run (the Model checking
+       document, section Counterexamples). The order testbench's
+       ``r23_1``, D2 sent 0 to 44 cycles after I1, fails on a copy without
+       the in-transit compare (offsets 0 to 19).
+     - pass
+   * - R23-2
+     - With rule 2 narrowed, several deletes can wait on one late install
+       and become ready to free in the same cycle. The free path takes one
+       free a cycle, and ``encode()`` of a two-hot grant gives the OR of
+       the context numbers, so a third context's run is freed while both
+       deletes report FREED.
+     - medium
+     - One free is granted a cycle, to the oldest ready delete
+       (``oldest(free_ready, age)``), and the engine asserts that the
+       grant is one-hot.
+     - The pipeline model grants one free a step, reaches two deletes
+       ready in one cycle, and its variant with both granted leaves a unit
+       never freed. The order testbench's ``r23_2``, in which both deletes
+       are ready in one cycle at holds of 32 to 64 cycles, fails on a copy
+       with a two-hot grant, by its own check and by the one-hot
+       assertion.
+     - pass
+   * - R23-3
+     - The plan put a delete at about 18 cycles and the contexts' bound at
+       about 7 cycles a pair. A delete takes about 25 cycles from its take
+       to its free, the rehash unit keeps delete reads at least 8 cycles
+       apart, and an install that waits for its delete's free lives about
+       31 cycles, so the contexts bound the pair at about 10.
+     - low
+     - The figures were corrected in the plan, with 10 to 11 cycles a pair
+       expected against the goal of 16.
+     - The churn trace of releases 2.2 and 2.3 (a delete takes 22 cycles
+       from its release to its free in 2.2), and the bench's churn figure
+       in S20: 11.43 cycles a pair at 833 ps and 11.08 at 909 ps, bound by
+       the contexts (67.6 context cycles a pair over 6 contexts in the
+       trace), with the store at 8 and the free chain at 6.2.
+     - pass (S20)

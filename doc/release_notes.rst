@@ -161,6 +161,20 @@ What stays open
   because the run flag read at the take is already clear in that cycle.
   The order testbench cannot catch a copy without it, and the term stays
   in the RTL.
+* The mutant check of S20 left seven survivors. 8 and 30 are proved
+  equivalent, 90 is proved equivalent under the interface's minimum reset
+  lengths and clock ratio, and 29 is caught by the engine invariant that a
+  finished context has settled its allocation. 31 and 95 only delay a
+  delete in one context, so no result shows them, and 104 grants one
+  context's free past an older ready delete. The order testbench catches
+  each of the three with a case placed in every context in turn, 31 and 95
+  through a collision that is no longer reached. The mutant proofs run
+  outside CI (about 20 and 9 minutes, ``runs/mutant_proofs.rst``).
+* The protocol models run with three units, a two-unit template and at
+  most seven commands, so they leave out four-unit templates, two-unit
+  runs other than the pair at unit 0, misaligned deletes and the RTL's
+  run flag, which they replace by a read of the map (the Model checking
+  document). ``make model`` takes about 12 minutes and runs outside CI.
 * The sign-off DRC runs on a fifth of the die, and every figure that rests
   on the SRAM views is an estimate.
 

@@ -143,7 +143,7 @@ estimates.
 | Timing model against flat timing at the ports | 10 ps | within 0.5 ps at every corner | |
 | Spare cells | 44 groups, every site within 26 um of a group | 792 in 44 groups, farthest site 23.27 um | same layout |
 | Coverage (lines, branches) | 90% | 99.9%, 98.0% | |
-| Mutants caught (all, control) | 85%, 70% | 86.7%, 85%; the survivors are in `runs/mutant_proofs.rst` | |
+| Mutants caught (all, control) | 85%, 70% | 86.7%, 85%; survivors 8 and 30 proved equivalent, 90 equivalent under the interface's reset and clock rules, 29 caught by an engine invariant, 31, 95 and 104 caught by order tests placed in each context (`runs/mutant_proofs.rst`) | |
 | Engine gates open on every write; intake and control port equal to release 2.1; with `scan_en` at 0 | proved | proved (`make gating-proofs`, in CI) | |
 | Error counters hold, step by one, saturate or clear | proved | proved by induction (`make counter-proof`, in CI) | |
 | DRC, LVS, routing | clean | clean: 0 violations; 65,601 markers of 13 stock rules in the 54 sampled windows, among them the `LIG.LISD.S.7` markers of lone tie cells (each kit tie cell gives 4 on its own, `make tie-cell-markers`) | same layout |
@@ -192,7 +192,7 @@ Against release 2.2 (run S18):
 | `make order` | the command order testbench, with the engine's assertions on (`make order-bad` runs it on faulty copies of the engine, each of which must fail) |
 | `make churn-trace` | where the churn run's delete and install pairs spend their cycles, state by state and rule by rule |
 | `make mutant-proofs` | equivalence proofs and checks of the mutants that the bench leaves (outside CI) |
-| `make model` | the two protocol models (outside CI, about six minutes) |
+| `make model` | the two protocol models and their variants with a rule removed (outside CI, about 12 minutes with `-j4`) |
 | `make help` | every other target |
 
 Make `build/` a link to a folder outside the checkout before the first run
