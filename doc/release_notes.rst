@@ -155,7 +155,8 @@ What stays open
   synthesis read it as intended, and the reader of the mutant check and of
   the proofs took the function's arguments for registers that every
   context drove. The functions are now automatic and called from wires.
-  No project check flags such a call.
+  Only the mutant check's run with no mutant on, which CI makes, saw the
+  fault; the locked bench and the order testbench did not.
 * The ``alloc_finish`` term of rule 5b (an install's run taken from the
   allocator's answer before its index loads) cannot be seen at the ports,
   because the run flag read at the take is already clear in that cycle.
