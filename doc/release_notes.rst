@@ -143,10 +143,13 @@ What stays open
   (9.53 against 9.08 mW, goal 10.0). The workload is 16% shorter with the
   same commands, so its energy fell by 16%, but the churn phase does its
   work in fewer cycles.
-* Hold buffers grew from 2,773 to 3,684, 610 of them in the SRAM class on
-  the write buses. The clock tree places the macros as in release 2.2
-  (-4.2 to +16.1 ps from the register mean at FF), and the cause in the
-  placement was not traced (``runs/churn_at_full_table.rst``).
+* Hold buffers grew from 2,773 to 3,684, 610 of them in the SRAM class.
+  The hook that hangs each SRAM clock pin on the tree clocked store bank 0
+  23.5 ps after the register mean (0.6 ps before it in release 2.2), and
+  its write data took 397 buffers against 139
+  (``runs/churn_at_full_table.rst``). The hook picks a feed by the spread
+  of all registers and the mean, not by the registers that write each
+  macro.
 * Setup at 833 ps is +21.2 ps, on the port path ``install_cmd_last`` into
   the intake's ``word_last``, where hold repair has put buffers on the
   install inputs.

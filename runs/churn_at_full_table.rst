@@ -159,13 +159,28 @@ Hold buffers, by the class of the endpoints each serves
     crossing      1      0       +1
     total     3,684  2,773     +911
 
-Most of the growth is in the SRAM class, on the store, bucket and count
-write buses, with 722 endpoints served against 612 and 62 chains of five
-buffers. The macros sit -4.2 to +16.1 ps from the register mean at FF
-(-4.8 to +15.2 ps in S18), so the clock tree did not move them. The cause
-in the placement of the write-data registers against the macros was not
-traced further. The buffers take 312 um2 (232 um2 in S18), about 1.2
-points of the utilization.
+Most of the growth is in the SRAM class, on the write data of store banks
+0 and 2. The hook that hangs each SRAM clock pin on the tree
+(``flow/clock_tree_finish.tcl``) picks the feed that keeps the register
+spread least and, of those within 2 ps, the one nearest the register mean.
+In this tree it clocked store bank 0 23.5 ps after the register mean
+(0.6 ps before it in S18) and store bank 2 2.6 ps before it (12.9 ps
+before), while banks 1 and 3 moved earlier (7.7 and 6.2 ps after the
+mean, against 14.6 and 15.2 ps). A macro clocked later than the registers
+that write it needs more delay on its inputs to meet its hold::
+
+    write data buffers of   S20    S18
+    u_store_bank0           397    139
+    u_store_bank2           183     59
+    u_store_bank1            15     80
+    u_store_bank3            34    107
+
+The compare's group results, which read the same ``store_data`` register,
+share further buffers with banks 1 and 3. The buffers take 312 um2 (232
+um2 in S18), about 1.2 points of the utilization. The hook does not look
+at the registers that write each macro, so its choice can move these
+counts from one layout to the next; it was left as it is, since every
+target holds.
 
 Global-route congestion (``make congestion-map``) fell: one gcell of the
 read channel at 90% or more (26 in S18) and none in the lookup strip (14).
@@ -173,6 +188,6 @@ read channel at 90% or more (26 in S18) and none in the lookup strip (14).
 Not checked
 -----------
 
-The cause of the SRAM-class hold buffer growth was not traced. The
-sign-off DRC ran on 54 of the die's 270 windows, and every figure that
+The SRAM clock hook was not changed to weigh the registers that write
+each macro. The sign-off DRC ran on 54 of the die's 270 windows, and every figure that
 rests on the SRAM views is an estimate.

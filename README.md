@@ -71,7 +71,8 @@ and no longer in the head.
 
 What stays open is listed in `doc/release_notes.rst`: the figures that
 rest on the SRAMs' typical-only views, the SRAM-class hold buffers that
-grew by 610, the mutant proofs that run outside CI, and the known
+grew by 610 because store bank 0 is clocked 23.5 ps after the register
+mean, the mutant proofs that run outside CI, and the known
 weaknesses of the records in `runs/`.
 
 ## Power
