@@ -38,12 +38,13 @@ module order_tb;
   localparam int P_MISALIGNED_OVERLAP = 9;
   localparam int P_NEIGHBOUR_TRANSIT = 10;
   localparam int P_LATE_START = 11;
-  localparam int PROBES = 12;
+  localparam int P_MAP_WAIT = 12;
+  localparam int PROBES = 13;
 
   string probe_name[PROBES] = '{"transit", "two_ready", "free_held", "start_before_alloc",
                                 "start_past_install", "overlap_wait", "inner_template",
                                 "write_wait", "alloc_answer", "misaligned_overlap",
-                                "neighbour_transit", "late_start"};
+                                "neighbour_transit", "late_start", "map_wait"};
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -285,7 +286,8 @@ module order_tb;
     tx.status = status;
     tx.index = index;
     if (verbose)
-      note($sformatf("%s -> %s %0d (taken at %0d)", tx.describe(), status_name(status), index, tx.t_take));
+      note($sformatf("%s -> %s %0d (taken at %0d, free granted at %0d), probes%s", tx.describe(), status_name(status),
+                     index, tx.t_take, tx.t_grant, reach_list(tx)));
   endfunction
 
   function automatic void watch_commands();
@@ -452,6 +454,10 @@ module order_tb;
         hit(slot, P_INNER_TEMPLATE);
       if (ordering && dut.u_engine.older_install_holds[slot])
         hit(slot, P_WRITE_WAIT);
+      if (ordering && dut.u_engine.older_install_busy[slot] && !dut.u_engine.context_run_allocated[slot] &&
+          !dut.u_engine.older_delete_overlap[slot] && !dut.u_engine.older_install_holds[slot] &&
+          !in_engine_register && !in_allocator_register)
+        hit(slot, P_MAP_WAIT);
       if (context_state[slot] == S_DELETE_ORDER && !aligned(index, 2'(size)) &&
           dut.u_engine.older_delete_overlap[slot])
         hit(slot, P_MISALIGNED_OVERLAP);
@@ -832,6 +838,18 @@ module order_tb;
   //--------------------------------------------------------------------------
   // Installs held back by a stalled store bank
 
+  // Look up one unit in every cycle, which keeps the engine off its bank
+  task automatic hold_unit(int index, int length);
+    lookup_item item;
+    for (int k = 0; k < length; k++) begin
+      item.index = index;
+      item.size = 2'd0;
+      item.tag = 12'(k);
+      item.data = model.read_template(index, 2'd0);
+      lookup_queue.push_back(item);
+    end
+  endtask
+
   localparam int HOLD_STEP = 8;
   int hold_last = 64;
 
@@ -839,14 +857,7 @@ module order_tb;
   // duplicate install of that unit cannot compare until they stop. The
   // other commands use banks 0 to 2 and go on.
   task automatic hold_bank3(int length);
-    lookup_item item;
-    for (int k = 0; k < length; k++) begin
-      item.index = 1023;
-      item.size = 2'd0;
-      item.tag = 12'(k);
-      item.data = model.read_template(1023, 2'd0);
-      lookup_queue.push_back(item);
-    end
+    hold_unit(1023, length);
   endtask
 
   // A full table with single units at 1020 to 1023, the one at 1020 with a
@@ -1339,6 +1350,25 @@ module order_tb;
     return word.atoi();
   endfunction
 
+  // A sweep is a run of cases whose names differ only after the last
+  // underscore. A collision asked for with cover must be met in one case of
+  // the sweep, because a random template can share a bucket row with another
+  // command and delay one case past its collision.
+  string sweep_name = "";
+  int cover_lines = 0;
+  order_tx cover_tx[$];
+  int cover_probe[$];
+  string cover_key[$];
+  int sweep_met[string];
+  string sweep_what[string];
+
+  function automatic string sweep_of(string name);
+    for (int i = name.len() - 1; i > 0; i--)
+      if (name[i] == "_")
+        return name.substr(0, i - 1);
+    return name;
+  endfunction
+
   // Check the collisions asked for once every result is in
   task automatic script_checks(ref order_tx reach_tx[$], ref int reach_probe[$], ref string reach_where[$]);
     wait_quiet();
@@ -1347,8 +1377,34 @@ module order_tb;
     reach_tx.delete();
     reach_probe.delete();
     reach_where.delete();
+    foreach (cover_tx[c]) begin
+      if (!sweep_met.exists(cover_key[c])) begin
+        sweep_met[cover_key[c]] = 0;
+        sweep_what[cover_key[c]] = $sformatf("probe %s on %s", probe_name[cover_probe[c]], cover_tx[c].describe());
+      end
+      if (cover_tx[c].reach[cover_probe[c]] > 0)
+        sweep_met[cover_key[c]]++;
+    end
+    cover_tx.delete();
+    cover_probe.delete();
+    cover_key.delete();
     check_lookups();
     check_counters();
+  endtask
+
+  // Fail every cover of the sweep that no case met
+  task automatic close_sweep();
+    if (sweep_met.size() > 0) begin
+      start_case($sformatf("%s coverage", sweep_name));
+      foreach (sweep_met[key])
+        if (sweep_met[key] == 0)
+          fail($sformatf("collision not reached in any case of the sweep: %s", sweep_what[key]));
+        else
+          note($sformatf("%s met in %0d cases", sweep_what[key], sweep_met[key]));
+      end_case();
+    end
+    sweep_met.delete();
+    sweep_what.delete();
   endtask
 
   task automatic run_script(string path);
@@ -1357,6 +1413,7 @@ module order_tb;
     string line;
     string words[$];
     string where;
+    string name;
     string reach_names[$];
     int next_gap;
     bit open;
@@ -1390,7 +1447,13 @@ module order_tb;
             script_checks(reach_tx, reach_probe, reach_where);
             end_case();
           end
-          start_case(words.size() > 1 ? words[1] : where);
+          name = words.size() > 1 ? words[1] : where;
+          if (sweep_of(name) != sweep_name) begin
+            close_sweep();
+            sweep_name = sweep_of(name);
+          end
+          start_case(name);
+          cover_lines = 0;
           open = 1'b1;
           labels_index.delete();
           labels_template.delete();
@@ -1404,13 +1467,15 @@ module order_tb;
           size = 2'(words[1].atoi());
           if (words[2] == "new") begin
             template_data = pick_new(size);
+          end else if (words[2] == "full") begin
+            template_data = pick_with(size, ST_FULL);
           end else if (words[2].len() > 1 && words[2][0] == "@" &&
                        labels_template.exists(words[2].substr(1, words[2].len() - 1))) begin
             template_data = labels_template[words[2].substr(1, words[2].len() - 1)];
           end else if (words[2].len() > 1 && words[2][0] == "=") begin
             template_data = live_template(words[2].substr(1, words[2].len() - 1).atoi());
           end else begin
-            fail($sformatf("%s: install wants new, @LABEL or =INDEX, not %s", where, words[2]));
+            fail($sformatf("%s: install wants new, full, @LABEL or =INDEX, not %s", where, words[2]));
             template_data = '0;
           end
           tx = send_install(template_data, size, next_gap);
@@ -1444,6 +1509,22 @@ module order_tb;
             reach_where.push_back(where);
           end
         end
+        "cover": begin
+          code = probe_code(words[1]);
+          if (code < 0 || last_sent == null) begin
+            fail($sformatf("%s: no probe %s", where, words[1]));
+          end else begin
+            cover_lines++;
+            cover_tx.push_back(last_sent);
+            cover_probe.push_back(code);
+            cover_key.push_back($sformatf("%0d %s", cover_lines, words[1]));
+          end
+        end
+        "hold":
+          if (words.size() < 3)
+            fail($sformatf("%s: cannot read 'hold' without a unit and a length", where));
+          else
+            hold_unit(resolve_index(words[1], where), words[2].atoi());
         "quiet":
           script_checks(reach_tx, reach_probe, reach_where);
         default:
@@ -1454,6 +1535,8 @@ module order_tb;
     if (open) begin
       script_checks(reach_tx, reach_probe, reach_where);
       end_case();
+      close_sweep();
+      sweep_name = "";
     end else begin
       start_case($sformatf("script %s", path));
       fail("the script holds no case");
