@@ -388,6 +388,16 @@ over a window of about 20 cycles around the ones given. Units stand for
 any runs of the same sizes, and TA and TC for two templates with equal
 signature in a common bucket row.
 
+The command order testbench replays the counterexamples of variants 9, 12,
+13, 2 and 11 on the RTL as the cases ``model_v9_transit_free``,
+``model_v12_older_delete``, ``model_v13_unallocated_run``,
+``model_v2_free_before_search`` and ``model_v11_two_frees``, each swept
+over a gap or a store hold (Pinner-OHT specification, section Command
+order testbench). The RTL's last row of four units stands for the models'
+three units, and each case fails on the engine copy without the rule term.
+Variant 10 has no case: in the cycle of the allocator's answer the
+delete's run flag is already clear, so rule 5b cannot pass it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 52 20 20

@@ -1914,7 +1914,7 @@ watches the engine through hierarchical references and counts, for each
 command, the collisions that the case is built to reach. A test whose
 collision is not reached fails.
 
-You run it with ``make order``. The whole run simulates about 167,000 core
+You run it with ``make order``. The whole run simulates about 216,000 core
 cycles and takes a few seconds, and it ends with ``order: N passed, N
 failed`` and ``ORDER PASS``. ``ORDER_TESTS`` selects tests by name and
 ``ORDER_SCRIPTS`` names the case scripts. The stalled-store tests need five
@@ -1987,6 +1987,19 @@ they fail.
      - ``r23_2`` with the younger of the two ready deletes in each context
        in turn.
      - Rule 2, the oldest ready delete granted first, in every context.
+   * - ``model_counterexamples.cases``
+     - The protocol models' counterexamples. Variants 9 and 12: a delete of
+       unit 1022, a new single install and a second delete of 1022, at gaps
+       16 to 21 and 0 to 17. Variant 13: an install and a delete of unit 0
+       on an empty table, at gaps 0 to 5. Variant 2: a delete of 1020, a
+       pair install that command order answers FULL and a delete of 1021,
+       behind lookups of unit 1016 held 12 to 40 cycles. Variant 11: as
+       variant 2, with a duplicate install of 1023 and a delete of 1022,
+       behind lookups of 1023 held 32 to 64 cycles.
+     - Rule 5b against a free in a free register (gaps 16 to 19), an older
+       delete of the run (gaps 0 to 17) and a run not yet allocated (gaps
+       0 to 3, probe ``map_wait``). Rule 2: a free held for the pair
+       install, and two frees ready in one cycle.
 
 Each test is seen to fail on a copy of the RTL with the fault it targets.
 ``make order-bad`` builds the copies and passes only when each fails its
@@ -2004,17 +2017,20 @@ read fails.
      - Failure
    * - F1
      - ``free_transit_overlap`` held at 0
-     - ``r23_1``, offsets 0 to 19
+     - ``r23_1``, offsets 0 to 19, and ``model_v9_transit_free``, gaps 16
+       to 19
      - The second delete gives NOT_FOUND where command order gives FREED,
        after its order check met the free in a free register.
    * - F2
      - ``free_grant`` equal to ``free_ready``
-     - ``r23_2``, holds 32 to 64
+     - ``r23_2``, holds 32 to 64, and ``model_v11_two_frees``, every hold
      - Both frees granted in one cycle, the one-hot assertion, and a
-       single install placed on a unit that is not free.
+       single install placed on a unit that is not free. In the model case
+       the pair refill gives FULL, because a freed unit was lost.
    * - F3
      - ``free_ready`` without ``~older_alloc_pending``
-     - ``free_before_alloc``, every hold
+     - ``free_before_alloc``, every hold, and
+       ``model_v2_free_before_search``, holds 12 to 40
      - The single install gives NEW 1021 where command order gives FULL,
        and the assertion on the free grant fails.
    * - F4
@@ -2023,7 +2039,8 @@ read fails.
      - See below.
    * - F5
      - ``delete_start`` without ``~older_delete_overlap``
-     - ``r23_1``, offsets 0 to 17
+     - ``r23_1``, offsets 0 to 17, and ``model_v12_older_delete``, every
+       gap
      - The second delete gives NOT_FOUND where command order gives FREED.
    * - F6
      - ``delete_start`` held at 1, so rule 5 is gone
@@ -2031,6 +2048,10 @@ read fails.
        ``inner_template_in_flight``
      - The delete gives NOT_FOUND where command order gives FREED, and the
        counter snapshot disagrees with the model.
+   * - F7
+     - ``delete_start`` without ``context_run_allocated``
+     - ``model_v13_unallocated_run``, gaps 0 to 3
+     - The delete gives NOT_FOUND 0 where command order gives FREED.
    * - M31
      - Mutant 31 of the sign-off's draw: the two-unit case of
        ``run_cover`` lost in context 1's compare with the engine's free
@@ -2047,6 +2068,18 @@ read fails.
      - ``grant_order``, context 1
      - Two frees granted in one cycle, a wrong run freed, and the one-hot
        assertion.
+
+The model cases replay the counterexamples of the protocol models on the
+RTL. The models' cycles do not carry over, so each counterexample is swept
+over the gap before a command or over a store hold, and each case is named
+after its model variant and sweep value. A script can send an install
+that command order answers FULL (``install SIZE full``) and hold a store
+bank with lookups of one unit (``hold INDEX CYCLES``). ``cover PROBE``
+asks that one case of a sweep meets a collision; the variant 2 and 11
+sweeps use it because a drawn template can share a bucket row with
+another command. In the RTL, variant 11 needs a duplicate install, stalled
+by lookups, to hold both frees back, because the deletes read the store
+four cycles apart.
 
 The sign-off's mutant check of release 2.3 left three survivors in the new
 order logic, and the last three tests reach them. Each runs once for every
