@@ -329,6 +329,18 @@ older delete is in flight or any free was handed to the allocator while
 its search ran. It waits until no older delete is in flight and searches
 again.
 
+Both protocol models check the narrowed rules with the RTL's free latency
+and mark gap, and pass with every collision reached (the Model checking
+document, sections Findings and Choices made in the models). Removing rule
+2, the map term, the older-delete term or the in-transit free of rule 5b
+each gives a counterexample, so every term is needed. The hold that an
+install puts on its run from the allocator's answer is needed in the
+message model; in the pipeline model the count unit and the store serve
+the older install first, so it passes without it, and in the RTL the run
+flag already covers that cycle. The models decide rule 5 once, when the
+delete leaves its order wait, and the RTL does the same. Two frees ready
+in one cycle need four contexts in the pipeline model.
+
 A delete whose index is not aligned to its size reads nothing and answers
 NOT_FOUND as soon as it is taken. A freeing delete may remove its entry and
 hand over its free in either order, and it releases its locks after both.
