@@ -97,11 +97,13 @@ The figures in these notes come from run S20, the first whole ``make
 signoff SIGNOFF_ARGS=--record`` of release 2.3, in the working build folder
 on commit ``008b33f``. It gave SIGNOFF PASS under both sign-off
 configurations, with the churn goal of at most 16 cycles a pair met at
-both grades, and ``make signoff: PASS``. Its record is in Release 2.3
-runs: churn at a full table. The commits after ``008b33f`` up to
-``2f50e45`` add proofs, records and documents and change none of the
-layout's inputs. Release 2.3 has no release run from a clean clone yet,
-so S20 is the only whole sign-off of its layout. Each table and paragraph
+both grades, and ``make signoff: PASS``. Release 2.3 is commit
+``c2a93f9``, whose commits after ``008b33f`` add tests, proofs, records and
+documents and change none of the layout's inputs. Its release run S21,
+from a clean clone with an empty build folder, gave the same layout,
+netlists, Liberty views, abstract and constraints byte for byte (the GDS
+and SPEF apart from their date stamps) and the same figures. Both records
+are in Release 2.3 runs: churn at a full table. Each table and paragraph
 that gives a figure names the run, and a comparison with release 2.2 names run
 S18, whose figures its release run S19 repeated. Release 2.2 (commit
 ``c9e7bf4``), release 2.1 (``86388a2``), release 2.0 (``2c03e81``) and

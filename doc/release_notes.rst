@@ -57,15 +57,19 @@ What changed
 Signed off
 ----------
 
-Run S20, the first whole ``make signoff SIGNOFF_ARGS=--record`` of release
-2.3, gave SIGNOFF PASS under both configurations in modes ``func`` and
+Release 2.3 is commit ``c2a93f9``. Its release run S21, from a clean
+clone with an empty build folder, and the working run S20 before it, the
+first whole ``make signoff SIGNOFF_ARGS=--record`` of release 2.3, gave
+the same layout byte for byte and SIGNOFF PASS under both configurations in modes ``func`` and
 ``shift`` at SS, TT and FF, with the churn and ``stdcell_power_mw`` goals
 met at both grades. Every project check passed: clock slew at every tree
 pin and corner, scan shift through all 16 chains, the four-state runs
 with every gate's enable, floorplan and M7 bands, SLVT share, no 256x256
 macro, the spare check, the timing model against flat timing (within 0.5
-ps) and the read-back of every view. S20's rows replace release 2.2's in
-``runs/signoff.csv``. Its record is ``runs/churn_at_full_table.rst``.
+ps) and the read-back of every view. The order testbench, its faulty
+copies and the gating proofs pass in CI (C19). S20's rows replace release
+2.2's in ``runs/signoff.csv``, and S21's equal them. The record is
+``runs/churn_at_full_table.rst``.
 
 .. list-table:: Release 2.3 against release 2.2
    :header-rows: 1

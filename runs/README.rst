@@ -12,7 +12,8 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``speed_grade.rst`` (T1, T2, S13, S14 and C11, release 2.0),
 ``compact_outline.rst`` (T3, S15 and S16, release 2.1),
 ``power_recovery.rst`` (T4 to T10, S17 to S19, release 2.2),
-``churn_at_full_table.rst`` (T11, M1 and S20, release 2.3),
+``churn_at_full_table.rst`` (T11, M1, S20, S21, C18 and C19, release
+2.3),
 ``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
@@ -88,6 +89,9 @@ C17   ca96ff5   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 T11   ab63e99   6         GDS, power and slack    +21.2    0      +13.9    0         n/a      n/a
 M1    ab63e99   6         mutant check            n/a      n/a    n/a      n/a       n/a      n/a
 S20   008b33f   6         sign-off, both grades   +21.2    0      +13.9    0         0        7,567 um2
+C18   2f50e45   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S21   c2a93f9   6         release run (clean)     +21.2    0      +13.9    0         0        7,567 um2
+C19   c2a93f9   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -168,4 +172,7 @@ check on T11's RTL, which failed with no mutant on because the RTL as its
 reader takes it drove each context's index from every context. The fix
 (``bed2c87``) left the netlist unchanged, so S20 signed off T11's layout.
 S20 is the first whole ``make signoff SIGNOFF_ARGS=--record`` of release
-2.3, which wrote the rows of ``signoff.csv``.
+2.3, which wrote the rows of ``signoff.csv``. S21 is the release run of
+release 2.3, with the same layout and rows as S20. C18 and C19 are CI in a
+clean clone with an empty home folder, in 9 minutes 48 seconds and 11
+minutes 27 seconds (C19 beside S21).

@@ -8,7 +8,8 @@ allocator's map probe changed, so the block was built again from
 synthesis to GDS on the same outline and floorplan. T11 was the trial in
 the working build folder on 8 threads, M1 the mutant check that found a
 reading fault in the first engine, S20 the first whole ``make signoff
-SIGNOFF_ARGS=--record`` of release 2.3.
+SIGNOFF_ARGS=--record`` of release 2.3, S21 the release run, and C18 and
+C19 CI in a clean clone.
 
 The churn trace of release 2.2 and 2.3 is its own record (Churn trace of
 releases 2.2 and 2.3).
@@ -184,6 +185,33 @@ target holds.
 
 Global-route congestion (``make congestion-map``) fell: one gcell of the
 read channel at 90% or more (26 in S18) and none in the lookup strip (14).
+
+S21: the release run
+--------------------
+
+S21 was ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone
+of ``c2a93f9`` with an empty build folder, 35 minutes 18 seconds beside CI
+run C19. It rebuilt every stage from synthesis and gave the same verdicts
+as S20::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: PASS
+
+Its DEF, netlists, abstract, Liberty views and constraints equal S20's
+byte for byte. The GDS differs from S20's in 1,566 bytes of date stamps
+and the SPEF in its date. Every figure of both reports equals S20's but
+the RTL simulation time, and the rows it recorded equal the committed
+``runs/signoff.csv``.
+
+CI
+--
+
+C18, CI in a clean clone with an empty home folder on ``2f50e45``, passed
+in 9 minutes 48 seconds, with the order testbench and its faulty copies,
+the new engine gating proof and the mutant check among its checks. C19 on
+the release commit ``c2a93f9``, with the model counterexample cases,
+passed in 11 minutes 27 seconds at a lower priority beside S21.
 
 Not checked
 -----------

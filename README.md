@@ -40,12 +40,21 @@ grades are those of release 2.2. The RTL changes, so every mask is new.
 | 1,200 MHz (speed grade) | 833 ps | `signoff/pinner_oht_1200.toml` | 1,200 |
 | 1,100 MHz (mission) | 909 ps | `signoff/pinner_oht.toml` | 1,100 |
 
-Run S20, the first whole `make signoff SIGNOFF_ARGS=--record` of release
-2.3, gave **SIGNOFF PASS** under both configurations in modes `func` and
-`shift` at SS, TT and FF, with the churn and `stdcell_power_mw` goals met
-at both grades, and `make signoff: PASS`: every project check passed
-(`runs/churn_at_full_table.rst`). Its rows replace release 2.2's in
-`runs/signoff.csv`.
+**Release 2.3 is commit `c2a93f9`.** Its release run S21, a whole `make
+signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
+folder on 8 threads (35 minutes 18 seconds), rebuilt every stage from
+synthesis and gave **SIGNOFF PASS** under both configurations in modes
+`func` and `shift` at SS, TT and FF, with the churn and
+`stdcell_power_mw` goals met at both grades, and `make signoff: PASS`:
+every project check passed (`runs/churn_at_full_table.rst`). Its layout,
+netlists, Liberty views, abstract and constraints equal those of the
+working run S20 byte for byte, the GDS and SPEF apart from their date
+stamps, every report figure equals S20's but the RTL simulation time, and
+its recorded rows equal the committed `runs/signoff.csv`, which replaced
+release 2.2's rows at S20. The commits after `c2a93f9` change documents
+and run records only. CI in a clean clone with an empty home folder passed
+on `2f50e45` (C18, 9 minutes 48 seconds) and on `c2a93f9` (C19, 11
+minutes 27 seconds, beside S21).
 
 The narrowed rules were model-checked in both protocol models before the
 RTL changed (`doc/model_checking.rst`). The locked bench passes on the RTL
