@@ -768,50 +768,53 @@ tree, aimed at the limit itself, met it with 0.5 ps to spare
 (``clkbuf_2_2__f__11208_/A``, 59.5 ps), and extraction moves a trunk
 net's slew by more than that.
 
-Run S18, release 2.2 with 131 gates in the tree, gave the figures below,
+Run S20, release 2.3 with 131 gates in the tree, gave the figures below,
 with ``scripts/clock_report`` for the insertion delay and the slews and
 the sign-off command for the port register skew and the register pin
-slew. The registers include the 88 spare flops. Release 2.1's figures (run
-S15, which its release run S16 repeated) are given for comparison.
+slew. The registers include the 88 spare flops. Release 2.2's figures (run
+S18, which its release run S19 repeated) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
+     - Run S20
      - Run S18
-     - Run S15
      - Target
    * - Insertion delay at SS (mean)
+     - 220.8 ps (209.0 to 234.3 ps)
      - 229.0 ps (216.9 to 245.9 ps)
-     - 215.7 ps (201.4 to 228.0 ps)
      - 250 ps
    * - Register skew at SS, TT, FF
+     - 25.3, 22.2, 23.3 ps
      - 29.0, 24.5, 23.8 ps
-     - 26.5, 19.4, 17.7 ps
      - 40 ps
    * - Port register skew at SS
+     - 13.5 ps
      - 11.5 ps
-     - 9.9 ps
      - 40 ps
    * - Register clock pin slew at TT
+     - 27.3 ps
      - 27.4 ps
-     - 31.2 ps
      - 60 ps
    * - Worst clock path pin slew at SS
+     - 53.2 ps
      - 47.9 ps
-     - 59.5 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
+     - -18.7 to +14.8 ps
      - -17.0 to +16.0 ps
-     - -25.4 to -2.2 ps
      - none
 
-The insertion delay grew by 13.3 ps because each new gate and the buffer
-after it stand between a leaf of the free tree and their registers. The
-worst clock path pin is now the input of a leaf buffer behind the lookup
-path's output gate 3 (``clkbuf_leaf_0__11207_/A``), where the buffer after
-the gate drives the wire to the leaf buffers of its 128 flops. The trunk
-nets of the free tree stay under the 50 ps aim.
+In release 2.2 the insertion delay grew by 13.3 ps over release 2.1,
+because each new gate and the buffer after it stand between a leaf of the
+free tree and their registers. Release 2.3 has the same gates on a new
+placement. Its worst clock path pin is the input of a leaf buffer
+(``clkbuf_leaf_65_core_clk/A``, 53.2 ps at SS), 3.2 ps over the tree
+builder's aim of 50 ps and 6.8 ps under the limit. The SRAM clock hook
+clocked store bank 0 23.5 ps after the register mean, which costs hold
+buffers on its write data (run record Release 2.3 runs: churn at a full
+table, section S20).
 
 Resets
 ======
@@ -1000,6 +1003,13 @@ is given for the block as a whole.
    * - Other logic of the block
      - 2.91
      - 2.79
+
+Release 2.3 (run S20) draws 9.53 mW of standard cells at 1.2 GHz and 8.76
+mW at 1.1 GHz, 0.45 mW more than release 2.2, with the same gates. Its
+churn phase is 2.8 times shorter, so the workload ends 16% sooner with
+the same commands and takes 16% less energy, while the engine (1.90 mW),
+the intake (1.03 mW), the allocator (0.85 mW) and the other logic (3.07
+mW) do the same work in fewer cycles.
 
 SRAM clock energy
 -----------------
@@ -1381,14 +1391,15 @@ The analysis takes the cells' power from the activity of the workload run
 at TT. Each SRAM instance draws its Liberty power with 4 mW added
 for a 256x128 macro and 2 mW for a 256x64 macro, 4 x 4 + 3 x 2 = 22 mW in
 all. The sign-off command adds these figures (``power.macro_mw`` of its
-configuration) on top of each instance's Liberty power. In run S18
-(release 2.2, at 833 ps) the seven SRAMs drew 46.04 mW of the 55.11 mW,
+configuration) on top of each instance's Liberty power. In run S20
+(release 2.3, at 833 ps) the seven SRAMs drew 45.93 mW of the 55.46 mW,
 and the worst static drop was 1.88% (13.2 mV) on ``VDD`` and 1.88% on
 ``VSS``, both at ``u_bucket_bank0``, where that macro's power enters the
-grid. The logic region has a mean drop of 0.79 mV and a worst point of
-5.93 mV (0.85%) on ``VDD``, against 0.93 and 6.38 mV in release 2.1, whose
-standard cells drew 3.3 mW more (``make drop-map``,
-``runs/power_recovery.rst``).
+grid. The logic region has a mean drop of 0.85 mV and a worst point of
+6.12 mV (0.87%) on ``VDD``, and 0.78 and 4.30 mV on ``VSS``
+(``make drop-map``). Release 2.2's run S18 gave 0.86 and 6.22 mV on
+``VDD`` and 0.79 and 5.93 mV on ``VSS``; this section gave the ``VSS``
+pair of S18 as ``VDD`` figures until release 2.3.
 
 Spare cells
 ===========
@@ -1493,7 +1504,7 @@ are kept clear.
 The 44 groups hold 792 cells and 105.9 um2, about 1.7% of the placed
 cells and 1.4% of the standard cell area. No standard-cell site may lie
 more than 26 um (Manhattan) from the centre of a group. On the compact
-outline (runs S15 and S18) the farthest site lies 23.3 um from a group, in
+outline (runs S15, S18 and S20) the farthest site lies 23.3 um from a group, in
 the read channel, against 24.6 um on the 2.0 outline. Over that distance a ``BUFx2`` at SS spends
 about 13.6 ps: 11.9 ps more cell delay for the wire's 4.3 fF and 1.7 ps in
 the wire itself, with the platform's wire estimate of 0.032 kohm and
@@ -2229,9 +2240,9 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S18, the first whole ``make signoff`` of
-release 2.2 to pass, which gave SIGNOFF PASS under both configurations and
-``make signoff: PASS``. Figures at 909 ps are those of
+Every figure comes from run S20, the first whole ``make signoff`` of
+release 2.3, which gave SIGNOFF PASS under both configurations and
+``make signoff: PASS``; the release run S21 gave the same figures. Figures at 909 ps are those of
 ``signoff/pinner_oht.toml`` on the same layout. The bench figures are
 those of the bench check at 6 contexts and 833 ps.
 
@@ -2251,37 +2262,37 @@ those of the bench check at 6 contexts and 833 ps.
      - 32 at most
      - 4.08 x 6 = 24.48 (one-unit installs, the slowest size)
    * - Churn interval
-     - reported
-     - 32 cycles a pair
+     - 16 cycles a pair at most
+     - 11.43 cycles a pair (11.08 at 909 ps)
    * - First BUCKET_FULL
      - reported
      - 493 templates (411 at 909 ps, section Capacity)
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +33.3 ps at 833 ps and +109.3 ps at 909 ps (func, SS), hold
-       +9.3 ps (FF)
+     - setup +21.2 ps at 833 ps and +97.2 ps at 909 ps (func, SS), hold
+       +13.9 ps (FF)
    * - Standard-cell power on the workload
      - 10.0 mW at 1.2 GHz, 9.2 mW at 1.1 GHz
-     - 9.08 mW and 8.33 mW (section Power)
+     - 9.53 mW and 8.76 mW (section Power)
    * - Static IR drop
      - 2.5% per rail
      - 1.88% (13.2 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 4.15% of 44,347 cells
+     - 4.08% of 46,127 cells
    * - Utilization
      - 54% to 67% (section Outline)
-     - 63.3%
+     - 64.2%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 229.0 ps
+     - 220.8 ps
    * - Clock skew, ``core_clk``
      - 40 ps target
-     - 29.0 ps at SS (the worst corner), 24.5 ps at TT, 23.8 ps at FF
+     - 25.3 ps at SS (the worst corner), 22.2 ps at TT, 23.3 ps at FF
    * - Clock path slew
      - 60 ps at every tree pin and corner
-     - 47.9 ps at SS
+     - 53.2 ps at SS
    * - Spare cells
      - every site within 26 um of a group
      - 792 cells in 44 groups, farthest site 23.3 um
