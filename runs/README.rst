@@ -92,6 +92,7 @@ S20   008b33f   6         sign-off, both grades   +21.2    0      +13.9    0    
 C18   2f50e45   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S21   c2a93f9   6         release run (clean)     +21.2    0      +13.9    0         0        7,567 um2
 C19   c2a93f9   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C20   58b47fe   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -175,4 +176,5 @@ S20 is the first whole ``make signoff SIGNOFF_ARGS=--record`` of release
 2.3, which wrote the rows of ``signoff.csv``. S21 is the release run of
 release 2.3, with the same layout and rows as S20. C18 and C19 are CI in a
 clean clone with an empty home folder, in 9 minutes 48 seconds and 11
-minutes 27 seconds (C19 beside S21).
+minutes 27 seconds (C19 beside S21), and C20 is CI on the documents of
+release 2.3, in 9 minutes 43 seconds.

@@ -53,8 +53,9 @@ stamps, every report figure equals S20's but the RTL simulation time, and
 its recorded rows equal the committed `runs/signoff.csv`, which replaced
 release 2.2's rows at S20. The commits after `c2a93f9` change documents
 and run records only. CI in a clean clone with an empty home folder passed
-on `2f50e45` (C18, 9 minutes 48 seconds) and on `c2a93f9` (C19, 11
-minutes 27 seconds, beside S21).
+on `2f50e45` (C18, 9 minutes 48 seconds), on `c2a93f9` (C19, 11
+minutes 27 seconds, beside S21) and on `58b47fe` (C20, 9 minutes 43
+seconds).
 
 The narrowed rules were model-checked in both protocol models before the
 RTL changed (`doc/model_checking.rst`). The locked bench passes on the RTL
