@@ -26,7 +26,7 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   'CTS_ARGS=$(CTS_TOOL_ARGS)'
 
 BACKEND_COMMON_INPUTS = $(BACKEND_CONFIG) $(CURDIR)/tools/backend.mk
-BACKEND_CTS_INPUTS = $(addprefix $(CURDIR)/flow/, clock_tree_prepare.tcl clock_tree_finish.tcl)
+BACKEND_CTS_INPUTS = $(addprefix $(CURDIR)/flow/, clock_tree_prepare.tcl clock_tree_finish.tcl sram_clock.cfg)
 BACKEND_GRT_INPUTS = $(addprefix $(CURDIR)/flow/, global_route_prepare.tcl global_route_checks.tcl band_checks.tcl)
 BACKEND_ROUTE_INPUTS = $(CURDIR)/flow/route_checks.tcl
 BACKEND_ECO_INPUTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/extraction.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
