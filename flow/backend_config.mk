@@ -25,9 +25,19 @@ export CLOCK_WIRE_LAYER = M5
 # net's slew by more than that.
 export CLOCK_SLEW_AIM = 50
 
-# An SRAM clock pin farther than this from its leaf, in um, gets a second
+# An SRAM clock pin farther than this from its copy, in um, gets a second
 # buffer beside it
 export SRAM_CLOCK_REPEAT_UM = 30
+
+# Each SRAM's target clock arrival and its windows, with their derivation
+export SRAM_CLOCK_CONFIG = $(BACKEND_SETTINGS_DIR)/sram_clock.cfg
+
+# The hook reads the fast corner early and the slow corner late, on
+# placement wires and before hold repair. On the routed layout the same pins
+# read 3 to 11 ps earlier at FF and 1 to 7 ps later at SS (trial T12), so
+# the hook aims off by these shifts, in ps.
+export SRAM_CLOCK_FAST_SHIFT = -6
+export SRAM_CLOCK_SLOW_SHIFT = 3
 
 # Port registers may lie this far from the mean clock arrival, in ps. The
 # sign-off bar is the larger of 5 % of the period and 30 ps.

@@ -111,16 +111,6 @@ proc tree_leaves { } {
   return $leaves
 }
 
-# Connect the input of a buffer to a net
-proc tree_feed { buffer net } {
-  foreach iterm [$buffer getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-
 proc tree_distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
@@ -174,22 +164,177 @@ proc tree_report_means { leaves } {
 
 lassign [tree_report_means $leaves] leaf_mean clock_mean
 
-# Place an SRAM clock copy for a feed
-# A copy that drives a repeater stands beside the feed's own driver, so
-# that the feed net, which also drives registers, carries only a stub.
-proc tree_place_copy { buffer feed anchor repeated } {
-  set feed_driver [tree_driver $feed]
-  if { $repeated && $feed_driver != "" } {
-    set anchor [$feed_driver getInst]
+# SRAM clock targets and windows
+proc sram_clock_config { path } {
+  set config [dict create]
+  set file [open $path]
+  set number 0
+  while { [gets $file line] >= 0 } {
+    incr number
+    set line [string trim $line]
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    if { [llength $line] != 6 } {
+      error "$path line $number: expected macro, target and four window edges"
+    }
+    lassign $line macro target ff_early ff_late ss_early ss_late
+    foreach value [lrange $line 1 end] {
+      if { ![string is double -strict $value] } {
+        error "$path line $number: $value is not a number"
+      }
+    }
+    dict set config $macro [list $target $ff_early $ff_late $ss_early $ss_late]
   }
-  $buffer setLocation {*}[$anchor getLocation]
+  close $file
+  return $config
+}
+set ::sram_clock_targets [sram_clock_config $::env(SRAM_CLOCK_CONFIG)]
+
+# Register clock pins of each clock, macros left out
+set ::tree_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] > 0 } {
+    dict lappend ::tree_clock_pins [get_full_name [lindex $clocks 0]] $pin
+  }
 }
 
-# Hang each SRAM clock pin on the register tree
-# A copy of the nearest leaf driver of the same clock, fed from that driver's
-# input, clocks the macro at about the time of the registers around it.
+# Mean register arrival at the slow corner (late) and the fast corner
+# (early), and the spread of the registers' mean arrivals
+proc tree_corner_means { clock } {
+  set late 0.0
+  set early 0.0
+  set low 1e9
+  set high -1e9
+  set pins [dict get $::tree_clock_pins $clock]
+  foreach pin $pins {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    set late [expr { $late + $max }]
+    set early [expr { $early + $min }]
+    set mid [expr { ($max + $min) / 2.0 }]
+    set low [expr { min($low, $mid) }]
+    set high [expr { max($high, $mid) }]
+  }
+  set count [llength $pins]
+  return [list [expr { $late / $count }] [expr { $early / $count }] [expr { $high - $low }]]
+}
+
+# Take down an SRAM clock hook and build it again
+# The copy of a tree buffer takes the feed, an optional chain of the
+# smallest tree buffer near the pin adds a fine delay, and a repeater of the
+# largest drives the pin when the copy stands far from it.
+proc sram_clock_clear { name iterm } {
+  set block [ord::get_db_block]
+  $iterm disconnect
+  foreach suffix {buffer chain_0 chain_1 chain_2 repeater} {
+    set inst [$block findInst ${name}_$suffix]
+    if { $inst != "NULL" } {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach suffix {net chain_net_0 chain_net_1 chain_net_2 pin_net} {
+    set net [$block findNet ${name}_$suffix]
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc sram_clock_stage { block master inst_name location input output } {
+  set inst [odb::dbInst_create $block $master $inst_name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $output
+    }
+  }
+}
+
+proc sram_clock_net { block name } {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc sram_clock_build { name iterm pin feed anchor copy_master chain repeater_master pin_center } {
+  set block [ord::get_db_block]
+  sram_clock_clear $name $iterm
+  set net [sram_clock_net $block ${name}_net]
+  sram_clock_stage $block $copy_master ${name}_buffer [$anchor getLocation] $feed $net
+  set slew_pins [list ${name}_buffer/A ${name}_buffer/Y]
+  set chain_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  for { set index 0 } { $index < $chain } { incr index } {
+    set next [sram_clock_net $block ${name}_chain_net_$index]
+    sram_clock_stage $block $chain_master ${name}_chain_$index $pin_center $net $next
+    lappend slew_pins ${name}_chain_$index/A ${name}_chain_$index/Y
+    set net $next
+  }
+  if { $repeater_master != "" } {
+    set next [sram_clock_net $block ${name}_pin_net]
+    sram_clock_stage $block $repeater_master ${name}_repeater $pin_center $net $next
+    lappend slew_pins ${name}_repeater/A ${name}_repeater/Y
+    set net $next
+  }
+  $iterm connect $net
+  lappend slew_pins $pin
+  return $slew_pins
+}
+
+# Read a built hook: offsets from the register mean at the slow corner
+# (late) and the fast corner (early), register spread and worst slew
+proc sram_clock_read { pin clock slew_pins } {
+  estimate_parasitics -placement
+  lassign [tree_corner_means $clock] late early spread
+  set sta_pin [get_pins $pin]
+  set slow [expr { [get_property $sta_pin arrival_max_rise] - $late }]
+  set fast [expr { [get_property $sta_pin arrival_min_rise] - $early }]
+  set slew [tcl::mathfunc::max {*}[lmap slew_pin $slew_pins { get_property [get_pins $slew_pin] slew_max }]]
+  return [list $slow $fast $spread $slew]
+}
+
+# Build one trial and read it
+proc sram_clock_trial { level copy_master chain repeater_size } {
+  upvar 1 name name iterm iterm pin pin levels levels pin_center pin_center clock clock units units trials trials
+  lassign [lindex $levels $level] feed anchor
+  # A copy on a higher level stands beside that level's driver, so the
+  # long way to the macro hangs on the copy and the shared net keeps a stub
+  set feed_driver [tree_driver $feed]
+  if { $level > 0 && $feed_driver != "" } {
+    set anchor [$feed_driver getInst]
+  }
+  set repeater_master ""
+  if { [tree_distance $pin_center [tree_center [$anchor getBBox]]] > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
+    set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) $repeater_size]]
+  }
+  set slew_pins [sram_clock_build $name $iterm $pin $feed $anchor $copy_master $chain $repeater_master $pin_center]
+  set reading [sram_clock_read $pin $clock $slew_pins]
+  set trial [list $level $copy_master $chain $repeater_size [expr { $repeater_master != "" }] {*}$reading]
+  lappend trials $trial
+  return $trial
+}
+
+# Hang each SRAM clock pin on the register tree at its target
+# The nearest free leaf of the same clock gives the branch. The hook climbs
+# that branch to the lowest level whose fastest build reaches the target at
+# the fast corner, then tries each copy size with up to two chain buffers at
+# that level and the levels beside it, and keeps the trial nearest the
+# target among those within the clock slew aim and within 2 ps of the least
+# register spread.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name old_net_name
+  if { ![dict exists $::sram_clock_targets $inst_name] } {
+    error "no SRAM clock target for $inst_name in $::env(SRAM_CLOCK_CONFIG)"
+  }
+  lassign [dict get $::sram_clock_targets $inst_name] target ff_early ff_late ss_early ss_late
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set pin_center [tree_center [$iterm getBBox]]
@@ -232,115 +377,121 @@ foreach entry $::sram_clock_pins {
   }
   lassign $best driver feed
 
-  # Place the copy beside the leaf driver
-  # The long way to the macro pin then hangs on the copy's output, and the
-  # feed net, which also drives registers, carries only a short stub.
-  set name [string map {. _ / _} $inst_name]_clock
-  set master [[$driver getInst] getMaster]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach buffer_iterm [$buffer getITerms] {
-    if { [$buffer_iterm isInputSignal] } {
-      $buffer_iterm connect $feed
-    } elseif { [$buffer_iterm isOutputSignal] } {
-      $buffer_iterm connect $net
-    }
-  }
-  $iterm connect $net
-
-  # Repeat a long way near the macro pin
-  # Most registers around the store banks sit behind clock gates, so the
-  # nearest free leaf can lie 60 um or more from a macro's clock pin. A second
-  # buffer of the largest size then drives the pin from close by, and the
-  # copy drives only the wire to it.
-  set slew_pins [list ${name}_buffer/A ${name}_buffer/Y $inst_name/$pin_name]
-  set repeated [expr { $best_distance > $::env(SRAM_CLOCK_REPEAT_UM) * $units }]
-  if { $repeated } {
-    set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
-    set repeater [odb::dbInst_create $block $repeater_master ${name}_repeater]
-    $repeater setLocation {*}$pin_center
-    $repeater setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block ${name}_pin_net]
-    $pin_net setSigType CLOCK
-    $iterm disconnect
-    foreach repeater_iterm [$repeater getITerms] {
-      if { [$repeater_iterm isInputSignal] } {
-        $repeater_iterm connect $net
-      } elseif { [$repeater_iterm isOutputSignal] } {
-        $repeater_iterm connect $pin_net
-      }
-    }
-    $iterm connect $pin_net
-    lappend slew_pins ${name}_repeater/A ${name}_repeater/Y
-    tree_note "$inst_name/$pin_name lies [format %.1f [expr { double($best_distance) / $units }]] um from its leaf,\
-      repeated by ${name}_repeater"
-  }
-
-  # Try the leaf's feed and the two levels above it, each with the leaf's
-  # buffer and with the largest buffer of the tree
-  # A feed higher up clocks the macro earlier, but its load delays every
-  # register below that net. The feed that keeps the register spread least
-  # is taken, and of those within 2 ps, the one nearest the register mean.
-  set pin $inst_name/$pin_name
-  set clock [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
-  set feeds [list $feed]
-  while { [llength $feeds] < 3 } {
-    set upper [tree_driver [lindex $feeds end]]
+  # The branch above the leaf, level 1 being the leaf's own feed
+  # Only buffers pass, so the macro never hangs behind a gate or an inverter.
+  set levels [list [list $feed [$driver getInst]]]
+  while { 1 } {
+    set upper [tree_driver [lindex $levels end 0]]
     if { $upper == "" || ![tree_passes [$upper getInst]] || [tree_inverts [$upper getInst]] } {
       break
     }
+    set above ""
     foreach upper_iterm [[$upper getInst] getITerms] {
       if { [$upper_iterm isInputSignal] && [$upper_iterm getNet] != "NULL" } {
-        lappend feeds [$upper_iterm getNet]
+        set above [$upper_iterm getNet]
+      }
+    }
+    if { $above == "" } {
+      break
+    }
+    lappend levels [list $above [$upper getInst]]
+  }
+
+  set name [string map {. _ / _} $inst_name]_clock
+  set pin $inst_name/$pin_name
+  # The macro pin is off its net, so the clock comes from the leaf's registers
+  set clock ""
+  foreach leaf $leaves {
+    if { [lindex $leaf 1] != $driver } {
+      continue
+    }
+    foreach leaf_iterm [[lindex $leaf 0] getITerms] {
+      if { $clock == "" && [tree_register_pin $leaf_iterm] } {
+        set register_pin [[$leaf_iterm getInst] getName]/[[$leaf_iterm getMTerm] getName]
+        set clock [get_full_name [lindex [get_property [get_pins $register_pin] clocks] 0]]
       }
     }
   }
-  set masters [list $master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]]
+  set masters [lmap master $::env(CTS_BUF_LIST) { [ord::get_db] findMaster $master }]
+  set largest [expr { [llength $masters] - 1 }]
   set trials {}
-  foreach candidate $feeds {
-    foreach trial_master [lsort -unique $masters] {
-      $buffer swapMaster $trial_master
-      tree_feed $buffer $candidate
-      tree_place_copy $buffer $candidate [$driver getInst] $repeated
-      estimate_parasitics -placement
-      lassign [tree_means $leaves] trial_leaves means spreads
-      set gap [expr { [tree_arrival $pin] - [dict get $means $clock] }]
-      set slew [tcl::mathfunc::max {*}[lmap slew_pin $slew_pins { get_property [get_pins $slew_pin] slew_max }]]
-      lappend trials [list $candidate $trial_master [dict get $spreads $clock] $gap $slew]
+
+  # The hook reads placement wires before hold repair; the routed layout
+  # reads the fast corner earlier and the slow corner later by the shifts
+  # of the settings, so the hook aims its own reading off by them
+  set aim [expr { $target - $::env(SRAM_CLOCK_FAST_SHIFT) }]
+  set slow_early [expr { $ss_early - $::env(SRAM_CLOCK_SLOW_SHIFT) }]
+  set slow_late [expr { $ss_late - $::env(SRAM_CLOCK_SLOW_SHIFT) }]
+
+  # Fastest build on each level, up to the first that reaches the aim
+  set base [expr { [llength $levels] - 1 }]
+  for { set level 0 } { $level < [llength $levels] } { incr level } {
+    set trial [sram_clock_trial $level [lindex $masters end] 0 $largest]
+    if { [lindex $trial 6] <= $aim } {
+      set base $level
+      break
     }
   }
 
-  # Keep the trials within the clock slew aim, or else the one with least slew
-  # A small buffer on the long wire to the macro pin gave 96 ps at SS, over
-  # the clock path limit of the constraints. The copy's input counts too,
-  # since a large copy at the end of a wide leaf net once read 62.6 ps there.
+  # Each copy size, chain length and repeater size on that level and the
+  # ones beside it
+  foreach level [list [expr { $base - 1 }] $base [expr { $base + 1 }]] {
+    if { $level < 0 || $level >= [llength $levels] } {
+      continue
+    }
+    foreach copy_master $masters {
+      foreach chain {0 1 2} {
+        set trial [sram_clock_trial $level $copy_master $chain $largest]
+        if { ![lindex $trial 4] } {
+          continue
+        }
+        for { set size 0 } { $size < $largest } { incr size } {
+          sram_clock_trial $level $copy_master $chain $size
+        }
+      }
+    }
+  }
+
+  # Keep the trials within the slew aim and the slow corner's window, or
+  # else the one with least slew
   set within {}
   foreach trial $trials {
-    if { [lindex $trial 4] <= $::env(CLOCK_SLEW_AIM) } {
+    lassign $trial level copy_master chain size repeated slow fast spread slew
+    if { $slew <= $::env(CLOCK_SLEW_AIM) && $slow >= $slow_early && $slow <= $slow_late } {
       lappend within $trial
     }
   }
   if { $within == {} } {
-    set within [list [lindex [lsort -real -index 4 $trials] 0]]
+    set within [list [lindex [lsort -real -index 8 $trials] 0]]
   }
-  set least [tcl::mathfunc::min {*}[lmap trial $within { lindex $trial 2 }]]
-  set best ""
+  set least [tcl::mathfunc::min {*}[lmap trial $within { lindex $trial 7 }]]
+  set chosen ""
   foreach trial $within {
-    lassign $trial candidate trial_master spread gap
-    if { $spread <= $least + 2 && ($best == "" || abs($gap) < abs([lindex $best 3])) } {
-      set best $trial
+    if { [lindex $trial 7] > $least + 2 } {
+      continue
+    }
+    set miss [expr { abs([lindex $trial 6] - $aim) }]
+    if { $chosen == "" || $miss < abs([lindex $chosen 6] - $aim) - 0.05 } {
+      set chosen $trial
     }
   }
-  lassign $best feed master spread gap slew
-  $buffer swapMaster $master
-  tree_feed $buffer $feed
-  tree_place_copy $buffer $feed [$driver getInst] $repeated
-  tree_note "$pin on [$master getName] ${name}_buffer, fed from [$feed getName],\
-    [format %+.1f $gap] ps from the register mean, register spread [format %.1f $spread] ps,\
-    slew [format %.1f $slew] ps"
+  foreach trial $trials {
+    lassign $trial level copy_master chain size repeated slow fast spread slew
+    puts $::clock_tree_report "  trial $pin: level [expr { $level + 1 }], [$copy_master getName] copy, chain $chain,\
+      [expr { $repeated ? "[lindex $::env(CTS_BUF_LIST) $size] repeater" : "no repeater" }],\
+      slow [format %+.1f $slow] fast [format %+.1f $fast] ps, spread [format %.1f $spread], slew [format %.1f $slew]"
+  }
+  lassign $chosen level copy_master chain size
+  set count [llength $trials]
+  lassign [sram_clock_trial $level $copy_master $chain $size] level copy_master chain size repeated slow fast spread slew
+  set within_window [expr { $fast >= $aim - ($target - $ff_early) && $fast <= $aim + ($ff_late - $target) \
+    ? "within" : "OUTSIDE" }]
+  tree_note "$pin on level [expr { $level + 1 }] of [llength $levels] from [[lindex $levels $level 0] getName],\
+    [$copy_master getName] copy, $chain chain buffers,\
+    [expr { $repeated ? "[lindex $::env(CTS_BUF_LIST) $size] repeater" : "no repeater" }]:\
+    fast [format %+.1f $fast] ps against aim [format %+.1f $aim] (target [format %+.1f $target], $within_window\
+    the window shifted), slow [format %+.1f $slow] ps (window [format %+.1f $slow_early] to [format %+.1f $slow_late]\
+    shifted), register spread [format %.1f $spread] ps, slew [format %.1f $slew] ps, $count trials"
 }
 global_connect
 
@@ -549,10 +700,14 @@ report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
+# SRAM clock arrivals after repair, against their targets
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   set pin $inst_name/$pin_name
   set clock [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
-  tree_note "$pin: arrival [format %.1f [tree_arrival $pin]] ps, register mean [format %.1f [dict get $clock_mean $clock]] ps"
+  lassign [tree_corner_means $clock] late early
+  lassign [dict get $::sram_clock_targets $inst_name] target
+  tree_note "$pin after repair: fast [format %+.1f [expr { [get_property [get_pins $pin] arrival_min_rise] - $early }]] ps\
+    against target [format %+.1f $target], slow [format %+.1f [expr { [get_property [get_pins $pin] arrival_max_rise] - $late }]] ps"
 }
 close $report
