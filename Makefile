@@ -36,6 +36,10 @@ help:
 	@echo "make views-compare  timing model against flat timing at the ports, per corner"
 	@echo "make views-bad    the view checks on bad inputs, each of which must fail"
 	@echo "make clock-report skew, insertion delay and clock-pin slew of the final layout"
+	@echo "make sram-windows SRAM clock arrivals of the final layout against flow/sram_clock.cfg"
+	@echo "make sram-windows-bad  the window check with a window moved past its macro, which must fail"
+	@echo "make hold-budget  hold buffers of the final netlist against flow/hold_buffer_budget.cfg"
+	@echo "make hold-budget-bad  the hold buffer count against a tight budget, which must fail"
 	@echo "make spares-check spare cells of the final layout against flow/spare_cells.cfg"
 	@echo "make spares-bad   the spare check on a copy with three faults, which must fail"
 	@echo "make spares-picture  picture of the routed layout with the spare cells marked"
@@ -142,3 +146,50 @@ power-table-bad:
 	  && grep -q "^power_by_group: FAIL, 2 faults in the power files" $(BUILD)/power_table_bad/check.log \
 	  || { echo "Power table failed for another reason"; exit 1; }
 	@echo "Power table failed on a damaged power report, as it must"
+
+# SRAM clock arrivals of the final layout against their windows
+SRAM_WINDOWS_DIR ?= $(BUILD)/sram_windows_check
+SRAM_WINDOWS_BAD_DIR = $(BUILD)/sram_windows_bad
+
+.PHONY: sram-windows sram-windows-bad hold-budget hold-budget-bad
+
+sram-windows:
+	scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(SRAM_WINDOWS_DIR)
+
+# The window check with store bank 0's window moved 80 ps later, which must fail on that macro
+sram-windows-bad:
+	@mkdir -p $(SRAM_WINDOWS_BAD_DIR)
+	python3 tests/cases/sram_clock_shifted.py flow/sram_clock.cfg $(SRAM_WINDOWS_BAD_DIR)/sram_clock.cfg
+	if scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --config $(SRAM_WINDOWS_BAD_DIR)/sram_clock.cfg --out $(SRAM_WINDOWS_BAD_DIR) > $(SRAM_WINDOWS_BAD_DIR)/check.log; then \
+	  cat $(SRAM_WINDOWS_BAD_DIR)/check.log; echo "Window check passed a window moved past its macro"; exit 1; fi
+	cat $(SRAM_WINDOWS_BAD_DIR)/check.log
+	grep -q "^check_sram_windows: u_store_bank0.u_macro at SS, .* before its window ([-0-9.]* to [-0-9.]*)$$" \
+	  $(SRAM_WINDOWS_BAD_DIR)/check.log \
+	  && grep -q "^check_sram_windows: u_store_bank0.u_macro at FF, .* before its window ([-0-9.]* to [-0-9.]*)$$" \
+	  $(SRAM_WINDOWS_BAD_DIR)/check.log \
+	  && grep -q "^check_sram_windows: FAIL, [0-9]* faults$$" $(SRAM_WINDOWS_BAD_DIR)/check.log \
+	  || { echo "Window check failed for another reason"; exit 1; }
+	@echo "Window check failed on the moved window, as it must"
+
+# Hold buffers of the final netlist against their budget
+HOLD_BUDGET ?= flow/hold_buffer_budget.cfg
+HOLD_BUDGET_DIR ?= $(BUILD)/hold_buffers
+
+hold-budget:
+	@mkdir -p $(HOLD_BUDGET_DIR)
+	python3 scripts/hold_buffers.py $(FINAL_NETLIST) --budget $(HOLD_BUDGET) --out $(HOLD_BUDGET_DIR)/report.txt
+
+# The hold buffer count against a budget under the routed counts
+hold-budget-bad:
+	@mkdir -p $(HOLD_BUDGET_DIR)/bad
+	if python3 scripts/hold_buffers.py $(FINAL_NETLIST) --budget tests/cases/hold_budget_tight.cfg \
+	  > $(HOLD_BUDGET_DIR)/bad/check.log; then \
+	  cat $(HOLD_BUDGET_DIR)/bad/check.log; echo "Hold buffer budget passed counts over a tight budget"; exit 1; fi
+	tail -4 $(HOLD_BUDGET_DIR)/bad/check.log
+	grep -q "^hold_buffers: sram [0-9]* buffers, budget 100: OVER$$" $(HOLD_BUDGET_DIR)/bad/check.log \
+	  && grep -q "^hold_buffers: total [0-9]* buffers, budget 500: OVER$$" $(HOLD_BUDGET_DIR)/bad/check.log \
+	  && grep -q "^hold_buffers: FAIL, 2 budget faults: sram [0-9]* over 100, total [0-9]* over 500$$" \
+	  $(HOLD_BUDGET_DIR)/bad/check.log \
+	  || { echo "Hold buffer budget failed for another reason"; exit 1; }
+	@echo "Hold buffer budget failed on a tight budget, as it must"

@@ -203,6 +203,10 @@ signoff-checks:
 	  || echo check_floorplan >> $(SIGNOFF_FAILURES)
 	-python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
 	  $(CLOCK_REPORT_ARGS) || echo clock_report >> $(SIGNOFF_FAILURES)
+	-scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(SRAM_WINDOWS_DIR) \
+	  || echo check_sram_windows >> $(SIGNOFF_FAILURES)
+	-mkdir -p $(HOLD_BUDGET_DIR); python3 scripts/hold_buffers.py $(FINAL_NETLIST) --budget $(HOLD_BUDGET) \
+	  --out $(HOLD_BUDGET_DIR)/report.txt || echo hold_budget >> $(SIGNOFF_FAILURES)
 	-python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
 	-$(VIEWS_CHECK) --out $(VIEWS_DIR)/check || echo check_views >> $(SIGNOFF_FAILURES)

@@ -241,6 +241,27 @@ def pin_bits(netlist, lef, instance):
             yield name, directions[name], netlist.net(net)
 
 
+def read_budget(path):
+    """(class, most) rows of a budget file and the faults of lines that do not parse."""
+    rows, faults = [], []
+    for index, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        where = f"{path} line {index}"
+        if len(words) != 2 or not words[1].isdigit():
+            faults.append(f"{where} does not parse")
+        elif words[0] not in CLASSES + ("total",):
+            faults.append(f"{where} names no class: {words[0]}")
+        elif words[0] in dict(rows):
+            faults.append(f"{where} gives {words[0]} a second time")
+        else:
+            rows.append((words[0], int(words[1])))
+    if not rows and not faults:
+        faults.append(f"{path} has no budget rows")
+    return rows, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
@@ -249,7 +270,15 @@ def main():
                         help="a hold session's endpoint table from scripts/path_classes, for clock arrivals and delays")
     parser.add_argument("--table", type=Path, help="write one row per hold buffer here")
     parser.add_argument("--out", type=Path, help="write the report here as well")
+    parser.add_argument("--budget", type=Path, help="most buffers of each class, one line CLASS COUNT; fail if over")
     args = parser.parse_args()
+
+    budget, budget_faults = [], []
+    if args.budget:
+        if not args.budget.is_file():
+            print(f"hold_buffers: FAIL, no budget at {args.budget}")
+            return 1
+        budget, budget_faults = read_budget(args.budget)
 
     lines = []
 
@@ -572,11 +601,28 @@ def main():
                 ends = ",".join(sorted(f"{instance}/{pin}" for instance, pin in record["ends"]))
                 handle.write(f"{record['buffer']}\t{record['cell']}\t{record['class'] or 'untraced'}\t{record['chain']}\t"
                              f"{record['depth']}\t{int(record['mixed'])}\t{ends}\n")
+
+    # Hold the counts to the budget
+    if args.budget:
+        counts = collections.Counter(record["class"] for record in records)
+        counts["total"] = len(records)
+        say()
+        for name, most in budget:
+            over = counts[name] > most
+            if over:
+                budget_faults.append(f"{name} {counts[name]} over {most}")
+            say(f"hold_buffers: {name} {counts[name]} buffers, budget {most}: {'OVER' if over else 'within'}")
+
     if args.out:
         args.out.write_text("\n".join(lines) + "\n")
     verdict = "FAIL" if untraced else "PASS"
     print(f"hold_buffers: {verdict}, {len(classified)} of {len(records)} hold buffers classified")
-    return 1 if untraced else 0
+    if args.budget:
+        if budget_faults:
+            print(f"hold_buffers: FAIL, {len(budget_faults)} budget faults: {', '.join(budget_faults)}")
+        else:
+            print("hold_buffers: budget PASS")
+    return 1 if untraced or budget_faults else 0
 
 
 if __name__ == "__main__":
