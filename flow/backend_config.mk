@@ -44,8 +44,11 @@ export SRAM_CLOCK_SLOW_SHIFT = 3
 export PORT_SKEW_LIMIT = 30
 
 # Repair margins in ps. The SRAM inputs need about 50 ps of hold at every
-# corner, and the flat reading at sign-off can be a few ps worse.
-export SETUP_SLACK_MARGIN = 10
+# corner, and the flat reading at sign-off can be a few ps worse. Setup
+# repair leaves a path at its margin on global-route wires, and the routed
+# reading came out up to 8 ps worse (trials T13 and T14, 10 ps margin, +18.9
+# and +17.5 ps), so the margin is 20 ps for the 21.2 ps of release 2.3.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Global route
