@@ -8,21 +8,21 @@ pinner_oht,bench_install_interval_size2_cycles,4.02
 pinner_oht,bench_install_interval_size4_cycles,4.02
 pinner_oht,bench_lookup_latency_cycles,4
 pinner_oht,bench_lookups_per_kcycle,1000
-pinner_oht,cell_area_um2,7566.95
+pinner_oht,cell_area_um2,7423.42
 pinner_oht,core_area_um2,23813.3
 pinner_oht,die_area_um2,25173.5
 pinner_oht,excepted_endpoints,680
 pinner_oht,exceptions,5
-pinner_oht,hold_slack_ns,0.013913
+pinner_oht,hold_slack_ns,0.011711
 pinner_oht,install_interval_context_cycles,24.24
 pinner_oht,max_delays_ns,10.909
 pinner_oht,period_ns,0.909
-pinner_oht,power_mw,52.7651
-pinner_oht,setup_slack_ns,0.097246
-pinner_oht,stdcell_power_mw,8.75755
+pinner_oht,power_mw,52.7937
+pinner_oht,setup_slack_ns,0.106498
+pinner_oht,stdcell_power_mw,8.78896
 pinner_oht,synth_cells,37633
 pinner_oht,timed_endpoints,45196
-pinner_oht,wire_length_um,421614
+pinner_oht,wire_length_um,421063
 pinner_oht_1200,bench_bucket_full_templates,493
 pinner_oht_1200,bench_churn_interval_cycles,11.43
 pinner_oht_1200,bench_install_contexts,6
@@ -32,19 +32,19 @@ pinner_oht_1200,bench_install_interval_size2_cycles,4.04
 pinner_oht_1200,bench_install_interval_size4_cycles,4.06
 pinner_oht_1200,bench_lookup_latency_cycles,4
 pinner_oht_1200,bench_lookups_per_kcycle,1000
-pinner_oht_1200,cell_area_um2,7566.95
+pinner_oht_1200,cell_area_um2,7423.42
 pinner_oht_1200,core_area_um2,23813.3
 pinner_oht_1200,die_area_um2,25173.5
 pinner_oht_1200,excepted_endpoints,680
 pinner_oht_1200,exceptions,5
-pinner_oht_1200,hold_slack_ns,0.013913
+pinner_oht_1200,hold_slack_ns,0.011711
 pinner_oht_1200,install_interval_context_cycles,24.48
 pinner_oht_1200,lookups_per_us,1200.48
 pinner_oht_1200,max_delays_ns,10.833
 pinner_oht_1200,period_ns,0.833
-pinner_oht_1200,power_mw,55.464
-pinner_oht_1200,setup_slack_ns,0.021245
-pinner_oht_1200,stdcell_power_mw,9.53225
+pinner_oht_1200,power_mw,55.4948
+pinner_oht_1200,setup_slack_ns,0.030498
+pinner_oht_1200,stdcell_power_mw,9.56619
 pinner_oht_1200,synth_cells,37633
 pinner_oht_1200,timed_endpoints,45196
-pinner_oht_1200,wire_length_um,421614
+pinner_oht_1200,wire_length_um,421063
