@@ -748,3 +748,89 @@ Each row names the test or run that covers it.
        the contexts (67.6 context cycles a pair over 6 contexts in the
        trace), with the store at 8 and the free chain at 6.2.
      - pass (S20)
+
+Release 2.4
+===========
+
+The plan of release 2.4 (hold recovery at the SRAM inputs, with the clock
+arrivals around the seven SRAMs designed) was read against release 2.3
+before the work began. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R24-1
+     - The lead is one per macro, but buffers sit per pin. The lookup
+       port registers drive the store bank addresses with no hold buffer,
+       at +34 to +43 ps of setup at 833 ps (DR-1, runs S6 and T2). A 45 ps
+       lead at FF is about 93 ps at SS, so those paths would end at -50
+       to -59 ps and a store bank's window would be empty.
+     - high
+     - Each macro's window comes from its inputs' bare setup at SS, kept
+       at 31.2 ps, with the SS and FF edges set apart by the ratio that
+       the hook's branches showed (1.8 to 2.0). The measurement found the
+       store addresses at +125.9 to +147.0 ps and ``we_in`` of bank 0 at
+       +116.0 ps in release 2.3, so the store banks' windows reach -70 to
+       -95 ps at SS. The registers that write the macros were measured as
+       the second lever and left alone: a lag takes their fan-in's hold,
+       which has 1 to 9 ps above the margin.
+     - Run W1 (the per-pin table of release 2.3), the class table of S22
+       at 833 ps, and the SRAM clock window check on S22.
+     - pass (S22)
+   * - R24-2
+     - "About 45 ps ahead needs no buffers" left out the repair's 15 ps
+       margin: an input at 45 ps sits near +2 ps, under the repair
+       target, and takes a buffer.
+     - high
+     - The shortfall is counted against the 15 ps margin from each pin's
+       bare hold at FF, and W1's table of buffers a pin against that
+       shortfall gives the SRAM class aim (430 at the targets).
+     - Run W1's table, and the routed hold buffer count of S22 against
+       the budget of ``make signoff``.
+     - pass (S22)
+   * - R24-3
+     - The hook's note put store bank 0 at +23.5 ps (the mean of late and
+       early over both corners, on placement wires, before repair),
+       while the routed SS reading of the SRAM pins spans -18.7 to +14.8
+       ps.
+     - medium
+     - Windows are set on the routed SS and FF readings, one corner a
+       session. The hook reads the slow corner's late and the fast
+       corner's early arrival apart and aims off by the shifts measured
+       between its reading and the routed one (T12: 3.2 to 10.6 ps earlier
+       at FF, 1.1 to 6.6 ps later at SS). S20's hook readings stand
+       beside its routed ones in W1 (store bank 0: +23.5 against +14.8 at
+       SS and +16.1 at FF).
+     - The SRAM clock window check on S22's routed layout at SS and FF.
+     - pass (S22)
+   * - R24-4
+     - The hook adjusted only by a tree level (13.5 to 43.1 ps at SS) and
+       two buffer sizes, so a narrow window might hold no trial, and a
+       branch on a fixed upper net does not follow the register mean
+       from one placement to the next.
+     - medium
+     - The hook climbs from the macro's own nearest leaf on each layout,
+       and adds the copy's size, the repeater's size and up to two chain
+       buffers as a fine delay; each window is at least 14 ps wide at FF.
+       Where the slew aim rules out the trials near the target, the hook
+       misses it by up to 8 ps (store bank 2 in T13), inside the window.
+     - The window check on two more placements, P1 and P2 (density 0.60
+       and 0.64): every macro within its windows, SRAM class 84 and 88.
+     - pass (P1, P2)
+   * - R24-5
+     - The plan gave the area and buffer counts as the reason for
+       ``--record``, but 7,566.95 to 7,480 um2 is inside the record
+       check's 2%, and the buffer counts are not recorded figures.
+     - low
+     - The first whole run is recorded so that the committed rows are its
+       own.
+     - Run S22, the first whole ``make signoff SIGNOFF_ARGS=--record`` of
+       release 2.4.
+     - pass (S22)

@@ -9,6 +9,74 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
+Release 2.4 is release 2.3 with the clock arrivals of the seven SRAMs
+inside the block designed, so that their inputs take fewer hold buffers
+(Pinner-OHT specification, sections Clock tree and SRAM hold budget). For
+you nothing in the interface changes: the ports, the pin order and pin
+positions, the outline (142.344 by 176.85 um), every command's outcome,
+the lookup and install rates, the churn interval, the M7 bands, the
+supply straps, the port budgets and the two speed grades are those of
+release 2.3, and so is the synthesized netlist. The clock tree, hold
+repair and routing changed, so every mask is new, and the Liberty timing
+models of the three corners, the netlists, the SPEF and the hand-off
+constraints were written again from the release 2.4 database and read
+back. Replace every view of release 2.3 and time your top level again
+with the new models; the timing model is within 0.5 ps of flat timing at
+the ports at every corner (S22). Release 2.3 stays available at commit
+``c2a93f9``.
+
+.. list-table:: What changes from release 2.3 to release 2.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.4 (S22)
+     - Release 2.3 (S20)
+   * - Standard cell area, hold buffers
+     - 7,423.4 um2, 2,177
+     - 7,566.95 um2, 3,684
+   * - Power at 1.2 GHz, all and standard cells
+     - 55.49 mW, 9.57 mW
+     - 55.46 mW, 9.53 mW
+   * - Power at 1.1 GHz, all and standard cells
+     - 52.79 mW, 8.79 mW
+     - 52.77 mW, 8.76 mW
+   * - ``core_clk`` insertion delay at SS, mean
+     - 224.3 ps
+     - 220.8 ps
+   * - ``fabric_clk`` insertion delay at SS, mean
+     - 173.4 ps
+     - 174.8 ps
+   * - ``core_clk`` skew at SS, TT, FF
+     - 27.0, 23.6, 22.9 ps
+     - 25.3, 22.2, 23.3 ps
+   * - Port register skew at SS, ``core_clk``
+     - 13.7 ps
+     - 13.5 ps
+   * - Worst setup at SS, 833 ps and 909 ps
+     - +30.5 ps, +106.5 ps, input ``install_cmd_last``
+     - +21.2 ps, +97.2 ps, input ``install_cmd_last``
+   * - Worst hold at FF
+     - +11.7 ps, between scan flops
+     - +13.9 ps, between scan flops
+   * - Worst input hold at FF
+     - +15.3 ps, ``ahb_hwdata[30]``
+     - +15.1 ps, ``ahb_hwdata[30]``
+   * - Static IR drop on ``VDD`` at 833 ps
+     - 1.89% (13.2 mV)
+     - 1.88% (13.2 mV)
+   * - Cells in the netlist view
+     - 44,682
+     - 46,134
+
+The sections below give release 2.3's figures (run S20) where release 2.4
+did not measure them again; the table above and the port timing of
+section Port timing are release 2.4's. The figures of release 2.4 come
+from run S22, the first whole ``make signoff SIGNOFF_ARGS=--record`` of
+release 2.4, in the working build folder on commit ``c0d3d2e``, whose
+flow inputs are those of release 2.4 (commit ``06264c6``). The record is
+Release 2.4 runs: hold recovery at the SRAM inputs.
+
 Release 2.3 is release 2.2 with command order rules 2, 3 and 5 of the
 install engine narrowed, so that a delete and the install behind it
 overlap (Pinner-OHT specification, sections Command order and Sustained
@@ -478,8 +546,8 @@ constraints assume a BUFx2 driver on every input and 4 fF on every
 output. From release 1.1 they also set design rules: a transition limit
 of 320 ps on data nets and of 60 ps on every pin of a clock path, and a
 fanout limit of 64. The hand-off constraints carry the same rules and give
-the budgets as plain delays at each corner (section Views). Release 2.3
-changes none of the budgets.
+the budgets as plain delays at each corner (section Views). Releases 2.3
+and 2.4 change none of the budgets.
 
 .. list-table:: Port budgets in mode func
    :header-rows: 1
@@ -510,7 +578,7 @@ changes none of the budgets.
      - 0, a fifth of a period
      -
 
-.. list-table:: Worst port paths (S20, committed constraints, sign-off parasitics)
+.. list-table:: Worst port paths (S22, committed constraints, sign-off parasitics)
    :header-rows: 1
    :widths: 16 9 12 12 51
 
@@ -521,50 +589,51 @@ changes none of the budgets.
      - Path
    * - Input hold
      - FF
-     - +15.1 ps
-     - +15.1 ps
+     - +15.3 ps
+     - +15.3 ps
      - ``ahb_hwdata[30]`` to ``u_ahb.seed[30]``
    * - Output hold
      - FF
-     - +41.0 ps
-     - +41.0 ps
+     - +41.5 ps
+     - +41.5 ps
      - ``u_lookup.g_output[2].held[63]`` to ``lookup_rsp_data[319]``
    * - Output setup
      - SS
-     - +67.8 ps
-     - +143.8 ps
-     - ``u_engine.out_valid`` to ``install_rsp_valid``
+     - +101.0 ps
+     - +177.0 ps
+     - ``u_intake.ready_q`` to ``install_cmd_ready``
    * - Input setup
      - SS
-     - +21.2 ps
-     - +97.2 ps
+     - +30.5 ps
+     - +106.5 ps
      - ``install_cmd_last`` to ``u_intake.word_last``, the block's worst
        setup path
    * - Input setup
      - TT
-     - +112.9 ps
-     - +188.9 ps
-     - ``install_rsp_ready`` to ``u_engine.out_status[2]``, the block's
-       worst setup path at TT
+     - +126.3 ps
+     - +202.3 ps
+     - ``install_cmd_last`` to ``u_intake.word_last``, the block's worst
+       setup path at TT
 
-The 833 ps figures come from the path class tables of S20 and the 909 ps
-figures from the sign-off of S20 at that period. Hold does not depend on
-the period. The output hold row counts only the interface ports (lookup,
-install and AHB). The scan output ``scan_out[13]`` has less, +38.8 ps at
-FF, and is the worst output hold of the sign-off.
+The 833 ps figures come from the path class tables of S22, and the 909 ps
+figures add the 76 ps of the longer period, as the sign-off of S22 at that
+period gives for the worst path (+106.5 ps). Hold does not depend on the
+period. The output hold row counts only the interface ports (lookup,
+install and AHB). The scan output ``scan_out[13]`` has less, +37.7 ps at
+FF, and is the worst output hold of the sign-off. In release 2.3 (S20) the
+rows read +15.1, +41.0, +67.8 (``install_rsp_valid``), +21.2 and +112.9
+ps (``install_rsp_ready``); the output and TT rows moved with the new
+layout, whose setup repair ran with a 20 ps margin.
 
-Hold at the inputs moved again in release 2.3. In S18 the install command
-data had the least input hold margin, +9.3 ps at FF on
-``install_cmd_data[127]``, and that path was the block's worst hold path.
-In S20 the AHB write data has the least, +15.1 ps at FF on
-``ahb_hwdata[30]``, and the worst hold path of the block lies between two
-scan flops (+13.9 ps). At FF the AHB inputs other than the write data
-keep at least 17.1 ps, the install inputs 19.7 ps, the lookup inputs 27.5
-ps, the scan inputs 19.4 ps and ``fabric_rst_n`` 18.2 ps (S20, path class
-tables). These
-margins hold only if no input changes earlier than the minimum delay of 0
-that the constraints assume, counted from the block's mean register clock
-arrival.
+In S22 the AHB write data has the least input hold margin, +15.3 ps at FF
+on ``ahb_hwdata[30]``, and the worst hold path of the block lies between
+two scan flops (+11.7 ps). At FF the AHB inputs other than the write data
+keep at least 17.0 ps, the install inputs 23.9 ps, the lookup inputs 29.1
+ps, the scan inputs 17.1 ps and ``fabric_rst_n`` 17.5 ps (S22, path class
+tables). In S18 (release 2.2) the install command data had the least,
++9.3 ps on ``install_cmd_data[127]``. These margins hold only if no input
+changes earlier than the minimum delay of 0 that the constraints assume,
+counted from the block's mean register clock arrival.
 
 The lookup port has no backpressure. The header-insertion stage must take
 a response in every cycle in which ``lookup_rsp_valid`` is 1, four cycles

@@ -2,6 +2,157 @@
 Pinner-OHT release notes
 =========================
 
+Release 2.4
+===========
+
+Release 2.4 is release 2.3 with the clock arrivals around the seven SRAMs
+designed, so that their inputs take fewer hold buffers. The RTL, the
+synthesized netlist, the function, the ports and pin order, the outline,
+the floorplan, the memories, the clock gates and the two grades (833 ps
+and 909 ps) are those of release 2.3. The clock tree, hold repair,
+legalization and routing changed, so every mask is new. Release 2.3
+(commit ``c2a93f9``) stays buildable from its commit.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Goal ``cell_area_um2`` of at most 7,520 um2 in both locked limits
+       files
+     - ``signoff/pinner_oht_1200.limits.toml``,
+       ``signoff/pinner_oht.limits.toml``
+   * - Each SRAM's target clock arrival at FF and its windows at SS and
+       FF, derived from the measurement of release 2.3
+     - ``flow/sram_clock.cfg``; specification, section SRAM hold budget
+   * - The SRAM clock hook builds each macro to its target: it climbs the
+       macro's free branch, tries the copy's size, a chain at the pin and
+       the repeater's size, reads SS and FF apart and aims off by the
+       measured shift to the routed reading
+     - ``flow/clock_tree_finish.tcl``, ``flow/backend_config.mk``;
+       specification, section Clock tree
+   * - Setup repair margin 20 ps in place of 10
+     - ``flow/backend_config.mk``
+   * - The SRAM window measurement: paths into and out of the SRAMs with
+       and without their hold buffers, the clock arrivals around each
+       macro, windows and the buffers each offset leaves
+     - ``scripts/sram_windows``, ``scripts/sram_windows.tcl``
+   * - Two project checks in ``make signoff``: the SRAM clock window check
+       and the hold buffer budget, each with a bad input that must fail
+     - ``scripts/check_sram_windows``, ``scripts/hold_buffers.py``
+       (``--budget``), ``flow/hold_buffer_budget.cfg``, ``make
+       sram-windows``, ``make hold-budget`` and their ``-bad`` targets
+
+Signed off
+----------
+
+Release 2.4 is commit ``06264c6``. Run S22, the first whole ``make signoff
+SIGNOFF_ARGS=--record`` of release 2.4, rebuilt every stage from
+synthesis, whose netlist equals release 2.3's byte for byte, and gave
+SIGNOFF PASS under both configurations in modes ``func`` and ``shift`` at
+SS, TT and FF, with the ``cell_area_um2``, churn and ``stdcell_power_mw``
+goals met at both grades. Every project check passed: the SRAM clock
+window check (every macro within its windows at SS and FF), the hold
+buffer budget (97 of 430 on the SRAM inputs, 2,177 of 3,000 in all),
+clock slew at every tree pin and corner, scan shift through all 16
+chains, the four-state runs, floorplan and M7 bands, SLVT share, no
+256x256 macro, the spare check, the timing model against flat timing
+(within 0.5 ps) and the read-back of every view. S22's rows replace
+release 2.3's in ``runs/signoff.csv``. The record is
+``runs/sram_hold_recovery.rst``, which also holds the release run S23.
+
+.. list-table:: Release 2.4 against release 2.3
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 2.4 (S22)
+     - 2.3 (S20)
+     - Change
+   * - Standard cell area
+     - 7,423.4 um2
+     - 7,566.95 um2
+     - -1.9%
+   * - Hold buffers: all, SRAM, scan, port, other
+     - 2,177, 97, 896, 556, 627
+     - 3,684, 1,970, 864, 491, 358
+     - -1,507
+   * - SRAM clock pins from the register mean, SS and FF
+     - -81.4 to -49.6 ps, -45.1 to -26.0 ps
+     - -18.7 to +14.8 ps, -4.2 to +16.1 ps
+     -
+   * - ``core_clk`` setup at SS
+     - +30.5 ps at 833 ps, +106.5 ps at 909 ps
+     - +21.2 ps, +97.2 ps
+     - +9.3 ps
+   * - Hold at FF
+     - +11.7 ps
+     - +13.9 ps
+     - -2.2 ps
+   * - Standard-cell power at 1.2 GHz and 1.1 GHz
+     - 9.57 mW, 8.79 mW
+     - 9.53 mW, 8.76 mW
+     - +0.4%
+   * - Power at 1.2 GHz and 1.1 GHz
+     - 55.49 mW, 52.79 mW
+     - 55.46 mW, 52.77 mW
+     - +0.05%
+   * - ``core_clk`` skew at SS, TT, FF
+     - 27.0, 23.6, 22.9 ps
+     - 25.3, 22.2, 23.3 ps
+     - +1.7 ps at SS
+   * - ``core_clk`` insertion delay at SS
+     - 224.3 ps
+     - 220.8 ps
+     - +3.5 ps
+   * - Worst clock path pin slew at SS
+     - 49.4 ps
+     - 53.2 ps
+     - -3.8 ps
+   * - Tree buffers, cells placed
+     - 1,182, 44,675
+     - 1,172, 46,127
+     - +10, -1,452
+   * - Utilization (floorplan check), SLVT share
+     - 63.6%, 5.01%
+     - 64.2%, 4.08%
+     - -0.6, +0.93 points
+
+What stays open
+---------------
+
+* The windows rest on the SRAM views, which are typical-only with the
+  same 50 ps hold and 218 ps access at every corner, as every SRAM figure
+  does.
+* The hook misses its target where every trial near it breaks the 50 ps
+  slew aim on the long wire from an upper level (store bank 3 at -45.1 ps
+  at FF against -35 in S22, 4.9 ps inside its window). A repeater halfway
+  along that wire is not built.
+* The refcount macro's SS window is 32 ps wide and S22 sits 1.6 ps inside
+  its late edge (-69.6 against -68 ps): its read paths into the count
+  update bound it.
+* The shifts between the hook's reading and the routed one (6 ps at FF,
+  3 ps at SS) were measured on one trial (T12) and range over 3 to 11 ps
+  at FF; the windows hold that spread on the layouts built so far.
+* Hold buffers of the other classes rose: other registers from 358 to 627,
+  port paths from 491 to 556, scan from 864 to 896. The template
+  registers, which carry most of the other class, are clocked within 2 ps
+  of release 2.3, and the class varies from 141 to 627 over four layouts
+  of the same netlist, so it follows the repair's reading of paths near
+  its margin; no cause was found to fix. The port class sits on the
+  install and AHB inputs, whose minimum input delay of 0 sets it.
+* Hold at FF fell from +13.9 to +11.7 ps, between two scan flops.
+* The launch groups were measured and not skewed: the write data
+  registers' fan-in has 1 to 9 ps of hold above the margin.
+* The SRAM class aim (430) comes from release 2.3's table of buffers a
+  pin against the shortfall, which counts the repair's extra buffers;
+  the layouts take 77 to 97.
+* The sign-off DRC runs on a fifth of the die.
+
 Release 2.3
 ===========
 

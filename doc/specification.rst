@@ -747,20 +747,33 @@ The tree builder bounds the skew at 30 ps and prices clock wires on M5,
 the middle of the clock layers M4 to M7. The SRAM clock pins are taken off
 the clock net while the tree is built, because the tree builder would give
 the macros a tree of their own, clocked well ahead of the registers that
-they talk to. They are hung on the register tree afterwards, each through a
-buffer beside a nearby leaf buffer, so that each macro is clocked at about
-the time of the registers around it. The buffer is a copy of the leaf's or
-the largest of the tree, fed from the leaf's input or one of the two levels
-above, and of the trials whose slew stays within the aim the hook takes
-the one that keeps the register spread least. Only leaves of the free
-tree serve, so that a macro is never clocked through a gate. In release
-2.2 the registers around the store banks are behind gates, and the
-nearest free leaf can lie 50 um or more from a macro's clock pin. A pin
-farther than 30 um from its leaf therefore gets a second buffer of the
-largest size beside it, and the copy then stands beside its feed's driver
-and drives only the wire to that buffer. Port registers are checked
-against the mean clock arrival at the registers, which is where the port
-budgets count from.
+they talk to. They are hung on the register tree afterwards, and from
+release 2.4 each is built to a target arrival (section SRAM hold budget,
+Windows of the SRAM clocks). The hook finds the nearest leaf of the free
+tree and climbs its branch, through buffers only, to the lowest level
+whose fastest build (a copy of the largest tree buffer, beside that
+level's driver) reaches the target at FF. On that level and the ones
+beside it it tries each of the four tree buffers as the copy, zero to two
+of the smallest tree buffer near the pin, and, where the pin lies more
+than 30 um from the copy, each size of the repeater that drives the pin.
+Each trial is read at the slow corner (late) and the fast corner (early)
+apart, against the register mean of the same reading, and the hook keeps
+the trial nearest the target at FF among those within the slew aim and the
+SS window and within 2 ps of the least register spread. The hook reads
+placement wires before hold repair; trial T12 measured the routed layout 6
+ps earlier at FF and 3 ps later at SS, and the hook aims off by these
+shifts. The copy size and the repeater's size give steps of 2 to 6 ps at
+FF and a chain buffer about 12 ps, and a window is at least 14 ps wide at
+FF. Where every trial near the target breaks the slew aim on the long wire
+from an upper level, the hook misses the target: store banks 2 and 3 by 8
+and 6 ps in trial T13, inside their windows. Only free branches serve, so
+that a macro is never clocked through a gate, and the hook reports each
+macro against its target after repair. Until release 2.3 the hook took the
+copy from the leaf's input or the two levels above and kept the trial with
+the least register spread, which put store bank 0 anywhere from 0.6 ps
+before the register mean (release 2.2) to 23.5 ps after it (release 2.3).
+Port registers are checked against the mean clock arrival at the
+registers, which is where the port budgets count from.
 
 The tree builder and the hook aim at a clock path slew of 50 ps at SS,
 10 ps under the limit that holds at every pin and corner. Release 2.1's
@@ -768,53 +781,60 @@ tree, aimed at the limit itself, met it with 0.5 ps to spare
 (``clkbuf_2_2__f__11208_/A``, 59.5 ps), and extraction moves a trunk
 net's slew by more than that.
 
-Run S20, release 2.3 with 131 gates in the tree, gave the figures below,
-with ``scripts/clock_report`` for the insertion delay and the slews and
-the sign-off command for the port register skew and the register pin
-slew. The registers include the 88 spare flops. Release 2.2's figures (run
-S18, which its release run S19 repeated) are given for comparison.
+Run S22, release 2.4, gave the figures below, with
+``scripts/clock_report`` for the insertion delay and the slews, ``make
+sram-windows`` for the SRAM clock pins and the sign-off command for the
+port register skew and the register pin slew. The registers include the
+88 spare flops. Release 2.3's figures (run S20, which its release run S21
+repeated) are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (``core_clk``)
+     - Run S22
      - Run S20
-     - Run S18
      - Target
    * - Insertion delay at SS (mean)
+     - 224.3 ps (211.0 to 238.0 ps)
      - 220.8 ps (209.0 to 234.3 ps)
-     - 229.0 ps (216.9 to 245.9 ps)
      - 250 ps
    * - Register skew at SS, TT, FF
+     - 27.0, 23.6, 22.9 ps
      - 25.3, 22.2, 23.3 ps
-     - 29.0, 24.5, 23.8 ps
      - 40 ps
    * - Port register skew at SS
+     - 13.7 ps
      - 13.5 ps
-     - 11.5 ps
      - 40 ps
    * - Register clock pin slew at TT
      - 27.3 ps
-     - 27.4 ps
+     - 27.3 ps
      - 60 ps
    * - Worst clock path pin slew at SS
+     - 49.4 ps
      - 53.2 ps
-     - 47.9 ps
      - 60 ps
    * - SRAM clock pins from the register mean at SS
+     - -81.4 to -49.6 ps
      - -18.7 to +14.8 ps
-     - -17.0 to +16.0 ps
+     - within each window
+   * - SRAM clock pins from the register mean at FF
+     - -45.1 to -26.0 ps
+     - -4.2 to +16.1 ps
+     - within each window
+   * - Tree buffers, with the SRAM hooks' own
+     - 1,182 (17 in the hooks)
+     - 1,172 (7)
      - none
 
-In release 2.2 the insertion delay grew by 13.3 ps over release 2.1,
-because each new gate and the buffer after it stand between a leaf of the
-free tree and their registers. Release 2.3 has the same gates on a new
-placement. Its worst clock path pin is the input of a leaf buffer
-(``clkbuf_leaf_65_core_clk/A``, 53.2 ps at SS), 3.2 ps over the tree
-builder's aim of 50 ps and 6.8 ps under the limit. The SRAM clock hook
-clocked store bank 0 23.5 ps after the register mean, which costs hold
-buffers on its write data (run record Release 2.3 runs: churn at a full
-table, section S20).
+The hooks of S22 hang the macros on levels 4 to 7 of their branches (of 8
+or 9), with seven copies, four chain buffers at the pins and six
+repeaters, and miss their aims by 0.0 to 8.0 ps (store bank 2). The worst
+clock path pin is the output of store bank 1's repeater (49.4 ps at SS),
+under the aim of 50 ps; in S20 it was the input of a leaf buffer (53.2
+ps). Each macro's arrival against its window is in section SRAM hold
+budget.
 
 Resets
 ======
@@ -1739,6 +1759,99 @@ sat one tree level higher than in S9.
 The SRAM inputs took fewer buffers than the estimate above, and the scan
 order of section Modes and scan keeps the scan class small.
 
+Windows of the SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 (run S20) had 3,684 hold buffers, 1,970 of them on the SRAM
+inputs, against 1,360 in release 2.2 on the same clock hook. Run W1 (run
+record Release 2.4 runs: hold recovery at the SRAM inputs) read every
+SRAM input of S20's routed layout at SS and FF, with and without its
+buffers. Write data carries 1,912 of the 1,964 buffers on the pins' worst
+hold paths; its registers are clocked with the register mean, and without
+buffers its pins lack up to 47 ps of the hold that the 15 ps repair margin
+asks (bare hold down to -32.2 ps at FF). A pin lacking 30 to 40 ps took
+four buffers, and pins with 15 to 35 ps of bare hold still took one or
+two, since the repair reads placement and global-route wires. The macro
+clock pins sat at -18.7 to +14.8 ps from the register mean at SS and -4.2
+to +16.1 ps at FF; the hook's own note put store bank 0 at +23.5 ps.
+
+A macro clocked earlier by *d* gives every one of its inputs *d* more hold
+at FF, and takes its inputs' setup at SS and its read paths' hold. The
+lead at SS is not 1.6 times the lead at FF, the ratio of a tree buffer:
+the pins' full latencies scale by 1.51 to 1.57 and the registers' by 1.62,
+and on the branches that the hook builds from higher up, a lead at SS
+came out 1.80 to 1.98 times the lead at FF (trial T12). The windows are
+therefore set at each corner on its own:
+
+* Early edge at SS: the least bare setup of a macro's inputs at SS, kept
+  31.2 ps above zero (release 2.3's worst path, +21.2 ps, plus the
+  repair's 10 ps margin). Store bank 0's ``we_in`` (+116.0 ps from the
+  lookup port registers) and the lookup addresses of banks 1 and 2
+  (+127.4 and +125.9 ps with ``ce_in`` at +109.1 ps) bind; the +34 to +43
+  ps of DR-1 came from release 1.0's runs S6 and T2 and no longer hold.
+  The other macros' inputs have 260 ps or more, and their edge stops at
+  -100 ps, past which no buffer is left to save.
+* Early edge at FF: the SS edge over 2.0, the largest branch ratio.
+* Late edge at FF: -20 ps, and at SS -36 ps by the least ratio of 1.8.
+  At -20 ps W1's shortfall table leaves about 780 SRAM buffers.
+* The refcount macro's read paths into the count update move its late
+  edges: once the macro leads, the repair leaves those paths at its
+  margin, and trial T13 read them at +19.2 ps with the macro at -55.6 ps
+  at SS. Its edges are -68 ps at SS and -36 ps at FF.
+
+.. list-table:: SRAM clock windows and targets, ps from the register mean
+   :header-rows: 1
+
+   * - Macro
+     - Target at FF
+     - Window at FF
+     - Window at SS
+     - Bound by
+   * - Bucket banks 0 and 1
+     - -35
+     - -50 to -20
+     - -100 to -36
+     - buffers left
+   * - Refcount
+     - -43
+     - -50 to -36
+     - -100 to -68
+     - read paths into the count update
+   * - Store bank 0
+     - -28
+     - -35 to -20
+     - -70 to -36
+     - ``we_in`` setup from the lookup port
+   * - Store bank 1
+     - -35
+     - -44 to -20
+     - -89 to -36
+     - lookup address setup
+   * - Store bank 2
+     - -35
+     - -47 to -20
+     - -95 to -36
+     - ``ce_in`` setup from the lookup port
+   * - Store bank 3
+     - -35
+     - -50 to -20
+     - -100 to -36
+     - buffers left
+
+Each target is the middle of its FF window. The shortfall table of W1
+(buffers a pin against the bare hold it lacks, in 10 ps steps) gives 430
+SRAM buffers at the targets, 747 at the late edges and 549 with every
+macro at -30 ps: the SRAM class aims at 430 at most, a figure that the hold buffer budget of
+``make signoff`` holds, beside at most 3,000 buffers in all. The table
+counts the repair's extra buffers of release 2.3, so it overstates what a
+layout takes (trials T12 to T15 took 77 to 97).
+
+The registers that write a macro could be clocked later instead, but a
+later clock takes hold from their own fan-in, not setup (it gives the
+fan-in setup). The write data registers' fan-in has 16.4 to 23.6 ps of
+hold at FF, 1 to 9 ps above the margin, so a lag moves the buffers from
+the SRAM pins to those registers. No launch group is skewed.
+
 Speed grades
 ============
 
@@ -2214,6 +2327,14 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   targets of 40 ps skew (5% of the 833 ps core cycle) and 250 ps insertion delay
   for ``core_clk`` at SS (the script reports both and fails on clock-tree
   slew),
+* each SRAM clock pin of the routed layout within its windows at SS and
+  FF (section SRAM hold budget), read one corner a session on the
+  sign-off parasitics (``make sram-windows``; ``make sram-windows-bad``
+  moves store bank 0's windows 80 ps later, and the check must fail),
+* the hold buffers of the routed netlist, counted by endpoint class,
+  within their budget: 430 on the SRAM inputs and 3,000 in all (``make
+  hold-budget``; ``make hold-budget-bad`` holds them to 100 and 500, and
+  the check must fail),
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output and no clock
   gate's enable is unknown after both resets,
@@ -2240,11 +2361,12 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S20, the first whole ``make signoff`` of
-release 2.3, which gave SIGNOFF PASS under both configurations and
-``make signoff: PASS``; the release run S21 gave the same figures. Figures at 909 ps are those of
+Every figure comes from run S22, the first whole ``make signoff`` of
+release 2.4, which gave SIGNOFF PASS under both configurations and
+``make signoff: PASS``. Figures at 909 ps are those of
 ``signoff/pinner_oht.toml`` on the same layout. The bench figures are
-those of the bench check at 6 contexts and 833 ps.
+those of the bench check at 6 contexts and 833 ps; the RTL is that of
+release 2.3, and so are they.
 
 .. list-table::
    :header-rows: 1
@@ -2269,30 +2391,39 @@ those of the bench check at 6 contexts and 833 ps.
      - 493 templates (411 at 909 ps, section Capacity)
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +21.2 ps at 833 ps and +97.2 ps at 909 ps (func, SS), hold
-       +13.9 ps (FF)
+     - setup +30.5 ps at 833 ps and +106.5 ps at 909 ps (func, SS), hold
+       +11.7 ps (FF)
    * - Standard-cell power on the workload
      - 10.0 mW at 1.2 GHz, 9.2 mW at 1.1 GHz
-     - 9.53 mW and 8.76 mW (section Power)
+     - 9.57 mW and 8.79 mW (section Power)
+   * - Standard cell area (``cell_area_um2``)
+     - 7,520 um2 at most
+     - 7,423.4 um2
+   * - Hold buffers (project count)
+     - 430 on the SRAM inputs, 3,000 in all
+     - 97 and 2,177
+   * - SRAM clock pins
+     - within their windows at SS and FF (section SRAM hold budget)
+     - all seven, 1.6 ps or more inside
    * - Static IR drop
      - 2.5% per rail
-     - 1.88% (13.2 mV), an estimate on the SRAMs' Liberty power plus
+     - 1.89% (13.2 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 4.08% of 46,127 cells
+     - 5.01% of 44,675 cells
    * - Utilization
      - 54% to 67% (section Outline)
-     - 64.2%
+     - 63.6%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 220.8 ps
+     - 224.3 ps
    * - Clock skew, ``core_clk``
      - 40 ps target
-     - 25.3 ps at SS (the worst corner), 22.2 ps at TT, 23.3 ps at FF
+     - 27.0 ps at SS (the worst corner), 23.6 ps at TT, 22.9 ps at FF
    * - Clock path slew
      - 60 ps at every tree pin and corner
-     - 53.2 ps at SS
+     - 49.4 ps at SS
    * - Spare cells
      - every site within 26 um of a group
      - 792 cells in 44 groups, farthest site 23.3 um
