@@ -14,14 +14,16 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``power_recovery.rst`` (T4 to T10, S17 to S19, release 2.2),
 ``churn_at_full_table.rst`` (T11, M1, S20, S21, C18 and C19, release
 2.3),
-``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3) and
+``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3),
+``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23 and C21,
+release 2.4) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S20 under both configurations
+``signoff.csv`` holds the figures of S22 under both configurations
 (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
 sign-off record check compares each configuration against its own rows.
-The rows of releases 1.1, 1.2, 2.0, 2.1 and 2.2 are in their commits. C12 and C13
+The rows of releases 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 are in their commits. C12 and C13
 are CI in a clean clone with an empty home folder on ``276938b`` (5
 minutes 53 seconds) and on ``e622417``, the compact outline with its
 floorplan window (5 minutes 49 seconds).
@@ -93,6 +95,14 @@ C18   2f50e45   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S21   c2a93f9   6         release run (clean)     +21.2    0      +13.9    0         0        7,567 um2
 C19   c2a93f9   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C20   58b47fe   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+W1    c2a93f9   6         S20 measured            +21.2    0      +13.9    n/a       n/a      7,567 um2
+T12   b5b458c+  6         GDS, ECO reading        +26.9    0      +12.7    0         n/a      7,429 um2
+T13   b5b458c+  6         GDS, ECO reading        +18.9    0      +14.0    0         n/a      7,403 um2
+T14   b5b458c+  6         GDS, ECO reading        +17.5    0      +13.3    0         n/a      7,424 um2
+T15   05948c8+  6         GDS, ECO reading        +30.3    0      +13.1    0         n/a      7,423 um2
+P1    c0d3d2e   6         GDS, density 0.60       +33.9    0      +13.6    0         n/a      7,388 um2
+P2    c0d3d2e   6         GDS, density 0.64       +38.2    0      +12.4    0         n/a      7,392 um2
+S22   c0d3d2e   6         sign-off, both grades   +30.5    0      +11.7    0         0        7,423 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -178,3 +188,19 @@ release 2.3, with the same layout and rows as S20. C18 and C19 are CI in a
 clean clone with an empty home folder, in 9 minutes 48 seconds and 11
 minutes 27 seconds (C19 beside S21), and C20 is CI on the documents of
 release 2.3, in 9 minutes 43 seconds.
+
+W1 to S22 are release 2.4, the SRAM clock arrivals designed on release
+2.3's netlist, with ``core_clk`` at 833 ps; at 909 ps S22 gave +106.5 ps.
+W1 measured S20's routed layout on its sign-off parasitics. T12 to T15,
+P1 and P2 are judged on the routed layout with the ECO stage's own
+extraction, and their slack is the ECO stage's reading. A ``+`` marks a
+working copy on top of the commit: T12 to T14 ran the hook and its
+settings before they were committed, and T15 ran ``05948c8`` with the
+setup margin of 20 ps given on the command line, as ``c0d3d2e`` then
+committed it. P1 and P2 placed the same netlist at densities 0.60 and
+0.64 in worktrees of their own. S22 is the first whole ``make signoff
+SIGNOFF_ARGS=--record`` of release 2.4, which wrote the rows of
+``signoff.csv``; it rebuilt every stage from synthesis, whose netlist
+equals release 2.3's byte for byte. The record is
+``sram_hold_recovery.rst``.
+

@@ -165,3 +165,46 @@ worktree of its own on 4 threads::
 Both pass the window check, and the SRAM class stays within its aim of
 430. The other class varies most between placements (141 in P1, 215 in
 P2, 627 in T15).
+
+S22: the first whole sign-off
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the working build
+folder on ``c0d3d2e``, 39 minutes 42 seconds. Synthesis ran again (the
+input stamp of the build folder copied from release 2.3's did not match)
+and wrote release 2.3's netlist byte for byte; every stage after it was rebuilt, and the clock
+tree report equals T15's line for line. Both configurations gave SIGNOFF
+PASS in modes ``func`` and ``shift`` at SS, TT and FF, the goals
+``cell_area_um2`` (7,423.4 um2), churn and ``stdcell_power_mw`` met at
+both grades, and ``make signoff: PASS``::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pinner_oht: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_sram_windows: PASS
+    hold_buffers: sram 97 buffers, budget 430: within
+    hold_buffers: total 2177 buffers, budget 3000: within
+    make signoff: PASS
+
+Its rows replace release 2.3's in ``signoff.csv``. The figures:
+
+* setup +30.5 ps at 833 ps (``install_cmd_last`` into
+  ``u_intake.word_last``) and +106.5 ps at 909 ps; hold +11.7 ps at FF,
+  between two scan flops of the contexts' templates;
+* standard cells 9.57 mW at 1.2 GHz and 8.79 mW at 1.1 GHz, all 55.49 and
+  52.79 mW;
+* standard cells 7,423.4 um2, 44,675 cells placed, utilization 63.6%,
+  SLVT 5.01%, static drop 1.89%;
+* hold buffers 2,177: SRAM 97, scan 896, port 556, other 627, crossing 1;
+* ``core_clk`` insertion 224.3 ps at SS, skew 27.0, 23.6 and 22.9 ps,
+  worst clock path slew 49.4 ps (store bank 1's repeater);
+* SRAM clock pins at -81.4 to -49.6 ps at SS and -45.1 to -26.0 ps at FF,
+  each 1.6 ps or more inside its windows (the refcount 1.6 ps from its
+  late SS edge);
+* the timing model within 0.5 ps of flat timing; DRC clean in the 54
+  sampled windows.
+
+The class table of S22 at 833 ps (``scripts/path_classes``, matching
+sign-off's worst slack to 0.0 ps) has port +30.5, sram_read +36.2, hash
++38.3, other +45.3, port_to_sram +88.6 and into_sram +234.2 ps of setup,
+and scan +11.7, port +15.3, crossing +17.5, other +18.0 and into_sram
++19.2 ps of hold.

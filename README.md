@@ -14,7 +14,7 @@ fakeram_256x64 count bank.
 ![Routed layout of pinner_oht](doc/images/routed.png)
 
 The picture is made by `make routed-picture` from the routed DEF of run
-S20. West to east: the bucket and count banks, the logic region, store
+S22. West to east: the bucket and count banks, the logic region, store
 column A, the read channel, store column B and the lookup strip on the east
 edge. `make spares-picture` draws the same layout with its 792 spare cells
 marked (`doc/images/spares.png`), and `make congestion-map` the
