@@ -187,9 +187,9 @@ hold-budget-bad:
 	  > $(HOLD_BUDGET_DIR)/bad/check.log; then \
 	  cat $(HOLD_BUDGET_DIR)/bad/check.log; echo "Hold buffer budget passed counts over a tight budget"; exit 1; fi
 	tail -4 $(HOLD_BUDGET_DIR)/bad/check.log
-	grep -q "^hold_buffers: sram [0-9]* buffers, budget 100: OVER$$" $(HOLD_BUDGET_DIR)/bad/check.log \
+	grep -q "^hold_buffers: sram [0-9]* buffers, budget 50: OVER$$" $(HOLD_BUDGET_DIR)/bad/check.log \
 	  && grep -q "^hold_buffers: total [0-9]* buffers, budget 500: OVER$$" $(HOLD_BUDGET_DIR)/bad/check.log \
-	  && grep -q "^hold_buffers: FAIL, 2 budget faults: sram [0-9]* over 100, total [0-9]* over 500$$" \
+	  && grep -q "^hold_buffers: FAIL, 2 budget faults: sram [0-9]* over 50, total [0-9]* over 500$$" \
 	  $(HOLD_BUDGET_DIR)/bad/check.log \
 	  || { echo "Hold buffer budget failed for another reason"; exit 1; }
 	@echo "Hold buffer budget failed on a tight budget, as it must"

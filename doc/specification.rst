@@ -2333,7 +2333,7 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   moves store bank 0's windows 80 ps later, and the check must fail),
 * the hold buffers of the routed netlist, counted by endpoint class,
   within their budget: 430 on the SRAM inputs and 3,000 in all (``make
-  hold-budget``; ``make hold-budget-bad`` holds them to 100 and 500, and
+  hold-budget``; ``make hold-budget-bad`` holds them to 50 and 500, and
   the check must fail),
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output and no clock

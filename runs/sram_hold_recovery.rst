@@ -208,3 +208,13 @@ sign-off's worst slack to 0.0 ps) has port +30.5, sram_read +36.2, hash
 +38.3, other +45.3, port_to_sram +88.6 and into_sram +234.2 ps of setup,
 and scan +11.7, port +15.3, crossing +17.5, other +18.0 and into_sram
 +19.2 ps of hold.
+
+The two new checks on bad inputs, on S22's layout: ``make
+sram-windows-bad`` moves store bank 0's windows and target 80 ps later,
+and the window check fails with a line for that macro at SS and at FF
+(``check_sram_windows: FAIL, 2 faults``). ``make hold-budget-bad`` was
+written on release 2.3's counts with a budget of 100 SRAM buffers and
+500 in all; on S22 the SRAM class (97) stayed within 100, so only the
+total was over and the target failed for another reason. Its budget is
+now 50 and 500, and both counts fail it (``hold_buffers: FAIL, 2 budget
+faults``).
