@@ -141,8 +141,8 @@ What stays open
 * Hold buffers of the other classes rose: other registers from 358 to 627,
   port paths from 491 to 556, scan from 864 to 896. The template
   registers, which carry most of the other class, are clocked within 2 ps
-  of release 2.3, and the class varies from 141 to 627 over four layouts
-  of the same netlist, so it follows the repair's reading of paths near
+  of release 2.3, and the class took 141 to 627 on the five trials and
+  placements of the same netlist, so it follows the repair's reading of paths near
   its margin; no cause was found to fix. The port class sits on the
   install and AHB inputs, whose minimum input delay of 0 sets it.
 * Hold at FF fell from +13.9 to +11.7 ps, between two scan flops.

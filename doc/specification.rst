@@ -1770,8 +1770,8 @@ buffers. Write data carries 1,912 of the 1,964 buffers on the pins' worst
 hold paths; its registers are clocked with the register mean, and without
 buffers its pins lack up to 47 ps of the hold that the 15 ps repair margin
 asks (bare hold down to -32.2 ps at FF). A pin lacking 30 to 40 ps took
-four buffers, and pins with 15 to 35 ps of bare hold still took one or
-two, since the repair reads placement and global-route wires. The macro
+four buffers, and pins with 15 to 35 ps of bare hold still took about
+one, since the repair reads placement and global-route wires. The macro
 clock pins sat at -18.7 to +14.8 ps from the register mean at SS and -4.2
 to +16.1 ps at FF; the hook's own note put store bank 0 at +23.5 ps.
 

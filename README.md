@@ -90,7 +90,8 @@ and no longer in the head.
 What stays open is listed in `doc/release_notes.rst`: the figures that
 rest on the SRAMs' typical-only views (the SRAM windows among them), the
 hold buffers of the other classes, which move from one layout to the next
-(the other class 141 to 627 over four layouts), the hook's misses of its
+(the other class took 141 to 627 on the trials and placements of release
+2.4), the hook's misses of its
 target where the slew aim rules out the near trials, the mutant proofs that
 run outside CI, and the known weaknesses of the records in `runs/`.
 
