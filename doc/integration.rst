@@ -74,8 +74,11 @@ did not measure them again; the table above and the port timing of
 section Port timing are release 2.4's. The figures of release 2.4 come
 from run S22, the first whole ``make signoff SIGNOFF_ARGS=--record`` of
 release 2.4, in the working build folder on commit ``c0d3d2e``, whose
-flow inputs are those of release 2.4 (commit ``06264c6``). The record is
-Release 2.4 runs: hold recovery at the SRAM inputs.
+flow inputs are those of release 2.4 (commit ``06264c6``). Its release
+run S23, from a clean clone with an empty build folder, gave the same
+layout, netlists, Liberty views, abstract and constraints byte for byte
+(the GDS and SPEF apart from their date stamps) and the same figures. The
+record is Release 2.4 runs: hold recovery at the SRAM inputs.
 
 Release 2.3 is release 2.2 with command order rules 2, 3 and 5 of the
 install engine narrowed, so that a delete and the install behind it

@@ -62,8 +62,15 @@ clock slew at every tree pin and corner, scan shift through all 16
 chains, the four-state runs, floorplan and M7 bands, SLVT share, no
 256x256 macro, the spare check, the timing model against flat timing
 (within 0.5 ps) and the read-back of every view. S22's rows replace
-release 2.3's in ``runs/signoff.csv``. The record is
-``runs/sram_hold_recovery.rst``, which also holds the release run S23.
+release 2.3's in ``runs/signoff.csv``. The release run S23, from a
+clean clone of ``06264c6`` with an empty build folder, gave the same
+layout, netlists, views and figures (the GDS and SPEF apart from their
+date stamps), SIGNOFF PASS under both configurations and ``make signoff:
+PASS``, and recorded rows equal to S22's. CI passed in a clean clone on
+``06264c6`` (C21). The commits after ``06264c6`` change documents, run
+records and the bad case of the hold buffer budget (``make
+hold-budget-bad``, whose SRAM budget of 100 no longer lay under the SRAM
+class of 97) only. The record is ``runs/sram_hold_recovery.rst``.
 
 .. list-table:: Release 2.4 against release 2.3
    :header-rows: 1

@@ -103,6 +103,8 @@ T15   05948c8+  6         GDS, ECO reading        +30.3    0      +13.1    0    
 P1    c0d3d2e   6         GDS, density 0.60       +33.9    0      +13.6    0         n/a      7,388 um2
 P2    c0d3d2e   6         GDS, density 0.64       +38.2    0      +12.4    0         n/a      7,392 um2
 S22   c0d3d2e   6         sign-off, both grades   +30.5    0      +11.7    0         0        7,423 um2
+S23   06264c6   6         release run (clean)     +30.5    0      +11.7    0         0        7,423 um2
+C21   06264c6   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -201,6 +203,8 @@ committed it. P1 and P2 placed the same netlist at densities 0.60 and
 0.64 in worktrees of their own. S22 is the first whole ``make signoff
 SIGNOFF_ARGS=--record`` of release 2.4, which wrote the rows of
 ``signoff.csv``; it rebuilt every stage from synthesis, whose netlist
-equals release 2.3's byte for byte. The record is
-``sram_hold_recovery.rst``.
+equals release 2.3's byte for byte. S23 is the release run of release
+2.4, with the same layout and rows as S22, and C21 is CI in a clean clone
+with an empty home folder beside it, in 11 minutes 17 seconds. The record
+is ``sram_hold_recovery.rst``.
 

@@ -218,3 +218,26 @@ written on release 2.3's counts with a budget of 100 SRAM buffers and
 total was over and the target failed for another reason. Its budget is
 now 50 and 500, and both counts fail it (``hold_buffers: FAIL, 2 budget
 faults``).
+
+S23: the release run
+--------------------
+
+A clean clone of ``06264c6`` with an empty build folder, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record``, 37 minutes 25 seconds. It rebuilt every
+stage from synthesis and gave SIGNOFF PASS under both configurations in
+modes ``func`` and ``shift`` at SS, TT and FF, with the ``cell_area_um2``,
+churn and ``stdcell_power_mw`` goals met at both grades, and ``make
+signoff: PASS`` with the window check and the hold buffer budget (97 and
+2,177). Its synthesized netlist, DEF, routed netlist, clock tree report,
+netlist views, abstract, Liberty views and constraints equal S22's byte
+for byte; the GDS differs in 1,056 bytes of date stamps at the same size,
+and the SPEF in its date line. Every figure of both sign-off reports
+equals S22's but the RTL simulation time, and the rows that it recorded
+equal the committed ``signoff.csv``.
+
+C21: CI
+-------
+
+CI in a clean clone of ``06264c6`` with an empty home folder (``env -i``,
+``CI=true``, ``.ci/run``), beside S23 at a lower priority: passed in 11
+minutes 17 seconds.

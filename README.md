@@ -52,8 +52,17 @@ in modes `func` and `shift` at SS, TT and FF, with the `cell_area_um2`,
 churn and `stdcell_power_mw` goals met at both grades, and `make signoff:
 PASS`: every project check passed, the new SRAM clock window check and
 hold buffer budget among them (`runs/sram_hold_recovery.rst`). Its rows
-replace release 2.3's in `runs/signoff.csv`. The release run S23, from a
-clean clone with an empty build folder, is recorded in the same file.
+replace release 2.3's in `runs/signoff.csv`. The release run S23, the
+same command from a clean clone of `06264c6` with an empty build folder
+(37 minutes 25 seconds), rebuilt every stage and gave SIGNOFF PASS under
+both configurations and `make signoff: PASS`; its netlists, DEF, Liberty
+views, abstract and constraints equal S22's byte for byte (the GDS and
+SPEF apart from their date stamps), every report figure equals S22's but
+the RTL simulation time, and its recorded rows equal the committed ones.
+The commits after `06264c6` change documents, run records and the bad
+case of the hold buffer budget only. CI in a clean clone with an empty
+home folder passed on `06264c6` (C21, 11 minutes 17 seconds, beside
+S23).
 
 SRAM clock arrivals of S22 against their windows, in ps from the mean
 clock arrival of the `core_clk` registers (`make sram-windows`; release
