@@ -107,7 +107,10 @@ T13: windows and repeater sizes
 -------------------------------
 
 Windows and targets from W1 and T12 (specification, section SRAM hold
-budget), the shifts, and the repeater's size as a further fine delay::
+budget), the shifts, and the repeater's size as a further fine delay. T12
+ran on a provisional target before any window was set; the windows, the
+targets and the SRAM class aim went into the settings from T13 on, and
+into the specification before S22::
 
     SRAM buffers 81, all hold buffers 1,821, standard cells 7,402.5 um2
     setup +18.9 ps, hold +14.0 ps
@@ -202,6 +205,10 @@ Its rows replace release 2.3's in ``signoff.csv``. The figures:
   late SS edge);
 * the timing model within 0.5 ps of flat timing; DRC clean in the 54
   sampled windows.
+
+The ECO stage read setup +30.3 ps, hold +13.1 ps and no slew or
+capacitance miss on its own extraction of the routed layout, found
+nothing to fix and copied the database through.
 
 The class table of S22 at 833 ps (``scripts/path_classes``, matching
 sign-off's worst slack to 0.0 ps) has port +30.5, sram_read +36.2, hash
