@@ -15,7 +15,7 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``churn_at_full_table.rst`` (T11, M1, S20, S21, C18 and C19, release
 2.3),
 ``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3),
-``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23 and C21,
+``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
 release 2.4) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
@@ -105,6 +105,7 @@ P2    c0d3d2e   6         GDS, density 0.64       +38.2    0      +12.4    0    
 S22   c0d3d2e   6         sign-off, both grades   +30.5    0      +11.7    0         0        7,423 um2
 S23   06264c6   6         release run (clean)     +30.5    0      +11.7    0         0        7,423 um2
 C21   06264c6   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C22   6b049e2   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -205,6 +206,8 @@ SIGNOFF_ARGS=--record`` of release 2.4, which wrote the rows of
 ``signoff.csv``; it rebuilt every stage from synthesis, whose netlist
 equals release 2.3's byte for byte. S23 is the release run of release
 2.4, with the same layout and rows as S22, and C21 is CI in a clean clone
-with an empty home folder beside it, in 11 minutes 17 seconds. The record
-is ``sram_hold_recovery.rst``.
+with an empty home folder beside it, in 11 minutes 17 seconds. C22 is CI
+on the documents of release 2.4 and the new bad case of the hold buffer
+budget, in 11 minutes 37 seconds. The record is
+``sram_hold_recovery.rst``.
 

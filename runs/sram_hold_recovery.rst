@@ -242,9 +242,12 @@ and the SPEF in its date line. Every figure of both sign-off reports
 equals S22's but the RTL simulation time, and the rows that it recorded
 equal the committed ``signoff.csv``.
 
-C21: CI
--------
+C21 and C22: CI
+---------------
 
 CI in a clean clone of ``06264c6`` with an empty home folder (``env -i``,
 ``CI=true``, ``.ci/run``), beside S23 at a lower priority: passed in 11
 minutes 17 seconds.
+
+C22 is the same on ``6b049e2``, the documents of release 2.4 with the
+new bad case of the hold buffer budget: passed in 11 minutes 37 seconds.

@@ -62,7 +62,7 @@ the RTL simulation time, and its recorded rows equal the committed ones.
 The commits after `06264c6` change documents, run records and the bad
 case of the hold buffer budget only. CI in a clean clone with an empty
 home folder passed on `06264c6` (C21, 11 minutes 17 seconds, beside
-S23).
+S23) and on `6b049e2` (C22, 11 minutes 37 seconds).
 
 SRAM clock arrivals of S22 against their windows, in ps from the mean
 clock arrival of the `core_clk` registers (`make sram-windows`; release
