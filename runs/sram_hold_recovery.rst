@@ -139,7 +139,11 @@ setup margin was the cause, not the clocks.
 T15: setup margin 20 ps
 -----------------------
 
-``SETUP_SLACK_MARGIN`` 20 in place of 10, nothing else::
+``SETUP_SLACK_MARGIN`` 20 in place of 10, nothing else. Two runs at 20
+and 30 ps in copies of the build folder were stopped in placement: the
+copies' input stamps named other paths, so they placed the netlist again
+with the margin in the placement repair too. T15 ran in the working
+folder from the clock tree on::
 
     SRAM buffers 97, all hold buffers 2,177, standard cells 7,423.4 um2
     setup +30.3 ps, hold +13.1 ps
