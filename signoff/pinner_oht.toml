@@ -1,4 +1,4 @@
-include = ["signoff/pinner_oht.limits.toml", "signoff/pinner_oht_common.toml"]
+include = ["signoff/pinner_oht.limits.toml", "signoff/pinner_oht_common.toml", "signoff/pinner_oht_files.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/pinner_oht_1200.limits.toml", "signoff/pinner_oht_common.toml"]
+include = ["signoff/pinner_oht_1200.limits.toml", "signoff/pinner_oht_common.toml", "signoff/pinner_oht_files.toml"]
 design = "designs/pinner_oht_1200.json"
 patience = 3
 

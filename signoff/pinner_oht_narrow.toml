@@ -1,0 +1,14 @@
+include = ["signoff/pinner_oht_narrow.limits.toml", "signoff/pinner_oht_common.toml", "signoff/pinner_oht_narrow_files.toml"]
+design = "designs/pinner_oht_narrow.json"
+patience = 3
+
+# Modes
+# The same layout, timed with the core clock at the mission period of 909 ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
