@@ -5,10 +5,36 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 PROJECT_ROOT := $(CURDIR)
-BUILD := build
 DESIGN := pinner_oht
-CONFIG := signoff/$(DESIGN)_1200.toml
-MISSION_CONFIG := signoff/$(DESIGN).toml
+
+# Product or narrow-memory derivative
+# Both share the top module and all RTL but the two SRAM wrappers. The
+# derivative builds in its own folder from the settings in flow/narrow.
+VARIANT ?= product
+ifeq ($(VARIANT),product)
+BUILD := build
+CONFIG_NAME := $(DESIGN)
+FLOW_SETTINGS := flow
+SRAM_WRAPPERS := rtl/sram_256x128.v rtl/sram_256x64.v
+MACROS := fakeram_256x128 fakeram_256x64
+PLATFORM_MACROS :=
+else ifeq ($(VARIANT),narrow)
+BUILD := build/narrow
+CONFIG_NAME := $(DESIGN)_narrow
+FLOW_SETTINGS := flow/narrow
+SRAM_WRAPPERS := rtl/narrow/sram_256x128.v rtl/narrow/sram_256x64.v
+MACROS := fakeram7_256x32
+PLATFORM_MACROS := $(MACROS)
+VARIANT_SYNTH_INPUTS := flow/config.mk
+VARIANT_FLOORPLAN_INPUTS := $(addprefix flow/narrow/, floorplan.tcl macro_place.tcl m7_bands.tcl)
+VARIANT_PLACE_INPUTS := flow/narrow/floorplan.tcl flow/narrow/spare_cells.cfg
+VARIANT_BACKEND_INPUTS := flow/backend_config.mk
+else
+$(error VARIANT is product or narrow, not $(VARIANT))
+endif
+export SRAM_MACROS := $(MACROS)
+CONFIG := signoff/$(CONFIG_NAME)_1200.toml
+MISSION_CONFIG := signoff/$(CONFIG_NAME).toml
 CONTEXTS ?= 6
 THREADS ?= 8
 
@@ -127,13 +153,13 @@ POWER_TABLE_DIR = $(BUILD)/power_table
 
 power-table:
 	@mkdir -p $(POWER_TABLE_DIR)
-	python3 scripts/power_by_group.py $(POWER_RUN)/$(DESIGN)_1200/power $(POWER_NETLIST) \
-	  --csv $(POWER_TABLE_DIR)/$(DESIGN)_1200.csv | tee $(POWER_TABLE_DIR)/$(DESIGN)_1200.rpt
-	python3 scripts/power_by_group.py $(POWER_RUN)/$(DESIGN)/power $(POWER_NETLIST) \
-	  --csv $(POWER_TABLE_DIR)/$(DESIGN).csv | tee $(POWER_TABLE_DIR)/$(DESIGN).rpt
+	python3 scripts/power_by_group.py $(POWER_RUN)/$(CONFIG_NAME)_1200/power $(POWER_NETLIST) \
+	  --csv $(POWER_TABLE_DIR)/$(CONFIG_NAME)_1200.csv | tee $(POWER_TABLE_DIR)/$(CONFIG_NAME)_1200.rpt
+	python3 scripts/power_by_group.py $(POWER_RUN)/$(CONFIG_NAME)/power $(POWER_NETLIST) \
+	  --csv $(POWER_TABLE_DIR)/$(CONFIG_NAME).csv | tee $(POWER_TABLE_DIR)/$(CONFIG_NAME).rpt
 
 # The power table on a copy with a cut row and an unfinished group list
-POWER_BAD_SOURCE ?= $(POWER_RUN)/$(DESIGN)_1200
+POWER_BAD_SOURCE ?= $(POWER_RUN)/$(CONFIG_NAME)_1200
 power-table-bad:
 	@mkdir -p $(BUILD)/power_table_bad
 	python3 tests/cases/damage_power_table.py $(POWER_BAD_SOURCE) $(BUILD)/power_table_bad/run

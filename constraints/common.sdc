@@ -39,7 +39,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM macros have a typical view only, so their delays take 10%
 # in place of the 5% above.
-set macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set macros [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 

@@ -4,8 +4,8 @@
 # the rules that run the router and reads the folders set here.
 
 VIEWS_DIR ?= $(BUILD)/views
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_1200
-MISSION_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(CONFIG_NAME)_1200
+MISSION_SIGNOFF_OUT ?= $(BUILD)/signoff/$(CONFIG_NAME)
 # Parasitics that a hand-run ECO round may take from an earlier sign-off
 # run. The flow leaves it empty, so that the ECO stage extracts its own and
 # does not depend on the sign-off that follows it.
@@ -147,7 +147,7 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef)" \
+	  $(LAYOUT_MACRO_LEFS)" \
 	  $(PICTURE_EXE) -exit -no_splash scripts/layout_picture.tcl
 
 # Global-route congestion of the placed layout, by region and as a picture
@@ -163,7 +163,7 @@ doc/images/congestion.png: $(LAYOUT_DIR)/grt.def scripts/congestion_heatmap.tcl 
 	  PICTURE_CSV=$(CONGESTION_DIR)/routing.csv \
 	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef)" \
+	  $(LAYOUT_MACRO_LEFS)" \
 	  $(PICTURE_EXE) -gui -no_splash -threads $(BACKEND_THREADS) scripts/congestion_heatmap.tcl \
 	  < /dev/null > $(CONGESTION_DIR)/route.log 2>&1
 	@test -s $(CONGESTION_DIR)/routing.csv || { tail -5 $(CONGESTION_DIR)/route.log; echo "No congestion map"; exit 1; }
@@ -203,7 +203,8 @@ signoff-checks:
 	  || echo check_floorplan >> $(SIGNOFF_FAILURES)
 	-python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
 	  $(CLOCK_REPORT_ARGS) || echo clock_report >> $(SIGNOFF_FAILURES)
-	-scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(SRAM_WINDOWS_DIR) \
+	-scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --config $(SRAM_CLOCK_SETTINGS) \
+	  --out $(SRAM_WINDOWS_DIR) \
 	  || echo check_sram_windows >> $(SIGNOFF_FAILURES)
 	-mkdir -p $(HOLD_BUDGET_DIR); python3 scripts/hold_buffers.py $(FINAL_NETLIST) --budget $(HOLD_BUDGET) \
 	  --out $(HOLD_BUDGET_DIR)/report.txt || echo hold_budget >> $(SIGNOFF_FAILURES)

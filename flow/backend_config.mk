@@ -1,7 +1,8 @@
 # Pinner-OHT clock tree, routing and finish settings
 
 BACKEND_SETTINGS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-include $(BACKEND_SETTINGS_DIR)/config.mk
+LAYOUT_SETTINGS ?= $(BACKEND_SETTINGS_DIR)/config.mk
+include $(LAYOUT_SETTINGS)
 
 # Clock tree
 # The tree is built from SLVT buffers to shorten the insertion delay, which

@@ -227,18 +227,22 @@ proc tree_corner_means { clock } {
 
 # Take down an SRAM clock hook and build it again
 # The copy of a tree buffer takes the feed, an optional chain of the
-# smallest tree buffer near the pin adds a fine delay, and a repeater of the
-# largest drives the pin when the copy stands far from it.
-proc sram_clock_clear { name iterm } {
+# smallest tree buffer near the pins adds a fine delay, and a repeater of the
+# largest drives the pin when the copy stands far from it. Where one entry
+# of the settings holds several macros (a bank), they share the copy and the
+# chain, and each macro has a repeater of its own beside its pin.
+proc sram_clock_clear { name members } {
   set block [ord::get_db_block]
-  $iterm disconnect
-  foreach suffix {buffer chain_0 chain_1 chain_2 repeater} {
+  foreach member $members {
+    [lindex $member 0] disconnect
+  }
+  foreach suffix {buffer chain_0 chain_1 chain_2 repeater repeater_0 repeater_1 repeater_2 repeater_3} {
     set inst [$block findInst ${name}_$suffix]
     if { $inst != "NULL" } {
       odb::dbInst_destroy $inst
     }
   }
-  foreach suffix {net chain_net_0 chain_net_1 chain_net_2 pin_net} {
+  foreach suffix {net chain_net_0 chain_net_1 chain_net_2 pin_net pin_net_0 pin_net_1 pin_net_2 pin_net_3} {
     set net [$block findNet ${name}_$suffix]
     if { $net != "NULL" } {
       odb::dbNet_destroy $net
@@ -265,9 +269,9 @@ proc sram_clock_net { block name } {
   return $net
 }
 
-proc sram_clock_build { name iterm pin feed anchor copy_master chain repeater_master pin_center } {
+proc sram_clock_build { name members feed anchor copy_master chain repeater_master pin_center } {
   set block [ord::get_db_block]
-  sram_clock_clear $name $iterm
+  sram_clock_clear $name $members
   set net [sram_clock_net $block ${name}_net]
   sram_clock_stage $block $copy_master ${name}_buffer [$anchor getLocation] $feed $net
   set slew_pins [list ${name}_buffer/A ${name}_buffer/Y]
@@ -278,6 +282,19 @@ proc sram_clock_build { name iterm pin feed anchor copy_master chain repeater_ma
     lappend slew_pins ${name}_chain_$index/A ${name}_chain_$index/Y
     set net $next
   }
+  if { [llength $members] > 1 } {
+    set index 0
+    foreach member $members {
+      lassign $member iterm pin member_center
+      set next [sram_clock_net $block ${name}_pin_net_$index]
+      sram_clock_stage $block $repeater_master ${name}_repeater_$index $member_center $net $next
+      lappend slew_pins ${name}_repeater_$index/A ${name}_repeater_$index/Y $pin
+      $iterm connect $next
+      incr index
+    }
+    return $slew_pins
+  }
+  lassign [lindex $members 0] iterm pin
   if { $repeater_master != "" } {
     set next [sram_clock_net $block ${name}_pin_net]
     sram_clock_stage $block $repeater_master ${name}_repeater $pin_center $net $next
@@ -290,20 +307,27 @@ proc sram_clock_build { name iterm pin feed anchor copy_master chain repeater_ma
 }
 
 # Read a built hook: offsets from the register mean at the slow corner
-# (late) and the fast corner (early), register spread and worst slew
-proc sram_clock_read { pin clock slew_pins } {
+# (late) and the fast corner (early), register spread and worst slew. A bank
+# reads the mean of its macros.
+proc sram_clock_read { pins clock slew_pins } {
   estimate_parasitics -placement
   lassign [tree_corner_means $clock] late early spread
-  set sta_pin [get_pins $pin]
-  set slow [expr { [get_property $sta_pin arrival_max_rise] - $late }]
-  set fast [expr { [get_property $sta_pin arrival_min_rise] - $early }]
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set sta_pin [get_pins $pin]
+    set slow [expr { $slow + [get_property $sta_pin arrival_max_rise] - $late }]
+    set fast [expr { $fast + [get_property $sta_pin arrival_min_rise] - $early }]
+  }
+  set slow [expr { $slow / [llength $pins] }]
+  set fast [expr { $fast / [llength $pins] }]
   set slew [tcl::mathfunc::max {*}[lmap slew_pin $slew_pins { get_property [get_pins $slew_pin] slew_max }]]
   return [list $slow $fast $spread $slew]
 }
 
 # Build one trial and read it
 proc sram_clock_trial { level copy_master chain repeater_size } {
-  upvar 1 name name iterm iterm pin pin levels levels pin_center pin_center clock clock units units trials trials
+  upvar 1 name name members members pins pins levels levels pin_center pin_center clock clock units units trials trials
   lassign [lindex $levels $level] feed anchor
   # A copy on a higher level stands beside that level's driver, so the
   # long way to the macro hangs on the copy and the shared net keeps a stub
@@ -312,11 +336,12 @@ proc sram_clock_trial { level copy_master chain repeater_size } {
     set anchor [$feed_driver getInst]
   }
   set repeater_master ""
-  if { [tree_distance $pin_center [tree_center [$anchor getBBox]]] > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
+  if { [llength $members] > 1 \
+         || [tree_distance $pin_center [tree_center [$anchor getBBox]]] > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
     set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) $repeater_size]]
   }
-  set slew_pins [sram_clock_build $name $iterm $pin $feed $anchor $copy_master $chain $repeater_master $pin_center]
-  set reading [sram_clock_read $pin $clock $slew_pins]
+  set slew_pins [sram_clock_build $name $members $feed $anchor $copy_master $chain $repeater_master $pin_center]
+  set reading [sram_clock_read $pins $clock $slew_pins]
   set trial [list $level $copy_master $chain $repeater_size [expr { $repeater_master != "" }] {*}$reading]
   lappend trials $trial
   return $trial
@@ -329,15 +354,46 @@ proc sram_clock_trial { level copy_master chain repeater_size } {
 # that level and the levels beside it, and keeps the trial nearest the
 # target among those within the clock slew aim and within 2 ps of the least
 # register spread.
+# Group the pins by the entries of the settings, each a macro or a bank
+set ::sram_clock_groups [dict create]
+set ::sram_clock_entry [dict create]
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name old_net_name
-  if { ![dict exists $::sram_clock_targets $inst_name] } {
+  set inst_name [lindex $entry 0]
+  set key ""
+  foreach candidate [dict keys $::sram_clock_targets] {
+    if { $inst_name eq $candidate || [string match $candidate.* $inst_name] } {
+      set key $candidate
+    }
+  }
+  if { $key == "" } {
     error "no SRAM clock target for $inst_name in $::env(SRAM_CLOCK_CONFIG)"
   }
+  dict lappend ::sram_clock_groups $key $entry
+  dict set ::sram_clock_entry $inst_name $key
+}
+foreach key [dict keys $::sram_clock_targets] {
+  if { ![dict exists $::sram_clock_groups $key] } {
+    error "$::env(SRAM_CLOCK_CONFIG) names $key, which holds no SRAM clock pin"
+  }
+}
+
+dict for {inst_name group_entries} $::sram_clock_groups {
+  lassign [lindex $group_entries 0] - - old_net_name
   lassign [dict get $::sram_clock_targets $inst_name] target ff_early ff_late ss_early ss_late
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set pin_center [tree_center [$iterm getBBox]]
+  set members {}
+  set pins {}
+  set center_x 0.0
+  set center_y 0.0
+  foreach entry $group_entries {
+    lassign $entry member_name pin_name
+    set iterm [[$block findInst $member_name] findITerm $pin_name]
+    set member_center [tree_center [$iterm getBBox]]
+    lappend members [list $iterm $member_name/$pin_name $member_center]
+    lappend pins $member_name/$pin_name
+    set center_x [expr { $center_x + [lindex $member_center 0] }]
+    set center_y [expr { $center_y + [lindex $member_center 1] }]
+  }
+  set pin_center [list [expr { round($center_x / [llength $members]) }] [expr { round($center_y / [llength $members]) }]]
   set head [list port:$old_net_name 0]
   set old_net [$block findNet $old_net_name]
   foreach bterm [$old_net getBTerms] {
@@ -398,7 +454,7 @@ foreach entry $::sram_clock_pins {
   }
 
   set name [string map {. _ / _} $inst_name]_clock
-  set pin $inst_name/$pin_name
+  set pin [join $pins ", "]
   # The macro pin is off its net, so the clock comes from the leaf's registers
   set clock ""
   foreach leaf $leaves {
@@ -492,6 +548,14 @@ foreach entry $::sram_clock_pins {
     fast [format %+.1f $fast] ps against aim [format %+.1f $aim] (target [format %+.1f $target], $within_window\
     the window shifted), slow [format %+.1f $slow] ps (window [format %+.1f $slow_early] to [format %+.1f $slow_late]\
     shifted), register spread [format %.1f $spread] ps, slew [format %.1f $slew] ps, $count trials"
+  if { [llength $members] > 1 } {
+    lassign [tree_corner_means $clock] late early
+    foreach member_pin $pins {
+      set sta_pin [get_pins $member_pin]
+      tree_note "  $member_pin: fast [format %+.1f [expr { [get_property $sta_pin arrival_min_rise] - $early }]] ps,\
+        slow [format %+.1f [expr { [get_property $sta_pin arrival_max_rise] - $late }]] ps"
+    }
+  }
 }
 global_connect
 
@@ -706,7 +770,7 @@ foreach entry $::sram_clock_pins {
   set pin $inst_name/$pin_name
   set clock [get_full_name [lindex [get_property [get_pins $pin] clocks] 0]]
   lassign [tree_corner_means $clock] late early
-  lassign [dict get $::sram_clock_targets $inst_name] target
+  lassign [dict get $::sram_clock_targets [dict get $::sram_clock_entry $inst_name]] target
   tree_note "$pin after repair: fast [format %+.1f [expr { [get_property [get_pins $pin] arrival_min_rise] - $early }]] ps\
     against target [format %+.1f $target], slow [format %+.1f [expr { [get_property [get_pins $pin] arrival_max_rise] - $late }]] ps"
 }

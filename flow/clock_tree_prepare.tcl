@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
     puts "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] taken off [$net getName]"
   }
 }
-if { [llength $::sram_clock_pins] != 7 } {
-  error "expected 7 SRAM clock pins, found [llength $::sram_clock_pins]"
+if { [llength $::sram_clock_pins] != $::env(SRAM_COUNT) } {
+  error "expected $::env(SRAM_COUNT) SRAM clock pins, found [llength $::sram_clock_pins]"
 }
 
 # Price clock wires on the layer that carries the tree

@@ -55,12 +55,14 @@ CORE_UY := $(shell awk 'BEGIN { printf "%.3f", 2.16 + 0.27 * int($(CORE_WIDTH) *
 export CORE_AREA = 2.16 2.16 $(CORE_UX) $(CORE_UY)
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_UX) + 2.16, $(CORE_UY) + 2.16 }')
 endif
+export FLOORPLAN_PLAN = $(FLOW_SETTINGS_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_SETTINGS_DIR)/pin_order.cfg
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
 
 # Macro placement
+export SRAM_COUNT = 7
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -89,6 +91,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/global_place_finish.tcl
+export SPARE_PLAN = $(FLOW_SETTINGS_DIR)/spare_cells.cfg
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SETTINGS_DIR)/dont_use.tcl
 export SKIP_REPORT_METRICS ?= 1

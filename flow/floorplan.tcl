@@ -84,3 +84,38 @@ proc floorplan_columns { } {
     east_strip_lx [expr { $column_b + $store_width }] \
     band_margin $band_margin]
 }
+
+# Bounding box of the macros of one column, in um: lx ly ux
+proc floorplan_macro_box { master pattern } {
+  set boxes {}
+  foreach inst [floorplan_macros $master $pattern] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if { $boxes == {} } {
+    error "no macro of $master matches $pattern"
+  }
+  set lx [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set ly [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set ux [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  return [lmap value [list $lx $ly $ux] { floorplan_um $value }]
+}
+
+# Regions of the spare cells, in um
+proc floorplan_spare_regions { halo } {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_lx [floorplan_um [$core xMin]]
+  set core_ly [floorplan_um [$core yMin]]
+  set core_ux [floorplan_um [$core xMax]]
+  set core_uy [floorplan_um [$core yMax]]
+  lassign [floorplan_macro_box fakeram_256x64 *] west_lx west_ly west_ux
+  lassign [floorplan_macro_box fakeram_256x128 *store_bank\[01\]*] a_lx a_ly a_ux
+  lassign [floorplan_macro_box fakeram_256x128 *store_bank\[23\]*] b_lx b_ly b_ux
+  return [dict create \
+    count_column [list $core_lx $core_ly [expr { $west_ux + $halo }] [expr { $west_ly - $halo }]] \
+    logic [list [expr { $west_ux + $halo }] $core_ly [expr { $a_lx - $halo }] $core_uy] \
+    under_store_a [list [expr { $a_lx - $halo }] $core_ly [expr { $a_ux + $halo }] [expr { $a_ly - $halo }]] \
+    read_channel [list [expr { $a_ux + $halo }] $core_ly [expr { $b_lx - $halo }] $core_uy] \
+    under_store_b [list [expr { $b_lx - $halo }] $core_ly [expr { $b_ux + $halo }] [expr { $b_ly - $halo }]] \
+    lookup_strip [list [expr { $b_ux + $halo }] $core_ly $core_ux $core_uy]]
+}

@@ -1,6 +1,6 @@
 # Pin placement from the pin order file
 
-source [file join [file dirname [info script]] floorplan.tcl]
+source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
 set plan [floorplan_columns]

@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x128 { set_pdnsim_inst_power -inst [$inst getName] -power 4e-3 }
     fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 2e-3 }
+    fakeram7_256x32 { set_pdnsim_inst_power -inst [$inst getName] -power 1e-3 }
   }
 }
 utl::redirectFileAppendBegin $file

@@ -1,10 +1,10 @@
 # Spare cells
 
-source [file join [file dirname [info script]] floorplan.tcl]
+source $::env(FLOORPLAN_PLAN)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set plan_file [file join [file dirname [info script]] spare_cells.cfg]
+set plan_file $::env(SPARE_PLAN)
 
 # Read the plan
 set spare_cells {}
@@ -28,39 +28,9 @@ if { $spare_cells == {} || $spare_grid == {} || $spare_limit == "" } {
   error "spare plan $plan_file lacks cells, grid or distance"
 }
 
-# Find the region boxes from the macro columns
-proc spare_column_box { master pattern } {
-  set boxes {}
-  foreach inst [floorplan_macros $master $pattern] {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if { $boxes == {} } {
-    error "spare cells: no macro of $master matches $pattern"
-  }
-  set lx [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-  set ly [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-  set ux [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-  return [lmap value [list $lx $ly $ux] { floorplan_um $value }]
-}
-
 set halo $::env(SPARE_MACRO_HALO)
 set core [$block getCoreArea]
-set core_lx [floorplan_um [$core xMin]]
-set core_ly [floorplan_um [$core yMin]]
-set core_ux [floorplan_um [$core xMax]]
-set core_uy [floorplan_um [$core yMax]]
-lassign [spare_column_box fakeram_256x64 *] west_lx west_ly west_ux
-lassign [spare_column_box fakeram_256x128 *store_bank\[01\]*] a_lx a_ly a_ux
-lassign [spare_column_box fakeram_256x128 *store_bank\[23\]*] b_lx b_ly b_ux
-
-set regions [dict create \
-  count_column [list $core_lx $core_ly [expr { $west_ux + $halo }] [expr { $west_ly - $halo }]] \
-  logic [list [expr { $west_ux + $halo }] $core_ly [expr { $a_lx - $halo }] $core_uy] \
-  under_store_a [list [expr { $a_lx - $halo }] $core_ly [expr { $a_ux + $halo }] [expr { $a_ly - $halo }]] \
-  read_channel [list [expr { $a_ux + $halo }] $core_ly [expr { $b_lx - $halo }] $core_uy] \
-  under_store_b [list [expr { $b_lx - $halo }] $core_ly [expr { $b_ux + $halo }] [expr { $b_ly - $halo }]] \
-  lookup_strip [list [expr { $b_ux + $halo }] $core_ly $core_ux $core_uy]]
+set regions [floorplan_spare_regions $halo]
 
 # Collect the boxes that no spare may overlap
 # Taps, macros with their halo, and the hold-buffer rooms beside the SRAM

@@ -9,6 +9,7 @@ proc view_read_libraries { directory corner } {
       read_liberty [lindex $files 0]
     }
   }
-  read_liberty $directory/fakeram_256x128.lib
-  read_liberty $directory/fakeram_256x64.lib
+  foreach macro $::env(SRAM_MACROS) {
+    read_liberty $directory/$macro.lib
+  }
 }
