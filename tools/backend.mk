@@ -7,7 +7,7 @@
 # stamp of its scripts and settings changes.
 
 BACKEND_THREADS ?= 8
-BACKEND_CONFIG := $(CURDIR)/flow/backend_config.mk
+BACKEND_CONFIG := $(CURDIR)/$(FLOW_SETTINGS)/backend_config.mk
 
 # laypnr options of the tree builder
 # CTS_ARGS replaces every flag that the flow would derive from its CTS
@@ -25,8 +25,8 @@ BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH)) \
   'CTS_ARGS=$(CTS_TOOL_ARGS)'
 
-BACKEND_COMMON_INPUTS = $(BACKEND_CONFIG) $(CURDIR)/tools/backend.mk
-BACKEND_CTS_INPUTS = $(addprefix $(CURDIR)/flow/, clock_tree_prepare.tcl clock_tree_finish.tcl sram_clock.cfg)
+BACKEND_COMMON_INPUTS = $(BACKEND_CONFIG) $(CURDIR)/tools/backend.mk $(addprefix $(CURDIR)/,$(VARIANT_BACKEND_INPUTS))
+BACKEND_CTS_INPUTS = $(addprefix $(CURDIR)/flow/, clock_tree_prepare.tcl clock_tree_finish.tcl) $(CURDIR)/$(FLOW_SETTINGS)/sram_clock.cfg
 BACKEND_GRT_INPUTS = $(addprefix $(CURDIR)/flow/, global_route_prepare.tcl global_route_checks.tcl band_checks.tcl)
 BACKEND_ROUTE_INPUTS = $(CURDIR)/flow/route_checks.tcl
 BACKEND_ECO_INPUTS = $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/extraction.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))

@@ -14,7 +14,7 @@ LAYOUT_DIR ?= $(CURDIR)/$(BUILD)/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_PLATFORM ?= $(abspath $(PLATFORM_DIR))
-LAYOUT_CONFIG := $(CURDIR)/flow/config.mk
+LAYOUT_CONFIG := $(CURDIR)/$(FLOW_SETTINGS)/config.mk
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/pinner_oht/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/asap7/pinner_oht/base
@@ -27,12 +27,15 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   PLATFORM_DIR=$(LAYOUT_PLATFORM) $(if $(CORE_WIDTH),CORE_WIDTH=$(CORE_WIDTH))
 
+LAYOUT_MACRO_LEFS = $(foreach macro,$(MACROS),$(LAYOUT_PLATFORM)/lef/$(macro).lef)
 LAYOUT_SYNTH_INPUTS = $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(LAYOUT_CONFIG) \
-  $(LAYOUT_PLATFORM)/config.mk $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef) \
-  $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/fakeram_256x*.lib) $(CURDIR)/tools/layout.mk
+  $(LAYOUT_PLATFORM)/config.mk $(LAYOUT_MACRO_LEFS) \
+  $(foreach macro,$(MACROS),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib) $(CURDIR)/tools/layout.mk \
+  $(addprefix $(CURDIR)/,$(VARIANT_SYNTH_INPUTS))
 LAYOUT_FLOORPLAN_INPUTS = $(addprefix $(CURDIR)/flow/, dont_use.tcl floorplan.tcl pins.tcl \
-  pin_order.cfg macro_place.tcl m7_bands.tcl pdn.tcl scan_swap.tcl)
-LAYOUT_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/, global_place_finish.tcl spare_cells.tcl spare_cells.cfg scan_stitch.tcl)
+  pin_order.cfg macro_place.tcl m7_bands.tcl pdn.tcl scan_swap.tcl) $(addprefix $(CURDIR)/,$(VARIANT_FLOORPLAN_INPUTS))
+LAYOUT_PLACE_INPUTS = $(addprefix $(CURDIR)/flow/, global_place_finish.tcl spare_cells.tcl spare_cells.cfg scan_stitch.tcl) \
+  $(addprefix $(CURDIR)/,$(VARIANT_PLACE_INPUTS))
 
 # Rewrite a stamp only when the hashes of its inputs change
 define layout_stamp
@@ -143,5 +146,5 @@ doc/images/placed.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	  $(wildcard $(LAYOUT_PLATFORM)/lef/fakeram_256x*.lef)" \
+	  $(LAYOUT_MACRO_LEFS)" \
 	  $(PICTURE_EXE) -exit -no_splash scripts/layout_picture.tcl

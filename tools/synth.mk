@@ -8,7 +8,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_THREADS ?= 4
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
-RTL_FILES = $(sort $(wildcard rtl/*.v))
+RTL_FILES = $(sort $(filter-out rtl/sram_256x%.v,$(wildcard rtl/*.v)) $(SRAM_WRAPPERS))
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/common.sdc tools/synth.tcl $(PLATFORM_READY)
 
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
@@ -20,7 +20,7 @@ EQCHECK_WALL ?= 3600
 EQCHECK_THREADS ?= 4
 EQCHECK_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
-	$(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
+	$(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
 
 .PHONY: platform synth check-netlist eqcheck equivalence FORCE
 
@@ -34,22 +34,22 @@ endef
 
 # Run-time platform without the 256x256 macro
 $(BUILD)/platform/asap7.sha256: flow/make_platform.sh FORCE
-	$(call update_stamp,{ sha256sum flow/make_platform.sh; \
+	$(call update_stamp,{ sha256sum flow/make_platform.sh; $(if $(PLATFORM_MACROS),echo "memories $(PLATFORM_MACROS)";) \
 		find $(FLOW_HOME)/platforms/asap7 -type f | sort | xargs sha256sum; })
 
 $(PLATFORM_READY): $(BUILD)/platform/asap7.sha256
-	flow/make_platform.sh $(PLATFORM_DIR)
+	flow/make_platform.sh $(PLATFORM_DIR) $(PLATFORM_MACROS)
 	cp $< $@
 
 platform: $(PLATFORM_READY)
 
 # Synthesis at the slow corner
 $(SYNTH_STAMP): $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,{ sha256sum $(SYNTH_INPUTS); echo "CONTEXTS=$(CONTEXTS)"; gatesyn --version; })
+	$(call update_stamp,{ sha256sum $(SYNTH_INPUTS); echo "CONTEXTS=$(CONTEXTS) MACROS=$(MACROS)"; gatesyn --version; })
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages
-	PLATFORM_DIR=$(PLATFORM_DIR) CONTEXTS=$(CONTEXTS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACROS="$(MACROS)" CONTEXTS=$(CONTEXTS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 		SYNTH_RTL="$(RTL_FILES)" gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)

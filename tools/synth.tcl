@@ -17,7 +17,7 @@ foreach vt {RVT LVT} {
 }
 
 # Read the SRAM macros last, because their views are in ns and pF
-read_liberty $liberty_dir/fakeram_256x128.lib $liberty_dir/fakeram_256x64.lib
+read_liberty {*}[lmap macro $env(SYNTH_MACROS) { string cat $liberty_dir/ $macro .lib }]
 
 # Bar the cells that the platform bars, scan flops, which the layout swaps
 # in, and clock gates other than the one that clock_gate places

@@ -24,7 +24,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SOURCE_DIR)/final.odb $(CURDIR)/flow/abstract
 # than the sign-off parasitics, 10.9 ps on the worst one at SS.
 PARASITICS_LEFS = $(addprefix $(LAYOUT_PLATFORM)/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  asap7sc7p5t_28_SRAM_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+  asap7sc7p5t_28_SRAM_1x_220121a.lef $(addsuffix .lef,$(MACROS)))
 
 $(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_SOURCE_DIR)/final.def $(CURDIR)/flow/parasitics.tcl $(VIEW_SCRIPTS)
 	mkdir -p $(@D)
