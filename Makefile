@@ -41,6 +41,7 @@ THREADS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/wrappers.mk
 include tests/trace/trace.mk
 include tests/order/order.mk
 include flow/backend.mk
@@ -81,6 +82,8 @@ help:
 	@echo "make order-bad    the order tests on faulty copies of the engine, each of which must fail"
 	@echo "make churn-trace  where the churn run's delete and install pairs spend their cycles"
 	@echo "make churn-trace-bad  the breakdown on damaged traces, each of which must fail"
+	@echo "make wrapper-check  each narrow SRAM wrapper against the product's, cycle by cycle and macro by macro"
+	@echo "make wrapper-check-bad  the wrapper check on store wrappers with two macros' bit ranges swapped, which must fail"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make mutant-proofs  equivalence proofs of the surviving mutants (outside CI)"
 	@echo "make check-floorplan-bad  the floorplan check on an overfull layout, which must fail"
