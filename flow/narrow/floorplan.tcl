@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] .. floorplan.tcl]
 
-# West to east: bucket column, count pair, logic, store column A, read
-# channel, store column B, lookup strip. Each store column holds two banks
+# West to east: bucket column, channel, count pair, logic, store column A,
+# read channel, store column B, lookup strip. Each store column holds two banks
 # back to back, bank 0 and bank 2 with their pins to the west and bank 1 and
 # bank 3 to the east, so no two pin edges face each other. All sizes are in
 # microns.
@@ -46,27 +46,29 @@ proc floorplan_columns { } {
 }
 
 # Regions of the spare cells, in um
-# The logic region starts east of the count pair's pin room, and the logic
-# above and below the pair forms two regions of its own.
+# The logic region starts east of the count pair. The logic above and below
+# the pair forms two regions of its own, and a narrow column of groups along
+# the pair's east edge reaches the channel between the pair and the bucket
+# column, where no group can stand.
 proc floorplan_spare_regions { halo } {
   set core [[ord::get_db_block] getCoreArea]
   set core_lx [floorplan_um [$core xMin]]
   set core_ly [floorplan_um [$core yMin]]
   set core_ux [floorplan_um [$core xMax]]
   set core_uy [floorplan_um [$core yMax]]
-  set room $::env(MACRO_PIN_ROOM)
   lassign [floorplan_macro_box fakeram7_256x32 *bucket_bank*] west_lx west_ly west_ux
   lassign [floorplan_macro_box fakeram7_256x32 *refcount*] count_lx count_ly count_ux
   set count_uy [floorplan_um [tcl::mathfunc::max {*}[lmap inst [floorplan_macros fakeram7_256x32 *refcount*] {
     [$inst getBBox] yMax }]]]
   lassign [floorplan_macro_box fakeram7_256x32 *store_bank\[01\]*] a_lx a_ly a_ux
   lassign [floorplan_macro_box fakeram7_256x32 *store_bank\[23\]*] b_lx b_ly b_ux
-  set logic_lx [expr { $count_ux + $halo + $room }]
+  set logic_lx [expr { $count_ux + $halo }]
   return [dict create \
     count_column [list $core_lx $core_ly [expr { $west_ux + $halo }] [expr { $west_ly - $halo }]] \
     west_upper [list [expr { $west_ux + $halo }] [expr { $count_uy + $halo }] $logic_lx $core_uy] \
     west_lower [list [expr { $west_ux + $halo }] $core_ly $logic_lx [expr { $count_ly - $halo }]] \
-    logic [list $logic_lx $core_ly [expr { $a_lx - $halo }] $core_uy] \
+    count_east [list $logic_lx $count_ly [expr { $logic_lx + 3 }] $count_uy] \
+    logic [list [expr { $logic_lx + 3 }] $core_ly [expr { $a_lx - $halo }] $core_uy] \
     under_store_a [list [expr { $a_lx - $halo }] $core_ly [expr { $a_ux + $halo }] [expr { $a_ly - $halo }]] \
     read_channel [list [expr { $a_ux + $halo }] $core_ly [expr { $b_lx - $halo }] $core_uy] \
     under_store_b [list [expr { $b_lx - $halo }] $core_ly [expr { $b_ux + $halo }] [expr { $b_ly - $halo }]] \

@@ -17,6 +17,7 @@ set room_width $::env(MACRO_PIN_ROOM)
 set pair_orientations [dict create west {MX R0} east {R180 MY}]
 
 # Stack macros in pairs from a top edge, pins to the given side
+# Origins sit on the 0.048 um M4 grid so that the macro pins lie on tracks.
 # Within a pair the control pins face each other 1.3 um apart. Between
 # pairs the rd_out[0] pins, 0.048 um from the macro edges, face each other,
 # so the gap there is five M4 pitches.
@@ -25,8 +26,13 @@ proc place_pairs { macros x side top } {
   set index 0
   foreach inst $macros {
     set height [floorplan_um [[$inst getMaster] getHeight]]
-    set y [expr { floor(($top - $height) / 0.048) * 0.048 }]
     set orientation [lindex [dict get $pair_orientations $side] [expr { $index % 2 }]]
+    set y [expr { floor(($top - $height) / 0.048) * 0.048 }]
+    # Lower a mirrored macro by half a pitch, since its pins, 0.06 um off
+    # a pitch from the bottom edge, then fall 0.06 um off from the top edge
+    if { $orientation in {MX R180} } {
+      set y [expr { $y - 0.024 }]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set gap [expr { $index % 2 == 0 ? 0.192 : 0.48 }]
@@ -56,11 +62,14 @@ foreach key {west_column count_column column_a column_b} {
 set macro_width [dict get $plan macro_width]
 set macro_height [dict get $plan macro_height]
 
-# Place the bucket column and the count pair, pins toward the logic
-# The count pair sits at the middle height, so that the logic wraps round it.
+# Place the bucket column and the count pair, pins facing across one channel
+# The bucket column cannot face the die edge, and the count pair faces it
+# across a channel of two halos and one pin room, where both keep their hold
+# buffers. The pair sits at the middle height, so that the logic wraps round
+# it, and its east edge meets the logic with a halo alone.
 place_pairs $bucket [dict get $plan west_column] east $core_uy
 set count_top [expr { ($core_ly + $core_uy) / 2 + $macro_height + 0.096 }]
-place_pairs $count [dict get $plan count_column] east $count_top
+place_pairs $count [dict get $plan count_column] west $count_top
 
 # Place each store column as two banks back to back
 # Banks 0 and 2 face west, toward the write data and the read channel;
