@@ -3,9 +3,10 @@
 
 import argparse
 import glob
+import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
@@ -14,12 +15,70 @@ SOUTH_PORTS = ("core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n", "scan_")
 CHAIN_CLOCKS = {**{chain: "core_clk" for chain in range(15)}, 15: "fabric_clk"}
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 ROW_HEIGHT = 0.27
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # The compact outline starts at 57 % with the synthesized netlist and has
 # routed this RTL at 63.3 to 65.1 %, and a north strip of port registers adds
 # 0.5 %. The bottom keeps 3 points below the start, and the top leaves about
 # 330 um2 of cells for repair beyond the widest spread seen.
 UTILIZATION_WINDOW = (54.0, 67.0)
+
+# Derivative with narrow memories (flow/narrow)
+# Each bank: instance pattern, macros and the side its pins face. The columns
+# run west to east, and each pair of banks in a store column stands back to
+# back.
+NARROW_MASTER = "fakeram7_256x32"
+NARROW_MACROS = 22
+NARROW_BANKS = {
+    "bucket bank 0": (r"u_bucket_bank0\.", 2, "east"),
+    "bucket bank 1": (r"u_bucket_bank1\.", 2, "east"),
+    "count bank": (r"u_refcount\.", 2, "west"),
+    "store bank 0": (r"u_store_bank0\.", 4, "west"),
+    "store bank 1": (r"u_store_bank1\.", 4, "east"),
+    "store bank 2": (r"u_store_bank2\.", 4, "west"),
+    "store bank 3": (r"u_store_bank3\.", 4, "east"),
+}
+NARROW_COLUMNS = {
+    "bucket": ("bucket bank 0", "bucket bank 1"),
+    "count": ("count bank",),
+    "A": ("store bank 0", "store bank 1"),
+    "B": ("store bank 2", "store bank 3"),
+}
+NARROW_BACK_TO_BACK = (("store bank 0", "store bank 1"), ("store bank 2", "store bank 3"))
+
+# Orientations of a pair, upper macro first, by the side the pins face
+# The LEF puts the pins on the macro's west edge, and the upper macro of each
+# pair is mirrored about x so that the control pins of the pair meet.
+PAIR_ORIENTATIONS = {"west": ("MX", "R0"), "east": ("R180", "MY")}
+MIRRORED_X = {"MY", "R180"}
+
+# Limits of the column plan, in um
+# Macros of a stack sit about half a um apart at most (0.48 um between pairs,
+# rounded to the M4 grid), while a gap of a whole halo would let rows in
+# between. The column edges snap to the site grid, so spacings hold to a site.
+STACK_GAP = 1.0
+SITE_WIDTH = 0.054
+READ_CHANNEL = 20.0
+FACING_PINS = 6.0
+EAST_STRIP = 15.0
+COUNT_MIDDLE = 0.5
+
+# Outline as flow/config.mk derives it from CORE_WIDTH
+CORE_MARGIN = 2.16
+CORE_ASPECT = 1.25
+NARROW_DIE_AREA = 27500.0
+
+# The placed layout (narrow_ref/place.def) is at 56.9 %, with 7,099 um2 of
+# cells and 7,725 um2 of macros on a core of 26,043 um2. The bottom keeps 3
+# points below that start. The product's top of 67 % holds 8,230 um2 of
+# cells, 1,128 um2 more than its placed layout; the same RTL places at about
+# the same cell area here (7,099 against 7,102 um2), so the top gives the
+# same 1,128 um2 for repair: 15,952 um2 on this core, 61.2 %.
+NARROW_UTILIZATION_WINDOW = (53.9, 61.2)
+
+# Rules by settings folder
+VARIANTS = {"flow": "product", os.path.join("flow", "narrow"): "narrow"}
+WINDOWS = {"product": UTILIZATION_WINDOW, "narrow": NARROW_UTILIZATION_WINDOW}
 
 
 class Checker:
@@ -34,15 +93,47 @@ class Checker:
         print(f"Checking {title}")
 
 
-def read_config(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$")
+MAKE_ASSIGNMENT = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Za-z_0-9]+)\s*([?:]?=)\s*(.*?)\s*$")
+MAKE_CONDITIONAL = re.compile(r"^\s*(ifeq|ifneq|ifdef|ifndef|else|endif)\b")
+MAKE_INCLUDE = re.compile(r"^\s*include\s+(\S+)\s*$")
+FILE_FOLDER = "$(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))"
+
+
+def read_config(path, settings=None):
+    """Read a settings file and the files it includes, in make's order.
+
+    Conditionals are not evaluated, so both branches of an ifeq are read.
+    """
+    settings = {} if settings is None else settings
     with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.split("#")[0])
-            if match:
-                settings[match.group(1)] = match.group(2)
+        lines = handle.read().replace("\\\n", " ").splitlines()
+    for number, line in enumerate(lines, 1):
+        text = line.split("#")[0]
+        if not text.strip() or MAKE_CONDITIONAL.match(text):
+            continue
+        include = MAKE_INCLUDE.match(text)
+        if include:
+            read_config(expand(include.group(1), settings, f"{path} line {number}"), settings)
+            continue
+        match = MAKE_ASSIGNMENT.match(text)
+        if not match:
+            raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'")
+        name, operator, value = match.groups()
+        if operator == "?=" and name in settings:
+            continue
+        settings[name] = os.path.dirname(os.path.abspath(path)) if value == FILE_FOLDER else value
     return settings
+
+
+def expand(value, settings, where):
+    for _ in range(8):
+        expanded = re.sub(r"\$\((\w+)\)", lambda match: settings.get(match.group(1), match.group(0)), value)
+        if expanded == value:
+            break
+        value = expanded
+    if "$(" in value:
+        raise ValueError(f"{where}: cannot expand '{value}'")
+    return value
 
 
 def read_lef_sizes(paths):
@@ -57,6 +148,38 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pin_edges(paths):
+    """Class of each macro and the edges that its signal pins touch, unrotated."""
+    classes = {}
+    edges = defaultdict(set)
+    for path in paths:
+        macro = pin = size = None
+        supply = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    macro, pin = words[1], None
+                elif macro and pin is None and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and pin is None and words[0] == "SIZE" and len(words) >= 4:
+                    size = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin, supply = words[1], False
+                elif pin and words[0] == "USE":
+                    supply = words[1] in ("POWER", "GROUND")
+                elif pin and not supply and words[0] == "RECT" and size:
+                    x1, y1, x2, y2 = (float(value) for value in words[-4:])
+                    edges[macro].add("west" if x1 < 0.001 else "east" if x2 > size[0] - 0.001
+                                     else "south" if y1 < 0.001 else "north" if y2 > size[1] - 0.001
+                                     else "inside")
+                elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                    pin = None
+    return classes, edges
 
 
 def section(text, name):
@@ -196,10 +319,43 @@ class Layout:
         return None
 
 
+def core_of(layout):
+    rows = layout.rows
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def check_narrow_outline(layout, config, checker):
+    checker.group("the outline against CORE_WIDTH")
+    try:
+        width = float(config.get("CORE_WIDTH", ""))
+    except ValueError:
+        checker.fail(f"the settings give no core width (CORE_WIDTH '{config.get('CORE_WIDTH', '')}')")
+        return
+
+    # Size the core as flow/config.mk does
+    core_ux = CORE_MARGIN + SITE_WIDTH * int(width / SITE_WIDTH + 0.5)
+    core_uy = CORE_MARGIN + ROW_HEIGHT * int(width * CORE_ASPECT / ROW_HEIGHT + 0.5)
+    planned_core = (CORE_MARGIN, CORE_MARGIN, core_ux, core_uy)
+    planned_die = (0.0, 0.0, core_ux + CORE_MARGIN, core_uy + CORE_MARGIN)
+
+    core, die = core_of(layout), layout.die
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    print(f"  CORE_WIDTH {width:g} um gives a core of {core_ux - CORE_MARGIN:.3f} x {core_uy - CORE_MARGIN:.3f} um "
+          f"and a die of {planned_die[2]:.3f} x {planned_die[3]:.3f} um")
+    print(f"  die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {area:,.1f} um2, "
+          f"goal {NARROW_DIE_AREA:,.0f} um2")
+    for title, found, planned in (("core", core, planned_core), ("die", die, planned_die)):
+        if any(abs(value - wanted) > 0.0005 for value, wanted in zip(found, planned)):
+            checker.fail(f"{title} ({found[0]:.3f}, {found[1]:.3f}) to ({found[2]:.3f}, {found[3]:.3f}) um, "
+                         f"CORE_WIDTH {width:g} gives ({planned[0]:.3f}, {planned[1]:.3f}) to "
+                         f"({planned[2]:.3f}, {planned[3]:.3f})")
+    if area > NARROW_DIE_AREA:
+        checker.fail(f"die of {area:,.1f} um2, beyond the {NARROW_DIE_AREA:,.0f} um2 goal")
+
+
 def check_outline(layout, config, sizes, checker):
     checker.group("the outline and utilization")
-    rows = layout.rows
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core = core_of(layout)
     width, height = core[2] - core[0], core[3] - core[1]
     print(f"  core {width:.2f} x {height:.2f} um, aspect {height / width:.3f}")
     if abs(height / width - 1.25) > 0.01:
@@ -219,8 +375,8 @@ def check_outline(layout, config, sizes, checker):
     utilization = 100 * (cells + macros) / (width * height)
     print(f"  cells {cells:.0f} um2, macros {macros:.0f} um2, utilization {utilization:.1f} %")
     if not checker.utilization_low <= utilization <= checker.utilization_high:
-        checker.fail(f"utilization {utilization:.1f} % outside {checker.utilization_low:.0f} "
-                     f"to {checker.utilization_high:.0f} %")
+        checker.fail(f"utilization {utilization:.1f} % outside {checker.utilization_low:g} "
+                     f"to {checker.utilization_high:g} %")
 
     # Hold the cell count to the planned size
     planned = 50000
@@ -269,28 +425,170 @@ def check_macros(layout, config, sizes, core, checker):
         checker.fail(f"east strip {core[2] - b_ux:.2f} um, at least 15 needed")
     print(f"  read channel {channel:.2f} um, east strip {core[2] - b_ux:.2f} um")
 
-    halo_x = float(config["MACRO_ROWS_HALO_X"])
-    halo_y = float(config["MACRO_ROWS_HALO_Y"])
-    room = float(config["MACRO_PIN_ROOM"])
-    for name, (lx, ly, ux, uy, orient) in sorted(macros.items()):
-        for row in layout.rows:
-            if row[0] < ux + halo_x - 0.001 and row[2] > lx - halo_x + 0.001 \
-                    and row[1] < uy + halo_y - 0.001 and row[3] > ly - halo_y + 0.001:
-                checker.fail(f"a row reaches into the {halo_x} um keep-out of {name}")
-                break
-        pin_edge = ux + halo_x if orient == "MY" else lx - halo_x - room
-        found = any(soft and abs(box[0] - pin_edge) < 0.01 and box[2] - box[0] >= room - 0.001
-                    and box[1] <= ly + 0.001 and box[3] >= uy - 0.001
-                    for soft, box in layout.placement_blockages)
-        if not found:
-            checker.fail(f"no {room} um hold buffer strip on the pin side of {name}")
+    for name, box in sorted(macros.items()):
+        check_keep_out(layout, config, name, box[:4], box[4] == "MY", checker)
     return macros, columns
 
 
-def check_pins(layout, columns, checker):
+def check_keep_out(layout, config, name, bounds, pins_east, checker):
+    halo_x = float(config["MACRO_ROWS_HALO_X"])
+    halo_y = float(config["MACRO_ROWS_HALO_Y"])
+    room = float(config["MACRO_PIN_ROOM"])
+    lx, ly, ux, uy = bounds
+    for row in layout.rows:
+        if row[0] < ux + halo_x - 0.001 and row[2] > lx - halo_x + 0.001 \
+                and row[1] < uy + halo_y - 0.001 and row[3] > ly - halo_y + 0.001:
+            checker.fail(f"a row reaches into the {halo_x} um keep-out of {name}")
+            break
+    pin_edge = ux + halo_x if pins_east else lx - halo_x - room
+    found = any(soft and abs(box[0] - pin_edge) < 0.01 and box[2] - box[0] >= room - 0.001
+                and box[1] <= ly + 0.001 and box[3] >= uy - 0.001
+                for soft, box in layout.placement_blockages)
+    if not found:
+        checker.fail(f"no {room} um hold buffer strip on the pin side of {name}")
+
+
+def pin_side(edge, orient):
+    """Side that the pins of a placed macro face, for pins on its west or east edge."""
+    if edge not in ("west", "east") or orient not in ("R0", "MX", "MY", "R180"):
+        return None
+    if orient in MIRRORED_X:
+        return "east" if edge == "west" else "west"
+    return edge
+
+
+def check_stack(title, names, macros, checker):
+    if any(abs(macros[name][0] - macros[names[0]][0]) > 0.001 for name in names):
+        checker.fail(f"{title} is not aligned in one column")
+    for upper, lower in zip(names, names[1:]):
+        gap = macros[upper][1] - macros[lower][3]
+        if not -0.0005 < gap < STACK_GAP:
+            checker.fail(f"{title} has {gap:.3f} um between {upper} and {lower}, "
+                         f"a stack leaves 0 to {STACK_GAP:g} um")
+
+
+def check_narrow_macros(layout, config, sizes, classes, edges, core, checker):
+    checker.group("macro banks, columns, orientation and keep-outs")
+    blocks = sorted(name for name, master in layout.masters.items() if classes.get(master) == "BLOCK")
+    print(f"  {len(blocks)} macros: " + ", ".join(f"{count} {master}" for master, count in
+                                                  sorted(Counter(layout.masters[name] for name in blocks).items())))
+    for name in blocks:
+        if layout.masters[name] != NARROW_MASTER:
+            checker.fail(f"{name} is {layout.masters[name]}, the derivative uses {NARROW_MASTER} only")
+    if len(blocks) != NARROW_MACROS:
+        checker.fail(f"{len(blocks)} macros, expected {NARROW_MACROS}")
+    edge = sorted(edges.get(NARROW_MASTER, ()))
+    if edge not in (["west"], ["east"]):
+        checker.fail(f"the signal pins of {NARROW_MASTER} lie on {', '.join(edge) or 'no edge'}, "
+                     f"not on its west or east edge alone")
+        return None
+
+    # Place each macro and the side its pins face
+    macros = {}
+    for name in blocks:
+        if layout.masters[name] != NARROW_MASTER:
+            continue
+        if name not in layout.places:
+            checker.fail(f"{name} is not placed")
+            continue
+        box = macro_box(layout, sizes, name)
+        macros[name] = box + (pin_side(edge[0], box[4]),)
+
+    # Sort the macros into banks, each from the top down
+    banks = {}
+    for bank, (pattern, count, _) in NARROW_BANKS.items():
+        banks[bank] = sorted((name for name in macros if re.match(pattern, name)), key=lambda name: -macros[name][1])
+        if len(banks[bank]) != count:
+            checker.fail(f"{bank} has {len(banks[bank])} macros, expected {count}")
+    banked = {name for names in banks.values() for name in names}
+    for name in sorted(set(macros) - banked):
+        checker.fail(f"{name} belongs to no bank")
+    if any(len(banks[bank]) != count for bank, (_, count, _) in NARROW_BANKS.items()):
+        return None
+
+    # Check the pin side and pair orientation of each bank
+    for bank, names in banks.items():
+        side = NARROW_BANKS[bank][2]
+        for index, name in enumerate(names):
+            orient, facing = macros[name][4], macros[name][5]
+            wanted = PAIR_ORIENTATIONS[side][index % 2]
+            if facing != side:
+                checker.fail(f"{name} is {orient}, its pins face {facing or 'neither west nor east'}; "
+                             f"{bank} needs them {side} ({' or '.join(PAIR_ORIENTATIONS[side])})")
+            elif orient != wanted:
+                checker.fail(f"{name} is {orient}, the {('upper', 'lower')[index % 2]} macro of a pair "
+                             f"with pins {side} is {wanted}")
+        check_stack(bank, names, macros, checker)
+        print(f"  {bank}: x {macros[names[0]][0]:.2f} to {macros[names[0]][2]:.2f} um, "
+              f"pins {side}, {' '.join(macros[name][4] for name in names)} from the top")
+
+    # Check the columns west to east
+    columns = {title: [name for bank in members for name in banks[bank]] for title, members in NARROW_COLUMNS.items()}
+    bounds = {title: (min(macros[name][0] for name in names), min(macros[name][1] for name in names),
+                      max(macros[name][2] for name in names), max(macros[name][3] for name in names))
+              for title, names in columns.items()}
+    for title, (lx, ly, ux, uy) in bounds.items():
+        print(f"  column {title}: x {lx:.2f} to {ux:.2f} um, y {ly:.2f} to {uy:.2f} um")
+    check_stack("the bucket column", sorted(columns["bucket"], key=lambda name: -macros[name][1]), macros, checker)
+    bucket, count, column_a, column_b = (bounds[title] for title in NARROW_COLUMNS)
+    if not bucket[2] < count[0] < count[2] < column_a[0] < column_a[2] < column_b[0]:
+        checker.fail("columns are not in the order bucket, count, A, B")
+    if abs(bucket[0] - core[0]) > 0.001:
+        checker.fail(f"bucket column stands {bucket[0] - core[0]:.3f} um off the west core edge")
+
+    # Keep a channel of both halos and one pin room between the bucket column and the count pair
+    halo = float(config["MACRO_ROWS_HALO_X"])
+    room = float(config["MACRO_PIN_ROOM"])
+    spacing = count[0] - bucket[2]
+    if abs(spacing - (2 * halo + room)) > SITE_WIDTH:
+        checker.fail(f"count pair stands {spacing:.3f} um east of the bucket column, "
+                     f"its pin room and both halos take {2 * halo + room:g}")
+    middle = (count[1] + count[3]) / 2 - (core[1] + core[3]) / 2
+    if abs(middle) > COUNT_MIDDLE:
+        checker.fail(f"count pair stands {middle:.2f} um off the core's middle height")
+
+    for west, east in NARROW_BACK_TO_BACK:
+        offset = macros[banks[east][0]][0] - macros[banks[west][0]][2]
+        if abs(offset) > 0.001:
+            checker.fail(f"{east} stands {offset:.3f} um off the back of {west}, they must stand back to back")
+    channel = column_b[0] - column_a[2]
+    if abs(channel - READ_CHANNEL) > SITE_WIDTH:
+        checker.fail(f"read channel {channel:.3f} um, the plan has {READ_CHANNEL:g}")
+    if core[2] - column_b[2] < EAST_STRIP:
+        checker.fail(f"east strip {core[2] - column_b[2]:.2f} um, at least {EAST_STRIP:g} needed")
+    print(f"  count pair {spacing:.2f} um east of the bucket column and {middle:.2f} um off the middle height, "
+          f"read channel {channel:.2f} um, east strip {core[2] - column_b[2]:.2f} um")
+
+    # Find pin edges that face each other
+    closest = None
+    for west_name, (_, west_ly, west_ux, west_uy, _, west_side) in sorted(macros.items()):
+        for east_name, (east_lx, east_ly, _, east_uy, _, east_side) in sorted(macros.items()):
+            if west_side != "east" or east_side != "west" or east_lx < west_ux - 0.001 \
+                    or min(west_uy, east_uy) - max(west_ly, east_ly) <= 0:
+                continue
+            distance = east_lx - west_ux
+            if closest is None or distance < closest[0]:
+                closest = (distance, west_name, east_name)
+            if distance < FACING_PINS:
+                checker.fail(f"pins of {west_name} and {east_name} face each other {distance:.2f} um apart, "
+                             f"{FACING_PINS:g} needed")
+    if closest:
+        print(f"  closest facing pin edges {closest[0]:.2f} um apart, {closest[1]} and {closest[2]}")
+
+    for name, box in sorted(macros.items()):
+        check_keep_out(layout, config, name, box[:4], box[5] == "east", checker)
+    return macros, columns
+
+
+def pin_edge(die, location):
+    x, y = location
+    return min((abs(y - die[3]), "north"), (abs(y - die[1]), "south"),
+               (abs(x - die[2]), "east"), (abs(x - die[0]), "west"))[1]
+
+
+def check_pins(layout, logic, checker):
     checker.group("pin sides and layers")
     die = layout.die
-    logic = (columns[0][2], columns[1][1]) if columns else (die[0], die[2])
     counts = defaultdict(int)
     for name, pin in sorted(layout.pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -301,8 +599,7 @@ def check_pins(layout, columns, checker):
             checker.fail(f"pin {name} is not placed")
             continue
         x, y = pin["location"]
-        edge = min((abs(y - die[3]), "north"), (abs(y - die[1]), "south"),
-                   (abs(x - die[2]), "east"), (abs(x - die[0]), "west"))[1]
+        edge = pin_edge(die, pin["location"])
         counts[edge] += 1
         if name.startswith("lookup_"):
             wanted = "east"
@@ -320,6 +617,92 @@ def check_pins(layout, columns, checker):
         if set(pin["layers"]) & {"M8", "M9"}:
             checker.fail(f"signal pin {name} is on {pin['layers']}")
     print("  " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+
+
+def read_pin_order(path, ports):
+    buses = defaultdict(list)
+    for name in ports:
+        match = re.match(r"(.+)\[(\d+)\]$", name)
+        if match:
+            buses[match.group(1)].append(int(match.group(2)))
+        else:
+            buses[name] = []
+    sides = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            where = f"{path} line {number}"
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "side":
+                if len(words) != 6 or words[2] != "layer" or words[4] != "span":
+                    raise ValueError(f"{where}: cannot read '{line.strip()}'")
+                sides.append((words[1], words[3], words[5], []))
+            elif not sides:
+                raise ValueError(f"{where}: ports before the first side line")
+            else:
+                for token in words:
+                    sides[-1][3].extend(expand_ports(token, buses, where))
+    return sides
+
+
+def expand_ports(token, buses, where):
+    bits = re.match(r"(.+)\[(\d+):(\d+)\]$", token)
+    if bits:
+        base, high, low = bits.group(1), int(bits.group(2)), int(bits.group(3))
+        step = -1 if high >= low else 1
+        return [f"{base}[{bit}]" for bit in range(high, low + step, step)]
+    if re.match(r".+\[\d+\]$", token):
+        return [token]
+    if token not in buses:
+        raise ValueError(f"{where}: {token} is no port")
+    return [f"{token}[{bit}]" for bit in sorted(buses[token], reverse=True)] or [token]
+
+
+def check_pin_order(layout, path, logic, core, checker):
+    checker.group(f"the pin order of {os.path.relpath(path)}")
+    ports = sorted(name for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND"))
+    sides = read_pin_order(path, ports)
+    listed = Counter(name for side in sides for name in side[3])
+    for title, names in (("are in no side", set(ports) - set(listed)), ("are no port", set(listed) - set(ports)),
+                         ("are listed twice", {name for name, count in listed.items() if count > 1})):
+        if names:
+            checker.fail(f"{len(names)} names of the pin order {title}, such as {sorted(names)[0]}")
+
+    for edge, layer, span, names in sides:
+        placed = [name for name in names if layout.pins.get(name, {}).get("location")]
+        for name in placed:
+            pin = layout.pins[name]
+            if pin_edge(layout.die, pin["location"]) != edge:
+                checker.fail(f"pin {name} is on the {pin_edge(layout.die, pin['location'])} edge, "
+                             f"the pin order puts it on the {edge}")
+            if layer not in pin["layers"]:
+                checker.fail(f"pin {name} is on {pin['layers']}, the pin order puts it on {layer}")
+        if not placed:
+            checker.fail(f"no placed pin on the {edge} side of the pin order")
+            continue
+
+        # Walk west to east on the north and south edges, north to south on the others
+        across = edge in ("north", "south")
+        along = [layout.pins[name]["location"][0 if across else 1] for name in placed]
+        steps = [index for index in range(1, len(along))
+                 if (along[index] <= along[index - 1] if across else along[index] >= along[index - 1])]
+        if steps:
+            checker.fail(f"{len(steps)} {edge} pins out of order, first {placed[steps[0]]} "
+                         f"after {placed[steps[0] - 1]}")
+
+        # Spread the side over its span, each end within two pitches
+        print(f"  {edge}: {len(placed)} pins on {layer}, {'x' if across else 'y'} {min(along):.2f} to "
+              f"{max(along):.2f} um, {len(steps)} out of order")
+        if span == "logic" and logic is None:
+            checker.fail(f"no logic span to spread the {edge} pins over, as the macros are not in their columns")
+            continue
+        low, high = logic if span == "logic" else (core[0], core[2]) if across else (core[1], core[3])
+        pitch = (high - low) / len(names)
+        print(f"  {edge}: {span} span {low:.2f} to {high:.2f} um, {pitch:.3f} um a pin")
+        if min(along) - low > 2 * pitch or high - max(along) > 2 * pitch:
+            checker.fail(f"{edge} pins spread from {min(along):.2f} to {max(along):.2f} um, "
+                         f"the {span} span is {low:.2f} to {high:.2f}")
 
 
 def check_layers(layout, config, checker):
@@ -367,6 +750,20 @@ def check_bands(layout, columns, checker):
             if min(x1, x2) + wire_width / 2 > box[0] and max(x1, x2) - wire_width / 2 < box[2] and x1 == x2:
                 checker.fail(f"{net} M7 strap at x {x1:.2f} um lies in a reserved band")
                 break
+
+
+def check_narrow_bands(layout, config, macros, columns, checker):
+    halo = float(config["MACRO_ROWS_HALO_X"])
+    room = float(config["MACRO_PIN_ROOM"])
+
+    # Widen each column by the pin rooms, to the DEF grid
+    spans = []
+    for title, names in columns.items():
+        lx = min(macros[name][0] - (halo + room if macros[name][5] == "west" else 0) for name in names)
+        ux = max(macros[name][2] + (halo + room if macros[name][5] == "east" else 0) for name in names)
+        spans.append((f"{title} and its pin rooms", round(lx * layout.units) / layout.units,
+                      round(ux * layout.units) / layout.units, names))
+    check_bands(layout, spans, checker)
 
 
 def read_abstract_obstructions(path, layer):
@@ -492,33 +889,75 @@ def check_scan(layout, checker):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--settings", default="flow",
+                        help="settings folder, flow or flow/narrow, whose config.mk gives the layout settings "
+                             "and chooses the floorplan rules")
     parser.add_argument("--platform", default="build/platform/asap7",
                         help="platform folder whose cell and macro LEFs give the sizes")
     parser.add_argument("--abstract", help="abstract LEF of the block, whose M7 bands must be open")
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
-                        default=UTILIZATION_WINDOW,
                         help="utilization window in percent, cells without taps and macros "
-                             "over the core")
+                             "over the core; by default that of the settings folder")
     args = parser.parse_args()
 
-    config = read_config(args.config)
-    lefs = sorted(glob.glob(f"{args.platform}/lef/asap7sc7p5t_28_*_1x_*.lef")) \
-        + sorted(glob.glob(f"{args.platform}/lef/fakeram_256x*.lef"))
+    variant = VARIANTS.get(os.path.relpath(os.path.abspath(args.settings), PROJECT_ROOT))
+    if variant is None:
+        print(f"check_floorplan: no floorplan rules for the settings folder {args.settings}")
+        return 1
+    try:
+        config = read_config(os.path.join(args.settings, "config.mk"))
+    except (OSError, ValueError) as error:
+        print(f"check_floorplan: FAIL, {error}")
+        return 1
+    lefs = sorted(glob.glob(f"{args.platform}/lef/asap7sc7p5t_28_*_1x_*.lef"))
+    if variant == "product":
+        lefs += sorted(glob.glob(f"{args.platform}/lef/fakeram_256x*.lef"))
     if not lefs:
         print(f"check_floorplan: no LEF files under {args.platform}")
         return 1
     checker = Checker()
-    checker.utilization_low, checker.utilization_high = args.utilization
+    checker.utilization_low, checker.utilization_high = args.utilization or WINDOWS[variant]
     print(f"Reading {args.def_file}")
     sizes = read_lef_sizes(lefs)
-    layout = Layout(args.def_file)
+    try:
+        layout = Layout(args.def_file)
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"check_floorplan: FAIL, cannot read {args.def_file}: {error}")
+        return 1
 
-    core = check_outline(layout, config, sizes, checker)
-    _, columns = check_macros(layout, config, sizes, core, checker)
-    check_pins(layout, columns, checker)
-    check_layers(layout, config, checker)
-    check_bands(layout, columns, checker)
+    if variant == "product":
+        core = check_outline(layout, config, sizes, checker)
+        _, columns = check_macros(layout, config, sizes, core, checker)
+        check_pins(layout, (columns[0][2], columns[1][1]) if columns else (layout.die[0], layout.die[2]), checker)
+        check_layers(layout, config, checker)
+        check_bands(layout, columns, checker)
+    else:
+        # Read the LEF of each macro master that the DEF names
+        macro_lefs = sorted(path for path in (f"{args.platform}/lef/{master}.lef"
+                                              for master in set(layout.masters.values()) - set(sizes))
+                            if os.path.exists(path))
+        print(f"  macro LEFs: {', '.join(os.path.basename(path) for path in macro_lefs) or 'none'}")
+        sizes.update(read_lef_sizes(macro_lefs))
+        classes, edges = read_pin_edges(macro_lefs)
+
+        check_narrow_outline(layout, config, checker)
+        core = check_outline(layout, config, sizes, checker)
+        found = check_narrow_macros(layout, config, sizes, classes, edges, core, checker)
+        logic = None
+        if found:
+            macros, columns = found
+            logic = (max(macros[name][2] for name in columns["bucket"]), min(macros[name][0] for name in columns["A"]))
+        check_pins(layout, logic or (layout.die[0], layout.die[2]), checker)
+        try:
+            check_pin_order(layout, expand(config.get("PIN_ORDER_FILE", ""), config, "PIN_ORDER_FILE"),
+                            logic, core, checker)
+        except (OSError, ValueError) as error:
+            checker.fail(f"cannot read the pin order: {error}")
+        check_layers(layout, config, checker)
+        if found:
+            check_narrow_bands(layout, config, macros, columns, checker)
+        else:
+            check_bands(layout, [], checker)
     check_scan(layout, checker)
     if args.abstract:
         check_abstract(layout, args.abstract, checker)

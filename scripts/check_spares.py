@@ -24,8 +24,22 @@ CLOCK_PORTS = ("core_clk", "fabric_clk")
 SCAN_ENABLE = "scan_en"
 TIE_KINDS = {"TIEHI": "hi", "TIELO": "lo"}
 CHANGE_BUFFER = "BUFx2_ASAP7_75t_L"
+
+# Width in um of the derivative's column of groups east of the count pair,
+# as in floorplan_spare_regions of its column plan
+COUNT_EAST_WIDTH = 3.0
 CHANGE_SLEW = 20.0
 SI_PREFIX = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0, "k": 1e3, "M": 1e6}
+
+# Macro columns by settings folder: title, master and instance pattern
+PRODUCT_COLUMNS = (("west", "fakeram_256x64", None),
+                   ("A", "fakeram_256x128", r"store_bank\[?[01]\b"),
+                   ("B", "fakeram_256x128", r"store_bank\[?[23]\b"))
+NARROW_COLUMNS = (("bucket", "fakeram7_256x32", r"bucket_bank"),
+                  ("count", "fakeram7_256x32", r"refcount"),
+                  ("A", "fakeram7_256x32", r"store_bank\[?[01]\b"),
+                  ("B", "fakeram7_256x32", r"store_bank\[?[23]\b"))
+VARIANTS = {"flow": "product", os.path.join("flow", "narrow"): "narrow"}
 
 
 class CheckError(Exception):
@@ -145,14 +159,46 @@ class Edits:
         self.nets = sorted(set(self.pins.values()))
 
 
-def read_config(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$")
-    for line in open_text(path).splitlines():
-        match = pattern.match(line.split("#")[0])
-        if match:
-            settings[match.group(1)] = match.group(2)
+MAKE_ASSIGNMENT = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Za-z_0-9]+)\s*([?:]?=)\s*(.*?)\s*$")
+MAKE_CONDITIONAL = re.compile(r"^\s*(ifeq|ifneq|ifdef|ifndef|else|endif)\b")
+MAKE_INCLUDE = re.compile(r"^\s*include\s+(\S+)\s*$")
+FILE_FOLDER = "$(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))"
+
+
+def read_config(path, settings=None):
+    """Read a settings file and the files it includes, in make's order.
+
+    Conditionals are not evaluated, so both branches of an ifeq are read.
+    """
+    settings = {} if settings is None else settings
+    lines = open_text(path).replace("\\\n", " ").splitlines()
+    for number, line in enumerate(lines, 1):
+        text = line.split("#")[0]
+        if not text.strip() or MAKE_CONDITIONAL.match(text):
+            continue
+        include = MAKE_INCLUDE.match(text)
+        if include:
+            read_config(expand(include.group(1), settings, f"{path} line {number}"), settings)
+            continue
+        match = MAKE_ASSIGNMENT.match(text)
+        if not match:
+            raise CheckError(f"{path} line {number}: cannot read '{line.strip()}'")
+        name, operator, value = match.groups()
+        if operator == "?=" and name in settings:
+            continue
+        settings[name] = os.path.dirname(os.path.abspath(path)) if value == FILE_FOLDER else value
     return settings
+
+
+def expand(value, settings, where):
+    for _ in range(8):
+        expanded = re.sub(r"\$\((\w+)\)", lambda match: settings.get(match.group(1), match.group(0)), value)
+        if expanded == value:
+            break
+        value = expanded
+    if "$(" in value:
+        raise CheckError(f"{where}: cannot expand '{value}'")
+    return value
 
 
 def config_value(settings, name):
@@ -371,31 +417,61 @@ class NetlistView(Connectivity):
 
 # Regions and groups
 
-def regions_of(layout, halo):
+def columns_of(layout, plan):
+    """Bounding box of each macro column, from its master and instance names."""
     columns = {}
-    for title, master, pattern in (("west", "fakeram_256x64", None),
-                                   ("A", "fakeram_256x128", r"store_bank\[?[01]\b"),
-                                   ("B", "fakeram_256x128", r"store_bank\[?[23]\b")):
+    for title, master, pattern in plan:
         boxes = [layout.box(name) for name, value in layout.masters.items()
                  if value == master and (pattern is None or re.search(pattern, name))]
         if not boxes or None in boxes:
             raise CheckError(f"the DEF has no placed {master} for column {title}")
-        columns[title] = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes))
-    (west_lx, west_ly, west_ux), (a_lx, a_ly, a_ux), (b_lx, b_ly, b_ux) = \
-        columns["west"], columns["A"], columns["B"]
+        columns[title] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                          max(box[2] for box in boxes), max(box[3] for box in boxes))
+    return columns
 
-    # Take the core as the rows' bounding box
+
+def core_of(layout):
+    """Take the core as the rows' bounding box."""
     boxes = []
     for site, x, y, count_x, count_y, step_x, step_y in layout.rows:
         if site not in layout.library.sites:
             raise CheckError(f"no LEF defines site {site}")
         width, height = layout.library.sites[site]
         boxes.append((x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height))
-    core_lx, core_ly = min(box[0] for box in boxes), min(box[1] for box in boxes)
-    core_ux, core_uy = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def regions_of(layout, halo):
+    columns = columns_of(layout, PRODUCT_COLUMNS)
+    (_, west_ly, west_ux, _), (a_lx, a_ly, a_ux, _), (b_lx, b_ly, b_ux, _) = \
+        columns["west"], columns["A"], columns["B"]
+    core_lx, core_ly, core_ux, core_uy = core_of(layout)
     return {
         "count_column": (core_lx, core_ly, west_ux + halo, west_ly - halo),
         "logic": (west_ux + halo, core_ly, a_lx - halo, core_uy),
+        "under_store_a": (a_lx - halo, core_ly, a_ux + halo, a_ly - halo),
+        "read_channel": (a_ux + halo, core_ly, b_lx - halo, core_uy),
+        "under_store_b": (b_lx - halo, core_ly, b_ux + halo, b_ly - halo),
+        "lookup_strip": (b_ux + halo, core_ly, core_ux, core_uy),
+    }, (core_lx, core_ly, core_ux, core_uy)
+
+
+def narrow_regions_of(layout, halo):
+    """Regions of the derivative, as floorplan_spare_regions in flow/narrow/floorplan.tcl."""
+    columns = columns_of(layout, NARROW_COLUMNS)
+    (_, west_ly, west_ux, _), (_, count_ly, count_ux, count_uy) = columns["bucket"], columns["count"]
+    (a_lx, a_ly, a_ux, _), (b_lx, b_ly, b_ux, _) = columns["A"], columns["B"]
+    core_lx, core_ly, core_ux, core_uy = core_of(layout)
+
+    # Start the logic past the count pair's halo, with a column of groups along its east edge
+    logic_lx = count_ux + halo
+    return {
+        "count_column": (core_lx, core_ly, west_ux + halo, west_ly - halo),
+        "west_upper": (west_ux + halo, count_uy + halo, logic_lx, core_uy),
+        "west_lower": (west_ux + halo, core_ly, logic_lx, count_ly - halo),
+        "count_east": (logic_lx, count_ly, logic_lx + COUNT_EAST_WIDTH, count_uy),
+        "logic": (logic_lx + COUNT_EAST_WIDTH, core_ly, a_lx - halo, core_uy),
         "under_store_a": (a_lx - halo, core_ly, a_ux + halo, a_ly - halo),
         "read_channel": (a_ux + halo, core_ly, b_lx - halo, core_uy),
         "under_store_b": (b_lx - halo, core_ly, b_ux + halo, b_ly - halo),
@@ -891,6 +967,9 @@ def report_delay(distance, rc_path, liberty_dir, checker):
 # Main
 
 def run(arguments, checker):
+    variant = VARIANTS.get(os.path.relpath(os.path.abspath(arguments.settings), PROJECT_ROOT))
+    if variant is None:
+        raise CheckError(f"no spare regions for the settings folder {arguments.settings}")
     checker.say(f"Reading the plan {arguments.plan}")
     plan = Plan(arguments.plan)
     checker.say(f"  {len(plan.cells)} roles, {plan.group_size} cells a group, {plan.groups} groups "
@@ -912,7 +991,11 @@ def run(arguments, checker):
     checker.say(f"Reading {arguments.def_file}")
     layout = Layout(arguments.def_file, library)
     checker.say(f"  {len(layout.masters)} components, {len(layout.members)} nets, {len(layout.rows)} rows")
-    regions, core = regions_of(layout, halo)
+    if variant == "product":
+        regions, core = regions_of(layout, halo)
+    else:
+        regions, core = narrow_regions_of(layout, halo)
+        checker.say(f"  groups along the count pair's east edge in a {COUNT_EAST_WIDTH:g} um column")
     checker.say(f"  core ({core[0]:.3f}, {core[1]:.3f}) to ({core[2]:.3f}, {core[3]:.3f}) um, "
                 f"macro halo {halo:g} um ({halo_name})")
     for name, (lx, ly, ux, uy) in regions.items():
@@ -984,9 +1067,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, metavar="DEF")
     parser.add_argument("--netlist", action="append", required=True,
                         help="netlist of the layout, with or without physical cells; may be given twice")
-    parser.add_argument("--plan", default=os.path.join(PROJECT_ROOT, "flow", "spare_cells.cfg"))
-    parser.add_argument("--config", default=os.path.join(PROJECT_ROOT, "flow", "config.mk"),
-                        help="layout settings that give the macro halo")
+    parser.add_argument("--settings", default=os.path.join(PROJECT_ROOT, "flow"),
+                        help="settings folder, flow or flow/narrow, that chooses the spare regions and "
+                             "gives the plan and the layout settings")
+    parser.add_argument("--plan", help="spare-cell plan; by default spare_cells.cfg of the settings folder")
+    parser.add_argument("--config", help="layout settings that give the macro halo; "
+                                         "by default config.mk of the settings folder")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--rc", help="wire RC settings; by default setRC.tcl beside the LEF folder")
@@ -994,6 +1080,8 @@ def main():
     parser.add_argument("--edits", help="edit list of a change made with spares (instance,pin,net)")
     parser.add_argument("--report", help="copy of the printed report")
     arguments = parser.parse_args()
+    arguments.plan = arguments.plan or os.path.join(arguments.settings, "spare_cells.cfg")
+    arguments.config = arguments.config or os.path.join(arguments.settings, "config.mk")
 
     checker = Checker()
     try:
