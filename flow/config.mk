@@ -77,6 +77,7 @@ export MACRO_PIN_ROOM = 4
 # Reserved M7 bands and power grid
 export PRE_PDN_TCL = $(FLOW_SETTINGS_DIR)/m7_bands.tcl
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
+export PDN_M7_OFFSET = 2.0
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

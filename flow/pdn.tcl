@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 
 # Upper straps
 # M7 straps stop at the reserved bands, which carry routing blockages.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 7.2 -offset $::env(PDN_M7_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 

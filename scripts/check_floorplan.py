@@ -753,15 +753,12 @@ def check_bands(layout, columns, checker):
 
 
 def check_narrow_bands(layout, config, macros, columns, checker):
-    halo = float(config["MACRO_ROWS_HALO_X"])
-    room = float(config["MACRO_PIN_ROOM"])
-
-    # Widen each column by the pin rooms, to the DEF grid
+    # Take each column to the DEF grid; the bands cover the macros and their halos
     spans = []
     for title, names in columns.items():
-        lx = min(macros[name][0] - (halo + room if macros[name][5] == "west" else 0) for name in names)
-        ux = max(macros[name][2] + (halo + room if macros[name][5] == "east" else 0) for name in names)
-        spans.append((f"{title} and its pin rooms", round(lx * layout.units) / layout.units,
+        lx = min(macros[name][0] for name in names)
+        ux = max(macros[name][2] for name in names)
+        spans.append((f"{title}", round(lx * layout.units) / layout.units,
                       round(ux * layout.units) / layout.units, names))
     check_bands(layout, spans, checker)
 

@@ -22,5 +22,12 @@ export FLOORPLAN_PLAN = $(NARROW_SETTINGS_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(NARROW_SETTINGS_DIR)/macro_place.tcl
 export PRE_PDN_TCL = $(NARROW_SETTINGS_DIR)/m7_bands.tcl
 
+# Offset of the M7 strap pairs from the core's west edge, in um
+# The pair (1.408 um over both straps) stands in the middle of the 6 um
+# channel between the bucket column and the count pair, the only M7 between
+# the die edge and the logic. Without it the bucket macros lay 19.6 um from
+# the nearest M7 strap and dropped 3.6 % (trial T1).
+export PDN_M7_OFFSET = 3.728
+
 # Spare cells in the derivative's regions
 export SPARE_PLAN = $(NARROW_SETTINGS_DIR)/spare_cells.cfg

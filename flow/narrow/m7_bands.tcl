@@ -7,15 +7,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set halo [floorplan_dbu $::env(MACRO_ROWS_HALO_X)]
-set room [floorplan_dbu $::env(MACRO_PIN_ROOM)]
 
-# Cover each macro, its halo and the hold-buffer room on its pin side
+# Cover each macro and its halo
+# The pin rooms stay outside the bands, as in the product. With the rooms
+# inside (trial T1) the west band ran 29.9 um from the die edge with no M7
+# strap in it, and the bucket column dropped 3.6 % of the supply.
 set spans {}
 foreach inst [floorplan_macros * *] {
   set box [$inst getBBox]
-  set west [expr { [$inst getOrient] in {MY R180} ? $halo : $halo + $room }]
-  set east [expr { [$inst getOrient] in {MY R180} ? $halo + $room : $halo }]
-  lappend spans [list [expr { [$box xMin] - $west }] [expr { [$box xMax] + $east }]]
+  lappend spans [list [expr { [$box xMin] - $halo }] [expr { [$box xMax] + $halo }]]
 }
 if { $spans == {} } {
   error "no macro to put a band over"
