@@ -531,6 +531,24 @@ dict for {inst_name group_entries} $::sram_clock_groups {
       set chosen $trial
     }
   }
+
+  # Spend up to 2 ps of the aim on smaller buffers in a bank, whose
+  # repeaters each drive one macro clock pin on every cycle
+  if { [llength $members] > 1 } {
+    set limit [expr { abs([lindex $chosen 6] - $aim) + 2 }]
+    set chosen_cost ""
+    foreach trial $within {
+      lassign $trial level copy_master chain size
+      if { [lindex $trial 7] > $least + 2 || abs([lindex $trial 6] - $aim) > $limit } {
+        continue
+      }
+      set cost [expr { [llength $members] * $size + [lsearch $masters $copy_master] + $chain }]
+      if { $chosen_cost == "" || $cost < $chosen_cost } {
+        set chosen $trial
+        set chosen_cost $cost
+      }
+    }
+  }
   foreach trial $trials {
     lassign $trial level copy_master chain size repeated slow fast spread slew
     puts $::clock_tree_report "  trial $pin: level [expr { $level + 1 }], [$copy_master getName] copy, chain $chain,\

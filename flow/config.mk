@@ -76,6 +76,7 @@ export MACRO_PIN_ROOM = 4
 
 # Reserved M7 bands and power grid
 export PRE_PDN_TCL = $(FLOW_SETTINGS_DIR)/m7_bands.tcl
+export M7_BAND_COUNT = 3
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 export PDN_M7_OFFSET = 2.0
 

@@ -55,8 +55,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "Global route: $bands M7 bands blocked"
-if { $bands != 3 } {
-  error "expected 3 blocked M7 bands, found $bands"
+if { $bands != $::env(M7_BAND_COUNT) } {
+  error "expected $::env(M7_BAND_COUNT) blocked M7 bands, found $bands"
 }
 
 # Clear the congestion reports of earlier runs

@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export FLOORPLAN_PLAN = $(NARROW_SETTINGS_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(NARROW_SETTINGS_DIR)/macro_place.tcl
 export PRE_PDN_TCL = $(NARROW_SETTINGS_DIR)/m7_bands.tcl
+export M7_BAND_COUNT = 4
 
 # Offset of the M7 strap pairs from the core's west edge, in um
 # The pair (1.408 um over both straps) stands in the middle of the 6 um
