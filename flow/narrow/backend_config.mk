@@ -8,3 +8,10 @@ include $(NARROW_BACKEND_DIR)/../backend_config.mk
 
 # Each SRAM's target clock arrival and its windows
 export SRAM_CLOCK_CONFIG = $(NARROW_BACKEND_DIR)/sram_clock.cfg
+
+# Setup repair margin in ps
+# Trial T3 routed at +34.9 ps with the product's 20 ps margin, 0.6 ps above
+# the flow's own reading, and its standard cells drew 10.08 mW at 1.2 GHz
+# against the 10.0 mW goal. A 10 ps margin leaves the repair fewer paths to
+# upsize and buffer.
+export SETUP_SLACK_MARGIN = 10
