@@ -7,8 +7,10 @@ import json
 import re
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
+import sram_macros
 from compare_timing_model import CORNERS, DESIGN, block_ports, kit_libraries, write_wrapper
 
 MODES = ("func", "shift")
@@ -20,7 +22,7 @@ METALS = {f"M{index}": number for index, number in
 KNOWN_WARNINGS = (
     (r"STA-1212|Warning 1212", "the kit's Liberty has timing groups on output ports"),
     (r"STA-0347|Warning 347", "the hand-off constraints name the block, read here under a test top"),
-    (r"(Warning 201|STA-0201).*u_macro\s+port (VDD|VSS) not found",
+    (r"(Warning 201|STA-0201).*u_macro\d*\s+port (VDD|VSS) not found",
      "the SRAM Liberty has no supply pins for the netlist's supply connections"),
     (r"ODB-0394", "the kit's cell LEFs repeat one site"),
     (r"ORD-2011.*(TAPCELL|FILLER|DECAP)", "taps, fillers and decaps have a layout and no timing"),
@@ -32,8 +34,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+@MACRO_LEFS@
 read_lef @LEF@
 foreach library {@LIBRARIES@} {
   read_liberty $library
@@ -94,8 +95,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+@MACRO_LEFS@
 foreach library {@LIBRARIES@} {
   read_liberty $library
 }
@@ -237,6 +237,19 @@ def main():
     checker.note(f"layout {args.def_file}: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
                  f"{len(masters)} components, {len(bands)} M7 bands")
 
+    # Find the SRAM macros of the layout and their views
+    try:
+        macros = sram_macros.find_macros(set(masters), platform / "lef", args.def_file)
+    except sram_macros.MacroError as error:
+        checker.expect(False, f"SRAM macros of the layout: {error}")
+        return finish(checker, work)
+    if not macros:
+        checker.expect(False, f"SRAM macros of the layout: none in {args.def_file}")
+        return finish(checker, work)
+    macro_lefs = "\n".join(f"read_lef $platform/lef/{name}.lef" for name in macros)
+    libraries = {corner: " ".join(str(path) for path in kit_libraries(platform / "lib" / "NLDM", corner, macros))
+                 for corner in CORNERS}
+
     # Hand-off constraints stand alone
     for mode in MODES:
         text = files[f"sdc_{mode}"].read_text()
@@ -253,22 +266,22 @@ def main():
             for corner in CORNERS:
                 script = work / f"timer_{mode}_{corner}.tcl"
                 script.write_text(fill(TIMER_TCL, {
-                    "PLATFORM": platform, "LEF": files["lef"], "MODEL": files[f"lib_{corner}"],
-                    "LIBRARIES": " ".join(str(path) for path in kit_libraries(platform / "lib" / "NLDM", corner)),
+                    "PLATFORM": platform, "MACRO_LEFS": macro_lefs, "LEF": files["lef"], "MODEL": files[f"lib_{corner}"],
+                    "LIBRARIES": libraries[corner],
                     "WRAPPER": wrapper, "DESIGN": DESIGN, "CORNER": corner, "SDC": files[f"sdc_{mode}"]}))
                 command = ["openroad", "-no_splash", "-no_init", "-exit", str(script)]
                 jobs[("timer", mode, corner)] = pool.submit(run, command, work / f"timer_{mode}_{corner}.log", work)
         for corner in CORNERS:
             script = work / f"netlist_{corner}.tcl"
             script.write_text(fill(NETLIST_TCL, {
-                "LIBRARIES": " ".join(str(path) for path in kit_libraries(platform / "lib" / "NLDM", corner)),
+                "LIBRARIES": libraries[corner],
                 "NETLIST": files["netlist"], "DESIGN": DESIGN, "SPEF": files[f"spef_{corner}"]}))
             command = ["sta", "-no_splash", "-exit", str(script)]
             jobs[("netlist", corner)] = pool.submit(run, command, work / f"netlist_{corner}.log", work)
         script = work / "physical.tcl"
         script.write_text(fill(PHYSICAL_TCL, {
-            "PLATFORM": platform, "NETLIST": files["physical"], "DESIGN": DESIGN,
-            "LIBRARIES": " ".join(str(path) for path in kit_libraries(platform / "lib" / "NLDM", "TT"))}))
+            "PLATFORM": platform, "MACRO_LEFS": macro_lefs, "NETLIST": files["physical"], "DESIGN": DESIGN,
+            "LIBRARIES": libraries["TT"]}))
         command = ["openroad", "-no_splash", "-no_init", "-exit", str(script)]
         jobs[("physical",)] = pool.submit(run, command, work / "physical.log", work)
         script = work / "gds.py"
@@ -361,10 +374,10 @@ def main():
         metals = {name for name, number in METALS.items() if facts["layers"].get(f"{number}/0", 0)}
         checker.expect(metals == set(METALS), f"GDS draws on {', '.join(sorted(metals))} "
                                               f"({len(facts['layers'])} layers in all)")
-        macro_count = sum(1 for master in masters if master.startswith("fakeram"))
-        checker.expect(sum(facts["macros"].values()) == macro_count,
-                       f"GDS places {sum(facts['macros'].values())} SRAM cells ({macro_count} in the layout)")
-        empty = [name for name in facts["empty"] if not name.startswith("fakeram")]
+        placed = Counter(master for master in masters if master in macros)
+        checker.expect(facts["macros"] == placed,
+                       f"GDS places {sum(facts['macros'].values())} SRAM cells ({placed.total()} in the layout)")
+        empty = [name for name in facts["empty"] if name not in macros]
         checker.expect(not empty, f"GDS cells without shapes: {', '.join(facts['empty']) or 'none'}"
                                   f" (the platform has no SRAM layout)")
         labels = set(facts["labels"])

@@ -43,25 +43,78 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+
+# Masters of the components of a DEF
+proc def_masters { path } {
+  set masters [dict create]
+  set inside 0
+  set handle [open $path]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*END\s+COMPONENTS} $line] } {
+      break
+    }
+    if { $inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master] } {
+      dict set masters $master 1
+    } elseif { [regexp {^\s*COMPONENTS\s+\d+} $line] } {
+      set inside 1
+    }
+  }
+  close $handle
+  return [lsort [dict keys $masters]]
 }
 
-# Read the layout
+# Read the Liberty of one macro master
+proc read_macro_liberty { master } {
+  set library $::platform/lib/NLDM/$master.lib
+  if { ![file exists $library] } {
+    fail "no Liberty for the macro $master: $library"
+  }
+  read_liberty $library
+}
+
+# Read the layout and the views of each master with a LEF of its own
+# A database names its macros only once it is read, so their Liberty
+# follows it there.
 if { [file extension $input] == ".odb" } {
   read_db $input
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend blocks [[$inst getMaster] getName]
+    }
+  }
+  foreach master [lsort -unique $blocks] {
+    read_macro_liberty $master
+  }
 } else {
+  set masters [def_masters $input]
+  set own {}
+  foreach master $masters {
+    if { [file exists $platform/lef/$master.lef] } {
+      lappend own $master
+      read_macro_liberty $master
+    }
+  }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
     read_lef $lef
   }
-  foreach macro {fakeram_256x128 fakeram_256x64} {
-    read_lef $platform/lef/$macro.lef
+  foreach master $own {
+    read_lef $platform/lef/$master.lef
+  }
+  foreach master $masters {
+    if { [[ord::get_db] findMaster $master] == "NULL" } {
+      fail "no LEF for $master in $platform/lef"
+    }
   }
   read_def $input
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set macro_count 0
+foreach inst [$block getInsts] {
+  incr macro_count [[$inst getMaster] isBlock]
+}
 
 # Read the constraints against a built tree
 set ::clock_tree_built 1
@@ -511,5 +564,8 @@ if { $clocks == 0 } {
 }
 if { $faults > 0 } {
   fail "clock tree faults: $faults, in $input"
+}
+if { $macro_count == 0 } {
+  fail "no SRAM macro in $input"
 }
 puts "\nclock_tree_summary: PASS, $clocks clocks"

@@ -9,12 +9,13 @@ import sys
 import tomllib
 from pathlib import Path
 
+import sram_macros
+
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "pinner_oht"
 CORNERS = ("SS", "TT", "FF")
 VT_FLAVOURS = ("LVT", "RVT", "SLVT")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-MACROS = ("fakeram_256x128", "fakeram_256x64")
 TOLERANCE_PS = 10.0
 
 # Figures per interface, in the order that the session prints them
@@ -86,7 +87,7 @@ def fill(template, values):
     return template
 
 
-def kit_libraries(directory, corner):
+def kit_libraries(directory, corner, macros):
     libraries = []
     for flavour in VT_FLAVOURS:
         for group in LIBRARY_GROUPS:
@@ -94,12 +95,22 @@ def kit_libraries(directory, corner):
             if not found:
                 raise SystemExit(f"compare_timing_model: no {group} {flavour} library for {corner} in {directory}")
             libraries.append(found[0])
-    for macro in MACROS:
-        path = directory / f"{macro}.lib"
-        if not path.is_file():
-            raise SystemExit(f"compare_timing_model: no {path}")
-        libraries.append(path)
+    try:
+        libraries += sram_macros.liberty_files(macros, directory)
+    except sram_macros.MacroError as error:
+        raise SystemExit(f"compare_timing_model: {error}") from None
     return libraries
+
+
+def netlist_macros(netlist, lef_dir):
+    """Names of the SRAM macro masters that a netlist instantiates."""
+    try:
+        macros = sram_macros.find_macros(set(sram_macros.netlist_cells(netlist).values()), lef_dir, netlist)
+    except sram_macros.MacroError as error:
+        raise SystemExit(f"compare_timing_model: {error}") from None
+    if not macros:
+        raise SystemExit(f"compare_timing_model: {netlist} has no SRAM macro")
+    return list(macros)
 
 
 def block_ports(netlist, design=DESIGN):
@@ -173,6 +184,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True, help="folder of the hand-off views")
     parser.add_argument("--spef-dir", type=Path, required=True, help="sign-off parasitics, CORNER.spef")
     parser.add_argument("--liberty-dir", type=Path, required=True, help="the kit's Liberty folder")
+    parser.add_argument("--lef-dir", type=Path, help="the kit's LEF folder; default LIBERTY_DIR/../../lef")
     parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / f"{DESIGN}.limits.toml")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
@@ -197,6 +209,8 @@ def main():
     if missing:
         raise SystemExit("compare_timing_model: missing " + ", ".join(missing))
 
+    macros = netlist_macros(netlist, args.lef_dir or args.liberty_dir.resolve().parent.parent / "lef")
+
     work = args.out.resolve()
     work.mkdir(parents=True, exist_ok=True)
     wrapper = work / f"{DESIGN}_top.v"
@@ -210,7 +224,7 @@ def main():
         for corner in args.corners:
             common = {
                 "CORNER": corner,
-                "LIBRARIES": " ".join(str(path) for path in kit_libraries(args.liberty_dir.resolve(), corner)),
+                "LIBRARIES": " ".join(str(path) for path in kit_libraries(args.liberty_dir.resolve(), corner, macros)),
                 "SDC": sdc,
                 "INTERFACES": " ".join(f"{name} {pattern}" for name, pattern in groups),
                 "DESIGN": DESIGN,

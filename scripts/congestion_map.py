@@ -3,36 +3,41 @@
 
 import argparse
 import csv
-import re
 import struct
 import sys
 import zlib
+from pathlib import Path
 
+import sram_macros
+
+ROOT = Path(__file__).resolve().parent.parent
 SCALE = 4
 
 
-def read_macros(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(
-        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
-    sizes = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
-    macros = []
-    for match in re.finditer(r"- (\S+) (fakeram_256x\d+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED|FIRM) "
-                             r"\( (-?\d+) (-?\d+) \)", text):
-        width, height = sizes[match.group(2)]
-        x, y = int(match.group(3)) / units, int(match.group(4)) / units
-        macros.append((match.group(1), x, y, x + width, y + height))
-    return die, macros
+def read_macros(path, platform):
+    """Die and the box of each SRAM macro in um, in DEF order."""
+    layout, masters, placed = sram_macros.layout_macros(path, platform)
+    macros = [(component.name, *sram_macros.box(component, masters[component.master], layout.units))
+              for component in placed]
+    return layout.die, macros
 
 
 def regions(die, macros, halo):
-    west = [m for m in macros if m[1] < 10]
-    column_a = sorted({m[1] for m in macros if "store_bank" in m[0]})[0]
-    column_b = sorted({m[1] for m in macros if "store_bank" in m[0]})[-1]
-    column_a_ux = column_a + 16.72
-    column_b_ux = column_b + 16.72
+    # The widest gap between store macros parts column A from column B
+    stores = sorted(m for m in macros if "store_bank" in m[0])
+    spans = sorted({(m[1], m[3]) for m in stores})
+    if len(spans) < 2:
+        raise sram_macros.MacroError("the store macros stand in fewer than two columns")
+    gaps = [(spans[index + 1][0] - max(right for _, right in spans[:index + 1]), index)
+            for index in range(len(spans) - 1)]
+    split = spans[max(gaps)[1] + 1][0]
+    column_a = min(m[1] for m in stores)
+    column_b = split
+    column_a_ux = max(m[3] for m in stores if m[1] < split)
+    column_b_ux = max(m[3] for m in stores)
+    west = [m for m in macros if m[3] <= column_a]
+    if not west:
+        raise sram_macros.MacroError("no macro stands west of the store columns")
     west_ux = max(m[3] for m in west)
     return {
         "logic region": (west_ux + halo, 0.0, column_a - halo, die[3]),
@@ -74,11 +79,14 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--png")
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--platform", type=Path, default=ROOT / "build/platform/asap7")
     args = parser.parse_args()
 
-    die, macros = read_macros(args.def_file)
-    if len(macros) != 7:
-        print(f"congestion_map: FAIL, {len(macros)} macros in {args.def_file}, expected 7")
+    try:
+        die, macros = read_macros(args.def_file, args.platform)
+        areas = regions(die, macros, args.halo)
+    except sram_macros.MacroError as error:
+        print(f"congestion_map: FAIL, {error}")
         return 1
     tiles = []
     with open(args.csv_file) as handle:
@@ -99,7 +107,7 @@ def main():
 
     # Summarize by region, from tile centres
     print(f"{'region':24} {'tiles':>6} {'mean':>6} {'p95':>6} {'max':>6} {'>=90%':>6} {'>100%':>6}")
-    for name, box in regions(die, macros, args.halo).items():
+    for name, box in areas.items():
         values = sorted(t[4] for t in tiles
                         if box[0] <= (t[0] + t[2]) / 2 < box[2] and box[1] <= (t[1] + t[3]) / 2 < box[3])
         if not values:

@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from congestion_map import read_macros, regions  # noqa: E402
+import sram_macros  # noqa: E402
+from congestion_map import ROOT, read_macros, regions  # noqa: E402
 
 
 def main():
@@ -16,14 +17,19 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--supply", type=float, default=0.7, help="VDD in volts")
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--platform", type=Path, default=ROOT / "build/platform/asap7")
     args = parser.parse_args()
 
-    die, macros = read_macros(args.def_file)
-    if len(macros) != 7:
-        print(f"drop_by_region: FAIL, {len(macros)} macros in {args.def_file}, expected 7")
+    # Group the macro boxes by bank, then add the regions between them
+    boxes = {}
+    try:
+        die, macros = read_macros(args.def_file, args.platform)
+        for name, *box in macros:
+            boxes.setdefault(sram_macros.bank(name), []).append(tuple(box))
+        boxes.update((name, [box]) for name, box in regions(die, macros, args.halo).items())
+    except sram_macros.MacroError as error:
+        print(f"drop_by_region: FAIL, {error}")
         return 1
-    boxes = {name.replace(".u_macro", ""): tuple(box) for name, *box in macros}
-    boxes.update(regions(die, macros, args.halo))
 
     for rail in ("VDD", "VSS"):
         table = args.ir_dir / f"{rail}.voltage.csv"
@@ -40,8 +46,8 @@ def main():
                     print(f"drop_by_region: FAIL, unparsed row {row}")
                     return 1
                 drop = args.supply - volts if rail == "VDD" else volts
-                for name, box in boxes.items():
-                    if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                for name, shapes in boxes.items():
+                    if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in shapes):
                         drops[name].append(drop)
                         break
         print(f"{rail} drop in mV by region, of {args.supply * 1000:.0f} mV")

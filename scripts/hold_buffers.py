@@ -9,6 +9,8 @@ import statistics
 import sys
 from pathlib import Path
 
+import sram_macros
+
 ROOT = Path(__file__).resolve().parent.parent
 HOLD_NAME = re.compile(r"hold\d+$")
 HANDSHAKE = re.compile(r"^u_ahb\.u_(enable|flush|snapshot)\.|_sync\.")
@@ -290,12 +292,10 @@ def main():
     if not args.netlist.exists():
         print(f"hold_buffers: FAIL, no netlist at {args.netlist}")
         return 1
-    lef_files = sorted((args.platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    lef_files += [args.platform / "lef" / f"{macro}.lef" for macro in ("fakeram_256x128", "fakeram_256x64")]
-    if len(lef_files) < 3 or not all(path.exists() for path in lef_files):
+    lef_files = sorted((args.platform / "lef").glob(sram_macros.CELL_LEFS))
+    if not lef_files:
         print(f"hold_buffers: FAIL, cell LEF files missing under {args.platform}")
         return 1
-    lef = read_lef(lef_files)
     sequential = sequential_cells(args.platform)
     if not sequential:
         print(f"hold_buffers: FAIL, no sequential library under {args.platform}")
@@ -303,6 +303,8 @@ def main():
     print(f"hold_buffers: reading {args.netlist}")
     try:
         netlist = parse(args.netlist)
+        macros = sram_macros.find_macros(set(netlist.cells.values()), args.platform / "lef", args.netlist)
+        lef = read_lef(lef_files + [macro.lef for macro in macros.values()])
         unknown = sorted({cell for cell in netlist.cells.values() if cell not in lef})
         if unknown:
             raise NetlistError(f"cells with no LEF view: {', '.join(unknown[:5])}")
@@ -318,7 +320,7 @@ def main():
                     drivers[net] = (instance, pin)
                 else:
                     loads[net].append((instance, pin))
-    except NetlistError as error:
+    except (NetlistError, sram_macros.MacroError) as error:
         print(f"hold_buffers: FAIL, cannot read {args.netlist}: {error}")
         return 1
     print(f"hold_buffers: {len(netlist.cells)} instances, {len(drivers)} driven nets")
@@ -441,6 +443,9 @@ def main():
     say(f"{len(records)} hold* instances, {len(classified)} traced to an endpoint, {untraced} not")
     if records and not classified:
         print("hold_buffers: FAIL, hold buffers exist but none could be traced to an endpoint")
+        return 1
+    if not macros:
+        print(f"hold_buffers: FAIL, {args.netlist} has no SRAM macro")
         return 1
 
     # Count by class, cell and chain

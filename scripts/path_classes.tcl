@@ -9,8 +9,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(CLASSES_MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(CLASSES_DEF)
 
@@ -82,6 +82,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
     dict set ::macro_cells [$inst getName] 1
   }
+}
+if { [dict size $::macro_cells] == 0 } {
+  error "no SRAM macro in $::env(CLASSES_DEF)"
 }
 
 # Class of a path from its start and end pins and clocks

@@ -4,10 +4,13 @@
 
 import re
 import sys
+from pathlib import Path
 
 import pya
 
-MACRO_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sram_macros  # noqa: E402
+
 SHOWN_LAYERS = {"20/0@1": 0x3A5A80, "30/0@1": 0x4A7A4A}
 SPARE_LAYER = (999, 0)
 MACRO_LAYER = (998, 0)
@@ -18,6 +21,13 @@ def placements(text, pattern):
     for match in re.finditer(r"- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
         if re.fullmatch(pattern, match.group(1)) or re.fullmatch(pattern, match.group(2)):
             yield match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
+
+
+# Print the message and exit with 1, since KLayout ends with status 0 on
+# sys.exit with a message
+def fail(message):
+    print(f"spare_picture: FAIL, {message}")
+    sys.exit(1)
 
 
 def add_layer(view, layer, fill, frame, dither):
@@ -34,7 +44,7 @@ def add_layer(view, layer, fill, frame, dither):
 text = open(def_path).read()
 units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
 if not units:
-    sys.exit("spare_picture: the DEF gives no units")
+    fail("the DEF gives no units")
 units = int(units.group(1))
 view = pya.LayoutView()
 index = view.load_layout(gds, True)
@@ -50,18 +60,26 @@ spares = 0
 for name, master, x, y, _ in placements(text, r"spare_g\d+_\w+"):
     cell = layout.cell(master)
     if cell is None:
-        sys.exit(f"spare_picture: the GDS has no cell {master}")
+        fail(f"the GDS has no cell {master}")
     box = cell.bbox()
     top.shapes(spare_layer).insert(pya.Box(x * scale, y * scale, x * scale + box.width(), y * scale + box.height()))
     spares += 1
 if spares == 0:
-    sys.exit("spare_picture: the DEF places no spare cell")
+    fail("the DEF places no spare cell")
 print(f"spare_picture: {spares} spare cells marked")
 
 # Outline the macros, whose GDS cells are empty
+# Their sizes come from the platform's LEF, which stands beside the layer
+# properties unless platform is given.
+platform = globals().get("platform") or Path(lyp).resolve().parent.parent
+try:
+    _, masters, placed = sram_macros.layout_macros(def_path, platform)
+    outlines = [(component, sram_macros.size(component, masters[component.master])) for component in placed]
+except sram_macros.MacroError as error:
+    fail(error)
 macro_layer = layout.layer(*MACRO_LAYER)
-for name, master, x, y, _ in placements(text, "|".join(MACRO_SIZES)):
-    width, height = MACRO_SIZES[master]
+for component, (width, height) in outlines:
+    x, y = component.x, component.y
     top.shapes(macro_layer).insert(pya.Box(x * scale, y * scale, x * scale + width / layout.dbu,
                                            y * scale + height / layout.dbu))
 

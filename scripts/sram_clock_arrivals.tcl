@@ -9,8 +9,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(ARRIVALS_MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(ARRIVALS_DEF)
 
@@ -43,6 +43,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "sram_clock_arrivals: [dict size $macros] macros"
+if { [dict size $macros] == 0 } {
+  puts "sram_clock_arrivals: no SRAM macro in $::env(ARRIVALS_DEF)"
+  exit 1
+}
 
 # Write the arrivals at every register clock pin
 set output [open $::env(ARRIVALS_OUT) w]

@@ -8,8 +8,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
   read_lef $lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_lef $platform/lef/$macro.lef
+foreach lef $::env(WINDOWS_MACRO_LEFS) {
+  read_lef $lef
 }
 read_def $::env(WINDOWS_DEF)
 
@@ -41,8 +41,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set macros [lsort $macros]
-if { [llength $macros] != 7 } {
-  error "expected 7 SRAMs, found [llength $macros]"
+if { [llength $macros] == 0 } {
+  error "no SRAM macro in $::env(WINDOWS_DEF)"
 }
 
 # Hold buffers on a path: their count and cell delay
