@@ -18,7 +18,8 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 STAGE_DEFS = $(addprefix $(LAYOUT_DIR)/, cts.def grt.def route.def eco.def)
 
-.PHONY: cts grt route eco final views clock-report routed-picture congestion-map drop-map signoff signoff-checks
+.PHONY: cts grt route eco final views clock-report routed-picture congestion-map drop-map signoff signoff-design \
+  signoff-checks
 
 cts: $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.odb $(LAYOUT_DIR)/grt.def
@@ -104,7 +105,7 @@ views-bad: views-check-bad views-compare-bad views-driver-bad
 
 SPARES_DIR ?= $(BUILD)/spares
 SPARES_PLATFORM_ARGS = --lef-dir $(PLATFORM_DIR)/lef --liberty-dir $(PLATFORM_DIR)/lib/NLDM
-SPARES_CHECK = python3 scripts/check_spares.py --def $(FINAL_DEF) \
+SPARES_CHECK = python3 scripts/check_spares.py --settings $(CURDIR)/$(FLOW_SETTINGS) --def $(FINAL_DEF) \
   --netlist $(VIEWS_DIR)/$(DESIGN).v --netlist $(VIEWS_DIR)/$(DESIGN)_physical.v $(SPARES_PLATFORM_ARGS)
 
 # Check the spare groups, their ties, scan and clock, and their reach
@@ -127,22 +128,22 @@ spares-bad: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(DESIGN).v
 	@echo "The spare check failed on each of the three faults as expected"
 
 # Routed layout with the spare cells marked
-spares-picture: doc/images/spares.png
+spares-picture: $(PICTURE_DIR)/spares.png
 
-doc/images/spares.png: $(FINAL_GDS) $(FINAL_DEF) scripts/spare_picture.py
+$(PICTURE_DIR)/spares.png: $(FINAL_GDS) $(FINAL_DEF) scripts/spare_picture.py
 	mkdir -p $(@D)
 	klayout -zz -rd gds=$(FINAL_GDS) -rd def_path=$(FINAL_DEF) \
 	  -rd lyp=$(LAYOUT_PLATFORM)/KLayout/asap7.lyp -rd png=$@ -r scripts/spare_picture.py
 
 # Clock skew, insertion delay and clock tree slew per mode and corner
 clock-report: $(FINAL_DEF)
-	python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
+	python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --platform $(LAYOUT_PLATFORM) --out $(CLOCK_REPORT_DIR) \
 	  $(CLOCK_REPORT_ARGS)
 
 # Routed layout picture
-routed-picture: doc/images/routed.png
+routed-picture: $(PICTURE_DIR)/routed.png
 
-doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
+$(PICTURE_DIR)/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -154,9 +155,9 @@ doc/images/routed.png: $(FINAL_DEF) scripts/layout_picture.tcl
 # The router runs again on the DEF of the global-route stage, since the heat
 # map is only filled with the GUI running.
 CONGESTION_DIR = $(BUILD)/congestion
-congestion-map: doc/images/congestion.png
+congestion-map: $(PICTURE_DIR)/congestion.png
 
-doc/images/congestion.png: $(LAYOUT_DIR)/grt.def scripts/congestion_heatmap.tcl scripts/congestion_map.py
+$(PICTURE_DIR)/congestion.png: $(LAYOUT_DIR)/grt.def scripts/congestion_heatmap.tcl scripts/congestion_map.py
 	mkdir -p $(CONGESTION_DIR) $(@D)
 	rm -f $(CONGESTION_DIR)/routing.csv
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
@@ -167,16 +168,18 @@ doc/images/congestion.png: $(LAYOUT_DIR)/grt.def scripts/congestion_heatmap.tcl 
 	  $(PICTURE_EXE) -gui -no_splash -threads $(BACKEND_THREADS) scripts/congestion_heatmap.tcl \
 	  < /dev/null > $(CONGESTION_DIR)/route.log 2>&1
 	@test -s $(CONGESTION_DIR)/routing.csv || { tail -5 $(CONGESTION_DIR)/route.log; echo "No congestion map"; exit 1; }
-	python3 scripts/congestion_map.py $(CONGESTION_DIR)/routing.csv $< --png $@ | tee $(CONGESTION_DIR)/regions.rpt
+	python3 scripts/congestion_map.py $(CONGESTION_DIR)/routing.csv $< --platform $(LAYOUT_PLATFORM) --png $@ | tee $(CONGESTION_DIR)/regions.rpt
 
 # Static drop of each rail by region, from the last sign-off
 drop-map: $(FINAL_DEF)
-	python3 scripts/drop_by_region.py $(SIGNOFF_OUT)/ir $(FINAL_DEF)
+	python3 scripts/drop_by_region.py $(SIGNOFF_OUT)/ir $(FINAL_DEF) --platform $(LAYOUT_PLATFORM)
 
 # Whole sign-off and the project's own checks
-# Only one whole sign-off fits in memory at a time, so the target refuses to
-# start beside another, and the two grades are signed off one after the
-# other on the same layout. Every check runs and notes a failure in a file,
+# make signoff builds and signs off the product and then the derivative, and
+# fails if either fails; signoff-design does one design, the one that
+# VARIANT names. Only one whole sign-off fits in memory at a time, so the
+# target refuses to start beside another, and the two grades are signed off
+# one after the other on the same layout. Every check runs and notes a failure in a file,
 # and the last line fails if any did, or if a simulation target is not
 # defined. Each check has a line of its own, because make -n runs a line
 # that calls $(MAKE) in full. SIGNOFF_ARGS can narrow both sign-offs (--only
@@ -185,28 +188,37 @@ SIGNOFF_FAILURES = $(SIGNOFF_OUT).failed
 SIGNOFF_ARGS ?=
 SIGNOFF_TARGETS ?= scan-sim xsim
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
+signoff:
+	@mkdir -p build; rm -f build/signoff_designs.failed
+	-$(MAKE) --no-print-directory VARIANT=product signoff-design || echo product >> build/signoff_designs.failed
+	-$(MAKE) --no-print-directory VARIANT=narrow signoff-design || echo narrow >> build/signoff_designs.failed
+	@if [ -s build/signoff_designs.failed ]; then \
+	  echo "make signoff: FAIL for $$(tr '\n' ' ' < build/signoff_designs.failed)"; exit 1; fi
+	@echo "make signoff: PASS for the product and the derivative"
+
+signoff-design: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(STAGE_DEFS) views
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	@if ps -eo args= | grep -E '(^|/)signoff run' | grep -q -v -e '--only' -e '--early'; then \
 	  echo "make signoff: another whole sign-off is running"; exit 1; fi
 	@mkdir -p $(dir $(SIGNOFF_FAILURES)); rm -f $(SIGNOFF_FAILURES)
-	@echo "make signoff: sign-off of $(FINAL_DEF)"
+	@echo "make signoff: sign-off of $(FINAL_DEF) ($(VARIANT))"
 	-signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILURES)
 	@echo "make signoff: sign-off of the same layout at the mission's period"
 	-signoff run $(MISSION_CONFIG) -j $(THREADS) --out $(MISSION_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  || echo signoff_mission >> $(SIGNOFF_FAILURES)
 	-scripts/slvt_share $(FINAL_NETLIST) || echo slvt_share >> $(SIGNOFF_FAILURES)
 	-scripts/check_no_256x256 $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo check_no_256x256 >> $(SIGNOFF_FAILURES)
-	-python3 scripts/check_floorplan.py $(FINAL_DEF) --abstract $(VIEWS_DIR)/$(DESIGN).lef \
+	-$(MACRO_SET_CHECK) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS) || echo check_macro_set >> $(SIGNOFF_FAILURES)
+	-$(FLOORPLAN_CHECK) $(FINAL_DEF) --abstract $(VIEWS_DIR)/$(DESIGN).lef \
 	  || echo check_floorplan >> $(SIGNOFF_FAILURES)
-	-python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --out $(CLOCK_REPORT_DIR) \
+	-python3 scripts/clock_report $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --platform $(LAYOUT_PLATFORM) --out $(CLOCK_REPORT_DIR) \
 	  $(CLOCK_REPORT_ARGS) || echo clock_report >> $(SIGNOFF_FAILURES)
-	-scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --config $(SRAM_CLOCK_SETTINGS) \
+	-scripts/check_sram_windows $(FINAL_DEF) --spef-dir $(SIGNOFF_OUT)/parasitics --platform $(LAYOUT_PLATFORM) --config $(SRAM_CLOCK_SETTINGS) \
 	  --out $(SRAM_WINDOWS_DIR) \
 	  || echo check_sram_windows >> $(SIGNOFF_FAILURES)
-	-mkdir -p $(HOLD_BUDGET_DIR); python3 scripts/hold_buffers.py $(FINAL_NETLIST) --budget $(HOLD_BUDGET) \
+	-mkdir -p $(HOLD_BUDGET_DIR); python3 scripts/hold_buffers.py $(FINAL_NETLIST) --platform $(LAYOUT_PLATFORM) --budget $(HOLD_BUDGET) \
 	  --out $(HOLD_BUDGET_DIR)/report.txt || echo hold_budget >> $(SIGNOFF_FAILURES)
 	-python3 scripts/compare_timing_model.py --views $(VIEWS_DIR) --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --liberty-dir $(LAYOUT_PLATFORM)/lib/NLDM --out $(VIEWS_DIR)/compare || echo compare_timing_model >> $(SIGNOFF_FAILURES)
@@ -220,5 +232,5 @@ signoff-checks:
 	    echo "make signoff: no $$target target"; echo "$$target (not defined)" >> $(SIGNOFF_FAILURES); \
 	  fi; \
 	done
-	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: FAIL: $$(tr '\n' ' ' < $(SIGNOFF_FAILURES))"; exit 1; fi
-	@echo "make signoff: PASS"
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "make signoff: FAIL ($(VARIANT)): $$(tr '\n' ' ' < $(SIGNOFF_FAILURES))"; exit 1; fi
+	@echo "make signoff: PASS ($(VARIANT))"
