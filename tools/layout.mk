@@ -139,9 +139,9 @@ ci-place-bad: $(LAYOUT_DIR)/place_gp.odb
 	  || { echo "Placement checks failed for another reason"; exit 1; }
 	@echo "Placement checks failed on bad constraints, as they must"
 
-layout-picture: doc/images/placed.png
+layout-picture: $(PICTURE_DIR)/placed.png
 
-doc/images/placed.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
+$(PICTURE_DIR)/placed.png: $(LAYOUT_DIR)/place.def scripts/layout_picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \

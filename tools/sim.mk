@@ -14,8 +14,8 @@ XSIM_NETLIST ?= $(SCAN_NETLIST)
 SCAN_BAD_CHAIN ?= 7
 XSIM_TB ?= tests/xsim/reset_x_tb.sv tests/xsim/gate_enable_check.sv
 
-SIM_RTL ?= $(sort $(wildcard rtl/*.v))
-SIM_MACROS ?= $(sort $(wildcard tb/models/fakeram_*.v))
+SIM_RTL ?= $(RTL_FILES)
+SIM_MACROS ?= $(foreach macro,$(MACROS),tb/models/$(macro).v)
 SIM_CELL_SOURCE ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELL_FILES = $(sort $(wildcard $(SIM_CELL_SOURCE)/asap7sc7p5t_*_RVT_*.v))
 SIM_CLOCK_GATE = $(wildcard $(SIM_CELL_SOURCE)/asap7sc7p5t_SEQ_RVT_*.v)
