@@ -532,10 +532,10 @@ dict for {inst_name group_entries} $::sram_clock_groups {
     }
   }
 
-  # Spend up to 2 ps of the aim on smaller buffers in a bank, whose
-  # repeaters each drive one macro clock pin on every cycle
+  # Spend some of the aim on smaller buffers in a bank, whose repeaters
+  # each drive one macro clock pin on every cycle
   if { [llength $members] > 1 } {
-    set limit [expr { abs([lindex $chosen 6] - $aim) + 2 }]
+    set limit [expr { abs([lindex $chosen 6] - $aim) + $::env(SRAM_CLOCK_BANK_SLACK) }]
     set chosen_cost ""
     foreach trial $within {
       lassign $trial level copy_master chain size

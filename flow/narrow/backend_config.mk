@@ -6,8 +6,13 @@ NARROW_BACKEND_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST
 LAYOUT_SETTINGS := $(NARROW_BACKEND_DIR)/config.mk
 include $(NARROW_BACKEND_DIR)/../backend_config.mk
 
-# Each SRAM's target clock arrival and its windows
+# Each bank's target clock arrival and its windows
 export SRAM_CLOCK_CONFIG = $(NARROW_BACKEND_DIR)/sram_clock.cfg
+
+# Miss of the aim in ps that a bank's hook may spend on smaller repeaters
+# and copy. The banks' FF windows are 30 ps wide (run W2), and the smaller
+# buffers arrive 3 to 6 ps later than the largest.
+export SRAM_CLOCK_BANK_SLACK = 6
 
 # Setup repair margin in ps
 # Trial T3 routed at +34.9 ps with the product's 20 ps margin, 0.6 ps above
