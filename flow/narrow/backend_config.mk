@@ -20,3 +20,10 @@ export SRAM_CLOCK_BANK_SLACK = 6
 # against the 10.0 mW goal. A 10 ps margin leaves the repair fewer paths to
 # upsize and buffer.
 export SETUP_SLACK_MARGIN = 10
+
+# Hold repair margin in ps
+# Trial T5 signed off at +11.6 ps of hold with the product's 15 ps margin,
+# and its 2,014 hold buffers drew 0.26 mW; its standard cells drew 10.02 mW
+# at 1.2 GHz against the 10.0 mW goal. A 10 ps margin still leaves about
+# 6 ps of hold for flat timing at the chip level.
+export HOLD_SLACK_MARGIN = 10
