@@ -9,6 +9,12 @@ include $(NARROW_BACKEND_DIR)/../backend_config.mk
 # Each bank's target clock arrival and its windows
 export SRAM_CLOCK_CONFIG = $(NARROW_BACKEND_DIR)/sram_clock.cfg
 
+# Shifts from the hook's reading to the routed one, in ps
+# In trial T6 the banks read 1.8 ps earlier (median) at FF and 9 ps later
+# at SS once routed (store bank 0 14 ps), not the product's 6 and 3.
+export SRAM_CLOCK_FAST_SHIFT = -2
+export SRAM_CLOCK_SLOW_SHIFT = 9
+
 # Miss of the aim in ps that a bank's hook may spend on smaller repeaters
 # and copy. The banks' FF windows are 30 ps wide (run W2), and the smaller
 # buffers arrive 3 to 6 ps later than the largest.
