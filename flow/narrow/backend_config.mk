@@ -10,7 +10,7 @@ include $(NARROW_BACKEND_DIR)/../backend_config.mk
 export SRAM_CLOCK_CONFIG = $(NARROW_BACKEND_DIR)/sram_clock.cfg
 
 # Shifts from the hook's reading to the routed one, in ps
-# In trial T6 the banks read 1.8 ps earlier (median) at FF and 9 ps later
+# In trial N6 the banks read 1.8 ps earlier (median) at FF and 9 ps later
 # at SS once routed (store bank 0 14 ps), not the product's 6 and 3.
 export SRAM_CLOCK_FAST_SHIFT = -2
 export SRAM_CLOCK_SLOW_SHIFT = 9
@@ -21,14 +21,14 @@ export SRAM_CLOCK_SLOW_SHIFT = 9
 export SRAM_CLOCK_BANK_SLACK = 6
 
 # Setup repair margin in ps
-# Trial T3 routed at +34.9 ps with the product's 20 ps margin, 0.6 ps above
+# Trial N3 routed at +34.9 ps with the product's 20 ps margin, 0.6 ps above
 # the flow's own reading, and its standard cells drew 10.08 mW at 1.2 GHz
 # against the 10.0 mW goal. A 10 ps margin leaves the repair fewer paths to
 # upsize and buffer.
 export SETUP_SLACK_MARGIN = 10
 
 # Hold repair margin in ps
-# Trial T5 signed off at +11.6 ps of hold with the product's 15 ps margin,
+# Trial N5 signed off at +11.6 ps of hold with the product's 15 ps margin,
 # and its 2,014 hold buffers drew 0.26 mW; its standard cells drew 10.02 mW
 # at 1.2 GHz against the 10.0 mW goal. A 10 ps margin still leaves about
 # 6 ps of hold for flat timing at the chip level.

@@ -27,7 +27,7 @@ export M7_BAND_COUNT = 4
 # The pair (1.408 um over both straps) stands in the middle of the 6 um
 # channel between the bucket column and the count pair, the only M7 between
 # the die edge and the logic. Without it the bucket macros lay 19.6 um from
-# the nearest M7 strap and dropped 3.6 % (trial T1).
+# the nearest M7 strap and dropped 3.6 % (trial N1).
 export PDN_M7_OFFSET = 3.728
 
 # Spare cells in the derivative's regions

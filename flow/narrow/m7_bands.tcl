@@ -10,7 +10,7 @@ set halo [floorplan_dbu $::env(MACRO_ROWS_HALO_X)]
 
 # Cover each macro and its halo
 # The pin rooms stay outside the bands, as in the product. With the rooms
-# inside (trial T1) the west band ran 29.9 um from the die edge with no M7
+# inside (trial N1) the west band ran 29.9 um from the die edge with no M7
 # strap in it, and the bucket column dropped 3.6 % of the supply.
 set spans {}
 foreach inst [floorplan_macros * *] {
