@@ -1946,6 +1946,288 @@ power goal, with the groups taken from the power table of release 2.1
 (section Register clock gating), and every changed unit is proved equal to
 release 2.1's with ``scan_en`` at 0.
 
+Narrow-memory derivative
+========================
+
+From release 3.0 the project also builds ``pinner_oht_narrow``, a
+derivative of the block for a chip whose memory release offers the
+256-word single-port shape only up to 32 bits wide. Every memory is built
+from ``fakeram7_256x32`` (8.36 x 42 um, 218 ps access, a typical view
+only, like the other two). The top module, its ports, their sides and
+order, the function, both grades and every goal stay as they are. The
+product layout of release 2.4 is built beside it, unchanged.
+
+You build the derivative with ``VARIANT=narrow`` on any make target (for
+example ``make VARIANT=narrow final``), which reads the settings in
+``flow/narrow`` and builds in ``build/narrow``. ``make signoff`` builds and
+signs off the product and then the derivative, under the configurations
+``pinner_oht_1200`` and ``pinner_oht`` for the product and
+``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` for the derivative.
+
+Memories
+--------
+
+The derivative's file list takes its own two wrapper files in
+``rtl/narrow``, with the module names and ports of the product's. Each
+wrapper splits the word by width, so every macro of a bank takes the
+bank's address, ``ce_in`` and ``we_in``, and a bank writes and reads all
+its macros at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Instance
+     - Macros
+     - Bits
+   * - ``u_store_bank0`` to ``u_store_bank3`` (``sram_256x128``)
+     - ``u_macro0`` to ``u_macro3``
+     - bits 32k to 32k+31 in ``u_macro``\ k
+   * - ``u_bucket_bank0``, ``u_bucket_bank1`` (``sram_256x64``)
+     - ``u_macro0``, ``u_macro1``
+     - bits 31:0 and 63:32
+   * - ``u_refcount`` (``sram_256x64``)
+     - ``u_macro0``, ``u_macro1``
+     - bits 31:0 and 63:32
+
+The 22 macros take the same area as the product's seven (7,724.6 um2),
+but carry twice the pin edge: each has its 75 signal pins on one 42 um
+edge, on M4, so 924 um of pin edge against 462 um, 1,650 signal pins
+against 1,485 and 924 SRAM inputs against 774. The platform copy of the
+derivative keeps ``fakeram7_256x32`` alone of the kit's memories
+(``flow/make_platform.sh``), and ``scripts/check_macro_set`` fails if a
+netlist, DEF or GDS of the derivative names any other macro or holds
+other than 22 of them.
+
+``make wrapper-check`` runs each derivative wrapper beside the product's
+wrapper of the same name on 4,000 cycles of random reads and writes. It
+compares the read data every cycle and, after every write, each macro's
+word against its 32-bit slice of the product macro's word, since a
+wrapper with two macros' ranges swapped for both write and read returns
+the right data. ``make wrapper-check-bad`` runs it on two such store
+wrappers, which must fail.
+
+Outline
+-------
+
+The die goal of the derivative is at most 27,500 um2: the product's
+25,173.5 um2 and about 5 um of room along each of the 462 um of macro pin
+edge that the narrow macros add. The core takes the widest width that
+keeps the die within it, at aspect 1.25 with the east edge long and the
+2.16 um margin::
+
+    width    = 144.396 um = 2,674 sites
+    height   = 1.25 x 144.396 = 180.495 um -> 668 rows = 180.36 um
+    core     = 144.396 x 180.36 = 26,043.3 um2
+    die      = 148.716 x 184.68 um = 27,464.9 um2
+    start    = (5,967 + 7,725) / 26,043.3 = 52.6%
+
+The flow sets this with ``CORE_WIDTH`` 144.396 in
+``flow/narrow/config.mk``. One more site rounds to 669 rows and a die of
+27,515 um2.
+
+Columns
+-------
+
+The data flow order of the product stays. From west to east the core
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Region
+     - x (um)
+     - Content
+   * - Bucket column
+     - 2.16 to 10.52
+     - ``u_bucket_bank0`` over ``u_bucket_bank1``, stacked down from the
+       north edge of the core, pins facing east.
+   * - West channel
+     - 10.52 to 16.52
+     - Both halos and the 4 um hold-buffer room, shared by the bucket
+       column and the count pair, whose pins face each other across it.
+   * - Count pair
+     - 16.52 to 24.88
+     - ``u_refcount``, at the middle height of the core (y 50.2 to 134.4
+       um), pins facing west. The logic wraps round it above and below.
+   * - Logic region
+     - 24.88 to 70.09
+     - Intake, hash, contexts, engine, allocator, AHB registers. The north
+       pins lie over the region from the bucket column to column A.
+   * - Store column A
+     - 70.09 to 86.81
+     - Bank 0 with its pins facing west, back to back with bank 1, whose
+       pins face east into the read channel.
+   * - Read channel
+     - 86.81 to 106.81
+     - As in the product, with the hold-buffer rooms of banks 1 and 2.
+   * - Store column B
+     - 106.81 to 123.53
+     - Bank 2 with its pins facing west into the read channel, back to
+       back with bank 3, whose pins face east.
+   * - East strip
+     - 123.53 to 146.56
+     - Bank 3's hold-buffer room, then the lookup port and output
+       registers.
+
+Two 8.36 um macros side by side would fill a 16.72 um column with their
+pins touching. Each store column therefore holds its two banks back to
+back, so no two pin edges face each other there, and the column is as
+wide as the product's. Bank 0's pins face the write data coming from the
+logic region, and bank 3's face the lookup strip that drives the
+addresses. The read data of banks 0 and 3 and the write data of banks 1
+and 3 cross the macros on M5 and M6, as the product's write data crossed
+column A. The bucket column cannot face the die edge, so it faces east,
+and the count pair faces it across a channel of two halos and one
+hold-buffer room (6 um), where both keep their hold buffers. The count
+pair's east edge then meets the logic with a halo alone.
+
+Each bank's macros sit together in one column, four macros of a store
+bank over 168.7 um and two of a bucket or count bank over 84.2 um. The
+macro carries its address, ``ce_in``, ``we_in`` and ``clk`` at the top of
+its pin edge, so the upper macro of each pair is mirrored about x (MX with
+pins west, R180 with pins east), and the control pins of a pair meet at
+the pair's middle, 1.3 um apart. One driver and one clock repeater pair
+then serve a pair from one point. The macros of a pair stand 0.216 um
+apart. Between pairs the ``rd_out[0]`` pins, 0.048 um from the macro edges,
+face each other, so that gap is 0.48 um. A mirrored macro is lowered half
+an M4 pitch (0.024 um), because its pins, 0.06 um off a pitch from the
+bottom edge, otherwise fall 0.06 um off from the top edge, between the
+tracks. The first trial (N1) placed them unshifted, and global routing
+stopped on 825 macro pins without an access point.
+
+``flow/narrow/floorplan.tcl`` holds the column plan and
+``flow/narrow/macro_place.tcl`` places the macros. Every script finds the
+macros by query, by master and instance name. The hold-buffer rooms are
+soft blockages, 4 um wide after the 1 um halo, on each macro's pin side.
+
+M7 bands and power grid
+-----------------------
+
+As in the product, each macro column has a full-height M7 band over the
+column and its 1 um halo, and the bucket column's band runs on to the die's
+west edge. The four bands (bucket column 0 to 11.52 um, count pair 15.52 to
+25.88 um, column A 69.09 to 87.81 um, column B 105.81 to 124.53 um) cover
+59.32 um, 39.9% of the 148.716 um die width. The abstract leaves them open.
+
+The plan had the bands over the pin rooms too, 79.3 um with the shared
+west channel. With no M7 strap inside a band, the power of a macro there
+reaches M7 sideways through the M5 and M6 straps, and in trial N1 (bands
+over columns and rooms, 83.3 um) the bucket column stood 19.6 um from the
+nearest M7 strap and dropped 3.58% on ``VDD`` and 3.48% on ``VSS``, over
+the 2.5% limit. The bands therefore keep to the columns, and the M7 strap
+pairs of the derivative start 3.728 um from the core's west edge
+(``PDN_M7_OFFSET``) instead of 2.0 um, so that one pair (x 13.09 and
+13.95 um) stands in the middle of the west channel. The other layers and
+pitches of the grid are the product's, and the macro grid joins each
+macro's M4 rails through the M5 straps, found by query.
+
+The IR analysis takes 1 mW for each ``fakeram7_256x32``, the product's 4
+mW for a 256x128 macro over its width, 22 mW in all as in the product. In
+trial N3 the worst static drop was 1.34% (9.4 mV).
+
+Clock tree and SRAM clocks
+--------------------------
+
+The register tree is built as in the product. A ``fakeram7_256x32`` clock
+pin is 25 fF, so one repeater for a bank's four pins would drive about 100
+fF and, at SS, give over 90 ps of slew on the largest tree buffer, past
+the 60 ps limit. Each entry of ``flow/narrow/sram_clock.cfg`` is therefore
+a bank. The finish hook of the clock tree builds one copy of a tree buffer
+for the bank, with its chain, and a repeater beside each macro's clock
+pin, all fed from that copy, and reads the bank at the mean of its
+macros. The product's entries name one macro each, and the hook builds
+them as before. In trial N3 the macros of a bank arrived within 1.3 ps of
+each other at FF.
+
+A bank's repeaters switch on every cycle, so the hook may give up to 6 ps
+of its aim (``SRAM_CLOCK_BANK_SLACK``) for smaller repeaters and copy. The
+22 clock pins draw 0.33 mW at 1.2 GHz whatever drives them, 0.22 mW more
+than the product's seven.
+
+The windows of the derivative come from run W2, the window measurement
+(``scripts/sram_windows``) of trial N3's routed layout with its sign-off
+parasitics, not from the product's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Derivation (W2)
+   * - Early, SS and FF
+     - The least bare input setup at SS, kept 31.2 ps above zero, allows
+       -137.8 ps (store bank 0) to -492.5 ps (count bank), so no input
+       binds. The edges stop at -100 ps at SS and -50 ps at FF, as in
+       the product, past which no SRAM input buffer is left to save.
+   * - Late, FF
+     - -20 ps, where W2's estimate leaves 365 SRAM input buffers in all.
+   * - Late, SS
+     - -32 ps, the FF edge by the least SS to FF ratio of the clock pins
+       (1.58). The count bank's read paths allow +7.4 ps and do not bind.
+   * - Target, FF
+     - -30 ps (W2's estimate: 174 buffers in all), and -38 ps for the
+       count bank, whose write data has the least bare hold (23.8 ps).
+
+The lookup port registers reach the store addresses, ``ce_in`` and
+``we_in`` with +116.3 to +288.8 ps of setup at SS in N3 (W2), against
+release 2.3's +109.1 ps at the worst, so the fan-out to four macros binds
+no window. The repair still drives half of a bank's macros through a
+buffer on some of those nets instead of sizing or cloning the driver;
+that is listed under Known limits of the derivative.
+
+Repair margins and power
+------------------------
+
+The 15 added clock pins (25 fF each) draw 0.22 mW at 1.2 GHz, and the
+standard cells of the first routed trial (N1) drew 10.19 mW against the
+goal of 10.0 mW, 0.62 mW over the product: 0.31 mW in the SRAM clock
+branches, 0.15 mW more in the register tree, and the rest in repair
+buffers and logic on the larger outline. The derivative therefore repairs
+setup and hold to 10 ps margins (``flow/narrow/backend_config.mk``), where
+the product keeps 20 and 15 ps, and its SRAM clock targets stand as late as
+its hold budget allows. Trials N3 to N6 took the standard cells from 10.08
+to 9.98 mW at 1.2 GHz, with setup +23.8 ps and hold +9.4 ps at sign-off in
+N6 (run record Release 3.0 runs: the narrow-memory derivative).
+
+Checks of the derivative
+------------------------
+
+Every project check runs on the derivative with the derivative's own
+settings (``VARIANT=narrow``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Derivative's own input
+   * - ``make wrapper-check``, ``wrapper-check-bad``
+     - the wrappers in ``rtl/narrow`` against the product's
+   * - ``scripts/check_macro_set``, ``make macro-set-bad``
+     - 22 ``fakeram7_256x32`` and no other macro, in the synthesized,
+       placed and routed netlists, DEF and GDS
+   * - ``scripts/check_floorplan.py --settings flow/narrow``,
+       ``make check-floorplan-narrow-bad``
+     - outline from ``CORE_WIDTH`` 144.396, die within 27,500 um2, banks,
+       columns, pin sides, pair orientations, the 6 um channel, the 20 um
+       read channel, pin rooms, bands over the columns (at least a third
+       of the M7 tracks), pin order, utilization within 53.9 to 61.2%
+       (the placed 56.9% less 3 points, and the product's 1,128 um2 of room
+       for repair above its placed cells)
+   * - ``scripts/check_spares.py --settings flow/narrow``
+     - the regions of ``floorplan_spare_regions`` in
+       ``flow/narrow/floorplan.tcl`` and the grid of
+       ``flow/narrow/spare_cells.cfg`` (46 groups)
+   * - ``make sram-windows``, ``sram-windows-bad``
+     - ``flow/narrow/sram_clock.cfg``, one entry a bank; the bad case moves
+       store bank 0's entry 80 ps later, which each of its four macros
+       must fail
+   * - ``make hold-budget``, ``hold-budget-bad``
+     - ``flow/narrow/hold_buffer_budget.cfg``: 400 SRAM-class buffers, 3,000
+       in all
+
 Verification and sign-off
 =========================
 
