@@ -834,3 +834,86 @@ before the work began. Each row names the test or run that covers it.
      - Run S22, the first whole ``make signoff SIGNOFF_ARGS=--record`` of
        release 2.4.
      - pass (S22)
+
+Release 3.0
+===========
+
+The plan of release 3.0 (the narrow-memory derivative, every memory built
+from ``fakeram7_256x32``) was read against release 2.4 before the work
+began. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R30-1
+     - Two 8.36 um sub-columns fill a 16.72 um column, so pins facing each
+       other touch (75 shorts a pair) and have no access or hold-buffer
+       room. A channel of at least 6 um a column widens the M7 bands from
+       57.3 um to about 75 to 87 um, and taking it from the 138.024 um
+       core leaves the logic region 30 to 38 um wide for about 5,075 um2
+       of logic.
+     - high
+     - The derivative has its own outline: 144.396 x 180.36 um of core, a
+       die of 27,464.9 um2 against the goal of 27,500. Each store column
+       holds its two banks back to back, so no pin edges face each other
+       there and the column stays 16.72 um wide. The bucket column and
+       the count pair face each other across a 6 um channel. The logic
+       region is 45.2 um wide beside the count pair and 59.6 um above and
+       below it, with 9,579 um2 of rows at a placed density of 0.45
+       (trial N3). The M7 bands keep to the columns and their halos
+       (39.9% of the die width), because with the pin rooms inside them
+       the bucket column dropped 3.6% (N1).
+     - The derivative's floorplan check; global routing of trials N1 to
+       N7 without overflow (congestion map of the release run); the
+       ``die_area_um2`` goal at sign-off.
+     - pass (N3, S24)
+   * - R30-2
+     - One repeater for a bank's four clock pins (4 x 25 fF) has about 98
+       ps of slew at SS on ``BUFx12f`` with no wire, over the 60 ps clock
+       path slew limit; the pairs of the bucket and count banks are at
+       about 51 ps bare and 65 ps with wire.
+     - high
+     - Each macro has its own repeater beside its clock pin, and a bank's
+       repeaters are fed from one copy with its chain. The macros of a
+       bank arrive within 1.3 ps of each other (N3).
+     - The clock path slew check at every corner; the derivative's SRAM
+       clock window check and its bad case.
+     - pass (S24)
+   * - R30-3
+     - "+125.9 ps, so one buffer stage fits" quoted bank 2's address.
+       Store bank 0's ``we_in`` (+116.0 ps) and bank 2's ``ce_in`` (+109.1
+       ps) bind release 2.4's windows, and bank 0's FF window is 15 ps
+       wide. One added buffer into four pins is about 39 ps at SS and
+       empties the window.
+     - high
+     - Measured on the derivative's first signed-off layout (run W2, trial
+       N3): the lookup side reaches the store addresses, ``ce_in`` and
+       ``we_in`` with +116.3 to +288.8 ps at SS, and the early edges of
+       the derivative's windows are bound by no input (-137.8 ps at SS or
+       earlier). The windows come from W2. The repair still puts a buffer
+       ahead of one pair of a bank on part of those nets, where the plan
+       asked for a sized or cloned driver; no window binds, so it stands
+       as a known limit.
+     - Run W2; the derivative's window check.
+     - open in part (no added stage not enforced)
+   * - R30-4
+     - The standard-cell power has 0.43 and 0.41 mW of margin in release
+       2.4. The 15 added clock pins cost about 0.22 mW at 1.2 GHz and
+       their repeaters about 0.06 mW, and the added address and control
+       pins a further estimated 0.1 to 0.2 mW.
+     - medium
+     - Measured on the first routed trial: 10.19 mW at 1.2 GHz (N1),
+       0.62 mW over the product, of which 0.31 mW in the SRAM clock
+       branches. The bank hook gives up some of its aim for smaller
+       buffers, the setup and hold repair margins are 10 ps in the
+       derivative, and the targets sit as late as the hold budget allows:
+       10.08 (N3), 10.05 (N4), 10.02 (N5), 9.98 mW (N6).
+     - ``stdcell_power_mw`` in trials N1, N3 to N7 and in sign-off.
+     - see S24
