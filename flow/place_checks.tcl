@@ -49,8 +49,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if { [llength $macros] != 7 } {
-  check_fail "[llength $macros] macros instead of 7"
+if { [llength $macros] != $::env(SRAM_COUNT) } {
+  check_fail "[llength $macros] macros instead of $::env(SRAM_COUNT)"
 }
 foreach inst $macros {
   set name [$inst getName]
