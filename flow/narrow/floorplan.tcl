@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] .. floorplan.tcl]
 # back to back, bank 0 and bank 2 with their pins to the west and bank 1 and
 # bank 3 to the east, so no two pin edges face each other. All sizes are in
 # microns.
+#
+# The read channel keeps the product's 20 um. The east strip is the
+# product's 18 um and the 5 um of bank 3's halo and pin room, since bank 3
+# faces east. The channel between the bucket column and the count pair is
+# two halos and one pin room (6 um), which both use for hold buffers.
 set ::floorplan_channel_width 20.0
 set ::floorplan_east_strip 23.0
 
