@@ -2097,6 +2097,34 @@ bottom edge, otherwise fall 0.06 um off from the top edge, between the
 tracks. The first trial (N1) placed them unshifted, and global routing
 stopped on 825 macro pins without an access point.
 
+The regions' rows and the cells that the placer put on them, in trial N3
+(the first placement of this arrangement; the figures were taken after
+the first trial, not before it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Density
+   * - West of column A (logic, channel, count pair's surround)
+     - 9,579
+     - 4,343
+     - 0.45
+   * - Read channel
+     - 3,255
+     - 1,177
+     - 0.36
+   * - East strip
+     - 3,975
+     - 1,393
+     - 0.35
+
+The product's trial T3 placed 0.52, 0.36 and 0.42 there. The placement
+density target stays the product's 0.62, above each region's share.
+
 ``flow/narrow/floorplan.tcl`` holds the column plan and
 ``flow/narrow/macro_place.tcl`` places the macros. Every script finds the
 macros by query, by master and instance name. The hold-buffer rooms are
