@@ -871,7 +871,7 @@ began. Each row names the test or run that covers it.
        (39.9% of the die width), because with the pin rooms inside them
        the bucket column dropped 3.6% (N1).
      - The derivative's floorplan check; global routing of trials N1 to
-       N7 without overflow (congestion map of the release run); the
+       N7 without overflow (congestion map of S24); the
        ``die_area_um2`` goal at sign-off.
      - pass (N3, S24)
    * - R30-2
@@ -897,12 +897,13 @@ began. Each row names the test or run that covers it.
        N3): the lookup side reaches the store addresses, ``ce_in`` and
        ``we_in`` with +116.3 to +288.8 ps at SS, and the early edges of
        the derivative's windows are bound by no input (-137.8 ps at SS or
-       earlier). The windows come from W2. The repair still puts a buffer
+       earlier); in S24 the worst is +103.9 ps. The windows come from W2.
+       The repair still puts a buffer
        ahead of one pair of a bank on part of those nets, where the plan
        asked for a sized or cloned driver; no window binds, so it stands
        as a known limit.
      - Run W2; the derivative's window check.
-     - open in part (no added stage not enforced)
+     - open in part (repair buffers on some nets)
    * - R30-4
      - The standard-cell power has 0.43 and 0.41 mW of margin in release
        2.4. The 15 added clock pins cost about 0.22 mW at 1.2 GHz and
@@ -914,6 +915,8 @@ began. Each row names the test or run that covers it.
        branches. The bank hook gives up some of its aim for smaller
        buffers, the setup and hold repair margins are 10 ps in the
        derivative, and the targets sit as late as the hold budget allows:
-       10.08 (N3), 10.05 (N4), 10.02 (N5), 9.98 mW (N6).
-     - ``stdcell_power_mw`` in trials N1, N3 to N7 and in sign-off.
-     - see S24
+       10.08 (N3), 10.05 (N4), 10.02 (N5), 9.98 mW (N6). S24 signed off
+       9.98 mW at 1.2 GHz and 9.17 mW at 1.1 GHz, 0.02 and 0.03 mW under
+       the goals.
+     - ``stdcell_power_mw`` in trials N1, N3 to N6 and in sign-off.
+     - pass (S24)

@@ -2153,7 +2153,7 @@ macro's M4 rails through the M5 straps, found by query.
 
 The IR analysis takes 1 mW for each ``fakeram7_256x32``, the product's 4
 mW for a 256x128 macro over its width, 22 mW in all as in the product. In
-trial N3 the worst static drop was 1.34% (9.4 mV).
+trials N3 and S24 the worst static drop was 1.34% (9.4 mV).
 
 Clock tree and SRAM clocks
 --------------------------
@@ -2192,18 +2192,29 @@ parasitics, not from the product's:
    * - Late, FF
      - -20 ps, where W2's estimate leaves 365 SRAM input buffers in all.
    * - Late, SS
-     - -32 ps, the FF edge by the least SS to FF ratio of the clock pins
-       (1.58). The count bank's read paths allow +7.4 ps and do not bind.
+     - -29 ps, the FF edge by the least ratio of a bank's SS offset to
+       its FF offset (1.45, store bank 2). The count bank's read paths
+       allow +7.4 ps and do not bind.
    * - Target, FF
-     - -30 ps (W2's estimate: 174 buffers in all), and -38 ps for the
-       count bank, whose write data has the least bare hold (23.8 ps).
+     - -26 ps, 6 ps before the late edge (W2's estimate: about 250
+       buffers in all), and -34 ps for the count bank, whose write data
+       has the least bare hold (23.8 ps). The targets stand as late as
+       the hold budget allows, because every ps of lead costs the bank
+       hooks clock power.
+
+The hook aims off its own reading by the shifts measured on trial N6,
+where the banks read a median 1.8 ps earlier at FF and 9 ps later at SS
+once routed (``SRAM_CLOCK_FAST_SHIFT`` -2, ``SRAM_CLOCK_SLOW_SHIFT`` 9);
+the product's 6 and 3 ps do not hold for the banks. An SS late edge
+first taken from the ratio of the pins' whole latencies (1.58, -32 ps)
+failed store bank 0 in N6 by 2 ps.
 
 The lookup port registers reach the store addresses, ``ce_in`` and
-``we_in`` with +116.3 to +288.8 ps of setup at SS in N3 (W2), against
-release 2.3's +109.1 ps at the worst, so the fan-out to four macros binds
-no window. The repair still drives half of a bank's macros through a
-buffer on some of those nets instead of sizing or cloning the driver;
-that is listed under Known limits of the derivative.
+``we_in`` with +116.3 to +288.8 ps of setup at SS in N3 (W2) and +103.9
+ps at the worst in S24, against release 2.3's +109.1 ps, so the fan-out to
+four macros binds no window. The repair still drives half of a bank's
+macros through a buffer on some of those nets instead of sizing or
+cloning the driver (release notes, release 3.0, What stays open).
 
 Repair margins and power
 ------------------------
@@ -2216,8 +2227,10 @@ buffers and logic on the larger outline. The derivative therefore repairs
 setup and hold to 10 ps margins (``flow/narrow/backend_config.mk``), where
 the product keeps 20 and 15 ps, and its SRAM clock targets stand as late as
 its hold budget allows. Trials N3 to N6 took the standard cells from 10.08
-to 9.98 mW at 1.2 GHz, with setup +23.8 ps and hold +9.4 ps at sign-off in
-N6 (run record Release 3.0 runs: the narrow-memory derivative).
+to 9.98 mW at 1.2 GHz, and run S24 signed off the layout of N6 at 9.98 mW
+(goal 10.0) and 9.17 mW at 1.1 GHz (goal 9.2), with setup +23.8 ps and
+hold +9.4 ps (run record Release 3.0 runs: the narrow-memory
+derivative).
 
 Checks of the derivative
 ------------------------
