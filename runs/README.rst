@@ -16,13 +16,17 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 2.3),
 ``churn_trace.rst`` (the churn pairs of releases 2.2 and 2.3),
 ``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
-release 2.4) and
+release 2.4),
+``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, C23 and C24,
+release 3.0) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S22 under both configurations
-(``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909 ps), and the
-sign-off record check compares each configuration against its own rows.
+``signoff.csv`` holds the figures of S22 under the product's two
+configurations (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909
+ps) and of S24 under the derivative's (``pinner_oht_narrow_1200`` and
+``pinner_oht_narrow``), and the sign-off record check compares each
+configuration against its own rows.
 The rows of releases 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 are in their commits. C12 and C13
 are CI in a clean clone with an empty home folder on ``276938b`` (5
 minutes 53 seconds) and on ``e622417``, the compact outline with its
@@ -106,6 +110,19 @@ S22   c0d3d2e   6         sign-off, both grades   +30.5    0      +11.7    0    
 S23   06264c6   6         release run (clean)     +30.5    0      +11.7    0         0        7,423 um2
 C21   06264c6   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C22   6b049e2   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+N1    e45486b+  6         sign-off at 833 ps      +50.8    0      +13.8    0         0        7,452 um2
+N2    0e366ec   6         GDS, ECO reading        +33.0    0      +12.9    0         0        n/a
+N3    14e08f1   6         sign-off at 833 ps      +34.9    0      +13.2    0         0        7,444 um2
+W2    14e08f1   6         windows of N3           n/a      n/a    n/a      n/a       n/a      n/a
+N4    2239392   6         power, slack at 833 ps  +19.7    0      +12.3    0         n/a      n/a
+N5    3f6e2be   6         power, slack at 833 ps  +34.4    0      +11.6    0         n/a      n/a
+N6    d8f01f5   6         power, slack at 833 ps  +23.8    0      +9.4     0         n/a      n/a
+N7    bc14ae3   6         GDS, windows (= N6)     +23.8    0      +9.4     0         n/a      n/a
+V1    e45486b   6         product to views        n/a      n/a    n/a      0         n/a      n/a
+V2    3f6e2be   6         product to views        n/a      n/a    n/a      0         n/a      n/a
+C23   bc14ae3   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C24   385fc79   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S24   bc14ae3   6         sign-off, four configs  +23.8    0      +9.4     0         0        7,411 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -211,3 +228,19 @@ on the documents of release 2.4 and the new bad case of the hold buffer
 budget, in 11 minutes 37 seconds. The record is
 ``sram_hold_recovery.rst``.
 
+N1 to S24 are release 3.0, the narrow-memory derivative, with
+``core_clk`` at 833 ps; at 909 ps S24 gave +99.8 ps for the derivative
+and +106.5 ps for the product. The N rows and S24's slack are the
+derivative's; S24 reproduced the product's S22 figures and rows. A ``+``
+marks a working copy on top of the commit: N1 ran with the mirrored
+macros lowered half a pitch before ``0e366ec`` committed it. N2 was judged
+on the ECO stage's own extraction; N1 and N3 were signed off at 833 ps
+alone, and N4 to N6 with the sign-off's power and slack checks alone. N7
+equals N6 byte for byte. V1 and V2 rebuilt the product to its views with
+the generalized scripts, byte for byte release 2.4's. C23 is CI in a clean
+clone on ``bc14ae3``, which failed on the placement checks' count of
+seven macros (``385fc79`` takes the count from the settings); C24 passed
+on ``385fc79`` in 11 minutes 38 seconds, beside S24. S24 is the first
+whole ``make signoff SIGNOFF_ARGS=--record`` of release 3.0, which wrote
+the derivative's rows of ``signoff.csv``. The record is
+``narrow_derivative.rst``.
