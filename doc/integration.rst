@@ -9,6 +9,12 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
+Release 3.0 adds the narrow-memory derivative ``pinner_oht_narrow``, the
+same block with 22 ``fakeram7_256x32`` macros; section The narrow-memory
+derivative gives what differs for you. The product's layout and views are
+release 2.4's, rebuilt byte for byte (the GDS and SPEF apart from their
+date stamps), and the rest of these notes describe the product.
+
 Release 2.4 is release 2.3 with the clock arrivals of the seven SRAMs
 inside the block designed, so that their inputs take fewer hold buffers
 (Pinner-OHT specification, sections Clock tree and SRAM hold budget). For
@@ -1933,6 +1939,106 @@ constraints on the block instance, as the comparison did. In a trial of
 the comparison on the S4 views with the block instance exempted from the
 derate, the output delays read 12 to 23 ps optimistic at SS and 7 to 17
 ps at TT and FF. That trial was not repeated for releases 1.1 to 2.3.
+
+The narrow-memory derivative
+============================
+
+From release 3.0 the block also comes as ``pinner_oht_narrow``, for a chip
+whose memory release offers the 256-word single-port shape only up to 32
+bits wide. Its 22 SRAMs are all ``fakeram7_256x32`` (Pinner-OHT
+specification, section Narrow-memory derivative). You integrate it as you
+integrate the product, with its own views from the derivative's release
+run.
+
+What stays the same:
+
+* the top module ``pinner_oht``, every port, the pin order and the side of
+  every pin (lookup port east, AHB and install port north, clocks,
+  resets and scan south), and the pin layers;
+* the function, every command's outcome, the lookup latency of four
+  cycles, the lookup and install rates and the churn interval;
+* both grades (833 ps and 909 ps), the clocks, the port budgets and the
+  hand-off constraints of both modes, with port delays at each corner;
+* supply pins on M9 and M8, M8 and M9 straps, signals up to M7, a third
+  of the M7 tracks or more left to you as full-height bands.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Derivative
+     - Product (release 2.4)
+   * - Outline
+     - 148.716 by 184.68 um (27,464.9 um2), east edge long
+     - 142.344 by 176.85 um (25,173.5 um2)
+   * - Pin positions
+     - north pins over x 10.67 to 70.00 um, east pins over y 2.32 to
+       182.36 um, south pins over x 4.09 to 144.59 um, each side spread
+       evenly in the same order
+     - over the product's edges (section Pins)
+   * - M7 bands
+     - four: 0 to 11.52, 15.524 to 25.884, 69.092 to 87.812 and 105.812
+       to 124.532 um from the west edge, 59.32 um (39.9%)
+     - three (section M7 bands), 57.32 um (40.3%)
+   * - Memories
+     - 22 ``fakeram7_256x32``; store banks of four, bucket and count
+       banks of two
+     - four ``fakeram_256x128``, three ``fakeram_256x64``
+   * - Views
+     - written from the derivative's database, file names as the
+       product's, in ``build/narrow/views``
+     - ``build/views``
+
+The derivative's figures against the product's, from the first whole run
+of release 3.0 (S24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Derivative (S24)
+     - Product (S22, S24)
+   * - Power at 1.2 GHz, all and standard cells
+     - 106.23 mW, 9.98 mW
+     - 55.49 mW, 9.57 mW
+   * - Power at 1.1 GHz, all and standard cells
+     - 99.46 mW, 9.17 mW
+     - 52.79 mW, 8.79 mW
+   * - SRAM power at 1.2 GHz (views and 1 mW a macro for IR)
+     - 96.25 mW
+     - 45.93 mW
+   * - Static drop, worst rail
+     - 1.34%
+     - 1.89%
+   * - ``core_clk`` insertion delay at SS, mean
+     - 228.8 ps
+     - 224.3 ps
+   * - ``core_clk`` skew at SS
+     - 25.7 ps
+     - 27.0 ps
+   * - Port register skew at SS
+     - 13.6 ps
+     - 13.7 ps
+   * - Worst setup at SS, 833 ps
+     - +23.8 ps, input ``install_rsp_ready``
+     - +30.5 ps, input ``install_cmd_last``
+   * - Worst hold at FF
+     - +9.4 ps, between scan flops
+     - +11.7 ps, between scan flops
+
+The derivative repairs hold to a 10 ps margin, against the product's 15
+ps, so its worst hold path has 9.4 ps at FF. Flat timing at your level
+can read hold inside a block a few ps worse than the block alone, so time
+the derivative's views in your flat run at FF before you take them.
+
+The port timing, the hand-off constraints and the timing model are
+produced as for the product. The derivative's model was compared with
+flat timing at the ports at every corner (within 2.0 ps at every corner), and every view was
+read back.
 
 Known limits
 ============
