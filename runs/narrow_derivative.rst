@@ -87,6 +87,15 @@ edge of -29 ps and targets that keep the hook's aims: its layout equals
 N6's byte for byte, and every macro lies within its windows (store bank 0
 0.3 ps inside its FF edge).
 
+Every trial's ECO stage read its own extraction of the routed layout and
+found nothing to fix (no setup, hold, slew or capacitance miss), so the
+database went through unchanged. Before S24, the derivative's own checks
+ran on N7's layout with N6's sign-off parasitics: ``make VARIANT=narrow
+sram-windows-bad`` and ``hold-budget-bad`` failed as they must (each of
+store bank 0's four macros before its moved window; 189 SRAM-class
+buffers over a budget of 50), and ``clock-report``, ``views-check``,
+``views-compare``, ``spares-check``, ``scan-sim`` and ``xsim`` passed.
+
 .. list-table:: Trials at 833 ps (sign-off figures; N2 the flow's reading)
    :header-rows: 1
 
