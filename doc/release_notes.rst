@@ -2,6 +2,139 @@
 Pinner-OHT release notes
 =========================
 
+Release 3.0
+===========
+
+Release 3.0 adds the narrow-memory derivative ``pinner_oht_narrow``, the
+block built from the same RTL but for its two SRAM wrappers, with 22
+``fakeram7_256x32`` macros, for a chip whose memory release offers the
+256-word shape only up to 32 bits wide. The function, the ports, their
+sides and order, the aspect, both grades and every goal stay as they are.
+The product's layout is release 2.4's and is built beside the derivative
+(``make signoff`` builds and signs off both). Release 2.4 (commit
+``06264c6``) stays buildable from its commit.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Change
+     - Where
+   * - Two locked limits files of the derivative, equal to the product's
+       but for 1 mW of IR power a ``fakeram7_256x32`` and a die goal of
+       at most 27,500 um2
+     - ``signoff/pinner_oht_narrow_1200.limits.toml``,
+       ``signoff/pinner_oht_narrow.limits.toml``
+   * - The derivative's wrappers (four macros a store bank, two a bucket
+       or count bank, split by width), the model of the new macro, its
+       design files and sign-off configurations
+     - ``rtl/narrow``, ``tb/models/fakeram7_256x32.v``, ``designs/``,
+       ``signoff/pinner_oht_narrow*.toml``
+   * - ``VARIANT=narrow`` builds the derivative in ``build/narrow`` from
+       ``flow/narrow``; its platform copy keeps ``fakeram7_256x32`` alone
+       of the kit's memories
+     - ``Makefile``, ``flow/make_platform.sh``, ``tools/``
+   * - The derivative's outline, columns, pair orientations, channels,
+       rooms, M7 bands, M7 strap offset, spare regions and repair margins
+     - ``flow/narrow``; specification, section Narrow-memory derivative
+   * - The SRAM clock hook builds a bank from one copy with a repeater a
+       macro; the derivative's targets and windows come from its own
+       measurement (run W2)
+     - ``flow/clock_tree_finish.tcl``, ``flow/narrow/sram_clock.cfg``
+   * - Shared layout scripts take the column plan, spare plan, SRAM count,
+       band count and M7 strap offset from the settings, and the report
+       and check scripts find the macros by query. The product's
+       netlists, DEF, views and GDS are unchanged (runs V1, V2, S24)
+     - ``flow/``, ``scripts/``
+   * - New checks: the narrow wrapper check, the macro set check, the
+       derivative's floorplan, spare, window and hold budget checks, each
+       with a bad case
+     - ``tests/wrappers``, ``scripts/check_macro_set``,
+       ``scripts/check_floorplan.py``, ``scripts/check_spares.py``,
+       ``make wrapper-check-bad macro-set-bad check-floorplan-narrow-bad``
+   * - CI adds the derivative's bench and coverage, the wrapper check, its
+       flow through global placement with the macro set, equivalence,
+       early sign-off and floorplan checks
+     - ``make ci-narrow``
+
+Signed off
+----------
+
+Release 3.0 is commit ``9677b5b``. Run S24, the first whole ``make signoff
+SIGNOFF_ARGS=--record`` of release 3.0 (at ``bc14ae3``), rebuilt both
+designs from synthesis and gave SIGNOFF PASS under ``pinner_oht_1200``,
+``pinner_oht``, ``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` in
+modes ``func`` and ``shift`` at SS, TT and FF, with every goal met at both
+grades, and ``make signoff: PASS`` for the product and the derivative.
+The product's synthesized netlist, routed DEF and netlist, abstract,
+Liberty views, netlists and constraints equal release 2.4's (run S22)
+byte for byte, the GDS and SPEF apart from their date stamps, and its
+figures and rows equal S22's. The derivative's rows join them in
+``runs/signoff.csv``. The release run S25, the same command from a clean clone of ``9677b5b`` with an empty build folder (73 minutes 52 seconds), rebuilt both designs and gave SIGNOFF PASS under all four configurations and ``make signoff: PASS`` for both; its netlists, DEF, views and figures equal S24's (the GDS and SPEF apart from their date stamps, the figures apart from the RTL simulation time), and its recorded rows equal the committed ones. The commits after ``9677b5b`` change documents, run records and make help text only. CI passed in a clean clone on
+``385fc79`` (C24) and on ``9677b5b`` (C25). The record is ``runs/narrow_derivative.rst``.
+
+.. list-table:: The derivative against the product
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative (S24)
+     - Product (S22, S24)
+   * - Die
+     - 27,464.9 um2
+     - 25,173.5 um2
+   * - Standard cell area
+     - 7,411.2 um2
+     - 7,423.4 um2
+   * - Hold buffers, on SRAM inputs
+     - 1,734, 189
+     - 2,177, 97
+   * - Setup at 833 ps, 909 ps; hold
+     - +23.8 ps, +99.8 ps; +9.4 ps
+     - +30.5 ps, +106.5 ps; +11.7 ps
+   * - Standard-cell power at 1.2 GHz, 1.1 GHz
+     - 9.98 mW, 9.17 mW
+     - 9.57 mW, 8.79 mW
+   * - Static drop
+     - 1.34%
+     - 1.89%
+   * - ``core_clk`` insertion at SS, skew at SS
+     - 228.8 ps, 25.7 ps
+     - 224.3 ps, 27.0 ps
+
+What stays open
+---------------
+
+* The derivative's standard cells are within 0.02 mW of the power goal at
+  1.2 GHz (9.98 against 10.0 mW) and within 0.03 mW (9.17 against 9.2 mW) at 1.1 GHz. The 22 SRAM
+  clock pins alone draw 0.33 mW; the repair margins of 10 ps and the late
+  SRAM targets were needed to meet the goal (trials N1 and N3 to N6).
+* Store bank 0 lies 0.3 ps inside its late FF edge and 0.8 ps inside its
+  late SS edge. Its hook spends part of its aim on smaller buffers for
+  power. A layout that moves by a ps there fails the window check.
+* The plan asked that the fan-out of the store addresses, ``ce_in`` and
+  ``we_in`` to four macros add no stage on the lookup side. The repair
+  drives one pair of a bank through a buffer on part of those nets; no
+  window is bound by them (+116.3 ps or more at SS in run W2, +103.9 ps
+  in S24), but the
+  driver is not sized or cloned as the plan asked.
+* The region densities of the derivative were taken on its first
+  placement of the final arrangement (N3), not computed before the first
+  trial. The M7 bands keep to the columns and their halos, not to the pin
+  rooms as the plan wrote, because the bucket column dropped 3.6% with the
+  rooms inside (N1).
+* The derivative's hook shifts to the routed reading come from one trial
+  (N6) and range 1.7 ps later to 4.5 ps earlier at FF and 3.4 to 14.4 ps
+  later at SS.
+* Every SRAM figure of the derivative rests on the typical-only view of
+  ``fakeram7_256x32``, whose power per macro is larger than the product's
+  views give; the derivative's SRAM power (96.25 mW at 1.2 GHz) is an
+  estimate.
+* The items of release 2.4 below stay open for both designs.
+
 Release 2.4
 ===========
 

@@ -7,8 +7,8 @@ specification, section Narrow-memory derivative). N1 to N7 are trials of
 the derivative on 8 threads, each in a worktree of its own commit but N1,
 W2 the window measurement of N3, V1 and V2 rebuilds of the product from
 the generalized scripts, S24 the first whole ``make signoff
-SIGNOFF_ARGS=--record`` of release 3.0, S25 the release run and C23 CI in
-a clean clone.
+SIGNOFF_ARGS=--record`` of release 3.0, S25 the release run, and C23 to
+C25 CI in a clean clone.
 
 Synthesis and equivalence
 -------------------------
@@ -207,6 +207,26 @@ edge), hold budget (189 of 400, 1,734 of 3,000), the timing model within
 2.0 ps of flat timing, the read-back of every view, spare cells (46
 groups, farthest site 24.41 um), scan shift through 16 chains and both
 four-state runs.
+
+S25: the release run
+--------------------
+
+S25 is the same command in a clean clone of ``9677b5b`` with an empty
+build folder, 73 minutes 52 seconds, with CI C25 beside it::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; ...
+    SIGNOFF PASS pinner_oht: 28 passed; ...
+    SIGNOFF PASS pinner_oht_narrow_1200: 28 passed; ...
+    SIGNOFF PASS pinner_oht_narrow: 28 passed; ...
+    make signoff: PASS for the product and the derivative
+
+Both designs' synthesized and routed netlists, DEF, abstracts, Liberty
+views, netlists and constraints equal S24's byte for byte, the GDS apart
+from its date records (264 in the product, 267 in the derivative) and the
+SPEF apart from its date line. Every figure of the four reports equals
+S24's but the RTL simulation time, and the recorded rows leave
+``signoff.csv`` unchanged. C25 passed on ``9677b5b`` in 11 minutes 31
+seconds.
 
 What was not checked
 --------------------
