@@ -18,7 +18,7 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
 release 2.4),
 ``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, S25 and C23 to
-C25, release 3.0) and
+C26, release 3.0) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
@@ -125,6 +125,7 @@ C24   385fc79   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S24   bc14ae3   6         sign-off, four configs  +23.8    0      +9.4     0         0        7,411 um2
 S25   9677b5b   6         release run (clean)     +23.8    0      +9.4     0         0        7,411 um2
 C25   9677b5b   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C26   db1245c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -246,5 +247,6 @@ on ``385fc79`` in 11 minutes 38 seconds, beside S24. S24 is the first
 whole ``make signoff SIGNOFF_ARGS=--record`` of release 3.0, which wrote
 the derivative's rows of ``signoff.csv``. S25 is the release run of
 release 3.0, with the same layouts and rows as S24, and C25 is CI in a
-clean clone beside it, in 11 minutes 31 seconds. The record is
+clean clone beside it, in 11 minutes 31 seconds. C26 is CI on the
+documents of release 3.0, in 9 minutes 40 seconds. The record is
 ``narrow_derivative.rst``.

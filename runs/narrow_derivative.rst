@@ -8,7 +8,7 @@ the derivative on 8 threads, each in a worktree of its own commit but N1,
 W2 the window measurement of N3, V1 and V2 rebuilds of the product from
 the generalized scripts, S24 the first whole ``make signoff
 SIGNOFF_ARGS=--record`` of release 3.0, S25 the release run, and C23 to
-C25 CI in a clean clone.
+C26 CI in a clean clone.
 
 Synthesis and equivalence
 -------------------------
@@ -226,7 +226,8 @@ from its date records (264 in the product, 267 in the derivative) and the
 SPEF apart from its date line. Every figure of the four reports equals
 S24's but the RTL simulation time, and the recorded rows leave
 ``signoff.csv`` unchanged. C25 passed on ``9677b5b`` in 11 minutes 31
-seconds.
+seconds, and C26 on the documents of release 3.0 (``db1245c``) in 9
+minutes 40 seconds.
 
 What was not checked
 --------------------
