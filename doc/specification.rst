@@ -1841,16 +1841,75 @@ therefore set at each corner on its own:
 Each target is the middle of its FF window. The shortfall table of W1
 (buffers a pin against the bare hold it lacks, in 10 ps steps) gives 430
 SRAM buffers at the targets, 747 at the late edges and 549 with every
-macro at -30 ps: the SRAM class aims at 430 at most, a figure that the hold buffer budget of
-``make signoff`` holds, beside at most 3,000 buffers in all. The table
+macro at -30 ps, so the SRAM class was designed to 430 at most. The table
 counts the repair's extra buffers of release 2.3, so it overstates what a
-layout takes (trials T12 to T15 took 77 to 97).
+layout takes (trials T12 to T15 took 77 to 97), and the budget that ``make
+signoff`` holds comes from the routed counts instead (section Hold buffer
+budget).
 
 The registers that write a macro could be clocked later instead, but a
 later clock takes hold from their own fan-in, not setup (it gives the
 fan-in setup). The write data registers' fan-in has 16.4 to 23.6 ps of
 hold at FF, 1 to 9 ps above the margin, so a lag moves the buffers from
 the SRAM pins to those registers. No launch group is skewed.
+
+Hold buffer budget
+~~~~~~~~~~~~~~~~~~
+
+``make hold-budget`` counts the hold buffers of the routed netlist by the
+first class of endpoints that each serves and holds two classes to a
+budget: the SRAM inputs, which the designed clock arrivals keep small, and
+all hold buffers. Each line is the highest count of a routed layout on the
+released settings plus the spread of that class over placements of one
+netlist, rounded up to the next ten.
+
+The only spread measured is the product's: the netlist and settings of
+trial T15 on placement densities of 0.62 (T15, the layout of run S22),
+0.60 (P1) and 0.64 (P2) took 97, 84 and 88 SRAM buffers and 2,177, 1,574
+and 1,778 in all. The total moves by 603 because the other class moves
+from 141 (P1) to 627 (T15): it follows the repair's reading of paths near
+its margin, not the clock tree (run record Release 2.4 runs: hold
+recovery at the SRAM inputs). No second placement of the derivative was
+routed, so its lines take the product's spread.
+
+.. list-table:: Hold buffer budget
+   :header-rows: 1
+
+   * - Design, class
+     - Highest count on the released settings
+     - Spread
+     - Budget
+   * - Product, SRAM inputs
+     - 97 (T15 = S22, S24, S25; P1 84, P2 88)
+     - 13
+     - 110
+   * - Product, all
+     - 2,177 (T15 = S22, S24, S25; P1 1,574, P2 1,778)
+     - 603
+     - 2,780
+   * - Derivative, SRAM inputs
+     - 189 (N6 = S24, S25)
+     - 13
+     - 210
+   * - Derivative, all
+     - 1,734 (N6 = S24, S25)
+     - 603
+     - 2,340
+
+Against the other routed layouts in the run records, read from their
+recorded counts and not run again: the product's trials T12 to T14, on a
+provisional SRAM clock target (T12) or a 10 ps setup margin (T13, T14),
+took 77 to 81 SRAM buffers and 1,821 to 2,095 in all, within the lines; release 2.3 (run S20), with the SRAM clocks on
+the register mean, took 1,970 and 3,684 and is over both, which is the
+regression that the budget guards against. Of the derivative's trials,
+N1 (144, 1,894), N3 (184, 2,120) and N5 (188, 2,014) are within, and N4
+(241, 2,154), the first with a 10 ps setup margin and still on the SRAM
+clock targets set before run W2, is over the SRAM line. N1 to N5 repaired
+hold to 15 ps where N6 repairs to 10 ps, so their totals are higher.
+
+``make hold-budget-bad`` holds the same netlist to 50 SRAM buffers and
+500 in all (``tests/cases/hold_budget_tight.cfg``), and must fail on both
+lines.
 
 Speed grades
 ============
@@ -2266,8 +2325,8 @@ settings (``VARIANT=narrow``):
        store bank 0's entry 80 ps later, which each of its four macros
        must fail
    * - ``make hold-budget``, ``hold-budget-bad``
-     - ``flow/narrow/hold_buffer_budget.cfg``: 400 SRAM-class buffers, 3,000
-       in all
+     - ``flow/narrow/hold_buffer_budget.cfg``: 210 SRAM-class buffers,
+       2,340 in all (section Hold buffer budget)
 
 Verification and sign-off
 =========================
@@ -2655,9 +2714,9 @@ drop, DRC and LVS. The project's own scripts cover the rest:
   sign-off parasitics (``make sram-windows``; ``make sram-windows-bad``
   moves store bank 0's windows 80 ps later, and the check must fail),
 * the hold buffers of the routed netlist, counted by endpoint class,
-  within their budget: 430 on the SRAM inputs and 3,000 in all (``make
-  hold-budget``; ``make hold-budget-bad`` holds them to 50 and 500, and
-  the check must fail),
+  within their budget: 110 on the SRAM inputs and 2,780 in all (section
+  Hold buffer budget; ``make hold-budget``; ``make hold-budget-bad`` holds
+  them to 50 and 500, and the check must fail),
 * a scan shift simulation through every chain, in mode ``shift``,
 * a short four-state simulation in which no control output and no clock
   gate's enable is unknown after both resets,
@@ -2723,7 +2782,7 @@ release 2.3, and so are they.
      - 7,520 um2 at most
      - 7,423.4 um2
    * - Hold buffers (project count)
-     - 430 on the SRAM inputs, 3,000 in all
+     - 110 on the SRAM inputs, 2,780 in all
      - 97 and 2,177
    * - SRAM clock pins
      - within their windows at SS and FF (section SRAM hold budget)
