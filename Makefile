@@ -75,7 +75,7 @@ help:
 	@echo "make spares-check spare cells of the final layout against spare_cells.cfg of the settings"
 	@echo "make spares-bad   the spare check on a copy with three faults, which must fail"
 	@echo "make spares-picture  picture of the routed layout with the spare cells marked"
-	@echo "make routed-picture  picture of the routed layout"
+	@echo "make routed-picture  picture of the routed layout, ROUTED_PICTURE_WIDTH pixels wide (600) in PICTURE_COLOURS colours (128)"
 	@echo "make congestion-map  global-route congestion by region, with a picture"
 	@echo "make drop-map     static drop of each rail by region, from the last sign-off"
 	@echo "make power-table  power by unit and register group, from the last sign-off of both grades"
