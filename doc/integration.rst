@@ -749,59 +749,146 @@ Power draw
 
 The sign-off power report takes the activity of the workload run
 (``+test=workload +contexts=6``) at TT and the Liberty power of each cell
-and macro. In S20 the standard cells draw 5.0% more than in S18 at 1.2 GHz
-and 5.1% more at 1.1 GHz. The workload sends the same commands as before,
-but its churn phase is 2.8 times shorter, so the run ends 1,624 ns
-earlier at 1.2 GHz (8,142 ns against 9,766 ns) and its energy falls by 16%
-(451.6 nJ against 538.2 nJ). The standard cells do the same work in fewer
-cycles, so their mean power rises.
+and macro. The SRAM figures include the 22 mW that the configuration adds
+for the IR analysis (1 mW a macro in the derivative), and the SRAM views
+charge their clock energy on every edge whatever ``ce_in`` is (Pinner-OHT
+specification, section SRAM clock energy). The product's release 2.4
+(run S22, which S24 and S25 rebuilt) has the function and workload of
+release 2.3 (run S20); its 1,793 hold buffers fewer and the macros'
+earlier clocks leave the power within 0.4%.
 
-.. list-table:: Power of the workload run at TT, mW (S20 against S18)
+.. list-table:: Power of the product on the workload at TT, mW (S22 against S20)
    :header-rows: 1
-   :widths: 28 18 18 18 18
 
    * - Part
-     - 1.2 GHz, S20
-     - 1.2 GHz, S18
-     - 1.1 GHz, S20
-     - 1.1 GHz, S18
-   * - SRAMs, with the 22 mW planned
+     - 2.4 (S22), 1.2 GHz
+     - 2.3 (S20), 1.2 GHz
+     - 2.4 (S22), 1.1 GHz
+     - 2.3 (S20), 1.1 GHz
+   * - SRAMs
      - 45.93
-     - 46.04
+     - 45.93
+     - 44.00
      - 44.01
-     - 44.11
    * - Clock tree and gates
+     - 2.82
      - 2.75
-     - 2.70
+     - 2.59
      - 2.53
-     - 2.48
    * - Flops
      - 3.71
-     - 3.58
+     - 3.71
      - 3.41
-     - 3.29
+     - 3.41
    * - Other logic
+     - 3.04
      - 3.07
      - 2.79
      - 2.82
-     - 2.56
-   * - Standard cells
+   * - Standard cells (goal 10.0 and 9.2 at most)
+     - **9.57**
      - 9.53
-     - 9.08
+     - **8.79**
      - 8.76
-     - 8.33
    * - Total
+     - 55.49
      - 55.46
-     - 55.11
+     - 52.79
      - 52.77
-     - 52.44
+
+The derivative (run S24, repeated by S25) on the same workload. Its SRAM
+view charges more energy than the product's views, and its 22 clock pins
+and repeaters add about 0.3 mW of clock power (Pinner-OHT specification,
+section Repair margins and power).
+
+.. list-table:: Power of the derivative on the workload at TT, mW (S24)
+   :header-rows: 1
+
+   * - Part
+     - 1.2 GHz
+     - 1.1 GHz
+   * - SRAMs
+     - 96.25
+     - 90.29
+   * - Clock tree and gates
+     - 3.13
+     - 2.88
+   * - Flops
+     - 3.71
+     - 3.41
+   * - Other logic
+     - 3.14
+     - 2.88
+   * - Standard cells (goal 10.0 and 9.2 at most)
+     - **9.98**
+     - **9.17**
+   * - Total
+     - 106.23
+     - 99.46
+
+The product's power by unit at 1.2 GHz, flops with their share of the tree
+and gates (``make power-table``, which traces every flop's clock pin
+through the tree). The routed netlist names the other logic cells by
+number, so their power is not split by unit.
+
+.. list-table:: Power of the product by unit at 1.2 GHz (S22 against S20)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Behind a gate
+     - 2.4, mW
+     - 2.3, mW
+   * - ``u_engine``
+     - 6,121
+     - 5,771
+     - 1.90
+     - 1.90
+   * - ``u_lookup``
+     - 1,116
+     - 1,024
+     - 2.12
+     - 2.12
+   * - ``u_intake``
+     - 1,345
+     - 1,317
+     - 1.03
+     - 1.03
+   * - ``u_allocator``
+     - 1,530
+     - 1,504
+     - 0.85
+     - 0.85
+   * - ``u_ahb``
+     - 397
+     - 352
+     - 0.10
+     - 0.10
+   * - spare flops
+     - 88
+     - 0
+     - 0.29
+     - 0.30
+   * - other logic
+     - ..
+     - ..
+     - 3.04
+     - 3.07
+
+In S20 the standard cells drew 5.0% more than release 2.2's S18 at 1.2
+GHz (9.53 against 9.08 mW) and 5.1% more at 1.1 GHz (8.76 against 8.33
+mW). The workload sends the same commands as before, but its churn phase
+is 2.8 times shorter, so the run ends 1,624 ns earlier at 1.2 GHz (8,142
+ns against 9,766 ns) and its energy falls by 16% (451.6 nJ against 538.2
+nJ). The standard cells do the same work in fewer cycles, so their mean
+power rises.
 
 The block's Liberty models carry no power, so take the block's power for
 your own roll-up from this table. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
-The SRAM line is the Liberty power of the seven fakeram views, 23.93 mW at
-1.2 GHz and 22.01 mW at 1.1 GHz, plus the 4 mW for each 256x128 macro and
+The product's SRAM line is the Liberty power of the seven fakeram views,
+23.93 mW at 1.2 GHz and 22.00 mW at 1.1 GHz in S22 (22.01 mW in S20), plus the 4 mW for each 256x128 macro and
 2 mW for each 256x64 macro that the Pinner-OHT specification plans for the
 IR analysis (section Power grid). Of the Liberty power, 22.6 mW at 1.2 GHz
 and 20.7 mW at 1.1 GHz is clock energy. The views charge 1.345 pJ on every
@@ -1209,7 +1296,7 @@ alone, on the base layers of the release. In release 2.3 every one of the
 792 is unused, and each group stands where it stood in releases 2.1 and
 2.2. The spare check of S20 found every input of a combinational spare on
 its tie net and every output open. The picture below marks the spares in red over
-the routed M2 and M3 of the S20 layout.
+the routed M2 and M3 of the S22 layout (``make spares-picture``).
 
 .. image:: images/spares.png
    :alt: Routed layout with the spare cells marked
@@ -2039,6 +2126,35 @@ The port timing, the hand-off constraints and the timing model are
 produced as for the product. The derivative's model was compared with
 flat timing at the ports at every corner (within 2.0 ps at every corner), and every view was
 read back.
+
+Repository
+==========
+
+.. list-table:: Folders of the repository
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Content
+   * - ``rtl/``
+     - Verilog, one module per file; ``rtl/narrow`` holds the derivative's two SRAM wrappers
+   * - ``tb/``, ``model/``, ``tests/``
+     - testbench, reference model, SRAM models, protocol models, test inputs and own checks' testbenches
+   * - ``constraints/``
+     - SDC by mode (``func.sdc``, ``shift.sdc``)
+   * - ``flow/``
+     - layout settings and Tcl hooks, pin order file; ``flow/narrow`` holds the derivative's settings, column plan, macro placement, M7 bands, spare plan and SRAM clock windows
+   * - ``scripts/``
+     - the project's own checks, reports and picture scripts
+   * - ``signoff/``
+     - sign-off configurations (``pinner_oht_1200.toml`` at 833 ps and ``pinner_oht.toml`` at 909 ps for the product, ``pinner_oht_narrow_1200.toml`` and ``pinner_oht_narrow.toml`` for the derivative, ``pinner_oht_common.toml`` shared by all four, ``pinner_oht_files.toml`` and ``pinner_oht_narrow_files.toml`` with each design's layout files and SRAM models), the locked limits and the pending list
+   * - ``design.json``, ``designs/``
+     - the design descriptions of the four configurations, which set the period that the bench runs at and the derivative's file list
+   * - ``tools/``
+     - everything that names the synthesis, layout, simulation and equivalence tools
+
+The README gives the main commands, and ``make help`` every target with
+what ``make ci`` runs.
 
 Known limits
 ============

@@ -2,6 +2,169 @@
 Pinner-OHT release notes
 =========================
 
+Releases
+========
+
+Each release stays buildable from its commit: check it out and run ``make
+signoff`` with an empty build folder. Release 1.2's patch, change stage
+and configuration are in its commit and no longer in the head.
+
+.. list-table:: Releases, their commits and release runs
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Release
+     - Commit
+     - Release run
+     - Content
+   * - 3.0.1
+     - see Release 3.0.1
+     - see Release 3.0.1
+     - release 3.0 with a short README, hold buffer budgets set from the
+       routed counts and a smaller picture; layouts unchanged
+   * - 3.0
+     - ``9677b5b``
+     - S25
+     - adds the narrow-memory derivative ``pinner_oht_narrow``; the
+       product's layout is release 2.4's
+   * - 2.4
+     - ``06264c6``
+     - S23
+     - designed SRAM clock arrivals: 97 hold buffers on the SRAM inputs in
+       place of 1,970 (``runs/sram_hold_recovery.rst``)
+   * - 2.3
+     - ``c2a93f9``
+     - S21
+     - command order rules 2, 3 and 5 narrowed; churn interval from 32.0
+       to 11.43 cycles a pair (``runs/churn_at_full_table.rst``)
+   * - 2.2
+     - ``c9e7bf4``
+     - S19
+     - register clock gating
+   * - 2.1
+     - ``86388a2``
+     - S16
+     - the compact outline, 25,173.5 um2
+   * - 2.0
+     - ``2c03e81``
+     - S14
+     - the 1,200 MHz speed grade, on the statement of work's 48% starting
+       utilization
+   * - 1.2
+     - ``ab1ab38``
+     - S11
+     - revision 2 of the control port, in the metal layers of release 1.1
+   * - 1.1
+     - ``ff60010``
+     - S9
+     - spare cells in the base layout
+   * - 1.0
+     - ``51b24c5``
+     - S7
+     - the first signed-off block and its hand-off views
+
+Release 3.0.1
+=============
+
+Release 3.0.1 is release 3.0 with the hand-off documents reordered for a
+chip team, the hold buffer budgets of both designs set from the routed
+counts, and a smaller layout picture. Nothing in the RTL, the constraints,
+the flow or the layouts changes: both designs' netlists, DEF, views and
+GDS are release 3.0's.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Where
+   * - The README keeps what the block is, one picture, the product's
+       targets against results, the status, a few rows of the derivative,
+       the main commands and the documents
+     - ``README.md``
+   * - The derivative against the product, its SRAM clock arrivals and
+       its full table of targets and results, the two designs and their
+       configurations, and the pictures of the derivative and of both
+       designs' global-route congestion
+     - this document, release 3.0
+   * - Release 2.4 against release 2.3, with every row that the README
+       gave
+     - this document, release 2.4
+   * - The earlier releases with their commits and release runs
+     - this document, Releases
+   * - Power by part of both designs and power by unit of the product
+     - integration notes, section Power draw
+   * - The folders of the repository
+     - integration notes, section Repository
+   * - What ``make ci`` runs
+     - ``make help``
+   * - Hold buffer budget lines: product 110 on the SRAM inputs and 2,780
+       in all (were 430 and 3,000), derivative 210 and 2,340 (were 400
+       and 3,000)
+     - ``flow/hold_buffer_budget.cfg``, ``flow/narrow/hold_buffer_budget.cfg``;
+       specification, section Hold buffer budget
+   * - The routed picture drawn 600 pixels wide and reduced to 128
+       colours (143 KB and 157 KB, from 1.05 MB and 1.16 MB), from the
+       same routed DEF
+     - ``make routed-picture`` (``ROUTED_PICTURE_WIDTH``,
+       ``PICTURE_COLOURS``), ``scripts/png_palette.py``
+
+Hold buffer budget
+------------------
+
+Each line is the highest count of a routed layout on the released settings
+plus the spread of that class over placements of one netlist, rounded up
+to the next ten. The one spread measured is the product's, over trial T15
+(the layout of S22), P1 and P2: 84 to 97 SRAM buffers (13) and 1,574 to
+2,177 in all (603), most of it the other class, 141 to 627. The derivative
+has one routed layout on its released settings (N6, the layout of S24 and
+S25: 189 and 1,734) and takes the product's spread.
+
+.. list-table:: Hold buffer budget
+   :header-rows: 1
+
+   * - Design
+     - SRAM inputs: counted, budget
+     - All: counted, budget
+   * - Product (S22, S24, S25)
+     - 97, 110 (was 430)
+     - 2,177, 2,780 (was 3,000)
+   * - Derivative (S24, S25)
+     - 189, 210 (was 400)
+     - 1,734, 2,340 (was 3,000)
+
+Release 2.3's layout (1,970 SRAM buffers, 3,684 in all, run S20), whose
+SRAM clocks sat on the register mean, is over both product lines, and the
+derivative's trial N4 (241 SRAM buffers, on its SRAM clock targets before
+run W2) is over its SRAM line; the other routed trials in the run records
+are within. ``make hold-budget`` passes on both designs' released layouts
+(those of S24, equal to S25's) with the new lines, and ``make
+hold-budget-bad`` still fails on both lines of both designs.
+
+Signed off
+----------
+
+The layouts are release 3.0's, signed off by its release run S25 (commit
+``9677b5b``): SIGNOFF PASS under ``pinner_oht_1200``, ``pinner_oht``,
+``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` and ``make signoff:
+PASS`` for both designs. The release run of 3.0.1 is recorded in
+``runs/narrow_derivative.rst`` once it has run.
+
+What stays open
+---------------
+
+* The hold buffers outside the SRAM class move by hundreds between
+  placements of one netlist (the other class 141 to 627), so the total
+  lines sit 603 buffers above the highest count, and they catch a
+  regression of that size or larger.
+* The spread rests on three placements of the product. No second
+  placement of the derivative was routed, so its lines borrow the
+  product's spread; its SRAM class (22 macros) may spread more.
+* The items of release 3.0 stay open.
+
 Release 3.0
 ===========
 
@@ -13,6 +176,41 @@ sides and order, the aspect, both grades and every goal stay as they are.
 The product's layout is release 2.4's and is built beside the derivative
 (``make signoff`` builds and signs off both). Release 2.4 (commit
 ``06264c6``) stays buildable from its commit.
+
+.. list-table:: The two designs
+   :header-rows: 1
+
+   * - Design
+     - Memories
+     - Die
+     - Sign-off configurations
+   * - Product (release 2.4's layout)
+     - four ``fakeram_256x128`` template banks, two ``fakeram_256x64`` bucket banks, one ``fakeram_256x64`` count bank
+     - 142.344 x 176.85 um (25,173.5 um2)
+     - ``pinner_oht_1200`` (833 ps), ``pinner_oht`` (909 ps)
+   * - Derivative ``pinner_oht_narrow``
+     - 22 ``fakeram7_256x32``: four a template bank, two a bucket or count bank
+     - 148.716 x 184.68 um (27,464.9 um2)
+     - ``pinner_oht_narrow_1200`` (833 ps), ``pinner_oht_narrow`` (909 ps)
+
+.. list-table:: Configurations by grade
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Product
+     - Derivative
+     - Lookups per microsecond
+   * - 1,200 MHz (speed grade)
+     - 833 ps
+     - ``signoff/pinner_oht_1200.toml``
+     - ``signoff/pinner_oht_narrow_1200.toml``
+     - 1,200
+   * - 1,100 MHz (mission)
+     - 909 ps
+     - ``signoff/pinner_oht.toml``
+     - ``signoff/pinner_oht_narrow.toml``
+     - 1,100
 
 What changed
 ------------
@@ -76,34 +274,294 @@ figures and rows equal S22's. The derivative's rows join them in
 ``runs/signoff.csv``. The release run S25, the same command from a clean clone of ``9677b5b`` with an empty build folder (73 minutes 52 seconds), rebuilt both designs and gave SIGNOFF PASS under all four configurations and ``make signoff: PASS`` for both; its netlists, DEF, views and figures equal S24's (the GDS and SPEF apart from their date stamps, the figures apart from the RTL simulation time), and its recorded rows equal the committed ones. The commits after ``9677b5b`` change documents, run records and make help text only. CI passed in a clean clone on
 ``385fc79`` (C24) and on ``9677b5b`` (C25). The record is ``runs/narrow_derivative.rst``.
 
-.. list-table:: The derivative against the product
+.. list-table:: The derivative against the product (S24, 833 ps unless a grade is named)
    :header-rows: 1
-   :widths: 40 30 30
 
    * - Figure
      - Derivative (S24)
-     - Product (S22, S24)
-   * - Die
-     - 27,464.9 um2
-     - 25,173.5 um2
-   * - Standard cell area
+     - Product (S24 = S22)
+   * - Die (goal at most 27,500 and 25,200 um2)
+     - 148.716 x 184.68 um, 27,464.9 um2
+     - 142.344 x 176.85 um, 25,173.5 um2
+   * - Utilization (floorplan check, taps left out)
+     - 58.1%
+     - 63.6%
+   * - Cells synthesized, placed
+     - 37,747, 44,443 (828 spare cells in 46 groups)
+     - 37,633, 44,675 (792 in 44)
+   * - Standard cell area (goal at most 7,520 um2)
      - 7,411.2 um2
      - 7,423.4 um2
-   * - Hold buffers, on SRAM inputs
-     - 1,734, 189
-     - 2,177, 97
-   * - Setup at 833 ps, 909 ps; hold
-     - +23.8 ps, +99.8 ps; +9.4 ps
-     - +30.5 ps, +106.5 ps; +11.7 ps
-   * - Standard-cell power at 1.2 GHz, 1.1 GHz
+   * - Hold buffers, all
+     - 1,734
+     - 2,177
+   * - Hold buffers on SRAM inputs
+     - 189
+     - 97
+   * - Hold buffers on scan, port, other, crossing paths
+     - 842, 527, 176, 0
+     - 896, 556, 627, 1
+   * - Setup at SS, port class (worst of the block)
+     - +23.8 ps (``install_rsp_ready``)
+     - +30.5 ps (``install_cmd_last``)
+   * - Setup at SS, hash, SRAM read paths
+     - +34.3 ps, +38.1 ps
+     - +38.3 ps, +36.2 ps
+   * - Setup at SS, port and other registers into SRAM pins
+     - +103.9 ps, +302.9 ps
+     - +88.6 ps, +234.2 ps
+   * - Setup at 909 ps
+     - +99.8 ps
+     - +106.5 ps
+   * - Hold at FF, scan class (worst of the block)
+     - +9.4 ps
+     - +11.7 ps
+   * - Hold at FF, port, into SRAM pins, other registers
+     - +12.2, +13.6, +18.4 ps
+     - +15.3, +19.2, +18.0 ps
+   * - Hold repair margin, setup repair margin
+     - 10 ps, 10 ps
+     - 15 ps, 20 ps
+   * - Standard-cell power at 1.2 GHz, 1.1 GHz (goals 10.0 and 9.2 mW)
      - 9.98 mW, 9.17 mW
      - 9.57 mW, 8.79 mW
-   * - Static drop
+   * - Power at 1.2 GHz (SRAMs)
+     - 106.23 mW (96.25 mW)
+     - 55.49 mW (45.93 mW)
+   * - ``core_clk`` insertion delay at SS (mean)
+     - 228.8 ps
+     - 224.3 ps
+   * - ``core_clk`` skew at SS, TT, FF
+     - 25.7, 21.8, 22.4 ps
+     - 27.0, 23.6, 22.9 ps
+   * - Port register skew at SS
+     - 13.6 ps
+     - 13.7 ps
+   * - Worst clock path pin slew at SS
+     - 52.8 ps (store bank 0's repeater)
+     - 49.4 ps
+   * - Tree buffers (with the SRAM copies, chains and repeaters)
+     - 1,268 (33 at the SRAMs)
+     - 1,182 (17)
+   * - SLVT share
+     - 6.52%
+     - 5.01%
+   * - Static IR drop (worst rail)
      - 1.34%
      - 1.89%
-   * - ``core_clk`` insertion at SS, skew at SS
-     - 228.8 ps, 25.7 ps
-     - 224.3 ps, 27.0 ps
+   * - M7 for the top level
+     - four bands, 59.32 um (39.9%)
+     - three bands, 57.32 um (40.3%)
+   * - Wire length
+     - 421,816 um
+     - 421,063 um
+   * - Coverage (lines, branches), mutants (all, control)
+     - 99.9%, 98.0%; 90.0%, 85.0%
+     - 99.9%, 98.0%; 86.7%, 85.0%
+
+Hold buffers are the project's count on the routed netlist (``make
+hold-budget``) and slack by path class comes from ``scripts/path_classes``
+on the sign-off parasitics. The derivative's SRAM power is that of the
+``fakeram7_256x32`` view, which charges each of the 22 macros more clock
+energy than the product's views charge the seven; it is an estimate, as
+every SRAM figure is.
+
+.. list-table:: SRAM clock arrivals of the derivative in S24 (equal in S25), ps from the mean clock arrival of the core_clk registers
+   :header-rows: 1
+
+   * - Bank
+     - FF, S24
+     - FF window, target
+     - SS, S24
+     - SS window
+   * - Bucket bank 0
+     - -28.3 to -28.2
+     - -50 to -20, -26
+     - -49.9
+     - -100 to -29
+   * - Bucket bank 1
+     - -28.4
+     - -50 to -20, -26
+     - -44.3
+     - -100 to -29
+   * - Count bank
+     - -28.7
+     - -50 to -20, -34
+     - -47.3
+     - -100 to -29
+   * - Store bank 0
+     - -20.8 to -20.3
+     - -50 to -20, -26
+     - -30.3 to -29.8
+     - -100 to -29
+   * - Store bank 1
+     - -32.8 to -32.2
+     - -50 to -20, -26
+     - -49.2 to -48.5
+     - -100 to -29
+   * - Store bank 2
+     - -28.9 to -28.4
+     - -50 to -20, -26
+     - -42.3 to -41.7
+     - -100 to -29
+   * - Store bank 3
+     - -30.8 to -28.7
+     - -50 to -20, -26
+     - -53.4 to -51.2
+     - -100 to -29
+
+Each bank's macros arrive together (``make VARIANT=narrow sram-windows``).
+Store bank 0 lies 0.3 ps inside its late FF edge and 0.8 ps inside its
+late SS edge: its hook kept 6 ps of its aim for smaller buffers, since the
+derivative's standard cells have 0.02 mW of margin to the power goal at
+1.2 GHz.
+
+Targets and results of the derivative
+-------------------------------------
+
+Figures come from run S24 (``pinner_oht_narrow_1200`` at 833 ps and
+``pinner_oht_narrow`` at 909 ps, one layout), which S25 repeated. SRAM
+timing, power and drop rest on the macros' typical-only views and are
+estimates. The hold buffer limit is release 3.0's budget; release 3.0.1
+sets 210 and 2,340.
+
+.. list-table:: Targets and results of the derivative (S24)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1,200 MHz (833 ps)
+     - 1,100 MHz (909 ps)
+   * - Sign-off
+     - SIGNOFF PASS, ``func`` and ``shift``, SS, TT and FF
+     - PASS
+     - PASS
+   * - ``core_clk`` setup at SS (func)
+     - 30 ps uncertainty, 5% OCV
+     - +23.8 ps
+     - +99.8 ps
+   * - Hold at FF (both modes)
+     - 8 ps uncertainty
+     - +9.4 ps
+     - +9.4 ps
+   * - Scan shift (10 ns)
+     - met
+     - shift setup +4.70 ns at SS
+     - same layout
+   * - Churn interval (``bench_churn_interval_cycles``)
+     - 16 cycles at most
+     - 11.43 cycles
+     - 11.08 cycles
+   * - Standard-cell power on the workload (``stdcell_power_mw``)
+     - 10.0 mW and 9.2 mW at most
+     - 9.98 mW
+     - 9.17 mW
+   * - Standard cell area (``cell_area_um2``)
+     - 7,520 um2 at most
+     - 7,411.2 um2
+     - same layout
+   * - Outline (``die_area_um2`` goal)
+     - 27,500 um2 at most, east edge long, aspect 1.25
+     - core 144.396 x 180.36 um, die 148.716 x 184.68 um (27,464.9 um2)
+     - same layout
+   * - Lookup latency, lookups per 1,000 cycles
+     - 5 cycles at most, 1,000 at least
+     - 4, 1,000
+     - 4, 1,000
+   * - Lookups per microsecond
+     - 1,200 at least (speed grade)
+     - 1,200.5
+     - 1,100
+   * - Install interval x contexts
+     - 32 at most
+     - 4.08 x 6 = 24.48
+     - 4.04 x 6 = 24.24
+   * - Macros
+     - 22 ``fakeram7_256x32``, no other
+     - 22, no other (``scripts/check_macro_set`` on the netlists, DEF and GDS)
+     - same layout
+   * - Static IR drop per rail, 1 mW a macro
+     - 2.5%
+     - 1.34% (estimate)
+     - 1.26%
+   * - SLVT share
+     - 25% of cells at most
+     - 6.52%
+     - same layout
+   * - M7 for the top level
+     - a third of the tracks
+     - 926 of 2,324 (39.8%), open in the abstract
+     - same layout
+   * - Clock skew, ``core_clk``
+     - 40 ps at every corner
+     - 25.7 ps at SS, 21.8 ps at TT, 22.4 ps at FF
+     - same layout
+   * - Clock insertion delay, ``core_clk`` at SS
+     - 250 ps
+     - 228.8 ps
+     - same layout
+   * - Clock path slew, every tree pin, every corner
+     - 60 ps
+     - 52.8 ps at SS
+     - same layout
+   * - SRAM clock pins (``make sram-windows``)
+     - within their windows at SS and FF
+     - all 22
+     - same layout
+   * - Hold buffers (``make hold-budget``)
+     - 400 on SRAM inputs, 3,000 in all
+     - 189, 1,734
+     - same layout
+   * - Timing model against flat timing at the ports
+     - 10 ps
+     - within 2.0 ps at every corner
+     - ..
+   * - Spare cells
+     - every site within 26 um of a group
+     - 828 in 46 groups, farthest site 24.41 um
+     - same layout
+   * - Scan, four-state, floorplan and spare checks
+     - pass
+     - pass
+     - same layout
+   * - Coverage (lines, branches)
+     - 90%
+     - 99.9%, 98.0%
+     - ..
+   * - DRC, LVS, routing
+     - clean
+     - clean: 0 violations; 68,861 markers of stock rules in the sampled windows
+     - same layout
+
+Pictures
+--------
+
+Each picture is drawn by its ``make`` target from the layout of the run
+named; ``VARIANT=narrow`` draws the derivative's.
+
+.. image:: images/narrow/routed.png
+   :alt: Routed layout of pinner_oht_narrow, run S24
+
+The derivative's routed layout (S24, ``make VARIANT=narrow
+routed-picture``). The count pair faces the bucket column across a 6 um
+channel in the middle of the west side, and each store column holds two
+banks back to back.
+
+.. image:: images/narrow/congestion.png
+   :alt: Global-route congestion of pinner_oht_narrow, run S24
+
+.. image:: images/congestion.png
+   :alt: Global-route congestion of pinner_oht, run S22
+
+Global-route congestion of the derivative's placement (S24, above) and of
+the product's (S22, below), by ``make congestion-map``.
+
+.. image:: images/narrow/spares.png
+   :alt: Routed layout of pinner_oht_narrow with its spare cells marked, run S24
+
+The derivative's spare cells (S24, ``make VARIANT=narrow
+spares-picture``); the product's are in the integration notes, section
+Spare cells.
 
 What stays open
 ---------------
@@ -216,51 +674,140 @@ class of 97) only. The record is ``runs/sram_hold_recovery.rst``.
    * - Standard cell area
      - 7,423.4 um2
      - 7,566.95 um2
-     - -1.9%
-   * - Hold buffers: all, SRAM, scan, port, other
-     - 2,177, 97, 896, 556, 627
-     - 3,684, 1,970, 864, 491, 358
+     - -143.5 um2 (-1.9%)
+   * - Hold buffers, all
+     - 2,177 (175.8 um2)
+     - 3,684 (312.1 um2)
      - -1,507
-   * - SRAM clock pins from the register mean, SS and FF
-     - -81.4 to -49.6 ps, -45.1 to -26.0 ps
-     - -18.7 to +14.8 ps, -4.2 to +16.1 ps
-     -
-   * - ``core_clk`` setup at SS
-     - +30.5 ps at 833 ps, +106.5 ps at 909 ps
-     - +21.2 ps, +97.2 ps
+   * - Hold buffers on SRAM inputs
+     - 97
+     - 1,970
+     - -1,873
+   * - Hold buffers on scan inputs
+     - 896
+     - 864
+     - +32
+   * - Hold buffers on port paths
+     - 556
+     - 491
+     - +65
+   * - Hold buffers on other registers
+     - 627
+     - 358
+     - +269
+   * - Hold buffers on crossings
+     - 1
+     - 1
+     - 0
+   * - Cells placed
+     - 44,675
+     - 46,127
+     - -1,452
+   * - Setup at SS, port class (worst path of the block, ``install_cmd_last`` to ``u_intake.word_last``)
+     - +30.5 ps
+     - +21.2 ps
      - +9.3 ps
-   * - Hold at FF
+   * - Setup at SS, SRAM read paths
+     - +36.2 ps
+     - +35.2 ps
+     - +1.0 ps
+   * - Setup at SS, hash
+     - +38.3 ps
+     - +39.5 ps
+     - -1.2 ps
+   * - Setup at SS, port registers into SRAM pins
+     - +88.6 ps
+     - +109.1 ps
+     - -20.5 ps
+   * - Setup at SS, other registers into SRAM pins
+     - +234.2 ps
+     - +273.8 ps
+     - -39.6 ps
+   * - Setup at 909 ps
+     - +106.5 ps
+     - +97.2 ps
+     - +9.3 ps
+   * - Hold at FF, scan class (worst path of the block)
      - +11.7 ps
      - +13.9 ps
      - -2.2 ps
-   * - Standard-cell power at 1.2 GHz and 1.1 GHz
+   * - Hold at FF, port class
+     - +15.3 ps
+     - +15.1 ps
+     - +0.2 ps
+   * - Hold at FF, other registers
+     - +18.0 ps
+     - +19.2 ps
+     - -1.2 ps
+   * - Hold at FF, into SRAM pins
+     - +19.2 ps
+     - +20.6 ps
+     - -1.4 ps
+   * - SRAM clock pins from the register mean at SS
+     - -81.4 to -49.6 ps
+     - -18.7 to +14.8 ps
+     - ..
+   * - SRAM clock pins from the register mean at FF
+     - -45.1 to -26.0 ps
+     - -4.2 to +16.1 ps
+     - ..
+   * - Standard-cell power at 1.2 GHz, 1.1 GHz
      - 9.57 mW, 8.79 mW
      - 9.53 mW, 8.76 mW
      - +0.4%
-   * - Power at 1.2 GHz and 1.1 GHz
+   * - Power at 1.2 GHz, 1.1 GHz
      - 55.49 mW, 52.79 mW
      - 55.46 mW, 52.77 mW
      - +0.05%
+   * - ``core_clk`` insertion delay at SS (mean)
+     - 224.3 ps
+     - 220.8 ps
+     - +3.5 ps
    * - ``core_clk`` skew at SS, TT, FF
      - 27.0, 23.6, 22.9 ps
      - 25.3, 22.2, 23.3 ps
      - +1.7 ps at SS
-   * - ``core_clk`` insertion delay at SS
-     - 224.3 ps
-     - 220.8 ps
-     - +3.5 ps
+   * - Port register skew at SS
+     - 13.7 ps
+     - 13.5 ps
+     - +0.2 ps
    * - Worst clock path pin slew at SS
-     - 49.4 ps
+     - 49.4 ps (store bank 1's repeater)
      - 53.2 ps
      - -3.8 ps
-   * - Tree buffers, cells placed
-     - 1,182, 44,675
-     - 1,172, 46,127
-     - +10, -1,452
-   * - Utilization (floorplan check), SLVT share
-     - 63.6%, 5.01%
-     - 64.2%, 4.08%
-     - -0.6, +0.93 points
+   * - Tree buffers (with the SRAM hooks' copies, chains and repeaters)
+     - 1,182
+     - 1,172
+     - +10
+   * - SLVT share
+     - 5.01%
+     - 4.08%
+     - +0.93 points
+   * - Utilization (floorplan check)
+     - 63.6%
+     - 64.2%
+     - -0.6 points
+   * - Static IR drop (worst rail)
+     - 1.89%
+     - 1.88%
+     - +0.01 points
+   * - Wire length
+     - 421,063 um
+     - 421,614 um
+     - -0.1%
+   * - Clock gates
+     - 131 (44 spare gates apart)
+     - 131
+     - 0
+   * - DRC markers of stock rules in the 54 sampled windows (no violation)
+     - 64,957
+     - 65,601
+     - -644
+
+Hold buffers are the project's count on the routed netlist (``make
+hold-budget``), each buffer in the first class of the endpoints it serves;
+slack by path class comes from ``scripts/path_classes`` on the sign-off
+parasitics (func, 833 ps).
 
 What stays open
 ---------------
