@@ -18,8 +18,8 @@ and configuration are in its commit and no longer in the head.
      - Release run
      - Content
    * - 3.0.1
-     - see Release 3.0.1
-     - see Release 3.0.1
+     - ``ebfb677``
+     - S26
      - release 3.0 with a short README, hold buffer budgets set from the
        routed counts and a smaller picture; layouts unchanged
    * - 3.0
@@ -147,11 +147,20 @@ hold-budget-bad`` still fails on both lines of both designs.
 Signed off
 ----------
 
-The layouts are release 3.0's, signed off by its release run S25 (commit
-``9677b5b``): SIGNOFF PASS under ``pinner_oht_1200``, ``pinner_oht``,
-``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` and ``make signoff:
-PASS`` for both designs. The release run of 3.0.1 is recorded in
-``runs/narrow_derivative.rst`` once it has run.
+Release 3.0.1 is commit ``ebfb677``. Its release run S26, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` (every thread count 8, as in S25) from a
+clean clone with an empty build folder, 66 minutes 47 seconds, rebuilt
+both designs from synthesis and gave SIGNOFF PASS under
+``pinner_oht_1200``, ``pinner_oht``, ``pinner_oht_narrow_1200`` and
+``pinner_oht_narrow`` in modes ``func`` and ``shift`` at SS, TT and FF,
+and ``make signoff: PASS`` for the product and the derivative, with the
+new budget lines (97 of 110 and 2,177 of 2,780; 189 of 210 and 1,734 of
+2,340). Its netlists, DEF, abstracts, Liberty views and constraints equal
+release 3.0's run S25 byte for byte, the GDS and SPEF apart from their
+date stamps; every figure of its four reports equals S25's but the RTL
+simulation time, and its recorded rows leave ``runs/signoff.csv``
+unchanged. CI passed in a clean clone on ``ebfb677`` (C27, 10 minutes 38
+seconds). The record is ``runs/narrow_derivative.rst``.
 
 What stays open
 ---------------

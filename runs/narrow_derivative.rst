@@ -229,12 +229,51 @@ S24's but the RTL simulation time, and the recorded rows leave
 seconds, and C26 on the documents of release 3.0 (``db1245c``) in 9
 minutes 40 seconds.
 
+Release 3.0.1: hold buffer budgets, picture and S26
+---------------------------------------------------
+
+The new budget lines (product 110 SRAM buffers and 2,780 in all,
+derivative 210 and 2,340; specification, section Hold buffer budget) were
+first run with ``make hold-budget`` and ``make VARIANT=narrow
+hold-budget`` on S24's build, whose layouts equal S25's: 97 of 110 and
+2,177 of 2,780, 189 of 210 and 1,734 of 2,340, both ``budget PASS``.
+``make hold-budget-bad`` and ``make VARIANT=narrow hold-budget-bad`` still
+failed on both lines (``hold_buffers: FAIL, 2 budget faults``). The
+routed pictures were drawn again from the same build with ``make
+routed-picture`` and ``make VARIANT=narrow routed-picture`` at 600 pixels
+and 128 colours; the make call rebuilt both flows from their stamps on the
+way, to the same final DEF and netlist as S25's.
+
+S26 is the release run of release 3.0.1: the command of S25 in a clean
+clone of ``ebfb677`` with an empty build folder, 66 minutes 47 seconds,
+with CI C27
+beside it::
+
+    SIGNOFF PASS pinner_oht_1200: 28 passed; ...
+    SIGNOFF PASS pinner_oht: 28 passed; ...
+    SIGNOFF PASS pinner_oht_narrow_1200: 28 passed; ...
+    SIGNOFF PASS pinner_oht_narrow: 28 passed; ...
+    hold_buffers: sram 97 buffers, budget 110: within
+    hold_buffers: total 2177 buffers, budget 2780: within
+    hold_buffers: sram 189 buffers, budget 210: within
+    hold_buffers: total 1734 buffers, budget 2340: within
+    make signoff: PASS for the product and the derivative
+
+Both designs' synthesized and routed netlists, DEF of every stage,
+abstracts, Liberty views, netlists and constraints equal S25's byte for
+byte, the GDS apart from its date records (264 in the product, 267 in the
+derivative) and the SPEF apart from its date line. Every figure of the
+four reports equals S25's but the RTL simulation time, and the recorded
+rows leave ``signoff.csv`` unchanged. C27 passed on ``ebfb677`` in 10
+minutes 38 seconds.
+
 What was not checked
 --------------------
 
 The region densities were measured on N3's placement, not computed before
 the first trial. The hook shifts of the derivative come from one trial
 (N6). No second placement of the derivative was routed, so the spread of
-its hold buffer classes over layouts is unknown. The power margins (0.02
+its hold buffer classes over layouts is unknown, and its budget lines take
+the product's spread. The power margins (0.02
 and 0.03 mW) and store bank 0's window margins (0.3 and 0.8 ps) rest on
 this one deterministic layout.

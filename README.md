@@ -23,7 +23,7 @@ bucket and count banks, logic, store columns A and B, lookup strip.
 ## Targets and results of the product
 
 Figures come from run S22 (commit `c0d3d2e`, the layout of release 2.4),
-which runs S24 and S25 rebuilt byte for byte. Figures marked *est.* rest on
+which runs S24 to S26 rebuilt byte for byte. Figures marked *est.* rest on
 the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | 1,200 MHz (833 ps) | 1,100 MHz (909 ps) |
@@ -61,12 +61,12 @@ the SRAMs' typical-only views and are estimates.
 
 ## Status
 
-Release 3.0.1 is release 3.0 (commit `9677b5b`) with this README, the hold
-buffer budgets above and a smaller picture; its layouts are release 3.0's.
-The release run S25 of `9677b5b` gave **SIGNOFF PASS under all four
+Release 3.0.1 (commit `ebfb677`) is release 3.0 (`9677b5b`) with this
+README, the hold buffer budgets above and a smaller picture. Its release
+run S26, like release 3.0's S25, gave **SIGNOFF PASS under all four
 configurations** (`pinner_oht_1200`, `pinner_oht`, `pinner_oht_narrow_1200`,
-`pinner_oht_narrow`) and `make signoff: PASS` for both designs; the
-derivative's figures below come from S24 (`bc14ae3`), which S25 repeated.
+`pinner_oht_narrow`) and `make signoff: PASS` for both designs, with S25's
+layouts byte for byte; the derivative's figures come from S24 (`bc14ae3`).
 Open, each in What stays open of its release in `doc/release_notes.rst`:
 
 - every SRAM figure rests on typical-only views (release 2.4);
