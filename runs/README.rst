@@ -18,7 +18,7 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
 release 2.4),
 ``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, S25 and C23 to
-C26, release 3.0; S26 and C27, release 3.0.1) and
+C26, release 3.0; S26 to C28, release 3.0.1) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
@@ -128,6 +128,7 @@ C25   9677b5b   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 C26   db1245c   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S26   ebfb677   6         release run (clean)     +23.8    0      +9.4     0         0        7,411 um2
 C27   ebfb677   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+C28   5614885   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -253,4 +254,5 @@ clean clone beside it, in 11 minutes 31 seconds. C26 is CI on the
 documents of release 3.0, in 9 minutes 40 seconds. S26 is the release
 run of release 3.0.1, with the layouts, figures and rows of S25 and the
 new hold buffer budgets, and C27 is CI in a clean clone beside it, in 10
-minutes 38 seconds. The record is ``narrow_derivative.rst``.
+minutes 38 seconds. C28 is CI on the run records of release 3.0.1, in 9
+minutes 36 seconds. The record is ``narrow_derivative.rst``.

@@ -265,7 +265,8 @@ byte, the GDS apart from its date records (264 in the product, 267 in the
 derivative) and the SPEF apart from its date line. Every figure of the
 four reports equals S25's but the RTL simulation time, and the recorded
 rows leave ``signoff.csv`` unchanged. C27 passed on ``ebfb677`` in 10
-minutes 38 seconds.
+minutes 38 seconds, and C28 on the run records of release 3.0.1
+(``5614885``) in 9 minutes 36 seconds.
 
 What was not checked
 --------------------
