@@ -18,7 +18,7 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
 release 2.4),
 ``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, S25 and C23 to
-C26, release 3.0; S26 to C28, release 3.0.1) and
+C26, release 3.0; S26, C27 and C28, release 3.0.1) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
