@@ -1343,14 +1343,19 @@ module install_engine #(
         FLUSH_FINISH:
           flush_state <= FLUSH_RELEASE;
         default:
-          if (!flush_pending)
-            flush_state <= FLUSH_IDLE;
+          flush_state <= FLUSH_IDLE;
       endcase
     end
   end
 
-  // Seed on a gated clock
-  wire seed_load = (flush_state == FLUSH_FINISH) & flush_pending;
+  // Seed on a gated clock. Every flush loads the captured seed and
+  // acknowledges a pending request in FLUSH_FINISH, and FLUSH_RELEASE always
+  // returns to FLUSH_IDLE, so that neither depends on the request that
+  // started the flush: a fabric reset can drop it at any cycle. The captured
+  // seed has no reset and holds the seed of the last request seen, which is
+  // that request's or a newer one's. A request first pending after
+  // FLUSH_FINISH starts a flush of its own from FLUSH_IDLE.
+  wire seed_load = flush_state == FLUSH_FINISH;
   wire seed_clk;
 
   clock_gate u_seed_gate (

@@ -130,7 +130,7 @@ WRITES = {
     ("install_engine", "u_store_data_gate"):
         "rst | !store_pending & |store_request & store_kind_all[2*store_win_id +: 2] != KIND_DELETE",
     ("install_engine", "u_rehash_data_gate"): "rst | rehash_capture",
-    ("install_engine", "u_seed_gate"): "rst | flush_state == FLUSH_FINISH & flush_pending",
+    ("install_engine", "u_seed_gate"): "rst | flush_state == FLUSH_FINISH",
     ("install_engine", "u_snapshot_gate"): "rst | snapshot_pending & !snapshot_served",
     ("template_hash", "u_crc_gate"): "rst | word_valid",
     ("template_hash", "u_mix_gate"): "rst | crc_done",
