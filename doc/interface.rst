@@ -358,6 +358,14 @@ is delivered. A result is delivered only after every write of its command
 has landed, so a lookup sampled at or after the delivering edge sees a NEW
 or DUPLICATE template.
 
+With no lookups, ``install_rsp_ready`` at 1 and no other command in
+flight, a result is delivered at most 33 cycles after the edge that takes
+the command's last word. A NEW install takes 16 cycles and a DUPLICATE
+whose equal template is the first candidate 18, and each unequal candidate
+compared before adds 5, so a DUPLICATE or SATURATED behind three unequal
+candidates takes the 33. A delete takes 29 cycles at most (FREED of four
+units), and a MALFORMED command 6.
+
 .. list-table:: Status codes
    :header-rows: 1
    :widths: 6 14 10 40 30
@@ -553,7 +561,9 @@ Registers
      - STATUS
      - RO, bit 5 W1C
      - see text
-     - Bit 0 core in reset, bit 1 sweep busy, bit 2 flush busy, bit 3
+     - Bit 0 core in reset, bit 1 sweep busy (1 while the core is in
+       reset and during every sweep, after a core reset or in a flush),
+       bit 2 flush busy, bit 3
        snapshot busy, bit 4 enable write queued or busy, bit 5
        ``write_refused``. A write with bit 5 at 1 clears bit 5, and the
        other bits of a STATUS write are ignored.
@@ -620,11 +630,13 @@ To read the counters, write SNAPSHOT, poll STATUS bit 3 until it reads 0,
 then read the seven copies. All seven come from one core cycle. The core
 serves a snapshot at once whenever it is out of reset, also during the
 drain and sweep of a flush and during the sweep after a core reset. A read
-before bit 3 drops returns the previous snapshot.
+before bit 3 drops returns the previous snapshot or the new one.
 
 To change install enable, write CONTROL and poll STATUS bit 4 until it
-reads 0. CONTROL then reads the new value. A read of CONTROL before that
-returns the value that was active before.
+reads 0. CONTROL then reads the new value. Before that, CONTROL returns
+the old value or the new one. Bit 4 can drop before a command under way
+has sent its last word. A new value of 0 closes the port at the end of
+that command.
 
 A FLUSH write while bit 2 is 1 and a SNAPSHOT write while bit 3 is 1 get
 an ERROR response and have no effect, so a flush or snapshot is never
@@ -739,8 +751,9 @@ Core reset alone
        ``lookup_rsp_valid`` is 0 after edge j+1. A lookup sampled at edge
        k+2 is answered at edge k+6. Lookups are served during the sweep.
    * - Install command
-     - ``install_cmd_ready`` is 0 at edges j+1 to k+1 and during the sweep
-       of 256 cycles that follows. Words taken at edge j or earlier that do
+     - ``install_cmd_ready`` is 0 at edges j+1 to k+258, through the reset
+       and the sweep of 256 cycles that follows, so the first command word
+       can be taken at edge k+259. Words taken at edge j or earlier that do
        not complete a command before the reset are lost. The first word
        taken after the sweep starts a new command, so the tail of a command
        cut by the reset is answered MALFORMED (it is always shorter than
@@ -776,16 +789,25 @@ Fabric reset alone
        whose data phase ends at edge j+1 or later has no effect, and an
        ERROR response in progress is cut short. The transfer sampled at
        edge k+2 is taken. SEED, the snapshot copies, a queued enable
-       value and STATUS bit 5 read 0 afterwards.
+       value and STATUS bit 5 read 0 afterwards, and the copies stay 0
+       until the next snapshot.
    * - Lookup, install
      - Unaffected. Install enable, the core seed, the table and the
        counters keep their values.
 
 A request dropped by a fabric reset is either served by the core already
 (a flush finishes, a snapshot or enable is taken) or lost, and the core
-then sees no request. A flush that the core had started always completes.
+then sees no request. A flush that the core had started always completes
+and loads its seed. The core starts a flush in the first cycle in which it
+sees the request, or at the end of the sweep after a core reset if it sees
+the request during that sweep. A fabric reset before then loses the flush.
 An enable value that the core had taken stays active, and CONTROL shows
 which value is active.
+
+A FLUSH accepted after the fabric reset while the core still completes the
+cut flush is served by that flush or by one after it. Either way the table
+ends empty with the new SEED, and STATUS bit 2 drops after the flush that
+serves it has finished.
 
 Both resets
 -----------
@@ -796,8 +818,8 @@ the fabric is out of reset and the core is not, STATUS bit 0 reads 1 and
 FLUSH and SNAPSHOT get ERROR. After both, the table is empty, the counters
 and snapshot copies are 0, SEED is 0, install enable is 1, and every
 handshake is idle. The first lookup and the first AHB transfer are taken
-at edge k+2 of their own clocks, and the first command word after the
-sweep.
+at edge k+2 of their own clocks, and the first command word at edge k+259
+of the core clock at the earliest.
 
 Where requests meet
 ===================
@@ -813,9 +835,11 @@ Where requests meet
        template's units in one cycle. The lookup sees the whole template
        as written if the macros sampled the write before the lookup's edge
        1, and the whole old content otherwise.
-   * - Lookups on all four banks in every cycle
+   * - Lookups in every cycle
      - No lookup is delayed or lost. The engine waits for a cycle in which
-       the banks it needs are free, so commands and results stop.
+       all the banks that it needs are free. A four-unit access needs all
+       four, so a lookup of any size in every cycle stops it, and the
+       commands and results behind it.
    * - Install and delete of the same template in flight
      - As in command order. Install then delete: the delete reads the
        template after the install has written it and finds it (FREED at

@@ -170,9 +170,10 @@ of its own timeline, and sees every engine write that the macros sampled
 before that edge. A write sampled at the same edge is always to other
 banks.
 
-Lookups that claim all four banks in every cycle stop the engine, by
-design. No lookup is lost, and the engine continues at the first cycle
-with the banks it needs free.
+A lookup in every cycle, of any size, stops every four-unit write,
+compare or delete of the engine, by design, because such an access needs
+all four banks in one cycle. No lookup is lost, and the engine continues
+at the first cycle with all the banks it needs free.
 
 Install and delete engine
 =========================
@@ -480,7 +481,8 @@ Once the store is full, every new install needs a delete first, and the
 delete reads its template from the store. A pair then needs two free store
 cycles, so the store bounds the churn interval at 2 x 4 = 8 cycles a pair.
 The workload run reports the churn interval as ``churn_interval_cycles``,
-with a goal of at most 16 cycles a pair. Release 2.3 measures 11.43 cycles
+with a goal of at most 16 cycles a pair at 6 contexts, and 96 / CONTEXTS
+with other values. Release 2.3 measures 11.43 cycles
 at 833 ps and 11.08 at 909 ps, against 32.0 and 32.05 in release 2.2,
 where rules 3 and 5 ran the two commands of a pair, and the pairs, end to
 end.
@@ -682,16 +684,18 @@ either side can only drop a line and never starts a new request.
   sweep of a flush and during the sweep after a core reset. The fabric
   copies the holding register into the snapshot registers when it sees the
   acknowledge.
-* ENABLE carries the install enable bit. The core loads it at once whenever
-  it is out of reset, applies it at the next command boundary, and
-  acknowledges.
+* ENABLE carries the install enable bit. The core loads it and
+  acknowledges at once whenever it is out of reset, and the intake applies
+  it at the next command boundary.
 
 The fabric starts a handshake only when its request and its synchronized
 acknowledge are both 0. A core reset drops the core side. A FLUSH request
 that is still high after a core reset is served after the sweep that
 follows, and a SNAPSHOT or ENABLE request at once. A fabric reset drops the
-request, and a core that is already flushing completes its flush and then
-sees no request.
+request, and a core that is already flushing completes its flush and loads
+the captured seed. The core then sees no request, unless the fabric has
+started a new FLUSH meanwhile, which that flush serves if the request is
+pending in its FLUSH_FINISH cycle and a flush of its own serves otherwise.
 
 The handshake data registers have no reset: the request data on the fabric
 side, and on the core side the captured seed, the captured enable value and
@@ -1691,9 +1695,9 @@ sign-off use:
      - The library's own limit, which repair works to.
    * - Clock path transition
      - 60 ps
-     - Every pin of the clock tree, at every corner. It is the aim of the
-       tree at SS and the sign-off limit at clock pins at TT. The SRAM
-       clock buffers are chosen within it.
+     - The limit at every pin of the clock tree, at every corner, and the
+       sign-off limit at clock pins at TT. The SRAM clock buffers are
+       chosen within it.
    * - Fanout
      - 64
      - Well above the tree's clusters of 24 sinks, so that a leaf net can
@@ -1784,8 +1788,8 @@ came out 1.80 to 1.98 times the lead at FF (trial T12). The windows are
 therefore set at each corner on its own:
 
 * Early edge at SS: the least bare setup of a macro's inputs at SS, kept
-  31.2 ps above zero (release 2.3's worst path, +21.2 ps, plus the
-  repair's 10 ps margin). Store bank 0's ``we_in`` (+116.0 ps from the
+  31.2 ps above zero (release 2.3's worst path, +21.2 ps, plus 10 ps),
+  which is 11.2 ps above the setup repair's 20 ps margin. Store bank 0's ``we_in`` (+116.0 ps from the
   lookup port registers) and the lookup addresses of banks 1 and 2
   (+127.4 and +125.9 ps with ``ce_in`` at +109.1 ps) bind; the +34 to +43
   ps of DR-1 came from release 1.0's runs S6 and T2 and no longer hold.
