@@ -1109,7 +1109,7 @@ adds these gates to the 89 of release 2.1:
      - dropped
    * - ``u_engine.seed_q``
      - 32
-     - the end of a flush with a seed pending
+     - the end of every flush
      - dropped
    * - ``u_buckets.bucket0_wdata``, ``bucket1_wdata``
      - 2 x 64
@@ -2436,10 +2436,12 @@ watches the engine through hierarchical references and counts, for each
 command, the collisions that the case is built to reach. A test whose
 collision is not reached fails.
 
-You run it with ``make order``. The whole run simulates about 216,000 core
+You run it with ``make order``. The whole run simulates about 243,000 core
 cycles and takes a few seconds, and it ends with ``order: N passed, N
-failed`` and ``ORDER PASS``. ``ORDER_TESTS`` selects tests by name and
-``ORDER_SCRIPTS`` names the case scripts. The stalled-store tests need five
+failed`` and ``ORDER PASS``. ``ORDER_TESTS`` selects tests by name,
+``ORDER_SCRIPTS`` names the case scripts and ``ORDER_PERIOD`` sets the core
+period in ns. ``make order-flush`` runs the two flush tests at 833 and 909
+ps, and with ``VARIANT=narrow`` the bench runs on the derivative's RTL. The stalled-store tests need five
 contexts, so at ``CONTEXTS`` below 5 their collisions are not reached and
 they fail.
 
@@ -2522,6 +2524,25 @@ they fail.
        delete of the run (gaps 0 to 17) and a run not yet allocated (gaps
        0 to 3, probe ``map_wait``). Rule 2: a free held for the pair
        install, and two frees ready in one cycle.
+   * - ``flush_cut_seed``
+     - From both resets, a flush with a new seed whose request a fabric
+       reset drops, in the drain (about 300 cycles after the FLUSH write,
+       with three results held) and in the sweep (60 to 210 cycles after
+       it, in steps of 30). Then five single-unit templates that share
+       both bucket rows under the new seed and five that share them under
+       the old one.
+     - The cut flush loads its seed: the fifth template made for the new
+       seed gives BUCKET_FULL and the old seed's five give NEW. The probe
+       checks that the request fell in the drain or the sweep.
+   * - ``flush_after_cut``
+     - From both resets, a flush cut in its drain, a new SEED, the held
+       result released one to four core cycles after a fabric edge, and a
+       FLUSH write 234 to 284 cycles later, in 74 runs.
+     - The new request first pending at every cycle from 4 before to 4
+       after ``FLUSH_FINISH`` of the cut flush. STATUS bit 2 must drop
+       within two sweeps and the crossings (570 cycles at 833 ps), only
+       after the serving flush has finished, with the table empty and the
+       new seed in use.
 
 Each test is seen to fail on a copy of the RTL with the fault it targets.
 ``make order-bad`` builds the copies and passes only when each fails its
@@ -2574,6 +2595,16 @@ read fails.
      - ``delete_start`` without ``context_run_allocated``
      - ``model_v13_unallocated_run``, gaps 0 to 3
      - The delete gives NOT_FOUND 0 where command order gives FREED.
+   * - F8
+     - ``seed_load`` only with the request still pending
+     - ``flush_cut_seed``, every offset
+     - The fifth template made for the new seed gives NEW, because the
+       core seed is still the old one.
+   * - F9
+     - ``FLUSH_RELEASE`` left only with no request pending
+     - ``flush_after_cut``, the run whose request is first pending one
+       cycle after ``FLUSH_FINISH``
+     - STATUS bit 2 stays 1 and ``install_cmd_ready`` 0 past the limit.
    * - M31
      - Mutant 31 of the sign-off's draw: the two-unit case of
        ``run_cover`` lost in context 1's compare with the engine's free

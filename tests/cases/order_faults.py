@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL copies with one command order fault each, for the order testbench."""
+"""RTL copies with one engine fault each, for the order testbench."""
 
 import argparse
 import glob
@@ -66,6 +66,12 @@ FAULTS = [
     ("M104", "survivor 104, context 1 granted its free past older ready deletes",
      "  assign free_grant = oldest(free_ready, age);\n",
      "  assign free_grant = oldest(free_ready, age) | {{(C-2){1'b0}}, free_ready[1], 1'b0};\n"),
+    ("F8", "a flush whose request a fabric reset dropped keeps the old seed",
+     "  wire seed_load = flush_state == FLUSH_FINISH;\n",
+     "  wire seed_load = (flush_state == FLUSH_FINISH) & flush_pending;\n"),
+    ("F9", "FLUSH_RELEASE held while a request is pending, which a request first pending there never leaves",
+     "        default:\n          flush_state <= FLUSH_IDLE;\n",
+     "        default:\n          if (!flush_pending)\n            flush_state <= FLUSH_IDLE;\n"),
 ]
 
 
@@ -85,7 +91,7 @@ def main():
     parser.add_argument("output", help="folder that receives one copy per fault")
     arguments = parser.parse_args()
 
-    sources = sorted(glob.glob(os.path.join(arguments.rtl, "*.v")))
+    sources = sorted(glob.glob(os.path.join(arguments.rtl, "**", "*.v"), recursive=True))
     if not sources:
         print(f"FAIL: no RTL in {arguments.rtl}")
         return 1
@@ -93,11 +99,12 @@ def main():
         original = handle.read()
 
     for name, what, pattern, replacement in FAULTS:
-        # Copy every source file
+        # Copy every source file, the derivative's wrappers in their own folder
         folder = os.path.join(arguments.output, name)
-        os.makedirs(folder, exist_ok=True)
         for path in sources:
-            shutil.copy(path, folder)
+            target = os.path.join(folder, os.path.relpath(path, arguments.rtl))
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy(path, target)
 
         # Edit the engine and check that the edit took
         edited = apply_fault(original, pattern, replacement)

@@ -16,6 +16,7 @@ module order_tb;
   localparam int QUIET_LIMIT = 40000;
   localparam int BUS_POLL_LIMIT = 2000;
 
+  localparam bit [11:0] A_SEED = 12'h008;
   localparam bit [11:0] A_FLUSH = 12'h00C;
   localparam bit [11:0] A_SNAPSHOT = 12'h010;
   localparam bit [11:0] A_STATUS = 12'h014;
@@ -24,6 +25,11 @@ module order_tb;
   // Engine states that the probes look for
   localparam bit [4:0] S_DELETE_ORDER = 5'd1;
   localparam bit [4:0] S_DELETE_COUNT_WAIT = 5'd3;
+
+  // Flush steps that the flush probe looks for
+  localparam bit [2:0] F_DRAIN = 3'd1;
+  localparam bit [2:0] F_SWEEP = 3'd2;
+  localparam bit [2:0] F_FINISH = 3'd3;
 
   // Collisions counted by the probes
   localparam int P_TRANSIT = 0;
@@ -479,6 +485,39 @@ module order_tb;
     end
   endfunction
 
+  // The flush probe records the cycles that the engine spends in
+  // FLUSH_FINISH, the cycles in which its request is first pending, the step
+  // that a flush is in when its request falls without an acknowledge, and
+  // the cycle of the first result delivered
+  longint flush_finish_at[$];
+  longint flush_rise_at[$];
+  int flush_cut_step[$];
+  longint result_at = -1;
+  bit flush_pending_last = 1'b0;
+  bit flush_accept_last = 1'b0;
+
+  function automatic void watch_flush();
+    bit pending;
+    pending = dut.u_engine.flush_pending === 1'b1;
+    if (dut.u_engine.flush_state == F_FINISH)
+      flush_finish_at.push_back(cycle);
+    if (pending && !flush_pending_last)
+      flush_rise_at.push_back(cycle);
+    if (!pending && flush_pending_last && !flush_accept_last)
+      flush_cut_step.push_back(int'(dut.u_engine.flush_state));
+    flush_pending_last = pending;
+    flush_accept_last = dut.u_engine.flush_accept === 1'b1;
+    if (result_at < 0 && install_rsp_valid === 1'b1 && install_rsp_ready)
+      result_at = cycle;
+  endfunction
+
+  function automatic void clear_flush_probe();
+    flush_finish_at.delete();
+    flush_rise_at.delete();
+    flush_cut_step.delete();
+    result_at = -1;
+  endfunction
+
   // Drive the next word and the next lookup
   function automatic void drive();
     lookup_item item;
@@ -521,6 +560,7 @@ module order_tb;
       watch_commands();
       watch_lookups();
       watch_engine();
+      watch_flush();
       drive();
     end
   end
@@ -1298,6 +1338,472 @@ module order_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Flushes cut by a fabric reset
+
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int FLUSH_DRAIN = 16;
+  localparam int COLLIDING = 5;
+  localparam int FINISH_WINDOW = 4;
+
+  bit [31:0] old_seed;
+  bit [31:0] new_seed;
+  bit [511:0] made_for_old[COLLIDING];
+  bit [511:0] made_for_new[COLLIDING];
+  bit seeds_ready = 1'b0;
+  longint fabric_reset_at = -1;
+
+  // A FLUSH write that meets a cut flush may wait for the rest of that flush
+  // and then run its own, so the bound is two sweeps of every row, each with
+  // a short drain, and the four crossings of the handshake, two of three
+  // core edges and two of three fabric edges.
+  function automatic int flush_limit();
+    return 2 * (ROWS + FLUSH_DRAIN) + 2 * 3 + 2 * int'($ceil(3 * FABRIC_PERIOD_NS / core_period_ns));
+  endfunction
+
+  // Hold fabric_rst_n low at four fabric edges
+  task automatic fabric_reset();
+    @(posedge fabric_clk);
+    fabric_rst_n <= 1'b0;
+    @(posedge fabric_clk);
+    fabric_reset_at = cycle;
+    repeat (FABRIC_RESET_EDGES - 1) @(posedge fabric_clk);
+    fabric_rst_n <= 1'b1;
+    @(posedge fabric_clk);
+  endtask
+
+  // Reset both domains, drop what the bench still had in flight, and wait
+  // out the sweep. Results stay stalled until the reset has taken both
+  // sides, because a result delivered now would belong to no command.
+  task automatic reset_both();
+    install_rsp_ready <= 1'b0;
+    install_cmd_valid <= 1'b0;
+    install_cmd_last <= 1'b0;
+    lookup_req_valid <= 1'b0;
+    running = 1'b0;
+    tx_queue.delete();
+    drive_tx = null;
+    partial = null;
+    pending.delete();
+    untaken.delete();
+    lookup_queue.delete();
+    lookup_expect.delete();
+    for (int slot = 0; slot < C; slot++) begin
+      slot_tx[slot] = null;
+      order_wait[slot] = 0;
+    end
+
+    fork
+      begin
+        @(posedge core_clk);
+        core_rst_n <= 1'b0;
+        repeat (CORE_RESET_EDGES) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      fabric_reset();
+    join
+    model.core_reset();
+    plan.copy_from(model);
+    results_allowed = -1;
+    flush_pending_last = 1'b0;
+    flush_accept_last = 1'b0;
+    clear_flush_probe();
+
+    wait_core(ROWS);
+    running = 1'b1;
+    wait_status_clear(32'h3F, "STATUS after both resets");
+    wait_core(4);
+  endtask
+
+  // Wait for every result within a limit, and fail without ending the run
+  task automatic wait_results(int limit, output bit done);
+    int waited;
+    waited = 0;
+    while (commands_busy() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    done = !commands_busy();
+    if (!done)
+      fail($sformatf("%0d commands not taken and %0d taken still have no result after %0d core cycles, install_cmd_ready %b",
+                     tx_queue.size() + (drive_tx != null && partial == null), pending.size(), limit,
+                     install_cmd_ready));
+  endtask
+
+  function automatic bit [511:0] numbered_template(bit [63:0] family, int number);
+    return {384'd0, family, 64'(number)};
+  endfunction
+
+  // Five single-unit templates whose hashes under the seed pick the same row
+  // in both bucket banks. Numbered templates are hashed until five share the
+  // 16 row bits, about 20,000 of them.
+  function automatic bit make_colliding(bit [31:0] seed, bit [63:0] family, output bit [511:0] found[COLLIDING]);
+    int hits[65536];
+    bit [31:0] hash;
+    int key;
+    int last;
+    int count;
+    key = -1;
+    for (last = 0; last < (1 << 20) && key < 0; last++) begin
+      hash = template_hash(numbered_template(family, last), 2'd0, seed);
+      hits[hash[15:0]]++;
+      if (hits[hash[15:0]] == COLLIDING)
+        key = int'(hash[15:0]);
+    end
+    if (key < 0)
+      return 1'b0;
+    count = 0;
+    for (int number = 0; number < last && count < COLLIDING; number++) begin
+      hash = template_hash(numbered_template(family, number), 2'd0, seed);
+      if (int'(hash[15:0]) == key)
+        found[count++] = numbered_template(family, number);
+    end
+    return count == COLLIDING;
+  endfunction
+
+  // Seed check replayed on the model
+  function automatic bit seed_check_holds(bit [31:0] seed);
+    pinner_ref check;
+    pinner_command command;
+    bit [3:0] status;
+    bit [9:0] index;
+    string why;
+    check = new(1'b0);
+    check.flush(seed);
+    for (int i = 0; i < 2 * COLLIDING; i++) begin
+      command = new();
+      command.op = 1'b0;
+      command.size = 2'd0;
+      command.word.push_back(i < COLLIDING ? made_for_new[i][127:0] : made_for_old[i - COLLIDING][127:0]);
+      void'(check.apply(command, 1'b0, 4'd0, 10'd0, 0, status, index, why));
+      if (status != (i == COLLIDING - 1 ? ST_BUCKET_FULL : ST_NEW))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Pick the old and the new seed and five colliding templates for each.
+  // A pair is kept only if, with the new seed in use, the old seed's
+  // templates all find room.
+  task automatic pick_seeds();
+    for (int attempt = 0; attempt < 8 && !seeds_ready; attempt++) begin
+      old_seed = 32'(random64());
+      new_seed = 32'(random64());
+      if (old_seed == 32'd0 || new_seed == 32'd0 || old_seed == new_seed)
+        continue;
+      if (!make_colliding(old_seed, random64(), made_for_old) || !make_colliding(new_seed, random64(), made_for_new))
+        continue;
+      seeds_ready = seed_check_holds(new_seed);
+    end
+    if (!seeds_ready)
+      fail("no pair of seeds with five colliding templates each was found");
+    else
+      note($sformatf("old seed %h, new seed %h, five colliding templates for each", old_seed, new_seed));
+  endtask
+
+  // Install the five templates made for each seed. With the new seed in use
+  // the fifth of its own finds both rows full, and the old seed's five are
+  // NEW.
+  task automatic check_new_seed(int limit);
+    order_tx own[COLLIDING];
+    order_tx other[COLLIDING];
+    bit done;
+    for (int i = 0; i < COLLIDING; i++)
+      own[i] = send_install(made_for_new[i], 2'd0, 0, i == COLLIDING - 1 ? ST_BUCKET_FULL : ST_NEW);
+    for (int i = 0; i < COLLIDING; i++)
+      other[i] = send_install(made_for_old[i], 2'd0, 0, ST_NEW);
+    wait_results(limit, done);
+    if (!done)
+      return;
+    if (own[COLLIDING - 1].status != ST_BUCKET_FULL || other[COLLIDING - 1].status != ST_NEW)
+      fail($sformatf("seed %h is not in use: the fifth template made for it got %s %0d, the fifth made for the old seed %h got %s %0d",
+                     new_seed, status_name(own[COLLIDING - 1].status), own[COLLIDING - 1].index, old_seed,
+                     status_name(other[COLLIDING - 1].status), other[COLLIDING - 1].index));
+    check_counters();
+  endtask
+
+  function automatic string signed_text(int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic int distance(int first, int second);
+    return first > second ? first - second : second - first;
+  endfunction
+
+  function automatic string step_list();
+    string names[5] = '{"FLUSH_IDLE", "FLUSH_DRAIN", "FLUSH_SWEEP", "FLUSH_FINISH", "FLUSH_RELEASE"};
+    string text;
+    text = "";
+    foreach (flush_cut_step[i])
+      text = {text, " ", flush_cut_step[i] < 5 ? names[flush_cut_step[i]] : $sformatf("%0d", flush_cut_step[i])};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // A flush with the new seed whose request a fabric reset drops, in the
+  // drain with three results held or in the sweep with nothing to drain
+  task automatic flush_cut_body(bit drain, int reset_after);
+    bit [31:0] status;
+    longint written;
+    bit done;
+
+    // Start on the old seed
+    ahb_write(A_SEED, old_seed);
+    ahb_write(A_FLUSH, 32'd1);
+    wait_status_clear(32'h04, "flush with the old seed");
+    model.flush(old_seed);
+    plan.copy_from(model);
+
+    // Hold three results
+    if (drain) begin
+      results_allowed = 0;
+      wait_core(2);
+      repeat (3) void'(send_install(pick_new(2'd0), 2'd0, 0, ST_NEW));
+      wait_taken();
+    end
+
+    // Flush with the new seed and reset the fabric side under it
+    ahb_write(A_SEED, new_seed);
+    clear_flush_probe();
+    ahb_write(A_FLUSH, 32'd1);
+    @(posedge fabric_clk);
+    written = cycle;
+    while (cycle < written + reset_after)
+      @(posedge core_clk);
+    fabric_reset();
+    ahb_read(A_STATUS, status);
+    if (status[2])
+      fail("STATUS bit 2 reads 1 after the fabric reset");
+
+    // Deliver the held results, after which the cut flush sweeps and finishes
+    results_allowed = -1;
+    wait_results(flush_limit(), done);
+    if (!done)
+      return;
+    model.flush(new_seed);
+    plan.copy_from(model);
+    check_new_seed(flush_limit());
+
+    // Check that the reset dropped the request in the step asked for
+    if (flush_cut_step.size() != 1 || flush_cut_step[0] != int'(drain ? F_DRAIN : F_SWEEP))
+      fail($sformatf("the fabric reset did not cut the flush in its %s: request dropped in steps%s (probe flush)",
+                     drain ? "drain" : "sweep", step_list()));
+    else if (flush_finish_at.size() == 0)
+      fail("the cut flush never reached FLUSH_FINISH (probe flush)");
+    else
+      note($sformatf("fabric reset %0d core cycles after the FLUSH write, cut flush finished %0d cycles after it",
+                     fabric_reset_at - written, flush_finish_at[0] - fabric_reset_at));
+  endtask
+
+  task automatic flush_cut_case(string name, bit drain, int reset_after);
+    start_case(name);
+    reset_both();
+    if (case_failures == 0)
+      flush_cut_body(drain, reset_after);
+    if (case_failures > 0)
+      reset_both();
+    end_case();
+  endtask
+
+  task automatic test_flush_cut_seed();
+    int offsets[$] = '{60, 90, 120, 150, 180, 210};
+    if (!seeds_ready) begin
+      start_case("flush seeds");
+      pick_seeds();
+      end_case();
+    end
+    if (!seeds_ready)
+      return;
+    flush_cut_case("flush_cut_seed drain", 1'b1, 300);
+    foreach (offsets[i])
+      flush_cut_case($sformatf("flush_cut_seed sweep %0d", offsets[i]), 1'b0, offsets[i]);
+  endtask
+
+  // A FLUSH write behind a flush that a fabric reset cut in its drain. The
+  // held result goes at the chosen core edge after an anchor fabric edge,
+  // and the write's data phase ends lead fabric edges after the anchor,
+  // which places the new request around the end of the cut flush. A shift
+  // of up to three fabric cycles picks the anchor, and with it where the
+  // core edges fall between the fabric edges.
+  localparam int NOT_PLACED = -1000;
+
+  int after_cut_reached[int];
+  int after_cut_runs = 0;
+  int run_lead[$];
+  int run_offset[$];
+
+  task automatic flush_after_cut_body(int phase, int lead, int shift, int delay, output int offset);
+    bit [31:0] status;
+    longint written;
+    longint elapsed;
+    longint anchor;
+    realtime anchor_time;
+    int write_after;
+    int serving;
+    offset = NOT_PLACED;
+
+    // Hold the result of one install
+    results_allowed = 0;
+    wait_core(2);
+    void'(send_install(pick_new(2'd0), 2'd0, 0, ST_NEW));
+    wait_taken();
+
+    // Start a flush with the old seed, which waits in its drain, and cut it
+    ahb_write(A_SEED, old_seed);
+    ahb_write(A_FLUSH, 32'd1);
+    @(posedge fabric_clk);
+    written = cycle;
+    while (cycle < written + delay)
+      @(posedge core_clk);
+    clear_flush_probe();
+    fabric_reset();
+    ahb_read(A_STATUS, status);
+    if (status[2])
+      fail("STATUS bit 2 reads 1 after the fabric reset");
+    ahb_write(A_SEED, new_seed);
+
+    // Deliver the result at the chosen core edge after the anchor. The 10 ps
+    // step keeps the change of ready clear of the edge that it follows.
+    repeat (shift + 1) @(posedge fabric_clk);
+    anchor = cycle;
+    anchor_time = $realtime;
+    repeat (phase - 1) @(posedge core_clk);
+    #0.01;
+    install_rsp_ready = 1'b1;
+    results_allowed = -1;
+
+    // Flush again with the new seed, counting fabric edges from the anchor
+    repeat (lead - 2 - int'($floor(($realtime - anchor_time) / FABRIC_PERIOD_NS))) @(posedge fabric_clk);
+    ahb_write(A_FLUSH, 32'd1);
+    @(posedge fabric_clk);
+    written = cycle;
+    write_after = int'(written - result_at);
+    case_name = $sformatf("flush_after_cut phase %0d write %0d", int'(result_at - anchor), write_after);
+
+    // Poll STATUS bit 2 within the bound
+    do begin
+      ahb_read(A_STATUS, status);
+      elapsed = cycle - written;
+    end while (status[2] && elapsed < flush_limit());
+
+    // Place the new request against the cut flush's FLUSH_FINISH
+    if (flush_cut_step.size() == 0 || flush_cut_step[0] != int'(F_DRAIN)) begin
+      fail($sformatf("the fabric reset did not cut the flush in its drain: request dropped in steps%s (probe flush)",
+                     step_list()));
+      return;
+    end
+    if (flush_finish_at.size() == 0 || flush_rise_at.size() == 0) begin
+      fail($sformatf("the cut flush reached FLUSH_FINISH %0d times and the new request was pending %0d times (probe flush)",
+                     flush_finish_at.size(), flush_rise_at.size()));
+      return;
+    end
+    offset = int'(flush_rise_at[0] - flush_finish_at[0]);
+    if (!after_cut_reached.exists(offset))
+      after_cut_reached[offset] = 0;
+    after_cut_reached[offset]++;
+
+    if (status[2]) begin
+      fail($sformatf("STATUS bit 2 still 1 %0d core cycles after the FLUSH write, install_cmd_ready %b, the new request first pending at FLUSH_FINISH%s of the cut flush",
+                     elapsed, install_cmd_ready, signed_text(offset)));
+      return;
+    end
+
+    // Find the flush that served the request, which must have finished
+    serving = -1;
+    foreach (flush_finish_at[i])
+      if (serving < 0 && flush_finish_at[i] >= flush_rise_at[0])
+        serving = i;
+    if (serving < 0) begin
+      fail($sformatf("STATUS bit 2 cleared %0d core cycles after the FLUSH write, before a flush served the request first pending at FLUSH_FINISH%s of the cut flush (probe flush)",
+                     elapsed, signed_text(offset)));
+      return;
+    end
+    note($sformatf("lead %0d, result at core edge %0d after a fabric edge, FLUSH %0d cycles later, request first pending at FLUSH_FINISH%s, served by %s, STATUS bit 2 clear %0d cycles after the write",
+                   lead, int'(result_at - anchor), write_after, signed_text(offset),
+                   serving == 0 ? "the cut flush" : "a flush of its own", elapsed));
+
+    // Check the table empty, the counters cleared and the new seed in use
+    if (pending.size() > 0) begin
+      fail("the held result was not delivered");
+      return;
+    end
+    model.flush(new_seed);
+    plan.copy_from(model);
+    check_new_seed(flush_limit());
+  endtask
+
+  task automatic flush_after_cut_run(int phase, int lead, int shift);
+    int offset;
+    start_case($sformatf("flush_after_cut phase %0d lead %0d shift %0d", phase, lead, shift));
+    reset_both();
+    offset = NOT_PLACED;
+    if (case_failures == 0)
+      flush_after_cut_body(phase, lead, shift, 40 + (7 * after_cut_runs) % 21, offset);
+    after_cut_runs++;
+    if (offset != NOT_PLACED) begin
+      run_lead.push_back(lead);
+      run_offset.push_back(offset);
+    end
+    if (case_failures > 0)
+      reset_both();
+    end_case();
+  endtask
+
+  task automatic test_flush_after_cut();
+    int lead_first;
+    int lead_last;
+    int closest;
+    string reached;
+    if (!seeds_ready) begin
+      start_case("flush seeds");
+      pick_seeds();
+      end_case();
+    end
+    if (!seeds_ready)
+      return;
+
+    // Sweep the leads that end the FLUSH write 240 to 279 core cycles after
+    // the result, with a few to spare at each end, and the result at each of
+    // four core edges
+    lead_first = int'($floor(240 * core_period_ns / FABRIC_PERIOD_NS));
+    lead_last = int'($ceil(283 * core_period_ns / FABRIC_PERIOD_NS));
+    after_cut_reached.delete();
+    run_lead.delete();
+    run_offset.delete();
+    for (int phase = 1; phase <= 4; phase++)
+      for (int lead = lead_first; lead <= lead_last; lead++)
+        flush_after_cut_run(phase, lead, (phase + lead) % 4);
+
+    // Where the core edges fall between the fabric edges decides the cycle
+    // that a run reaches, so a cycle of the window can fall between two runs
+    // of the sweep. Seek it next to the run that came closest.
+    for (int target = -FINISH_WINDOW; target <= FINISH_WINDOW; target++) begin
+      if (after_cut_reached.exists(target) || run_offset.size() == 0)
+        continue;
+      closest = 0;
+      foreach (run_offset[i])
+        if (distance(run_offset[i], target) < distance(run_offset[closest], target))
+          closest = i;
+      case_name = "flush_after_cut sweep";
+      note($sformatf("no run reached FLUSH_FINISH%s, seeking it next to lead %0d", signed_text(target),
+                     run_lead[closest]));
+      for (int shift = 0; shift < 4; shift++)
+        for (int lead = run_lead[closest] - 1; lead <= run_lead[closest] + 1; lead++)
+          for (int phase = 1; phase <= 4 && !after_cut_reached.exists(target); phase++)
+            flush_after_cut_run(phase, lead, shift);
+    end
+
+    start_case("flush_after_cut coverage");
+    for (int offset = -FINISH_WINDOW; offset <= FINISH_WINDOW; offset++)
+      if (!after_cut_reached.exists(offset))
+        fail($sformatf("no run had the new request first pending at FLUSH_FINISH%s of the cut flush (probe flush)",
+                       signed_text(offset)));
+    reached = "";
+    foreach (after_cut_reached[offset])
+      reached = {reached, $sformatf(" %s:%0d", signed_text(offset), after_cut_reached[offset])};
+    note($sformatf("%0d runs, runs by the cycle of the new request against FLUSH_FINISH:%s", after_cut_runs, reached));
+    end_case();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Cases from a script
 
   int labels_index[string];
@@ -1617,6 +2123,10 @@ module order_tb;
       test_late_start();
     if (selected(tests, "grant_order"))
       test_grant_order();
+    if (selected(tests, "flush_cut_seed"))
+      test_flush_cut_seed();
+    if (selected(tests, "flush_after_cut"))
+      test_flush_after_cut();
     split_words(scripts, words);
     foreach (words[w])
       run_script(words[w]);
