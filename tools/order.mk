@@ -2,11 +2,12 @@
 
 ORDER_THREADS ?= 4
 ORDER_SIM = poppy sim -nospecify --seed $(ORDER_SEED) --threads $(ORDER_THREADS) --top order_tb \
-  -DPINNER_OHT_ASSERT -DCONTEXTS=$(CONTEXTS) +seed=$(ORDER_SEED)
+  -DPINNER_OHT_ASSERT -DCONTEXTS=$(CONTEXTS) +seed=$(ORDER_SEED) +period_ns=$(ORDER_PERIOD)
 ORDER_LIBRARY = $(ORDER_MACROS) -v $(SIM_CLOCK_GATE)
 ORDER_ASSERTION_FAILED = \[ProcAssertFail\] immediate assertion failed
 
-.PHONY: order order-bad order-bad-script order-faults $(addprefix order-bad-,$(ORDER_FAULTS))
+.PHONY: order order-bad order-bad-script order-faults $(addprefix order-bad-,$(ORDER_FAULTS)) \
+  $(addprefix order-flush-,$(ORDER_FLUSH_PERIODS))
 
 # Run every order test on the RTL
 order:
@@ -14,6 +15,15 @@ order:
 	$(ORDER_SIM) $(ORDER_SOURCES) $(addprefix $(ORDER_RTL_DIR)/,$(ORDER_RTL_FILES)) $(ORDER_LIBRARY) \
 	  +tests=$(ORDER_TESTS) +scripts=$(ORDER_SCRIPTS) 2>&1 | tee $(ORDER_DIR)/order.log
 	@grep -qx 'ORDER PASS' $(ORDER_DIR)/order.log || { echo "The order bench did not pass"; exit 1; }
+
+# Run the flush tests at one core period
+$(addprefix order-flush-,$(ORDER_FLUSH_PERIODS)): order-flush-%:
+	mkdir -p $(ORDER_DIR)
+	$(ORDER_SIM) $(ORDER_SOURCES) $(addprefix $(ORDER_RTL_DIR)/,$(ORDER_RTL_FILES)) $(ORDER_LIBRARY) \
+	  +tests=$(ORDER_FLUSH_TESTS) +scripts= 2>&1 | tee $(ORDER_DIR)/flush_$*.log
+	@grep -qx 'ORDER PASS' $(ORDER_DIR)/flush_$*.log || { echo "The flush tests did not pass at $* ns"; exit 1; }
+
+$(addprefix order-flush-,$(ORDER_FLUSH_PERIODS)): ORDER_PERIOD = $*
 
 order-bad: $(addprefix order-bad-,$(ORDER_FAULTS)) order-bad-script
 	@echo "Every fault copy and the broken case scripts failed as expected"
