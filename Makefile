@@ -85,6 +85,7 @@ help:
 	@echo "make xsim-gate-bad  the four-state run on RTL with an unreset gate enable, which must fail"
 	@echo "make order        directed tests of the command order, with the engine's assertions on"
 	@echo "make order-bad    the order tests on faulty copies of the engine, each of which must fail"
+	@echo "make order-flush  the tests of flushes cut by a fabric reset, at 833 and 909 ps"
 	@echo "make churn-trace  where the churn run's delete and install pairs spend their cycles"
 	@echo "make churn-trace-bad  the breakdown on damaged traces, each of which must fail"
 	@echo "make wrapper-check  each narrow SRAM wrapper against the product's, cycle by cycle and macro by macro"
@@ -101,14 +102,14 @@ help:
 	@echo "make gating-proofs-bad  the engine proof on gates that miss the flush clear or the rehash load, which must fail"
 	@echo "make ci           everything CI runs (the test command is make -j2 ci), in three parts:"
 	@echo "  ci-function     lock, design and bench at both grades, coverage and mutants at 833 ps, the four-state"
-	@echo "                  runs and their bad cases, the command order tests and faulty copies, the counter proof"
-	@echo "                  and the gating proofs, each with its bad case"
+	@echo "                  runs and their bad cases, the command order tests and faulty copies, the flush tests at"
+	@echo "                  833 and 909 ps, the counter proof and the gating proofs, each with its bad case"
 	@echo "  ci-layout       synthesis, netlist checks, placement through global placement with its checks and their"
 	@echo "                  bad constraints, equivalence of the placed netlist, the early sign-off check, the floorplan"
 	@echo "                  check and its failing case"
-	@echo "  ci-narrow       the derivative: bench and coverage, wrapper check and its bad cases, flow through global"
-	@echo "                  placement with its checks, macro set check and its bad case, equivalence, early sign-off,"
-	@echo "                  floorplan check and its failing case"
+	@echo "  ci-narrow       the derivative: bench and coverage, wrapper check and its bad cases, the flush tests at"
+	@echo "                  833 and 909 ps, flow through global placement with its checks, macro set check and its"
+	@echo "                  bad case, equivalence, early sign-off, floorplan check and its failing case"
 	@echo "make signoff      both designs to GDS, sign-off of both grades and the project's checks"
 	@echo "                  (VARIANT=narrow with any target builds the derivative in build/narrow)"
 
@@ -186,7 +187,7 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 	signoff run $(MISSION_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_mission
 	$(MAKE) --no-print-directory xsim-rtl xsim-bad xsim-gate-bad
-	$(MAKE) --no-print-directory order order-bad
+	$(MAKE) --no-print-directory order order-bad order-flush
 	$(MAKE) --no-print-directory counter-proof counter-proof-bad
 	$(MAKE) --no-print-directory gating-proofs gating-proofs-bad
 
@@ -206,6 +207,7 @@ ci-narrow-checks: platform synth check-netlist ci-place
 	@test "$(VARIANT)" = narrow || { echo "ci-narrow-checks runs with VARIANT=narrow"; exit 1; }
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory wrapper-check wrapper-check-bad
+	$(MAKE) --no-print-directory order-flush
 	$(MACRO_SET_CHECK) $(SYNTH_NETLIST) $(GLOBAL_PLACED_NETLIST) $(GLOBAL_PLACED_DEF)
 	$(MAKE) --no-print-directory macro-set-bad
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(GLOBAL_PLACED_NETLIST)
