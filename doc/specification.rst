@@ -759,7 +759,9 @@ whose fastest build (a copy of the largest tree buffer, beside that
 level's driver) reaches the target at FF. On that level and the ones
 beside it it tries each of the four tree buffers as the copy, zero to two
 of the smallest tree buffer near the pin, and, where the pin lies more
-than 30 um from the copy, each size of the repeater that drives the pin.
+than 30 um from the copy or a chain buffer stands before it, each size of
+the repeater that drives the pin. A chain buffer driving the pin itself
+gives it about 70 ps of slew, over the aim.
 Each trial is read at the slow corner (late) and the fast corner (early)
 apart, against the register mean of the same reading, and the hook keeps
 the trial nearest the target at FF among those within the slew aim and the

@@ -227,8 +227,8 @@ proc tree_corner_means { clock } {
 
 # Take down an SRAM clock hook and build it again
 # The copy of a tree buffer takes the feed, an optional chain of the
-# smallest tree buffer near the pins adds a fine delay, and a repeater of the
-# largest drives the pin when the copy stands far from it. Where one entry
+# smallest tree buffer near the pins adds a fine delay, and a repeater
+# drives the pin when the copy stands far from it or a chain stands before it. Where one entry
 # of the settings holds several macros (a bank), they share the copy and the
 # chain, and each macro has a repeater of its own beside its pin.
 proc sram_clock_clear { name members } {
@@ -335,8 +335,10 @@ proc sram_clock_trial { level copy_master chain repeater_size } {
   if { $level > 0 && $feed_driver != "" } {
     set anchor [$feed_driver getInst]
   }
+  # A chain buffer is the smallest tree buffer and gives the macro pin about
+  # 70 ps of slew, over the aim, so a chained build always ends in a repeater
   set repeater_master ""
-  if { [llength $members] > 1 \
+  if { [llength $members] > 1 || $chain > 0 \
          || [tree_distance $pin_center [tree_center [$anchor getBBox]]] > $::env(SRAM_CLOCK_REPEAT_UM) * $units } {
     set repeater_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) $repeater_size]]
   }
