@@ -307,22 +307,27 @@ proc sram_clock_build { name members feed anchor copy_master chain repeater_mast
 }
 
 # Read a built hook: offsets from the register mean at the slow corner
-# (late) and the fast corner (early), register spread and worst slew. A bank
-# reads the mean of its macros.
+# (late) and the fast corner (early), register spread, worst slew and the
+# latest macro at the fast corner. A bank reads the mean of its macros.
 proc sram_clock_read { pins clock slew_pins } {
   estimate_parasitics -placement
   lassign [tree_corner_means $clock] late early spread
   set slow 0.0
   set fast 0.0
+  set latest ""
   foreach pin $pins {
     set sta_pin [get_pins $pin]
     set slow [expr { $slow + [get_property $sta_pin arrival_max_rise] - $late }]
-    set fast [expr { $fast + [get_property $sta_pin arrival_min_rise] - $early }]
+    set offset [expr { [get_property $sta_pin arrival_min_rise] - $early }]
+    set fast [expr { $fast + $offset }]
+    if { $latest == "" || $offset > $latest } {
+      set latest $offset
+    }
   }
   set slow [expr { $slow / [llength $pins] }]
   set fast [expr { $fast / [llength $pins] }]
   set slew [tcl::mathfunc::max {*}[lmap slew_pin $slew_pins { get_property [get_pins $slew_pin] slew_max }]]
-  return [list $slow $fast $spread $slew]
+  return [list $slow $fast $spread $slew $latest]
 }
 
 # Build one trial and read it
@@ -535,13 +540,17 @@ dict for {inst_name group_entries} $::sram_clock_groups {
   }
 
   # Spend some of the aim on smaller buffers in a bank, whose repeaters
-  # each drive one macro clock pin on every cycle
+  # each drive one macro clock pin on every cycle. The bank's macros arrive
+  # a few ps apart and the routed shift varies by bank, so a cheaper build
+  # must keep its latest macro SRAM_CLOCK_BANK_EDGE inside the late FF edge.
   if { [llength $members] > 1 } {
     set limit [expr { abs([lindex $chosen 6] - $aim) + $::env(SRAM_CLOCK_BANK_SLACK) }]
+    set latest_allowed [expr { $ff_late - $::env(SRAM_CLOCK_FAST_SHIFT) - $::env(SRAM_CLOCK_BANK_EDGE) }]
     set chosen_cost ""
     foreach trial $within {
       lassign $trial level copy_master chain size
-      if { [lindex $trial 7] > $least + 2 || abs([lindex $trial 6] - $aim) > $limit } {
+      if { [lindex $trial 7] > $least + 2 || abs([lindex $trial 6] - $aim) > $limit
+           || [lindex $trial 9] > $latest_allowed } {
         continue
       }
       set cost [expr { [llength $members] * $size + [lsearch $masters $copy_master] + $chain }]

@@ -20,6 +20,13 @@ export SRAM_CLOCK_SLOW_SHIFT = 9
 # buffers arrive 3 to 6 ps later than the largest.
 export SRAM_CLOCK_BANK_SLACK = 6
 
+# Least distance in ps from a bank's latest macro to the late FF edge, by
+# the hook's shifted reading, for a build chosen on cost. In run S27 store
+# bank 0's cheaper build put two macros 0.9 ps inside it, and the routed
+# layout read them 0.3 ps past it, because their shift was 1.2 ps smaller
+# than the median.
+export SRAM_CLOCK_BANK_EDGE = 2
+
 # Setup repair margin in ps
 # Trial N3 routed at +34.9 ps with the product's 20 ps margin, 0.6 ps above
 # the flow's own reading, and its standard cells drew 10.08 mW at 1.2 GHz
