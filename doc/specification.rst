@@ -2624,6 +2624,10 @@ read fails.
      - Two frees granted in one cycle, a wrong run freed, and the one-hot
        assertion.
 
+M31, M95 and M104 carry the numbers of release 2.3's mutant draw. The draw
+of release 3.1 numbers mutant 31 as 30 and keeps 95 and 104 (run record
+Mutant proofs).
+
 The model cases replay the counterexamples of the protocol models on the
 RTL. The models' cycles do not carry over, so each counterexample is swept
 over the gap before a command or over a store hold, and each case is named

@@ -23,6 +23,15 @@ Survivor  Draw     Place                   Disposition                          
 104       control  install_engine.v:144    not equivalent, wrong run freed             ``make order-bad``, M104
 ========  =======  ======================  ==========================================  ===========================
 
+The mutant check of release 3.1 (runs S27 and S28) draws the same seven
+survivors on the mended engine, with survivors 29, 30 and 31 numbered 28,
+29 and 30; survivors 8, 90, 95 and 104 keep their numbers. The table, the
+proofs and the fault copies keep the numbers of release 2.3. ``make
+mutant-proofs`` on ``b48c375``, the mended engine, gave ``5 passed, 0
+failed`` in 1,587 s (mutant8, mutant30_intake, mutant92, mutant30_engine
+and mutant90, on the lemma proof, which passed), and ``make
+mutant-proofs-bad`` saw each of its five cases fail as expected.
+
 The check set mutant 92 aside by rule. It is release 2.2's survivor 92,
 whose text edit still applies, and ``mutant92`` proves it equivalent on the
 2.3 engine as well. No proof was dropped. The record of release 2.2 stays
