@@ -18,16 +18,18 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 ``sram_hold_recovery.rst`` (W1, T12 to T15, P1, P2, S22, S23, C21 and C22,
 release 2.4),
 ``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, S25 and C23 to
-C26, release 3.0; S26, C27 and C28, release 3.0.1) and
+C26, release 3.0; S26, C27 and C28, release 3.0.1),
+``flush_after_fabric_reset.rst`` (S27, C29, T16, T17, N8 and S28, release
+3.1) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
-``signoff.csv`` holds the figures of S22 under the product's two
+``signoff.csv`` holds the figures of S28 under the product's two
 configurations (``pinner_oht_1200`` at 833 ps and ``pinner_oht`` at 909
-ps) and of S24 under the derivative's (``pinner_oht_narrow_1200`` and
+ps) and the derivative's (``pinner_oht_narrow_1200`` and
 ``pinner_oht_narrow``), and the sign-off record check compares each
 configuration against its own rows.
-The rows of releases 1.1, 1.2, 2.0, 2.1, 2.2 and 2.3 are in their commits. C12 and C13
+The rows of releases 1.1 to 3.0.1 are in their commits. C12 and C13
 are CI in a clean clone with an empty home folder on ``276938b`` (5
 minutes 53 seconds) and on ``e622417``, the compact outline with its
 floorplan window (5 minutes 49 seconds).
@@ -129,6 +131,12 @@ C26   db1245c   6         CI in a clean clone     n/a      n/a    n/a      n/a  
 S26   ebfb677   6         release run (clean)     +23.8    0      +9.4     0         0        7,411 um2
 C27   ebfb677   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 C28   5614885   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S27   b48c375   6         sign-off, four configs  +38.4    0      +12.3    0         0        7,366 um2
+C29   b48c375   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+T16   e20f241   6         GDS, slack, windows     +43.9    0      +11.9    0         n/a      n/a
+T17   e8a585d   6         GDS, views (= T16)      n/a      n/a    n/a      0         n/a      n/a
+N8    e8a585d   6         GDS, views              n/a      n/a    n/a      0         n/a      n/a
+S28   18891fa   6         sign-off, four configs  +43.9    0      +11.9    0         0        7,357 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -256,3 +264,16 @@ run of release 3.0.1, with the layouts, figures and rows of S25 and the
 new hold buffer budgets, and C27 is CI in a clean clone beside it, in 10
 minutes 38 seconds. C28 is CI on the run records of release 3.0.1, in 9
 minutes 36 seconds. The record is ``narrow_derivative.rst``.
+
+S27 to S28 are release 3.1, the flush after a fabric reset mended, on a
+new build machine. Their rows give the product's slack at 833 ps; the
+derivative's is in the record. S27 built both designs on ``a590dd5`` and
+signed them off on ``b48c375``, and two SRAM window checks failed. C29 is
+CI in a clean clone on ``b48c375``, in 13 minutes 59 seconds, beside S27.
+T16 rebuilt the product from the clock tree with the repeater after every
+chain and was judged with the sign-off's parasitics and slack checks
+alone and the window check. T17 and N8 are the product and the derivative
+from the clock tree with the bank edge; T17's hooks equal T16's. S28 is
+the first whole ``make signoff SIGNOFF_ARGS=--record`` of release 3.1,
+which wrote the rows of all four configurations in ``signoff.csv``. The
+record is ``flush_after_fabric_reset.rst``.
