@@ -9,11 +9,23 @@ header-insertion stage. Every port is registered inside the block and no
 path runs combinationally from an input to an output, so the block's
 timing views have no port-to-port arcs.
 
-Release 3.0 adds the narrow-memory derivative ``pinner_oht_narrow``, the
+Release 3.1 mends two faults of the flush after a fabric reset
+(Pinner-OHT interface, section Fabric reset alone) and lays out the
+product and the derivative anew. The ports, the pin order and positions,
+the outlines, the M7 bands, the supply straps, the port budgets, the two
+grades and every outcome without a fabric reset are those of release 3.0.
+Every mask is new, and the Liberty timing models, the netlists, the SPEF
+and the hand-off constraints were written again from the release 3.1
+databases, so replace every view of release 3.0 and time your top level
+again. The timing models are within 0.3 ps (product) and 2.6 ps
+(derivative) of flat timing at the ports at every corner (run S28). The release notes, release 3.1, give the figures
+against release 3.0. The sections below keep the figures of the runs that
+they name.
+
+Release 3.0 added the narrow-memory derivative ``pinner_oht_narrow``, the
 same block with 22 ``fakeram7_256x32`` macros; section The narrow-memory
-derivative gives what differs for you. The product's layout and views are
-release 2.4's, rebuilt byte for byte (the GDS and SPEF apart from their
-date stamps), and the rest of these notes describe the product.
+derivative gives what differs for you. The rest of these notes describe
+the product.
 
 Release 2.4 is release 2.3 with the clock arrivals of the seven SRAMs
 inside the block designed, so that their inputs take fewer hold buffers
@@ -1389,8 +1401,9 @@ so they change no output.
 A metal-only change
 -------------------
 
-A change starts from the routed database of release 2.3,
-``build/flow/final.odb``, which ``make final`` rebuilds when you check
+A change starts from the routed database of release 3.1,
+``build/flow/final.odb`` (``build/narrow/flow/final.odb`` for the
+derivative), which ``make final`` rebuilds when you check
 out the release commit and start from an empty build folder. Its steps
 are:
 
@@ -1406,7 +1419,7 @@ are:
 
 Sign the change off at each grade that it is to serve, with a
 configuration of its own for each. Keep the limits of that grade and add
-a ``[frozen]`` table whose start is the final DEF of release 2.3, keeping
+a ``[frozen]`` table whose start is the final DEF of release 3.1, keeping
 the base layers, the pins and the outline. Only the metal and via layers
 may then differ. A spare flop that must load under a clock gate's enable
 moves its CLK pin to a leaf net of that gate. The scan hops into and out
@@ -1414,8 +1427,8 @@ of it then cross a gate, and the change may need a spare buffer on the
 next SI for hold. Such a move
 changes the tree's sinks, which that table lists with its reason. The
 Pinner-OHT specification, sections Spare cells and Using a spare flop,
-gives the rules for using a spare flop. A change made on release 2.2 does
-not carry over to release 2.3, because the two have different base
+gives the rules for using a spare flop. A change made on release 3.0 does
+not carry over to release 3.1, because the two have different base
 layers.
 
 Revision 2

@@ -17,6 +17,11 @@ and configuration are in its commit and no longer in the head.
      - Commit
      - Release run
      - Content
+   * - 3.1
+     - this commit
+     - S28
+     - the flush after a fabric reset mended in both designs, which are
+       laid out anew
    * - 3.0.1
      - ``ebfb677``
      - S26
@@ -62,6 +67,292 @@ and configuration are in its commit and no longer in the head.
      - ``51b24c5``
      - S7
      - the first signed-off block and its hand-off views
+
+Release 3.1
+===========
+
+Release 3.1 mends two faults of the flush that a fabric reset could
+cause, in the RTL that both designs share, and lays out the product and
+the derivative anew. The ports, pin order and positions, outlines, M7
+bands, supply straps, budgets, grades and every command's outcome without
+a fabric reset are those of release 3.0. Every mask is new, and every
+timing model, netlist, SPEF, GDS and hand-off constraint was written
+again, so replace every view of release 3.0. Release 3.0.1 (commit
+``ebfb677``) stays buildable from its commit.
+
+Flush after a fabric reset
+--------------------------
+
+In releases 1.0 to 3.0.1, a fabric reset that dropped the FLUSH request
+of a flush that the core had started had two effects:
+
+* The flush completed without loading its seed. The table was empty and
+  the counters 0, and the old seed stayed in use.
+* A FLUSH written after the reset whose request reached the core in the
+  cycle after the cut flush's last step was never answered. STATUS bit 2
+  stayed 1, ``install_cmd_ready`` stayed 0, and every later FLUSH write
+  got ERROR until a core reset.
+
+In release 3.1 a flush that the core had started always completes and
+loads its seed, and a FLUSH accepted after the fabric reset is served by
+that flush or by one after it, with the table empty and the new SEED
+(Pinner-OHT interface, section Fabric reset alone). With an earlier
+release, follow a fabric reset that may have cut a flush with a core
+reset, and then flush with the seed that you want.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Where
+   * - Every flush loads the captured seed in its last step, and the flush
+       sequence returns to idle one cycle later whatever request is
+       pending
+     - ``rtl/install_engine.v``; specification, section Control port and
+       crossings
+   * - The order tests ``flush_cut_seed`` and ``flush_after_cut`` and the
+       fault copies F8 and F9, in CI at 833 and 909 ps on both designs;
+       the order bench runs the derivative's RTL under ``VARIANT=narrow``
+     - ``tests/order``, ``make order-flush``; specification, section
+       Command order testbench
+   * - The SRAM clock hook ends every chained build in a repeater, and a
+       bank's cheaper build keeps its latest macro 2 ps inside the late
+       FF edge (``SRAM_CLOCK_BANK_EDGE``)
+     - ``flow/clock_tree_finish.tcl``, ``flow/narrow/backend_config.mk``;
+       specification, section Clock tree
+   * - Interface and specification: what reads before STATUS bits 3 and 4
+       drop return, STATUS bit 1, the first command word after a core
+       reset (edge k+259), the snapshot copies after a fabric reset, when
+       the core starts a flush, lookups in every cycle, the result latency
+       of a command alone (33 cycles at most), the churn goal at other
+       values of ``CONTEXTS``, the ENABLE acknowledge, the clock slew
+       limit and the early SRAM clock edge's margin
+     - interface, sections Registers, Handshakes, Result stream, Resets
+       and Where requests meet; specification, sections Lookup path,
+       Sustained rate, Control port and crossings, Design rules and SRAM
+       hold budget
+
+Signed off
+----------
+
+Run S28, the first whole ``make
+signoff SIGNOFF_ARGS=--record`` of release 3.1 (at ``18891fa``, every
+thread count 8), signed off both designs of trials T17 and N8 and gave
+SIGNOFF PASS under ``pinner_oht_1200``, ``pinner_oht``,
+``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` in modes ``func``
+and ``shift`` at SS, TT and FF, with every goal met at both grades, and
+``make signoff: PASS`` for the product and the derivative. Its rows
+replace release 3.0's in ``runs/signoff.csv``. The record is
+``runs/flush_after_fabric_reset.rst``.
+
+.. list-table:: Release 3.1 (S28) against release 3.0 (S25), 833 ps unless a grade is named
+   :header-rows: 1
+
+   * - Figure
+     - Product, 3.1
+     - Product, 3.0
+     - Derivative, 3.1
+     - Derivative, 3.0
+   * - Setup at SS, 833 ps and 909 ps
+     - +43.9, +119.9 ps
+     - +30.5, +106.5 ps
+     - +30.7, +106.7 ps
+     - +23.8, +99.8 ps
+   * - Hold at FF
+     - +11.9 ps
+     - +11.7 ps
+     - +10.5 ps
+     - +9.4 ps
+   * - Standard-cell power at 1.2 GHz and 1.1 GHz (goals 10.0 and 9.2 mW)
+     - 9.62, 8.83 mW
+     - 9.57, 8.79 mW
+     - 9.96, 9.15 mW
+     - 9.98, 9.17 mW
+   * - Power at 1.2 GHz (SRAMs)
+     - 55.54 mW (45.92 mW)
+     - 55.49 mW (45.93 mW)
+     - 106.21 mW (96.25 mW)
+     - 106.23 mW (96.25 mW)
+   * - Standard cell area, cells placed
+     - 7,356.8 um2, 43,683
+     - 7,423.4 um2, 44,675
+     - 7,368.1 um2, 43,979
+     - 7,411.2 um2, 44,443
+   * - Hold buffers on SRAM inputs, all
+     - 66, 1,628
+     - 97, 2,177
+     - 132, 1,597
+     - 189, 1,734
+   * - ``core_clk`` insertion delay at SS (mean), skew at SS
+     - 246.3 ps, 30.0 ps
+     - 224.3 ps, 27.0 ps
+     - 231.1 ps, 26.1 ps
+     - 228.8 ps, 25.7 ps
+   * - Worst clock path pin slew at SS
+     - 58.6 ps (a leaf buffer's input)
+     - 49.4 ps
+     - 53.2 ps (store bank 1's repeater)
+     - 52.8 ps
+   * - SRAM clock pins, least margin to a window edge
+     - 3.3 ps (store bank 0 at FF)
+     - 1.6 ps (refcount at SS)
+     - 3.5 ps (store bank 1 at FF)
+     - 0.3 ps (store bank 0 at FF)
+   * - SLVT share, static IR drop
+     - 6.12%, 1.88%
+     - 5.01%, 1.89%
+     - 8.67%, 1.34%
+     - 6.52%, 1.34%
+   * - Coverage (lines, branches), mutants (all, control)
+     - 99.9%, 98.2%; 86.7%, 85.0%
+     - 99.9%, 98.0%; 86.7%, 85.0%
+     - 99.9%, 98.2%; 86.7%, 85.0%
+     - 99.9%, 98.0%; 90.0%, 85.0%
+
+The worst setup path of the product is now an SRAM read, from the
+refcount macro into the count update, and its figure is an estimate. The
+product's ``core_clk`` tree has 22 ps more insertion delay at SS than
+release 3.0's, 3.7 ps under the 250 ps target, and its worst clock path
+pin slew (58.6 ps at the input of ``clkbuf_leaf_0__11226_``) misses the
+tree builder's 50 ps aim and keeps 1.4 ps to the 60 ps limit. Hold
+buffers are the project's count (``make hold-budget``), and the budget
+lines stay as release 3.0.1 set them from release 3.0's layouts.
+
+Targets and results of the derivative
+-------------------------------------
+
+Figures come from run S28 (``pinner_oht_narrow_1200`` at 833 ps and
+``pinner_oht_narrow`` at 909 ps, one layout). SRAM timing, power and drop
+rest on the macros' typical-only views and are estimates.
+
+.. list-table:: Targets and results of the derivative (S28)
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1,200 MHz (833 ps)
+     - 1,100 MHz (909 ps)
+   * - Sign-off
+     - SIGNOFF PASS, ``func`` and ``shift``, SS, TT and FF
+     - PASS
+     - PASS
+   * - ``core_clk`` setup at SS (func)
+     - 30 ps uncertainty, 5% OCV
+     - +30.7 ps (refcount read), port class +32.0 ps
+     - +106.7 ps
+   * - Hold at FF (both modes)
+     - 8 ps uncertainty
+     - +10.5 ps
+     - +10.5 ps
+   * - Scan shift (10 ns)
+     - met
+     - shift setup +4.72 ns at SS
+     - same layout
+   * - Churn interval (``bench_churn_interval_cycles``)
+     - 16 cycles at most
+     - 11.43 cycles
+     - 11.08 cycles
+   * - Standard-cell power on the workload (``stdcell_power_mw``)
+     - 10.0 mW and 9.2 mW at most
+     - 9.96 mW
+     - 9.15 mW
+   * - Standard cell area (``cell_area_um2``)
+     - 7,520 um2 at most
+     - 7,368.1 um2
+     - same layout
+   * - Outline (``die_area_um2`` goal)
+     - 27,500 um2 at most, east edge long, aspect 1.25
+     - core 144.396 x 180.36 um, die 148.716 x 184.68 um (27,464.9 um2)
+     - same layout
+   * - Lookup latency, lookups per 1,000 cycles
+     - 5 cycles at most, 1,000 at least
+     - 4, 1,000
+     - 4, 1,000
+   * - Lookups per microsecond
+     - 1,200 at least (speed grade)
+     - 1,200.5
+     - 1,100
+   * - Install interval x contexts
+     - 32 at most
+     - 4.08 x 6 = 24.48
+     - 4.04 x 6 = 24.24
+   * - Macros
+     - 22 ``fakeram7_256x32``, no other
+     - 22, no other (``scripts/check_macro_set`` on the netlists, DEF and GDS)
+     - same layout
+   * - Static IR drop per rail, 1 mW a macro
+     - 2.5%
+     - 1.34% (estimate)
+     - 1.26%
+   * - SLVT share
+     - 25% of cells at most
+     - 8.67% of 43,979 cells
+     - same layout
+   * - M7 for the top level
+     - a third of the tracks
+     - 926 of 2,324 (39.8%), open in the abstract
+     - same layout
+   * - Clock skew, ``core_clk``
+     - 40 ps at every corner
+     - 26.1 ps at SS, 19.8 ps at TT, 21.9 ps at FF
+     - same layout
+   * - Clock insertion delay, ``core_clk`` at SS
+     - 250 ps
+     - 231.1 ps
+     - same layout
+   * - Clock path slew, every tree pin, every corner
+     - 60 ps
+     - 53.2 ps at SS (store bank 1's repeater)
+     - same layout
+   * - SRAM clock pins (``make sram-windows``)
+     - within their windows at SS and FF
+     - all 22, 3.5 ps or more inside
+     - same layout
+   * - Hold buffers (``make hold-budget``)
+     - 210 on SRAM inputs, 2,340 in all
+     - 132, 1,597
+     - same layout
+   * - Timing model against flat timing at the ports
+     - 10 ps
+     - within 2.6 ps at every corner
+     - ..
+   * - Spare cells
+     - every site within 26 um of a group
+     - 828 in 46 groups, farthest site 24.41 um
+     - same layout
+   * - Scan, four-state, floorplan and spare checks
+     - pass
+     - pass
+     - same layout
+   * - Coverage (lines, branches)
+     - 90%
+     - 99.9%, 98.2%
+     - ..
+   * - DRC, LVS, routing
+     - clean
+     - clean: 0 violations; 67,142 markers of stock rules in the sampled windows
+     - same layout
+
+What stays open
+---------------
+
+* The product's clock tree misses its 50 ps slew aim at one leaf buffer
+  (58.6 ps at SS) and comes within 3.7 ps of the 250 ps insertion target.
+  No cause was looked for in this release.
+* The hold buffer budget lines were not derived again from release 3.1's
+  layouts, which take fewer buffers, so they allow more than the rule of
+  section Hold buffer budget would give.
+* The statement that the bucket table forwards its own writes
+  (specification, section Locks and read-modify-write) names a mechanism that
+  ``bucket_table.v`` does not have: a read in the cycle after a write of
+  the same row sees the new data because the macro has written it by
+  then.
+* The items of release 3.0 and 3.0.1 stay open, but for store bank 0's
+  window margin in the derivative, which is now 10.3 ps.
 
 Release 3.0.1
 =============

@@ -842,6 +842,13 @@ under the aim of 50 ps; in S20 it was the input of a leaf buffer (53.2
 ps). Each macro's arrival against its window is in section SRAM hold
 budget.
 
+Release 3.1's layout (run S28) has 246.3 ps of insertion delay at SS
+(232.4 to 262.4 ps), register skew of 30.0, 21.1 and 20.4 ps at SS, TT and
+FF, and its worst clock path pin is the input of a leaf buffer
+(``clkbuf_leaf_0__11226_/A``, 58.6 ps at SS), over the 50 ps aim and
+under the limit. Its SRAM clock pins sit at -72.6 to -42.7 ps from the
+register mean at SS and -40.9 to -23.3 ps at FF.
+
 Resets
 ======
 
@@ -1882,7 +1889,7 @@ routed, so its lines take the product's spread.
    :header-rows: 1
 
    * - Design, class
-     - Highest count on the released settings
+     - Highest count on release 3.0's settings
      - Spread
      - Budget
    * - Product, SRAM inputs
@@ -1912,6 +1919,9 @@ N1 (144, 1,894), N3 (184, 2,120) and N5 (188, 2,014) are within, and N4
 (241, 2,154), the first with a 10 ps setup margin and still on the SRAM
 clock targets set before run W2, is over the SRAM line. N1 to N5 repaired
 hold to 15 ps where N6 repairs to 10 ps, so their totals are higher.
+Release 3.1's layouts (run S28) took 66 SRAM buffers and 1,628 in all in
+the product and 132 and 1,597 in the derivative, within the lines, which were not
+set again from them.
 
 ``make hold-budget-bad`` holds the same netlist to 50 SRAM buffers and
 500 in all (``tests/cases/hold_budget_tight.cfg``), and must fail on both
@@ -2784,12 +2794,11 @@ drop, DRC and LVS. The project's own scripts cover the rest:
 Results
 -------
 
-Every figure comes from run S22, the first whole ``make signoff`` of
-release 2.4, which gave SIGNOFF PASS under both configurations and
+Every figure comes from run S28, the first whole ``make signoff`` of
+release 3.1, which gave SIGNOFF PASS under every configuration and
 ``make signoff: PASS``. Figures at 909 ps are those of
 ``signoff/pinner_oht.toml`` on the same layout. The bench figures are
-those of the bench check at 6 contexts and 833 ps; the RTL is that of
-release 2.3, and so are they.
+those of the bench check at 6 contexts and 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -2814,39 +2823,39 @@ release 2.3, and so are they.
      - 493 templates (411 at 909 ps, section Capacity)
    * - Setup and hold, both modes, SS and FF
      - met
-     - setup +30.5 ps at 833 ps and +106.5 ps at 909 ps (func, SS), hold
-       +11.7 ps (FF)
+     - setup +43.9 ps at 833 ps and +119.9 ps at 909 ps (func, SS, an
+       SRAM read path), hold +11.9 ps (FF)
    * - Standard-cell power on the workload
      - 10.0 mW at 1.2 GHz, 9.2 mW at 1.1 GHz
-     - 9.57 mW and 8.79 mW (section Power)
+     - 9.62 mW and 8.83 mW (section Power)
    * - Standard cell area (``cell_area_um2``)
      - 7,520 um2 at most
-     - 7,423.4 um2
+     - 7,356.8 um2
    * - Hold buffers (project count)
      - 110 on the SRAM inputs, 2,780 in all
-     - 97 and 2,177
+     - 66 and 1,628
    * - SRAM clock pins
      - within their windows at SS and FF (section SRAM hold budget)
-     - all seven, 1.6 ps or more inside
+     - all seven, 3.3 ps or more inside
    * - Static IR drop
      - 2.5% per rail
-     - 1.89% (13.2 mV), an estimate on the SRAMs' Liberty power plus
+     - 1.88% (13.2 mV), an estimate on the SRAMs' Liberty power plus
        the 22 mW of section Power grid
    * - SLVT share
      - 25% at most
-     - 5.01% of 44,675 cells
+     - 6.12% of 43,683 cells
    * - Utilization
      - 54% to 67% (section Outline)
-     - 63.6%
+     - 63.3%
    * - Clock insertion delay, ``core_clk`` at SS
      - 250 ps target
-     - 224.3 ps
+     - 246.3 ps
    * - Clock skew, ``core_clk``
      - 40 ps target
-     - 27.0 ps at SS (the worst corner), 23.6 ps at TT, 22.9 ps at FF
+     - 30.0 ps at SS (the worst corner), 21.1 ps at TT, 20.4 ps at FF
    * - Clock path slew
      - 60 ps at every tree pin and corner
-     - 49.4 ps at SS
+     - 58.6 ps at SS, at the input of a leaf buffer
    * - Spare cells
      - every site within 26 um of a group
      - 792 cells in 44 groups, farthest site 23.3 um

@@ -15,67 +15,68 @@ template banks and three `fakeram_256x64` bucket and count banks, and the
 narrow-memory derivative `pinner_oht_narrow`, whose SRAM wrappers use 22
 `fakeram7_256x32`. Both have the same ports, pin order, function and rates.
 
-![Routed layout of pinner_oht, run S22](doc/images/routed.png)
+![Routed layout of pinner_oht, run S28](doc/images/routed.png)
 
-The product's routed layout, run S22 (`make routed-picture`). West to east:
+The product's routed layout, run S28 (`make routed-picture`). West to east:
 bucket and count banks, logic, store columns A and B, lookup strip.
 
 ## Targets and results of the product
 
-Figures come from run S22 (commit `c0d3d2e`, the layout of release 2.4),
-which runs S24 to S26 rebuilt byte for byte. Figures marked *est.* rest on
-the SRAMs' typical-only views and are estimates.
+Figures come from run S28 (commit `18891fa`, the layout of release 3.1).
+Figures marked *est.* rest on the SRAMs' typical-only views and are
+estimates.
 
 | Target | Limit | 1,200 MHz (833 ps) | 1,100 MHz (909 ps) |
 |---|---|---|---|
 | Sign-off, modes `func` and `shift`, SS, TT and FF | SIGNOFF PASS | PASS | PASS |
-| `core_clk` setup at SS (func) | 30 ps uncertainty, 5% OCV | +30.5 ps | +106.5 ps |
-| `fabric_clk` setup at SS (2.5 ns) | 75 ps uncertainty | met (block's worst path, +30.5 ps, is a `core_clk` path) | met |
-| Hold at FF, both modes | 8 ps uncertainty | +11.7 ps | +11.7 ps |
-| Scan shift at 100 MHz, both clocks | met | +4.72 ns at SS, 16 chains | same layout |
-| Port delays: lookup 360 ps (east), install 500 ps and AHB 1.25 ns (north) | met, pins on their edges | met; worst path `install_cmd_last`, +30.5 ps | +106.5 ps |
+| `core_clk` setup at SS (func) | 30 ps uncertainty, 5% OCV | +43.9 ps *est.* (refcount read) | +119.9 ps *est.* |
+| `fabric_clk` setup at SS (2.5 ns) | 75 ps uncertainty | +485.8 ps | +485.8 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +11.9 ps | +11.9 ps |
+| Scan shift at 100 MHz, both clocks | met | +4.71 ns at SS, 16 chains | same layout |
+| Port delays: lookup 360 ps (east), install 500 ps and AHB 1.25 ns (north) | met, pins on their edges | met; worst port path `install_cmd_last`, +52.2 ps | met |
 | Lookup latency (`bench_max_lookup_latency_cycles`) | 5 cycles at most | 4 | 4 |
 | Lookups (`bench_lookups_per_kcycle`, `lookups_per_us`) | 1,000 a kcycle; 1,200 a us at 833 ps | 1,000; 1,200.5 | 1,000; 1,100 |
 | Install interval x contexts (`install_interval_context_cycles`) | 32 at most; 2 to 6 contexts | 4.08 x 6 = 24.48 | 4.04 x 6 = 24.24 |
 | Churn, full store (`bench_churn_interval_cycles`) | 16 cycles at most | 11.43 | 11.08 |
 | Allocator find and mark | one run every two cycles | two register stages, back to back | same RTL |
 | Outline (`die_area_um2`) | rectangle, east edge long, aspect 1.25; 25,200 um2 at most | 142.344 x 176.85 um, 25,173.5 um2 | same layout |
-| Utilization (floorplan check, taps left out) | 54% to 67% | 63.6% | same layout |
-| Standard cell area (`cell_area_um2`) | 7,520 um2 at most | 7,423.4 um2 | same layout |
-| Cells | about 50,000 | 37,633 synthesized, 44,675 placed (792 spare) | same layout |
-| Standard-cell power on the workload (`stdcell_power_mw`) | 10.0 and 9.2 mW at most | 9.57 mW | 8.79 mW |
-| Power on the workload, SRAMs | reported | 55.49 mW, SRAMs 45.93 mW *est.* | 52.79 mW |
-| Static IR drop | 2.5% a rail | 1.89% *est.* | 1.79% *est.* |
-| SLVT share | 25% of cells at most | 5.01% | same layout |
+| Utilization (floorplan check, taps left out) | 54% to 67% | 63.3% | same layout |
+| Standard cell area (`cell_area_um2`) | 7,520 um2 at most | 7,356.8 um2 | same layout |
+| Cells | about 50,000 | 37,308 synthesized, 43,683 placed (792 spare) | same layout |
+| Standard-cell power on the workload (`stdcell_power_mw`) | 10.0 and 9.2 mW at most | 9.62 mW | 8.83 mW |
+| Power on the workload, SRAMs | reported | 55.54 mW, SRAMs 45.92 mW *est.* | 52.84 mW |
+| Static IR drop | 2.5% a rail | 1.88% *est.* | 1.79% *est.* |
+| SLVT share | 25% of cells at most | 6.12% | same layout |
 | Layers | signals M1 to M7; M8, M9 power | no signal above M7 | same layout |
 | M7 for the top level | a third of the tracks | 896 of 2,224 (40.3%) | same layout |
 | 256x256 macro in netlist or layout | none | none | none |
-| `core_clk` skew, SS, TT, FF; insertion at SS | 40 ps; 250 ps | 27.0, 23.6, 22.9 ps; 224.3 ps | same layout |
-| Clock path slew, every tree pin and corner | 60 ps | 49.4 ps at SS | same layout |
-| SRAM clock pins (`make sram-windows`) | within their windows | all seven, 1.6 ps or more inside *est.* | same layout |
-| Hold buffers (`make hold-budget`) | 110 on SRAM inputs, 2,780 in all | 97, 2,177 | same layout |
-| Timing model against flat timing at the ports | 10 ps | within 0.5 ps | |
+| `core_clk` skew, SS, TT, FF; insertion at SS | 40 ps; 250 ps | 30.0, 21.1, 20.4 ps; 246.3 ps | same layout |
+| Clock path slew, every tree pin and corner | 60 ps | 58.6 ps at SS (a leaf buffer's input) | same layout |
+| SRAM clock pins (`make sram-windows`) | within their windows | all seven, 3.3 ps or more inside *est.* | same layout |
+| Hold buffers (`make hold-budget`) | 110 on SRAM inputs, 2,780 in all | 66, 1,628 | same layout |
+| Timing model against flat timing at the ports | 10 ps | within 0.3 ps | |
 | Spare cells | 44 groups, every site within 26 um | 792 in 44 groups, 23.27 um | same layout |
-| Coverage (lines, branches); mutants caught (all, control) | 90%; 85%, 70% | 99.9%, 98.0%; 86.7%, 85.0% | |
+| Coverage (lines, branches); mutants caught (all, control) | 90%; 85%, 70% | 99.9%, 98.2%; 86.7%, 85.0% | |
 | DRC, LVS, routing | clean | 0 violations in the 54 sampled windows | same layout |
 
 ## Status
 
-Release 3.0.1 (commit `ebfb677`) is release 3.0 (`9677b5b`) with this
-README, the hold buffer budgets above and a smaller picture. Its release
-run S26, like release 3.0's S25, gave **SIGNOFF PASS under all four
-configurations** (`pinner_oht_1200`, `pinner_oht`, `pinner_oht_narrow_1200`,
-`pinner_oht_narrow`) and `make signoff: PASS` for both designs, with S25's
-layouts byte for byte; the derivative's figures come from S24 (`bc14ae3`).
-Open, each in What stays open of its release in `doc/release_notes.rst`:
+Release 3.1 mends the flush after a fabric reset in both designs, which
+were laid out anew; no ECO or metal change was made. Run S28 gave
+**SIGNOFF PASS under all four configurations** (`pinner_oht_1200`,
+`pinner_oht`, `pinner_oht_narrow_1200`, `pinner_oht_narrow`) and `make
+signoff: PASS` for both designs. Open, each in What stays open of its
+release in `doc/release_notes.rst`:
 
 - every SRAM figure rests on typical-only views (release 2.4);
-- the derivative's margins: 0.02 mW to its power goal, store bank 0 within
-  0.3 ps of its window edge (release 3.0);
+- the derivative's power margin, 0.04 mW to its goal at 1.2 GHz
+  (release 3.0);
 - repair buffers where the plan asked for a sized or cloned driver on the
   derivative's lookup-side nets (release 3.0);
 - hold buffers outside the SRAM class move by hundreds between placements;
   the derivative's budget borrows the product's spread (release 3.0.1);
+- the product's clock tree: 58.6 ps of slew at one leaf buffer against
+  the 50 ps aim, and 246.3 ps of insertion against 250 ps (release 3.1);
 - the mutant proofs and protocol models run outside CI (release 2.3).
 
 ## The derivative
@@ -83,13 +84,13 @@ Open, each in What stays open of its release in `doc/release_notes.rst`:
 `pinner_oht_narrow` serves a chip whose memory release offers the 256-word
 single-port shape only up to 32 bits wide. Its die is 148.716 x 184.68 um
 (27,464.9 um2, goal 27,500); it is signed off at both grades. Full table:
-release notes, release 3.0, Targets and results of the derivative.
+release notes, release 3.1, Targets and results of the derivative.
 
-| Figure (S24) | Goal | 833 ps | 909 ps |
+| Figure (S28) | Goal | 833 ps | 909 ps |
 |---|---|---|---|
-| `core_clk` setup at SS; hold at FF | met | +23.8 ps; +9.4 ps | +99.8 ps; +9.4 ps |
-| Standard-cell power (`stdcell_power_mw`) | 10.0 and 9.2 mW at most | 9.98 mW | 9.17 mW |
-| Standard cell area (`cell_area_um2`) | 7,520 um2 at most | 7,411.2 um2 | same layout |
+| `core_clk` setup at SS; hold at FF | met | +30.7 ps; +10.5 ps | +106.7 ps; +10.5 ps |
+| Standard-cell power (`stdcell_power_mw`) | 10.0 and 9.2 mW at most | 9.96 mW | 9.15 mW |
+| Standard cell area (`cell_area_um2`) | 7,520 um2 at most | 7,368.1 um2 | same layout |
 
 ## Using the repository
 
