@@ -19,8 +19,8 @@ and S6), ``clock_tree_repeatability.rst`` (the tree of S2 against S3) and
 release 2.4),
 ``narrow_derivative.rst`` (N1 to N7, W2, V1, V2, S24, S25 and C23 to
 C26, release 3.0; S26, C27 and C28, release 3.0.1),
-``flush_after_fabric_reset.rst`` (S27, C29, T16, T17, N8 and S28, release
-3.1) and
+``flush_after_fabric_reset.rst`` (S27, C29, T16, T17, N8, S28, C30 and
+S29, release 3.1) and
 ``bench_figures.rst`` (Q1, the bench figures of the two grades).
 C8 is CI in a clean clone with an empty home folder after the release 1.1
 documents, in 4 minutes 23 seconds.
@@ -137,6 +137,8 @@ T16   e20f241   6         GDS, slack, windows     +43.9    0      +11.9    0    
 T17   e8a585d   6         GDS, views (= T16)      n/a      n/a    n/a      0         n/a      n/a
 N8    e8a585d   6         GDS, views              n/a      n/a    n/a      0         n/a      n/a
 S28   18891fa   6         sign-off, four configs  +43.9    0      +11.9    0         0        7,357 um2
+C30   cd24979   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
+S29   18891fa   6         release run (clean)     +43.9    0      +11.9    0         0        7,357 um2
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -275,5 +277,9 @@ chain and was judged with the sign-off's parasitics and slack checks
 alone and the window check. T17 and N8 are the product and the derivative
 from the clock tree with the bank edge; T17's hooks equal T16's. S28 is
 the first whole ``make signoff SIGNOFF_ARGS=--record`` of release 3.1,
-which wrote the rows of all four configurations in ``signoff.csv``. The
-record is ``flush_after_fabric_reset.rst``.
+which wrote the rows of all four configurations in ``signoff.csv``. C30
+is CI in a clean clone on the release commit ``cd24979``, in 13 minutes 36
+seconds. S29 is the release run of release 3.1, from a clean clone of
+``18891fa``, whose layout inputs are the release commit's, with S28's
+layouts, figures and rows. The record is
+``flush_after_fabric_reset.rst``.

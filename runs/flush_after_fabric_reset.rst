@@ -192,6 +192,31 @@ Slack by class comes from ``scripts/path_classes`` on S28's parasitics,
 which matched the sign-off's worst setup and hold to 0.0 ps in both
 designs.
 
+S29: release run
+----------------
+
+S29 is the release run of release 3.1: the command of S28 in a clean
+clone of ``18891fa`` with an empty build folder, 92 minutes 15 seconds,
+beside CI C30 on the release commit ``cd24979`` (13 minutes 36 seconds,
+passed). The commits from ``18891fa`` to ``cd24979`` change records,
+documents and the picture only::
+
+    SIGNOFF PASS pinner_oht_1200: 27 passed; not applicable: lock, ...
+    SIGNOFF PASS pinner_oht: 27 passed; not applicable: lock, ...
+    SIGNOFF PASS pinner_oht_narrow_1200: 28 passed; ...
+    SIGNOFF PASS pinner_oht_narrow: 28 passed; ...
+    make signoff: PASS for the product and the derivative
+
+Both designs' synthesized and routed netlists, DEF, abstracts, Liberty
+views, netlists and constraints equal S28's byte for byte, the GDS apart
+from its date records (267 in the product, 266 in the derivative) and the
+SPEF apart from its date line. Every figure of the four reports equals
+S28's but the RTL simulation time, and the recorded rows equal the
+committed ones. The clone had no copy of the locked limits beside it when
+the product's two sign-offs started, so the sign-off command found
+nothing to compare for the lock there; one was put beside it before the
+derivative's, which checked it, and S28 checked it for all four.
+
 What was not checked
 --------------------
 
