@@ -1209,7 +1209,7 @@ A fabric reset alone clears SEED, the snapshot copies and a queued enable
 value, and abandons the AHB transfer in progress. The table, the counters,
 the active install enable and the core seed keep their values, and the
 lookup and install ports run on. A flush that the core has already
-started completes.
+started completes and loads its seed.
 
 The cycle-exact behaviour at each port is given in the Pinner-OHT
 interface, section Resets.

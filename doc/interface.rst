@@ -793,7 +793,8 @@ Fabric reset alone
        until the next snapshot.
    * - Lookup, install
      - Unaffected. Install enable, the core seed, the table and the
-       counters keep their values.
+       counters keep their values, apart from the end of a flush that the
+       core had started (below).
 
 A request dropped by a fabric reset is either served by the core already
 (a flush finishes, a snapshot or enable is taken) or lost, and the core

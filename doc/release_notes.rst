@@ -18,8 +18,8 @@ and configuration are in its commit and no longer in the head.
      - Release run
      - Content
    * - 3.1
-     - this commit
-     - S28
+     - ``cd24979``
+     - S29
      - the flush after a fabric reset mended in both designs, which are
        laid out anew
    * - 3.0.1
@@ -139,14 +139,23 @@ What changed
 Signed off
 ----------
 
-Run S28, the first whole ``make
+Release 3.1 is commit ``cd24979``. Run S28, the first whole ``make
 signoff SIGNOFF_ARGS=--record`` of release 3.1 (at ``18891fa``, every
 thread count 8), signed off both designs of trials T17 and N8 and gave
 SIGNOFF PASS under ``pinner_oht_1200``, ``pinner_oht``,
 ``pinner_oht_narrow_1200`` and ``pinner_oht_narrow`` in modes ``func``
 and ``shift`` at SS, TT and FF, with every goal met at both grades, and
 ``make signoff: PASS`` for the product and the derivative. Its rows
-replace release 3.0's in ``runs/signoff.csv``. The record is
+replace release 3.0's in ``runs/signoff.csv``. The release run S29, the
+same command from a clean clone of ``18891fa`` with an empty build folder
+(92 minutes 15 seconds), rebuilt both designs and gave SIGNOFF PASS under all four
+configurations and ``make signoff: PASS`` for both. Its netlists, DEF,
+abstracts, Liberty views and constraints equal S28's byte for byte, the
+GDS apart from its date records and the SPEF apart from its date line,
+and its figures and recorded rows equal S28's but the RTL simulation
+time. The commits from ``18891fa`` to ``cd24979`` change records,
+documents and the picture only. CI passed in a clean clone on
+``cd24979`` (C30, 13 minutes 36 seconds). The record is
 ``runs/flush_after_fabric_reset.rst``.
 
 .. list-table:: Release 3.1 (S28) against release 3.0 (S25), 833 ps unless a grade is named

@@ -22,9 +22,9 @@ bucket and count banks, logic, store columns A and B, lookup strip.
 
 ## Targets and results of the product
 
-Figures come from run S28 (commit `18891fa`, the layout of release 3.1).
-Figures marked *est.* rest on the SRAMs' typical-only views and are
-estimates.
+Figures come from run S28 (commit `18891fa`, the layout of release 3.1),
+which the release run S29 rebuilt byte for byte. Figures marked *est.*
+rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Limit | 1,200 MHz (833 ps) | 1,100 MHz (909 ps) |
 |---|---|---|---|
@@ -61,12 +61,14 @@ estimates.
 
 ## Status
 
-Release 3.1 mends the flush after a fabric reset in both designs, which
-were laid out anew; no ECO or metal change was made. Run S28 gave
-**SIGNOFF PASS under all four configurations** (`pinner_oht_1200`,
-`pinner_oht`, `pinner_oht_narrow_1200`, `pinner_oht_narrow`) and `make
-signoff: PASS` for both designs. Open, each in What stays open of its
-release in `doc/release_notes.rst`:
+Release 3.1 (commit `cd24979`) mends the flush after a fabric reset in
+both designs, which were laid out anew; no ECO or metal change was made.
+Run S28 gave **SIGNOFF PASS under all four configurations**
+(`pinner_oht_1200`, `pinner_oht`, `pinner_oht_narrow_1200`,
+`pinner_oht_narrow`) and `make signoff: PASS` for both designs, and the
+release run S29, from a clean clone, gave the same verdicts with S28's
+layouts, views and figures byte for byte. Open, each in What stays open
+of its release in `doc/release_notes.rst`:
 
 - every SRAM figure rests on typical-only views (release 2.4);
 - the derivative's power margin, 0.04 mW to its goal at 1.2 GHz
