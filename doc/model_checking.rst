@@ -23,8 +23,8 @@ is one core cycle, in which every context, the store port, the count
 read-modify-write, the allocator, the two free registers and the result
 queue advance together. Each cycle takes two inputs: the command the
 intake offers (or none) and whether lookups leave the store free. The
-model has only the stalls, locks and forwarding that the command order
-rules and the table units need, and it takes the RTL's latencies where
+model has only the stalls and locks that the command order rules and
+the table units need, and it takes the RTL's latencies where
 rule 5b reads them.
 
 Size
@@ -500,8 +500,7 @@ sweep, install enable, the counters, the hash seed, the data that lookups
 return, and the intake's framing and timing. They have two or three store
 units, one count row, two or three rows per bucket bank, a count limit of
 2, four commands, and three or four contexts. Bucket bank port conflicts
-between contexts, forwarding of count rows, the allocator's summary
-register and the exact RTL latencies outside the allocator are not
+between contexts, the allocator's summary register and the exact RTL latencies outside the allocator are not
 modeled.
 
 The message model runs only from the empty table. The pipeline model

@@ -355,11 +355,6 @@ What stays open
 * The hold buffer budget lines were not derived again from release 3.1's
   layouts, which take fewer buffers, so they allow more than the rule of
   section Hold buffer budget would give.
-* The statement that the bucket table forwards its own writes
-  (specification, section Locks and read-modify-write) names a mechanism that
-  ``bucket_table.v`` does not have: a read in the cycle after a write of
-  the same row sees the new data because the macro has written it by
-  then.
 * The items of release 3.0 and 3.0.1 stay open, but for store bank 0's
   window margin in the derivative, which is now 10.3 ps.
 

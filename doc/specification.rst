@@ -97,7 +97,7 @@ domain's synchronous active-high ``rst``.
      - 512-bit compare of a context's template with a candidate read from
        the store.
    * - ``bucket_table``
-     - The two bucket banks, read-modify-write of a row with forwarding.
+     - The two bucket banks, read-modify-write of a row.
    * - ``refcount_table``
      - The count bank, read-modify-write of a whole 64-bit row, one update
        at a time, zero detect.
@@ -354,9 +354,9 @@ after the edge that delivers the result sees the template.
 Locks and read-modify-write
 ---------------------------
 
-A bucket row is locked by at most one context. The bucket table forwards
-its own writes by row, so a read that follows a write of the same row in
-the next cycle sees the new data.
+A bucket row is locked by at most one context. A read of a bucket row in
+the cycle after a write of that row sees the new data, because the macro
+has written the row by then.
 
 Four templates share a count row, under different bucket rows and so under
 different locks, and the macros have no write mask. ``refcount_table``
