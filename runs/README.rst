@@ -139,6 +139,7 @@ N8    e8a585d   6         GDS, views              n/a      n/a    n/a      0    
 S28   18891fa   6         sign-off, four configs  +43.9    0      +11.9    0         0        7,357 um2
 C30   cd24979   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 S29   18891fa   6         release run (clean)     +43.9    0      +11.9    0         0        7,357 um2
+C32   450f645   6         CI in a clean clone     n/a      n/a    n/a      n/a       n/a      n/a
 ====  ========  ========  ======================  =======  =====  =======  ========  =======  ==========
 
 P1 and R1 to R3 ran on the RTL of the working tree just before 7b08656, at
@@ -282,4 +283,6 @@ is CI in a clean clone on the release commit ``cd24979``, in 13 minutes 36
 seconds. S29 is the release run of release 3.1, from a clean clone of
 ``18891fa``, whose layout inputs are the release commit's, with S28's
 layouts, figures and rows. The record is
-``flush_after_fabric_reset.rst``.
+``flush_after_fabric_reset.rst``. C32 is CI in a clean clone on ``450f645``,
+which changes documents only (the bucket table's next-cycle read), in 12
+minutes 44 seconds.
